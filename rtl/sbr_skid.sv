@@ -1,0 +1,55 @@
+module sbr_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             out_free;
+
+  assign out_free = out_ready || !out_valid;
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid  <= skid_valid || (in_valid && in_ready);
+        skid_valid <= 1'b0;
+        in_ready   <= 1'b1;
+      end else if (in_valid && in_ready) begin
+        skid_valid <= 1'b1;
+        in_ready   <= 1'b0;
+      end
+    end
+  end
+
+  // data
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      if (skid_valid) begin
+        out_data <= skid_data;
+      end else if (in_valid && in_ready) begin
+        out_data <= in_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_free && in_valid && in_ready) begin
+      skid_data <= in_data;
+    end
+  end
+
+endmodule
