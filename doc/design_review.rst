@@ -1,0 +1,253 @@
+===========================
+Biobio-SBR design review
+===========================
+
+The plan was reviewed before design by readers who had no part in it and had
+only the requirements and the plan. They worked concrete cases through it
+(areas and pin counts against the floorplan, budgets across the boundary and
+the corners, the clock and power plans and the design's own hazards) and
+reported only faults that they could show. Findings R1 to R15 come from
+that review. A second review of the plan gave cases S1 to S6, each of which
+held for the plan. Every fix below is in the specification. A finding whose
+fix is in the plan but can only be shown by a later run stays open until
+that run passes.
+
+Recomputed and found to hold: the partition and top outlines, the pins per
+edge, the strip and M7 capacity, the one-cycle bank read (about 500 of
+941 ps), the latency, the BIST length (5,120 cycles), the credit loop of the
+feed and the bit counts of beats, descriptors and feeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 31 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - high
+     - Layer 0 sends symbols 0 to 3 back to back. Symbol 3 writes buffer 1
+       while symbol 1, finished but not yet read, still holds it, since only
+       a buffer being read made the writer wait. The iFFT holding ready low
+       across two short symbols does the same.
+     - Each buffer has a write side and a read side. A PRB leaves the input
+       buffer head only when the last pass of the read side has read past
+       it, and a finished symbol whose readout has not started holds every
+       PRB.
+     - bench run ``backpressure`` (four back-to-back symbols on one layer,
+       ready low across two short symbols), ``murphi`` at three symbol
+       numbers in flight
+   * - R2
+     - high
+     - A repeated PRB's copy set its written bit when it entered the
+       queues, and the readout of the older symbol in that buffer then
+       cleared it, so the copy symbol read zeros, or stale data where the
+       older symbol had skipped the PRB.
+     - The hand-over check and the bitmap update are made at the head,
+       before the bit is set and before any quad is queued. Since S5 the
+       copy is no longer written at all and has its own repeat bitmap.
+     - bench run ``repetition`` with the readout running, against the
+       reference model, and ``murphi``
+   * - R3
+     - high
+     - With ready low, bank 2's queue fills with a copy that waits for the
+       readout, and the readout then needs bank 2 while the full queue has
+       priority. Nothing moves, credits stop and all four layers stall.
+     - Waiting happens only at the head, so a queued write never waits for
+       the readout and the full-queue priority always makes progress. Fixed
+       in the plan, and open until the runs on the partition RTL show it.
+     - ``murphi`` deadlock check with queues of one and two, and bench run
+       ``backpressure`` with repetition and ready held low for 300 cycles
+       at the start of a readout
+   * - R4
+     - high
+     - The iFFT's ready reached the partition through two registers, so two
+       more quads came after ready fell, and a two-entry skid buffer held
+       only one of them.
+     - Every valid/ready boundary has a two-entry skid buffer on its
+       receiving side whose ready is a flop, and the sender uses that ready
+       in the same cycle.
+     - bench run ``backpressure`` (random and single-cycle ready drops on
+       all four ports, every quad checked)
+   * - R5
+     - high
+     - AXI4-Lite writes were acknowledged and lost while only ``rst_n`` was
+       asserted and in the first cycles after it, since the configuration
+       registers are in the core domain.
+     - The slave holds its ready outputs low while the core is in reset and
+       answers a transaction that it had accepted with SLVERR.
+     - bench run ``resets`` (each reset alone during AXI4-Lite traffic, a
+       write in every cycle after the release, read back)
+   * - R6
+     - medium
+     - Mask expansion lost its place when the MAC interleaved packets of
+       different layers, because one incremental state served all sections
+       and the beat carried no index.
+     - ``up_tuser`` carries the PRB's index in its section. The expansion
+       state is kept per layer and re-derived from the section start when
+       the index does not follow.
+     - bench run ``workload`` (sections of two layers interleaved packet by
+       packet, against the reference model)
+   * - R7
+     - medium
+     - Section IDs are numbered per layer, so section 5 of layer 0 and of
+       layer 1 shared a row and the second overwrote the first.
+     - Rows are keyed by layer and the low six ID bits. A descriptor for a
+       row already valid in the slot is dropped and counted in CP_DUP.
+     - bench run ``errors`` (one ID on two layers in a slot, a duplicate on
+       one layer)
+   * - R8
+     - medium
+     - A layer with no section in a slot could not receive its
+       end-of-symbol markers, which were steered through the section table,
+       so its port went silent. The feed had no end or marker field.
+     - The layer is in ``up_tuser``, markers are steered by it, and the
+       feed carries end-of-symbol and marker flags.
+     - bench run ``errors`` (a rank-2 slot with 14 zero-filled symbols of
+       819 quads on ``ifft2`` and ``ifft3``)
+   * - R9
+     - medium
+     - A PRB address beyond 272 wrapped into the other buffer's rows, and a
+       lookup of an empty row used a stale descriptor, so a bad section
+       wrote into the other symbol.
+     - A valid flop per row, cleared by reset and when the slot's table is
+       opened. PRBs with no valid descriptor, beyond the allocation or at or
+       above N are dropped and counted.
+     - bench run ``errors`` (neighbouring symbols and drop counters
+       checked)
+   * - R10
+     - medium
+     - The TAP's registers were on the scan chains, but ``tck`` stops in
+       the scan modes, so the chains through them passed nothing.
+     - The TAP's registers stay off the chains, and the scan report gives
+       their count and the faults that they leave untested.
+     - ``scan_shift`` through all 32 chains, and the scan modes' timing at
+       sign-off, which shows no unclocked register
+   * - R11
+     - high
+     - The repeated layer's copies into symbol t+1 waited for the readout
+       of t-1, whose port is busy about 96% of the time. With 50-PRB
+       packets in turn the shared ingress stalled about 200 cycles a symbol
+       pair, falling to about 0.70 PRB a cycle and each port to about 0.86
+       quad a cycle.
+     - The plan ran three packet orders and held a storage change in
+       reserve. The specification adopts it: a repeated symbol is stored
+       once and read twice, so no copy waits for a readout (see S5). Fixed
+       in the plan, and open until the workload run on the full RTL shows
+       it.
+     - bench run ``workload`` in the three packet orders and with the skip
+       pattern of S5, printing both throughput figures
+   * - R12
+     - medium
+     - Offered at exactly 0.84, the best ingress reading is 820/976 =
+       0.8402, and one lost cycle gives 0.8393, so the figure had no
+       margin.
+     - The workload has a burst phase with a saturating source, and
+       ``ingress_rate_peak`` is the accepted rate over that burst.
+     - bench run ``workload`` (``FIGURE ingress_rate_peak``)
+   * - R13
+     - medium
+     - The banks alone draw 0.8 W/mm² over a partition, so the top's drop
+       from bumps to partition pins is about 1.9% with one source point a
+       bump, over a 1.6% share, while the partition's own drop is about
+       0.15% against 0.8%.
+     - The split is 2.0% for the top and 0.4% for the partition (2.4% at
+       peak is 3% at 1.25 times peak). Bumps are given as pads with source
+       points along the straps under them, and full-width M8 and M9 straps
+       run under every bump. Fixed in the plan, and open until the IR run
+       on the routed grid shows it.
+     - ``ir`` at both levels on the burst's activity
+   * - R14
+     - medium
+     - Counting data bits gives about 7,200 flops a partition and 5,000 in
+       the top, so at three queue entries a chain holds about 1,195 flops
+       against the limit of 1,200.
+     - The bank input registers are removed (each SRAM input is a
+       multiplexer with a registered select), which saves 1,024 flops a
+       partition and one cycle of latency. The repeat bitmaps of S5 take
+       back 546, and flops are counted at every synthesis.
+     - flop count of the first synthesis at each ``WQ_DEPTH``, and
+       ``scan_shift``, which counts each stitched chain
+   * - R15
+     - not a fault
+     - The port budgets were said to be consumed by a 300 to 380 ps
+       insertion delay, so that ``ul_out_`` would miss 470 ps.
+     - None needed, since sign-off counts port budgets from the mean clock
+       arrival at the port registers. Kept as rules: port registers within
+       30 ps of the mean, the top's tree balanced to the partitions'
+       insertion delay, flat timing on the boundary paths.
+     - sign-off port budgets at both levels, and ``flat_timing``
+   * - S1
+     - high
+     - The chip powers up with ``trst_n`` low and ``tck`` never toggling.
+       With synchronous reset the TAP keeps its power-up state, and MBIST
+       control may hold BIST select at 1, so the wrappers take the BIST
+       inputs and nothing is stored. The scan modes also stop ``tck``. Case
+       analysis and a bench that runs ``tck`` both hide it.
+     - The TAP state, instruction and MBIST control registers are cleared
+       asynchronously by ``trst_n`` through the synchronizer's release
+       output, without ``tck``. They are off the chains, so the lack of an
+       asynchronous-clear scan flop does not matter.
+     - bench run ``resets`` (``trst_n`` pulsed with ``tck`` stopped, then
+       traffic) and bench run ``mbist``
+   * - S2
+     - high
+     - The C-plane packet of layer 2's last section in symbol 4 is lost.
+       The symbol's last PRB, carrying the end of symbol, is dropped with
+       its flag, so symbol 4 never finishes. Symbol 6 waits at the head for
+       its buffer forever, the credits run out and the shared ingress stops
+       all four layers until reset.
+     - A dropped beat that carries the end of symbol is sent to its
+       partition as a marker, so the symbol finishes with zeros for the
+       missing PRBs.
+     - bench run ``errors`` (the packet of a layer's last section in a
+       symbol left out)
+   * - S3
+     - high
+     - Symbol 0 is being read from buffer 0 at PRB 100 and symbol 1 is
+       finished in buffer 1. Symbol 2 has only PRBs 0 to 49, which pass the
+       PRB check, and finishes while buffer 0 is still read, so it is lost
+       when that readout ends. An empty symbol 3 passes its marker while
+       symbol 1 is unread, and only one of the two is sent.
+     - A beat that ends a symbol leaves the head only when its buffer's read
+       side is empty, so one buffer never holds two finished symbols. The
+       copy symbol's marker is exempt.
+     - bench run ``backpressure`` (short and empty symbols behind a slow
+       readout), and ``murphi``
+   * - S4
+     - medium
+     - ``ctl_rst_n`` falls just before the edge that loads an accepted
+       write's valid and data flops for the crossing. The synchronizer's
+       output falls at an arbitrary time, some flops load 0 and the valid
+       flop loads 1, and the core writes a partly cleared value. Timing and
+       RTL simulation do not see it, and ``rst_n`` disturbs the slave the
+       same way.
+     - Each synchronizer is followed by two plain flops on its clock, so
+       that assertion is synchronous too, and the minimum reset lengths
+       include them.
+     - bench run ``resets`` (each reset at its minimum length in each cycle
+       of a transfer between the clocks)
+   * - S5
+     - high
+     - Layer 0 is repeated with PRBs 0 to 67 skipped and 50-PRB packets in
+       turn. The copies of symbol t+2 wait for the readout of t+1, the first
+       packet blocks the ingress until cycle 1155 and t+2 finishes at about
+       1910, so the port sends 1638 quads in 1910 cycles, 0.86. An evenly
+       spread skip gives about 0.93 and hides it.
+     - A repeated symbol is stored once and read twice, the copy symbol
+       taking no buffer. This skip pattern is added to the workload. Open
+       until the workload run on the full RTL shows it.
+     - bench run ``workload`` with this pattern, and bench run
+       ``repetition``
+   * - S6
+     - medium
+     - Sections 5 and 69 of layer 0 in one slot both map to row 5. Section
+       69's descriptor is dropped as a duplicate, but its PRBs find row 5
+       valid and are written to section 5's addresses with no drop counted.
+       The same happens when only section 69's packet is lost.
+     - The row stores section ID bits 11 to 6, which are compared at
+       lookup, and a mismatch counts as no valid descriptor.
+     - bench run ``errors`` (IDs 5 and 69 on one layer in a slot, and
+       section 69's packet alone)

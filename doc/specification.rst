@@ -1,0 +1,1009 @@
+==========================
+Biobio-SBR specification
+==========================
+
+Biobio-SBR is the downlink symbol reassembler of a radio-unit baseband ASIC in
+ASAP7. It takes O-RAN split 7.2x C-plane descriptors and U-plane PRBs with
+their headers removed, places every PRB of four downlink layers into
+per-layer symbol buffers, and streams each finished symbol to the iFFT. The
+core clock is 1.0625 GHz.
+
+The design has two levels. The partition ``sbr_layer`` serves one layer. It
+is hardened once and placed four times as ``u_layer0`` to ``u_layer3``, each
+instance serving the layer of the same number. The top ``sbr_top`` holds the
+ingress pipeline, the descriptor tables, the readout skid buffers, the
+512-bit uplink pass-through, the AXI4-Lite slave, the TAP, the memory BIST
+controller and the four partitions. Ports and registers, with their formats
+and the outcome of every request that can meet another, are given in the
+interface description.
+
+Overview
+========
+
+C-plane descriptors arrive on a 64-bit AXI4-Stream, one packet per section.
+The C-plane writer keeps them in two section tables, one for each slot
+parity, and puts the frequency-range lists of range-list sections into a
+range-list table whose halves belong to the two parities.
+
+U-plane PRBs arrive one per beat on a 256-bit AXI4-Stream in 9-bit block
+floating point. For each beat the top looks up the section's descriptor,
+expands the section's allocation to find the PRB's address, decompresses
+the twelve resource elements to 16-bit I and Q, and sends the PRB on a
+broadcast feed to the partition of its layer.
+
+A partition writes each PRB as three quads of four resource elements into
+eight banks that together hold two symbols of 273 PRBs. It keeps a written
+bitmap for each buffer and streams each finished symbol to its readout port
+in quad order, sending zeros for PRBs that were not written. A PRB that its
+section marks for repetition is written once and read again as part of the
+next symbol.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Wrapper
+     - Count
+     - Contents
+   * - Bank
+     - ``fakeram_256x128``
+     - ``sbr_sram_256x128``
+     - 8 a partition, 32 in all
+     - two symbols of 819 quads
+   * - Section table
+     - ``fakeram_256x128``
+     - ``sbr_sram_256x128``
+     - 2
+     - one descriptor a row, one table a slot parity
+   * - Range-list table
+     - ``fakeram_256x64``
+     - ``sbr_sram_256x64``
+     - 1
+     - one frequency range a row, 128 rows a slot parity
+
+Every macro sits behind its wrapper, which holds the BIST input multiplexer.
+A read returns data on the clock edge after the one that issued it and the
+macro holds it until the next read. The kit's behavioural model ORs writes
+into the stored word, so simulation uses the project's own model of each
+macro. The kit ships a typical Liberty view only, with 218 ps clock to
+output and 50 ps setup and hold, so timing derates these macros by 10% and
+every figure that rests on them is an estimate.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Scan modes
+     - Domain
+   * - ``clk``
+     - 941 ps (1.0625 GHz)
+     - 10 ns
+     - core, both levels
+   * - ``ctl_clk``
+     - 1882 ps (531.25 MHz)
+     - 10 ns
+     - AXI4-Lite slave, top only
+   * - ``tck``
+     - 20 ns (50 MHz)
+     - stopped
+     - TAP, top only
+
+``ctl_clk`` comes from the same source as ``clk`` at half its rate, with
+rising edges aligned. Paths between the two domains are timed as
+synchronous and need no synchronizer. A path launched by either clock and
+captured by the other has one ``clk`` period. The two trees are balanced
+against each other at the top.
+
+``tck`` is asynchronous to both. The two MBIST control bits cross from the
+TAP to the core through ``sbr_sync`` two-flop synchronizers. In the other
+direction the done flag crosses through a synchronizer in the ``tck``
+domain, and the 35 fail flags are sampled as held data, because they are
+stable from the last compare, at least one cycle before done rises, until
+the next start. The fail-flag paths are bounded by a maximum delay of one
+``tck`` period.
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock. No
+other clock is created, virtual clocks included.
+
+Resets
+======
+
+Each domain has its own active-low reset pin: ``rst_n`` for the core,
+``ctl_rst_n`` for the AXI4-Lite slave and ``trst_n`` for the TAP. Each pin
+is asserted asynchronously and enters ``sbr_reset_sync``, which has two
+stages with an asynchronous clear that release the reset on the clock,
+followed by two plain stages, so that assertion and release both reach the
+logic on a clock edge. The first output (``rst_release_n``) clears at once
+with the pin and releases two edges after it. The second (``rst_sync_n``)
+follows it by two more edges and is the synchronous reset of the domain. In
+``test_mode`` both outputs follow the pin.
+
+Each partition has its own synchronizer on ``rst_n``, and the top has three
+(``u_rst_core``, ``u_rst_ctl``, ``u_rst_tap``). Every register except the
+TAP's and the synchronizers' own uses a synchronous reset from
+``rst_sync_n``, because ASAP7 has no scan flop with an asynchronous clear.
+The TAP state, instruction and MBIST control registers are cleared through
+``rst_release_n``, so ``trst_n`` clears them without ``tck``. They are off
+the scan chains, so the missing asynchronous-clear scan flop does not
+matter there.
+
+Counted from the pin, the logic of a domain is reset at the third edge of
+its clock after the pin falls, and leaves reset at the fifth edge after the
+pin rises, or the sixth when the release stage resolves late. Two
+synchronizers on one pin can therefore release one cycle apart.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Resets the whole core: the ingress pipeline and its expansion state,
+       the tables' valid flops and slot registers, the drop counters, the
+       configuration (``N`` back to 273), the partitions with their
+       buffers, bitmaps and queues, the readout skid buffers, the BIST
+       controller and engines, and the pass-through valid bits. Memory
+       contents are kept but no longer reachable, because every row is
+       invalid and every bitmap bit is clear. ``cp_tready`` and
+       ``up_tready`` are low while the logic is in reset and the readout
+       valid bits are low. The top's credit counters start at zero and each
+       partition returns its six credits after its own reset ends, so no PRB
+       is sent into a partition that is still in reset. The AXI4-Lite slave
+       keeps its ready outputs low while the core is in reset, and answers
+       a transaction that it has accepted and not yet answered with SLVERR
+       (read data 0).
+   * - ``ctl_rst_n``
+     - Resets the AXI4-Lite slave only. A transaction in flight is
+       abandoned with no response. A write already handed to the core
+       completes there. The request toggle that carries a transaction to
+       the core and the core's copy of it are cleared by ``rst_n`` only, so
+       that ``ctl_rst_n`` alone can neither create nor lose a request in the
+       core.
+   * - ``trst_n``
+     - Resets the TAP only: the controller goes to Test-Logic-Reset, the
+       instruction becomes IDCODE and the MBIST control register clears.
+       BIST select then falls in the core two ``clk`` cycles later, which
+       stops a BIST run. As after any BIST run, the core must then be reset
+       before traffic.
+
+No port accepts a transfer while the logic behind it is in reset. A port can
+still complete a transfer at the first three edges after the pin falls,
+before the reset has reached its logic. Such a transfer is lost with the
+rest of the traffic in flight.
+
+Minimum reset lengths
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum
+     - What it must cover
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Assertion reaches the core logic at the third edge. The slave sees
+       the core in reset at the next ``ctl_clk`` edge, at most two ``clk``
+       cycles later, and answers any accepted transaction by the sixth. The
+       TAP-to-core synchronizers flush within two edges, in parallel. A
+       late-resolving synchronizer adds one cycle, so seven cycles cover
+       every pipeline and handshake that ``rst_n`` clears, and 16 give more
+       than twice that.
+   * - ``ctl_rst_n``
+     - 8 ``ctl_clk`` cycles
+     - Assertion reaches the slave at the third ``ctl_clk`` edge and its
+       registered outputs are low after it. With one cycle for a
+       late-resolving stage, four cycles cover the slave, and 8 (the same
+       time as 16 ``clk`` cycles) give twice that.
+   * - ``trst_n``
+     - 20 ns
+     - The TAP registers clear asynchronously within the cells' minimum
+       pulse width. The cleared BIST select reaches the core after three
+       ``clk`` edges (2.8 ns). One ``tck`` period covers both, with or
+       without ``tck`` running.
+
+``clk`` must run for the whole of the ``rst_n`` pulse and ``ctl_clk`` for
+the whole of the ``ctl_rst_n`` pulse, since those resets act on clock
+edges. A longer pulse has the same effect, and resets may overlap in any
+order.
+
+Modes and case analysis
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - Levels
+   * - ``func``
+     - ``clk``, ``ctl_clk``
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST select = 0
+     - both
+   * - ``scan_shift``
+     - ``clk``, ``ctl_clk``, both at 10 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - both
+   * - ``scan_capture``
+     - ``clk``, ``ctl_clk``, both at 10 ns
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - both
+   * - ``mbist``
+     - ``clk``, ``ctl_clk``, ``tck``
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST select = 1
+     - both
+   * - ``tap``
+     - ``tck``
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``clk`` and ``ctl_clk`` stopped
+     - top only
+
+``tck`` is stopped in the scan modes. BIST select is the core register
+``u_mbist_ctrl.bist_mode_q`` at the top and the input port ``bist_mode`` of
+the partition.
+
+In the scan modes every port is timed against ``clk`` at 10 ns, with input
+and output delays of 4.0 ns (40% of the period) and a minimum of 0. The
+functional port budgets apply in ``func`` and ``mbist`` and are given in the
+section Sizes and margins.
+
+Data formats
+============
+
+A resource element (RE) is one 16-bit I and one 16-bit Q sample, 32 bits
+with I in the low half. A PRB is 12 REs (384 bits). A quad is four REs (128
+bits) and a PRB is three quads, quad k holding REs 4k to 4k+3. A symbol
+holds ``N`` PRBs, set by the CONFIG register from 1 to 273 (273 after
+reset), and is read out as 3N quads. A slot is 14 symbols, numbered 0 to 13.
+The bit layouts of the U-plane beat, ``up_tuser``, the C-plane packet, the
+feed and the readout quad, and the decompression rule, are given in the
+interface description.
+
+The section table row is addressed by ``{layer, section_id[5:0]}``, 64
+sections a layer, in the table of the slot parity. A row holds the section
+ID's upper six bits, the start symbol and number of symbols, the start PRB
+and PRB count, the extension type, the RBG size code and 28-bit RBG mask,
+the range-list pointer and count, the compression header and the
+repetition flag. The fields fit in the row's 128 bits, and their layout is
+internal to the top. A valid flop per row (512 in all) marks it written in
+the current slot.
+
+A range-list row holds one frequency range (start PRB and PRB count, 9 bits
+each). Rows 0 to 127 belong to parity 0 and rows 128 to 255 to parity 1.
+Each parity has an allocator that hands out rows in order and is reset when
+its table is opened.
+
+A bank word is one quad. The mapping of quads to banks and rows is given in
+the section Partition storage.
+
+Top pipeline
+============
+
+The U-plane path is six stages, each one register, with one stall signal
+for the whole pipeline. Every stage holds at most one beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Stage
+     - Register
+     - Work
+   * - 1
+     - port register and skid buffer
+     - Two-entry skid buffer whose ready (``up_tready``) is a flop.
+   * - 2
+     - section lookup
+     - One read of the current parity's section table at
+       ``{layer, section_id[5:0]}`` and of the row's valid flop. A marker
+       beat makes no lookup.
+   * - 3
+     - descriptor register
+     - The row is checked (valid flop, upper ID bits, symbol within the
+       section's symbols). For a range-list section the range at the
+       layer's current range index is read from the range-list table.
+   * - 4
+     - mask expansion
+     - The layer's expansion state gives the PRB's address, and the drop
+       checks are made.
+   * - 5
+     - address register
+     - The address, the repetition flag and the end-of-symbol and marker
+       flags are registered. Decompression runs on the data path.
+   * - 6
+     - feed register
+     - The beat is sent to its partition if the layer has a credit, else
+       the pipeline stalls.
+
+The feed is one broadcast bus of 384 data bits with the symbol, the address,
+the repetition, end-of-symbol and marker flags, and one valid a partition,
+so only one bus crosses the top. Each partition has an input buffer of six
+entries and returns a credit for each entry that leaves it. The top keeps a
+credit counter for each layer, starting at zero after reset, and each
+partition returns six credits after its own reset ends. When the beat in
+the feed register belongs to a layer without credit, the whole pipeline
+stalls, and the other layers' beats wait behind it.
+
+C-plane writer
+--------------
+
+The C-plane writer takes one packet at a time through its own two-entry
+skid buffer (``cp_tready``). It checks the packet and writes the descriptor
+into the section table of the slot's parity, and the ranges of a range-list
+section into that parity's half of the range-list table. U-plane reads have
+priority on the range-list table, and the writer waits for a free cycle.
+
+A table is opened when a header carries a slot number different from the one
+that its parity's table holds, or when the table has not been opened since
+reset. Opening clears the parity's 256 valid flops, resets its range
+allocator and records the slot number. The writer first waits while the
+table is busy, that is opened and not yet passed by the end of symbol 13 of
+that parity on all four layers, and ``cp_tready`` stays low while it waits.
+A layer passes a symbol when the beat that carries its end of symbol, or
+its marker, enters the feed register. The busy flags can be read in the
+STATUS register.
+
+Mask expansion
+==============
+
+The k-th PRB of a section goes to the k-th entry of the section's
+allocation list:
+
+* Extension 0: PRBs start to start + count - 1.
+* Extension 1: for each set bit b of the RBG mask in ascending order, PRBs
+  start + b·S to start + b·S + S - 1, where S is 1, 2, 4, 8 or 16 for size
+  codes 0 to 4.
+* Extension 2: the PRBs of each range in order.
+
+Each layer keeps its own expansion state (section, index k, current RBG bit
+or range, offset within it), so that packets of different layers can
+interleave. A beat whose index is the layer's last index plus one in the
+same section takes one step of the state. An RBG step that leaves the
+current group finds the next set bit with a 28-bit search in one cycle, and
+a range step reads the next range, which stage 3 prefetches. A beat with
+index 0 starts the section afresh.
+
+A beat whose index does not follow its layer's state, such as the first
+beat after a packet of the same section was lost, is re-derived from the
+section start. The pipeline stalls while the state is rebuilt, for a time
+that grows with the number of RBG groups or ranges before the beat's own,
+and the result is the same as in order. Re-derivation is outside the
+latency bound.
+
+The repetition flag of the descriptor goes with each PRB of the section.
+The copy of a repeated PRB is the same PRB in the next symbol (symbol 13
+repeats into symbol 0 of the next slot).
+
+Drops
+=====
+
+A U-plane beat whose symbol number is above 13 is dropped and counted in
+UP_NODESC, whether it is a marker or a PRB, and nothing of it is
+forwarded. Any other marker beat is forwarded by its layer field with no
+lookup. A PRB beat is dropped, and counted once, for the first of these
+reasons that applies:
+
+1. Its symbol is the layer's copy symbol, that is the symbol after one in
+   which at least one PRB was sent to the partition with the repetition
+   flag (counter UP_COPY).
+2. No valid descriptor, upper section ID bits that differ from the row's,
+   or a symbol outside the section's symbols (UP_NODESC).
+3. An index k at or beyond the section's allocation (UP_RANGE).
+4. An address at or above ``N`` (UP_ADDR).
+
+A dropped PRB beat that carries the end of its symbol is sent to its
+partition as a marker for that symbol, so the symbol still finishes and is
+read out with zeros where PRBs are missing.
+
+A C-plane packet is dropped and counted in CP_BAD when it is malformed: a
+wrong beat count, extension type 3, an RBG size code above 4, a PRB count
+of zero (an empty RBG mask or a range count of zero included), a symbol
+range beyond 13, a compression header other than 9-bit BFP, or a range
+list that does not fit in the parity's remaining rows. A descriptor whose
+row is already valid in the same slot is dropped and counted in CP_DUP, and
+the first descriptor stays.
+
+Every drop updates its counter and nothing else, so a drop never writes a
+bank, a table row or a range.
+
+Repetition
+==========
+
+A repeated symbol is stored once and read twice. A PRB that arrives with
+the repetition flag is written into its own symbol's buffer and also sets
+its bit in that buffer's repeat bitmap and the buffer's has-copy flag. The
+next symbol of the layer (its number plus one, 13 wrapping to 0) is then
+the copy symbol. The top drops any PRB of the copy symbol, so the copy
+symbol reaches the partition as its end-of-symbol marker alone. The copy
+symbol takes no buffer. Its marker finishes it as the second pass of its
+source buffer, which is read again with the repeat bitmap, PRBs without a
+repeat bit reading as zeros. The readout therefore carries two symbols for
+each source symbol of a repeated layer, and the ingress never waits for a
+readout to make room for a copy.
+
+Partition storage
+=================
+
+Bank mapping
+------------
+
+Each partition has two buffers of one symbol. Quad q = 3p + k of PRB p in
+buffer b is stored in bank (q + 4b) mod 8 at row 128b + floor(q/8). A
+symbol uses rows 0 to 102 of buffer 0 or 128 to 230 of buffer 1, so the two
+buffers never share a row. The three quads of a PRB go to three adjacent
+banks. The readout walks q in order and so visits each bank once in eight
+cycles.
+
+Buffers
+-------
+
+A buffer has a write side, holding the symbol that is filling it, and a read
+side, holding a finished symbol that waits for readout or is being read.
+Both sides can be occupied at once, since a new symbol fills a buffer
+behind the readout of the old one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Read side
+     - Meaning
+   * - empty
+     - no symbol to read
+   * - finished
+     - the symbol's end has passed the input buffer head and all its writes
+       have left the queues, and its readout has not started
+   * - pass 1
+     - the symbol is being read
+   * - waiting for copy
+     - pass 1 has ended, the buffer's has-copy flag is set, and the copy
+       symbol's marker has not yet passed the head
+   * - pass 2
+     - the copy symbol is being read from the same buffer
+
+A new symbol that is not a copy symbol takes the next buffer in alternation,
+starting with buffer 0 after reset. For a layer without repetition that
+starts at symbol 0, the buffer is the symbol's parity. When the symbol
+finishes, it moves from the write side to the read side, which the rule for
+the end of a symbol has kept empty for it. A buffer's last pass is pass 2
+when its has-copy flag is set and pass 1 otherwise. The read side becomes
+empty when its last pass ends.
+
+Hand-over rule
+--------------
+
+The check is made at the input buffer head, before any bitmap bit is set and
+before any quad enters the queues.
+
+* A PRB for buffer b may leave the head only when b's read side is empty or
+  its last pass has read past that PRB (its three quads read or sent as
+  zeros). A finished symbol whose readout has not started, and a buffer
+  waiting for its copy, hold every PRB.
+* A beat that carries the end of a symbol, whether a marker or a PRB, may
+  leave only when the read side of its buffer is empty. One buffer
+  therefore never holds two finished symbols.
+* The copy symbol's marker is exempt from the second rule. It leaves at
+  once and allows pass 2 to start after pass 1.
+* The head also waits until every bank that it writes has room in its queue.
+
+A queued write therefore never waits for the readout, and the full-queue
+priority rule below always makes progress. A PRB that the last pass has
+read past may leave the head from the next cycle on.
+
+Bitmaps
+-------
+
+Each buffer has a written bitmap and a repeat bitmap of 273 bits. When a PRB
+leaves the head, it sets its bit in the written bitmap of its buffer, and
+its bit in the repeat bitmap if it carries the repetition flag. A bit is
+cleared when the PRB's last quad is read in the buffer's last pass. Because
+a new symbol's PRB passes the head only after that clear, each bit belongs
+to the old symbol until the readout has passed it and to the new symbol
+after, and one bitmap serves both sides.
+
+Write queues and read priority
+------------------------------
+
+Each bank has a write queue of ``WQ_DEPTH`` entries (parameter, default 2,
+accepted 1 to 3), each entry holding a quad and its row. Entries leave in
+order, so of two writes to one word the later stays. A read has priority
+over the head of the queue of its bank unless that queue is full, in which
+case the write goes first and the read waits one cycle. A read and a write
+never meet on a word whose data either needs, because a symbol is read only
+after its writes have left the queues and a new symbol's write waits at the
+head until the readout has passed the word.
+
+Each SRAM input is driven through a two-input multiplexer whose select is a
+register set one cycle ahead, from either the readout address register or
+the head of that bank's queue. There is no separate bank input register.
+
+Readout
+-------
+
+The readout serves finished symbols in the order in which they finished,
+which is their order on the layer. It walks q = 0 to 3N - 1. A quad whose
+PRB bit is clear (in pass 2, whose written or repeat bit is clear) is sent
+as zeros with no bank access. The bank read reaches the readout register in
+one cycle, through the SRAM's clock-to-output, the 8:1 bank multiplexer and
+the zero-fill gate. The readout register feeds the partition's output skid
+buffer, and a read is issued only when the quad has room to go. The last
+quad carries the last flag and every quad carries the symbol number.
+
+Every valid/ready boundary, at the top's ports and between the levels, has
+a two-entry skid buffer on its receiving side whose ready is a flop output,
+and the sending side uses that ready within the same cycle. Each readout
+passes the partition's output skid buffer, a skid buffer in the top next to
+the partition and one next to the east pins, so no quad is lost when the
+iFFT drops ready for one cycle or for many.
+
+The hand-over, end-of-symbol and bitmap rules are model-checked in Murphi
+(``make model``) at two banks, queues of one and two, symbols of two PRBs,
+three symbol numbers in flight, one repetition and a readout that can stall.
+
+Latency
+=======
+
+The latency from an accepted U-plane beat to the SRAM write edge is at most
+12 cycles without conflicts. By design it is 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register or event
+   * - 1
+     - port register (beat accepted)
+   * - 2
+     - section lookup issued
+   * - 3
+     - descriptor register
+   * - 4
+     - mask expansion
+   * - 5
+     - address register
+   * - 6
+     - feed register
+   * - 7
+     - partition input register
+   * - 8
+     - input buffer entry
+   * - 9
+     - write queue head
+   * - 10
+     - SRAM write edge
+
+A conflict is a stall for credits, a held head, a full queue or a
+re-derivation, and each adds its own cycles. Removing the bank input
+registers saved one cycle here and leaves two cycles of margin.
+
+MBIST and TAP
+=============
+
+Each partition has a March C- engine (``sbr_mbist_engine``, eight memories)
+over its eight banks in parallel. The top has one engine for its two
+section tables and the range-list table, which compares the range-list
+table on its 64 bits. Each engine runs the ten operations of March C- over
+256 addresses with a solid and then a checkerboard background, and reports
+done and a fail flag for each macro.
+
+The MBIST controller at the top synchronizes the two bits of the TAP's
+MBIST control register into ``clk``. BIST select drives ``bist_mode`` of
+the partitions, the ingress and the top's wrappers. A start is the rising
+edge of the synchronized start bit, taken two cycles late so that a select
+written in the same update has reached the core, and ignored while select
+is 0. It starts all five engines in the same cycle (the top's own engine one cycle after the
+controller's pulse, to match the partitions' input register). Done is set
+when all five engines are done. With BIST select high, ``cp_tready`` and
+``up_tready`` are low, the feed stops and the readout issues no read, while
+quads already past the bank read are delivered as usual. Memory contents
+are lost, so the core must be reset before traffic after BIST.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
+instructions IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. Its codes and
+data registers are given in the interface description. It has no
+boundary-scan register, since the block has no pads.
+
+Scan
+====
+
+Every register except the reset synchronizers' and the TAP's is a scan flop.
+The TAP controller, its instruction register and its data registers run on
+``tck``, which the scan modes stop, so they stay off the chains. Their count
+and the faults they leave untested are given in the scan report.
+
+There are 32 chains at the top, the number of the package's tester
+channels. Chain c starts at ``scan_in[c]``, passes a top segment of about a
+thirty-second of the top's scan flops, then a lockup latch, then segment
+c mod 8 of partition c / 8 (integer division), and ends at ``scan_out[c]``.
+Each partition has eight segments of equal length, within one flop, with
+ports ``scan_in[7:0]`` and ``scan_out[7:0]`` on its south edge. Segments
+are ordered by placement after the first global placement, and the
+partition's ``scan_out`` is tied low in the RTL until then.
+
+A lockup latch (``DLLx1``, transparent while its clock is low) is clocked by
+the launching segment's clock. It stands between every top segment and its
+partition segment, and wherever a chain passes between the ``clk`` and
+``ctl_clk`` trees. It holds the shifted bit through the next rising edge,
+which gives hold margin of half a shift period across trees at both
+corners. No chain ends on the first stage of a synchronizer.
+
+Chains are balanced to within 5% and none exceeds 1,200 flops. Since the
+partition segments are equal, the balance is set by the top segments. The
+lengths at each ``WQ_DEPTH`` are derived in the section Sizes and margins,
+and the flop count is checked against the limit at every synthesis.
+
+Clock gating
+============
+
+Integrated clock gates (``ICG`` cells) are inferred by synthesis from
+register enables on the write queue entries, the input buffer entries, the
+bitmaps, the wide pipeline registers of the top, the readout registers and
+the skid buffer data. Wide registers are written with an enable and no
+reset on their data, so that the gate, not a feedback multiplexer, holds
+them. Each gate's test enable is ``scan_en``, so every flop shifts in
+``scan_shift`` and follows its functional enable in ``scan_capture``. The
+gates are part of the clock trees and are placed next to the registers
+they drive.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is 150 um wide and 195 um tall (1.3:1, long side north to
+south) at 52% utilization. Its eight banks stand upright (16.72 by 84 um)
+in four columns of two. The west and east columns face inward, and the two
+middle columns stand back to back facing outward, so two logic channels of
+about 40 um each see the pin edges of four banks. The write queues and the
+SRAM input multiplexers of those four banks sit in their channel.
+
+The input register and input buffer sit in a band along the north edge
+under the feed pins. The read multiplexer, readout register, output skid
+buffer, BIST engine and credit logic sit in a band along the south edge.
+The banks take 168 um of the height and the two bands share the remaining
+27 um.
+
+Feed pins are on the north edge. Readout, BIST, configuration, clock,
+reset and scan pins are on the south edge. Signal pins are on M5. The
+partition routes on M2 to M6, with its power grid on M1, M2, M5 and M6 and
+its power pins on M6, and leaves M7 free for the top.
+
+Top
+---
+
+The top is about 745 um wide and 298 um tall (2.5:1). The partitions sit in
+a row in the middle band, ``u_layer0`` in the west, with 12 um channels
+between them. A west region of about 85 um holds the ingress pipeline, the
+C-plane writer and the three tables, whose pins face the ingress logic. A
+12 um channel separates it from ``u_layer0``. A 12 um column along the east
+edge holds the last readout skid buffers beside the ``ifft`` pins, which
+take the southern part of that edge next to the south strip.
+
+A north strip of about 50 um carries the feed bus east along the row and
+holds the first pass-through stage under the ``ul_in_`` pins. A south strip
+of about 50 um collects the four readouts eastward to the ``ifft`` pins and
+holds the second pass-through stage over the ``ul_out_`` pins, the
+AXI4-Lite slave, the TAP, the BIST controller and the test ports. The skid
+buffers next to each partition stand in the south strip under its south
+edge. The pass-through crosses over one partition on M7, which the partitions leave
+free, between its two stages.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - top
+     - west
+     - ``cp_``, ``up_``
+     - 355
+     - M4, M6
+   * - top
+     - east
+     - ``ifft0_`` to ``ifft3_``
+     - 540
+     - M4, M6
+   * - top
+     - north
+     - ``ul_in_``
+     - 513
+     - M5, M7
+   * - top
+     - south
+     - ``ul_out_``, ``s_axil_``, ``tap_``, clocks, resets, test and scan
+     - 694
+     - M5, M7
+   * - partition
+     - north
+     - ``prb_``
+     - 402
+     - M5
+   * - partition
+     - south
+     - ``ifft_``, ``bist_``, ``cfg_``, clock, reset, test and scan
+     - 175
+     - M5
+
+The top routes on M2 to M7. M8 and M9 carry only power, fed from bumps on a
+50 um pitch for each rail.
+
+Power and IR drop
+=================
+
+Peak draw is the repetition burst with every bank and readout port active,
+with each of the 35 macros counted at 3 mW. The workload run's power window
+is that burst. The static drop limit is 3% per rail at 1.25 times peak
+power, shared between the levels as 2.0% for the top (bumps to partition
+pins) and 0.4% for the partition (its pins to its cells), at peak. The
+derivation is in the section Sizes and margins.
+
+Each bump is given to sign-off as its own pad, with source points along the
+M9 strap under it, and full-width M8 and M9 straps run under every bump.
+The top's M8 and M9 straps reach the partitions' M6 power pins through via
+stacks over M7.
+
+Throughput
+==========
+
+The workload run offers U-plane PRBs at 0.84 per cycle, with a quarter of
+the PRBs skipped and two-fold repetition on one layer, and an iFFT that is
+always ready. It prints ``FIGURE readout_rate_min``, the lowest over the
+four ports of quads per cycle from a port's first to its last quad of the
+run, which must be at least 0.9. The run also has a burst phase, in which
+the source holds ``up_tvalid`` high from a backlog, and prints
+``FIGURE ingress_rate_peak``, the PRBs accepted per cycle over that burst,
+which must be at least 0.84. At an offered rate of exactly 0.84 the figure
+could show no margin, which is why the burst saturates the port.
+
+The stall of the shared ingress depends on the order in which the MAC sends
+the layers' packets. The workload is therefore run with the PRBs of the
+four layers interleaved, with 50-PRB packets in turn and with each layer's
+symbol sent whole, and with a skip pattern that leaves out PRBs 0 to 67 of
+the repeated layer with its 50-PRB packets in turn.
+
+Sizes and margins
+=================
+
+Outline areas
+-------------
+
+Cell area is estimated at 0.16 um² a cell, a mix of scan flops (0.36 um²)
+and small gates.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - 25,000 cells at 0.16 um²
+     - 4,000 um²
+   * - 8 banks of 16.72 x 84 um
+     - 11,236 um²
+   * - total at 52% utilization
+     - 15,236 / 0.52 = 29,300 um²
+   * - outline 150 x 195 um (1.30:1)
+     - 29,250 um²
+
+The width holds four bank columns and two channels: 4 x 16.72 + 2 x 40 =
+147 um of 150. The height holds two banks and the two bands: 2 x 84 + 27 =
+195 um.
+
+The top's width is 85 um of west region, a 12 um channel, four partitions
+of 150 um with three 12 um channels between them, and a 12 um east column:
+85 + 12 + 600 + 36 + 12 = 745 um. Its height is the 195 um partitions with
+the two 50 um strips, 295 um, plus the core margin, about 298 um (2.50:1).
+The outline is set by the partitions and the strips rather than by the top's
+own cells: 16,000 cells at 0.16 um² (2,560 um²) and three tables (3,511 um²)
+fill about 6% of the 105,000 um² outside the partitions.
+
+Routing capacity
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Tracks
+     - Use
+   * - partition north edge, M5 at 0.048 um
+     - 3,125
+     - 402 pins, 13%
+   * - top east edge, southern 110 um, M4 and M6
+     - 4,010
+     - 540 pins, 13%
+   * - north strip, M4 and M6 (50 um)
+     - 1,822
+     - feed of 400 bits with four valid and four credit wires, 22%
+   * - south strip, M4 and M6 (50 um)
+     - 1,822
+     - four readouts of 135 wires, 30%
+   * - M7 over one partition (150 um at 0.064 um)
+     - 2,343
+     - pass-through, 513 wires, 22%
+
+Scan chain lengths
+------------------
+
+The flop estimate of a partition at ``WQ_DEPTH`` 2 is 6,200 from the plan,
+after the bank input registers (1,024 flops) were removed, plus 546 for the
+repeat bitmaps that storing a repeated symbol once adds, about 6,750. One
+queue entry a bank holds 128 data bits, an 8-bit row and a valid bit, so
+each entry a bank adds 8 x 137 = 1,096 flops to a partition. The top has
+about 6,000. Because the partition segments are equal and each chain has
+one, a chain holds (4 x partition + top) / 32 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WQ_DEPTH``
+     - Partition flops
+     - Chain length
+     - Margin to 1,200
+   * - 1
+     - 5,650
+     - (22,600 + 6,000) / 32 = 894
+     - 306
+   * - 2
+     - 6,750
+     - (27,000 + 6,000) / 32 = 1,031
+     - 169
+   * - 3
+     - 7,850
+     - (31,400 + 6,000) / 32 = 1,169
+     - 31
+
+At ``WQ_DEPTH`` 3 the margin is under 3%, and a growth of about 250 flops
+in each partition, or 1,000 in the top, would break the limit. The flop
+count of every synthesis is checked against it. The 5% balance allows about
+50 flops of spread at 1,031, and equal partition segments leave the spread
+to the top segments.
+
+BIST cycles
+-----------
+
+March C- has ten operations an address (w0; r0, w1; r1, w0; r0, w1; r1, w0;
+r0). Two backgrounds over 256 addresses take 2 x 10 x 256 = 5,120 cycles,
+the same in every engine since they run in parallel. The start synchronizer,
+the partitions' input and output registers, the engine's read pipeline and
+the done flag add about ten cycles, so BIST ends about 5,130 core cycles
+after the start, a quarter of the 20,000 limit. Reading the status through
+the TAP takes ``tck`` time outside this count.
+
+IR shares
+---------
+
+Drop is linear in current, so 3% at 1.25 times peak is 3 / 1.25 = 2.4% at
+peak, 15.1 mV of the 0.63 V rail at the slow corner. It is shared as 2.0%
+(12.6 mV) for the top and 0.4% (2.5 mV) for the partition, which add up to
+2.4% because their drops add. The eight banks alone draw 24 mW over
+0.029 mm², 0.82 W/mm², and logic brings a partition to about 1.2 W/mm². The
+top carries that current from the bumps to the partitions' pins, and an
+estimate with one source point a bump gives about 1.9%, while the
+partition's own drop is about 0.15%. The larger share therefore goes to the
+top, and the source points along the straps give it margin.
+
+Boundary budgets
+----------------
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay of the tree does not consume them. Every port register must
+sit within 30 ps of that mean. The top's tree is balanced against the
+partitions' insertion delay as their timing views give it, and flat timing
+across both levels checks the boundary paths with the real latencies.
+
+Every partition port is registered inside the partition, so each path
+between the levels runs from flop to flop, except the ready of a skid
+buffer, which the sender uses directly. The partition's budgets give the
+top 55% of the period on each boundary path: 0.55 x 941 = 518 ps of input
+and output delay at the partition's ports. The partition keeps
+941 - 518 - 28 = 395 ps after setup uncertainty for its side of the path.
+
+.. list-table:: Top port budgets (``func`` and ``mbist``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside
+     - Left inside
+   * - ``cp_``, ``up_``
+     - ``clk``
+     - 420 ps
+     - 941 - 420 - 28 = 493 ps
+   * - ``ifft0_`` to ``ifft3_``
+     - ``clk``
+     - 380 ps
+     - 941 - 380 - 28 = 533 ps
+   * - ``ul_in_``, ``ul_out_``
+     - ``clk``
+     - 470 ps each way
+     - 941 - 470 - 28 = 443 ps
+   * - ``s_axil_``
+     - ``ctl_clk``
+     - 750 ps
+     - 1882 - 750 - 28 = 1104 ps
+   * - ``tap_``
+     - ``tck``
+     - 8 ns
+     - 12 ns for inputs, 2 ns from the falling edge for ``tap_tdo``
+
+Between its two stages the pass-through has a full period, 913 ps after
+uncertainty, to cross the partition row on M7.
+
+One-cycle read
+--------------
+
+The bank read must reach the readout register in one cycle, so this path
+cannot be pipelined. The estimate, resting on the macro's typical view, is
+about 500 of 941 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Estimate
+   * - SRAM clock to output, 218 ps derated by 10%
+     - 240 ps
+   * - wire from the upper bank row to the south band (about 170 um),
+       buffered
+     - 120 ps
+   * - 8:1 bank multiplexer
+     - 60 ps
+   * - zero-fill gate
+     - 15 ps
+   * - readout register setup
+     - 25 ps
+   * - setup uncertainty
+     - 28 ps
+   * - total
+     - 488 ps, about 500
+
+The remaining 440 ps cover the 5% derates, the clock skew between the macro
+pins and the register, and the error of the estimate.
+
+Credit loop and latency
+-----------------------
+
+A credit returns five cycles after the beat that used it leaves the feed
+register: the partition's input register, the input buffer, the credit
+flop, the top's counter and the feed register. Six entries cover the loop
+at one PRB a cycle into one partition, with one to spare.
+
+Reset release can differ by one cycle between the top and a partition. The
+credit pulse is a registered output, so it reaches the top's counter one
+edge after the partition's first edge out of reset, when the top is out of
+reset too, and no credit is lost.
+
+The ingress-to-write latency is 10 cycles against the 12 allowed.
+
+Ingress and readout rates
+-------------------------
+
+Two 100GbE ports carry 200 Gb/s. A PRB takes 28 bytes (27 of mantissas and
+one of exponent), 224 bits, so the ports deliver at most
+200 / 224 = 0.893 G PRBs a second, 0.840 a cycle at 1.0625 GHz. Headers only
+lower this.
+
+In a symbol period the three plain layers each send 0.75 x 273 = 204.75
+PRBs and the repeated layer half that, 102.4, for a total of 716.6. At 0.84
+a cycle this takes 853 cycles, so each readout port must carry 819 quads in
+853 cycles, 0.96 quad a cycle. The repeated layer's port carries two
+symbols, 1,638 quads, in two periods of 1,706 cycles, also 0.96. A port
+reads at most one quad a cycle, which leaves 4% in steady state against the
+limit of 0.9.
+
+Status
+======
+
+The cell count of each level, the chosen ``WQ_DEPTH`` and the commit of the
+RTL freeze are given in the README with the measured results.
