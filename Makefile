@@ -1,0 +1,208 @@
+# a step of a level writes into build/LEVEL/ and runs again only when the
+# content of its inputs changes: its stamp file holds the hashes of its inputs
+# and settings, and is rewritten only when one of them differs
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+LEVEL ?= sbr_layer
+LEVELS := sbr_layer
+
+include tools/tools.mk
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+CORNERS := SS TT FF
+FLAVORS := RVT LVT
+CELL_GROUPS := AO INVBUF OA SIMPLE SEQ
+flavor_tag = $(patsubst %VT,%,$(1))
+cell_libs = $(foreach flavor,$(FLAVORS),$(foreach group,$(CELL_GROUPS),$(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_$(1)_nldm_*))))
+macro_libs = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
+macro_lefs = $(foreach macro,$(1),$(LEF_DIR)/$(macro).lef)
+CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach flavor,$(FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(call flavor_tag,$(flavor))_1x_220121a.lef)
+OPENROAD ?= openroad
+
+# cells barred everywhere: the kit's narrowest cells, which crowd the pins,
+# and the flops that have no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+# synthesis also leaves out the scan flops, which the floorplan swaps in, and
+# every clock gate but one
+SYNTH_DONT_USE := $(DONT_USE) SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+CLOCK_GATE := ICGx1_ASAP7_75t_R
+SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+
+# $(call stamp,FILE,INPUTS,SETTINGS)
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(strip $(3))'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "inputs changed: $$@"; fi
+endef
+
+# $(call layout_env,LEVEL,CORNER,MACROS,SDC,MODE)
+layout_env = LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(BUILD)/$(1) \
+  LEF_FILES="$(CELL_LEFS) $(call macro_lefs,$(3))" \
+  LIB_FILES="$(call cell_libs,$(2)) $(call macro_libs,$(3))" \
+  DONT_USE="$(DONT_USE)" SDC=$(4) SIGNOFF_MODE=$(5)
+
+# $(call run_logged,LOG,COMMAND)
+run_logged = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, log in $(1)"; exit 1; }; }
+
+FLOW_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/pins.tcl
+
+# partition sbr_layer
+
+LAYER := $(BUILD)/sbr_layer
+LAYER_RTL := rtl/sbr_pkg.sv $(sort $(wildcard rtl/sbr_layer*.sv)) rtl/sbr_sram_256x128.sv \
+  rtl/sbr_reset_sync.sv rtl/sbr_sync.sv rtl/sbr_skid.sv rtl/sbr_mbist_engine.sv
+LAYER_MACROS := fakeram_256x128
+LAYER_MODELS := $(foreach macro,$(LAYER_MACROS),sim/$(macro).sv)
+LAYER_SDC := constraints/sbr_layer.sdc
+LAYER_CONFIG := flow/sbr_layer/config.tcl
+LAYER_MODES := func scan_shift scan_capture mbist
+LAYER_SETTINGS := $(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)
+layer_env = $(call layout_env,sbr_layer,$(1),$(LAYER_MACROS),$(LAYER_SDC),$(2))
+layer_step = $(call run_logged,$(LAYER)/logs/$(1).log,$(2))
+
+.PHONY: lint-sbr_layer
+lint-sbr_layer:
+	@$(call run_logged,$(LAYER)/logs/lint.log,$(call SYNTHESIS_LINT,sbr_layer,$(LAYER_RTL),$(LAYER_MODELS)))
+	@echo "lint sbr_layer: clean"
+
+# synthesis, after a lint of the RTL
+$(eval $(call stamp,$(LAYER)/synth.stamp,$(LAYER_RTL) $(LAYER_MODELS) tools/synth.tcl $(LAYER_SDC) $(SIGNOFF_SDC_HELPER) $(call cell_libs,SS) $(call macro_libs,$(LAYER_MACROS)),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(CLOCK_GATE) $(THREADS)))
+$(LAYER)/synth.v: $(LAYER)/synth.stamp
+	@echo "synthesis of sbr_layer"
+	@$(call layer_step,lint,$(call SYNTHESIS_LINT,sbr_layer,$(LAYER_RTL),$(LAYER_MODELS)))
+	@rm -rf $(LAYER)/synth && mkdir -p $(LAYER)/synth
+	@$(call layer_step,synth,SYNTH_DIR=$(LAYER)/synth THREADS=$(THREADS) SYNTH_TOP=sbr_layer \
+	  SYNTH_SOURCES="$(LAYER_RTL)" SYNTH_LIBS="$(call cell_libs,SS)" SYNTH_MACRO_LIBS="$(call macro_libs,$(LAYER_MACROS))" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) \
+	  SYNTH_SDC=$(LAYER_SDC) SYNTH_SDC_DIR=$(dir $(SIGNOFF_SDC_HELPER)) SIGNOFF_MODE=flow $(SYNTHESIS))
+	@cp $(LAYER)/synth/synth.v $@
+	@grep -h "^cells\|^registers\|^area" $(LAYER)/synth/synth_results.txt | paste -sd' ' | sed 's/^/synthesis: /'
+
+# floorplan, with the scan flops swapped in
+$(eval $(call stamp,$(LAYER)/floorplan.stamp,$(LAYER)/synth.v flow/sbr_layer/floorplan.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC),$(LAYER_SETTINGS)))
+$(LAYER)/floorplan.odb: $(LAYER)/floorplan.stamp
+	@echo "floorplan of sbr_layer"
+	@$(call layer_step,floorplan,$(call layer_env,SS,flow) NETLIST=$(LAYER)/synth.v $(LAYOUT) flow/sbr_layer/floorplan.tcl)
+	@grep -h "^floorplan:\|^scan:" $(LAYER)/logs/floorplan.log
+
+# power grid
+$(eval $(call stamp,$(LAYER)/pdn.stamp,$(LAYER)/floorplan.odb flow/sbr_layer/pdn.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC),$(LAYER_SETTINGS)))
+$(LAYER)/pdn.odb: $(LAYER)/pdn.stamp
+	@echo "power grid of sbr_layer"
+	@$(call layer_step,pdn,$(call layer_env,SS,flow) $(LAYOUT) flow/sbr_layer/pdn.tcl)
+
+# global placement, with the scan chains stitched
+$(eval $(call stamp,$(LAYER)/place_global.stamp,$(LAYER)/pdn.odb flow/sbr_layer/place_global.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC),$(LAYER_SETTINGS)))
+$(LAYER)/place_global.odb: $(LAYER)/place_global.stamp
+	@echo "global placement of sbr_layer"
+	@$(call layer_step,place_global,$(call layer_env,SS,flow) $(LAYOUT) flow/sbr_layer/place_global.tcl)
+	@grep -h "^scan:" $(LAYER)/logs/place_global.log
+
+# repair and detailed placement
+$(eval $(call stamp,$(LAYER)/place.stamp,$(LAYER)/place_global.odb flow/sbr_layer/place.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC),$(LAYER_SETTINGS)))
+$(LAYER)/place.odb: $(LAYER)/place.stamp
+	@echo "detailed placement of sbr_layer"
+	@$(call layer_step,place,$(call layer_env,SS,flow) $(LAYOUT) flow/sbr_layer/place.tcl)
+
+# every layout step writes its DEF beside its database
+$(LAYER)/place.def: $(LAYER)/place.odb ;
+
+# timing, design rules and area at SS in every mode, and routing demand
+$(eval $(call stamp,$(LAYER)/reports.stamp,$(LAYER)/place.odb flow/common/report.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC),$(LAYER_SETTINGS)))
+$(LAYER)/reports/place.done: $(LAYER)/reports.stamp
+	@$(foreach mode,$(LAYER_MODES),$(call layer_step,report_$(mode),$(call layer_env,SS,$(mode)) \
+	  REPORT_STAGE=place REPORT_MACROS="$(LAYER_MACROS)" $(LAYOUT) flow/common/report.tcl) && ) true
+	@for mode in $(LAYER_MODES); do grep -h "^summary" $(LAYER)/reports/place_$$mode.rpt; done
+	@grep -h "GRT-9038\] Overflow:\|GRT-9011" $(LAYER)/logs/report_func.log | tail -2
+	@touch $@
+
+# layout picture
+$(eval $(call stamp,$(LAYER)/picture.stamp,$(LAYER)/place.def flow/common/picture.tcl,$(FLAVORS)))
+$(LAYER)/place.png: $(LAYER)/picture.stamp
+	@$(call layer_step,picture,QT_QPA_PLATFORM=offscreen LEF_FILES="$(CELL_LEFS) $(call macro_lefs,$(LAYER_MACROS))" \
+	  PICTURE_DEF=$(LAYER)/place.def PICTURE=$@ $(OPENROAD) -no_init -exit flow/common/picture.tcl)
+	@echo "picture: $@"
+
+# abstract and timing views for the top, one session a corner
+$(eval $(call stamp,$(LAYER)/views.stamp,$(LAYER)/place.odb flow/common/views.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC),$(LAYER_SETTINGS) $(CORNERS)))
+$(LAYER)/views/sbr_layer.lef: $(LAYER)/views.stamp
+	@rm -rf $(LAYER)/views && mkdir -p $(LAYER)/views
+	@$(foreach corner,$(CORNERS),$(call layer_step,views_$(corner),$(call layer_env,$(corner),func) \
+	  VIEW_STAGE=place VIEW_CORNER=$(corner) VIEW_TOP=sbr_layer $(LAYOUT) flow/common/views.tcl) && ) true
+	@ls $(LAYER)/views
+
+# floorplan and scan targets of the placed design
+$(eval $(call stamp,$(LAYER)/check_floorplan.stamp,$(LAYER)/place.def scripts/check_floorplan.py $(LAYER_CONFIG),$(FLAVORS)))
+$(LAYER)/check_floorplan.pass: $(LAYER)/check_floorplan.stamp
+	@python3 scripts/check_floorplan.py --def $(LAYER)/place.def --config $(LAYER_CONFIG) \
+	  --lef $(CELL_LEFS) $(call macro_lefs,$(LAYER_MACROS)) --report $(LAYER)/reports/check_floorplan.txt
+	@touch $@
+
+# ci: constraints, macros and supplies of the globally placed partition
+$(eval $(call stamp,$(LAYER)/ci_checks.stamp,$(LAYER)/place_global.odb flow/common/ci_checks.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC),$(LAYER_SETTINGS)))
+$(LAYER)/ci_checks.pass: $(LAYER)/ci_checks.stamp
+	@$(foreach mode,flow $(LAYER_MODES),$(call layer_step,ci_checks_$(mode),$(call layer_env,SS,$(mode)) \
+	  CHECK_STAGE=place_global $(LAYOUT) flow/common/ci_checks.tcl) && ) true
+	@for mode in flow $(LAYER_MODES); do grep -h "^check" $(LAYER)/logs/ci_checks_$$mode.log; done
+	@touch $@
+
+# ci: the globally placed netlist against the RTL
+$(eval $(call stamp,$(LAYER)/equivalence.stamp,$(LAYER)/place_global.odb $(LAYER)/synth.v $(LAYER_RTL) $(EQUIVALENCE_JOB) tools/equivalence/prepare.py,$(TOOL_VERSIONS)))
+$(LAYER)/equivalence.pass: $(LAYER)/equivalence.stamp
+	@echo "equivalence of the globally placed sbr_layer and its RTL"
+	@$(call EQUIVALENCE_CHECK,$(LAYER)/equivalence,sbr_layer,$(LAYER)/place_global.v,$(LAYER)/synth/hints,$(LAYER_RTL),$(call cell_libs,SS),$(call macro_libs,$(LAYER_MACROS)),scan_out,scan_en)
+	@touch $@
+
+# the top's rules: flow/sbr_top/top.mk adds sbr_top to LEVELS and makes its
+# stage files, build/sbr_top/synth.v, floorplan.odb and so on
+-include flow/sbr_top/top.mk
+
+# stages by level, as LEVEL-STAGE or as STAGE for the level that LEVEL names
+stage_output = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(subst -,_,$(2)).odb)
+STAGES := synth floorplan pdn place-global place
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(call stage_output,$(level),$(stage)))))
+
+.PHONY: lint synth floorplan pdn place-global place reports picture views check-floorplan
+lint: lint-$(LEVEL)
+synth floorplan pdn place-global place: %: $(LEVEL)-%
+reports: $(BUILD)/$(LEVEL)/reports/place.done
+picture: $(BUILD)/$(LEVEL)/place.png
+views: $(BUILD)/$(LEVEL)/views/$(LEVEL).lef
+check-floorplan: $(BUILD)/$(LEVEL)/check_floorplan.pass
+
+# the floorplan check must reject a floorplan that breaks the plan
+.PHONY: check-floorplan-fails
+check-floorplan-fails:
+	@if python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/bad_floorplan.def \
+	    --config $(LAYER_CONFIG) --lef $(CELL_LEFS) $(call macro_lefs,$(LAYER_MACROS)) \
+	    --report $(LAYER)/reports/check_floorplan_bad.txt; then \
+	  echo "check_floorplan.py passed a floorplan that breaks the plan"; exit 1; \
+	fi
+	@echo "check_floorplan.py rejected the bad floorplan, as it must"
+
+# ci
+.PHONY: ci-flow equivalence-ci
+ci-flow: $(LAYER)/ci_checks.pass
+equivalence-ci: $(LAYER)/equivalence.pass
+
+# protocol model and testbench
+.PHONY: model bench
+model:
+	scripts/run_murphi.sh
+bench:
+	scripts/run_bench.sh
+
+.PHONY: clean-sbr_layer FORCE
+clean-sbr_layer:
+	rm -rf $(LAYER)
+FORCE:

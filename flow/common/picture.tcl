@@ -1,0 +1,11 @@
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# cells and banks over a plain background; the supply straps would hide them
+set options {}
+foreach control {Nets/Power Nets/Ground} {
+  lappend options -display_option [list $control false]
+}
+save_image -width 1400 {*}$options $::env(PICTURE)
