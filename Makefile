@@ -206,3 +206,25 @@ bench:
 clean-sbr_layer:
 	rm -rf $(LAYER)
 FORCE:
+
+# continuous integration, the README's test command: the lock, the design and
+# the bench with its mutants at both levels, the partition's flow through
+# global placement with its checks and equivalence, the floorplan and scan
+# targets, and the early sign-off run on each level
+SIGNOFF_RUN := signoff run
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-lock ci-function ci-early
+ci: ci-lock ci-function ci-flow equivalence-ci check-floorplan check-floorplan-fails ci-early
+	@echo "ci: every step passed"
+
+ci-lock:
+	signoff lock
+
+ci-function:
+	$(SIGNOFF_RUN) signoff/sbr_layer.toml --only lock,design,bench --out $(CI_OUT)/sbr_layer_function
+	$(SIGNOFF_RUN) signoff/sbr_top.toml --only lock,design,bench --out $(CI_OUT)/sbr_top_function
+
+ci-early: $(LAYER)/place_global.odb $(TOP)/synth.v
+	$(SIGNOFF_RUN) signoff/sbr_layer.toml --early $(LAYER)/place_global.def --out $(CI_OUT)/sbr_layer_early
+	$(SIGNOFF_RUN) signoff/sbr_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/sbr_top_early

@@ -42,8 +42,10 @@ set upper_strap_width 1.6
 set crossing_strap_width 0.544
 set crossing_strap_pitch 10.8
 
-# placement
+# placement and repair
 set place_density 0.55
+set area_per_period 20
+set wide_late_nets 1
 
 # scan
 set scan_unswapped {u_rst_*.release_q* u_tap.* u_rst_tap.*}
