@@ -13,9 +13,10 @@ fix is in the plan but can only be shown by a later run stays open until
 that run passes.
 
 Recomputed and found to hold: the partition and top outlines, the pins per
-edge, the strip and M7 capacity, the one-cycle bank read (about 500 of
-941 ps), the latency, the BIST length (5,120 cycles), the credit loop of the
-feed and the bit counts of beats, descriptors and feeds.
+edge, the strip and M7 capacity, the one-cycle bank read (under 500 of
+941 ps), the latency, the BIST length (5,120 cycles of March C- against
+20,000), the credit loop of the feed and the bit counts of beats,
+descriptors and feeds.
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +169,9 @@ feed and the bit counts of beats, descriptors and feeds.
        multiplexer with a registered select), which saves 1,024 flops a
        partition and one cycle of latency. The repeat bitmaps of S5 take
        back 546, and flops are counted at every synthesis.
-     - flop count of the first synthesis at each ``WQ_DEPTH``, and
-       ``scan_shift``, which counts each stitched chain
+     - flop count of every synthesis at each ``WQ_DEPTH`` (the first is in
+       the specification, section Status), and ``scan_shift``, which counts
+       each stitched chain
    * - R15
      - not a fault
      - The port budgets were said to be consumed by a 300 to 380 ps
@@ -213,7 +215,7 @@ feed and the bit counts of beats, descriptors and feeds.
        symbol 1 is unread, and only one of the two is sent.
      - A beat that ends a symbol leaves the head only when its buffer's read
        side is empty, so one buffer never holds two finished symbols. The
-       copy symbol's marker is exempt.
+       copy symbol, which takes no buffer, is exempt.
      - bench run ``backpressure`` (short and empty symbols behind a slow
        readout), and ``murphi``
    * - S4

@@ -407,19 +407,25 @@ I in the low 16 bits and Q in the high 16. A quad of a PRB that was not
 written in the symbol is all zeros. Each port sends quads 0 to 3N - 1 of
 each finished symbol in order, with ``ifftN_last`` on the last and the
 symbol number on ``ifftN_user``, and sends the symbols of its layer in the
-order in which they finished. A repeated symbol is followed by its copy
-symbol, in which the PRBs without the repetition flag are zeros.
+order in which they finished. A symbol carries the symbol number of the
+beat that ended it. A repeated symbol is followed by its copy symbol, in
+which the PRBs without the repetition flag are zeros, and which carries the
+source symbol's number plus one (13 wraps to 0).
 
 Source rules
 ------------
 
 The outcomes below assume that the sources keep these rules.
 
+* Symbol numbers are 0 to 13. A PRB with a higher number is dropped as
+  having no descriptor, but a marker is not checked.
 * Every layer ends every symbol with exactly one end of symbol, on a PRB
   beat or on a marker, and a layer that sends no PRB in a symbol sends its
   marker. The copy symbol of a repeated layer is sent as its marker.
 * The beats of one layer come in symbol order, and no beat of a symbol
-  follows its end.
+  follows its end. The block delimits a layer's symbols by their ends
+  alone, so a beat after an end of symbol belongs to the next symbol
+  whatever its symbol number.
 * The C-plane packet of a section precedes its U-plane PRBs. A PRB that
   arrives first is dropped as having no descriptor.
 * After ``rst_n`` the C-plane stream starts at a packet boundary and each
@@ -475,8 +481,9 @@ Partition ports
    * - ``prb_marker``
      - in
      - 1
-     - no PRB, ends symbol ``prb_sym`` (``prb_eos`` is then 1 and
-       ``prb_rep`` 0)
+     - no PRB, ends symbol ``prb_sym`` (the top sends ``prb_eos`` 1 and
+       ``prb_rep`` 0 with it, and the partition ends the symbol whatever
+       ``prb_eos`` is)
    * - ``prb_credit``
      - out
      - 1
@@ -492,20 +499,21 @@ Partition ports
    * - ``ifft_last``
      - out
      - 1
-     - last quad of the symbol
+     - last quad of the symbol, 0 after reset
    * - ``ifft_sym``
      - out
      - 4
-     - symbol number
+     - symbol number, 0 after reset
    * - ``bist_mode``
      - in
      - 1
-     - BIST select: the banks take the BIST engine's inputs, the feed and
-       the readout stop
+     - BIST select, registered: the banks take the BIST engine's inputs and
+       the readout stops from the next cycle
    * - ``bist_start``
      - in
      - 1
-     - one-cycle pulse that starts the engine
+     - one-cycle pulse that starts the engine one cycle later, taken only
+       while the registered ``bist_mode`` is 1
    * - ``bist_done``
      - out
      - 1
@@ -518,16 +526,22 @@ Partition ports
    * - ``cfg_num_prb``
      - in
      - 9
-     - N, 1 to 273
+     - N, 1 to 273, registered without reset
 
 The feed has no ready. The top sends a beat only while it holds a credit
 for the layer, and the partition takes every beat with ``prb_valid`` high.
-After its own reset ends, a partition returns its six credits as six pulses
-on ``prb_credit``, the first no earlier than its first edge out of reset,
-and from then on one pulse for each entry that leaves its input buffer.
+It does not check ``prb_addr`` against N, nor its input buffer for
+overflow. After its own reset ends, a partition returns its six credits as
+pulses on ``prb_credit`` at its first six edges out of reset, and from then
+on one pulse for each entry that leaves its input buffer. A pulse for an
+entry that leaves during the first six cycles is added at the end of the
+run. A PRB that arrives in a copy symbol is credited and not written.
 ``ifft_ready`` comes from the ready flop of the top's skid buffer next to
 the partition, and the partition may use it in the same cycle.
-``cfg_num_prb`` is static while symbols are in flight.
+``ifft_data`` has no reset and is to be read only with ``ifft_valid``.
+``cfg_num_prb`` is static while symbols are in flight. The partition's
+BIST select for case analysis is ``bist_mode_q``, the register of
+``bist_mode``.
 
 Registers
 =========
@@ -590,10 +604,17 @@ the core domain.
      - 0
      - [15:0] U-plane PRBs dropped in a copy symbol
 
-Bits not listed read as 0 and are ignored on write. The counters saturate
-at 0xFFFF. Each counts one for each dropped beat or packet, for the reason
-that the specification, section Drops, gives. Only ``s_axil_awaddr[11:2]``
-and ``s_axil_araddr[11:2]`` are decoded.
+Bits not listed read as 0 and are ignored on write. Only
+``s_axil_awaddr[11:2]`` and ``s_axil_araddr[11:2]`` are decoded, and the
+byte offset is ignored. ``s_axil_wstrb`` is ignored except that a write
+with all strobes 0 changes nothing. STATUS shows the busy flags of the
+previous cycle.
+
+The counters saturate at 0xFFFF. Each counts one for each dropped beat or
+packet, for the reason that the specification, section Drops, gives. The
+register block registers each drop pulse once and counts it at the next
+edge. A clearing write served at that edge wins, and the drop is not
+counted.
 
 .. list-table:: Write responses
    :header-rows: 1
@@ -608,25 +629,36 @@ and ``s_axil_araddr[11:2]`` are decoded.
      - SLVERR
      - SLVERR
    * - CONFIG
-     - OKAY, no change
-     - OKAY and N written when ``wdata[8:0]`` is 1 to 273, else SLVERR and
-       no change
+     - OKAY, no change, whatever the data
+     - OKAY and N written when the whole 32-bit ``wdata`` is 1 to 273,
+       else SLVERR and no change (0x0001_0005 is refused)
    * - a counter
      - OKAY, no change
      - OKAY and the counter cleared
 
-A read of a mapped address answers OKAY with the register's value. A read
-of an unmapped address answers DECERR with data 0.
+The address is checked first, so an unmapped address answers DECERR for a
+write whatever its strobes. A read of a mapped address answers OKAY with
+the register's value. A read of an unmapped address answers DECERR with
+data 0.
 
-The slave crosses each request to the core with a request toggle and held
-address and data, and answers after the core has acted on it. A read
-accepted after a write's response returns the written value. The slave
-accepts the address and the data of a write in either order or together.
-It holds at most one read and one write, takes a new read address only
-after the previous read response has been taken, and a new write address
-only after the previous write response has been taken. Responses have no
-fixed latency, and ``s_axil_bresp`` and ``s_axil_rresp`` are held with their
-valid until the master takes them.
+The slave serves one transaction at a time. It crosses each to the core
+with a request toggle and the held address and data, and the core serves
+it at the first ``clk`` edge and returns an acknowledge toggle. While idle,
+the slave takes one read address, one write address and one write data,
+the two parts of a write in either order or together. A read starts when
+its address is taken and a write when both its parts are. A read and a
+write that can start in the same cycle are served read first, and while a
+complete write waits, ``s_axil_arready`` stays low, so a read cannot pass
+it a second time. All readies are low from the start of a transaction
+until the edge at which its response is taken, and rise again at that
+edge.
+
+With the core out of reset, ``s_axil_rvalid`` or ``s_axil_bvalid`` rises at
+the second ``ctl_clk`` edge after the edge that starts the transaction, so
+a read takes three ``ctl_clk`` cycles from its address handshake to its
+data. ``s_axil_bresp``, ``s_axil_rresp`` and ``s_axil_rdata`` are held with
+their valid until the master takes them. A read served after a write's
+response returns the written value.
 
 TAP registers
 =============
@@ -682,7 +714,7 @@ so bit 0 is the first bit on ``tap_tdo``.
      - fixed
      - 1
 
-.. list-table:: MBIST_CTRL (captures its own value, written at Update-DR)
+.. list-table:: MBIST_CTRL (written at Update-DR, captures {0, select})
    :header-rows: 1
 
    * - Bit
@@ -691,7 +723,8 @@ so bit 0 is the first bit on ``tap_tdo``.
      - BIST select: the macros take the BIST engines' inputs, ingress and
        readout stop
    * - [1]
-     - start
+     - start, a pulse one ``tck`` period long at each update with this bit 1,
+       captured as 0
 
 .. list-table:: MBIST_STATUS (read only, captured at Capture-DR)
    :header-rows: 1
@@ -715,18 +748,21 @@ so bit 0 is the first bit on ``tap_tdo``.
    * - [35]
      - done
 
-BYPASS captures 0. A fail flag is 1 for a macro that gave a wrong read, and
-the flags are valid while done is 1. Done is 1 when all five engines have
-finished, and is cleared by a new start and while BIST select is 0.
+BYPASS captures 0. A fail flag is 1 for a macro that gave a wrong read.
+The fail flags are captured only while the synchronized done is 1, and read
+as 0 otherwise. Done is 1 when all five engines have finished, and is
+cleared by a new start, by ``rst_n`` and while BIST select is 0.
 
-Both MBIST_CTRL bits are synchronized into ``clk``. A start is the rising
-edge of the start bit as seen in the core, taken only while select has
-reached the core. Writing 11 in one update, or 01 and then 11, starts one
-run, and a start that rises while select is 0 is ignored. A new run needs
-start written to 0 and then to 1 again. BIST takes about 5,130 ``clk`` cycles from the
-start. A run therefore goes: write MBIST_CTRL to 11, wait at least 5,200
-``clk`` cycles, read MBIST_STATUS and check done and the fail flags, write
-MBIST_CTRL to 00, and reset the core through ``rst_n``.
+Both MBIST_CTRL bits are synchronized into ``clk``. Every update with the
+start bit 1 starts a run if BIST select is 1 in the core two cycles after
+the start leaves its synchronizer, which a select written in the same
+update always is. Writing 11 in one update, or 01 and then 11, starts one
+run, and writing 11 again starts a new one. A start written with select 0
+is ignored. BIST takes 5,126 ``clk`` cycles from the core's start pulse,
+which follows the update by five ``clk`` edges. A run therefore goes: write
+MBIST_CTRL to 11, wait at least 5,200 ``clk`` cycles, read MBIST_STATUS and
+check done and the fail flags, write MBIST_CTRL to 00, and reset the core
+through ``rst_n``.
 
 Where requests meet
 ===================
@@ -738,9 +774,10 @@ Where requests meet
    * - Case
      - Outcome
    * - A readout read and a queued write to one bank in one cycle
-     - The read goes first unless the bank's queue is full, in which case
-       the write goes first and the read follows in the next cycle. Neither
-       needs the other's word, so only timing changes.
+     - The read goes first unless the bank's queue holds ``WQ_DEPTH``
+       entries one cycle before the read edge. Then the write goes first,
+       and the read is issued once the queue has room. Neither needs the
+       other's word, so only timing changes.
    * - Two PRBs with one address in one symbol
      - The later one is read out. Once set in a symbol, the PRB's repeat bit
        stays set, and the copy symbol returns the later data.
@@ -761,7 +798,8 @@ Where requests meet
        after the source symbol, with zeros for PRBs that were not repeated.
    * - A PRB for a copy symbol
      - Dropped and counted in UP_COPY. If it carries the end of symbol, that
-       is sent on as a marker.
+       is sent on as a marker. A PRB that reaches a partition in its copy
+       symbol is taken and credited but not written.
    * - A duplicate descriptor (row already valid in the same slot)
      - Dropped and counted in CP_DUP. The first descriptor stays.
    * - Two sections of one layer whose IDs share the low six bits, in one
@@ -771,27 +809,41 @@ Where requests meet
        same holds when only the second section's C-plane packet was lost.
    * - One section ID on two layers
      - Two rows, no interaction.
-   * - A PRB with no valid descriptor, an index beyond the allocation, or an
-       address at or above N
-     - Dropped and counted in UP_NODESC, UP_RANGE or UP_ADDR, the first
-       reason that applies. Nothing is written. An end of symbol that it
-       carries is sent on as a marker, and the symbol is read out with
-       zeros in place of the PRB.
+   * - A PRB with more than one reason to be dropped
+     - Counted once, for the first reason in the order UP_NODESC,
+       UP_RANGE, UP_ADDR, UP_COPY. Nothing is written. An end of symbol
+       that it carries is sent on as a marker, and the symbol is read out
+       with zeros in place of the PRB.
    * - A header for a new slot while that parity's table is busy
-     - ``cp_tready`` stays low until the table is free, then the table is
-       opened and the descriptor written. U-plane traffic goes on.
+     - The header waits and ``cp_tready`` falls once the skid buffer is
+       full. When the table is free, it is opened and the packet taken.
+       U-plane traffic goes on.
+   * - A malformed packet whose header carries a new slot number
+     - The table is opened all the same, and the packet is then dropped
+       and counted in CP_BAD.
+   * - The C-plane writer and a U-plane lookup on a section table
+     - The writer goes first. Its decision cycle holds every lookup and
+       its write cycle holds lookups of the same parity, so a packet costs
+       at most two bubbles. A lookup after the write cycle sees the new
+       descriptor.
    * - The C-plane writer and a U-plane read on the range-list table in one
        cycle
-     - The U-plane read goes, and the writer waits.
+     - A walk goes first, then a prefetch, then the writer. A range entry
+       that has waited 15 cycles holds the U-plane stage 2 for one cycle
+       and is written then, or when a running walk ends.
    * - A beat in the feed register for a layer without credit
      - The whole U-plane pipeline stalls, every layer included, until a
        credit returns.
    * - AXI4-Lite read and write to one register accepted in the same cycle
      - The read is served first and returns the old value.
    * - AXI4-Lite read and write accepted in different cycles
-     - Served in the order of acceptance.
+     - Served in the order in which they become complete, a write when both
+       its address and data are taken. A read taken while a write still
+       lacks one part is served first.
    * - A counter event and a clearing write in the same cycle
-     - The clear wins and the counter reads 0 after.
+     - The clear wins and the counter reads 0 after. The edge that counts
+       is the one at which the counter would take the registered drop
+       pulse.
    * - Counter events of different counters in one cycle
      - Each counter counts its own.
    * - A CONFIG write while symbols are in flight
@@ -799,20 +851,29 @@ Where requests meet
        sent since reset, or after every layer's last symbol has been read
        out. Otherwise the length of the symbols in flight is not specified.
    * - BIST select set during traffic
-     - Within eight ``clk`` cycles after the TAP's Update-DR, ``cp_tready``
-       and ``up_tready`` fall, the feed stops and the readout issues no new
-       read. Quads already in the readout skid buffers are delivered. The
-       rest of the traffic in flight and every memory's contents are lost,
-       and the core must be reset before traffic.
+     - The top's tables switch to the BIST engine at the third ``clk`` edge
+       after the TAP's Update-DR and the partitions' banks at the fourth,
+       when the readouts stop issuing and loading. ``cp_tready`` and
+       ``up_tready`` are low from the fifth edge, and the ingress is cleared
+       except for its credits. Each synchronizer can add one edge. A quad
+       already in a partition's readout register or in a readout skid
+       buffer is delivered. The rest of the traffic in flight and every
+       memory's contents are lost, and the core must be reset before
+       traffic.
    * - BIST select cleared during a run
-     - The macros return to the functional logic at once, and an engine
-       still running writes nothing into them. Done reads 0 while select is
-       0. The core must be reset before traffic.
+     - Each level's macros return to the functional logic in the cycle in
+       which its BIST select falls, and its engine is held in reset from
+       then on, so it writes nothing more. Done reads 0 while select is 0.
+       The core must be reset before traffic.
    * - MBIST_STATUS captured during a run
-     - Done reads 0 and the fail flags show the failures found so far.
-   * - ``rst_n`` while BIST select and start are set
-     - The run stops and done and the fail flags clear. When the reset
-       ends, the start is seen rising again and a new run starts.
+     - Done and the fail flags read 0.
+   * - A start written during a run
+     - The engines start again from the first address, and done and the
+       fail flags clear.
+   * - ``rst_n`` during a run
+     - The run stops and done and the fail flags clear. BIST select
+       returns in the core from the TAP after the reset, but a new run
+       needs a new start.
 
 Resets at the ports
 ===================
@@ -831,8 +892,9 @@ Resets at the ports
        ``ifftN_valid`` falls, withdrawing a quad that was offered, and the
        symbol being read is lost. ``ul_out_valid`` falls and the
        pass-through's two beats are lost. The AXI4-Lite slave lowers its
-       ready outputs and answers an accepted transaction with SLVERR (read
-       data 0). A BIST run stops. The TAP is not affected.
+       ready outputs at the next ``ctl_clk`` edge and answers an accepted
+       transaction with SLVERR (read data 0), one taken at that edge
+       included. A BIST run stops. The TAP is not affected.
    * - ``ctl_rst_n``
      - The slave is reset at the third ``ctl_clk`` edge after the pin falls
        and its outputs are low from then on. A transaction in flight is
@@ -841,8 +903,8 @@ Resets at the ports
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset at once, without ``tck``. A shift in
        progress is lost, the instruction becomes IDCODE, MBIST_CTRL becomes
-       00 and ``tap_tdo`` is 0. BIST select falls in the core two ``clk``
-       cycles later. Every other interface goes on.
+       00 and ``tap_tdo`` is 0. BIST select falls in the core at the third
+       ``clk`` edge. Every other interface goes on.
 
 .. list-table:: The first access after a reset ends
    :header-rows: 1
@@ -852,8 +914,9 @@ Resets at the ports
      - Outcome
    * - ``rst_n``
      - The core leaves reset at the fifth ``clk`` edge after the pin rises,
-       or the sixth. A C-plane or U-plane beat presented from the first
-       cycle on waits with valid high and is taken when ready rises. U-plane
+       or the sixth, and ``cp_tready`` and ``up_tready`` rise at that edge.
+       A C-plane or U-plane beat presented from the first cycle on waits
+       with valid high and is taken when ready rises. U-plane
        PRBs reach a partition once its six credits have returned. An
        AXI4-Lite request presented from the first cycle on waits with
        valid high and is served once the core is out of reset. The
@@ -865,8 +928,9 @@ Resets at the ports
        high and is served normally.
    * - ``trst_n``
      - The TAP stays in Test-Logic-Reset for the first two ``tck`` edges
-       after the pin rises, while its release synchronizer settles, and
-       follows ``tap_tms`` from the third.
+       after the pin rises, or three when the release stage resolves late,
+       while its release synchronizer settles, and follows ``tap_tms`` from
+       the next edge.
 
 Minimum reset lengths are 16 ``clk`` cycles for ``rst_n``, 8 ``ctl_clk``
 cycles for ``ctl_rst_n`` and 20 ns for ``trst_n``, as the specification,

@@ -63,10 +63,11 @@ next symbol.
      - one frequency range a row, 128 rows a slot parity
 
 Every macro sits behind its wrapper, which holds the BIST input multiplexer.
-A read returns data on the clock edge after the one that issued it and the
-macro holds it until the next read. The kit's behavioural model ORs writes
-into the stored word, so simulation uses the project's own model of each
-macro. The kit ships a typical Liberty view only, with 218 ps clock to
+A read returns data on the clock edge after the one that issued it, and the
+macro holds it until its next read. A write leaves the read data unchanged,
+which the partition's readout relies on. The kit's behavioural model ORs
+writes into the stored word, so simulation uses the project's own model of
+each macro. The kit ships a typical Liberty view only, with 218 ps clock to
 output and 50 ps setup and hold, so timing derates these macros by 10% and
 every figure that rests on them is an estimate.
 
@@ -102,10 +103,10 @@ against each other at the top.
 ``tck`` is asynchronous to both. The two MBIST control bits cross from the
 TAP to the core through ``sbr_sync`` two-flop synchronizers. In the other
 direction the done flag crosses through a synchronizer in the ``tck``
-domain, and the 35 fail flags are sampled as held data, because they are
-stable from the last compare, at least one cycle before done rises, until
-the next start. The fail-flag paths are bounded by a maximum delay of one
-``tck`` period.
+domain, and the 35 fail flags are sampled as held data. They are stable
+from the last compare, one cycle before done rises, until the next start,
+and the TAP captures them only while its synchronized done is high. The
+fail-flag paths are bounded by a maximum delay of one ``tck`` period.
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock. No
 other clock is created, virtual clocks included.
@@ -123,19 +124,20 @@ with the pin and releases two edges after it. The second (``rst_sync_n``)
 follows it by two more edges and is the synchronous reset of the domain. In
 ``test_mode`` both outputs follow the pin.
 
-Each partition has its own synchronizer on ``rst_n``, and the top has three
-(``u_rst_core``, ``u_rst_ctl``, ``u_rst_tap``). Every register except the
-TAP's and the synchronizers' own uses a synchronous reset from
+Each partition takes the ``rst_n`` pin into its own synchronizer, and the
+top has three (``u_rst_core``, ``u_rst_ctl``, ``u_rst_tap``). Every register
+except the TAP's and the synchronizers' own uses a synchronous reset from
 ``rst_sync_n``, because ASAP7 has no scan flop with an asynchronous clear.
-The TAP state, instruction and MBIST control registers are cleared through
-``rst_release_n``, so ``trst_n`` clears them without ``tck``. They are off
-the scan chains, so the missing asynchronous-clear scan flop does not
-matter there.
+The TAP state, instruction, MBIST control and ``tap_tdo`` registers are
+cleared through ``rst_release_n`` of ``u_rst_tap``, so ``trst_n`` clears them
+without ``tck``. They are off the scan chains, so the missing
+asynchronous-clear scan flop does not matter there.
 
 Counted from the pin, the logic of a domain is reset at the third edge of
 its clock after the pin falls, and leaves reset at the fifth edge after the
 pin rises, or the sixth when the release stage resolves late. Two
-synchronizers on one pin can therefore release one cycle apart.
+synchronizers on one pin can therefore release one cycle apart, as the top
+and a partition can.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -144,41 +146,51 @@ synchronizers on one pin can therefore release one cycle apart.
    * - Reset
      - Effect
    * - ``rst_n``
-     - Resets the whole core: the ingress pipeline and its expansion state,
-       the tables' valid flops and slot registers, the drop counters, the
-       configuration (``N`` back to 273), the partitions with their
-       buffers, bitmaps and queues, the readout skid buffers, the BIST
-       controller and engines, and the pass-through valid bits. Memory
-       contents are kept but no longer reachable, because every row is
-       invalid and every bitmap bit is clear. ``cp_tready`` and
-       ``up_tready`` are low while the logic is in reset and the readout
-       valid bits are low. The top's credit counters start at zero and each
-       partition returns its six credits after its own reset ends, so no PRB
-       is sent into a partition that is still in reset. The AXI4-Lite slave
-       keeps its ready outputs low while the core is in reset, and answers
-       a transaction that it has accepted and not yet answered with SLVERR
+     - Resets the whole core: the ingress pipeline and its expansion and
+       copy-symbol state, the tables' valid flops and slot registers, the
+       credit counters, the drop counters, the configuration (``N`` back to
+       273), the partitions with their buffers, bitmaps and queues, the
+       readout skid buffers, the BIST controller and engines, and the
+       pass-through valid bits. Memory contents are kept but no longer
+       reachable, because every row is invalid and every bitmap bit is
+       clear. ``cp_tready`` and ``up_tready`` are low while the logic is in
+       reset and rise at its first edge out of reset, and the readout valid
+       bits are low. The top's credit counters start at zero and each partition
+       returns its six credits after its own reset ends, so no PRB is sent
+       into a partition that is still in reset. The AXI4-Lite slave keeps
+       its ready outputs low while the core is in reset, and answers a
+       transaction that it has accepted and not yet answered with SLVERR
        (read data 0).
    * - ``ctl_rst_n``
      - Resets the AXI4-Lite slave only. A transaction in flight is
        abandoned with no response. A write already handed to the core
        completes there. The request toggle that carries a transaction to
-       the core and the core's copy of it are cleared by ``rst_n`` only, so
-       that ``ctl_rst_n`` alone can neither create nor lose a request in the
-       core.
+       the core is cleared by the core's reset only, together with the
+       core's acknowledge toggle, so ``ctl_rst_n`` alone can neither create
+       nor lose a request in the core.
    * - ``trst_n``
      - Resets the TAP only: the controller goes to Test-Logic-Reset, the
        instruction becomes IDCODE and the MBIST control register clears.
-       BIST select then falls in the core two ``clk`` cycles later, which
+       BIST select then falls in the core at the third ``clk`` edge, which
        stops a BIST run. As after any BIST run, the core must then be reset
        before traffic.
 
 No port accepts a transfer while the logic behind it is in reset. A port can
 still complete a transfer at the first three edges after the pin falls,
 before the reset has reached its logic. Such a transfer is lost with the
-rest of the traffic in flight.
+rest of the traffic in flight. The AXI4-Lite slave's readies are registered
+and follow the core's reset one ``ctl_clk`` edge late, so a transfer that
+it accepts at that edge is answered with SLVERR.
 
 Minimum reset lengths
 ---------------------
+
+A pulse of the minimum length holds a domain's synchronous reset for at
+least two more edges than the pulse has cycles, because assertion takes two
+edges less through the synchronizer than release does. A 16-cycle ``rst_n``
+pulse therefore holds the core in reset for at least 18 ``clk`` edges, 9 of
+them ``ctl_clk`` edges, and an 8-cycle ``ctl_rst_n`` pulse holds the slave
+in reset for at least 10 ``ctl_clk`` edges.
 
 .. list-table::
    :header-rows: 1
@@ -189,19 +201,19 @@ Minimum reset lengths
      - What it must cover
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Assertion reaches the core logic at the third edge. The slave sees
-       the core in reset at the next ``ctl_clk`` edge, at most two ``clk``
-       cycles later, and answers any accepted transaction by the sixth. The
-       TAP-to-core synchronizers flush within two edges, in parallel. A
-       late-resolving synchronizer adds one cycle, so seven cycles cover
-       every pipeline and handshake that ``rst_n`` clears, and 16 give more
-       than twice that.
+     - Every core register with a reset clears at the first edge. The
+       slave must see the core in reset at one ``ctl_clk`` edge to answer a
+       waiting transaction with SLVERR, and does so within two ``clk``
+       edges. The TAP-to-core synchronizers, which have no reset, flush in
+       two edges. The partitions' synchronizers may release one cycle after
+       the top's. Four edges cover all of this, and 18 leave a wide
+       margin.
    * - ``ctl_rst_n``
      - 8 ``ctl_clk`` cycles
-     - Assertion reaches the slave at the third ``ctl_clk`` edge and its
-       registered outputs are low after it. With one cycle for a
-       late-resolving stage, four cycles cover the slave, and 8 (the same
-       time as 16 ``clk`` cycles) give twice that.
+     - The slave's registers clear at the first edge of the reset and its
+       readies are low after it. A request already handed to the core is
+       served at the next ``clk`` edge. One edge covers the slave, and the
+       8 cycles match 16 ``clk`` cycles.
    * - ``trst_n``
      - 20 ns
      - The TAP registers clear asynchronously within the cells' minimum
@@ -245,9 +257,12 @@ Modes and case analysis
      - ``test_mode`` = 0, ``scan_en`` = 0, ``clk`` and ``ctl_clk`` stopped
      - top only
 
-``tck`` is stopped in the scan modes. BIST select is the core register
-``u_mbist_ctrl.bist_mode_q`` at the top and the input port ``bist_mode`` of
-the partition.
+``tck`` is stopped in the scan modes. BIST select is a register at each
+level, and case analysis is set on its output. At the top it is
+``u_mbist_ctrl.bist_mode_q``, which drives the top's wrappers, the ingress
+and the partitions' ``bist_mode`` inputs. In the partition it is
+``bist_mode_q``, the input register of ``bist_mode``, which drives the
+partition's wrappers, readout and BIST engine.
 
 In the scan modes every port is timed against ``clk`` at 10 ns, with input
 and output delays of 4.0 ns (40% of the period) and a minimum of 0. The
@@ -267,18 +282,64 @@ feed and the readout quad, and the decompression rule, are given in the
 interface description.
 
 The section table row is addressed by ``{layer, section_id[5:0]}``, 64
-sections a layer, in the table of the slot parity. A row holds the section
-ID's upper six bits, the start symbol and number of symbols, the start PRB
-and PRB count, the extension type, the RBG size code and 28-bit RBG mask,
-the range-list pointer and count, the compression header and the
-repetition flag. The fields fit in the row's 128 bits, and their layout is
-internal to the top. A valid flop per row (512 in all) marks it written in
-the current slot.
+sections a layer, in the table of the slot parity. A valid flop per row (512
+in all) marks it written in the current slot. The compression header and
+the range count are checked on arrival and not stored. Fields that a
+section's extension type does not use hold arbitrary values.
 
-A range-list row holds one frequency range (start PRB and PRB count, 9 bits
-each). Rows 0 to 127 belong to parity 0 and rows 128 to 255 to parity 1.
-Each parity has an allocator that hands out rows in order and is reset when
-its table is opened.
+.. list-table:: Section table row
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [5:0]
+     - section ID bits 11 to 6
+   * - [9:6]
+     - first symbol
+   * - [13:10]
+     - last symbol (start symbol + number of symbols - 1)
+   * - [22:14]
+     - start PRB
+   * - [24:23]
+     - extension type
+   * - [25]
+     - repetition
+   * - [53:26]
+     - RBG mask (extension 1)
+   * - [56:54]
+     - RBG size code (extension 1)
+   * - [63:57]
+     - first range row within the parity's half (extension 2)
+   * - [76:64]
+     - allocation total: the PRB count (extension 0), the number of set
+       mask bits shifted left by the size code (extension 1), or the sum of
+       the range counts (extension 2)
+   * - [127:77]
+     - 0
+
+A range-list row holds one frequency range. Rows 0 to 127 belong to parity
+0 and rows 128 to 255 to parity 1. Each parity has an allocator that hands
+out rows in order, is advanced only when a range-list descriptor is
+written, and is reset when its table is opened, so rows are not reused
+within a slot.
+
+.. list-table:: Range-list row
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [8:0]
+     - start PRB of the range
+   * - [17:9]
+     - PRB count of the range
+   * - [26:18]
+     - PRBs in the section's earlier ranges, modulo 512
+   * - [39:27]
+     - PRBs in the section's ranges up to and including this one
+   * - [63:40]
+     - 0
 
 A bank word is one quad. The mapping of quads to banks and rows is given in
 the section Partition storage.
@@ -286,69 +347,106 @@ the section Partition storage.
 Top pipeline
 ============
 
-The U-plane path is six stages, each one register, with one stall signal
-for the whole pipeline. Every stage holds at most one beat.
+The U-plane path is six stages, each one register holding at most one beat.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 26 66
+   :widths: 8 24 68
 
    * - Stage
      - Register
-     - Work
+     - Work on the way to the next stage
    * - 1
-     - port register and skid buffer
-     - Two-entry skid buffer whose ready (``up_tready``) is a flop.
+     - port register (output of the two-entry skid buffer)
+     - Read of the beat's parity table at ``{layer, section_id[5:0]}``
+       and of the row's valid flop through one 512:1 multiplexer. A marker
+       makes no read.
    * - 2
-     - section lookup
-     - One read of the current parity's section table at
-       ``{layer, section_id[5:0]}`` and of the row's valid flop. A marker
-       beat makes no lookup.
+     - descriptor (the table's read data)
+     - Checks for no valid descriptor and for an index beyond the
+       allocation. For a range-list section, the range that the beat will
+       need is prefetched from the range-list table.
    * - 3
-     - descriptor register
-     - The row is checked (valid flop, upper ID bits, symbol within the
-       section's symbols). For a range-list section the range at the
-       layer's current range index is read from the range-list table.
+     - expansion
+     - One step of the layer's expansion state, or a walk from the section
+       start.
    * - 4
-     - mask expansion
-     - The layer's expansion state gives the PRB's address, and the drop
-       checks are made.
+     - address (base and offset)
+     - The address is base + offset and is checked against ``N``. The
+       copy-symbol check is made.
    * - 5
-     - address register
-     - The address, the repetition flag and the end-of-symbol and marker
-       flags are registered. Decompression runs on the data path.
+     - drop and credit
+     - The credit check. Decompression runs on the data path.
    * - 6
      - feed register
-     - The beat is sent to its partition if the layer has a credit, else
-       the pipeline stalls.
+     - The beat is on the feed for one cycle.
+
+The beat is loaded into the feed register at the fifth edge after the edge
+that accepts it. The pipeline stalls in four ways:
+
+* A beat in stage 5 that goes to a partition without credit holds the
+  whole pipeline, every layer included, until a credit returns.
+* A walk in stage 3 holds stages 1 to 3, while the beats ahead go on.
+* A range entry that has waited 15 cycles holds stages 1 and 2 for one
+  cycle.
+* The writer's descriptor write holds stage 1 for up to two cycles.
 
 The feed is one broadcast bus of 384 data bits with the symbol, the address,
 the repetition, end-of-symbol and marker flags, and one valid a partition,
-so only one bus crosses the top. Each partition has an input buffer of six
-entries and returns a credit for each entry that leaves it. The top keeps a
-credit counter for each layer, starting at zero after reset, and each
-partition returns six credits after its own reset ends. When the beat in
-the feed register belongs to a layer without credit, the whole pipeline
-stalls, and the other layers' beats wait behind it.
+so only one bus crosses the top. ``feed_valid`` is high for one cycle on the
+partition of the beat's layer. The address and data of a marker are
+arbitrary. Each partition has an input buffer of six entries and returns a
+credit for each entry that leaves it. The top keeps a 3-bit credit counter
+for each layer, which starts at zero after reset, counts each credit pulse
+up and each beat sent down, and drives a registered non-zero flag that the
+credit check reads. The partition's side is in the section Credits.
 
 C-plane writer
 --------------
 
 The C-plane writer takes one packet at a time through its own two-entry
-skid buffer (``cp_tready``). It checks the packet and writes the descriptor
-into the section table of the slot's parity, and the ranges of a range-list
-section into that parity's half of the range-list table. U-plane reads have
-priority on the range-list table, and the writer waits for a free cycle.
+skid buffer (``cp_tready``). It checks the packet, writes the ranges of a
+range-list section into its parity's half of the range-list table, and then
+writes the descriptor into the section table of the slot's parity. The rules
+for a malformed or duplicate packet are in the section Drops.
 
-A table is opened when a header carries a slot number different from the one
-that its parity's table holds, or when the table has not been opened since
-reset. Opening clears the parity's 256 valid flops, resets its range
-allocator and records the slot number. The writer first waits while the
-table is busy, that is opened and not yet passed by the end of symbol 13 of
-that parity on all four layers, and ``cp_tready`` stays low while it waits.
-A layer passes a symbol when the beat that carries its end of symbol, or
-its marker, enters the feed register. The busy flags can be read in the
-STATUS register.
+A table is opened when a header carries a slot number different from the
+one that its parity's table holds, or when the table has not been opened
+since reset. The header is judged while it waits in the port register,
+before it is taken, and any header can open the table, even one whose
+packet turns out to be malformed. Opening takes one cycle. It clears the
+parity's 256 valid flops, its range allocator and its four end flags,
+clears the expansion state of every layer that points into that parity, and
+records the slot number. The header is taken in the next cycle.
+
+A table is busy from its opening until each of the four layers has passed
+the end of symbol 13 of that parity. A layer passes a symbol when a beat
+that ends it (a PRB with the end-of-symbol flag, a marker, or a dropped beat
+sent as a marker) is loaded into the feed register. A header that would open
+a busy table waits in the port register, and ``cp_tready`` falls once the
+skid buffer is full. U-plane traffic goes on. STATUS shows the busy flags
+one cycle late.
+
+After a packet's last beat, the writer waits until its last range entry is
+written. It then reads the row's valid flop in a decision cycle and writes
+the row and its valid flop in the next cycle. The writer has priority on the
+section tables. The decision cycle holds every lookup in stage 1, because
+the valid flops have one read port, and the write cycle holds lookups of
+the same parity, because they share the SRAM's port. A packet thus costs
+the U-plane at most two bubbles, and a beat sees the descriptor when its
+lookup comes after the write cycle.
+
+The range-list table has one port for three users. In order of priority
+they are the walk in stage 3, the prefetch in stage 2 and the writer's
+range entries. The walk comes first because its beat holds the pipeline
+until it ends, and the prefetch comes next because its data is needed in
+the following cycle. U-plane traffic on range-list sections can prefetch in
+every cycle, however, and would then keep the writer out for as long as it
+lasts, stalling the C-plane stream and leaving the sections behind it
+without descriptors. A range entry that has waited 15 cycles therefore
+holds stage 2 for one cycle and is written in that cycle, or after the walk
+if one is running. The writer takes one range beat at a time and writes
+every range of a packet before its descriptor.
 
 Mask expansion
 ==============
@@ -362,20 +460,27 @@ allocation list:
   codes 0 to 4.
 * Extension 2: the PRBs of each range in order.
 
-Each layer keeps its own expansion state (section, index k, current RBG bit
-or range, offset within it), so that packets of different layers can
-interleave. A beat whose index is the layer's last index plus one in the
-same section takes one step of the state. An RBG step that leaves the
-current group finds the next set bit with a 28-bit search in one cycle, and
-a range step reads the next range, which stage 3 prefetches. A beat with
-index 0 starts the section afresh.
+Extension 0 needs no state, since the address is start + k. For extensions
+1 and 2, each layer keeps one expansion state, for the last section that it
+stepped: the parity and row, the next index, the current RBG group or
+range, the offset within it and the PRBs left in it. Packets of different
+layers can therefore interleave. A beat follows its layer's state when it
+has the same parity and row and its index is the last index plus one. It
+then takes one step. Within a group or range the offset advances. At the
+end of a group, a 28-bit search finds the next set bit of the mask in the
+same cycle, and at the end of a range the next range comes from the stage-2
+prefetch. A beat with index 0 starts from the section head without a walk.
+Markers and beats dropped in stage 2 leave the state alone.
 
-A beat whose index does not follow its layer's state, such as the first
-beat after a packet of the same section was lost, is re-derived from the
-section start. The pipeline stalls while the state is rebuilt, for a time
-that grows with the number of RBG groups or ranges before the beat's own,
-and the result is the same as in order. Re-derivation is outside the
-latency bound.
+A beat that neither follows nor has index 0, such as the first beat after a
+lost packet of the same section, is re-derived by a walk from the section
+start. For extension 1 the walk passes one set mask bit a cycle, and the
+beat is held in stage 3 for (k >> size code) + 2 cycles more than in order.
+For extension 2 it reads one range a cycle from the first, until the range
+whose cumulative end is above k, and the beat is held r + 2 cycles more,
+where r is the index of that range. The result is the same as in order, and
+the state is left as the step would have left it. Re-derivation is outside
+the latency bound.
 
 The repetition flag of the descriptor goes with each PRB of the section.
 The copy of a repeated PRB is the same PRB in the next symbol (symbol 13
@@ -384,49 +489,79 @@ repeats into symbol 0 of the next slot).
 Drops
 =====
 
-A U-plane beat whose symbol number is above 13 is dropped and counted in
-UP_NODESC, whether it is a marker or a PRB, and nothing of it is
-forwarded. Any other marker beat is forwarded by its layer field with no
-lookup. A PRB beat is dropped, and counted once, for the first of these
-reasons that applies:
+A marker is never dropped. It is forwarded by its layer field with no
+lookup, and its symbol number is not checked. A PRB beat is dropped, and
+counted once, for the first of these reasons that applies:
 
-1. Its symbol is the layer's copy symbol, that is the symbol after one in
-   which at least one PRB was sent to the partition with the repetition
-   flag (counter UP_COPY).
-2. No valid descriptor, upper section ID bits that differ from the row's,
-   or a symbol outside the section's symbols (UP_NODESC).
-3. An index k at or beyond the section's allocation (UP_RANGE).
-4. An address at or above ``N`` (UP_ADDR).
+1. No valid descriptor: the row's valid flop is clear, the row's upper
+   section ID bits differ from the beat's, or the beat's symbol is outside
+   the section's symbols (UP_NODESC). A PRB whose symbol number is above 13
+   always falls here.
+2. An index k at or beyond the section's allocation total (UP_RANGE).
+3. An address at or above ``N`` (UP_ADDR).
+4. A symbol that is the layer's copy symbol, as the section Repetition
+   defines it (UP_COPY).
 
-A dropped PRB beat that carries the end of its symbol is sent to its
-partition as a marker for that symbol, so the symbol still finishes and is
-read out with zeros where PRBs are missing.
+A dropped beat that carries the end of its symbol is sent to its partition
+as a marker for that symbol, so the symbol still finishes and is read out
+with zeros where PRBs are missing. A dropped beat without the end of symbol
+is not sent and uses no credit. Each drop gives its counter a pulse one
+cycle after the beat leaves stage 5.
 
-A C-plane packet is dropped and counted in CP_BAD when it is malformed: a
-wrong beat count, extension type 3, an RBG size code above 4, a PRB count
-of zero (an empty RBG mask or a range count of zero included), a symbol
-range beyond 13, a compression header other than 9-bit BFP, or a range
-list that does not fit in the parity's remaining rows. A descriptor whose
-row is already valid in the same slot is dropped and counted in CP_DUP, and
-the first descriptor stays.
+A C-plane packet is malformed, dropped and counted in CP_BAD when any of
+these holds:
 
-Every drop updates its counter and nothing else, so a drop never writes a
-bank, a table row or a range.
+* The extension type is 3.
+* The number of symbols is 0, or the start symbol plus the number of
+  symbols is above 14.
+* The compression header is not 0x91 (9-bit BFP).
+* Extension 0 has a PRB count of 0.
+* Extension 1 has an RBG size code above 4 or an empty mask.
+* Extension 2 has a range count of 0, a range with a PRB count of 0, or
+  more ranges than rows left in its parity's half of the range-list table.
+* ``cp_tlast`` is not on the expected last beat, which is the header for
+  extension 0, the mask beat for extension 1 and the last range for
+  extension 2. Beats after the expected last are taken and discarded up to
+  ``cp_tlast``.
+
+A well-formed descriptor whose row is already valid in the same slot is
+dropped and counted in CP_DUP, and the first descriptor stays. The
+duplicate check is made at the end of the packet, so a malformed packet
+counts in CP_BAD and never in CP_DUP. Both counters get their pulse one
+cycle after the writer's write cycle. A dropped packet writes no descriptor
+and does not advance the range allocator. Ranges that it wrote before the
+fault was found, or before the duplicate check, lie in rows beyond the
+allocator that no descriptor points to, and later range-list packets of
+the slot reuse them. After a bad range beat no further range of the packet is
+written.
 
 Repetition
 ==========
 
 A repeated symbol is stored once and read twice. A PRB that arrives with
-the repetition flag is written into its own symbol's buffer and also sets
+the repetition flag is written into its own symbol's buffer, and also sets
 its bit in that buffer's repeat bitmap and the buffer's has-copy flag. The
-next symbol of the layer (its number plus one, 13 wrapping to 0) is then
-the copy symbol. The top drops any PRB of the copy symbol, so the copy
-symbol reaches the partition as its end-of-symbol marker alone. The copy
-symbol takes no buffer. Its marker finishes it as the second pass of its
-source buffer, which is read again with the repeat bitmap, PRBs without a
-repeat bit reading as zeros. The readout therefore carries two symbols for
-each source symbol of a repeated layer, and the ingress never waits for a
-readout to make room for a copy.
+next symbol of the layer is then the copy symbol. It takes no buffer. Its
+end finishes it as the second pass of its source buffer, which is read
+again with the repeat bitmap, PRBs without a repeat bit reading as zeros.
+The readout therefore carries two symbols for each source symbol of a
+repeated layer, and the ingress never waits for a readout to make room for
+a copy.
+
+The top finds the copy symbol by symbol number. When a PRB with the
+repetition flag is sent to a partition, the layer's copy symbol becomes
+that PRB's symbol plus one (13 wraps to 0). It stays set until a beat of
+that symbol carrying the end of symbol leaves stage 5. A repeated PRB that
+is dropped sets nothing. The top drops every PRB of the copy symbol, so the
+copy symbol reaches the partition as its end-of-symbol marker alone.
+
+The partition finds the copy symbol by position, as the symbol after one in
+which it took a PRB with ``prb_rep``. Its end, a marker or a PRB with the
+end-of-symbol flag, leaves the input buffer head at once, with no
+hand-over wait, and lets the second pass follow the first. A PRB that
+reaches the partition in the copy symbol is taken and credited but not
+written. The second pass carries the source symbol's number plus one (13
+wraps to 0).
 
 Partition storage
 =================
@@ -441,8 +576,13 @@ buffers never share a row. The three quads of a PRB go to three adjacent
 banks. The readout walks q in order and so visits each bank once in eight
 cycles.
 
-Buffers
--------
+Symbols and buffers
+-------------------
+
+The partition delimits symbols by position. A symbol runs from the first
+beat after an end of symbol to the next end of symbol, and ``prb_sym`` is
+not compared between beats. A marker ends a symbol even when ``prb_eos`` is
+0. The symbol is read out under the ``prb_sym`` of the beat that ended it.
 
 A buffer has a write side, holding the symbol that is filling it, and a read
 side, holding a finished symbol that waits for readout or is being read.
@@ -458,23 +598,23 @@ behind the readout of the old one.
    * - empty
      - no symbol to read
    * - finished
-     - the symbol's end has passed the input buffer head and all its writes
-       have left the queues, and its readout has not started
+     - the symbol's end has left the input buffer head and no queue entry
+       for the buffer remains, and its readout has not started
    * - pass 1
      - the symbol is being read
    * - waiting for copy
      - pass 1 has ended, the buffer's has-copy flag is set, and the copy
-       symbol's marker has not yet passed the head
+       symbol's end has not yet left the head
    * - pass 2
      - the copy symbol is being read from the same buffer
 
 A new symbol that is not a copy symbol takes the next buffer in alternation,
-starting with buffer 0 after reset. For a layer without repetition that
-starts at symbol 0, the buffer is the symbol's parity. When the symbol
-finishes, it moves from the write side to the read side, which the rule for
-the end of a symbol has kept empty for it. A buffer's last pass is pass 2
-when its has-copy flag is set and pass 1 otherwise. The read side becomes
-empty when its last pass ends.
+starting with buffer 0 after reset whatever the first symbol's number. For a
+layer without repetition that starts at symbol 0, the buffer is the
+symbol's parity. When the symbol finishes, it moves from the write side to
+the read side, which the rule for the end of a symbol has kept empty for
+it. A buffer's last pass is pass 2 when its has-copy flag is set and pass 1
+otherwise. The read side becomes empty when its last pass ends.
 
 Hand-over rule
 --------------
@@ -483,69 +623,107 @@ The check is made at the input buffer head, before any bitmap bit is set and
 before any quad enters the queues.
 
 * A PRB for buffer b may leave the head only when b's read side is empty or
-  its last pass has read past that PRB (its three quads read or sent as
-  zeros). A finished symbol whose readout has not started, and a buffer
-  waiting for its copy, hold every PRB.
+  its last pass has read past that PRB. The last pass has read past PRB p
+  when the readout is running on b in its last pass and its current PRB is
+  above p, so all three quads of p have been issued. A finished symbol
+  whose readout has not started, and a buffer waiting for its copy, hold
+  every PRB.
 * A beat that carries the end of a symbol, whether a marker or a PRB, may
   leave only when the read side of its buffer is empty. One buffer
   therefore never holds two finished symbols.
-* The copy symbol's marker is exempt from the second rule. It leaves at
-  once and allows pass 2 to start after pass 1.
-* The head also waits until every bank that it writes has room in its queue.
+* Every beat of the copy symbol, its end included, leaves the head at
+  once.
+* The head also waits until every bank that it writes has room in its
+  queue.
 
 A queued write therefore never waits for the readout, and the full-queue
-priority rule below always makes progress. A PRB that the last pass has
-read past may leave the head from the next cycle on.
+rule below always makes progress. A PRB that the last pass has read past
+may leave the head from the next cycle on, and its write reaches the bank
+after the read of the old quad.
 
 Bitmaps
 -------
 
 Each buffer has a written bitmap and a repeat bitmap of 273 bits. When a PRB
 leaves the head, it sets its bit in the written bitmap of its buffer, and
-its bit in the repeat bitmap if it carries the repetition flag. A bit is
-cleared when the PRB's last quad is read in the buffer's last pass. Because
-a new symbol's PRB passes the head only after that clear, each bit belongs
-to the old symbol until the readout has passed it and to the new symbol
-after, and one bitmap serves both sides.
+its bit in the repeat bitmap if it carries the repetition flag. Both bits of
+a PRB are cleared when its third quad is issued in the buffer's last pass,
+and pass 1 of a buffer with a copy clears nothing. Because a new symbol's
+PRB passes the head only after that clear, each bit belongs to the old
+symbol until the readout has passed it and to the new symbol after, and one
+bitmap serves both sides. The readout looks up the bit of its next PRB two
+cycles ahead, through a select of one bit in each 32-bit group and then of
+the group.
 
 Write queues and read priority
 ------------------------------
 
 Each bank has a write queue of ``WQ_DEPTH`` entries (parameter, default 2,
-accepted 1 to 3), each entry holding a quad and its row. Entries leave in
-order, so of two writes to one word the later stays. A read has priority
-over the head of the queue of its bank unless that queue is full, in which
-case the write goes first and the read waits one cycle. A read and a write
-never meet on a word whose data either needs, because a symbol is read only
-after its writes have left the queues and a new symbol's write waits at the
-head until the readout has passed the word.
+accepted 1 to 3), each entry holding a quad and its row. The head entry
+drives the macro. Entries leave in order, so of two writes to one word the
+later stays. The input buffer head may push into a queue that holds fewer
+than ``WQ_DEPTH`` entries or that writes its head in the same cycle.
 
 Each SRAM input is driven through a two-input multiplexer whose select is a
-register set one cycle ahead, from either the readout address register or
-the head of that bank's queue. There is no separate bank input register.
+register, from either the readout address register or the head of that
+bank's queue. There is no separate bank input register. A read to a bank is
+issued only while that bank's queue holds fewer than ``WQ_DEPTH`` entries.
+The decision is made one cycle before the read edge, since the select is
+registered, and the queue head waits in the read cycle. When the queue is
+full, its head is written first and the read is issued once the queue has
+room again. A read and a write never meet on a word whose data either
+needs, because a symbol is read only after its writes have left the queues
+and a new symbol's write waits at the head until the readout has passed
+the word.
 
 Readout
 -------
 
-The readout serves finished symbols in the order in which they finished,
-which is their order on the layer. It walks q = 0 to 3N - 1. A quad whose
-PRB bit is clear (in pass 2, whose written or repeat bit is clear) is sent
-as zeros with no bank access. The bank read reaches the readout register in
-one cycle, through the SRAM's clock-to-output, the 8:1 bank multiplexer and
-the zero-fill gate. The readout register feeds the partition's output skid
-buffer, and a read is issued only when the quad has room to go. The last
-quad carries the last flag and every quad carries the symbol number.
+The readout serves the two buffers in alternation, starting with buffer 0
+after reset, which is the order in which symbols finish. A pass starts when
+its buffer is ready, that is when the symbol has finished for pass 1, or
+when pass 1 has ended and the copy symbol's end has left the head for
+pass 2. Three cycles go to the lookup of PRB 0's bit, and the pass then
+walks q = 0 to 3N - 1, issuing at most one quad a cycle. A quad whose PRB
+bit is clear (the written bit in pass 1, the repeat bit in pass 2) is
+issued as zeros with no bank access. The last quad carries the last flag,
+and every quad carries the symbol number.
+
+Reads in flight stay in the macros. Up to four quads can be issued and not
+yet loaded into the readout register. Each waits in its bank's output
+register, which the macro holds until that bank's next read, so a bank is
+not read again while one of its quads is waiting. A ring of four entries
+keeps the bank of each quad in order. The readout register loads the oldest
+quad through the 8:1 AND-OR select of the banks' outputs, and a zero quad
+has an empty select, so the zero fill adds no gate to the read path. The
+bank read reaches the readout register in one cycle, through the SRAM's
+clock-to-output and that select. The register loads when it is empty or
+its quad is taken in the same cycle.
 
 Every valid/ready boundary, at the top's ports and between the levels, has
 a two-entry skid buffer on its receiving side whose ready is a flop output,
 and the sending side uses that ready within the same cycle. Each readout
-passes the partition's output skid buffer, a skid buffer in the top next to
-the partition and one next to the east pins, so no quad is lost when the
-iFFT drops ready for one cycle or for many.
+passes from the partition's readout register into a skid buffer in the top
+next to the partition, and then into one next to the east pins, so no quad
+is lost when the iFFT drops ready for one cycle or for many.
+
+The partition registers every input, ``bist_mode``, ``bist_start`` and
+``cfg_num_prb`` included. It does not check ``prb_addr`` against ``N`` or
+the fill of its input buffer, because the top drops such PRBs and keeps to
+its credits. A ``cfg_num_prb`` outside 1 to 273 is not supported.
 
 The hand-over, end-of-symbol and bitmap rules are model-checked in Murphi
 (``make model``) at two banks, queues of one and two, symbols of two PRBs,
 three symbol numbers in flight, one repetition and a readout that can stall.
+
+Credits
+-------
+
+After its reset ends, a partition sends six credit pulses in its first six
+cycles, and then one for each entry that leaves its input buffer head. A
+counter merges the two, so a pop during the first six cycles extends the
+run of pulses by one. The input buffer is a head register and five entries
+behind it.
 
 Latency
 =======
@@ -561,54 +739,73 @@ The latency from an accepted U-plane beat to the SRAM write edge is at most
    * - 1
      - port register (beat accepted)
    * - 2
-     - section lookup issued
+     - descriptor
    * - 3
-     - descriptor register
+     - expansion
    * - 4
-     - mask expansion
+     - address
    * - 5
-     - address register
+     - drop and credit
    * - 6
      - feed register
    * - 7
      - partition input register
    * - 8
-     - input buffer entry
+     - input buffer head
    * - 9
      - write queue head
    * - 10
      - SRAM write edge
 
-A conflict is a stall for credits, a held head, a full queue or a
-re-derivation, and each adds its own cycles. Removing the bank input
-registers saved one cycle here and leaves two cycles of margin.
+A conflict is a stall for credits, a held head, a full queue, a
+re-derivation, a range entry or a descriptor write, and each adds its own
+cycles. Removing the bank input registers saved one cycle here and leaves
+two cycles of margin.
 
 MBIST and TAP
 =============
 
 Each partition has a March C- engine (``sbr_mbist_engine``, eight memories)
 over its eight banks in parallel. The top has one engine for its two
-section tables and the range-list table, which compares the range-list
-table on its 64 bits. Each engine runs the ten operations of March C- over
-256 addresses with a solid and then a checkerboard background, and reports
-done and a fail flag for each macro.
+section tables and the range-list table, which compares the lower 64 bits
+of the range-list table's word only. Each engine runs the six elements of
+March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) over
+256 addresses, first with a solid background and then with a
+checkerboard. For a 0 the checkerboard word has its even bits set at even
+addresses (0x5555...) and its odd bits set at odd addresses (0xAAAA...),
+and a 1 is its complement. Every read is compared in the cycle after the
+macro returns it, and a mismatch sets that macro's fail flag.
 
-The MBIST controller at the top synchronizes the two bits of the TAP's
-MBIST control register into ``clk``. BIST select drives ``bist_mode`` of
-the partitions, the ingress and the top's wrappers. A start is the rising
-edge of the synchronized start bit, taken two cycles late so that a select
-written in the same update has reached the core, and ignored while select
-is 0. It starts all five engines in the same cycle (the top's own engine one cycle after the
-controller's pulse, to match the partitions' input register). Done is set
-when all five engines are done. With BIST select high, ``cp_tready`` and
-``up_tready`` are low, the feed stops and the readout issues no read, while
-quads already past the bank read are delivered as usual. Memory contents
-are lost, so the core must be reset before traffic after BIST.
+The MBIST controller (``u_mbist_ctrl``) synchronizes the two bits of the
+TAP's MBIST control register into ``clk`` and registers BIST select as
+``bist_mode_q``. Each write of the control register with its start bit set
+gives a start pulse one ``tck`` period long. The controller takes the rising
+edge of the synchronized start two cycles late, so that a select written in
+the same update has reached ``bist_mode_q``. It then gives a one-cycle start
+if BIST select is high, and ignores the edge otherwise. The top's engine
+takes that pulse at once, and each partition's engine one cycle later
+through its input register. Done is registered in the controller as the
+AND of BIST select and the done flags of all five engines. An engine is
+held in reset while its BIST select is low, so leaving BIST clears done and
+the fail flags, and a new start clears them too.
+
+One cycle after BIST select rises, the ingress is held in reset except for
+its credit counters. ``cp_tready`` and ``up_tready`` fall, the pipeline
+empties, and the tables' valid flops, the expansion state and the copy
+state clear. In the partitions the readout issues nothing more and loads
+nothing into its readout register, and a quad already there stays valid
+until it is taken. Queued writes drain into the functional port, which the
+wrapper ignores. Memory contents are lost, so the core must be reset before
+traffic after BIST.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
 instructions IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. Its codes and
-data registers are given in the interface description. It has no
-boundary-scan register, since the block has no pads.
+data registers are given in the interface description. The instruction and
+MBIST control registers update on the falling edge of ``tck``, and
+Test-Logic-Reset loads IDCODE and clears the control register. ``tap_tms``
+and ``tap_tdi`` go straight into the state and shift registers. ``tap_tdo``
+is driven 0 outside the shift states, since the block has no output enable,
+and the TAP has no boundary-scan register, since the block has no pads.
 
 Scan
 ====
@@ -665,9 +862,10 @@ middle columns stand back to back facing outward, so two logic channels of
 about 40 um each see the pin edges of four banks. The write queues and the
 SRAM input multiplexers of those four banks sit in their channel.
 
-The input register and input buffer sit in a band along the north edge
-under the feed pins. The read multiplexer, readout register, output skid
-buffer, BIST engine and credit logic sit in a band along the south edge.
+The input register, the input buffer and the credit logic sit in a band
+along the north edge under the feed pins. The read multiplexer, the ring
+of reads in flight, the readout register and the BIST engine sit in a band
+along the south edge.
 The banks take 168 um of the height and the two bands share the remaining
 27 um.
 
@@ -693,8 +891,8 @@ of about 50 um collects the four readouts eastward to the ``ifft`` pins and
 holds the second pass-through stage over the ``ul_out_`` pins, the
 AXI4-Lite slave, the TAP, the BIST controller and the test ports. The skid
 buffers next to each partition stand in the south strip under its south
-edge. The pass-through crosses over one partition on M7, which the partitions leave
-free, between its two stages.
+edge. The pass-through crosses over one partition on M7, which the
+partitions leave free, between its two stages.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -872,12 +1070,17 @@ to the top segments.
 BIST cycles
 -----------
 
-March C- has ten operations an address (w0; r0, w1; r1, w0; r0, w1; r1, w0;
-r0). Two backgrounds over 256 addresses take 2 x 10 x 256 = 5,120 cycles,
-the same in every engine since they run in parallel. The start synchronizer,
-the partitions' input and output registers, the engine's read pipeline and
-the done flag add about ten cycles, so BIST ends about 5,130 core cycles
-after the start, a quarter of the 20,000 limit. Reading the status through
+March C- has ten operations an address. Two backgrounds over 256 addresses
+take 2 x 10 x 256 = 5,120 cycles, the same in every engine since they run
+in parallel. Counted from the controller's start pulse, a partition's
+engine takes the start two edges later, through the partition's input
+register and its own start register. Its last read is issued 5,120 edges
+after that, is read and compared in the next two edges, and sets the
+engine's done at the edge after, and the controller registers done one
+edge later. BIST therefore takes 2 + 5,120 + 3 + 1 = 5,126 core cycles from
+the start pulse to done, a quarter of the 20,000 limit. The start pulse
+comes five ``clk`` edges after the TAP's Update-DR, two for the
+synchronizer and three for the edge detector. Reading the status through
 the TAP takes ``tck`` time outside this count.
 
 IR shares
@@ -945,7 +1148,7 @@ One-cycle read
 
 The bank read must reach the readout register in one cycle, so this path
 cannot be pipelined. The estimate, resting on the macro's typical view, is
-about 500 of 941 ps.
+about 470 of 941 ps.
 
 .. list-table::
    :header-rows: 1
@@ -957,18 +1160,16 @@ about 500 of 941 ps.
    * - wire from the upper bank row to the south band (about 170 um),
        buffered
      - 120 ps
-   * - 8:1 bank multiplexer
+   * - 8:1 AND-OR select, which also gives the zero fill
      - 60 ps
-   * - zero-fill gate
-     - 15 ps
    * - readout register setup
      - 25 ps
    * - setup uncertainty
      - 28 ps
    * - total
-     - 488 ps, about 500
+     - 473 ps, about 470
 
-The remaining 440 ps cover the 5% derates, the clock skew between the macro
+The remaining 468 ps cover the 5% derates, the clock skew between the macro
 pins and the register, and the error of the estimate.
 
 Credit loop and latency
@@ -999,11 +1200,62 @@ PRBs and the repeated layer half that, 102.4, for a total of 716.6. At 0.84
 a cycle this takes 853 cycles, so each readout port must carry 819 quads in
 853 cycles, 0.96 quad a cycle. The repeated layer's port carries two
 symbols, 1,638 quads, in two periods of 1,706 cycles, also 0.96. A port
-reads at most one quad a cycle, which leaves 4% in steady state against the
-limit of 0.9.
+reads at most one quad a cycle and spends three cycles between passes, so
+it carries at most 819 quads in 822 cycles (0.996), which leaves about 4%
+in steady state against the limit of 0.9.
 
 Status
 ======
 
-The cell count of each level, the chosen ``WQ_DEPTH`` and the commit of the
-RTL freeze are given in the README with the measured results.
+The RTL of both levels is written. A quick synthesis of each, without clock
+gating, gives the sizes below. They are estimates, and the README carries
+the figures of the flow, the chosen ``WQ_DEPTH`` and the commit of the RTL
+freeze.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - ``WQ_DEPTH``
+     - Cells
+     - Flops
+   * - 1
+     - 21,159
+     - 5,417
+   * - 2
+     - 23,526
+     - 6,513
+   * - 3
+     - 25,823
+     - 7,609
+
+At ``WQ_DEPTH`` 2 the partition's flops are the input register (402), the
+input buffer (2,475), the write queues (2,192, that is 1,096 for each entry
+a bank), the bitmaps (1,092 and 14 more) and the readout (about 270), with
+the rest in control.
+
+.. list-table:: Top without the partitions
+   :header-rows: 1
+
+   * - Block
+     - Cells
+   * - ingress (3,123 flops)
+     - 12,128
+   * - pass-through, two stages
+     - 2 x 1,101
+   * - readout skid buffers, four ports
+     - 4 x about 1,366
+   * - AXI4-Lite registers
+     - 678
+   * - tables' BIST engine
+     - 365
+   * - AXI4-Lite slave
+     - 268
+   * - TAP
+     - 211
+   * - MBIST controller
+     - 129
+   * - total
+     - 21,484
+
+At ``WQ_DEPTH`` 2 the four partitions and the top come to about 115,600
+cells, against the 116,000 of the requirements.
