@@ -658,8 +658,9 @@ the group.
 Write queues and read priority
 ------------------------------
 
-Each bank has a write queue of ``WQ_DEPTH`` entries (parameter, default 2,
-accepted 1 to 3), each entry holding a quad and its row. The head entry
+Each bank has a write queue of ``WQ_DEPTH`` entries (parameter, default 3,
+accepted 1 to 3), each entry holding a quad and its row. The default of 3
+brings the partition nearest the planned 25,000 cells (section Status). The head entry
 drives the macro. Entries leave in order, so of two writes to one word the
 later stays. The input buffer head may push into a queue that holds fewer
 than ``WQ_DEPTH`` entries or that writes its head in the same cycle.
@@ -1207,10 +1208,12 @@ in steady state against the limit of 0.9.
 Status
 ======
 
-The RTL of both levels is written. A quick synthesis of each, without clock
-gating, gives the sizes below. They are estimates, and the README carries
-the figures of the flow, the chosen ``WQ_DEPTH`` and the commit of the RTL
-freeze.
+The RTL of both levels is written. The flow's synthesis of the partition,
+with clock gating and every register kept, gave 17,642, 20,740 and 23,985
+cells at ``WQ_DEPTH`` 1, 2 and 3, so ``WQ_DEPTH`` is 3, the value nearest
+the planned 25,000 cells. A quick synthesis of each level without clock
+gating gave the sizes below, which are estimates. The README carries the
+figures of the flow and the commit they come from.
 
 .. list-table:: Partition
    :header-rows: 1

@@ -1,5 +1,5 @@
 module sbr_layer #(
-  parameter int WQ_DEPTH = 2
+  parameter int WQ_DEPTH = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -164,13 +164,14 @@ module sbr_layer #(
   );
 
   // written and repeat bitmaps
-  logic       look_buffer;
-  logic       look_repeat;
-  logic [8:0] look_prb;
-  logic       look_bit;
-  logic       clear_valid;
-  logic       clear_buffer;
-  logic [8:0] clear_prb;
+  logic        look_buffer;
+  logic        look_repeat;
+  logic [3:0]  look_group;
+  logic [31:0] look_offset;
+  logic        look_bit;
+  logic        clear_valid;
+  logic        clear_buffer;
+  logic [8:0]  clear_prb;
 
   sbr_layer_bitmap u_bitmap (
     .clk          (clk),
@@ -184,7 +185,8 @@ module sbr_layer #(
     .clear_prb    (clear_prb),
     .look_buffer  (look_buffer),
     .look_repeat  (look_repeat),
-    .look_prb     (look_prb),
+    .look_group   (look_group),
+    .look_offset  (look_offset),
     .look_bit     (look_bit)
   );
 
@@ -353,7 +355,8 @@ module sbr_layer #(
     .release_buffer (read_release),
     .look_buffer    (look_buffer),
     .look_repeat    (look_repeat),
-    .look_prb       (look_prb),
+    .look_group     (look_group),
+    .look_offset    (look_offset),
     .look_bit       (look_bit),
     .clear_valid    (clear_valid),
     .clear_buffer   (clear_buffer),

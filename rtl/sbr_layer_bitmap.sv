@@ -1,20 +1,21 @@
 module sbr_layer_bitmap (
-  input  logic       clk,
-  input  logic       rst_n,
+  input  logic        clk,
+  input  logic        rst_n,
 
-  input  logic       set_valid,
-  input  logic       set_buffer,
-  input  logic [8:0] set_prb,
-  input  logic       set_repeat,
+  input  logic        set_valid,
+  input  logic        set_buffer,
+  input  logic [8:0]  set_prb,
+  input  logic        set_repeat,
 
-  input  logic       clear_valid,
-  input  logic       clear_buffer,
-  input  logic [8:0] clear_prb,
+  input  logic        clear_valid,
+  input  logic        clear_buffer,
+  input  logic [8:0]  clear_prb,
 
-  input  logic       look_buffer,
-  input  logic       look_repeat,
-  input  logic [8:0] look_prb,
-  output logic       look_bit
+  input  logic        look_buffer,
+  input  logic        look_repeat,
+  input  logic [3:0]  look_group,
+  input  logic [31:0] look_offset,
+  output logic        look_bit
 );
 
   localparam int NUM_PRB = sbr_pkg::NUM_PRB_MAX;
@@ -48,7 +49,8 @@ module sbr_layer_bitmap (
   end
 
   // lookup for the readout in two register stages: a bit of each 32-bit group, then the group.
-  // the buffer and pass select only the nine group bits, which keeps its fan-out low.
+  // the position within the group arrives one-hot from a register. the buffer and pass
+  // select only the nine group bits, which keeps their fan-out low.
   localparam int NUM_GROUPS = (NUM_PRB + 31) / 32;
 
   logic [NUM_GROUPS-1:0] group_bit [4];
@@ -62,11 +64,11 @@ module sbr_layer_bitmap (
       group_bit[2][g] = 1'b0;
       group_bit[3][g] = 1'b0;
       for (int i = 0; i < 32; i++) begin
-        if ((32 * g + i < NUM_PRB) && (look_prb[4:0] == 5'(i))) begin
-          group_bit[0][g] = written[0][(32 * g + i) % NUM_PRB];
-          group_bit[1][g] = written[1][(32 * g + i) % NUM_PRB];
-          group_bit[2][g] = repeated[0][(32 * g + i) % NUM_PRB];
-          group_bit[3][g] = repeated[1][(32 * g + i) % NUM_PRB];
+        if (32 * g + i < NUM_PRB) begin
+          group_bit[0][g] = group_bit[0][g] | (written[0][(32 * g + i) % NUM_PRB] & look_offset[i]);
+          group_bit[1][g] = group_bit[1][g] | (written[1][(32 * g + i) % NUM_PRB] & look_offset[i]);
+          group_bit[2][g] = group_bit[2][g] | (repeated[0][(32 * g + i) % NUM_PRB] & look_offset[i]);
+          group_bit[3][g] = group_bit[3][g] | (repeated[1][(32 * g + i) % NUM_PRB] & look_offset[i]);
         end
       end
     end
@@ -74,7 +76,7 @@ module sbr_layer_bitmap (
 
   always_ff @(posedge clk) begin
     group_bit_q  <= group_bit[{look_repeat, look_buffer}];
-    look_group_q <= look_prb[8:5];
+    look_group_q <= look_group;
     look_bit     <= (look_group_q < 4'(NUM_GROUPS)) ? group_bit_q[look_group_q] : 1'b0;
   end
 

@@ -17,7 +17,8 @@ module sbr_layer_readout (
 
   output logic         look_buffer,
   output logic         look_repeat,
-  output logic [8:0]   look_prb,
+  output logic [3:0]   look_group,
+  output logic [31:0]  look_offset,
   input  logic         look_bit,
   output logic         clear_valid,
   output logic         clear_buffer,
@@ -44,21 +45,24 @@ module sbr_layer_readout (
     RUN     = 2'd3
   } state_t;
 
-  state_t     state;
-  logic       second_pass;
-  logic [8:0] prb;
-  logic [8:0] prb_next;
-  logic [1:0] quad;
-  logic [7:0] bank;
-  logic [6:0] row;
-  logic       prb_bit;
-  logic       next_bit;
-  logic [3:0] symbol;
+  state_t      state;
+  logic        second_pass;
+  logic [8:0]  prb;
+  logic [8:0]  prb_next;
+  logic [31:0] next_offset;
+  logic [1:0]  quad;
+  logic [7:0]  bank;
+  logic [6:0]  row;
+  logic        prb_bit;
+  logic        next_bit;
+  logic [3:0]  symbol;
 
-  // bitmap bit of the next PRB, looked up two cycles ahead
+  // bitmap bit of the next PRB, looked up two cycles ahead. next_offset is prb_next[4:0]
+  // one-hot, so no decoder sits in front of the lookup.
   assign look_buffer = read_buffer;
   assign look_repeat = second_pass;
-  assign look_prb    = prb_next;
+  assign look_group  = prb_next[8:5];
+  assign look_offset = next_offset;
   assign next_bit    = look_bit;
 
   // quads issued and not yet in the readout register. a macro holds its read data until the
@@ -119,6 +123,7 @@ module sbr_layer_readout (
       last_pass   <= 1'b0;
       prb         <= '0;
       prb_next    <= '0;
+      next_offset <= 32'd1;
       quad        <= '0;
       bank        <= '0;
       row         <= '0;
@@ -136,15 +141,16 @@ module sbr_layer_readout (
           state <= LOOKUP;
         end
         LOOKUP: begin
-          state     <= RUN;
-          last_pass <= second_pass || !buffer_copy[read_buffer];
-          symbol    <= second_pass ? start_sym : buffer_sym[read_buffer];
-          prb       <= '0;
-          prb_next  <= 9'd1;
-          quad      <= '0;
-          bank      <= read_buffer ? 8'h10 : 8'h01;
-          row       <= '0;
-          prb_bit   <= next_bit;
+          state       <= RUN;
+          last_pass   <= second_pass || !buffer_copy[read_buffer];
+          symbol      <= second_pass ? start_sym : buffer_sym[read_buffer];
+          prb         <= '0;
+          prb_next    <= 9'd1;
+          next_offset <= 32'd2;
+          quad        <= '0;
+          bank        <= read_buffer ? 8'h10 : 8'h01;
+          row         <= '0;
+          prb_bit     <= next_bit;
         end
         default: begin
           if (issue) begin
@@ -154,8 +160,9 @@ module sbr_layer_readout (
             end
             quad <= prb_end ? 2'd0 : quad + 2'd1;
             if (pass_end) begin
-              state    <= IDLE;
-              prb_next <= '0;
+              state       <= IDLE;
+              prb_next    <= '0;
+              next_offset <= 32'd1;
               if (last_pass) begin
                 second_pass <= 1'b0;
                 read_buffer <= !read_buffer;
@@ -163,9 +170,10 @@ module sbr_layer_readout (
                 second_pass <= 1'b1;
               end
             end else if (prb_end) begin
-              prb      <= prb_next;
-              prb_next <= prb_next + 9'd1;
-              prb_bit  <= next_bit;
+              prb         <= prb_next;
+              prb_next    <= prb_next + 9'd1;
+              next_offset <= {next_offset[30:0], next_offset[31]};
+              prb_bit     <= next_bit;
             end
           end
         end
@@ -204,7 +212,6 @@ module sbr_layer_readout (
   // pending entries in a ring, so that ready only moves the read pointer
   logic [PENDING_DEPTH-1:0] pending_write_ptr;
   logic [PENDING_DEPTH-1:0] pending_read_ptr;
-  logic [7:0]               head_bank;
   logic                     head_last;
   logic [3:0]               head_sym;
   logic                     head_valid;
@@ -240,11 +247,9 @@ module sbr_layer_readout (
   end
 
   always_comb begin
-    head_bank = '0;
     head_last = 1'b0;
     head_sym  = '0;
     for (int e = 0; e < PENDING_DEPTH; e++) begin
-      head_bank = head_bank | (pending_bank[e] & {8{pending_read_ptr[e]}});
       head_last = head_last | (pending_last[e] & pending_read_ptr[e]);
       head_sym  = head_sym | (pending_sym[e] & {4{pending_read_ptr[e]}});
     end
@@ -252,13 +257,43 @@ module sbr_layer_readout (
 
   assign head_valid = |(pending_valid & pending_read_ptr);
 
+  // the head's bank select is registered a cycle ahead, from the entry that the read pointer
+  // will show with this cycle's push in it. each of the four copies drives 32 bits of the
+  // read mux, so the one-cycle bank read starts at a flop with a small load.
+  localparam int SELECT_COPIES = 4;
+  localparam int COPY_BITS = 128 / SELECT_COPIES;
+
+  logic [7:0] bank_after [PENDING_DEPTH];
+  logic [7:0] select_stay;
+  logic [7:0] select_pop;
+  logic [7:0] head_select [SELECT_COPIES];
+
+  always_comb begin
+    select_stay = '0;
+    select_pop  = '0;
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      bank_after[e] = (pending_push && pending_write_ptr[e]) ? read_select : pending_bank[e];
+      select_stay   = select_stay | (bank_after[e] & {8{pending_read_ptr[e]}});
+      select_pop    = select_pop | (bank_after[e] & {8{pending_read_ptr[(e + PENDING_DEPTH - 1) % PENDING_DEPTH]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      head_select[c] <= pending_pop ? select_pop : select_stay;
+    end
+  end
+
   // readout register: macro output, 8:1 select and zero fill in one cycle
   logic [127:0] selected;
 
   always_comb begin
     selected = '0;
-    for (int x = 0; x < 8; x++) begin
-      selected = selected | (bank_rdata[x] & {128{head_bank[x]}});
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      for (int x = 0; x < 8; x++) begin
+        selected[COPY_BITS * c +: COPY_BITS] = selected[COPY_BITS * c +: COPY_BITS]
+                                             | (bank_rdata[x][COPY_BITS * c +: COPY_BITS] & {COPY_BITS{head_select[c][x]}});
+      end
     end
   end
 
