@@ -133,14 +133,6 @@ $(LAYER)/place.png: $(LAYER)/picture.stamp
 	  PICTURE_DEF=$(LAYER)/place.def PICTURE=$@ $(OPENROAD) -no_init -exit flow/common/picture.tcl)
 	@echo "picture: $@"
 
-# abstract and timing views for the top, one session a corner
-$(eval $(call stamp,$(LAYER)/views.stamp,$(LAYER)/place.odb flow/common/views.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC),$(LAYER_SETTINGS) $(CORNERS)))
-$(LAYER)/views/sbr_layer.lef: $(LAYER)/views.stamp
-	@rm -rf $(LAYER)/views && mkdir -p $(LAYER)/views
-	@$(foreach corner,$(CORNERS),$(call layer_step,views_$(corner),$(call layer_env,$(corner),func) \
-	  VIEW_STAGE=place VIEW_CORNER=$(corner) VIEW_TOP=sbr_layer $(LAYOUT) flow/common/views.tcl) && ) true
-	@ls $(LAYER)/views
-
 # floorplan and scan targets of the placed design
 $(eval $(call stamp,$(LAYER)/check_floorplan.stamp,$(LAYER)/place.def scripts/check_floorplan.py $(LAYER_CONFIG),$(FLAVORS)))
 $(LAYER)/check_floorplan.pass: $(LAYER)/check_floorplan.stamp
@@ -162,6 +154,67 @@ $(LAYER)/equivalence.pass: $(LAYER)/equivalence.stamp
 	@echo "equivalence of the globally placed sbr_layer and its RTL"
 	@$(call EQUIVALENCE_CHECK,$(LAYER)/equivalence,sbr_layer,$(LAYER)/place_global.v,$(LAYER)/synth/hints,$(LAYER_RTL),$(call cell_libs,SS),$(call macro_libs,$(LAYER_MACROS)),scan_out,scan_en)
 	@touch $@
+
+# clock tree, then setup and hold repair at the slow and fast corners
+LAYER_CORNER_LIBS = SLOW_LIB_FILES="$(call cell_libs,SS) $(call macro_libs,$(LAYER_MACROS))" \
+  FAST_LIB_FILES="$(call cell_libs,FF) $(call macro_libs,$(LAYER_MACROS))"
+LAYER_BACKEND_INPUTS := flow/common/corners.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC) $(SIGNOFF_SDC_HELPER)
+$(eval $(call stamp,$(LAYER)/cts.stamp,$(LAYER)/place.odb flow/sbr_layer/cts.tcl $(LAYER_BACKEND_INPUTS),$(LAYER_SETTINGS)))
+$(LAYER)/cts.odb: $(LAYER)/cts.stamp
+	@echo "clock tree of sbr_layer"
+	@$(call layer_step,cts,$(call layer_env,SS,flow) $(LAYER_CORNER_LIBS) $(LAYOUT) flow/sbr_layer/cts.tcl)
+	@grep -h "CTS-0901\|^summary" $(LAYER)/logs/cts.log
+
+# global route, with a repair on its parasitics; it stops on any overflow
+$(eval $(call stamp,$(LAYER)/global_route.stamp,$(LAYER)/cts.odb flow/sbr_layer/global_route.tcl $(LAYER_BACKEND_INPUTS),$(LAYER_SETTINGS)))
+$(LAYER)/global_route.odb: $(LAYER)/global_route.stamp
+	@echo "global route of sbr_layer"
+	@$(call layer_step,global_route,$(call layer_env,SS,flow) $(LAYER_CORNER_LIBS) $(LAYOUT) flow/sbr_layer/global_route.tcl)
+	@grep -h "GRT-0096\|^Total  \|^summary" $(LAYER)/logs/global_route.log
+
+# fill, detailed route and antenna check
+$(eval $(call stamp,$(LAYER)/route.stamp,$(LAYER)/global_route.odb flow/sbr_layer/route.tcl $(LAYER_BACKEND_INPUTS),$(LAYER_SETTINGS)))
+$(LAYER)/route.odb: $(LAYER)/route.stamp
+	@echo "detailed route of sbr_layer"
+	@$(call layer_step,route,$(call layer_env,SS,flow) $(LAYER_CORNER_LIBS) $(LAYOUT) flow/sbr_layer/route.tcl)
+	@grep -h "Number of violations\|ANT-0002" $(LAYER)/logs/route.log | tail -2
+
+# final database, DEF, netlist and SDC, then extraction and timing
+$(eval $(call stamp,$(LAYER)/final.stamp,$(LAYER)/route.odb flow/sbr_layer/final.tcl $(LAYER_BACKEND_INPUTS),$(LAYER_SETTINGS)))
+$(LAYER)/final.odb: $(LAYER)/final.stamp
+	@echo "final database of sbr_layer"
+	@$(call layer_step,final,$(call layer_env,SS,flow) $(LAYER_CORNER_LIBS) $(LAYOUT) flow/sbr_layer/final.tcl)
+	@grep -h "^summary" $(LAYER)/logs/final.log
+$(LAYER)/final.def $(LAYER)/final.v: $(LAYER)/final.odb ;
+
+# GDS: the kit's cell layouts merged into the routed DEF; the banks stay
+# black boxes, since the kit draws no layout for them
+KLAYOUT ?= klayout
+PLATFORM_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach flavor,$(FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call flavor_tag,$(flavor))_220121a.gds)
+$(eval $(call stamp,$(LAYER)/gds.stamp,$(LAYER)/final.def flow/common/stream_gds.py $(PLATFORM_LYT) $(CELL_GDS),$(FLAVORS) $(LAYER_MACROS)))
+$(LAYER)/final.gds: $(LAYER)/gds.stamp
+	@echo "GDS of sbr_layer"
+	@$(call layer_step,gds,$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd def=$(LAYER)/final.def -rd lyt=$(PLATFORM_LYT) \
+	  -rd lefs="$(CELL_LEFS) $(call macro_lefs,$(LAYER_MACROS))" -rd gds="$(CELL_GDS)" -rd empty="$(LAYER_MACROS)" -rd out=$@)
+	@grep -h "^stream_gds" $(LAYER)/logs/gds.log
+
+# abstract, timing views, netlist, parasitics and SDC for the top, from the
+# final database, one session a corner
+$(eval $(call stamp,$(LAYER)/views.stamp,$(LAYER)/final.odb flow/common/handoff.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC) $(SIGNOFF_SDC_HELPER),$(LAYER_SETTINGS) $(CORNERS)))
+$(LAYER)/views/sbr_layer.lef: $(LAYER)/views.stamp
+	@rm -rf $(LAYER)/views && mkdir -p $(LAYER)/views
+	@$(foreach corner,$(CORNERS),$(call layer_step,views_$(corner),$(call layer_env,$(corner),func) \
+	  VIEW_CORNER=$(corner) VIEW_TOP=sbr_layer $(LAYOUT) flow/common/handoff.tcl) && ) true
+	@ls $(LAYER)/views
+
+.PHONY: sbr_layer-cts sbr_layer-global-route sbr_layer-route sbr_layer-final sbr_layer-gds sbr_layer-views
+sbr_layer-cts: $(LAYER)/cts.odb
+sbr_layer-global-route: $(LAYER)/global_route.odb
+sbr_layer-route: $(LAYER)/route.odb
+sbr_layer-final: $(LAYER)/final.odb
+sbr_layer-gds: $(LAYER)/final.gds
+sbr_layer-views: $(LAYER)/views/sbr_layer.lef
 
 # the top's rules: flow/sbr_top/top.mk adds sbr_top to LEVELS and makes its
 # stage files, build/sbr_top/synth.v, floorplan.odb and so on

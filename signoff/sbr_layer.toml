@@ -10,6 +10,11 @@ gds = "build/sbr_layer/final.gds"
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# the range-list table of the top, which the bench builds around the partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sbr_layer.sdc"]

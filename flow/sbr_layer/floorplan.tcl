@@ -58,10 +58,16 @@ set column_x [list $core_left \
   [expr {$core_left + 2 * $bank_width + $channel}] \
   [expr {$core_right - $bank_width}]]
 set column_orientation {MY R0 MY R0}
+# bank pins are M4 stubs on a 48 nm pitch, which the router reaches only
+# along M4 tracks, so each bank stands on a multiple of that pitch. The
+# lowest pin lies 48 nm above the bank's edge, too near the M4 blockage of
+# a bank abutting below it, so the two banks of a column stand 10 tracks apart.
+set m4_pitch 0.048
+set stack_gap [expr {10 * $m4_pitch}]
 set index 0
 foreach name $banks {
   set column [expr {$index / 2}]
-  set y [expr {$stack_bottom + ($index % 2) * $bank_height}]
+  set y [expr {$m4_pitch * round(($stack_bottom + ($index % 2) * ($bank_height + $stack_gap)) / $m4_pitch)}]
   place_macro -macro_name $name -location [list [lindex $column_x $column] $y] \
     -orientation [lindex $column_orientation $column] -exact
   [[design_block] findInst $name] setPlacementStatus FIRM

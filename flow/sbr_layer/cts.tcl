@@ -1,0 +1,112 @@
+# clock tree plan
+#   sinks: the scan flops, straight on clk or behind the clock gates, which
+#   the tree balances as gated branches, in one tree
+#   banks: their clock pins come off clk before the tree, which would
+#   otherwise spend a level on them. Each is then driven by a copy of the
+#   nearest leaf buffer, fed from the same net, so that it stands as one more
+#   leaf and is clocked within 30 ps of the flops' mean arrival, mostly ahead
+#   of it with the clock gates. A bank clocked early eases its 50 ps input
+#   hold and gives the one-cycle read path more time.
+#   wires: estimated as M5, where the tree's upper levels are routed
+#   cells: low-threshold buffers, BUFx16f at the root and BUFx4 to BUFx12f
+#   below, for an insertion of about 300 ps at the slow corner
+#   skew: at most 30 ps over the tree, so that every port register stays
+#   within 30 ps of the mean arrival
+#   slew: 50 ps at the slow corner on clock pins, which keeps them under
+#   60 ps at the typical one
+
+source flow/common/corners.tcl
+
+read_db $results/place.odb
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# bank clock pins off the clock net
+set block [design_block]
+set banks [instances_of $bank_master]
+foreach bank $banks {
+  [$bank findITerm clk] disconnect
+}
+
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 30 -max_slew 50
+report_cts
+
+set leaves {}
+foreach inst [[design_block] getInsts] {
+  if {[string match clkbuf_leaf* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+
+foreach bank $banks {
+  set pin [$bank findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set nearest {}
+  set distance inf
+  foreach leaf $leaves {
+    lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $leaf
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+  regsub -all {[^A-Za-z0-9_]} "[$bank getName]_clock" _ name
+  set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # beside the pin, on the side of the bank that faces the channel
+  set box [$bank getBBox]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - [dbu 3.0]}]
+  } else {
+    set x [expr {[$box xMax] + [dbu 3.0]}]
+  }
+  $buffer setLocation $x [expr {min($y, [[$block getCoreArea] yMax] - [dbu 1.0])}]
+  $buffer setPlacementStatus PLACED
+  puts "clock tree: [$bank getName] on [$feed getName], beside [$nearest getName] [format %.1f [microns $distance]] um away"
+}
+global_connect
+detailed_placement
+
+# the port budgets count from the tree's mean arrival from here on
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# bank clock arrivals against the registers' mean, midway between early and late
+foreach scene {slow fast} {
+  set mean [mean_clock_arrival clk $scene]
+  foreach bank $banks {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins [$bank getName]/clk]}
+    regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+    puts [format "clock tree: %s %s at %.1f ps, registers' mean %.1f ps" $scene [$bank getName] [expr {($early + $late) / 2}] $mean]
+  }
+}
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_timing -setup -hold -setup_margin 10 -hold_margin 10
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+puts [format "summary cts: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slow and fast corners" [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+save_stage cts
