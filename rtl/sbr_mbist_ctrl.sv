@@ -9,6 +9,7 @@ module sbr_mbist_ctrl #(
   input  logic                             tap_start,
   output logic                             bist_mode,
   output logic                             bist_start,
+  output logic                             table_start,
   output logic                             engine_rst_n,
   input  logic [NUM_LAYERS-1:0]            layer_done,
   input  logic [NUM_LAYERS*LAYER_MEMS-1:0] layer_fail,
@@ -58,6 +59,16 @@ module sbr_mbist_ctrl #(
     end else begin
       start_delay <= {start_delay[1:0], start_sync};
       bist_start  <= start_delay[1] && !start_delay[2] && bist_mode_q;
+    end
+  end
+
+  // Each partition registers bist_start before its engine, so the tables'
+  // engine takes a copy delayed by one cycle to start on the same edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_start <= 1'b0;
+    end else begin
+      table_start <= bist_start;
     end
   end
 

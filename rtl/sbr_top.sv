@@ -171,6 +171,7 @@ module sbr_top (
   logic                                     tap_start;
   logic                                     bist_mode;
   logic                                     bist_start;
+  logic                                     table_bist_start;
   logic                                     table_bist_rst_n;
   logic [NUM_LAYERS-1:0]                    layer_bist_done;
   logic [NUM_LAYERS*8-1:0]                  layer_bist_fail;
@@ -198,6 +199,7 @@ module sbr_top (
     .tap_start    (tap_start),
     .bist_mode    (bist_mode),
     .bist_start   (bist_start),
+    .table_start  (table_bist_start),
     .engine_rst_n (table_bist_rst_n),
     .layer_done   (layer_bist_done),
     .layer_fail   (layer_bist_fail),
@@ -222,7 +224,7 @@ module sbr_top (
   ) u_table_bist (
     .clk       (clk),
     .rst_n     (table_bist_rst_n),
-    .start     (bist_start),
+    .start     (table_bist_start),
     .done      (table_bist_done),
     .fail      (table_bist_fail),
     .mem_ce    (table_bist_ce),
