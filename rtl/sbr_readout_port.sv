@@ -21,7 +21,8 @@ module sbr_readout_port (
 
   // next to the partition; its ready flop drives the partition's ifft_ready
   sbr_skid #(
-    .WIDTH (WIDTH)
+    .WIDTH       (WIDTH),
+    .RESET_WIDTH (1)
   ) u_skid_layer (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -35,7 +36,8 @@ module sbr_readout_port (
 
   // next to the east pins
   sbr_skid #(
-    .WIDTH (WIDTH)
+    .WIDTH       (WIDTH),
+    .RESET_WIDTH (1)
   ) u_skid_pin (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -1,5 +1,6 @@
 module sbr_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int RESET_WIDTH = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -36,19 +37,32 @@ module sbr_skid #(
   end
 
   // data
+  logic [WIDTH-1:0] out_next;
+  logic             out_load;
+
+  assign out_load = out_free && (skid_valid || (in_valid && in_ready));
+  assign out_next = skid_valid ? skid_data : in_data;
+
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-      end else if (in_valid && in_ready) begin
-        out_data <= in_data;
-      end
+    if (out_load) begin
+      out_data[WIDTH-RESET_WIDTH-1:0] <= out_next[WIDTH-RESET_WIDTH-1:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!out_free && in_valid && in_ready) begin
       skid_data <= in_data;
+    end
+  end
+
+  // the top RESET_WIDTH bits are control, so they are never unknown after reset
+  if (RESET_WIDTH > 0) begin : g_reset_bits
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_data[WIDTH-1:WIDTH-RESET_WIDTH] <= '0;
+      end else if (out_load) begin
+        out_data[WIDTH-1:WIDTH-RESET_WIDTH] <= out_next[WIDTH-1:WIDTH-RESET_WIDTH];
+      end
     end
   end
 
