@@ -220,6 +220,9 @@ sbr_layer-views: $(LAYER)/views/sbr_layer.lef
 # stage files, build/sbr_top/synth.v, floorplan.odb and so on
 -include flow/sbr_top/top.mk
 
+# the project's own checks beside sign-off
+include flow/checks.mk
+
 # stages by level, as LEVEL-STAGE or as STAGE for the level that LEVEL names
 stage_output = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(subst -,_,$(2)).odb)
 STAGES := synth floorplan pdn place-global place

@@ -1,0 +1,121 @@
+# the project's own checks beside sign-off: scan shift, unknowns after reset,
+# MBIST on the netlists, the targets that sign-off does not measure and flat
+# timing across the hierarchy. They read what the flow has built and never
+# start it, so a missing netlist or layout fails the check that needs it.
+
+include tools/sim.mk
+
+CHECKS := $(BUILD)/checks
+# the stage whose netlists and layouts are checked; CHECK_STAGE=place checks
+# the placed ones
+CHECK_STAGE ?= final
+CHECK_FLAVORS := RVT LVT SLVT
+CHECK_MODELS := sim/fakeram_256x128.sv sim/fakeram_256x64.sv
+CHECK_RTL := rtl/sbr_pkg.sv $(filter-out rtl/sbr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+check_netlist = $(BUILD)/$(1)/$(CHECK_STAGE).v
+check_def = $(BUILD)/$(1)/$(CHECK_STAGE).def
+check_libs = $(foreach flavor,$(CHECK_FLAVORS),$(foreach group,$(CELL_GROUPS),$(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_$(1)_nldm_*)))) \
+  $(call macro_libs,fakeram_256x128 fakeram_256x64)
+CHECK_LEFS := $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(call macro_lefs,fakeram_256x128 fakeram_256x64) \
+  $(LAYER)/views/sbr_layer.lef
+LAYER_NETLIST := $(call check_netlist,sbr_layer)
+NETLISTS := $(call check_netlist,sbr_top) $(LAYER_NETLIST)
+
+EXPECT_FAILURE := scripts/expect_failure.sh
+
+.PHONY: checks checks-fail scan-shift scan-shift-sbr_layer scan-shift-sbr_top scan-shift-fails \
+  xcheck xcheck-sbr_top-rtl xcheck-sbr_layer-netlist xcheck-sbr_top-netlist xcheck-fails \
+  mbist-netlist mbist-netlist-fails targets targets-fails flat-timing flat-timing-placed flat-timing-fails
+
+checks: scan-shift xcheck mbist-netlist flat-timing targets
+checks-fail: scan-shift-fails xcheck-fails mbist-netlist-fails targets-fails flat-timing-fails
+
+# scan shift through every chain, each level with its own chain count; the
+# flow's stitching line is in the log of global placement
+scan-shift: scan-shift-sbr_layer scan-shift-sbr_top
+
+scan-shift-sbr_layer:
+	python3 scripts/scan_shift.py --top sbr_layer --chains 8 --netlist $(LAYER_NETLIST) --model sim/fakeram_256x128.sv \
+	  --flow-log $(LAYER)/logs/place_global.log --out $(CHECKS)/scan_shift/sbr_layer_$(CHECK_STAGE)
+
+scan-shift-sbr_top:
+	python3 scripts/scan_shift.py --top sbr_top --chains 32 --netlist $(NETLISTS) --model $(CHECK_MODELS) \
+	  --flow-log $(TOP)/logs/place_global.log --out $(CHECKS)/scan_shift/sbr_top_$(CHECK_STAGE)
+
+# one chain of the partition cut in the middle
+scan-shift-fails:
+	$(EXPECT_FAILURE) scan-shift-fails $(CHECKS)/scan_shift/sbr_layer_cut.txt '^simulation: chain 3: .*FAIL' \
+	  python3 scripts/scan_shift.py --top sbr_layer --chains 8 --netlist $(LAYER_NETLIST) --model sim/fakeram_256x128.sv \
+	  --flow-log $(LAYER)/logs/place_global.log --cut 3 --out $(CHECKS)/scan_shift/sbr_layer_cut
+
+# control outputs after reset, four-state from an unknown start
+xcheck: xcheck-sbr_top-rtl xcheck-sbr_layer-netlist xcheck-sbr_top-netlist
+
+xcheck-sbr_top-rtl:
+	python3 scripts/xcheck.py --top sbr_top --rtl $(CHECK_RTL) --model $(CHECK_MODELS) --out $(CHECKS)/xcheck/sbr_top_rtl
+
+xcheck-sbr_layer-netlist:
+	python3 scripts/xcheck.py --top sbr_layer --netlist $(LAYER_NETLIST) --model sim/fakeram_256x128.sv \
+	  --out $(CHECKS)/xcheck/sbr_layer_$(CHECK_STAGE)
+
+xcheck-sbr_top-netlist:
+	python3 scripts/xcheck.py --top sbr_top --netlist $(NETLISTS) --model $(CHECK_MODELS) --out $(CHECKS)/xcheck/sbr_top_$(CHECK_STAGE)
+
+# the partition's ifft_valid flop without its reset
+xcheck-fails:
+	$(EXPECT_FAILURE) xcheck-fails $(CHECKS)/xcheck/sbr_layer_lost_reset.txt '^FAIL ifft_valid unknown' \
+	  python3 scripts/xcheck.py --top sbr_layer --netlist $(LAYER_NETLIST) --model sim/fakeram_256x128.sv \
+	  --lose-reset ifft_valid --out $(CHECKS)/xcheck/sbr_layer_lost_reset
+
+# MBIST through the TAP on both netlists, all 35 macros
+MBIST_RESULT := $(CHECKS)/mbist_netlist/$(CHECK_STAGE)/result.txt
+
+mbist-netlist:
+	python3 scripts/mbist_netlist.py --netlist $(NETLISTS) --model $(CHECK_MODELS) --macros 35 \
+	  --out $(CHECKS)/mbist_netlist/$(CHECK_STAGE)
+
+# a cell stuck at 0 in bank 3 of layer 2, in a row that only BIST reaches
+mbist-netlist-fails:
+	$(EXPECT_FAILURE) mbist-netlist-fails $(CHECKS)/mbist_netlist/defect.txt '^FAIL run 1: fail flags 000080000' \
+	  python3 scripts/mbist_netlist.py --netlist $(NETLISTS) --model $(CHECK_MODELS) --macros 35 \
+	  --defect u_layer2.u_bank3.:250:5 --out $(CHECKS)/mbist_netlist/defect
+
+# targets that sign-off does not measure; the MBIST figure comes from the
+# last mbist-netlist run and the clock figures from flat-timing
+TARGETS_INPUTS = --partition-netlist $(call check_netlist,sbr_layer) --top-netlist $(call check_netlist,sbr_top) \
+  --top-def $(call check_def,sbr_top) --lef $(CHECK_LEFS) --model $(CHECK_MODELS) --mbist-result $(MBIST_RESULT) \
+  --latency-sources $(CHECK_RTL) $(CHECK_MODELS) tb/sbr_tb_pkg.sv tests/latency_tb.sv \
+  --clock-reports $(CHECKS)/flat_timing/final --corners SS FF
+
+targets:
+	python3 scripts/targets.py $(TARGETS_INPUTS) --partition-def $(call check_def,sbr_layer) --out $(CHECKS)/targets
+
+# the partition with every cell swapped to its SLVT twin
+targets-fails:
+	mkdir -p $(CHECKS)/targets_slvt
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(call check_def,sbr_layer) > $(CHECKS)/targets_slvt/sbr_layer.def
+	$(EXPECT_FAILURE) targets-fails $(CHECKS)/targets_slvt.txt '^FAIL  sbr_layer: SLVT share' \
+	  python3 scripts/targets.py $(TARGETS_INPUTS) --partition-def $(CHECKS)/targets_slvt/sbr_layer.def \
+	  --out $(CHECKS)/targets_slvt
+
+# flat timing of both levels with every partition instance's parasitics, at
+# SS and FF in every mode of the top
+FLAT_TIMING = python3 scripts/flat_timing.py --top sbr_top --partition sbr_layer --sdc $(TOP_SDC) \
+  --libs SS $(call check_libs,SS) --libs FF $(call check_libs,FF)
+
+flat-timing:
+	$(FLAT_TIMING) --modes $(TOP_MODES) --netlist $(TOP)/final.v $(LAYER)/final.v \
+	  --top-spef $(TOP)/final.spef --partition-spef $(LAYER)/final.spef --out $(CHECKS)/flat_timing/final
+
+# the same on the placed netlists, without parasitics and with ideal clocks:
+# a trial of the script, not a sign-off result
+flat-timing-placed:
+	$(FLAT_TIMING) --modes $(TOP_MODES) --netlist $(TOP)/place.v $(LAYER)/place.v --no-parasitics --out $(CHECKS)/flat_timing/place
+
+# 700 ps of setup uncertainty on clk, which no path of the core can meet
+flat-timing-fails:
+	mkdir -p $(CHECKS)/flat_timing/tight
+	echo 'set_clock_uncertainty -setup 700 [get_clocks clk]' > $(CHECKS)/flat_timing/tight/tight.sdc
+	$(EXPECT_FAILURE) flat-timing-fails $(CHECKS)/flat_timing/tight.txt '^FAIL func SS: setup slack -' \
+	  python3 scripts/flat_timing.py --top sbr_top --partition sbr_layer --sdc $(TOP_SDC) $(CHECKS)/flat_timing/tight/tight.sdc \
+	  --libs SS $(call check_libs,SS) --modes func --netlist $(TOP)/place.v $(LAYER)/place.v --no-parasitics --out $(CHECKS)/flat_timing/tight

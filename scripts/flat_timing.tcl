@@ -1,0 +1,138 @@
+# one mode at one corner, both levels linked flat: the top's netlist with
+# every partition instance expanded from the partition's netlist, each with
+# its own parasitics
+
+set start [clock seconds]
+proc progress {step} {
+  puts "flat timing: $step after [expr {[clock seconds] - $::start}] s"
+}
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set top $::env(FLAT_TOP)
+set partition $::env(FLAT_PARTITION)
+set parasitics $::env(FLAT_PARASITICS)
+
+# libraries and netlists
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $top
+progress "linked"
+
+set instances {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq $partition} {
+    lappend instances [get_full_name $cell]
+  }
+}
+if {![llength $instances]} {
+  error "flat timing: no instance of $partition in $top"
+}
+
+# parasitics: the top's, then each partition instance's under its path
+set annotated {}
+if {$parasitics eq "required"} {
+  if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    lappend annotated top
+  }
+  foreach instance $instances {
+    read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+    lappend annotated $instance
+  }
+  progress "parasitics read"
+  # the tree is built, so clocks propagate and port budgets count from the
+  # registers' mean arrival
+  set ::clock_tree_built 1
+}
+
+# constraints of the mode
+set ::SIGNOFF_MODE $mode
+foreach sdc $::env(FLAT_SDC) {
+  source $sdc
+}
+if {$parasitics eq "required"} {
+  set_propagated_clock [all_clocks]
+}
+
+progress "constraints read"
+
+# results
+set report [open $out/timing_${mode}_${corner}.rpt w]
+
+# slacks in ps, the unit of the libraries and the constraints
+proc worst_slack {kind} {
+  set slack [sta::worst_slack_cmd $kind]
+  if {$slack > 1e20 || $slack < -1e20} {
+    return unconstrained
+  }
+  format %.1f [expr {$slack * 1e12}]
+}
+
+proc boundary_slack {kind pins} {
+  set paths [find_timing_paths -path_delay $kind -through $pins -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return none
+  }
+  format %.1f [get_property [lindex $paths 0] slack]
+}
+
+set boundary [get_pins -quiet [lmap instance $instances { string cat $instance /* }]]
+set setup [worst_slack max]
+set hold [worst_slack min]
+set boundary_setup [boundary_slack max $boundary]
+set boundary_hold [boundary_slack min $boundary]
+with_output_to_variable tns_text { report_tns -digits 1 }
+if {![regexp {tns\s+\S*\s*(-?[0-9.]+)} $tns_text -> tns]} {
+  set tns unread
+}
+
+puts $report "mode $mode corner $corner"
+puts $report "parasitics [expr {[llength $annotated] ? [join $annotated { }] : "none"}]"
+puts $report "setup_ps $setup"
+puts $report "hold_ps $hold"
+puts $report "setup_tns_ps $tns"
+puts $report "boundary_setup_ps $boundary_setup"
+puts $report "boundary_hold_ps $boundary_hold"
+close $report
+progress "slacks found"
+
+report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} > $out/paths_${mode}_${corner}.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $out/paths_${mode}_${corner}.rpt
+report_checks -path_delay min_max -through $boundary -group_path_count 3 -digits 3 > $out/boundary_${mode}_${corner}.rpt
+
+# mean, earliest and latest clock arrival at each level's edge-triggered
+# registers, macros left out
+if {$parasitics eq "required"} {
+  set arrivals [open $out/clock_arrival_${mode}_${corner}.rpt w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set levels {}
+    foreach pin [all_registers -clock $name -clock_pins -edge_triggered] {
+      if {[get_property [$pin instance] is_macro]} continue
+      set path [get_full_name $pin]
+      set level $top
+      foreach instance $instances {
+        if {[string first "$instance/" $path] == 0} {
+          set level $instance
+        }
+      }
+      # a pin that case analysis holds has no arrival
+      set arrival [get_property $pin arrival_max_rise]
+      if {[catch {expr {abs($arrival) < 1e9}} finite] || !$finite} continue
+      dict lappend levels $level $arrival
+    }
+    dict for {level times} $levels {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $arrivals [format "clock %s level %s registers %d mean_ps %.1f min_ps %.1f max_ps %.1f" $name $level \
+        [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  close $arrivals
+}
+puts "flat timing: $mode $corner setup $setup hold $hold tns $tns boundary setup $boundary_setup hold $boundary_hold"
