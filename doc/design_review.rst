@@ -6,11 +6,12 @@ The plan was reviewed before design by readers who had no part in it and had
 only the requirements and the plan. They worked concrete cases through it
 (areas and pin counts against the floorplan, budgets across the boundary and
 the corners, the clock and power plans and the design's own hazards) and
-reported only faults that they could show. Findings R1 to R15 come from
-that review. A second review of the plan gave cases S1 to S6, each of which
-held for the plan. Every fix below is in the specification. A finding whose
-fix is in the plan but can only be shown by a later run stays open until
-that run passes.
+reported only faults that they could show. Findings R1 to R15 come from that
+review. A second review of the plan gave cases S1 to S6, each of which held
+for the plan. Finding M1 is not from a review. It comes from the protocol
+models of the partition's storage. Every fix below is in the specification. A
+finding whose fix is in the plan but can only be shown by a later run stays
+open until that run passes.
 
 Recomputed and found to hold: the partition and top outlines, the pins per
 edge, the strip and M7 capacity, the one-cycle bank read (under 500 of
@@ -37,9 +38,9 @@ descriptors and feeds.
        buffer head only when the last pass of the read side has read past
        it, and a finished symbol whose readout has not started holds every
        PRB.
-     - bench run ``backpressure`` (four back-to-back symbols on one layer,
-       ready low across two short symbols), ``murphi`` at three symbol
-       numbers in flight
+     - bench run ``buffers`` (four back-to-back symbols on one layer,
+       ready low across two short symbols), ``murphi`` at three symbols in
+       flight that take a buffer
    * - R2
      - high
      - A repeated PRB's copy set its written bit when it entered the
@@ -49,8 +50,8 @@ descriptors and feeds.
      - The hand-over check and the bitmap update are made at the head,
        before the bit is set and before any quad is queued. Since S5 the
        copy is no longer written at all and has its own repeat bitmap.
-     - bench run ``repetition`` with the readout running, against the
-       reference model, and ``murphi``
+     - bench run ``buffers`` (repetition with the readout running), against
+       the reference model, and ``murphi``
    * - R3
      - high
      - With ready low, bank 2's queue fills with a copy that waits for the
@@ -79,8 +80,9 @@ descriptors and feeds.
        registers are in the core domain.
      - The slave holds its ready outputs low while the core is in reset and
        answers a transaction that it had accepted with SLVERR.
-     - bench run ``resets`` (each reset alone during AXI4-Lite traffic, a
-       write in every cycle after the release, read back)
+     - bench runs ``reset_core``, ``reset_ctl`` and ``reset_all`` (each
+       reset alone during AXI4-Lite traffic, a write in every cycle after
+       the release, read back)
    * - R6
      - medium
      - Mask expansion lost its place when the MAC interleaved packets of
@@ -106,7 +108,7 @@ descriptors and feeds.
        so its port went silent. The feed had no end or marker field.
      - The layer is in ``up_tuser``, markers are steered by it, and the
        feed carries end-of-symbol and marker flags.
-     - bench run ``errors`` (a rank-2 slot with 14 zero-filled symbols of
+     - bench run ``rank2`` (a rank-2 slot with 14 zero-filled symbols of
        819 quads on ``ifft2`` and ``ifft3``)
    * - R9
      - medium
@@ -135,9 +137,11 @@ descriptors and feeds.
        quad a cycle.
      - The plan ran three packet orders and held a storage change in
        reserve. The specification adopts it: a repeated symbol is stored
-       once and read twice, so no copy waits for a readout (see S5). Fixed
-       in the plan, and open until the workload run on the full RTL shows
-       it.
+       once and read twice, so no copy waits for a readout (see S5). The
+       protocol models show that copies written into the next buffer are
+       also correct with the other fixes, so the change is for throughput
+       alone. Fixed in the plan, and open until the workload run on the
+       full RTL shows it.
      - bench run ``workload`` in the three packet orders and with the skip
        pattern of S5, printing both throughput figures
    * - R12
@@ -192,7 +196,7 @@ descriptors and feeds.
        asynchronously by ``trst_n`` through the synchronizer's release
        output, without ``tck``. They are off the chains, so the lack of an
        asynchronous-clear scan flop does not matter.
-     - bench run ``resets`` (``trst_n`` pulsed with ``tck`` stopped, then
+     - bench run ``reset_all`` (``trst_n`` pulsed with ``tck`` stopped, then
        traffic) and bench run ``mbist``
    * - S2
      - high
@@ -216,7 +220,7 @@ descriptors and feeds.
      - A beat that ends a symbol leaves the head only when its buffer's read
        side is empty, so one buffer never holds two finished symbols. The
        copy symbol, which takes no buffer, is exempt.
-     - bench run ``backpressure`` (short and empty symbols behind a slow
+     - bench run ``buffers`` (short and empty symbols behind a slow
        readout), and ``murphi``
    * - S4
      - medium
@@ -229,8 +233,9 @@ descriptors and feeds.
      - Each synchronizer is followed by two plain flops on its clock, so
        that assertion is synchronous too, and the minimum reset lengths
        include them.
-     - bench run ``resets`` (each reset at its minimum length in each cycle
-       of a transfer between the clocks)
+     - bench runs ``reset_core``, ``reset_ctl`` and ``reset_all`` (each
+       reset at its minimum length in each cycle of a transfer between the
+       clocks)
    * - S5
      - high
      - Layer 0 is repeated with PRBs 0 to 67 skipped and 50-PRB packets in
@@ -239,10 +244,12 @@ descriptors and feeds.
        1910, so the port sends 1638 quads in 1910 cycles, 0.86. An evenly
        spread skip gives about 0.93 and hides it.
      - A repeated symbol is stored once and read twice, the copy symbol
-       taking no buffer. This skip pattern is added to the workload. Open
-       until the workload run on the full RTL shows it.
+       taking no buffer. This skip pattern is added to the workload. Copies
+       written into the next buffer would be correct too (see R11), so the
+       change serves throughput. Open until the workload run on the full
+       RTL shows it.
      - bench run ``workload`` with this pattern, and bench run
-       ``repetition``
+       ``buffers``
    * - S6
      - medium
      - Sections 5 and 69 of layer 0 in one slot both map to row 5. Section
@@ -253,3 +260,18 @@ descriptors and feeds.
        lookup, and a mismatch counts as no valid descriptor.
      - bench run ``errors`` (IDs 5 and 69 on one layer in a slot, and
        section 69's packet alone)
+   * - M1
+     - high
+     - PRB 0 of symbol 0 carries its end of symbol, symbol 1 is a marker,
+       and PRB 0 of symbol 2 follows. Symbol 0's end leaves the head while
+       its writes are still queued, so it is on neither side of buffer 0,
+       whose read side is still empty. Symbol 2's PRB 0 passes the
+       hand-over check in the cycle in which symbol 0 finishes, sets the
+       written bit again and overwrites the quads that symbol 0 will read.
+     - A symbol holds its buffer from the moment its end leaves the head,
+       and its readout starts once its queued writes have drained. A PRB
+       of the next symbol for that buffer waits until the last pass has
+       read past it.
+     - bench run ``buffers`` (this drain case), and ``murphi``
+       (``pipeline_open_drain`` and ``messages_open_drain`` give the
+       counterexample under the old rule)

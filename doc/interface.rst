@@ -150,17 +150,19 @@ Top ports
      - out
      - 128
      - ``clk``
-     - one quad
+     - one quad, no reset
    * - ``ifftN_last``
      - out
      - 1
      - ``clk``
-     - last quad of the symbol (q = 3N - 1)
+     - last quad of the symbol (q = 3N - 1), 0 after reset
    * - ``ifftN_user``
      - out
      - 4
      - ``clk``
-     - symbol number, 0 to 13
+     - symbol number, 0 to 13, no reset
+
+``ifftN_data`` and ``ifftN_user`` are defined only with ``ifftN_valid``.
 
 .. list-table:: Uplink pass-through (north in, south out)
    :header-rows: 1
@@ -641,24 +643,35 @@ write whatever its strobes. A read of a mapped address answers OKAY with
 the register's value. A read of an unmapped address answers DECERR with
 data 0.
 
-The slave serves one transaction at a time. It crosses each to the core
-with a request toggle and the held address and data, and the core serves
-it at the first ``clk`` edge and returns an acknowledge toggle. While idle,
-the slave takes one read address, one write address and one write data,
-the two parts of a write in either order or together. A read starts when
-its address is taken and a write when both its parts are. A read and a
-write that can start in the same cycle are served read first, and while a
-complete write waits, ``s_axil_arready`` stays low, so a read cannot pass
-it a second time. All readies are low from the start of a transaction
-until the edge at which its response is taken, and rise again at that
-edge.
+The AW, W and AR channels each enter the slave through a two-entry skid
+buffer at the pins. ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are the skid buffers' ready flops. Each stays high while
+its buffer has room, during a transaction too, so up to two requests a
+channel can wait. ``s_axil_bready`` and ``s_axil_rready`` qualify the B and
+R output registers directly.
 
-With the core out of reset, ``s_axil_rvalid`` or ``s_axil_bvalid`` rises at
-the second ``ctl_clk`` edge after the edge that starts the transaction, so
-a read takes three ``ctl_clk`` cycles from its address handshake to its
-data. ``s_axil_bresp``, ``s_axil_rresp`` and ``s_axil_rdata`` are held with
-their valid until the master takes them. A read served after a write's
-response returns the written value.
+The slave serves reads and complete writes one at a time, in the order of
+their handshakes at the pins. A write counts from the edge at which both
+its parts have been taken, in either order or together. A read goes first
+when it arrives at the same edge as a write. The slave crosses each
+transaction to the core with a request toggle and the held address and
+data, and the core serves it at the first ``clk`` edge and returns an
+acknowledge toggle.
+
+With the core out of reset and no earlier transaction waiting,
+``s_axil_rvalid`` rises at the third ``ctl_clk`` edge after the address
+handshake, so a read takes four ``ctl_clk`` cycles from address to data.
+``s_axil_bvalid`` rises at the third edge after the later of the AW and W
+handshakes. ``s_axil_bresp``, ``s_axil_rresp`` and ``s_axil_rdata`` are
+held with their valid until the master takes them. A read served after a
+write's response returns the written value.
+
+Each skid buffer is reset by ``ctl_rst_n`` and by the core's reset, so the
+readies are low while the core is in reset. Requests that a core reset
+clears from the skid buffers are counted for each channel and answered in
+order with SLVERR (read data 0), without reaching the core. A channel's
+ready stays low until those answers have been given. A write with one part
+taken before a core reset and the other after it is answered with SLVERR.
 
 TAP registers
 =============
@@ -751,7 +764,8 @@ so bit 0 is the first bit on ``tap_tdo``.
 BYPASS captures 0. A fail flag is 1 for a macro that gave a wrong read.
 The fail flags are captured only while the synchronized done is 1, and read
 as 0 otherwise. Done is 1 when all five engines have finished, and is
-cleared by a new start, by ``rst_n`` and while BIST select is 0.
+cleared by ``rst_n``, while BIST select is 0, and by a new start, at the
+third ``clk`` edge after the core's start pulse.
 
 Both MBIST_CTRL bits are synchronized into ``clk``. Every update with the
 start bit 1 starts a run if BIST select is 1 in the core two cycles after
@@ -781,7 +795,8 @@ Where requests meet
    * - Two PRBs with one address in one symbol
      - The later one is read out. Once set in a symbol, the PRB's repeat bit
        stays set, and the copy symbol returns the later data.
-   * - A PRB for a buffer whose finished symbol has not started its readout
+   * - A PRB for a buffer whose symbol has ended and has not started its
+       readout, with its writes still queued or not
      - The PRB waits at the input buffer head until that symbol's last pass
        has read past it. The partition's credits then run out and the
        ingress stalls for every layer behind it. No quad of the old symbol
@@ -794,8 +809,10 @@ Where requests meet
      - The beat waits at the head until the old symbol's last pass has
        ended, so both symbols are read out, in order.
    * - A repeated symbol's copy marker
-     - It passes at once and the copy symbol is read from the source buffer
-       after the source symbol, with zeros for PRBs that were not repeated.
+     - It waits at the head until the source symbol's writes have reached
+       the banks, and does not wait for the source's readout. The copy
+       symbol is read from the source buffer after the source symbol, with
+       zeros for PRBs that were not repeated.
    * - A PRB for a copy symbol
      - Dropped and counted in UP_COPY. If it carries the end of symbol, that
        is sent on as a marker. A PRB that reaches a partition in its copy
@@ -840,6 +857,9 @@ Where requests meet
      - Served in the order in which they become complete, a write when both
        its address and data are taken. A read taken while a write still
        lacks one part is served first.
+   * - AXI4-Lite requests on one channel while a transaction is served
+     - Up to two wait in the channel's skid buffer and are served in
+       order after it. The channel's ready falls when its buffer is full.
    * - A counter event and a clearing write in the same cycle
      - The clear wins and the counter reads 0 after. The edge that counts
        is the one at which the counter would take the registered drop
@@ -892,13 +912,15 @@ Resets at the ports
        ``ifftN_valid`` falls, withdrawing a quad that was offered, and the
        symbol being read is lost. ``ul_out_valid`` falls and the
        pass-through's two beats are lost. The AXI4-Lite slave lowers its
-       ready outputs at the next ``ctl_clk`` edge and answers an accepted
-       transaction with SLVERR (read data 0), one taken at that edge
-       included. A BIST run stops. The TAP is not affected.
+       ready outputs at the next ``ctl_clk`` edge and answers every request
+       that it has taken and not yet answered with SLVERR (read data 0), one
+       taken at that edge included. A BIST run stops. The TAP is not
+       affected.
    * - ``ctl_rst_n``
      - The slave is reset at the third ``ctl_clk`` edge after the pin falls
-       and its outputs are low from then on. A transaction in flight is
-       abandoned with no response. A write already handed to the core
+       and its outputs are low from then on. A transaction in flight and
+       the requests waiting in the skid buffers are abandoned with no
+       response. A write already handed to the core
        completes there. Every other interface goes on.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset at once, without ``tck``. A shift in
@@ -919,7 +941,8 @@ Resets at the ports
        with valid high and is taken when ready rises. U-plane
        PRBs reach a partition once its six credits have returned. An
        AXI4-Lite request presented from the first cycle on waits with
-       valid high and is served once the core is out of reset. The
+       valid high. It is taken once the core is out of reset and the
+       channel's requests lost to the reset have been answered. The
        pass-through passes ``ul_in`` beats sampled from the first edge out
        of reset on.
    * - ``ctl_rst_n``

@@ -105,11 +105,63 @@ TAP to the core through ``sbr_sync`` two-flop synchronizers. In the other
 direction the done flag crosses through a synchronizer in the ``tck``
 domain, and the 35 fail flags are sampled as held data. They are stable
 from the last compare, one cycle before done rises, until the next start,
-and the TAP captures them only while its synchronized done is high. The
-fail-flag paths are bounded by a maximum delay of one ``tck`` period.
+and the TAP captures them only while its synchronized done is high. Every
+path between ``tck`` and ``clk``, in either direction, is bounded by a
+maximum delay of one ``clk`` period (941 ps) and has no hold check.
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock. No
 other clock is created, virtual clocks included.
+
+Clock trees
+-----------
+
+Each level has one tree for ``clk``, which reaches the flops directly or
+through the clock gates and is balanced with the gated branches. The
+macros' clock pins are leaves of the same tree. The top has small trees of
+its own for ``ctl_clk`` and ``tck``, and its ``ctl_clk`` tree is balanced
+against its ``clk`` tree. The top's ``clk`` tree is balanced against the
+partitions' insertion delay as their timing views give it. The trees use
+low-threshold buffers (``BUFx16f`` at the root, ``BUFx4`` to ``BUFx12f``
+below) and are built to a slew of 50 ps at the slow corner. The
+partition's tree is built to a skew of 30 ps, which keeps every port
+register inside the window of the section Boundary budgets.
+
+In the partition the flow's runs built one tree for 7,680 sinks. About 1,340
+of them hang directly on ``clk``, and the rest sit behind 1,074 clock gates,
+which synthesis infers as ``ICGx1``. The eight bank clock pins are taken off
+the clock before the tree is built, since the tree would otherwise spend a
+level on them. Each is then driven by its own copy of the leaf buffer
+nearest to it, fed from the same net. The banks need 50 ps of input hold, so
+they are clocked mostly early: they land between 28 ps before and 20 ps
+after the flops' mean arrival. With the banks early, hold repair needed
+1,665 buffers, against about 3,500 with the banks late. Clock wires are
+estimated on M5, where the upper levels of the tree are routed.
+
+At the top the flow's runs reach each partition's clock pin 162 to 179 ps
+after the root, and the partition's view adds 217 to 315 ps, around the
+top's own mean arrival of 434 ps at the slow corner. The three tables'
+clock pins are taken off the clock in the same way as the banks and land
+within 25 ps of the mean. Buffers at the root of ``ctl_clk`` bring its mean arrival to
+433.7 ps, against 434.4 ps for ``clk``.
+
+.. list-table:: Clock trees as built (figures from the flow's runs)
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - insertion delay, slow corner
+     - 271 ps
+     - 434 ps mean
+   * - skew
+     - 21 ps
+     -
+   * - port registers from the mean arrival
+     - within 12.6 ps
+     -
+   * - largest slew at a clock pin, typical corner
+     - 33 ps
+     - 48 ps
 
 Resets
 ======
@@ -147,27 +199,30 @@ and a partition can.
      - Effect
    * - ``rst_n``
      - Resets the whole core: the ingress pipeline and its expansion and
-       copy-symbol state, the tables' valid flops and slot registers, the
-       credit counters, the drop counters, the configuration (``N`` back to
-       273), the partitions with their buffers, bitmaps and queues, the
-       readout skid buffers, the BIST controller and engines, and the
-       pass-through valid bits. Memory contents are kept but no longer
-       reachable, because every row is invalid and every bitmap bit is
-       clear. ``cp_tready`` and ``up_tready`` are low while the logic is in
-       reset and rise at its first edge out of reset, and the readout valid
-       bits are low. The top's credit counters start at zero and each partition
-       returns its six credits after its own reset ends, so no PRB is sent
-       into a partition that is still in reset. The AXI4-Lite slave keeps
-       its ready outputs low while the core is in reset, and answers a
-       transaction that it has accepted and not yet answered with SLVERR
-       (read data 0).
+       copy-symbol state, the tables' valid flops and slot registers,
+       the credit counters, the drop counters, the configuration (``N``
+       back to 273), the partitions with their buffers, bitmaps and
+       queues, the readout skid buffers, the BIST controller and
+       engines, and the pass-through valid bits. Memory contents are
+       kept but no longer reachable, because every row is invalid and
+       every bitmap bit is clear. ``cp_tready`` and ``up_tready`` are
+       low while the logic is in reset and rise at its first edge out of
+       reset, and the readout valid and last bits are low. The top's
+       credit counters start at zero and each partition returns its six
+       credits after its own reset ends, so no PRB is sent into a
+       partition that is still in reset. The AXI4-Lite slave keeps its
+       ready outputs low while the core is in reset, and answers every
+       request that it has taken and not yet answered with SLVERR (read
+       data 0). A channel's ready stays low until those answers have
+       been given.
    * - ``ctl_rst_n``
-     - Resets the AXI4-Lite slave only. A transaction in flight is
-       abandoned with no response. A write already handed to the core
-       completes there. The request toggle that carries a transaction to
-       the core is cleared by the core's reset only, together with the
-       core's acknowledge toggle, so ``ctl_rst_n`` alone can neither create
-       nor lose a request in the core.
+     - Resets the AXI4-Lite slave only. A transaction in flight and the
+       requests waiting in the slave's skid buffers are abandoned with
+       no response. A write already handed to the core completes there.
+       The request toggle that carries a transaction to the core is
+       cleared by the core's reset only, together with the core's
+       acknowledge toggle, so ``ctl_rst_n`` alone can neither create nor
+       lose a request in the core.
    * - ``trst_n``
      - Resets the TAP only: the controller goes to Test-Logic-Reset, the
        instruction becomes IDCODE and the MBIST control register clears.
@@ -233,20 +288,21 @@ Modes and case analysis
    :header-rows: 1
 
    * - Mode
-     - Clocks
+     - Clocks running
      - Case analysis
      - Levels
    * - ``func``
      - ``clk``, ``ctl_clk``
-     - ``test_mode`` = 0, ``scan_en`` = 0, BIST select = 0
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST select = 0, ``tck`` = 0,
+       ``trst_n`` = 0
      - both
    * - ``scan_shift``
      - ``clk``, ``ctl_clk``, both at 10 ns
-     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``test_mode`` = 1, ``scan_en`` = 1, ``tck`` = 0, ``trst_n`` = 0
      - both
    * - ``scan_capture``
      - ``clk``, ``ctl_clk``, both at 10 ns
-     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``test_mode`` = 1, ``scan_en`` = 0, ``tck`` = 0, ``trst_n`` = 0
      - both
    * - ``mbist``
      - ``clk``, ``ctl_clk``, ``tck``
@@ -254,20 +310,38 @@ Modes and case analysis
      - both
    * - ``tap``
      - ``tck``
-     - ``test_mode`` = 0, ``scan_en`` = 0, ``clk`` and ``ctl_clk`` stopped
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``clk`` = 0, ``ctl_clk`` = 0,
+       ``rst_n`` = 0, ``ctl_rst_n`` = 0
      - top only
 
-``tck`` is stopped in the scan modes. BIST select is a register at each
-level, and case analysis is set on its output. At the top it is
+Every clock of a level is defined in every mode, with the periods of the
+section Clocks. A clock that a mode stops is held at 0 by case analysis on
+its port rather than left undefined, since an undefined clock would leave
+the ports timed against it without a delay. ``trst_n`` is held low wherever
+``tck`` is stopped, and the ``tap`` mode holds both core domains in reset.
+Case analysis on ``tck``, ``ctl_clk`` and the resets applies at the top,
+which alone has those ports.
+
+BIST select is a register at each level, and case analysis is set on its
+output. At the top it is
 ``u_mbist_ctrl.bist_mode_q``, which drives the top's wrappers, the ingress
 and the partitions' ``bist_mode`` inputs. In the partition it is
 ``bist_mode_q``, the input register of ``bist_mode``, which drives the
 partition's wrappers, readout and BIST engine.
 
-In the scan modes every port is timed against ``clk`` at 10 ns, with input
-and output delays of 4.0 ns (40% of the period) and a minimum of 0. The
-functional port budgets apply in ``func`` and ``mbist`` and are given in the
-section Sizes and margins.
+The functional port budgets apply in ``func`` and ``mbist`` and are given
+in the section Sizes and margins. In ``tap`` the core ports keep them,
+although their clocks are held. The scan ports carry the ingress budget
+(420 ps) in those modes, but their paths are not timed there, because
+``scan_en`` = 0 deselects every scan input and ``scan_out`` is read only
+while shifting.
+
+In the scan modes the tester drives the inputs 4.0 ns after the clock and
+strobes the outputs 4.0 ns before the next edge, 40% of the 10 ns period
+each way. This applies to every top port of ``clk`` and ``ctl_clk``, scan
+ports and resets included, against its own clock. The ``tap_`` ports keep
+8 ns in every mode. The partition's ports keep the top's 55% share in the
+scan modes, 5.5 ns in and out. Every minimum delay is 0.
 
 Data formats
 ============
@@ -546,7 +620,10 @@ end finishes it as the second pass of its source buffer, which is read
 again with the repeat bitmap, PRBs without a repeat bit reading as zeros.
 The readout therefore carries two symbols for each source symbol of a
 repeated layer, and the ingress never waits for a readout to make room for
-a copy.
+a copy. Writing the copies into the next buffer instead would also be
+correct under the hand-over rules of the section Partition storage, as the
+protocol models show. Reading the buffer twice is chosen for throughput
+(design review, findings R11 and S5).
 
 The top finds the copy symbol by symbol number. When a PRB with the
 repetition flag is sent to a partition, the layer's copy symbol becomes
@@ -557,11 +634,11 @@ copy symbol reaches the partition as its end-of-symbol marker alone.
 
 The partition finds the copy symbol by position, as the symbol after one in
 which it took a PRB with ``prb_rep``. Its end, a marker or a PRB with the
-end-of-symbol flag, leaves the input buffer head at once, with no
-hand-over wait, and lets the second pass follow the first. A PRB that
-reaches the partition in the copy symbol is taken and credited but not
-written. The second pass carries the source symbol's number plus one (13
-wraps to 0).
+end-of-symbol flag, lets the second pass follow the first, and leaves the
+input buffer head as the section Hand-over rule gives. A PRB that reaches
+the partition in the copy symbol is taken and credited but not written.
+The second pass carries the source symbol's number plus one (13 wraps to
+0).
 
 Partition storage
 =================
@@ -585,9 +662,9 @@ not compared between beats. A marker ends a symbol even when ``prb_eos`` is
 0. The symbol is read out under the ``prb_sym`` of the beat that ended it.
 
 A buffer has a write side, holding the symbol that is filling it, and a read
-side, holding a finished symbol that waits for readout or is being read.
-Both sides can be occupied at once, since a new symbol fills a buffer
-behind the readout of the old one.
+side, holding a symbol whose end has left the input buffer head and which
+waits for readout or is being read. Both sides can be occupied at once,
+since a new symbol fills a buffer behind the readout of the old one.
 
 .. list-table::
    :header-rows: 1
@@ -597,13 +674,16 @@ behind the readout of the old one.
      - Meaning
    * - empty
      - no symbol to read
+   * - draining
+     - the symbol's end has left the input buffer head, and some of its
+       writes are still in the queues
    * - finished
-     - the symbol's end has left the input buffer head and no queue entry
-       for the buffer remains, and its readout has not started
+     - every write of the symbol has reached its bank, and its readout has
+       not started
    * - pass 1
      - the symbol is being read
    * - waiting for copy
-     - pass 1 has ended, the buffer's has-copy flag is set, and the copy
+     - pass 1 has ended, the symbol's has-copy flag is set, and the copy
        symbol's end has not yet left the head
    * - pass 2
      - the copy symbol is being read from the same buffer
@@ -611,10 +691,18 @@ behind the readout of the old one.
 A new symbol that is not a copy symbol takes the next buffer in alternation,
 starting with buffer 0 after reset whatever the first symbol's number. For a
 layer without repetition that starts at symbol 0, the buffer is the
-symbol's parity. When the symbol finishes, it moves from the write side to
-the read side, which the rule for the end of a symbol has kept empty for
-it. A buffer's last pass is pass 2 when its has-copy flag is set and pass 1
-otherwise. The read side becomes empty when its last pass ends.
+symbol's parity. When its end leaves the head, the symbol moves from the
+write side to the read side, which the rule for the end of a symbol has
+kept empty for it, and holds the buffer from then on. It finishes once its
+last queued write has reached its bank, and only then can its readout
+start.
+
+The has-copy flag belongs to the symbol being written and not to the
+buffer, because the two sides of one buffer can hold different symbols. It
+passes to the read side with the symbol. From then on the buffer's last
+pass is pass 2 when the flag is set, whether or not the copy symbol's end
+has arrived, and pass 1 otherwise. The read side becomes empty when its
+last pass ends.
 
 Hand-over rule
 --------------
@@ -625,14 +713,18 @@ before any quad enters the queues.
 * A PRB for buffer b may leave the head only when b's read side is empty or
   its last pass has read past that PRB. The last pass has read past PRB p
   when the readout is running on b in its last pass and its current PRB is
-  above p, so all three quads of p have been issued. A finished symbol
-  whose readout has not started, and a buffer waiting for its copy, hold
-  every PRB.
+  above p, so all three quads of p have been issued. A draining or
+  finished symbol whose readout has not started, and a buffer waiting for
+  its copy, hold every PRB.
 * A beat that carries the end of a symbol, whether a marker or a PRB, may
   leave only when the read side of its buffer is empty. One buffer
-  therefore never holds two finished symbols.
-* Every beat of the copy symbol, its end included, leaves the head at
-  once.
+  therefore never holds two finished symbols. A PRB with the end of its
+  symbol must meet this rule and the one above.
+* The end of the copy symbol waits until its source symbol has finished,
+  and then leaves and marks the second pass ready. It is exempt from the
+  rule for the end of a symbol, because it completes the symbol on the read
+  side, whose last pass cannot start without it. The other beats of the
+  copy symbol leave the head at once.
 * The head also waits until every bank that it writes has room in its
   queue.
 
@@ -641,6 +733,11 @@ rule below always makes progress. A PRB that the last pass has read past
 may leave the head from the next cycle on, and its write reaches the bank
 after the read of the old quad.
 
+A symbol takes the read side of its buffer as soon as its end leaves the
+head, while its writes may still be in the queues. Otherwise such a symbol
+would be on neither side, and the next symbol for that buffer could pass
+the check and overwrite it.
+
 Bitmaps
 -------
 
@@ -648,12 +745,14 @@ Each buffer has a written bitmap and a repeat bitmap of 273 bits. When a PRB
 leaves the head, it sets its bit in the written bitmap of its buffer, and
 its bit in the repeat bitmap if it carries the repetition flag. Both bits of
 a PRB are cleared when its third quad is issued in the buffer's last pass,
-and pass 1 of a buffer with a copy clears nothing. Because a new symbol's
-PRB passes the head only after that clear, each bit belongs to the old
-symbol until the readout has passed it and to the new symbol after, and one
-bitmap serves both sides. The readout looks up the bit of its next PRB two
-cycles ahead, through a select of one bit in each 32-bit group and then of
-the group.
+and pass 1 of a buffer with a copy clears nothing. A PRB without a repeat
+bit therefore keeps its written bit until pass 2 reads past it, although
+pass 2 sends zeros there, and a new symbol's PRB waits for pass 2 at every
+PRB. Because a new symbol's PRB passes the head only after that clear, each
+bit belongs to the old symbol until the readout has passed it and to the new
+symbol after, and one bitmap serves both sides. The readout looks up the bit
+of its next PRB two cycles ahead, through a select of one bit in each 32-bit
+group and then of the group.
 
 Write queues and read priority
 ------------------------------
@@ -672,10 +771,18 @@ issued only while that bank's queue holds fewer than ``WQ_DEPTH`` entries.
 The decision is made one cycle before the read edge, since the select is
 registered, and the queue head waits in the read cycle. When the queue is
 full, its head is written first and the read is issued once the queue has
-room again. A read and a write never meet on a word whose data either
-needs, because a symbol is read only after its writes have left the queues
-and a new symbol's write waits at the head until the readout has passed
-the word.
+room again.
+
+At two or more entries the full-queue rule still acts in two cases. The
+last quad of one pass and the first quad of the next share a bank when N
+mod 8 is 3 (pass 2 of the same buffer after pass 1) or 7 (the other
+buffer). Inside a pass, where the readout visits each bank once in eight
+cycles, a queue stays full while the head pushes into it in every cycle in
+which the queue's head is written, as a run of PRBs eight apart can.
+
+A read and a write never meet on a word whose data either needs, because a
+symbol is read only after its writes have left the queues and a new symbol's
+write waits at the head until the readout has passed the word.
 
 Readout
 -------
@@ -715,7 +822,12 @@ its credits. A ``cfg_num_prb`` outside 1 to 273 is not supported.
 
 The hand-over, end-of-symbol and bitmap rules are model-checked in Murphi
 (``make model``) at two banks, queues of one and two, symbols of two PRBs,
-three symbol numbers in flight, one repetition and a readout that can stall.
+three symbols in flight, one repetition and a readout that can stall. The
+three symbols are those that take a buffer. A copy symbol takes none and is
+not counted, so up to six symbol numbers are live. The models found that a
+draining symbol must hold its buffer (section Hand-over rule), and they
+judge queue room on the occupancy at the start of the cycle. Their sizes,
+results and what they leave out are given in Storage protocol models.
 
 Credits
 -------
@@ -783,12 +895,14 @@ TAP's MBIST control register into ``clk`` and registers BIST select as
 gives a start pulse one ``tck`` period long. The controller takes the rising
 edge of the synchronized start two cycles late, so that a select written in
 the same update has reached ``bist_mode_q``. It then gives a one-cycle start
-if BIST select is high, and ignores the edge otherwise. The top's engine
-takes that pulse at once, and each partition's engine one cycle later
-through its input register. Done is registered in the controller as the
+if BIST select is high, and ignores the edge otherwise. All five engines
+take the pulse on the same ``clk`` edge. Each partition registers it at its
+input, and the controller passes the tables' engine a copy delayed by one
+register (``table_start``). Done is registered in the controller as the
 AND of BIST select and the done flags of all five engines. An engine is
 held in reset while its BIST select is low, so leaving BIST clears done and
-the fail flags, and a new start clears them too.
+the fail flags. A new start clears them too, and done falls at the third
+``clk`` edge after the start pulse.
 
 One cycle after BIST select rises, the ingress is held in reset except for
 its credit counters. ``cp_tready`` and ``up_tready`` fall, the pipeline
@@ -836,6 +950,21 @@ Chains are balanced to within 5% and none exceeds 1,200 flops. Since the
 partition segments are equal, the balance is set by the top segments. The
 lengths at each ``WQ_DEPTH`` are derived in the section Sizes and margins,
 and the flop count is checked against the limit at every synthesis.
+
+The flow's runs stitched each partition into eight chains of 959 or 960
+flops, ordered by location. Only the two asynchronous stages of the reset
+synchronizer stay off them, and its two plain stages are scan flops like
+the rest. At the top the runs built 32 chains of 1,171 or 1,172 flops. Each
+has a top segment of 211 to 213 flops, then a ``DLLx1`` lockup latch on
+``clk``, then its partition segment. The ``ctl_clk`` flops lie on chains 6
+and 7, each of which passes from ``clk`` to ``ctl_clk`` and back, with a
+lockup latch at each passage. The TAP's registers and the asynchronous
+stages of the reset synchronizers, 60 flops in all, stay off the chains.
+``scan_en`` is driven by a buffer tree of its own.
+
+The kit's scan flop (``SDFH``) has an inverted output only, and each chain
+runs from ``SI`` to ``QN``, so a chain of odd length shifts its data out
+inverted.
 
 Clock gating
 ============
@@ -936,6 +1065,11 @@ partitions leave free, between its two stages.
 
 The top routes on M2 to M7. M8 and M9 carry only power, fed from bumps on a
 50 um pitch for each rail.
+
+The outlines are given as approximate figures. The project's floorplan
+check accepts a partition utilization within 4 points of 52%, and an
+aspect ratio within 5% of 1.3:1 for the partition and of 2.5:1 for the
+top.
 
 Power and IR drop
 =================
@@ -1073,16 +1207,19 @@ BIST cycles
 
 March C- has ten operations an address. Two backgrounds over 256 addresses
 take 2 x 10 x 256 = 5,120 cycles, the same in every engine since they run
-in parallel. Counted from the controller's start pulse, a partition's
-engine takes the start two edges later, through the partition's input
-register and its own start register. Its last read is issued 5,120 edges
-after that, is read and compared in the next two edges, and sets the
-engine's done at the edge after, and the controller registers done one
-edge later. BIST therefore takes 2 + 5,120 + 3 + 1 = 5,126 core cycles from
-the start pulse to done, a quarter of the 20,000 limit. The start pulse
-comes five ``clk`` edges after the TAP's Update-DR, two for the
+in parallel. Counted from the controller's start pulse, every engine takes
+the start two edges later, through one register (the partition's input
+register or ``table_start``) and its own start register. Its last read is
+issued 5,120 edges after that, is read and compared in the next two edges,
+and sets the engine's done at the edge after, and the controller registers
+done one edge later. BIST therefore takes 2 + 5,120 + 3 + 1 = 5,126 core
+cycles from the start pulse to done, a quarter of the 20,000 limit. The
+start pulse comes five ``clk`` edges after the TAP's Update-DR, two for the
 synchronizer and three for the edge detector. Reading the status through
-the TAP takes ``tck`` time outside this count.
+the TAP takes ``tck`` time outside this count. The testbench starts BIST
+through the TAP and polls MBIST_STATUS, and measures 5,515 core cycles from
+the start's Update-DR to the first capture that reads done, synchronizers
+and polling included.
 
 IR shares
 ---------
@@ -1102,16 +1239,24 @@ Boundary budgets
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay of the tree does not consume them. Every port register must
-sit within 30 ps of that mean. The top's tree is balanced against the
-partitions' insertion delay as their timing views give it, and flat timing
-across both levels checks the boundary paths with the real latencies.
+sit within 30 ps of that mean. The trees are balanced as the section Clock
+trees describes, and flat timing across both levels checks the boundary
+paths with the real latencies. In
+flat timing, at the slow and the fast corner, the project's own check holds
+the mean ``clk`` arrival at each partition's registers, and the mean
+``ctl_clk`` arrival at the top, to within the same 30 ps of the top's mean
+``clk`` arrival.
 
 Every partition port is registered inside the partition, so each path
 between the levels runs from flop to flop, except the ready of a skid
 buffer, which the sender uses directly. The partition's budgets give the
 top 55% of the period on each boundary path: 0.55 x 941 = 518 ps of input
-and output delay at the partition's ports. The partition keeps
-941 - 518 - 28 = 395 ps after setup uncertainty for its side of the path.
+and output delay at the partition's ports. An input arrives 518 ps after
+the clock, and an output must leave by 941 - 518 = 423 ps. The partition
+keeps 941 - 518 - 28 = 395 ps after setup uncertainty for its side of the
+path. The minimum delays are 0, since a path may have nothing but wire on
+the top's side. Hold repair therefore places 1,276 of the partition's 2,268
+hold buffers behind its input ports (figures from the flow's runs).
 
 .. list-table:: Top port budgets (``func`` and ``mbist``)
    :header-rows: 1
