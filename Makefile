@@ -158,7 +158,7 @@ $(LAYER)/equivalence.pass: $(LAYER)/equivalence.stamp
 # clock tree, then setup and hold repair at the slow and fast corners
 LAYER_CORNER_LIBS = SLOW_LIB_FILES="$(call cell_libs,SS) $(call macro_libs,$(LAYER_MACROS))" \
   FAST_LIB_FILES="$(call cell_libs,FF) $(call macro_libs,$(LAYER_MACROS))"
-LAYER_BACKEND_INPUTS := flow/common/corners.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC) $(SIGNOFF_SDC_HELPER)
+LAYER_BACKEND_INPUTS := flow/common/corners.tcl flow/common/clock_leaves.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC) $(SIGNOFF_SDC_HELPER)
 $(eval $(call stamp,$(LAYER)/cts.stamp,$(LAYER)/place.odb flow/sbr_layer/cts.tcl $(LAYER_BACKEND_INPUTS),$(LAYER_SETTINGS)))
 $(LAYER)/cts.odb: $(LAYER)/cts.stamp
 	@echo "clock tree of sbr_layer"

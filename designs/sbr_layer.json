@@ -52,7 +52,17 @@
     ],
     "instance": "dut.u_layer0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=errors",
+      "+test=buffers",
+      "+test=rank2",
+      "+test=reset_core",
+      "+test=reset_ctl",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=axi",
+      "+test=mbist"
     ],
     "timescale": "1ns/1ps"
   },

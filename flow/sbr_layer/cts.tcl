@@ -16,6 +16,7 @@
 #   60 ps at the typical one
 
 source flow/common/corners.tcl
+source flow/common/clock_leaves.tcl
 
 read_db $results/place.odb
 read_constraints
@@ -41,6 +42,7 @@ foreach inst [[design_block] getInsts] {
     lappend leaves $inst
   }
 }
+set leaves [ungated_leaves $leaves clk]
 
 foreach bank $banks {
   set pin [$bank findITerm clk]
