@@ -6,6 +6,12 @@ synth = "build/sbr_layer/synth.v"
 def = "build/sbr_layer/final.def"
 gds = "build/sbr_layer/final.gds"
 
+# the power window is the workload's burst, with every bank and readout port active
+[power]
+workload = "test=workload"
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
