@@ -58,32 +58,10 @@ switch $mode {
 }
 
 # BIST select reaches the bank multiplexers from the register bist_mode_q,
-# which case analysis on the port does not pass. Its flop gives the value on
-# Q, or its complement on QN; exactly one flop must match, or the case
-# analysis would hold nothing.
-proc bist_select {value} {
-  set flops [get_cells -quiet {bist_mode_q bist_mode_q$*}]
-  if {[llength $flops] != 1} {
-    error "sbr_layer.sdc: BIST select must be one flop, found [llength $flops]"
-  }
-  set flop [lindex $flops 0]
-  set pin [get_pins -quiet [get_full_name $flop]/QN]
-  if {[llength $pin]} {
-    set_case_analysis [expr {!$value}] $pin
-  } else {
-    set_case_analysis $value [get_pins [get_full_name $flop]/Q]
-  }
-}
-switch $mode {
-  func {
-    # functional operation: the banks take the functional inputs
-    bist_select 0
-  }
-  mbist {
-    # memory BIST: the banks take the BIST engine's inputs
-    bist_select 1
-  }
-}
+# which the case analysis on the port does not pass. The register is left
+# free: held at 1 it would close the clock gates of the functional registers
+# and leave them unclocked, so both inputs of the bank multiplexers are timed
+# in func and in mbist, which is pessimistic and safe.
 
 # drivers and loads; the timing views for the top are written without the
 # drivers (sdc_drivers 0), which their model would count into every arc
