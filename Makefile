@@ -264,7 +264,7 @@ clean-sbr_layer:
 FORCE:
 
 # continuous integration, the README's test command: the lock, the design and
-# the bench with its mutants at both levels, the partition's flow through
+# the bench with its coverage and mutants at both levels, the partition's flow through
 # global placement with its checks and equivalence, the floorplan and scan
 # targets, and the early sign-off run on each level
 SIGNOFF_RUN := signoff run
@@ -277,10 +277,38 @@ ci: ci-lock ci-function ci-flow equivalence-ci check-floorplan check-floorplan-f
 ci-lock:
 	signoff lock
 
+CI_CORES ?= 12
+
 ci-function:
-	$(SIGNOFF_RUN) signoff/sbr_layer.toml --only lock,design,bench --out $(CI_OUT)/sbr_layer_function
-	$(SIGNOFF_RUN) signoff/sbr_top.toml --only lock,design,bench --out $(CI_OUT)/sbr_top_function
+	$(SIGNOFF_RUN) signoff/sbr_layer.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/sbr_layer_function
+	$(SIGNOFF_RUN) signoff/sbr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/sbr_top_function
 
 ci-early: $(LAYER)/place_global.odb $(TOP)/synth.v
 	$(SIGNOFF_RUN) signoff/sbr_layer.toml --early $(LAYER)/place_global.def --out $(CI_OUT)/sbr_layer_early
 	$(SIGNOFF_RUN) signoff/sbr_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/sbr_top_early
+
+# the small pictures of the routed levels that the README shows, generated
+# from the final DEF and committed
+.PHONY: doc-pictures
+doc-pictures: $(LAYER)/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(CELL_LEFS) $(call macro_lefs,$(LAYER_MACROS))" \
+	  PICTURE_DEF=$(LAYER)/final.def PICTURE=doc/images/sbr_layer.png PICTURE_WIDTH=360 \
+	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(LAYER)/logs/doc_picture.log 2>&1
+	@echo "picture: doc/images/sbr_layer.png"
+
+# sign-off: every level from the committed files to GDS (make reruns what is
+# missing or changed; from a clean checkout that is everything), then the
+# sign-off command on each level, partition first, and the project's own
+# checks. One whole sign-off run at a time.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff signoff-sbr_layer signoff-sbr_top
+signoff: signoff-sbr_top checks
+	@echo "signoff: both levels run, own checks passed"
+
+signoff-sbr_layer: $(LAYER)/final.gds $(LAYER)/views/sbr_layer.lef
+	$(SIGNOFF_RUN) signoff/sbr_layer.toml -j $(SIGNOFF_CORES)
+
+signoff-sbr_top: signoff-sbr_layer $(TOP)/final.gds
+	$(SIGNOFF_RUN) signoff/sbr_top.toml -j $(SIGNOFF_CORES)

@@ -8,4 +8,8 @@ set options {}
 foreach control {Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
-save_image -width 1400 {*}$options $::env(PICTURE)
+set width 1400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE)

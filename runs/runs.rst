@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup and hold are
+the worst slacks at SS (setup) and FF or SS (hold) with 5% derates and the
+specification's uncertainty; before the clock tree the clocks are ideal.
+Overflow counts global-route edges over capacity; DRC counts violations
+beyond those of a stock block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - L1
+     - 93089f9
+     - sbr_layer, WQ_DEPTH 2
+     - detailed placement, trial global route
+     - +59.3 (placed), -2.4 (routed estimate)
+     - 0
+     - +16.4 (ideal clock)
+     - 3 edges
+     - not run
+     - 22,948 cells, 53.1%
+   * - T1
+     - b95dd32
+     - sbr_top on L1's placed views
+     - detailed placement
+     - +39.2
+     - 0
+     - +19.4 func, -1.1 scan (ideal clock)
+     - 1 track
+     - not run
+     - 30,782 cells
+   * - L2
+     - d9d377d
+     - sbr_layer, WQ_DEPTH 3
+     - detailed placement, trial global route
+     - +123.5 (placed), +122.8 (routed estimate)
+     - 0
+     - +19.3 func, +6.0 scan (ideal clock)
+     - 5 tracks
+     - not run
+     - 24,036 cells synthesized, 53%
+   * - L3
+     - d9d377d with the back-end stages
+     - sbr_layer
+     - GDS and a full sign-off run
+     - +80.8
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 28,777 placed cells, 54.2%
+
+Records
+-------
+
+.. toctree::
+
+   L1-partition-placement
+   L2-write-queue-depth
+   L3-partition-signoff
