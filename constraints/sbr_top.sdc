@@ -156,11 +156,16 @@ port_budget set_output_delay $jtag 8000 [get_ports tap_tdo]
 # scan chains
 port_budget set_input_delay $core $ingress [get_ports {scan_in[*]}]
 port_budget set_output_delay $core $ingress [get_ports {scan_out[*]}]
-if {!$scan} {
+if {$mode in {func mbist tap}} {
   # scan_in reaches only scan inputs, which scan_en low deselects, and
   # scan_out is read only while shifting: the chains are timed in scan_shift
   set_false_path -from [get_ports {scan_in[*]}]
   set_false_path -to [get_ports {scan_out[*]}]
+}
+if {$mode eq "flow"} {
+  # shifting runs at 10 ns, so the layout holds the scan ports to hold alone
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # test controls
@@ -177,12 +182,21 @@ if {$scan} {
   port_budget set_input_delay $core $ingress [get_ports rst_n]
   port_budget set_input_delay $control $register_access [get_ports ctl_rst_n]
 }
-if {$mode in {func mbist flow}} {
+if {$mode eq "flow"} {
+  # The layout times both resets as inputs in step with their clocks, which
+  # they are in the scan modes. This holds the reset bypass of those modes
+  # to one period and gives hold repair the paths that the tester drives,
+  # while the synchronizers' first stages meet the functional bound too.
   port_budget set_input_delay $core 0 [get_ports rst_n]
   port_budget set_input_delay $control 0 [get_ports ctl_rst_n]
+}
+if {$mode in {func mbist}} {
   # rst_n and ctl_rst_n are asynchronous and are released through two-flop
   # synchronizers: bound the wire to their first stages to one period of
-  # their clock and check no hold on it
+  # their clock and check no hold on it. The bound counts from the pin, so
+  # their delays name the clock alone and not the tree's mean arrival.
+  port_budget set_input_delay {-clock clk} 0 [get_ports rst_n]
+  port_budget set_input_delay {-clock ctl_clk} 0 [get_ports ctl_rst_n]
   set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
   set_max_delay $control_period -ignore_clock_latency -from [get_ports ctl_rst_n]
   set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]

@@ -1,4 +1,6 @@
-include = "signoff/sbr_top.limits.toml"
+# the bump feed points are written by the power-grid step (make LEVEL=sbr_top pdn)
+# and committed; [[rebuilt]] holds the copy to the built file
+include = ["signoff/sbr_top.limits.toml", "signoff/sbr_top.power.toml"]
 design = "designs/sbr_top.json"
 patience = 3
 # ctl_clk is clk halved with rising edges aligned
@@ -94,6 +96,15 @@ name = ["scan_*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.42]
 output_ns = [0.0, 0.42]
+
+[[rebuilt]]
+committed = "signoff/sbr_top.power.toml"
+built = "build/sbr_top/reports/power_sources.toml"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between a top segment and a partition segment, and between the clk and ctl_clk trees"
 
 [[crossing]]
 scheme = "reset"

@@ -8,6 +8,7 @@ set strip 51.5
 set core_margin 1.08
 set table_gap 6.0
 set table_to_partition 4.0
+set m4_pitch 0.048
 set macro_halo 2.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -35,10 +36,22 @@ set south_pins {s_axil_* tap_* rst_n ctl_rst_n tck trst_n test_mode scan_en scan
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_routing_layer M5
+
+# fill, of both thresholds, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach flavor {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
 
 # power grid
 set bump_pitch 50.0
 set upper_strap_width 1.6
+# each bump's pad, along which sign-off takes its feed points
+set bump_pad 16.0
+set source_points 9
 set crossing_strap_width 0.544
 set crossing_strap_pitch 10.8
 
@@ -47,5 +60,28 @@ set place_density 0.55
 set area_per_period 20
 set wide_late_nets 1
 
+# clock trees
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_max_slew 50
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 8
+set table_masters {fakeram_256x128 fakeram_256x64}
+set setup_margin 10
+set hold_margin 10
+# on global routes, what extraction later took away
+set route_setup_margin 25
+set route_hold_margin 20
+
 # scan
 set scan_unswapped {u_rst_*.release_q* u_tap.* u_rst_tap.*}
+set scan_segments 8
+set scan_max_length 1200
+set scan_balance 0.05
+set sync_first_stages {*.stage1* *.release_q?0?* u_rst_*.assert_q?0?*}
+set scan_lockup_latch DLLx1_ASAP7_75t_R
+set scan_enable_leaf_size 24
+set scan_enable_branching 8
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_enable_upper_buffer BUFx12f_ASAP7_75t_R

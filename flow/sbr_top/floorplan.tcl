@@ -62,14 +62,16 @@ set stack_height [expr {2 * $table_gap}]
 foreach name $tables {
   set stack_height [expr {$stack_height + [microns [[[[design_block] findInst $name] getMaster] getHeight]]}]
 }
+# Their pins are M4 stubs, which the router reaches only along M4 tracks, so
+# each table stands on a multiple of the 48 nm M4 pitch.
 set table_right [expr {$partition_left - $table_to_partition}]
-set y [snap [expr {($die_height + $stack_height) / 2}] 0.27]
+set y [snap [expr {($die_height + $stack_height) / 2}] $m4_pitch]
 foreach name $tables {
   lassign [master_size [[[[design_block] findInst $name] getMaster] getName]] width height
-  set y [expr {$y - $height}]
+  set y [snap [expr {$y - $height}] $m4_pitch]
   place_macro -macro_name $name -location [list [snap [expr {$table_right - $width}] 0.054] $y] -orientation R0 -exact
   [[design_block] findInst $name] setPlacementStatus FIRM
-  set y [snap [expr {$y - $table_gap}] 0.27]
+  set y [snap [expr {$y - $table_gap}] $m4_pitch]
 }
 
 # rows stop short of the macros by the halo, taps and end caps in every row

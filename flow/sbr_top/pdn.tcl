@@ -21,8 +21,9 @@ set bump_rows [expr {int(floor($die_height / $half_pitch))}]
 set first_column [expr {($die_width - ($bump_columns - 1) * $half_pitch) / 2}]
 set first_row [expr {($die_height - ($bump_rows - 1) * $half_pitch) / 2}]
 set upper_spacing [expr {$half_pitch - $upper_strap_width}]
-set column_offset [expr {$first_column - $upper_strap_width / 2 - [microns [$core xMin]]}]
-set row_offset [expr {$first_row - $upper_strap_width / 2 - [microns [$core yMin]]}]
+# pdngen takes a strap's offset to its centre line
+set column_offset [expr {$first_column - [microns [$core xMin]]}]
+set row_offset [expr {$first_row - [microns [$core yMin]]}]
 puts "pdn: bumps in $bump_columns columns from x [format %.3f $first_column] and $bump_rows rows from y [format %.3f $first_row], every [format %.1f $half_pitch] um"
 
 # Rails on M1 and M2, M5 and M6 straps as in the partition, M7 straps that
@@ -61,17 +62,66 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# bump centres for the drop analysis, one row a rail and bump
+# A bump stands where an M9 strap and an M8 strap of the same rail cross,
+# which every 50 um holds for each rail.
+proc strap_boxes {net layer} {
+  set boxes {}
+  foreach swire [[[design_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+      lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  return $boxes
+}
+proc strap_at {net layer x y} {
+  foreach box [strap_boxes $net $layer] {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return $box
+    }
+  }
+  return {}
+}
 set bumps [open $results/reports/bumps.tsv w]
 puts $bumps "net\tx_um\ty_um"
+set points [dict create VDD {} VSS {}]
+set count [dict create VDD 0 VSS 0]
 for {set column 0} {$column < $bump_columns} {incr column} {
   for {set row 0} {$row < $bump_rows} {incr row} {
-    if {($column + $row) % 2 == 0} {
-      set net [expr {$column % 2 ? "VSS" : "VDD"}]
-      puts $bumps [format "%s\t%.3f\t%.3f" $net [expr {$first_column + $column * $half_pitch}] [expr {$first_row + $row * $half_pitch}]]
+    set x [expr {$first_column + $column * $half_pitch}]
+    set y [expr {$first_row + $row * $half_pitch}]
+    foreach net {VDD VSS} {
+      set strap [strap_at $net M9 $x $y]
+      if {![llength $strap] || ![llength [strap_at $net M8 $x $y]]} continue
+      puts $bumps [format "%s\t%.3f\t%.3f" $net $x $y]
+      dict incr count $net
+
+      # sign-off's feed points: along the M9 strap, over the length of the pad
+      lassign $strap left bottom right top
+      for {set step 0} {$step < $source_points} {incr step} {
+        set along [expr {min(max($y - $bump_pad / 2 + $step * $bump_pad / ($source_points - 1), $bottom), $top)}]
+        dict lappend points $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] $along]
+      }
     }
   }
 }
 close $bumps
+foreach net {VDD VSS} {
+  if {[dict get $count $net] < 2} {
+    error "pdn: [dict get $count $net] bumps on $net"
+  }
+}
+puts "pdn: [dict get $count VDD] bumps on VDD and [dict get $count VSS] on VSS"
+
+set sources [open $results/reports/power_sources.toml w]
+puts $sources "# written by the power grid step from the bumps and the M9 straps under them"
+puts $sources "\[power\]"
+foreach net {VDD VSS} {
+  puts $sources "sources.$net = \["
+  puts $sources "  [join [dict get $points $net] ",\n  "]"
+  puts $sources "\]"
+}
+close $sources
 
 save_stage pdn

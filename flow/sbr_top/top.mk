@@ -15,10 +15,20 @@ PARTITION_LEF := $(PARTITION_VIEWS)/sbr_layer.lef
 partition_lib = $(PARTITION_VIEWS)/sbr_layer_$(1).lib
 $(foreach corner,$(CORNERS),$(call partition_lib,$(corner))): $(PARTITION_LEF) ;
 
+# its netlist, in which the scan step traces the segments of its chains
+PARTITION_NETLIST := $(PARTITION_VIEWS)/sbr_layer.v
+$(PARTITION_NETLIST): $(PARTITION_LEF) ;
+
 # $(call top_env,CORNER,MODE): the level's settings, with the partition's views added to the files
 top_env = $(call layout_env,sbr_top,$(1),$(TOP_MACROS),$(TOP_SDC),$(2)) RESULTS=$(TOP) \
   LEF_FILES="$(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(PARTITION_LEF)" \
-  LIB_FILES="$(call cell_libs,$(1)) $(call macro_libs,$(TOP_MACROS)) $(call partition_lib,$(1))"
+  LIB_FILES="$(call cell_libs,$(1)) $(call macro_libs,$(TOP_MACROS)) $(call partition_lib,$(1))" \
+  PARTITION_NETLIST=$(PARTITION_NETLIST)
+
+# the slow and fast corners together, for the steps from the clock tree on
+top_corners_env = $(call top_env,SS,flow) \
+  SLOW_LIB_FILES="$(call cell_libs,SS) $(call macro_libs,$(TOP_MACROS)) $(call partition_lib,SS)" \
+  FAST_LIB_FILES="$(call cell_libs,FF) $(call macro_libs,$(TOP_MACROS)) $(call partition_lib,FF)"
 
 TOP_LAYOUT_INPUTS := $(TOP_CONFIG) $(FLOW_COMMON) $(TOP_SDC) $(PARTITION_LEF) $(call partition_lib,SS)
 
@@ -49,12 +59,14 @@ $(eval $(call stamp,$(TOP)/pdn.stamp,$(TOP)/floorplan.odb flow/sbr_top/pdn.tcl $
 $(TOP)/pdn.odb: $(TOP)/pdn.stamp
 	$(call run_logged,$(TOP)/logs/pdn.log,$(call top_env,SS,flow) $(LAYOUT) flow/sbr_top/pdn.tcl)
 	@grep -h "^pdn:" $(TOP)/logs/pdn.log
+$(TOP)/reports/bumps.tsv $(TOP)/reports/power_sources.toml: $(TOP)/pdn.odb ;
 
-# global placement
-$(eval $(call stamp,$(TOP)/place_global.stamp,$(TOP)/pdn.odb flow/sbr_top/place_global.tcl $(TOP_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)))
+# global placement, with the scan chains stitched and the scan enable tree built
+$(eval $(call stamp,$(TOP)/place_global.stamp,$(TOP)/pdn.odb flow/sbr_top/place_global.tcl flow/common/top_scan.tcl $(PARTITION_NETLIST) $(TOP_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)))
 $(TOP)/place_global.odb: $(TOP)/place_global.stamp
 	$(call run_logged,$(TOP)/logs/place_global.log,$(call top_env,SS,flow) $(LAYOUT) flow/sbr_top/place_global.tcl)
-	@grep -h "^worst\|^tns" $(TOP)/logs/place_global.log
+	@grep -h "^scan\|^worst\|^tns" $(TOP)/logs/place_global.log
+$(TOP)/reports/scan_chains.tsv: $(TOP)/place_global.odb ;
 
 # port buffers, repair and detailed placement
 $(eval $(call stamp,$(TOP)/place.stamp,$(TOP)/place_global.odb flow/sbr_top/place.tcl $(TOP_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)))
@@ -69,6 +81,55 @@ $(TOP)/reports/place.done: $(TOP)/reports.stamp
 	@for mode in $(TOP_MODES); do grep -h "^summary" $(TOP)/reports/place_$$mode.rpt; done
 	@grep -h "GRT-9038\] Overflow:\|GRT-9011" $(TOP)/logs/report_func.log | tail -2 || echo "global route: no overflow"
 	touch $@
+
+TOP_CORNER_INPUTS := $(TOP_LAYOUT_INPUTS) flow/common/corners.tcl $(call partition_lib,FF) $(SIGNOFF_SDC_HELPER) flow/common/clock_leaves.tcl
+TOP_SETTINGS = $(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)
+
+# clock trees, then setup and hold repair at the slow and fast corners
+$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.odb flow/sbr_top/cts.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call run_logged,$(TOP)/logs/cts.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/cts.tcl)
+	@grep -h "^clock tree: [0-9]\|^timing" $(TOP)/logs/cts.log
+
+# global route and repair on its parasitics; it stops on any overflow
+$(eval $(call stamp,$(TOP)/global_route.stamp,$(TOP)/cts.odb flow/sbr_top/global_route.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
+$(TOP)/global_route.odb: $(TOP)/global_route.stamp
+	$(call run_logged,$(TOP)/logs/global_route.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/global_route.tcl)
+	@grep -h "^global route\|GRT-9038\] Overflow:" $(TOP)/logs/global_route.log
+
+# fill, detailed route and antenna check
+$(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/global_route.odb flow/sbr_top/route.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call run_logged,$(TOP)/logs/route.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/route.tcl)
+	@grep -h "^route\|^antennas" $(TOP)/logs/route.log
+
+# final database, DEF and netlist, then extraction and timing
+$(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/route.odb flow/sbr_top/final.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call run_logged,$(TOP)/logs/final.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/final.tcl)
+	@grep -h "^final" $(TOP)/logs/final.log
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
+
+# GDS: the kit's cell layouts merged into the routed DEF, then the
+# partition's own GDS in place of its abstract; the tables stay black boxes,
+# since the kit draws no layout for them
+KLAYOUT ?= klayout
+TOP_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TOP_CELL_GDS := $(foreach flavor,$(FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call flavor_tag,$(flavor))_220121a.gds)
+$(eval $(call stamp,$(TOP)/gds.stamp,$(TOP)/final.def $(LAYER)/final.gds flow/common/stream_gds.py flow/sbr_top/merge_blocks.py $(TOP_LYT) $(TOP_CELL_GDS) $(PARTITION_LEF),$(FLAVORS) $(TOP_MACROS)))
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	$(call run_logged,$(TOP)/logs/gds.log,$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd def=$(TOP)/final.def -rd lyt=$(TOP_LYT) \
+	  -rd lefs="$(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(PARTITION_LEF)" -rd gds="$(TOP_CELL_GDS)" \
+	  -rd empty="$(TOP_MACROS) sbr_layer" -rd out=$(TOP)/final_cells.gds && \
+	  $(KLAYOUT) -zz -r flow/sbr_top/merge_blocks.py -rd top=$(TOP)/final_cells.gds -rd blocks="sbr_layer=$(LAYER)/final.gds" -rd out=$@)
+	@grep -h "^stream_gds\|^merge_blocks" $(TOP)/logs/gds.log
+
+.PHONY: sbr_top-cts sbr_top-global-route sbr_top-route sbr_top-final sbr_top-gds
+sbr_top-cts: $(TOP)/cts.odb
+sbr_top-global-route: $(TOP)/global_route.odb
+sbr_top-route: $(TOP)/route.odb
+sbr_top-final: $(TOP)/final.odb
+sbr_top-gds: $(TOP)/final.gds
 
 # layout picture
 $(TOP)/place.png: $(TOP)/place.odb flow/sbr_top/picture.tcl
