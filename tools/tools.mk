@@ -5,8 +5,10 @@ THREADS ?= 6
 # synthesis
 SYNTHESIS = gatesyn tools/synth.tcl
 
-# layout
-LAYOUT = laypnr -exit
+# layout; the scripts that need laypnr's own commands or options source
+# tools/layout.tcl, named by LAYOUT_HOOKS in their environment
+LAYOUT_HOOKS := tools/layout.tcl
+LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -exit
 
 # equivalence check
 EQUIVALENCE_JOB = tools/equivalence/job.yaml
@@ -36,3 +38,7 @@ endef
 
 # the testbench and model scripts take the simulator from the environment
 export SIMULATOR
+
+# the router's and tree builder's own summary lines, which the Makefile prints from the logs
+ROUTE_OVERFLOW_LINES := GRT-9038\] Overflow:\|GRT-9011
+CLOCK_TREE_LINES := CTS-0901
