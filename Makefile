@@ -123,7 +123,7 @@ $(LAYER)/reports/place.done: $(LAYER)/reports.stamp
 	@$(foreach mode,$(LAYER_MODES),$(call layer_step,report_$(mode),$(call layer_env,SS,$(mode)) \
 	  REPORT_STAGE=place REPORT_MACROS="$(LAYER_MACROS)" $(LAYOUT) flow/common/report.tcl) && ) true
 	@for mode in $(LAYER_MODES); do grep -h "^summary" $(LAYER)/reports/place_$$mode.rpt; done
-	@grep -h "GRT-9038\] Overflow:\|GRT-9011" $(LAYER)/logs/report_func.log | tail -2
+	@grep -h "$(ROUTE_OVERFLOW_LINES)" $(LAYER)/logs/report_func.log | tail -2
 	@touch $@
 
 # layout picture
@@ -159,11 +159,11 @@ $(LAYER)/equivalence.pass: $(LAYER)/equivalence.stamp
 LAYER_CORNER_LIBS = SLOW_LIB_FILES="$(call cell_libs,SS) $(call macro_libs,$(LAYER_MACROS))" \
   FAST_LIB_FILES="$(call cell_libs,FF) $(call macro_libs,$(LAYER_MACROS))"
 LAYER_BACKEND_INPUTS := flow/common/corners.tcl flow/common/clock_leaves.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC) $(SIGNOFF_SDC_HELPER)
-$(eval $(call stamp,$(LAYER)/cts.stamp,$(LAYER)/place.odb flow/sbr_layer/cts.tcl $(LAYER_BACKEND_INPUTS),$(LAYER_SETTINGS)))
+$(eval $(call stamp,$(LAYER)/cts.stamp,$(LAYER)/place.odb flow/sbr_layer/cts.tcl $(LAYOUT_HOOKS) $(LAYER_BACKEND_INPUTS),$(LAYER_SETTINGS)))
 $(LAYER)/cts.odb: $(LAYER)/cts.stamp
 	@echo "clock tree of sbr_layer"
 	@$(call layer_step,cts,$(call layer_env,SS,flow) $(LAYER_CORNER_LIBS) $(LAYOUT) flow/sbr_layer/cts.tcl)
-	@grep -h "CTS-0901\|^summary" $(LAYER)/logs/cts.log
+	@grep -h "$(CLOCK_TREE_LINES)\|^summary" $(LAYER)/logs/cts.log
 
 # global route, with a repair on its parasitics; it stops on any overflow
 $(eval $(call stamp,$(LAYER)/global_route.stamp,$(LAYER)/cts.odb flow/sbr_layer/global_route.tcl $(LAYER_BACKEND_INPUTS),$(LAYER_SETTINGS)))

@@ -17,6 +17,7 @@
 
 source flow/common/corners.tcl
 source flow/common/clock_leaves.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $results/place.odb
 read_constraints
@@ -31,9 +32,8 @@ foreach bank $banks {
 }
 
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 30 -max_slew 50
+bounded_clock_tree BUFx16f_ASAP7_75t_L \
+  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} 30 50
 report_cts
 
 set leaves {}

@@ -55,10 +55,8 @@ set source_points 9
 set crossing_strap_width 0.544
 set crossing_strap_pitch 10.8
 
-# placement and repair
+# placement
 set place_density 0.55
-set area_per_period 20
-set wide_late_nets 1
 
 # clock trees
 set clock_root_buffer BUFx16f_ASAP7_75t_L

@@ -23,6 +23,7 @@
 
 source flow/common/corners.tcl
 source flow/common/clock_leaves.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $results/place.odb
 read_constraints
@@ -39,8 +40,7 @@ foreach table $table_macros {
   [$table findITerm clk] disconnect
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+bounded_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 report_cts
 
 # a table takes the leaf buffer nearest its clock pin as its model

@@ -1,12 +1,12 @@
 source flow/common/setup.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $results/place_global.odb
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# The top's cells fill a few percent of its core, so repair may buy time with
-# area, and long late nets get the next tracks kept free on global routes.
-set_opt_config -area_per_period $area_per_period -wide_late_nets $wide_late_nets
+# the top's cells fill a few percent of its core, so repair may spend area on time
+timing_repair_settings
 
 # buffers at the ports, then slew, load and fanout, then setup with ideal clocks
 buffer_ports

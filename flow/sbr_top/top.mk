@@ -69,7 +69,7 @@ $(TOP)/place_global.odb: $(TOP)/place_global.stamp
 $(TOP)/reports/scan_chains.tsv: $(TOP)/place_global.odb ;
 
 # port buffers, repair and detailed placement
-$(eval $(call stamp,$(TOP)/place.stamp,$(TOP)/place_global.odb flow/sbr_top/place.tcl $(TOP_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)))
+$(eval $(call stamp,$(TOP)/place.stamp,$(TOP)/place_global.odb flow/sbr_top/place.tcl $(LAYOUT_HOOKS) $(TOP_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)))
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_logged,$(TOP)/logs/place.log,$(call top_env,SS,flow) $(LAYOUT) flow/sbr_top/place.tcl)
 	@grep -h "^worst\|^tns\|^Design area" $(TOP)/logs/place.log
@@ -79,14 +79,14 @@ $(eval $(call stamp,$(TOP)/reports.stamp,$(TOP)/place.odb flow/common/report.tcl
 $(TOP)/reports/place.done: $(TOP)/reports.stamp
 	$(foreach mode,$(TOP_MODES),$(call run_logged,$(TOP)/logs/report_$(mode).log,$(call top_env,SS,$(mode)) REPORT_STAGE=place REPORT_MACROS="$(TOP_MACROS)" $(LAYOUT) flow/common/report.tcl) && ) true
 	@for mode in $(TOP_MODES); do grep -h "^summary" $(TOP)/reports/place_$$mode.rpt; done
-	@grep -h "GRT-9038\] Overflow:\|GRT-9011" $(TOP)/logs/report_func.log | tail -2 || echo "global route: no overflow"
+	@grep -h "$(ROUTE_OVERFLOW_LINES)" $(TOP)/logs/report_func.log | tail -2 || echo "global route: no overflow"
 	touch $@
 
 TOP_CORNER_INPUTS := $(TOP_LAYOUT_INPUTS) flow/common/corners.tcl $(call partition_lib,FF) $(SIGNOFF_SDC_HELPER) flow/common/clock_leaves.tcl
 TOP_SETTINGS = $(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)
 
 # clock trees, then setup and hold repair at the slow and fast corners
-$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.odb flow/sbr_top/cts.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.odb flow/sbr_top/cts.tcl $(LAYOUT_HOOKS) $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_logged,$(TOP)/logs/cts.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/cts.tcl)
 	@grep -h "^clock tree: [0-9]\|^timing" $(TOP)/logs/cts.log
@@ -95,7 +95,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 $(eval $(call stamp,$(TOP)/global_route.stamp,$(TOP)/cts.odb flow/sbr_top/global_route.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp
 	$(call run_logged,$(TOP)/logs/global_route.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/global_route.tcl)
-	@grep -h "^global route\|GRT-9038\] Overflow:" $(TOP)/logs/global_route.log
+	@grep -h "^global route\|$(ROUTE_OVERFLOW_LINES)" $(TOP)/logs/global_route.log
 
 # fill, detailed route and antenna check
 $(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/global_route.odb flow/sbr_top/route.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
