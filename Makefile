@@ -62,7 +62,9 @@ LAYER := $(BUILD)/sbr_layer
 LAYER_RTL := rtl/sbr_pkg.sv $(sort $(wildcard rtl/sbr_layer*.sv)) rtl/sbr_sram_256x128.sv \
   rtl/sbr_reset_sync.sv rtl/sbr_sync.sv rtl/sbr_skid.sv rtl/sbr_mbist_engine.sv
 LAYER_MACROS := fakeram_256x128
-LAYER_MODELS := $(foreach macro,$(LAYER_MACROS),sim/$(macro).sv)
+# the lint takes each macro's ports from the kit's model; the project's own
+# models add fault injection for the bench, which is no logic to build
+LAYER_MODELS := $(foreach macro,$(LAYER_MACROS),$(PLATFORM_DIR)/verilog/$(macro).v)
 LAYER_SDC := constraints/sbr_layer.sdc
 LAYER_CONFIG := flow/sbr_layer/config.tcl
 LAYER_MODES := func scan_shift scan_capture mbist

@@ -62,7 +62,8 @@
       "+test=reset_ctl",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=u_layer0.u_bank6:127:1,u_layer1.u_bank0:0:0,u_layer2.u_bank2:69:0,u_layer3.u_bank5:36:1,u_table1:100:0,u_range:63:1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -131,6 +131,9 @@ class Case:
     def mark(self, name):
         self.add("mark", name)
 
+    def ready(self, mode, percent):
+        self.add("ready", mode, percent)
+
     def reset(self, kind, delay):
         self.add("rst", kind, delay)
 
@@ -452,6 +455,20 @@ def case_backpressure():
 
     emit_slots(case, slots, holds)
     case.check()
+
+    # two-PRB symbols back to back while the ports take a quad now and then: each readout
+    # pass starts while reads of the pass before are still waiting for the readout register
+    case.cfg(2)
+    short = [Section(3, layer, 1, 0, 14, ext=0, start_prb=0, prb_count=2)
+             for layer in range(NUM_LAYERS)]
+    case.sections(short)
+    case.sync()
+    case.ready(1, 25)
+    for symbol in range(NUM_SYMBOLS):
+        lists = [finish(section_beats(case.rng, section, 1, symbol, exponents=range(16)),
+                        case.rng, section.layer, 1, symbol) for section in short]
+        case.beats(merge("random", lists, rng=case.rng))
+    case.check()
     case.end()
 
     # the first hold starts with the readout of a repeated symbol of slot 1, whose copy is
@@ -649,6 +666,17 @@ def case_errors():
     late = Section(2, 0, 7, 0, 1, ext=0, start_prb=0, prb_count=3)
     case.beats(finish(section_beats(rng, late, 0, 0), rng, 0, 0, 0))
     case.check()
+
+    # a repeated section over three symbols: its PRBs for the copy symbol are dropped and
+    # leave the copy as it was, and the symbol after is an ordinary one again
+    spanning = Section(2, 2, 40, 1, 3, ext=0, start_prb=4, prb_count=6, repeat=1)
+    case.sections([spanning])
+    case.sync()
+    case.beats(finish([], rng, 2, 0, 0))
+    for symbol in (1, 2, 3):
+        case.beats(finish(section_beats(rng, spanning, 0, symbol), rng, 2, 0, symbol))
+    case.marker(2, 0, 4)
+    case.check()
     case.end()
     return case
 
@@ -730,8 +758,63 @@ def case_buffers():
         symbol = 4 if section.layer in (0, 2) else 0
         case.beats(finish(section_beats(rng, section, 1, symbol), rng, section.layer, 1, symbol))
     case.check()
+
+    # half-filled symbols over full ones in the same buffer: the unwritten PRBs of every
+    # 32-PRB group still hold older data and must read as zeros, in both passes
+    case.phase(7, "random", 90, "sparse")
+    sections = {}
+    for layer in range(NUM_LAYERS):
+        ident = iter(range(42, 64))
+        for symbol, kind in sparse_plan(layer):
+            sections[(layer, symbol)] = sparse_sections(1, layer, symbol, kind, ident)
+    case.sections([s for key in sorted(sections) for s in sections[key]])
+    case.sync()
+    for symbol in range(5, NUM_SYMBOLS):
+        lists = []
+        for layer in range(NUM_LAYERS):
+            beats = []
+            for section in sections.get((layer, symbol), []):
+                beats.extend(section_beats(rng, section, 1, symbol, exponents=range(16)))
+            lists.append(finish(beats, rng, layer, 1, symbol))
+        case.beats(merge("random", lists, rng=rng))
+    case.check()
     case.end()
     return case
+
+
+# RBGs of 16 PRBs: "low" writes PRBs 0 to 15 of each 32-PRB group, "high" PRBs 16 to 31
+SPARSE_RBGS = {"low": range(0, 17, 2), "high": range(1, 17, 2)}
+
+
+def sparse_plan(layer):
+    """Symbols 5 to 13 of one layer: both buffers filled, then halves of groups."""
+    if layer in (0, 2):
+        halves = ("low", "high") if layer == 0 else ("high", "low")
+        return [(5, "full"), (6, "full"), (7, halves[0]), (8, halves[1]), (9, halves[1]),
+                (10, halves[0] + "+rep"), (12, halves[1] + "+rep")]
+    return [(5, "full"), (6, "full"), (7, "low"), (8, "high"), (9, "high+rep"),
+            (11, "low+rep")]
+
+
+def sparse_sections(slot, layer, symbol, kind, ident):
+    if kind == "full":
+        return [Section(slot, layer, next(ident), symbol, 1, ext=0, start_prb=0,
+                        prb_count=NUM_PRB_MAX)]
+    half, _, repeated = kind.partition("+")
+    rbgs = list(SPARSE_RBGS[half])
+    if not repeated:
+        mask = sum(1 << b for b in rbgs)
+        return [Section(slot, layer, next(ident), symbol, 1, ext=1, start_prb=0, mask=mask,
+                        size_code=4)]
+    # every other RBG of the half repeated, the rest written once, alternating between
+    # pairs of layers
+    chosen = [i % 2 == (layer // 2) % 2 for i in range(len(rbgs))]
+    again = sum(1 << b for b, pick in zip(rbgs, chosen) if pick)
+    once = sum(1 << b for b, pick in zip(rbgs, chosen) if not pick)
+    return [Section(slot, layer, next(ident), symbol, 1, ext=1, start_prb=0, mask=again,
+                    size_code=4, repeat=1),
+            Section(slot, layer, next(ident), symbol, 1, ext=1, start_prb=0, mask=once,
+                    size_code=4)]
 
 
 def case_rank2():
@@ -907,6 +990,13 @@ def case_mbist():
     return case
 
 
+def case_mbist_fault():
+    case = Case("mbist_fault", 111)
+    case.mark("mbist_fault")
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -918,6 +1008,7 @@ CASES = {
     "resets_all": case_resets_all,
     "axi": case_axi,
     "mbist": case_mbist,
+    "mbist_fault": case_mbist_fault,
 }
 
 

@@ -102,9 +102,70 @@ committed = "signoff/sbr_top.power.toml"
 built = "build/sbr_top/reports/power_sources.toml"
 
 [[allow]]
+what = "unread_input"
+names = [
+  "cp_tdata[63]",
+  "s_axil_araddr[0]",
+  "s_axil_araddr[1]",
+  "s_axil_awaddr[0]",
+  "s_axil_awaddr[1]",
+  "up_tdata[220]",
+  "up_tdata[221]",
+  "up_tdata[222]",
+  "up_tdata[223]",
+  "up_tdata[224]",
+  "up_tdata[225]",
+  "up_tdata[226]",
+  "up_tdata[227]",
+  "up_tdata[228]",
+  "up_tdata[229]",
+  "up_tdata[230]",
+  "up_tdata[231]",
+  "up_tdata[232]",
+  "up_tdata[233]",
+  "up_tdata[234]",
+  "up_tdata[235]",
+  "up_tdata[236]",
+  "up_tdata[237]",
+  "up_tdata[238]",
+  "up_tdata[239]",
+  "up_tdata[240]",
+  "up_tdata[241]",
+  "up_tdata[242]",
+  "up_tdata[243]",
+  "up_tdata[244]",
+  "up_tdata[245]",
+  "up_tdata[246]",
+  "up_tdata[247]",
+  "up_tdata[248]",
+  "up_tdata[249]",
+  "up_tdata[250]",
+  "up_tdata[251]",
+  "up_tdata[252]",
+  "up_tdata[253]",
+  "up_tdata[254]",
+  "up_tdata[255]",
+]
+reason = "bits that the formats leave unused: up_tdata above the exponent, the reserved top bit of the C-plane header, and the byte offset of the 32-bit AXI4-Lite registers"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches between a top segment and a partition segment, and between the clk and ctl_clk trees"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+modes = ["mbist", "tap"]
+reason = "IEEE 1149.1 has TRST clear the TAP without tck: the clear reaches the state, instruction and control flops through the synchronizer's asynchronous stage, and the release is synchronized to tck"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_layer0.rst_n", "u_layer1.rst_n", "u_layer2.rst_n", "u_layer3.rst_n"]
+modes = ["func", "mbist", "tap"]
+reason = "each partition takes the reset pin into its own reset synchronizer, which the partition's sign-off judges"
 
 [[crossing]]
 scheme = "reset"
@@ -124,6 +185,6 @@ reason = "fail flags are held once BIST is done, and read in tck only after the 
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_layer0/scan_in*", "u_layer1/scan_in*", "u_layer2/scan_in*", "u_layer3/scan_in*"]
 stage = "layout"
-reason = "scan flops, lockup latches and chains are put in by the layout flow after synthesis"
+reason = "scan flops, lockup latches and chains are put in by the layout flow after synthesis, which puts a top segment before each partition's scan inputs"

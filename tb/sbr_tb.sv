@@ -820,7 +820,7 @@ module sbr_tb;
     tap_ticket_serving++;
   endtask
 
-  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+  task automatic tap_step(input bit tms, input bit tdi, output logic tdo);
     tap_tms = tms;
     tap_tdi = tdi;
     @(posedge tck);
@@ -829,7 +829,7 @@ module sbr_tb;
   endtask
 
   task automatic tap_to_idle();
-    bit tdo;
+    logic tdo;
     @(negedge tck);
     repeat (5) tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
@@ -838,15 +838,15 @@ module sbr_tb;
   // the TAP leaves reset two tck edges after trst_n rises (its release synchronizer), so
   // TMS stays high for those edges before run-test/idle
   task automatic tap_leave_reset();
-    bit tdo;
+    logic tdo;
     @(negedge tck);
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
-  task automatic tap_ir(input bit [3:0] value, output bit [3:0] captured);
-    bit tdo;
+  task automatic tap_ir(input bit [3:0] value, output logic [3:0] captured);
+    logic tdo;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
@@ -859,9 +859,9 @@ module sbr_tb;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
-  task automatic tap_dr(input int length, input bit [63:0] value, output bit [63:0] captured,
+  task automatic tap_dr(input int length, input bit [63:0] value, output logic [63:0] captured,
                         output realtime capture_ns, output realtime update_ns);
-    bit tdo;
+    logic tdo;
     captured = 0;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
@@ -877,8 +877,8 @@ module sbr_tb;
   endtask
 
   // the same scans through the pause states, splitting the shift after split bits
-  task automatic tap_ir_paused(input bit [3:0] value, input int split, output bit [3:0] captured);
-    bit tdo;
+  task automatic tap_ir_paused(input bit [3:0] value, input int split, output logic [3:0] captured);
+    logic tdo;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
@@ -898,8 +898,8 @@ module sbr_tb;
   endtask
 
   task automatic tap_dr_paused(input int length, input int split, input bit [63:0] value,
-                               output bit [63:0] captured);
-    bit tdo;
+                               output logic [63:0] captured);
+    logic tdo;
     captured = 0;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
@@ -920,7 +920,7 @@ module sbr_tb;
 
   // capture-DR straight to exit1-DR, with no shift
   task automatic tap_dr_empty();
-    bit tdo;
+    logic tdo;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     tap_step(1'b1, 1'b0, tdo);
@@ -929,11 +929,11 @@ module sbr_tb;
   endtask
 
   task automatic tap_check_idcode(string what);
-    bit [63:0] value;
+    logic [63:0] value;
     realtime capture_ns;
     realtime update_ns;
     tap_dr(32, {32'h0, rng.next()}, value, capture_ns, update_ns);
-    if (value[0] !== 1'b1 || value[31:0] === 32'hFFFF_FFFF) begin
+    if ($isunknown(value[31:0]) || value[0] !== 1'b1 || value[31:0] === 32'hFFFF_FFFF) begin
       fail($sformatf("%s: IDCODE %08h has no LSB of 1", what, value[31:0]));
     end
     if (!idcode_known) begin
@@ -1173,6 +1173,9 @@ module sbr_tb;
       end else if (item.kind == "seg") begin
         while (reset_events_running > 0 || !cut_done) @(posedge clk);
         skipping = 0;
+      end else if (item.kind == "ready") begin
+        ready_mode = item.args[0];
+        ready_percent = item.args[1];
       end else if (item.kind == "mark") begin
         run_hook(item.name);
       end else if (item.kind == "flood") begin
@@ -1266,13 +1269,13 @@ module sbr_tb;
   int mbist_worst_cycles = 0;
 
   task automatic tap_instruction(bit [3:0] value, string what);
-    bit [3:0] captured;
+    logic [3:0] captured;
     tap_ir(value, captured);
     if (captured[1:0] !== 2'b01) fail($sformatf("%s: IR captured %b, not xx01", what, captured));
   endtask
 
   task automatic tap_check_bypass(string what);
-    bit [63:0] value;
+    logic [63:0] value;
     bit [15:0] pattern;
     realtime capture_ns;
     realtime update_ns;
@@ -1284,32 +1287,33 @@ module sbr_tb;
   endtask
 
   task automatic mbist_control(bit [1:0] value, output realtime update_ns);
-    bit [63:0] captured;
+    logic [63:0] captured;
     realtime capture_ns;
     tap_instruction(IR_MBIST_CTRL, "MBIST_CTRL");
     tap_dr(2, {62'h0, value}, captured, capture_ns, update_ns);
   endtask
 
-  task automatic mbist_status(output bit [35:0] status, output realtime capture_ns);
-    bit [63:0] captured;
+  task automatic mbist_status(output logic [35:0] status, output realtime capture_ns);
+    logic [63:0] captured;
     realtime update_ns;
     tap_dr(36, 0, captured, capture_ns, update_ns);
     status = captured[35:0];
+    if ($isunknown(status)) fail($sformatf("MBIST_STATUS read %09h with unknown bits", status));
   endtask
 
   // March C- over two backgrounds takes 2 x 10 x 256 operations
   localparam int MBIST_MIN_CYCLES = 5120;
 
-  task automatic run_mbist(int run);
+  task automatic run_mbist(int run, bit done_before, logic [34:0] want_fail);
     realtime start_ns;
     realtime capture_ns;
     realtime last_busy_ns;
-    bit [35:0] status;
+    logic [35:0] status;
     int polls;
     int upper;
     int lower;
     mbist_control(2'b01, start_ns);
-    if (run > 1) begin
+    if (done_before) begin
       // BIST select alone starts nothing: the last run's result stays
       tap_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
       repeat (200) @(posedge clk);
@@ -1331,7 +1335,9 @@ module sbr_tb;
       fail($sformatf("MBIST run %0d not done after %0d core cycles", run, upper));
     end else begin
       if (polls == 1) fail($sformatf("MBIST run %0d reported done at the first poll", run));
-      if (status[34:0] != 0) fail($sformatf("MBIST run %0d fail flags %09h", run, status[34:0]));
+      if (status[34:0] !== want_fail) begin
+        fail($sformatf("MBIST run %0d fail flags %09h, expected %09h", run, status[34:0], want_fail));
+      end
       if (upper >= 20000) fail($sformatf("MBIST run %0d took %0d core cycles", run, upper));
       if (upper < MBIST_MIN_CYCLES) fail($sformatf("MBIST run %0d done after %0d core cycles, too few for March C-", run, upper));
       $display("MBIST run %0d: done between %0d and %0d core cycles after start, fail flags %09h",
@@ -1341,7 +1347,7 @@ module sbr_tb;
   endtask
 
   task automatic hook_mbist();
-    bit [35:0] status;
+    logic [35:0] status;
     realtime capture_ns;
     realtime update_ns;
     tap_lock();
@@ -1356,8 +1362,8 @@ module sbr_tb;
 
     // pause states keep the shift register, and an empty scan changes nothing
     begin
-      bit [3:0] captured;
-      bit [63:0] value;
+      logic [3:0] captured;
+      logic [63:0] value;
       tap_ir_paused(IR_IDCODE, 2, captured);
       if (captured[1:0] !== 2'b01) fail($sformatf("paused IR scan captured %b", captured));
       tap_dr_paused(32, 13, {32'h0, rng.next()}, value);
@@ -1374,8 +1380,24 @@ module sbr_tb;
     tap_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
     mbist_status(status, capture_ns);
     if (status[35]) fail("MBIST done before any start");
-    run_mbist(1);
-    run_mbist(2);
+    run_mbist(1, 0, '0);
+    run_mbist(2, 1, '0);
+
+    // a core reset stops a run; BIST select comes back from the TAP, but no run starts
+    // without a new start
+    mbist_control(2'b11, update_ns);
+    repeat (1000) @(posedge clk);
+    core_reset_pulse(0);
+    while (!core_assert_q[1]) @(posedge clk);
+    // the ingress leaves reset and is stopped again once select is back in the core
+    bist_select_cycle = cycle;
+    tap_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
+    mbist_status(status, capture_ns);
+    if (status !== '0) fail($sformatf("MBIST_STATUS %09h just after a core reset during a run", status));
+    repeat (MBIST_MIN_CYCLES + 300) @(posedge clk);
+    mbist_status(status, capture_ns);
+    if (status !== '0) fail($sformatf("MBIST_STATUS %09h long after a core reset: a run started without a start", status));
+    run_mbist(3, 0, '0);
     bist_select = 0;
     mbist_control(2'b00, update_ns);
     tap_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
@@ -1383,6 +1405,65 @@ module sbr_tb;
     mbist_status(status, capture_ns);
     if (status[35]) fail("MBIST done still set after BIST select fell");
     $display("FIGURE mbist_cycles %0d", mbist_worst_cycles);
+    tap_unlock();
+  endtask
+
+  // each macro that +sram_fault names has a stuck read bit in its model, so BIST must flag
+  // exactly those
+  function automatic logic [34:0] fault_flags(string list);
+    logic [34:0] flags;
+    string entry;
+    int start;
+    int stop;
+    flags = '0;
+    start = 0;
+    while (start < list.len()) begin
+      stop = start;
+      while (stop < list.len() && list[stop] != "," && list[stop] != ":") stop++;
+      entry = list.substr(start, stop - 1);
+      while (stop < list.len() && list[stop] != ",") stop++;
+      start = stop + 1;
+      if (entry.len() == 16 && entry.substr(0, 6) == "u_layer" && entry.substr(8, 14) == ".u_bank"
+          && entry[7] inside {["0":"3"]} && entry[15] inside {["0":"7"]}) begin
+        flags[8 * (entry[7] - "0") + (entry[15] - "0")] = 1'b1;
+      end else if (entry == "u_table0") begin
+        flags[32] = 1'b1;
+      end else if (entry == "u_table1") begin
+        flags[33] = 1'b1;
+      end else if (entry == "u_range") begin
+        flags[34] = 1'b1;
+      end else begin
+        fail({"+sram_fault names no macro of the status register: ", entry});
+      end
+    end
+    return flags;
+  endfunction
+
+  task automatic hook_mbist_fault();
+    logic [35:0] status;
+    logic [34:0] want;
+    realtime capture_ns;
+    realtime update_ns;
+    string list;
+    if (!$value$plusargs("sram_fault=%s", list)) begin
+      fail("this run needs +sram_fault");
+      return;
+    end
+    want = fault_flags(list);
+    if (want == '0) fail("+sram_fault names no macro");
+    tap_lock();
+    tap_to_idle();
+    mbist_control(2'b01, update_ns);
+    bist_select = 1;
+    bist_select_cycle = cycle;
+    repeat (60) @(posedge clk);
+    run_mbist(1, 0, want);
+    bist_select = 0;
+    mbist_control(2'b00, update_ns);
+    tap_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
+    repeat (20) @(posedge clk);
+    mbist_status(status, capture_ns);
+    if (status !== '0) fail($sformatf("MBIST_STATUS %09h after BIST select fell", status));
     tap_unlock();
   endtask
 
@@ -1412,6 +1493,7 @@ module sbr_tb;
     if (name == "registers") hook_registers();
     else if (name == "mbist") hook_mbist();
     else if (name == "select_trst") hook_select_trst();
+    else if (name == "mbist_fault") hook_mbist_fault();
     else fail({"unknown hook ", name});
   endtask
 
@@ -1675,6 +1757,10 @@ module sbr_tb;
         ready_mode = 1;
         ready_percent = 90;
         cp_gap_percent = 20;
+      end
+      "mbist_fault": begin
+        case_name = "mbist_fault";
+        ready_mode = 0;
       end
       default: return 0;
     endcase

@@ -34,7 +34,7 @@ TOP_LAYOUT_INPUTS := $(TOP_CONFIG) $(FLOW_COMMON) $(TOP_SDC) $(PARTITION_LEF) $(
 
 .PHONY: lint-sbr_top
 lint-sbr_top:
-	$(call SYNTHESIS_LINT,sbr_top,rtl/sbr_pkg.sv $(filter-out rtl/sbr_pkg.sv,$(sort $(TOP_RTL) $(LAYER_RTL))),$(foreach macro,$(TOP_MACROS),sim/$(macro).sv))
+	$(call SYNTHESIS_LINT,sbr_top,rtl/sbr_pkg.sv $(filter-out rtl/sbr_pkg.sv,$(sort $(TOP_RTL) $(LAYER_RTL))),$(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/verilog/$(macro).v))
 
 # synthesis, with the partition as a cell of its slow view
 $(eval $(call stamp,$(TOP)/synth.stamp,$(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC_HELPER) $(call cell_libs,SS) $(call macro_libs,$(TOP_MACROS)) $(call partition_lib,SS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(CLOCK_GATE) $(THREADS)))
