@@ -880,6 +880,12 @@ Where requests meet
        buffer is delivered. The rest of the traffic in flight and every
        memory's contents are lost, and the core must be reset before
        traffic.
+   * - ``rst_n`` while the TAP holds BIST select
+     - The core reset clears the select register, so ``cp_tready`` and
+       ``up_tready`` can be high for two cycles after the reset ends,
+       until the held select has crossed again and stops the ingress. A
+       source must not send while it holds BIST select. The run starts
+       again only when the TAP writes the start bit again.
    * - BIST select cleared during a run
      - Each level's macros return to the functional logic in the cycle in
        which its BIST select falls, and its engine is held in reset from

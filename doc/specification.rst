@@ -322,12 +322,15 @@ the ports timed against it without a delay. ``trst_n`` is held low wherever
 Case analysis on ``tck``, ``ctl_clk`` and the resets applies at the top,
 which alone has those ports.
 
-BIST select is a register at each level, and case analysis is set on its
-output. At the top it is
+BIST select is a register at each level. At the top it is
 ``u_mbist_ctrl.bist_mode_q``, which drives the top's wrappers, the ingress
-and the partitions' ``bist_mode`` inputs. In the partition it is
-``bist_mode_q``, the input register of ``bist_mode``, which drives the
-partition's wrappers, readout and BIST engine.
+and the partitions' ``bist_mode`` inputs, and case analysis is set on its
+output. In the partition it is ``bist_mode_q``, the input register of
+``bist_mode``, which drives the partition's wrappers, readout and BIST
+engine. The partition's constraints hold the port and leave the register
+free, because held at 1 it closes the clock gates of the functional
+registers and leaves them unclocked. Both inputs of the bank multiplexers
+are therefore timed in ``func`` and in ``mbist``, which is pessimistic.
 
 The functional port budgets apply in ``func`` and ``mbist`` and are given
 in the section Sizes and margins. In ``tap`` the core ports keep them,
@@ -720,11 +723,15 @@ before any quad enters the queues.
   leave only when the read side of its buffer is empty. One buffer
   therefore never holds two finished symbols. A PRB with the end of its
   symbol must meet this rule and the one above.
-* The end of the copy symbol waits until its source symbol has finished,
-  and then leaves and marks the second pass ready. It is exempt from the
-  rule for the end of a symbol, because it completes the symbol on the read
-  side, whose last pass cannot start without it. The other beats of the
-  copy symbol leave the head at once.
+* The end of the copy symbol leaves the head at once and marks the second
+  pass of its source symbol's buffer ready. It is exempt from the rule for
+  the end of a symbol, because it completes the symbol on the read side,
+  whose last pass cannot start without it. The second pass still starts
+  only after the first, which needs the source symbol's writes drained, so
+  the order at the readout port is the same as if the end waited for the
+  source symbol to finish. The protocol models hold the end at the head
+  until then, so this form is covered by the bench alone. The other beats
+  of the copy symbol leave the head at once.
 * The head also waits until every bank that it writes has room in its
   queue.
 
