@@ -184,7 +184,10 @@ from = ["u_mbist_ctrl.status_fail"]
 reason = "fail flags are held once BIST is done, and read in tck only after the synchronized done"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_layer0/scan_in*", "u_layer1/scan_in*", "u_layer2/scan_in*", "u_layer3/scan_in*"]
+# the layout flow puts a top segment and a lockup latch before each partition's
+# scan inputs; with scan_en at 0 those inputs reach no state of the partition,
+# whose own equivalence is proved with scan_en at 0
+hold = { scan_en = 0, test_mode = 0, "u_layer0/scan_in[0]" = 0, "u_layer0/scan_in[1]" = 0, "u_layer0/scan_in[2]" = 0, "u_layer0/scan_in[3]" = 0, "u_layer0/scan_in[4]" = 0, "u_layer0/scan_in[5]" = 0, "u_layer0/scan_in[6]" = 0, "u_layer0/scan_in[7]" = 0, "u_layer1/scan_in[0]" = 0, "u_layer1/scan_in[1]" = 0, "u_layer1/scan_in[2]" = 0, "u_layer1/scan_in[3]" = 0, "u_layer1/scan_in[4]" = 0, "u_layer1/scan_in[5]" = 0, "u_layer1/scan_in[6]" = 0, "u_layer1/scan_in[7]" = 0, "u_layer2/scan_in[0]" = 0, "u_layer2/scan_in[1]" = 0, "u_layer2/scan_in[2]" = 0, "u_layer2/scan_in[3]" = 0, "u_layer2/scan_in[4]" = 0, "u_layer2/scan_in[5]" = 0, "u_layer2/scan_in[6]" = 0, "u_layer2/scan_in[7]" = 0, "u_layer3/scan_in[0]" = 0, "u_layer3/scan_in[1]" = 0, "u_layer3/scan_in[2]" = 0, "u_layer3/scan_in[3]" = 0, "u_layer3/scan_in[4]" = 0, "u_layer3/scan_in[5]" = 0, "u_layer3/scan_in[6]" = 0, "u_layer3/scan_in[7]" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, lockup latches and chains are put in by the layout flow after synthesis, which puts a top segment before each partition's scan inputs"
+reason = "scan flops, lockup latches and chains are put in by the layout flow after synthesis"

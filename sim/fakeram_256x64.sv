@@ -15,6 +15,31 @@ module fakeram_256x64 (
   logic [63:0]  stuck_high = '0;
   logic [63:0]  stuck_low = '0;
 
+  function automatic bit in_order(string own, string entry);
+    int from;
+    int part_start;
+    int part_stop;
+    string part;
+    bit found;
+    from = 0;
+    part_start = 0;
+    while (part_start < entry.len()) begin
+      part_stop = part_start;
+      while (part_stop < entry.len() && entry[part_stop] != ".") part_stop++;
+      part = entry.substr(part_start, part_stop - 1);
+      part_start = part_stop + 1;
+      found = 0;
+      for (int i = from; i + part.len() <= own.len(); i++) begin
+        if (!found && own.substr(i, i + part.len() - 1) == part) begin
+          found = 1;
+          from = i + part.len();
+        end
+      end
+      if (!found) return 0;
+    end
+    return 1;
+  endfunction
+
   initial begin
     string list;
     string path;
@@ -46,12 +71,12 @@ module fakeram_256x64 (
           void'($sscanf(entry.substr(colon + 1, entry.len() - 1), "%d:%d", bit_index, value));
           entry = entry.substr(0, colon - 1);
         end
-        for (int i = 0; i + entry.len() <= own.len(); i++) begin
-          if (entry.len() > 0 && own.substr(i, i + entry.len() - 1) == entry) begin
-            if (value != 0) stuck_high[bit_index % 64] = 1'b1;
-            else stuck_low[bit_index % 64] = 1'b1;
-            $display("%s: read bit %0d stuck at %0d", own, bit_index % 64, value != 0);
-          end
+        // each dot-separated part of PATH must appear in the instance path in
+        // order, so that a netlist's renamed instances (u_u_bank6.u_macro) match too
+        if (entry.len() > 0 && in_order(own, entry)) begin
+          if (value != 0) stuck_high[bit_index % 64] = 1'b1;
+          else stuck_low[bit_index % 64] = 1'b1;
+          $display("%s: read bit %0d stuck at %0d", own, bit_index % 64, value != 0);
         end
       end
     end
