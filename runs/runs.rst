@@ -60,6 +60,26 @@ beyond those of a stock block.
      - 0
      - 0
      - 28,777 placed cells, 54.2%
+   * - L4
+     - 1621506 (bench), 94e141e (layout)
+     - sbr_layer
+     - whole sign-off run, then gatesim, coverage and mutants alone
+     - +80.8
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 28,777 placed cells, 54.2%, 54.9 mW, IR 0.318%
+   * - T2
+     - 6884105 to 1b0f058
+     - sbr_top
+     - GDS and a whole sign-off run
+     - 0.0
+     - 0
+     - +12 (FF)
+     - 0
+     - 0 router violations
+     - 46,821 placed cells, 58.7%, IR 5.3% (limit 2.0%)
 
 Records
 -------
@@ -69,3 +89,5 @@ Records
    L1-partition-placement
    L2-write-queue-depth
    L3-partition-signoff
+   L4-partition-rerun
+   T2-top-signoff
