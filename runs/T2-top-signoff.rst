@@ -34,7 +34,8 @@ violation.
 The whole run (``signoff run signoff/sbr_top.toml --record``) passed
 slack (114 items over five modes and three corners), clocks, electrical,
 sdc, constrained, exceptions, placement, grid, routing, macros, power,
-LVS, bench, coverage, mutants and gatesim. Three checks failed on the
+LVS, DRC (no marker beyond a stock block's), bench, coverage, mutants and
+gatesim. Three checks failed on the
 configuration and were fixed and rerun alone:
 
 - structure: 41 format bits that nothing reads (``up_tdata[255:220]``,

@@ -25,3 +25,29 @@ sbr_layer,setup_slack_ns,0.080778
 sbr_layer,synth_cells,24028
 sbr_layer,timed_endpoints,70759
 sbr_layer,wire_length_um,313866
+sbr_top,bench_burst_end_ns,33127.1
+sbr_top,bench_burst_readout_rate_min,0.9815
+sbr_top,bench_burst_start_ns,23008.5
+sbr_top,bench_cycles,37091
+sbr_top,bench_ingress_rate_peak,0.9386
+sbr_top,bench_ingress_rate_sustained,0.8848
+sbr_top,bench_mbist_cycles,5515
+sbr_top,bench_readout_rate_interleaved,0.9642
+sbr_top,bench_readout_rate_min,0.9642
+sbr_top,bench_readout_rate_packets50,0.9642
+sbr_top,bench_readout_rate_skip68,0.9711
+sbr_top,bench_readout_rate_whole,0.9679
+sbr_top,bench_single_layer_ingress_rate,1
+sbr_top,cell_area_um2,6365.89
+sbr_top,core_area_um2,229588
+sbr_top,die_area_um2,232095
+sbr_top,excepted_endpoints,316
+sbr_top,exceptions,23
+sbr_top,hold_slack_ns,0.011984
+sbr_top,max_delays_ns,22.823
+sbr_top,period_ns,0.941
+sbr_top,power_mw,265.11
+sbr_top,setup_slack_ns,0
+sbr_top,synth_cells,21250
+sbr_top,timed_endpoints,70922
+sbr_top,wire_length_um,953012

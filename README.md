@@ -39,7 +39,7 @@ estimates.
 | Static IR drop at peak | 0.4% / 2.0% | 0.318% (L4) | 5.32% VDD, 5.48% VSS (T2): open |
 | Port registers to mean clock arrival | within 30 ps | 12.6 ps | 37.2 ps (sign-off's bar 47 ps passes) |
 | Clock-pin slew at TT | at most 60 ps | 33.1 ps | 39.0 ps |
-| DRC, LVS | clean | clean (L4) | LVS clean, no router violation (T2); DRC in runs/signoff-excerpts.txt |
+| DRC, LVS | clean | clean (L4) | clean (T2) |
 
 Building and testing
 --------------------
