@@ -1088,10 +1088,19 @@ power, shared between the levels as 2.0% for the top (bumps to partition
 pins) and 0.4% for the partition (its pins to its cells), at peak. The
 derivation is in the section Sizes and margins.
 
-Each bump is given to sign-off as its own pad, with source points along the
-M9 strap under it, and full-width M8 and M9 straps run under every bump.
-The top's M8 and M9 straps reach the partitions' M6 power pins through via
-stacks over M7.
+Each bump is given to sign-off as its own 16 um pad, with source points
+along the M9 straps of its rail under it. M8 and M9 are meshes of
+full-width straps, 1.7 um wide and at least 1 um apart (the kit allows 2 um
+at most on these layers, whose sheet resistance is that of M7): on M9 a VSS
+and a VDD strap every 5.5 um, so that two or three straps of the bump's
+rail run under every pad; on M8 a pair every 5.4 um that straddles each
+VSS and VDD pin pair of the partitions' M6 pins, so that a partition's
+current rises to M8 over a fraction of a micron of M7. The M7 straps of the
+top reach the partitions' M6 pins and M8 through via stacks. Sign-off's
+analysis draws each partition's current at the node of every pin strap
+nearest the partition's centre, which puts the whole current of a
+partition on one column of the grid; the mesh above is sized so that the
+top's drop passes with that concentration too.
 
 Throughput
 ==========

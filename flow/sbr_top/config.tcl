@@ -48,7 +48,11 @@ foreach flavor {R L} {
 
 # power grid
 set bump_pitch 50.0
-set upper_strap_width 1.6
+set upper_strap_width 1.7
+# a VSS and a VDD M9 strap every m9_pitch
+set m9_pitch 5.5
+# the partitions' M6 supply pins: a VSS and a VDD strap every 5.4 um
+set partition_pin_pitch 5.4
 # each bump's pad, along which sign-off takes its feed points
 set bump_pad 16.0
 set source_points 9
