@@ -51,6 +51,30 @@ if {$parasitics eq "required"} {
   set ::clock_tree_built 1
 }
 
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, as in the top's sign-off, where each partition is a macro and
+# its registers are no sinks. Linked flat, the partitions' registers would
+# join that mean, so the arrival helper that the SDC sources is given a
+# filter that leaves out every register inside a partition instance.
+proc top_registers_only {command code result operation} {
+  if {![string match "*/sdc.tcl" [lindex $command end]]} return
+  catch {rename ::clock_arrival::flat_latencies {}}
+  rename ::clock_arrival::latencies ::clock_arrival::flat_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::flat_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {[lsearch -exact $::instances [lindex [split [sta::get_full_name $pin] /] 0]] < 0} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+  puts "flat timing: port budgets count from the top's own registers"
+}
+trace add execution source leave top_registers_only
+
 # constraints of the mode
 set ::SIGNOFF_MODE $mode
 foreach sdc $::env(FLAT_SDC) {
