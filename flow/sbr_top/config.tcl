@@ -74,7 +74,7 @@ set setup_margin 10
 set hold_margin 10
 # on global routes, what extraction later took away
 set route_setup_margin 25
-set route_hold_margin 20
+set route_hold_margin 35
 
 # scan
 set scan_unswapped {u_rst_*.release_q* u_tap.* u_rst_tap.*}
