@@ -292,12 +292,16 @@ ci-early: $(LAYER)/place_global.odb $(TOP)/synth.v
 # the small pictures of the routed levels that the README shows, generated
 # from the final DEF and committed
 .PHONY: doc-pictures
-doc-pictures: $(LAYER)/final.def
+doc-pictures: $(LAYER)/final.def $(TOP)/final.def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(CELL_LEFS) $(call macro_lefs,$(LAYER_MACROS))" \
 	  PICTURE_DEF=$(LAYER)/final.def PICTURE=doc/images/sbr_layer.png PICTURE_WIDTH=360 \
 	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(LAYER)/logs/doc_picture.log 2>&1
 	@echo "picture: doc/images/sbr_layer.png"
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(PARTITION_LEF)" \
+	  PICTURE_DEF=$(TOP)/final.def PICTURE=doc/images/sbr_top.png PICTURE_WIDTH=900 \
+	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(TOP)/logs/doc_picture.log 2>&1
+	@echo "picture: doc/images/sbr_top.png"
 
 # sign-off: every level from the committed files to GDS (make reruns what is
 # missing or changed; from a clean checkout that is everything), then the
