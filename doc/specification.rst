@@ -1423,3 +1423,30 @@ the rest in control.
 
 At ``WQ_DEPTH`` 2 the four partitions and the top come to about 115,600
 cells, against the 116,000 of the requirements.
+
+RTL freeze
+----------
+
+The RTL is frozen at the ``rtl/`` tree of commit 8b06a78 (git tree
+5c11c4d), on which the whole sign-off runs L5 (partition) and T7 (top)
+ended SIGNOFF PASS. From the freeze on, a change to the RTL needs a reason from a
+report, a review or a failing test, named in its commit and in the run
+records.
+
+At freeze the levels measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+     - Cells
+   * - ``sbr_layer``
+     - 154.818 x 200.88 um, 31,100 um2
+     - 30,336 um2, 54.2% used
+     - 24,028 synthesized, 28,777 placed
+   * - ``sbr_top``
+     - 764.1 x 303.75 um, 232,095 um2
+     - 229,588 um2
+     - 21,250 synthesized

@@ -80,6 +80,46 @@ beyond those of a stock block.
      - 0
      - 0 router violations
      - 46,821 placed cells, 58.7%, IR 5.3% (limit 2.0%)
+   * - L5
+     - c3e3db7
+     - sbr_layer
+     - layout rebuilt from the committed files (unchanged), whole sign-off run: SIGNOFF PASS
+     - +80.8
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 28,777 placed cells, 54.2%, 54.9 mW, IR 0.318%
+   * - T3, T5
+     - 8837565 (layout), a1130a8 (sign-off)
+     - sbr_top, M8/M9 meshes
+     - GDS and a whole sign-off run (T5): SIGNOFF PASS; flat timing missed hold at FF by 1.0 to 6.2 ps
+     - 0.0
+     - 0
+     - +1.95 (FF)
+     - 0
+     - 0
+     - 46,837 cells, IR 1.915%, port registers 46.3 ps
+   * - T6
+     - 0b2618e
+     - sbr_top, hold margin 35 ps on global routes
+     - GDS, whole sign-off run (all checks pass but record), flat timing passes
+     - 0.0
+     - 0
+     - +15.1 (FF)
+     - 0
+     - 0
+     - 52,975 cells, 59%, 265.5 mW, IR 1.915%, port registers 36.7 ps
+   * - T7
+     - 1f45d56 (sign-off) on T6's layout
+     - sbr_top
+     - whole sign-off run with --record: SIGNOFF PASS
+     - 0.0
+     - 0
+     - +15.1 (FF)
+     - 0
+     - 0
+     - as T6; figures written to runs/signoff.csv
 
 Records
 -------
@@ -91,3 +131,6 @@ Records
    L3-partition-signoff
    L4-partition-rerun
    T2-top-signoff
+   L5-partition-signoff
+   T3-top-grid
+   mutants

@@ -11,6 +11,8 @@ hardened partition `sbr_layer`, one per layer, each with eight SRAM banks.
 
 ![Placed and routed partition sbr_layer](doc/images/sbr_layer.png)
 
+![Placed and routed top sbr_top, run T6](doc/images/sbr_top.png)
+
 The design is specified in doc/specification.rst (the plan with its
 floorplan and clocking), its ports and registers in doc/interface.rst, and
 the review of the plan in doc/design_review.rst.
@@ -18,28 +20,32 @@ the review of the plan in doc/design_review.rst.
 Status
 ------
 
-The figures below come from the commits and runs named in
-each row (runs/runs.rst). SS is 0.63 V and 100 C with 5% derates; the SRAM
-figures rest on the kit's typical-only macro model derated by 10% and are
-estimates.
+The figures below come from the commits and runs named in each row
+(runs/runs.rst): L5 is the partition's whole sign-off run at commit
+c3e3db7, T6 the top's layout at commit 0b2618e and T7 the top's whole
+sign-off run on it at commit 1f45d56, which wrote runs/signoff.csv. SS
+is 0.63 V and 100 C with 5% derates; the SRAM figures rest on the kit's
+typical-only macro model derated by 10% and are estimates. Both levels end
+SIGNOFF PASS. The RTL is frozen (see below).
 
 | Target | Limit | Partition `sbr_layer` | Top `sbr_top` |
 |---|---|---|---|
-| Setup at SS, every mode | slack >= 0 at 941 ps | +80.8 ps (L4) | 0.000 ps (T2) |
-| Hold at FF and SS | slack >= 0 | +9.8 ps (L4) | +12 ps (T2) |
-| Cells (synthesis) | planned 25,000 / 16,000 | 24,036 at `WQ_DEPTH` 3 | 21,051 |
-| Outline | about 1.3:1 at 52% / about 2.5:1 | 152.7 x 198.7 um, 1.30:1, 54.2% | 750.5 x 299.4 um, 2.51:1, channels 11.7 um |
-| Routing layers | M2 to M6 / M2 to M7, M8 and M9 power | met (sign-off routing check) | met (T2) |
+| Setup at SS, every mode | slack >= 0 at 941 ps | +80.8 ps (L5) | 0.000 ps (T6) |
+| Hold at FF and SS | slack >= 0 | +9.8 ps (L5) | +15.1 ps (T6) |
+| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | setup 0.0 ps, hold +10.2 ps at FF (T6) |
+| Cells (synthesis) | planned 25,000 / 16,000 | 24,028 at `WQ_DEPTH` 3 | 21,250 |
+| Die / core | about 1.3:1 at 52% / about 2.5:1 | die 154.8 x 200.9 um (31,100 um2), core 30,336 um2 at 54.2% | die 764.1 x 303.75 um (232,095 um2), core 229,588 um2, 2.51:1, channels 11.9 um |
+| Routing layers | M2 to M6 / M2 to M7, M8 and M9 power | met (sign-off routing check) | met (T6) |
 | SLVT cells | at most 35% | 0% | 0% |
 | Latency, ingress beat to bank write | at most 12 cycles | 10 cycles (latency bench) | |
 | Readout rate, lowest port | at least 0.9 quad per cycle | 0.9642 (bench, workload) | |
 | Ingress rate over the burst | at least 0.84 PRB per cycle | 0.9386 (bench, workload) | |
 | Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 (0.09%) |
 | Memory BIST | under 20,000 core cycles | 5,126 cycles start to done; 5,515 through the TAP | all 35 macros pass on the RTL and on both levels' netlists (gatesim); one stuck bit per engine is flagged exactly |
-| Static IR drop at peak | 0.4% / 2.0% | 0.318% (L4) | 5.32% VDD, 5.48% VSS (T2): open |
-| Port registers to mean clock arrival | within 30 ps | 12.6 ps | 37.2 ps (sign-off's bar 47 ps passes) |
-| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 39.0 ps |
-| DRC, LVS | clean | clean (L4) | clean (T2) |
+| Static IR drop at peak | 0.4% / 2.0% | 0.318% (L5) | 1.915% VDD, 1.915% VSS (T6), worst at the partitions' centres |
+| Port registers to mean clock arrival | within 30 ps | 12.6 ps | 36.7 ps (T6): open; sign-off's bar 47.05 ps passes |
+| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 35.0 ps (T6) |
+| DRC, LVS | clean | clean (L5) | clean (T6) |
 
 Building and testing
 --------------------
@@ -66,29 +72,35 @@ What is closed and what is open
 
 Closed: the specification, interface description and review table; the
 Murphi models of the partition's storage protocol; the RTL of both levels
-at full size (`WQ_DEPTH` 3); the self-checking bench with its reference
-model, passing on the RTL with both throughput figures; the flow of both
-levels from RTL to GDS with scan, clock trees and hand-off views; the
-project's own checks (scan shift, unknowns after reset, MBIST on the
-netlists, targets, flat timing).
+at full size (`WQ_DEPTH` 3), frozen; the self-checking bench with its
+reference model; the flow of both levels from RTL to GDS with scan, clock
+trees, a power grid from the bumps and hand-off views; the project's own
+checks (scan shift, unknowns after reset, MBIST on the netlists, targets,
+flat timing); a whole `signoff run` of each level that ends SIGNOFF PASS
+(L5, T7), with the top's levels check reading L5.
 
 Coverage (100% of lines, 98.9% of branches) and mutants (top 29 of 30
-and 20 of 20, partition 28 of 30 and 19 of 20) run in CI.
+and 20 of 20, partition 28 of 30 and 19 of 20) run in CI. The surviving
+mutants are listed with their reasons in the specification's review
+table and in runs/.
 
-Open, each in signoff/pending with its figure:
+RTL freeze: the RTL is frozen at the `rtl/` tree of commit 8b06a78 (the
+specification, section Status, RTL freeze). A change to it from here on
+needs a reason from a report, a review or a failing test, named in its
+commit and in runs/.
 
-- The top's static IR drop is 5.3% against its 2.0% share.
-- No single whole sign-off run of the partition has passed: in run L4 the
-  bench files changed while the run read them; gatesim, coverage and
-  mutants passed when rerun alone on the same GDS and RTL. The top's
-  levels check therefore stays open.
-- The top's port registers lie up to 37.2 ps from the mean clock arrival
-  at SS, against the plan's 30 ps (sign-off's bar of 47 ps passes).
-- Flat timing across both levels was last run before the final databases
-  and showed a hold miss of 0.8 ps in scan capture at FF.
-- RTL freeze is not declared: it waits for the IR fix and one clean whole
-  run of each level.
+Open, in signoff/pending with its figure:
 
-The design is not signed off: no run of `make signoff` has given SIGNOFF
-PASS at both levels. Sign-off excerpts of the last whole runs are in
-runs/signoff-excerpts.txt and the records in runs/.
+- The top's port registers lie up to 36 ps from the mean clock arrival at
+  SS (the readout skid registers in the south-east), against the plan's
+  30 ps; sign-off's own bar (5% of the period, 47 ps) passes. What was
+  tried is in runs/T3-top-grid.rst.
+
+Open weaknesses of the bench: four surviving mutants (partition 32, 33
+and 105, top 23), listed with what is known of them in runs/mutants.rst;
+no test that kills them has been written.
+
+Not run: a `make signoff` from a clean checkout in one piece (each level's
+whole sign-off run was made on the build tree that `make` brought up to
+date from the committed files). Sign-off excerpts of the last whole runs
+are in runs/signoff-excerpts.txt and the records in runs/.
