@@ -28,7 +28,7 @@ EXPECT_FAILURE := scripts/expect_failure.sh
   mbist-netlist mbist-netlist-fails targets targets-fails flat-timing flat-timing-placed flat-timing-fails
 
 checks: scan-shift xcheck mbist-netlist flat-timing targets
-checks-fail: scan-shift-fails xcheck-fails mbist-netlist-fails targets-fails flat-timing-fails
+checks-fail: scan-shift-fails xcheck-fails mbist-netlist-fails targets-fails flat-timing-fails doc-maps-fails
 
 # scan shift through every chain, each level with its own chain count; the
 # flow's stitching line is in the log of global placement
@@ -119,3 +119,21 @@ flat-timing-fails:
 	$(EXPECT_FAILURE) flat-timing-fails $(CHECKS)/flat_timing/tight.txt '^FAIL func SS: setup slack -' \
 	  python3 scripts/flat_timing.py --top sbr_top --partition sbr_layer --sdc $(TOP_SDC) $(CHECKS)/flat_timing/tight/tight.sdc \
 	  --libs SS $(call check_libs,SS) --modes func --netlist $(TOP)/place.v $(LAYER)/place.v --no-parasitics --out $(CHECKS)/flat_timing/tight
+
+# the scan chain and BIST map, generated from the final netlists and DEFs and
+# committed (doc/scan_bist_map.rst, doc/scan_map.tsv); the map fails where a
+# chain cannot be traced or an element has no place, as with the partition's
+# DEF given for the top's
+SCAN_BIST_MAP = python3 scripts/scan_bist_map.py --model $(CHECK_MODELS) \
+  --top-netlist $(call check_netlist,sbr_top) --partition-netlist $(LAYER_NETLIST) \
+  --partition-def $(call check_def,sbr_layer)
+
+.PHONY: doc-maps doc-maps-fails
+doc-maps:
+	$(SCAN_BIST_MAP) --top-def $(call check_def,sbr_top) --rst doc/scan_bist_map.rst --tsv doc/scan_map.tsv
+
+doc-maps-fails:
+	mkdir -p $(CHECKS)/scan_bist_map_bad
+	$(EXPECT_FAILURE) doc-maps-fails $(CHECKS)/scan_bist_map_bad.txt '^scan_bist_map: FAIL' \
+	  $(SCAN_BIST_MAP) --top-def $(call check_def,sbr_layer) --rst $(CHECKS)/scan_bist_map_bad/map.rst \
+	  --tsv $(CHECKS)/scan_bist_map_bad/map.tsv

@@ -15,7 +15,9 @@ hardened partition `sbr_layer`, one per layer, each with eight SRAM banks.
 
 The design is specified in doc/specification.rst (the plan with its
 floorplan and clocking), its ports and registers in doc/interface.rst, and
-the review of the plan in doc/design_review.rst.
+the review of the plan in doc/design_review.rst. The scan chain and memory
+BIST map of the routed levels (run T6) is doc/scan_bist_map.rst, with every
+flop and latch of every chain and its place in doc/scan_map.tsv.
 
 Status
 ------
@@ -63,6 +65,8 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
 | `make bench` | every bench run in the simulators |
 | `make model` | the Murphi models of the partition's storage protocol (outside CI) |
+| `make checks`, `make checks-fail` | the project's own checks on the final netlists and layouts, and each of them once on a bad input |
+| `make doc-pictures doc-maps` | the layout pictures and the scan and BIST map, from the final layouts |
 
 Each stage writes a database under build/LEVEL/ and runs again only when
 the content of its inputs changes. Runs and their records are in runs/.
