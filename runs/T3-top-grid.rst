@@ -116,3 +116,23 @@ output after reset on the RTL and both netlists, MBIST through the TAP
 with all 35 macros passing, and every target (outline, channels 11.93 um,
 SLVT 0% of 168,076 cells, chains, BIST 5,515 cycles, latency 10 cycles,
 clock levels 20.0 ps apart at SS and ctl_clk 12.9 ps from clk).
+
+Run C1
+------
+
+``make signoff`` in a clean checkout of commit d8399a6 with an empty build
+folder (``SIGNOFF_CORES=12``) took 73 minutes. It rebuilt the partition
+and the top from the committed files; both final DEFs came out identical
+(SHA-256) to those of L5 and T6. It ended::
+
+  SIGNOFF PASS sbr_layer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS sbr_top: 31 passed; not applicable: frozen, antenna, faults
+  scan_shift sbr_layer: PASS: 8 chains of 959 to 960 flops
+  scan_shift sbr_top: PASS: 32 chains of 1171 to 1172 flops
+  xcheck sbr_top RTL: PASS
+  xcheck sbr_layer netlist: PASS
+  xcheck sbr_top netlist: PASS
+  mbist_netlist: PASS: 35 macros, 3 runs through the TAP
+  flat_timing: PASS (with parasitics)
+  targets: PASS, 0 targets missed or unread
+  signoff: both levels run, own checks passed

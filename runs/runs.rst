@@ -120,6 +120,16 @@ beyond those of a stock block.
      - 0
      - 0
      - as T6; figures written to runs/signoff.csv
+   * - C1
+     - d8399a6
+     - both levels
+     - make signoff from a clean checkout: both levels to GDS, SIGNOFF PASS at both, own checks pass
+     - +80.8 / 0.0
+     - 0
+     - +9.8 / +15.1 (FF)
+     - 0
+     - 0
+     - DEFs identical to L5 and T6
 
 Records
 -------

@@ -25,7 +25,8 @@ Status
 The figures below come from the commits and runs named in each row
 (runs/runs.rst): L5 is the partition's whole sign-off run at commit
 c3e3db7, T6 the top's layout at commit 0b2618e and T7 the top's whole
-sign-off run on it at commit 1f45d56, which wrote runs/signoff.csv. SS
+sign-off run on it at commit 1f45d56, which wrote runs/signoff.csv; C1 is
+`make signoff` from a clean checkout of d8399a6. SS
 is 0.63 V and 100 C with 5% derates; the SRAM figures rest on the kit's
 typical-only macro model derated by 10% and are estimates. Both levels end
 SIGNOFF PASS. The RTL is frozen (see below).
@@ -59,7 +60,7 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench at both levels, the partition through global placement with its checks and equivalence, floorplan and scan targets, early sign-off of both levels |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks and equivalence, floorplan and scan targets, early sign-off of both levels |
 | `make sbr_layer-gds sbr_layer-views` | the partition from RTL to GDS and its hand-off views |
 | `make sbr_top-gds` | the top, from the partition's views |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
@@ -84,9 +85,7 @@ flat timing); a whole `signoff run` of each level that ends SIGNOFF PASS
 (L5, T7), with the top's levels check reading L5.
 
 Coverage (100% of lines, 98.9% of branches) and mutants (top 29 of 30
-and 20 of 20, partition 28 of 30 and 19 of 20) run in CI. The surviving
-mutants are listed with their reasons in the specification's review
-table and in runs/.
+and 20 of 20, partition 28 of 30 and 19 of 20) run in CI.
 
 RTL freeze: the RTL is frozen at the `rtl/` tree of commit 8b06a78 (the
 specification, section Status, RTL freeze). A change to it from here on
@@ -95,7 +94,7 @@ commit and in runs/.
 
 Open, in signoff/pending with its figure:
 
-- The top's port registers lie up to 36 ps from the mean clock arrival at
+- The top's port registers lie up to 36.7 ps from the mean clock arrival at
   SS (the readout skid registers in the south-east), against the plan's
   30 ps; sign-off's own bar (5% of the period, 47 ps) passes. What was
   tried is in runs/T3-top-grid.rst.
@@ -104,7 +103,8 @@ Open weaknesses of the bench: four surviving mutants (partition 32, 33
 and 105, top 23), listed with what is known of them in runs/mutants.rst;
 no test that kills them has been written.
 
-Not run: a `make signoff` from a clean checkout in one piece (each level's
-whole sign-off run was made on the build tree that `make` brought up to
-date from the committed files). Sign-off excerpts of the last whole runs
-are in runs/signoff-excerpts.txt and the records in runs/.
+`make signoff` from a clean checkout of commit d8399a6 (run C1, an empty
+build folder, 73 minutes) rebuilt both levels from the committed files,
+with the same DEFs as L5 and T6, and ended with SIGNOFF PASS at both levels
+(28 and 31 checks) and every own check passing. Sign-off excerpts of the
+last whole runs are in runs/signoff-excerpts.txt and the records in runs/.
