@@ -30,3 +30,10 @@ name = ["clk"]
 modes = ["func", "mbist"]
 period_ns = 0.941
 uncertainty_ns = [0.008, 0.028]
+
+# outline
+
+[[goal]]
+# 52% utilization gives a core of 30,336 um2 and a die of 31,100 um2 at RTL freeze
+figure = "die_area_um2"
+max = 31500

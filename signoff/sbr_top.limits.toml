@@ -100,3 +100,10 @@ min = 0.9
 [[goal]]
 figure = "bench_ingress_rate_peak"
 min = 0.84
+
+# outline
+
+[[goal]]
+# four partitions in a row with 12 um channels, the west region and the strips give 232,095 um2 at RTL freeze
+figure = "die_area_um2"
+max = 235000
