@@ -766,8 +766,8 @@ Write queues and read priority
 
 Each bank has a write queue of ``WQ_DEPTH`` entries (parameter, default 3,
 accepted 1 to 3), each entry holding a quad and its row. The default of 3
-brings the partition nearest the planned 25,000 cells (section Status). The head entry
-drives the macro. Entries leave in order, so of two writes to one word the
+brings the partition nearest the planned 25,000 cells (run L2, section Sizes
+and margins). The head entry drives the macro. Entries leave in order, so of two writes to one word the
 later stays. The input buffer head may push into a queue that holds fewer
 than ``WQ_DEPTH`` entries or that writes its head in the same cycle.
 
@@ -1153,8 +1153,120 @@ of 150 um with three 12 um channels between them, and a 12 um east column:
 85 + 12 + 600 + 36 + 12 = 745 um. Its height is the 195 um partitions with
 the two 50 um strips, 295 um, plus the core margin, about 298 um (2.50:1).
 The outline is set by the partitions and the strips rather than by the top's
-own cells: 16,000 cells at 0.16 um² (2,560 um²) and three tables (3,511 um²)
-fill about 6% of the 105,000 um² outside the partitions.
+own cells: its 21,250 cells (section Cell counts) at 0.16 um² (3,400 um²) and
+the three tables (3,511 um²) fill about 7% of the 105,000 um² outside the
+partitions.
+
+Cell counts
+-----------
+
+The partition was planned at 25,000 cells. Its synthesis with clock gating
+gave 17,642, 20,740 and 23,985 cells at ``WQ_DEPTH`` 1, 2 and 3 (run L2), so
+``WQ_DEPTH`` is 3, the value nearest the plan. The frozen RTL synthesizes to
+24,028 cells at that depth (run L5). The top's own logic was first
+estimated at 16,000 cells. It synthesizes to 21,250 (runs T2 to T7), and
+that count replaces the estimate as its planned size. The planned block is
+then four partitions of 25,000 cells and a top of 21,250, 121,250 cells in
+all.
+
+The registers of the synthesized netlists lie in these blocks.
+
+.. list-table:: Registers of the partition at ``WQ_DEPTH`` 3 (synthesis of run L5)
+   :header-rows: 1
+
+   * - Block
+     - Registers
+   * - write queues, 3 entries x 8 banks x 137 bits
+     - 3,288
+   * - input register and input buffer
+     - 2,881
+   * - written and repeat bitmaps
+     - 1,106
+   * - readout
+     - 329
+   * - BIST engine
+     - 43
+   * - hand-over control
+     - 18
+   * - configuration and BIST input registers, reset synchronizer
+     - 15
+   * - total
+     - 7,680
+
+.. list-table:: Registers of the top (synthesis of runs T2 to T7)
+   :header-rows: 1
+
+   * - Block
+     - Registers
+   * - ingress pipeline with the C-plane writer
+     - 3,147
+   * - readout ports, two skid buffers each
+     - 4 x 538
+   * - pass-through stages
+     - 2 x 513
+   * - AXI4-Lite slave
+     - 229
+   * - AXI4-Lite registers
+     - 146
+   * - TAP
+     - 54
+   * - MBIST controller
+     - 46
+   * - tables' BIST engine
+     - 38
+   * - reset synchronizers
+     - 10
+   * - total
+     - 6,848
+
+Synthesized, the four partitions and the top come to 4 x 24,028 + 21,250 =
+117,362 cells, near the 116,000 of the requirements. The requirements count
+placed cells, however, and placement adds buffers for timing, slew and hold
+repair, so the placed block is well above 116,000 cells. Hold buffers are
+the largest share in the partition, where more than half of them sit behind the
+input ports, whose minimum delays are 0 (section Boundary budgets). At the
+top their number follows the margin that the repair on global routes aims
+at, as runs T3 and T6 show.
+
+The table below holds the sizes of the built levels. Cells are counted as
+sign-off counts them, without fill, tap and decap cells, macros and
+partition instances. The run records count the top's three tables and four
+partitions as well, seven more than here. Hold buffers are counted by their
+instance names in each run's final netlist.
+
+.. list-table:: Cell counts as built
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Synthesized
+     - Placed
+     - Hold buffers
+     - Core utilization
+   * - ``sbr_layer``
+     - L5
+     - 24,028
+     - 28,777
+     - 2,268
+     - 54.2%
+   * - ``sbr_top``, hold repair to 20 ps
+     - T3
+     - 21,250
+     - 46,830
+     - 8,771
+     - 58.6%
+   * - ``sbr_top``, hold repair to 35 ps
+     - T6
+     - 21,250
+     - 52,968
+     - 14,983
+     - 58.9%
+   * - four partitions and the top
+     - L5, T6
+     - 117,362
+     - 168,076
+     - 24,055
+     -
 
 Routing capacity
 ----------------
@@ -1184,39 +1296,43 @@ Routing capacity
 Scan chain lengths
 ------------------
 
-The flop estimate of a partition at ``WQ_DEPTH`` 2 is 6,200 from the plan,
-after the bank input registers (1,024 flops) were removed, plus 546 for the
-repeat bitmaps that storing a repeated symbol once adds, about 6,750. One
-queue entry a bank holds 128 data bits, an 8-bit row and a valid bit, so
-each entry a bank adds 8 x 137 = 1,096 flops to a partition. The top has
-about 6,000. Because the partition segments are equal and each chain has
-one, a chain holds (4 x partition + top) / 32 flops.
+Every register of a partition is on a chain except the two asynchronous
+stages of its reset synchronizer. In the top the TAP's registers and the
+asynchronous stages of the three reset synchronizers, 60 flops, stay off.
+One queue entry a bank holds 128 data bits, an 8-bit row and a valid bit, so
+each entry a bank adds 8 x 137 = 1,096 flops to a partition. Because the
+partition segments are equal and each chain has one, a chain holds
+(4 x partition + top) / 32 flops.
+
+Synthesis at ``WQ_DEPTH`` 3 gives 7,678 scan flops a partition and 6,788 in
+the top (section Cell counts). The counts at one and two entries below are
+derived from these by the 1,096 flops of an entry.
 
 .. list-table::
    :header-rows: 1
 
    * - ``WQ_DEPTH``
-     - Partition flops
+     - Partition scan flops
      - Chain length
      - Margin to 1,200
    * - 1
-     - 5,650
-     - (22,600 + 6,000) / 32 = 894
-     - 306
+     - 5,486
+     - (21,944 + 6,788) / 32 = 898
+     - 302
    * - 2
-     - 6,750
-     - (27,000 + 6,000) / 32 = 1,031
-     - 169
+     - 6,582
+     - (26,328 + 6,788) / 32 = 1,035
+     - 165
    * - 3
-     - 7,850
-     - (31,400 + 6,000) / 32 = 1,169
-     - 31
+     - 7,678
+     - (30,712 + 6,788) / 32 = 1,172
+     - 28
 
-At ``WQ_DEPTH`` 3 the margin is under 3%, and a growth of about 250 flops
-in each partition, or 1,000 in the top, would break the limit. The flop
-count of every synthesis is checked against it. The 5% balance allows about
-50 flops of spread at 1,031, and equal partition segments leave the spread
-to the top segments.
+At ``WQ_DEPTH`` 3 the margin is 28 flops, under 3%. A growth of about 225
+flops in each partition (8 x 28), or about 900 in the top (32 x 28), would
+break the limit, so the flop count of every synthesis is checked against it.
+The 5% balance allows about 58 flops of spread at 1,172, and equal partition
+segments leave the spread to the top segments.
 
 BIST cycles
 -----------
@@ -1369,84 +1485,20 @@ in steady state against the limit of 0.9.
 Status
 ======
 
-The RTL of both levels is written. The flow's synthesis of the partition,
-with clock gating and every register kept, gave 17,642, 20,740 and 23,985
-cells at ``WQ_DEPTH`` 1, 2 and 3, so ``WQ_DEPTH`` is 3, the value nearest
-the planned 25,000 cells. A quick synthesis of each level without clock
-gating gave the sizes below, which are estimates. The README carries the
-figures of the flow and the commit they come from.
-
-.. list-table:: Partition
-   :header-rows: 1
-
-   * - ``WQ_DEPTH``
-     - Cells
-     - Flops
-   * - 1
-     - 21,159
-     - 5,417
-   * - 2
-     - 23,526
-     - 6,513
-   * - 3
-     - 25,823
-     - 7,609
-
-At ``WQ_DEPTH`` 2 the partition's flops are the input register (402), the
-input buffer (2,475), the write queues (2,192, that is 1,096 for each entry
-a bank), the bitmaps (1,092 and 14 more) and the readout (about 270), with
-the rest in control.
-
-.. list-table:: Top without the partitions
-   :header-rows: 1
-
-   * - Block
-     - Cells
-   * - ingress (3,123 flops)
-     - 12,128
-   * - pass-through, two stages
-     - 2 x 1,101
-   * - readout skid buffers, four ports
-     - 4 x about 1,366
-   * - AXI4-Lite registers
-     - 678
-   * - tables' BIST engine
-     - 365
-   * - AXI4-Lite slave
-     - 268
-   * - TAP
-     - 211
-   * - MBIST controller
-     - 129
-   * - total
-     - 21,484
-
-At ``WQ_DEPTH`` 2 the four partitions and the top come to about 115,600
-cells, against the 116,000 of the requirements.
+Both levels are built to GDS and signed off. The partition passed its whole
+sign-off run in run L5, and the top in run T7 on the layout of run T6, with
+the partition's run L5 as its level below. ``make signoff`` from a clean
+checkout rebuilt both levels to the same layouts and passed at both (run
+C1). One target is missed and stays open: the top's port registers lie up
+to 36.7 ps from the mean clock arrival at the slow corner (run T6), against
+the 30 ps of the section Boundary budgets.
 
 RTL freeze
 ----------
 
 The RTL is frozen at the ``rtl/`` tree of commit 8b06a78 (git tree
 5c11c4d), on which the whole sign-off runs L5 (partition) and T7 (top)
-ended SIGNOFF PASS. From the freeze on, a change to the RTL needs a reason from a
-report, a review or a failing test, named in its commit and in the run
-records.
-
-At freeze the levels measure:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Die
-     - Core
-     - Cells
-   * - ``sbr_layer``
-     - 154.818 x 200.88 um, 31,100 um2
-     - 30,336 um2, 54.2% used
-     - 24,028 synthesized, 28,777 placed
-   * - ``sbr_top``
-     - 764.1 x 303.75 um, 232,095 um2
-     - 229,588 um2
-     - 21,250 synthesized
+ended SIGNOFF PASS. From the freeze on, a change to the RTL needs a reason
+from a report, a review or a failing test, named in its commit and in the
+run records. The sizes of the levels as built are given in the sections
+Floorplan and Sizes and margins.
