@@ -9,9 +9,16 @@ the corners, the clock and power plans and the design's own hazards) and
 reported only faults that they could show. Findings R1 to R15 come from that
 review. A second review of the plan gave cases S1 to S6, each of which held
 for the plan. Finding M1 is not from a review. It comes from the protocol
-models of the partition's storage. Every fix below is in the specification. A
-finding whose fix is in the plan but can only be shown by a later run stays
-open until that run passes.
+models of the partition's storage. Every fix below is in the specification.
+
+The last column names the test or run that shows each fix. Every bench run
+named there passes on the RTL and on the synthesized and final netlists in
+the sign-off runs L5 and T7, and the protocol models (``make model``) find
+no error at queues of one and two entries. Where a finding is shown by a
+figure, the row gives it with its run. One finding stays open: under R15 the
+top's port registers lie up to 36.7 ps from the mean clock arrival at the
+slow corner in run T6, against 30 ps, and the item stands in
+signoff/pending.
 
 Recomputed and found to hold: the partition and top outlines, the pins per
 edge, the strip and M7 capacity, the one-cycle bank read (under 500 of
@@ -58,11 +65,13 @@ descriptors and feeds.
        readout, and the readout then needs bank 2 while the full queue has
        priority. Nothing moves, credits stop and all four layers stall.
      - Waiting happens only at the head, so a queued write never waits for
-       the readout and the full-queue priority always makes progress. Fixed
-       in the plan, and open until the runs on the partition RTL show it.
-     - ``murphi`` deadlock check with queues of one and two, and bench run
-       ``backpressure`` with repetition and ready held low for 300 cycles
-       at the start of a readout
+       the readout and the full-queue priority always makes progress.
+     - ``murphi`` deadlock check with queues of one and two
+       (``pipeline_depth1``, ``pipeline_depth2``, ``messages_depth1`` and
+       ``messages_depth2`` find no deadlock, and ``pipeline_r3`` gives this
+       one under the old rule), and bench run ``backpressure`` with
+       repetition and ready held low for 300 cycles at the start of a
+       readout
    * - R4
      - high
      - The iFFT's ready reached the partition through two registers, so two
@@ -126,8 +135,9 @@ descriptors and feeds.
        the scan modes, so the chains through them passed nothing.
      - The TAP's registers stay off the chains, and the scan report gives
        their count and the faults that they leave untested.
-     - ``scan_shift`` through all 32 chains, and the scan modes' timing at
-       sign-off, which shows no unclocked register
+     - ``scan_shift`` through all 32 chains of T6's final netlist (run
+       T7's checks), and the scan modes' timing at sign-off, where every
+       register clock pin has a clock (runs L5 and T7)
    * - R11
      - high
      - The repeated layer's copies into symbol t+1 waited for the readout
@@ -140,10 +150,11 @@ descriptors and feeds.
        once and read twice, so no copy waits for a readout (see S5). The
        protocol models show that copies written into the next buffer are
        also correct with the other fixes, so the change is for throughput
-       alone. Fixed in the plan, and open until the workload run on the
-       full RTL shows it.
+       alone.
      - bench run ``workload`` in the three packet orders and with the skip
-       pattern of S5, printing both throughput figures
+       pattern of S5. In runs L5 and T7 the lowest port reads 0.9642 quad a
+       cycle with PRBs interleaved, 0.9642 with 50-PRB packets in turn and
+       0.9679 with whole symbols, and ``ingress_rate_peak`` is 0.9386.
    * - R12
      - medium
      - Offered at exactly 0.84, the best ingress reading is 820/976 =
@@ -151,7 +162,8 @@ descriptors and feeds.
        margin.
      - The workload has a burst phase with a saturating source, and
        ``ingress_rate_peak`` is the accepted rate over that burst.
-     - bench run ``workload`` (``FIGURE ingress_rate_peak``)
+     - bench run ``workload`` (``FIGURE ingress_rate_peak``), 0.9386 PRB a
+       cycle in runs L5 and T7
    * - R13
      - medium
      - The banks alone draw 0.8 W/mm² over a partition, so the top's drop
@@ -161,9 +173,13 @@ descriptors and feeds.
      - The split is 2.0% for the top and 0.4% for the partition (2.4% at
        peak is 3% at 1.25 times peak). Bumps are given as pads with source
        points along the straps under them, and full-width M8 and M9 straps
-       run under every bump. Fixed in the plan, and open until the IR run
-       on the routed grid shows it.
-     - ``ir`` at both levels on the burst's activity
+       run under every bump. Since run T3 these are meshes of 1.7 um straps
+       on M8 and M9.
+     - ``ir`` at both levels on the burst's activity: 0.318% in the
+       partition (run L5) and 1.915% at the top (run T6), against 0.4% and
+       2.0%. Run T2, with single straps under the bump rows, read 5.32%
+       on VDD and 5.48% on VSS.
+       The figures rest on the typical-only macro model and are estimates.
    * - R14
      - medium
      - Counting data bits gives about 7,200 flops a partition and 5,000 in
@@ -173,9 +189,10 @@ descriptors and feeds.
        multiplexer with a registered select), which saves 1,024 flops a
        partition and one cycle of latency. The repeat bitmaps of S5 take
        back 546, and flops are counted at every synthesis.
-     - flop count of every synthesis at each ``WQ_DEPTH`` (the first is in
-       the specification, section Status), and ``scan_shift``, which counts
-       each stitched chain
+     - flop count of every synthesis at each ``WQ_DEPTH`` (the
+       specification, section Sizes and margins), and ``scan_shift``, which
+       counts each stitched chain. At ``WQ_DEPTH`` 3 the chains hold 1,171
+       to 1,172 flops (run T7's checks on T6's netlist).
    * - R15
      - not a fault
      - The port budgets were said to be consumed by a 300 to 380 ps
@@ -184,7 +201,13 @@ descriptors and feeds.
        arrival at the port registers. Kept as rules: port registers within
        30 ps of the mean, the top's tree balanced to the partitions'
        insertion delay, flat timing on the boundary paths.
-     - sign-off port budgets at both levels, and ``flat_timing``
+     - sign-off port budgets at both levels (runs L5 and T7), and
+       ``flat_timing``, which passes in all five modes at both corners
+       (run T6), with the partitions' mean clock arrival 20.0 ps from the
+       top's at the slow corner. The partition's port registers lie within
+       12.6 ps of the mean (run L5). The top's lie up to 36.7 ps from it at
+       the slow corner (run T6), which misses 30 ps and stays open.
+       Sign-off's own bar of 47.05 ps passes.
    * - S1
      - high
      - The chip powers up with ``trst_n`` low and ``tck`` never toggling.
@@ -246,10 +269,9 @@ descriptors and feeds.
      - A repeated symbol is stored once and read twice, the copy symbol
        taking no buffer. This skip pattern is added to the workload. Copies
        written into the next buffer would be correct too (see R11), so the
-       change serves throughput. Open until the workload run on the full
-       RTL shows it.
-     - bench run ``workload`` with this pattern, and bench run
-       ``buffers``
+       change serves throughput.
+     - bench run ``workload`` with this pattern, whose lowest port reads
+       0.9711 quad a cycle in runs L5 and T7, and bench run ``buffers``
    * - S6
      - medium
      - Sections 5 and 69 of layer 0 in one slot both map to row 5. Section
