@@ -123,45 +123,48 @@ against its ``clk`` tree. The top's ``clk`` tree is balanced against the
 partitions' insertion delay as their timing views give it. The trees use
 low-threshold buffers (``BUFx16f`` at the root, ``BUFx4`` to ``BUFx12f``
 below) and are built to a slew of 50 ps at the slow corner. The
-partition's tree is built to a skew of 30 ps, which keeps every port
-register inside the window of the section Boundary budgets.
+partition's tree is built to a skew of 30 ps and the top's to 20 ps, so that
+every port register stays inside the window of the section Boundary
+budgets. At the top, routing widens the spread past that window (run T6).
 
-In the partition the flow's runs built one tree for 7,680 sinks. About 1,340
-of them hang directly on ``clk``, and the rest sit behind 1,074 clock gates,
-which synthesis infers as ``ICGx1``. The eight bank clock pins are taken off
-the clock before the tree is built, since the tree would otherwise spend a
-level on them. Each is then driven by its own copy of the leaf buffer
-nearest to it, fed from the same net. The banks need 50 ps of input hold, so
-they are clocked mostly early: they land between 28 ps before and 20 ps
-after the flops' mean arrival. With the banks early, hold repair needed
-1,665 buffers, against about 3,500 with the banks late. Clock wires are
-estimated on M5, where the upper levels of the tree are routed.
+The partition's tree has 7,680 sinks (run L5). About 1,340 of them hang
+directly on ``clk``, and the rest sit behind 1,074 clock gates, which
+synthesis infers as ``ICGx1``. The eight bank clock pins are taken off the
+clock before the tree is built, since the tree would otherwise spend a level
+on them. Each is then driven by its own copy of the leaf buffer nearest to
+it, fed from the same net. The banks need 50 ps of input hold, so they are
+clocked mostly early: in run L5 they land between 28 ps before and 20 ps
+after the flops' mean arrival at the slow corner. Clock wires are estimated
+on M5, where the upper levels of the tree are routed.
 
-At the top the flow's runs reach each partition's clock pin 162 to 179 ps
-after the root, and the partition's view adds 217 to 315 ps, around the
-top's own mean arrival of 434 ps at the slow corner. The three tables'
-clock pins are taken off the clock in the same way as the banks and land
-within 25 ps of the mean. Buffers at the root of ``ctl_clk`` bring its mean arrival to
-433.7 ps, against 434.4 ps for ``clk``.
+The top's tree reaches each partition's clock pin early by the insertion
+delay that the partition's timing view gives, so that the partitions'
+registers are clocked with the top's own. Flat timing of run T6 puts the
+partitions' mean arrival 20.0 ps from the top's at the slow corner and
+9.4 ps at the fast corner. The three tables' clock pins are taken off the
+clock in the same way as the banks, and each is driven by a copy of the leaf
+buffer nearest to it. Nine buffers at the root of ``ctl_clk`` bring its
+mean arrival to 12.9 ps from that of ``clk`` at the slow corner and 7.4 ps
+at the fast corner (run T6).
 
-.. list-table:: Clock trees as built (figures from the flow's runs)
+.. list-table:: Clock trees as built
    :header-rows: 1
 
    * - Figure
-     - Partition
-     - Top
-   * - insertion delay, slow corner
+     - Partition, run L5
+     - Top, run T6
+   * - mean arrival at the port registers, slow corner
      - 271 ps
-     - 434 ps mean
-   * - skew
+     - 449 ps
+   * - skew, as sign-off reports it
      - 21 ps
-     -
-   * - port registers from the mean arrival
+     - 76 ps
+   * - port registers from the mean arrival, slow corner
      - within 12.6 ps
-     -
+     - up to 36.7 ps, over the 30 ps planned
    * - largest slew at a clock pin, typical corner
-     - 33 ps
-     - 48 ps
+     - 33.1 ps
+     - 35.0 ps
 
 Resets
 ======
@@ -849,7 +852,8 @@ Latency
 =======
 
 The latency from an accepted U-plane beat to the SRAM write edge is at most
-12 cycles without conflicts. By design it is 10.
+12 cycles without conflicts. By design it is 10, and the latency testbench
+measures 10 on the frozen RTL (the checks of run T7).
 
 .. list-table::
    :header-rows: 1
@@ -932,19 +936,22 @@ and the TAP has no boundary-scan register, since the block has no pads.
 Scan
 ====
 
-Every register except the reset synchronizers' and the TAP's is a scan flop.
-The TAP controller, its instruction register and its data registers run on
-``tck``, which the scan modes stop, so they stay off the chains. Their count
-and the faults they leave untested are given in the scan report.
+Every register is a scan flop except the TAP's and the two asynchronous
+stages of each reset synchronizer. The TAP controller, its instruction
+register and its data registers run on ``tck``, which the scan modes stop,
+so they stay off the chains. Their count is given below. The stuck-at
+faults that they leave untested have not been counted, because the project
+runs no fault simulation.
 
 There are 32 chains at the top, the number of the package's tester
 channels. Chain c starts at ``scan_in[c]``, passes a top segment of about a
 thirty-second of the top's scan flops, then a lockup latch, then segment
 c mod 8 of partition c / 8 (integer division), and ends at ``scan_out[c]``.
 Each partition has eight segments of equal length, within one flop, with
-ports ``scan_in[7:0]`` and ``scan_out[7:0]`` on its south edge. Segments
-are ordered by placement after the first global placement, and the
-partition's ``scan_out`` is tied low in the RTL until then.
+ports ``scan_in[7:0]`` and ``scan_out[7:0]`` on its south edge. The RTL
+ties the partition's ``scan_out`` low and connects no chain. The flow
+stitches the segments after global placement, in the order of their
+places, and the hand-off netlists carry the stitched chains.
 
 A lockup latch (``DLLx1``, transparent while its clock is low) is clocked by
 the launching segment's clock. It stands between every top segment and its
@@ -958,16 +965,15 @@ partition segments are equal, the balance is set by the top segments. The
 lengths at each ``WQ_DEPTH`` are derived in the section Sizes and margins,
 and the flop count is checked against the limit at every synthesis.
 
-The flow's runs stitched each partition into eight chains of 959 or 960
-flops, ordered by location. Only the two asynchronous stages of the reset
-synchronizer stay off them, and its two plain stages are scan flops like
-the rest. At the top the runs built 32 chains of 1,171 or 1,172 flops. Each
-has a top segment of 211 to 213 flops, then a ``DLLx1`` lockup latch on
-``clk``, then its partition segment. The ``ctl_clk`` flops lie on chains 6
-and 7, each of which passes from ``clk`` to ``ctl_clk`` and back, with a
-lockup latch at each passage. The TAP's registers and the asynchronous
-stages of the reset synchronizers, 60 flops in all, stay off the chains.
-``scan_en`` is driven by a buffer tree of its own.
+In run L5 each partition has eight segments of 959 or 960 flops. The top
+of run T6 has 32 chains of 1,171 or 1,172 flops. Each has a top segment of
+211 to 213 flops, then a ``DLLx1`` lockup latch on ``clk``, then its
+partition segment. The ``ctl_clk`` flops lie on chains 6 and 7, each of
+which passes from ``clk`` to ``ctl_clk`` and back, with a lockup latch at
+each passage. The TAP's registers and the asynchronous stages of the reset
+synchronizers, 60 flops in all, stay off the chains. ``scan_en`` is driven
+by a buffer tree of its own. The scan and BIST map lists every chain as
+built.
 
 The kit's scan flop (``SDFH``) has an inverted output only, and each chain
 runs from ``SI`` to ``QN``, so a chain of odd length shifts its data out
@@ -992,19 +998,22 @@ Floorplan
 Partition
 ---------
 
-The partition is 150 um wide and 195 um tall (1.3:1, long side north to
-south) at 52% utilization. Its eight banks stand upright (16.72 by 84 um)
-in four columns of two. The west and east columns face inward, and the two
-middle columns stand back to back facing outward, so two logic channels of
-about 40 um each see the pin edges of four banks. The write queues and the
-SRAM input multiplexers of those four banks sit in their channel.
+The partition is 154.8 um wide and 200.9 um tall (1.30:1, long side north to
+south). The flow sizes its core from the synthesized cell area, with the
+scan flops swapped in, and the banks at 52% utilization, which gives 152.66
+by 198.72 um (run L5). Its eight banks stand upright (16.72 by 84 um) in
+four columns of two, on the 48 nm pitch of the M4 tracks that reach their
+pins, with 0.48 um between the two banks of a column. The west and east
+columns face inward, and the two middle columns stand back to back facing
+outward, so two logic channels of 42.9 um each see the pin edges of four
+banks. The write queues and the SRAM input multiplexers of those four banks
+sit in their channel.
 
-The input register, the input buffer and the credit logic sit in a band
-along the north edge under the feed pins. The read multiplexer, the ring
-of reads in flight, the readout register and the BIST engine sit in a band
-along the south edge.
-The banks take 168 um of the height and the two bands share the remaining
-27 um.
+The input register, the input buffer and the credit logic sit in a band of
+about 18 um along the north edge under the feed pins. The read multiplexer,
+the ring of reads in flight, the readout register and the BIST engine sit
+in a band of about 12 um along the south edge. The banks take 168.5 um of
+the height.
 
 Feed pins are on the north edge. Readout, BIST, configuration, clock,
 reset and scan pins are on the south edge. Signal pins are on M5. The
@@ -1014,21 +1023,22 @@ its power pins on M6, and leaves M7 free for the top.
 Top
 ---
 
-The top is about 745 um wide and 298 um tall (2.5:1). The partitions sit in
-a row in the middle band, ``u_layer0`` in the west, with 12 um channels
-between them. A west region of about 85 um holds the ingress pipeline, the
-C-plane writer and the three tables, whose pins face the ingress logic. A
-12 um channel separates it from ``u_layer0``. A 12 um column along the east
-edge holds the last readout skid buffers beside the ``ifft`` pins, which
-take the southern part of that edge next to the south strip.
+The top is 764.1 um wide and 303.75 um tall (2.52:1, run T6). The
+partitions sit in a row in the middle band, ``u_layer0`` in the west, with
+channels of 11.93 um between them. A west region of 85 um holds the
+ingress pipeline, the C-plane writer and the three tables. The tables stand
+in a column at the east side of that region, 4 um from ``u_layer0``, with
+their pins facing west to the ingress logic. A region of 24 um along the
+east edge holds the last readout skid buffers beside the ``ifft`` pins,
+which are spread along most of that edge.
 
-A north strip of about 50 um carries the feed bus east along the row and
+A north strip of about 51 um carries the feed bus east along the row and
 holds the first pass-through stage under the ``ul_in_`` pins. A south strip
-of about 50 um collects the four readouts eastward to the ``ifft`` pins and
+of about 51 um collects the four readouts eastward to the ``ifft`` pins and
 holds the second pass-through stage over the ``ul_out_`` pins, the
 AXI4-Lite slave, the TAP, the BIST controller and the test ports. The skid
 buffers next to each partition stand in the south strip under its south
-edge. The pass-through crosses over one partition on M7, which the
+edge. The pass-through crosses over ``u_layer2`` on M7, which the
 partitions leave free, between its two stages.
 
 .. list-table:: Pin edges
@@ -1043,22 +1053,22 @@ partitions leave free, between its two stages.
      - west
      - ``cp_``, ``up_``
      - 355
-     - M4, M6
+     - M4
    * - top
      - east
      - ``ifft0_`` to ``ifft3_``
      - 540
-     - M4, M6
+     - M4
    * - top
      - north
      - ``ul_in_``
      - 513
-     - M5, M7
+     - M5
    * - top
      - south
      - ``ul_out_``, ``s_axil_``, ``tap_``, clocks, resets, test and scan
      - 694
-     - M5, M7
+     - M5
    * - partition
      - north
      - ``prb_``
@@ -1073,10 +1083,10 @@ partitions leave free, between its two stages.
 The top routes on M2 to M7. M8 and M9 carry only power, fed from bumps on a
 50 um pitch for each rail.
 
-The outlines are given as approximate figures. The project's floorplan
+The plan gives the outlines as approximate figures. The project's floorplan
 check accepts a partition utilization within 4 points of 52%, and an
 aspect ratio within 5% of 1.3:1 for the partition and of 2.5:1 for the
-top.
+top. The checks of run T7 read 54.2%, 1.298 and 2.516.
 
 Power and IR drop
 =================
@@ -1102,6 +1112,37 @@ nearest the partition's centre, which puts the whole current of a
 partition on one column of the grid; the mesh above is sized so that the
 top's drop passes with that concentration too.
 
+Sign-off measures the static drop on the burst's activity at the slow
+corner. The macros' power comes from their typical-only model and the 3 mW
+each, so these figures are estimates. The top's power includes each
+partition at the 54.9 mW of its own run.
+
+.. list-table:: Power and static drop as built
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Power
+     - Drop on VDD
+     - Drop on VSS
+     - Share
+   * - ``sbr_layer``
+     - L5
+     - 54.9 mW
+     - 0.318% (2.0 mV)
+     - 0.292% (1.8 mV)
+     - 0.4%
+   * - ``sbr_top``
+     - T6
+     - 265.5 mW
+     - 1.915% (12.1 mV)
+     - 1.915% (12.1 mV)
+     - 2.0%
+
+Run T2, with a single strap on M8 and M9 under each row and column of
+bumps, read 5.32% on VDD and 5.48% on VSS, and the meshes above replaced
+those straps in run T3.
+
 Throughput
 ==========
 
@@ -1120,6 +1161,28 @@ the layers' packets. The workload is therefore run with the PRBs of the
 four layers interleaved, with 50-PRB packets in turn and with each layer's
 symbol sent whole, and with a skip pattern that leaves out PRBs 0 to 67 of
 the repeated layer with its 50-PRB packets in turn.
+
+The workload run of the sign-off runs L5 and T7, on the frozen RTL, prints
+these figures. Each readout rate is the lowest of the four ports in its
+phase.
+
+.. list-table:: Workload figures (runs L5 and T7)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - readout rate, PRBs of the four layers interleaved
+     - 0.9642
+   * - readout rate, 50-PRB packets in turn
+     - 0.9642
+   * - readout rate, each layer's symbol sent whole
+     - 0.9679
+   * - readout rate, PRBs 0 to 67 of the repeated layer skipped
+     - 0.9711
+   * - ``readout_rate_min``
+     - 0.9642
+   * - ``ingress_rate_peak``, over the burst
+     - 0.9386
 
 Sizes and margins
 =================
@@ -1146,7 +1209,9 @@ and small gates.
 
 The width holds four bank columns and two channels: 4 x 16.72 + 2 x 40 =
 147 um of 150. The height holds two banks and the two bands: 2 x 84 + 27 =
-195 um.
+195 um. The built outline is a little larger (section Floorplan), because
+the flow sizes the core from the synthesized cells, 4,516 um² with the scan
+flops swapped in (run L5) rather than 4,000 um².
 
 The top's width is 85 um of west region, a 12 um channel, four partitions
 of 150 um with three 12 um channels between them, and a 12 um east column:
@@ -1280,9 +1345,9 @@ Routing capacity
    * - partition north edge, M5 at 0.048 um
      - 3,125
      - 402 pins, 13%
-   * - top east edge, southern 110 um, M4 and M6
-     - 4,010
-     - 540 pins, 13%
+   * - top east edge, M4 at 0.048 um over the 259 um that the pins take
+     - 5,390
+     - 540 pins, one every ten tracks, 10%
    * - north strip, M4 and M6 (50 um)
      - 1,822
      - feed of 400 bits with four valid and four credit wires, 22%
@@ -1349,9 +1414,10 @@ cycles from the start pulse to done, a quarter of the 20,000 limit. The
 start pulse comes five ``clk`` edges after the TAP's Update-DR, two for the
 synchronizer and three for the edge detector. Reading the status through
 the TAP takes ``tck`` time outside this count. The testbench starts BIST
-through the TAP and polls MBIST_STATUS, and measures 5,515 core cycles from
+through the TAP and polls MBIST_STATUS. It measures 5,515 core cycles from
 the start's Update-DR to the first capture that reads done, synchronizers
-and polling included.
+and polling included, on the RTL in runs L5 and T7 and on both levels'
+final netlists in the checks of run T7.
 
 IR shares
 ---------
@@ -1373,11 +1439,19 @@ Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay of the tree does not consume them. Every port register must
 sit within 30 ps of that mean. The trees are balanced as the section Clock
 trees describes, and flat timing across both levels checks the boundary
-paths with the real latencies. In
-flat timing, at the slow and the fast corner, the project's own check holds
-the mean ``clk`` arrival at each partition's registers, and the mean
-``ctl_clk`` arrival at the top, to within the same 30 ps of the top's mean
-``clk`` arrival.
+paths with the real latencies. In flat timing, at the slow and the fast
+corner, the project's own check holds the mean ``clk`` arrival at each
+partition's registers, and the mean ``ctl_clk`` arrival at the top, to
+within the same 30 ps of the top's mean ``clk`` arrival.
+
+The partition's port registers sit within 12.6 ps of the mean (run L5). At
+the top the readout skid registers in the south-east lie up to 36.7 ps from
+it at the slow corner (run T6), so this rule is not met there and the item
+stays open in signoff/pending. The routed clock wires of those registers
+and their clock gates come out longer than the tree's placement estimate.
+The tries to close the window are in the run record T3 to T6, section Port
+registers. Sign-off's own bar, 5% of the period (47.05 ps), passes, and
+flat timing of run T6 passes in all five modes at both corners.
 
 Every partition port is registered inside the partition, so each path
 between the levels runs from flop to flop, except the ready of a skid
@@ -1387,8 +1461,9 @@ and output delay at the partition's ports. An input arrives 518 ps after
 the clock, and an output must leave by 941 - 518 = 423 ps. The partition
 keeps 941 - 518 - 28 = 395 ps after setup uncertainty for its side of the
 path. The minimum delays are 0, since a path may have nothing but wire on
-the top's side. Hold repair therefore places 1,276 of the partition's 2,268
-hold buffers behind its input ports (figures from the flow's runs).
+the top's side. Hold repair therefore places more than half of the
+partition's hold buffers behind its input ports (run L5, section Cell
+counts).
 
 .. list-table:: Top port budgets (``func`` and ``mbist``)
    :header-rows: 1
@@ -1449,6 +1524,9 @@ about 470 of 941 ps.
 
 The remaining 468 ps cover the 5% derates, the clock skew between the macro
 pins and the register, and the error of the estimate.
+In run L2 this path had 329 ps of slack on the routed estimate, and the
+partition of run L5 meets setup with 80.8 ps to spare at the slow corner.
+Both figures rest on the macro's typical view and are estimates.
 
 Credit loop and latency
 -----------------------
@@ -1463,7 +1541,8 @@ credit pulse is a registered output, so it reaches the top's counter one
 edge after the partition's first edge out of reset, when the top is out of
 reset too, and no credit is lost.
 
-The ingress-to-write latency is 10 cycles against the 12 allowed.
+The ingress-to-write latency is 10 cycles (section Latency) against the 12
+allowed.
 
 Ingress and readout rates
 -------------------------
@@ -1489,9 +1568,9 @@ Both levels are built to GDS and signed off. The partition passed its whole
 sign-off run in run L5, and the top in run T7 on the layout of run T6, with
 the partition's run L5 as its level below. ``make signoff`` from a clean
 checkout rebuilt both levels to the same layouts and passed at both (run
-C1). One target is missed and stays open: the top's port registers lie up
-to 36.7 ps from the mean clock arrival at the slow corner (run T6), against
-the 30 ps of the section Boundary budgets.
+C1). One target is missed and stays open: the top's port registers lie
+further from the mean clock arrival than the 30 ps of the section Boundary
+budgets, which gives the figure.
 
 RTL freeze
 ----------
