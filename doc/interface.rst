@@ -455,7 +455,8 @@ Partition ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
-     - segment ends, ``scan_out`` tied low until the chains are stitched
+     - segment ends, stitched in the netlist (the RTL ties ``scan_out``
+       low)
    * - ``prb_valid``
      - in
      - 1
