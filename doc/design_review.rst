@@ -133,8 +133,11 @@ descriptors and feeds.
      - medium
      - The TAP's registers were on the scan chains, but ``tck`` stops in
        the scan modes, so the chains through them passed nothing.
-     - The TAP's registers stay off the chains, and the scan report gives
-       their count and the faults that they leave untested.
+     - The TAP's registers stay off the chains. Their count, 60 flops with
+       the asynchronous stages of the reset synchronizers, is given in the
+       specification, section Scan. The faults that they leave untested
+       have not been counted, because the project runs no fault
+       simulation.
      - ``scan_shift`` through all 32 chains of T6's final netlist (run
        T7's checks), and the scan modes' timing at sign-off, where every
        register clock pin has a clock (runs L5 and T7)
