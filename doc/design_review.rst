@@ -192,10 +192,10 @@ descriptors and feeds.
        multiplexer with a registered select), which saves 1,024 flops a
        partition and one cycle of latency. The repeat bitmaps of S5 take
        back 546, and flops are counted at every synthesis.
-     - flop count of every synthesis at each ``WQ_DEPTH`` (the
-       specification, section Sizes and margins), and ``scan_shift``, which
-       counts each stitched chain. At ``WQ_DEPTH`` 3 the chains hold 1,171
-       to 1,172 flops (run T7's checks on T6's netlist).
+     - flop count of every synthesis (6,520 a partition at ``WQ_DEPTH`` 2
+       in run L1, 7,680 at 3 in run L5), and ``scan_shift``, which counts
+       each stitched chain. At ``WQ_DEPTH`` 3 the chains hold 1,171 to
+       1,172 flops (run T7's checks on T6's netlist).
    * - R15
      - not a fault
      - The port budgets were said to be consumed by a 300 to 380 ps

@@ -1371,7 +1371,8 @@ partition segments are equal and each chain has one, a chain holds
 
 Synthesis at ``WQ_DEPTH`` 3 gives 7,678 scan flops a partition and 6,788 in
 the top (section Cell counts). The counts at one and two entries below are
-derived from these by the 1,096 flops of an entry.
+derived from these by the 1,096 flops of an entry. Run L1 synthesized the
+partition at two entries with 6,520 flops, close to the derived count.
 
 .. list-table::
    :header-rows: 1
