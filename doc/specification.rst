@@ -1287,11 +1287,11 @@ The registers of the synthesized netlists lie in these blocks.
 Synthesized, the four partitions and the top come to 4 x 24,028 + 21,250 =
 117,362 cells, near the 116,000 of the requirements. The requirements count
 placed cells, however, and placement adds buffers for timing, slew and hold
-repair, so the placed block is well above 116,000 cells. Hold buffers are
-the largest share in the partition, where more than half of them sit behind the
-input ports, whose minimum delays are 0 (section Boundary budgets). At the
-top their number follows the margin that the repair on global routes aims
-at, as runs T3 and T6 show.
+repair, so the placed block is well above 116,000 cells. In the partition,
+hold buffers are the largest group that placement adds, and more than half
+of them sit behind the input ports, whose minimum delays are 0 (section
+Boundary budgets). At the top their number follows the margin that the
+repair on global routes aims at, as runs T3 and T6 show.
 
 The table below holds the sizes of the built levels. Cells are counted as
 sign-off counts them, without fill, tap and decap cells, macros and
