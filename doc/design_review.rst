@@ -15,10 +15,11 @@ The last column names the test or run that shows each fix. Every bench run
 named there passes on the RTL and on the synthesized and final netlists in
 the sign-off runs L5 and T7, and the protocol models (``make model``) find
 no error at queues of one and two entries. Where a finding is shown by a
-figure, the row gives it with its run. One finding stays open: under R15 the
+figure, the row gives it with its run. Two items stay open. Under R15 the
 top's port registers lie up to 36.7 ps from the mean clock arrival at the
 slow corner in run T6, against 30 ps, and the item stands in
-signoff/pending.
+signoff/pending. Under R10 the faults that the off-chain flops leave
+untested have not been counted.
 
 Recomputed and found to hold: the partition and top outlines, the pins per
 edge, the strip and M7 capacity, the one-cycle bank read (under 500 of
