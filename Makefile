@@ -201,13 +201,17 @@ $(LAYER)/final.gds: $(LAYER)/gds.stamp
 	  -rd lefs="$(CELL_LEFS) $(call macro_lefs,$(LAYER_MACROS))" -rd gds="$(CELL_GDS)" -rd empty="$(LAYER_MACROS)" -rd out=$@)
 	@grep -h "^stream_gds" $(LAYER)/logs/gds.log
 
-# abstract, timing views, netlist, parasitics and SDC for the top, from the
-# final database, one session a corner
-$(eval $(call stamp,$(LAYER)/views.stamp,$(LAYER)/final.odb flow/common/handoff.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC) $(SIGNOFF_SDC_HELPER),$(LAYER_SETTINGS) $(CORNERS)))
+# abstract, timing views, netlist and parasitics for the top, from the final
+# database, one session a corner, then the constraints of each mode
+VIEW_SCRIPTS := flow/common/handoff.tcl flow/common/handoff_mode.tcl
+$(eval $(call stamp,$(LAYER)/views.stamp,$(LAYER)/final.odb $(VIEW_SCRIPTS) $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC) $(SIGNOFF_SDC_HELPER),$(LAYER_SETTINGS) $(CORNERS) $(LAYER_MODES)))
 $(LAYER)/views/sbr_layer.lef: $(LAYER)/views.stamp
 	@rm -rf $(LAYER)/views && mkdir -p $(LAYER)/views
 	@$(foreach corner,$(CORNERS),$(call layer_step,views_$(corner),$(call layer_env,$(corner),func) \
 	  VIEW_CORNER=$(corner) VIEW_TOP=sbr_layer $(LAYOUT) flow/common/handoff.tcl) && ) true
+	@$(foreach mode,$(LAYER_MODES),$(call layer_step,views_$(mode),$(call layer_env,SS,$(mode)) \
+	  VIEW_TOP=sbr_layer $(LAYOUT) flow/common/handoff_mode.tcl) && ) true
+	@grep -h "^views:" $(foreach corner,$(CORNERS),$(LAYER)/logs/views_$(corner).log)
 	@ls $(LAYER)/views
 
 .PHONY: sbr_layer-cts sbr_layer-global-route sbr_layer-route sbr_layer-final sbr_layer-gds sbr_layer-views

@@ -124,12 +124,25 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 	  $(KLAYOUT) -zz -r flow/sbr_top/merge_blocks.py -rd top=$(TOP)/final_cells.gds -rd blocks="sbr_layer=$(LAYER)/final.gds" -rd out=$@)
 	@grep -h "^stream_gds\|^merge_blocks" $(TOP)/logs/gds.log
 
-.PHONY: sbr_top-cts sbr_top-global-route sbr_top-route sbr_top-final sbr_top-gds
+# abstract, timing views, netlist and parasitics for the chip, from the final
+# database, one session a corner, then the constraints of each mode
+$(eval $(call stamp,$(TOP)/views.stamp,$(TOP)/final.odb $(VIEW_SCRIPTS) $(TOP_CORNER_INPUTS) $(call partition_lib,TT),$(TOP_SETTINGS) $(CORNERS) $(TOP_MODES)))
+$(TOP)/views/sbr_top.lef: $(TOP)/views.stamp
+	rm -rf $(TOP)/views && mkdir -p $(TOP)/views
+	@$(foreach corner,$(CORNERS),$(call run_logged,$(TOP)/logs/views_$(corner).log,$(call top_env,$(corner),func) \
+	  VIEW_CORNER=$(corner) VIEW_TOP=sbr_top $(LAYOUT) flow/common/handoff.tcl) && ) true
+	@$(foreach mode,$(TOP_MODES),$(call run_logged,$(TOP)/logs/views_$(mode).log,$(call top_env,SS,$(mode)) \
+	  VIEW_TOP=sbr_top $(LAYOUT) flow/common/handoff_mode.tcl) && ) true
+	@grep -h "^views:" $(foreach corner,$(CORNERS),$(TOP)/logs/views_$(corner).log)
+	@ls $(TOP)/views
+
+.PHONY: sbr_top-cts sbr_top-global-route sbr_top-route sbr_top-final sbr_top-gds sbr_top-views
 sbr_top-cts: $(TOP)/cts.odb
 sbr_top-global-route: $(TOP)/global_route.odb
 sbr_top-route: $(TOP)/route.odb
 sbr_top-final: $(TOP)/final.odb
 sbr_top-gds: $(TOP)/final.gds
+sbr_top-views: $(TOP)/views/sbr_top.lef
 
 # layout picture
 $(TOP)/place.png: $(TOP)/place.odb flow/sbr_top/picture.tcl
