@@ -229,6 +229,9 @@ sbr_layer-views: $(LAYER)/views/sbr_layer.lef
 # the project's own checks beside sign-off
 include flow/checks.mk
 
+# the views of both levels, read back and collected for the chip
+include flow/handoff.mk
+
 # stages by level, as LEVEL-STAGE or as STAGE for the level that LEVEL names
 stage_output = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(subst -,_,$(2)).odb)
 STAGES := synth floorplan pdn place-global place

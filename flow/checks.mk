@@ -28,7 +28,7 @@ EXPECT_FAILURE := scripts/expect_failure.sh
   mbist-netlist mbist-netlist-fails targets targets-fails flat-timing flat-timing-placed flat-timing-fails
 
 checks: scan-shift xcheck mbist-netlist flat-timing targets
-checks-fail: scan-shift-fails xcheck-fails mbist-netlist-fails targets-fails flat-timing-fails doc-maps-fails
+checks-fail: scan-shift-fails xcheck-fails mbist-netlist-fails targets-fails flat-timing-fails doc-maps-fails handoff-fails
 
 # scan shift through every chain, each level with its own chain count; the
 # flow's stitching line is in the log of global placement

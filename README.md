@@ -63,6 +63,7 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks and equivalence, floorplan and scan targets, early sign-off of both levels |
 | `make sbr_layer-gds sbr_layer-views` | the partition from RTL to GDS and its hand-off views |
 | `make sbr_top-gds` | the top, from the partition's views |
+| `make handoff` | the views of both levels (GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF, each mode's SDC, the top's bumps), read back against the layout and collected in build/handoff with a manifest; doc/integration.rst describes them |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
 | `make bench` | every bench run in the simulators |
 | `make model` | the Murphi models of the partition's storage protocol (outside CI) |
