@@ -310,6 +310,16 @@ doc-pictures: $(LAYER)/final.def $(TOP)/final.def
 	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(TOP)/logs/doc_picture.log 2>&1
 	@echo "picture: doc/images/sbr_top.png"
 
+# the drop map of the top from the static IR results of its last sign-off
+# run, committed as doc/images/ir_drop_top.png; IR_RUN names that run
+IR_RUN ?= T7
+
+.PHONY: doc-ir-map
+doc-ir-map: $(TOP)/final.def $(PARTITION_LEF)
+	python3 scripts/ir_map.py --ir $(BUILD)/signoff/sbr_top/ir --def $(TOP)/final.def \
+	  --lef $(PARTITION_LEF) $(call macro_lefs,$(TOP_MACROS)) --bumps $(TOP)/reports/bumps.tsv \
+	  --run $(IR_RUN) --out doc/images/ir_drop_top.png
+
 # sign-off: every level from the committed files to GDS (make reruns what is
 # missing or changed; from a clean checkout that is everything), then the
 # sign-off command on each level, partition first, and the project's own
