@@ -312,11 +312,12 @@ doc-pictures: $(LAYER)/final.def $(TOP)/final.def
 
 # the drop map of the top from the static IR results of its last sign-off
 # run, committed as doc/images/ir_drop_top.png; IR_RUN names that run
+IR_RESULTS ?= $(BUILD)/signoff/sbr_top/ir
 IR_RUN ?= T7
 
 .PHONY: doc-ir-map
 doc-ir-map: $(TOP)/final.def $(PARTITION_LEF)
-	python3 scripts/ir_map.py --ir $(BUILD)/signoff/sbr_top/ir --def $(TOP)/final.def \
+	python3 scripts/ir_map.py --ir $(IR_RESULTS) --def $(TOP)/final.def \
 	  --lef $(PARTITION_LEF) $(call macro_lefs,$(TOP_MACROS)) --bumps $(TOP)/reports/bumps.tsv \
 	  --run $(IR_RUN) --out doc/images/ir_drop_top.png
 
