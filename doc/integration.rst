@@ -1,0 +1,518 @@
+==============================
+Biobio-SBR integration notes
+==============================
+
+``sbr_top`` is delivered as a hard block of 764.1 by 303.75 um. It holds
+four copies of the hardened partition ``sbr_layer`` (``u_layer0`` to
+``u_layer3``), the three table macros and the top's own logic, and is
+closed from M1 to M9. The chip connects to it through signal pins on M4
+and M5 at its edges and through its own bumps, which land on the block's
+M9 supply straps. Ports, registers and the outcome of every request are
+given in the interface description. The design behind them is in the
+specification.
+
+The figures below come from the layout of run T6 (commit 0b2618e), which
+run T7 signed off, and from the partition of run L5. The views were written
+from those layouts by the views step of commit ce4348e. Figures
+that rest on the SRAM macros' model are marked as estimates, because the
+kit gives the macros a typical Liberty view only, which timing uses at
+every corner with a derate of 10%.
+
+Instantiation
+=============
+
+The block is the module ``sbr_top`` with no parameters. The chip carries
+four of them. The final netlist ``sbr_top.v`` instantiates ``sbr_layer``
+four times, the kit's ``fakeram_256x128`` twice (the section tables) and
+``fakeram_256x64`` once (the range-list table), with the kit's RVT and LVT
+standard cells. The partition's netlist ``sbr_layer.v`` instantiates
+``fakeram_256x128`` eight times (the banks). Both netlists also hold the
+fill, decap and tap cells, which have no timing view. The kit's
+behavioural model of the fakeram macros ORs each write into the stored
+word, so a simulation of the netlists or of the RTL must use the project's
+own models of the two macros (sim/).
+
+The abstract ``sbr_top.lef`` is a ``CLASS BLOCK`` macro with its origin at
+the lower left corner. The views were read back with the block unrotated
+(R0), and the bump list is given for that orientation. A chip that
+mirrors the block must move the bumps with it.
+
+The GDS ``sbr_top.gds`` has the top cell ``sbr_top``, in which the
+partition's own GDS is merged as the cell ``sbr_layer``. The kit draws no
+layout for the fakeram macros, so their 35 instances are empty cells in
+both levels' GDS.
+
+Outline and pins
+================
+
+.. list-table:: Pins of ``sbr_top`` (from the abstract, checked against the routed DEF)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position along the edge
+   * - west
+     - ``cp_``, ``up_``
+     - 355
+     - M4
+     - y 2.0 to 301.6 um
+   * - east
+     - ``ifft0_`` to ``ifft3_``
+     - 540
+     - M4
+     - y 2.0 to 260.8 um
+   * - north
+     - ``ul_in_``
+     - 513
+     - M5
+     - x 434.6 to 557.4 um, over ``u_layer2``
+   * - south
+     - ``ul_out_``
+     - 513
+     - M5
+     - x 434.6 to 557.4 um
+   * - south
+     - ``s_axil_``, ``tap_``, clocks, resets, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 181
+     - M5
+     - x 2.0 to 411.5 um
+
+Every pin is a rectangle of 0.024 by 0.084 um that touches the edge. The
+partition's pins are on M5 only, 402 on its north edge (``prb_``) and 175
+on its south edge.
+
+Power and bumps
+===============
+
+The block has one supply, with the nets ``VDD`` and ``VSS``. Its supply pins
+are the M9 straps of its grid, 1.7 um wide and running the full height of
+the block (y 1.071 to 302.409 um), with ``VSS`` and ``VDD`` alternating
+every 2.75 um. There are 138 ``VDD`` and 139 ``VSS`` straps. M8 and M9 carry
+only power. The top's M7 straps reach down to each partition's M6 supply
+straps, 37 for each rail.
+
+The chip places a bump over the block every 50 um for each rail, 90 for
+``VDD`` and 90 for ``VSS``, with the ``VDD`` grid offset by 25 um in x and
+in y from the ``VSS`` grid. The first ``VSS`` bump is at (19.55, 14.375) um
+and the first ``VDD`` bump at (44.55, 39.375) um. ``sbr_top_bumps.tsv``
+lists every bump with its rail and centre. Each bump's 16 um pad must land
+on the two or three M9 straps of its rail that pass under it, along the
+whole length of the pad, because the static IR analysis feeds the block
+there. The drop figures are given in the IR report.
+
+The abstract obstructs M1 to M9 over the whole outline. The chip must route
+nothing over the block and reaches its supply only from above M9, through
+the pads at the listed places.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Scan modes
+     - Relation
+   * - ``clk``
+     - 941 ps (1.0625 GHz)
+     - 10 ns
+     - core clock of both levels
+   * - ``ctl_clk``
+     - 1882 ps (531.25 MHz)
+     - 10 ns
+     - from the source of ``clk`` at half its rate, rising edges aligned
+   * - ``tck``
+     - 20 ns (50 MHz)
+     - stopped
+     - asynchronous to both
+
+Paths between ``clk`` and ``ctl_clk`` are timed as synchronous with one
+``clk`` period and have no synchronizer. The block's constraints take the
+rising edges of the two as aligned at the pins, so any skew that the chip
+puts between the two pins comes out of the margin of those paths. Setup
+uncertainty is 28 ps and hold uncertainty 8 ps on every clock. The
+``func`` constraints hold ``tck`` and ``trst_n`` low, as on a board that
+keeps the TAP in reset, and the ``mbist`` mode times all three clocks
+together.
+
+The top's trees present the insertion delays below, measured from each
+clock pin with no driving cell by the views step on the routed top of run
+T6. They are the mean of the early and late arrival, with 5% derates, at
+the top's own flops (the three tables left out), and at the clock pin of
+each partition. The partition's own tree adds its mean, measured the same
+way on run L5's layout. A ``BUFx4`` driving the pin, as sign-off assumes,
+adds about 19 ps at SS (432.6 ps mean in the flow's own timing). Sign-off,
+with that driver and its own extraction, gives a mean of 448.8, 337.4 and
+274.7 ps for ``clk`` at SS, TT and FF (run T7).
+
+.. list-table:: Insertion delay in ps (views step, layout T6 and L5)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` at the top's 6,559 flops, mean
+     - 413.4
+     - 310.8
+     - 253.3
+   * - ``clk`` at the top's flops, earliest to latest
+     - 394.4 to 449.7
+     - 293.1 to 343.6
+     - 236.0 to 284.4
+   * - ``ctl_clk`` at the top's 233 flops, mean
+     - 418.1
+     - 313.6
+     - 253.2
+   * - ``clk`` at the partitions' clock pins
+     - 139.5 to 155.9
+     - 106.5 to 123.1
+     - 88.4 to 104.5
+   * - partition's own tree, mean at its 7,680 flops
+     - 250.8
+     - 189.3
+     - 154.9
+   * - ``clk`` at the partitions' flops, mean of each partition
+     - 390.3 to 406.7
+     - 295.8 to 312.4
+     - 243.3 to 259.4
+   * - ``clk`` at the three tables (estimate)
+     - 379.9 to 425.3
+     - 289.9 to 322.3
+     - 239.7 to 264.7
+   * - ``clk`` in the timing view, earliest and latest at zero input slew
+     - 359.5, 457.9
+     - 273.0, 349.9
+     - 224.6, 289.5
+
+``tck`` is held in the ``func`` mode of the timing views. Sign-off gives its
+mean arrival in the ``mbist`` and ``tap`` modes as 206.2, 158.5 and
+131.0 ps at SS, TT and FF (run T7, with a ``BUFx4`` on the pin).
+
+Resets
+======
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer followed by two plain stages
+(``sbr_reset_sync``). The logic of a domain is reset at the third edge of
+its clock after the pin falls, and leaves reset at the fifth edge after the
+pin rises, or the sixth when the release stage resolves late. Each
+partition has its own synchronizer on ``rst_n``, so a partition can leave
+reset one ``clk`` cycle after the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Clock needed during the pulse
+   * - ``rst_n``
+     - core, both levels, and the pass-through
+     - 16 ``clk`` cycles
+     - ``clk``
+   * - ``ctl_rst_n``
+     - AXI4-Lite slave only
+     - 8 ``ctl_clk`` cycles
+     - ``ctl_clk``
+   * - ``trst_n``
+     - TAP only
+     - 20 ns
+     - none
+
+The resets may be asserted and released in any order and may overlap. No
+port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
+slave holds its ready outputs low while the core is in reset, so a register
+access needs both ``rst_n`` and ``ctl_rst_n`` released, and a request
+presented earlier waits with its valid high. After ``rst_n`` each partition
+returns its six credits in its first six cycles out of reset, and only then
+does the ingress send it PRBs. After ``trst_n`` rises the TAP stays in
+Test-Logic-Reset for two ``tck`` edges, or three, and follows ``tap_tms``
+from the next edge. In ``test_mode`` the synchronizers are bypassed, and
+the tester must drive ``rst_n`` and ``ctl_rst_n`` in step with their clocks.
+
+Port budgets
+============
+
+The budgets below are the delays left outside the block on each port, as
+the specification and sign-off's configuration give them. They count from
+the mean clock arrival at the block's port registers, so the block's
+insertion delay does not consume them. Every minimum delay is 0. Sign-off
+drives every input with a ``BUFx4_ASAP7_75t_L`` and loads every output
+with 5 fF.
+
+.. list-table:: Delay outside the block, input and output alike
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``, ``mbist``
+     - ``scan_shift``, ``scan_capture``
+     - ``tap``
+   * - ``cp_``, ``up_``
+     - ``clk``
+     - 420 ps
+     - 4 ns
+     - 420 ps
+   * - ``ifft0_`` to ``ifft3_``
+     - ``clk``
+     - 380 ps
+     - 4 ns
+     - 380 ps
+   * - ``ul_in_``, ``ul_out_``
+     - ``clk``
+     - 470 ps
+     - 4 ns
+     - 470 ps
+   * - ``s_axil_``
+     - ``ctl_clk``
+     - 750 ps
+     - 4 ns
+     - 750 ps
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 420 ps, not timed
+     - 4 ns
+     - 420 ps, not timed
+   * - ``rst_n``, ``ctl_rst_n``
+     - ``clk``, ``ctl_clk``
+     - asynchronous, one period to the synchronizer
+     - 4 ns
+     - held low
+   * - ``tap_``
+     - ``tck``
+     - 8 ns
+     - 8 ns
+     - 8 ns
+
+In ``func``, ``mbist`` and ``tap`` the scan inputs reach only scan inputs,
+which ``scan_en`` low deselects, and ``scan_out`` is read only while
+shifting, so those paths are false there. ``trst_n`` is held low in
+``func`` and the scan modes, and in ``mbist`` and ``tap`` it is
+asynchronous with one ``tck`` period to its synchronizer. ``tap_tdo``
+changes on the falling edge of ``tck``, which leaves 2 ns after the 8 ns
+budget. In ``tap`` the core clocks are held and the core ports keep their
+functional budgets.
+
+Scan
+====
+
+The block has 32 chains, from ``scan_in[c]`` to ``scan_out[c]``. Each chain
+holds 1,171 or 1,172 flops: a top segment of 211 to 213 flops, a ``DLLx1``
+lockup latch, and segment c mod 8 of partition c / 8. Chains 28 to 31 have
+an odd length and shift their data out inverted, because the kit's scan
+flop has an inverted output only. The Scan and BIST map gives every chain
+with its blocks and latches.
+
+.. list-table:: Tester settings
+   :header-rows: 1
+
+   * - Signal
+     - ``scan_shift``
+     - ``scan_capture``
+   * - ``clk``, ``ctl_clk``
+     - 10 ns, rising edges aligned
+     - 10 ns, rising edges aligned
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``tck``, ``trst_n``
+     - 0
+     - 0
+   * - inputs
+     - change 4.0 ns after the rising edge
+     - change 4.0 ns after the rising edge
+   * - outputs
+     - strobed 4.0 ns before the next rising edge
+     - strobed 4.0 ns before the next rising edge
+
+``scan_en`` is also the test enable of every clock gate, so every flop
+shifts in ``scan_shift``. The TAP's registers and the asynchronous stages of
+the reset synchronizers, 60 flops in all, are on no chain.
+
+Memory BIST through the TAP
+===========================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, and every
+register shifts least significant bit first. BIST runs on ``clk`` at its
+functional period, with ``rst_n`` released, ``test_mode`` and ``scan_en``
+at 0 and ``tck`` at up to 50 MHz. The sequence below is the one that the
+testbench runs and that the netlist simulation of both levels repeats
+three times with all 35 macros passing (run C1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Step
+     - Action
+     - Expected
+   * - 1
+     - Hold ``trst_n`` low for at least 20 ns, release it, keep
+       ``tap_tms`` high for three ``tck`` edges, then low for one to reach
+       Run-Test/Idle.
+     - A data register scan returns IDCODE 0x1534_2001.
+   * - 2
+     - Shift the instruction 1000 (MBIST_CTRL).
+     - The instruction register captures xx01.
+   * - 3
+     - Shift the data register with 11 (BIST select and start).
+     - The engines start five ``clk`` edges after Update-DR.
+   * - 4
+     - Wait at least 5,200 ``clk`` cycles.
+     - BIST takes 5,126 ``clk`` cycles from the core's start pulse.
+   * - 5
+     - Shift the instruction 1001 (MBIST_STATUS), then shift its 36-bit
+       data register. Repeat the data scan until bit 35 reads 1.
+     - 0x8_0000_0000: done (bit 35) at 1 and the 35 fail flags at 0. The
+       testbench reads done 5,515 ``clk`` cycles after the start's
+       Update-DR, polling included.
+   * - 6
+     - Shift MBIST_CTRL with 00.
+     - BIST select falls and done reads 0.
+   * - 7
+     - Reset the core through ``rst_n`` before traffic.
+     - The memories' contents are lost.
+
+.. list-table:: MBIST_STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Fail flag
+   * - [7:0], [15:8], [23:16], [31:24]
+     - banks 0 to 7 of ``u_layer0`` to ``u_layer3``
+   * - [32], [33]
+     - section tables 0 and 1
+   * - [34]
+     - range-list table
+   * - [35]
+     - done
+
+A cell stuck at 0 in bank 3 of ``u_layer2`` reads as fail flags
+0x0_0008_0000 (bit 19), which the netlist simulation's run on a bad input
+shows. The fail flags read 0 while done is 0.
+
+Views
+=====
+
+``make handoff`` builds the views of both levels from their final databases,
+reads each one back, and copies them into build/handoff with
+``manifest.tsv``, which gives each file's level, view, corner or mode, size,
+SHA-256 and the commit whose files the build matched. A missing or empty
+view stops it before anything is copied. From routed layouts it takes about
+two minutes with ``THREADS=4``. Each timing view is written in a session
+with its corner alone, from the ``func`` constraints without
+``set_driving_cell``. A trial of the top's SS view with the driving cells
+kept gave the same file, byte for byte. The partition's abstract, timing
+views and GDS are the ones that runs L5 and T7 read (same SHA-256), and the
+top's GDS is the one that run T7 signed off.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Temperature
+     - Used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold, power and IR drop
+   * - TT
+     - 0.70 V
+     - 25 C
+     - clock slew
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+.. list-table:: Views of each level, as read back by ``make handoff``
+   :header-rows: 1
+   :widths: 16 20 30 34
+
+   * - View
+     - Size (top, partition)
+     - What it models
+     - What the read-back checked
+   * - GDS
+     - 147.3 MB, 45.5 MB
+     - The routed layout with the kit's cells, and at the top the
+       partition merged in. The SRAM macros are empty cells.
+     - One top cell of the level's name, drawn within the die. At the top,
+       four placements of ``sbr_layer`` with its own shapes.
+   * - abstract (LEF)
+     - 346 kB, 94 kB
+     - The outline, the signal pins, the supply straps as pins, and
+       obstructions over every layer in use.
+     - The outline equals the DEF's die. Every signal pin has the DEF's
+       direction, layer and shape and lies on the outline. The supply pins
+       equal the DEF's and are straps of its grid. Every layer in the DEF
+       is obstructed over the whole outline.
+   * - netlist
+     - 19.8 MB, 6.4 MB
+     - The final netlist, with fill and tap cells.
+     - Its ports and their directions equal the DEF's signal pins.
+   * - Liberty, SS, TT, FF
+     - 5.2 to 5.3 MB, 1.5 to 1.6 MB
+     - The ``func`` mode, as port checks, arcs and clock tree delays.
+       Paths through a macro are estimates.
+     - The open timing tool reads and links it through a wrapper, with
+       pins and directions equal to the netlist's ports. The output slack
+       grows from SS to TT to FF, so no view carries another corner's
+       clock to output.
+   * - SPEF, SS, TT, FF
+     - 112.8 MB, 45.0 MB
+     - The routed parasitics, from the kit's one set of extraction rules.
+     - The timing tool reads it onto the netlist and annotates every
+       driver with a load (the top has five adder outputs without one).
+   * - SDC, each mode
+     - 0.6 to 0.9 MB, 0.27 MB
+     - The level's constraints of that mode with every name resolved,
+       driving cells included.
+     - The timing tool reads it on the netlist with no warning and finds
+       its clocks.
+   * - bumps (top)
+     - 3.5 kB
+     - The rail and centre of each bump.
+     - Every bump lies over at least two M9 straps of its rail under its
+       pad.
+
+The timing views model the ``func`` mode only. Their arcs through the
+macros, the power and the IR drop rest on the macros' typical view and are
+estimates. The three SPEF files of a level come from the same extraction
+and differ only in a few dozen values at the fifth digit. The model writer
+leaves out path exceptions given with ``-to`` or ``-through``, so the
+views keep arcs that the constraints declare false, such as about 980 ps
+from ``clk`` to ``scan_out`` at SS. The chip's constraints must carry those
+exceptions, as the mode SDC files do. The views hold no arc for the
+``tap_`` ports, since ``tck`` is held in ``func``.
+
+What is open
+============
+
+- The top's port registers lie up to 36.7 ps from the mean clock arrival
+  at SS (run T6), against the specification's 30 ps. Sign-off's own bar of
+  47.05 ps passes.
+- The top's layout will change once more, in a run with fewer buffers. Its
+  views, insertion delays and drop figures must then be rebuilt with
+  ``make handoff`` and ``make doc-ir-map``, and the tables here and in the
+  IR report updated from that run.
+- Scan, ``mbist`` and ``tap`` timing at the chip needs the netlist, the
+  SPEF and that mode's SDC, since the timing views model ``func`` alone.
+- The SRAM macros have no layout in the kit, so the chip's DRC and LVS
+  must treat them as the block's sign-off did. Their timing and power rest
+  on a typical-only model.
+- The specification's table of pin edges also names M6 and M7 for the
+  top's pins. The layout puts every signal pin on M4 or M5.
+- The views were read back with the block unrotated only, and nothing of
+  the chip (flat timing, bumps and package, DRC) has been run with them.
+- Four mutants of the bench survive (partition 32, 33 and 105, top 23), as
+  the README lists.
