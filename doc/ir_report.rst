@@ -129,7 +129,8 @@ Where the worst points lie
    Worst static drop in each 3 um tile of the top, run T7. Each partition
    and table is filled with the drop at its one node, and the green
    squares are the bumps of the rail. Made by ``make doc-ir-map``
-   (scripts/ir_map.py) from the IR results of run T7.
+   (scripts/ir_map.py, which needs Python's matplotlib) from the IR
+   results of run T7.
 
 At the top the worst drop on both rails is at the partitions' nodes, near
 their centres at y 151 um, between 5.3 and 12.1 mV. The top's own cells
