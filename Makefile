@@ -201,13 +201,17 @@ $(LAYER)/final.gds: $(LAYER)/gds.stamp
 	  -rd lefs="$(CELL_LEFS) $(call macro_lefs,$(LAYER_MACROS))" -rd gds="$(CELL_GDS)" -rd empty="$(LAYER_MACROS)" -rd out=$@)
 	@grep -h "^stream_gds" $(LAYER)/logs/gds.log
 
-# abstract, timing views, netlist, parasitics and SDC for the top, from the
-# final database, one session a corner
-$(eval $(call stamp,$(LAYER)/views.stamp,$(LAYER)/final.odb flow/common/handoff.tcl $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC) $(SIGNOFF_SDC_HELPER),$(LAYER_SETTINGS) $(CORNERS)))
+# abstract, timing views, netlist and parasitics for the top, from the final
+# database, one session a corner, then the constraints of each mode
+VIEW_SCRIPTS := flow/common/handoff.tcl flow/common/handoff_mode.tcl
+$(eval $(call stamp,$(LAYER)/views.stamp,$(LAYER)/final.odb $(VIEW_SCRIPTS) $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC) $(SIGNOFF_SDC_HELPER),$(LAYER_SETTINGS) $(CORNERS) $(LAYER_MODES)))
 $(LAYER)/views/sbr_layer.lef: $(LAYER)/views.stamp
 	@rm -rf $(LAYER)/views && mkdir -p $(LAYER)/views
 	@$(foreach corner,$(CORNERS),$(call layer_step,views_$(corner),$(call layer_env,$(corner),func) \
 	  VIEW_CORNER=$(corner) VIEW_TOP=sbr_layer $(LAYOUT) flow/common/handoff.tcl) && ) true
+	@$(foreach mode,$(LAYER_MODES),$(call layer_step,views_$(mode),$(call layer_env,SS,$(mode)) \
+	  VIEW_TOP=sbr_layer $(LAYOUT) flow/common/handoff_mode.tcl) && ) true
+	@grep -h "^views:" $(foreach corner,$(CORNERS),$(LAYER)/logs/views_$(corner).log)
 	@ls $(LAYER)/views
 
 .PHONY: sbr_layer-cts sbr_layer-global-route sbr_layer-route sbr_layer-final sbr_layer-gds sbr_layer-views
@@ -224,6 +228,9 @@ sbr_layer-views: $(LAYER)/views/sbr_layer.lef
 
 # the project's own checks beside sign-off
 include flow/checks.mk
+
+# the views of both levels, read back and collected for the chip
+include flow/handoff.mk
 
 # stages by level, as LEVEL-STAGE or as STAGE for the level that LEVEL names
 stage_output = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(subst -,_,$(2)).odb)
@@ -302,6 +309,17 @@ doc-pictures: $(LAYER)/final.def $(TOP)/final.def
 	  PICTURE_DEF=$(TOP)/final.def PICTURE=doc/images/sbr_top.png PICTURE_WIDTH=900 \
 	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(TOP)/logs/doc_picture.log 2>&1
 	@echo "picture: doc/images/sbr_top.png"
+
+# the drop map of the top from the static IR results of its last sign-off
+# run, committed as doc/images/ir_drop_top.png; IR_RUN names that run
+IR_RESULTS ?= $(BUILD)/signoff/sbr_top/ir
+IR_RUN ?= T7
+
+.PHONY: doc-ir-map
+doc-ir-map: $(TOP)/final.def $(PARTITION_LEF)
+	python3 scripts/ir_map.py --ir $(IR_RESULTS) --def $(TOP)/final.def \
+	  --lef $(PARTITION_LEF) $(call macro_lefs,$(TOP_MACROS)) --bumps $(TOP)/reports/bumps.tsv \
+	  --run $(IR_RUN) --out doc/images/ir_drop_top.png
 
 # sign-off: every level from the committed files to GDS (make reruns what is
 # missing or changed; from a clean checkout that is everything), then the
