@@ -28,7 +28,8 @@ EXPECT_FAILURE := scripts/expect_failure.sh
   mbist-netlist mbist-netlist-fails targets targets-fails flat-timing flat-timing-placed flat-timing-fails
 
 checks: scan-shift xcheck mbist-netlist flat-timing targets
-checks-fail: scan-shift-fails xcheck-fails mbist-netlist-fails targets-fails flat-timing-fails doc-maps-fails
+checks-fail: scan-shift-fails xcheck-fails mbist-netlist-fails targets-fails flat-timing-fails doc-maps-fails \
+  doc-cells-fails
 
 # scan shift through every chain, each level with its own chain count; the
 # flow's stitching line is in the log of global placement
@@ -137,3 +138,22 @@ doc-maps-fails:
 	$(EXPECT_FAILURE) doc-maps-fails $(CHECKS)/scan_bist_map_bad.txt '^scan_bist_map: FAIL' \
 	  $(SCAN_BIST_MAP) --top-def $(call check_def,sbr_layer) --rst $(CHECKS)/scan_bist_map_bad/map.rst \
 	  --tsv $(CHECKS)/scan_bist_map_bad/map.tsv
+
+# cells that each stage of the top added and removed, by what added them,
+# from its netlist and stage DEFs; the table fails on a missing stage file or
+# a DEF section that it does not read, as with a SLOTS section put into the
+# partition's floorplan
+cell_breakdown = python3 scripts/cell_breakdown.py $(1) --lef $(CHECK_LEFS)
+CELLS_BAD := $(CHECKS)/cell_breakdown_bad
+
+.PHONY: doc-cells doc-cells-fails
+doc-cells:
+	$(call cell_breakdown,$(TOP)) --output $(TOP)/reports/cell_breakdown.rst
+
+doc-cells-fails:
+	rm -rf $(CELLS_BAD) && mkdir -p $(CELLS_BAD)
+	for file in synth.v pdn.def place_global.def place.def cts.def global_route.def route.def final.def; do \
+	  ln -s $(abspath $(LAYER))/$$file $(CELLS_BAD)/$$file; done
+	sed '/^END DESIGN/i SLOTS 1 ;\n- LAYER M1 RECT ( 0 0 ) ( 100 100 ) ;\nEND SLOTS' $(LAYER)/floorplan.def > $(CELLS_BAD)/floorplan.def
+	$(EXPECT_FAILURE) doc-cells-fails $(CHECKS)/cell_breakdown_bad.txt '^cell_breakdown: FAIL .*DEF section not understood' \
+	  $(call cell_breakdown,$(CELLS_BAD))
