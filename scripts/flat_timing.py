@@ -98,6 +98,9 @@ def main():
             line = (f'{mode:12s} {corner}: setup {figures.get("setup_ps")} ps (TNS {figures.get("setup_tns_ps")}), '
                     f'hold {figures.get("hold_ps")} ps, across the partition edge setup '
                     f'{figures.get("boundary_setup_ps")} ps, hold {figures.get("boundary_hold_ps")} ps, '
+                    f'setup but at lockup latches {figures.get("setup_without_lockups_ps")} ps, '
+                    f'hold into and out of lockup latches {figures.get("lockup_hold_in_ps")} and '
+                    f'{figures.get("lockup_hold_out_ps")} ps, '
                     f'parasitics {figures.get("parasitics")} ({seconds:.0f} s)')
             print(line)
             if setup is None or setup < 0:

@@ -106,8 +106,25 @@ proc boundary_slack {kind pins} {
   format %.1f [get_property [lindex $paths 0] slack]
 }
 
+# setup at every endpoint but the scan lockup latches, whose D paths borrow
+# from the half cycle and then read as zero slack
+proc setup_without_lockups {} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    if {![string match scan_lockup_* $endpoint]} {
+      return [format %.1f [get_property $path slack]]
+    }
+  }
+  return none
+}
+
 set boundary [get_pins -quiet [lmap instance $instances { string cat $instance /* }]]
+set lockup_inputs [get_pins -quiet scan_lockup_*/D]
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 set setup [worst_slack max]
+set setup_other [setup_without_lockups]
+set lockup_hold_in [expr {[llength $lockup_inputs] ? [boundary_slack min $lockup_inputs] : "none"}]
+set lockup_hold_out [expr {[llength $lockup_outputs] ? [boundary_slack min $lockup_outputs] : "none"}]
 set hold [worst_slack min]
 set boundary_setup [boundary_slack max $boundary]
 set boundary_hold [boundary_slack min $boundary]
@@ -123,12 +140,19 @@ puts $report "hold_ps $hold"
 puts $report "setup_tns_ps $tns"
 puts $report "boundary_setup_ps $boundary_setup"
 puts $report "boundary_hold_ps $boundary_hold"
+puts $report "setup_without_lockups_ps $setup_other"
+puts $report "lockup_hold_in_ps $lockup_hold_in"
+puts $report "lockup_hold_out_ps $lockup_hold_out"
 close $report
 progress "slacks found"
 
 report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} > $out/paths_${mode}_${corner}.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $out/paths_${mode}_${corner}.rpt
 report_checks -path_delay min_max -through $boundary -group_path_count 3 -digits 3 > $out/boundary_${mode}_${corner}.rpt
+if {[llength $lockup_outputs]} {
+  report_checks -path_delay min -through $lockup_inputs -digits 3 > $out/lockups_${mode}_${corner}.rpt
+  report_checks -path_delay min -through $lockup_outputs -digits 3 >> $out/lockups_${mode}_${corner}.rpt
+}
 
 # mean, earliest and latest clock arrival at each level's edge-triggered
 # registers, macros left out
