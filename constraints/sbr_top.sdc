@@ -136,6 +136,12 @@ port_budget set_output_delay $core $ingress [get_ports {cp_tready up_tready}]
 # readout
 port_budget set_input_delay $core $readout [get_ports {ifft?_ready}]
 port_budget set_output_delay $core $readout [get_ports {ifft?_valid ifft?_last ifft?_data[*] ifft?_user[*]}]
+if {$mode eq "flow"} {
+  # The ready inputs reach skid registers in the south-east, where the tree
+  # ends last, and flat timing across both levels reads their hold a few ps
+  # worse than the top alone. The layout holds them 15 ps longer.
+  set_input_delay {*}$core -min -15 [get_ports {ifft?_ready}]
+}
 
 # uplink pass-through
 port_budget set_input_delay $core $uplink [get_ports {ul_in_valid ul_in_data[*]}]

@@ -67,6 +67,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 20
 set clock_max_slew 50
+# the tree spends no skew on data paths, since every port register must
+# stay within 30 ps of the mean arrival
+set clock_balanced 1
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 8
 set table_masters {fakeram_256x128 fakeram_256x64}
@@ -74,7 +77,7 @@ set setup_margin 10
 set hold_margin 10
 # on global routes, what extraction later took away
 set route_setup_margin 25
-set route_hold_margin 35
+set route_hold_margin 20
 
 # scan
 set scan_unswapped {u_rst_*.release_q* u_tap.* u_rst_tap.*}

@@ -40,7 +40,7 @@ foreach table $table_macros {
   [$table findITerm clk] disconnect
 }
 
-bounded_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
+bounded_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew $clock_balanced
 report_cts
 
 # a table takes the leaf buffer nearest its clock pin as its model

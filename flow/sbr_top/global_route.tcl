@@ -1,4 +1,5 @@
 source flow/common/corners.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $results/cts.odb
 set ::clock_tree_built 1
@@ -7,6 +8,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 global_route -verbose -congestion_report_file $results/reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
+even_clock_trees $clock_max_skew
 
 # the port budgets count from the mean arrival on these parasitics
 read_constraints

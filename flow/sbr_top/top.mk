@@ -92,7 +92,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	@grep -h "^clock tree: [0-9]\|^timing" $(TOP)/logs/cts.log
 
 # global route and repair on its parasitics; it stops on any overflow
-$(eval $(call stamp,$(TOP)/global_route.stamp,$(TOP)/cts.odb flow/sbr_top/global_route.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP)/global_route.stamp,$(TOP)/cts.odb flow/sbr_top/global_route.tcl $(LAYOUT_HOOKS) $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp
 	$(call run_logged,$(TOP)/logs/global_route.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/global_route.tcl)
 	@grep -h "^global route\|$(ROUTE_OVERFLOW_LINES)" $(TOP)/logs/global_route.log
