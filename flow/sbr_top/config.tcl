@@ -72,6 +72,7 @@ set clock_max_slew 50
 set clock_balanced 1
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 8
+set partition_clock_buffer BUFx4_ASAP7_75t_L
 set table_masters {fakeram_256x128 fakeram_256x64}
 set setup_margin 10
 set hold_margin 10
