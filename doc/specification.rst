@@ -125,7 +125,7 @@ low-threshold buffers (``BUFx16f`` at the root, ``BUFx4`` to ``BUFx12f``
 below) and are built to a slew of 50 ps at the slow corner. The
 partition's tree is built to a skew of 30 ps and the top's to 20 ps, so that
 every port register stays inside the window of the section Boundary
-budgets. At the top, routing widens the spread past that window (run T6).
+budgets.
 
 The partition's tree has 7,680 sinks (run L5). About 1,340 of them hang
 directly on ``clk``, and the rest sit behind 1,074 clock gates, which
@@ -137,34 +137,45 @@ clocked mostly early: in run L5 they land between 28 ps before and 20 ps
 after the flops' mean arrival at the slow corner. Clock wires are estimated
 on M5, where the upper levels of the tree are routed.
 
+The top's tree is built balanced, and the tree builder spends no skew on
+data paths. After global routing the tree is evened out on the routed
+estimates, judged by skew alone against the same 20 ps. Routing still
+widens the spread, and on layout T8 sign-off reads the port registers
+within 21.8 ps of the mean arrival at the slow corner (run T9). In run T6
+the tree builder was free to skew the tree for setup, and the readout skid
+registers in the south-east were clocked up to 36.7 ps after the mean,
+outside the window.
+
 The top's tree reaches each partition's clock pin early by the insertion
 delay that the partition's timing view gives, so that the partitions'
-registers are clocked with the top's own. Flat timing of run T6 puts the
-partitions' mean arrival 20.0 ps from the top's at the slow corner and
-9.4 ps at the fast corner. The three tables' clock pins are taken off the
-clock in the same way as the banks, and each is driven by a copy of the leaf
-buffer nearest to it. Nine buffers at the root of ``ctl_clk`` bring its
-mean arrival to 12.9 ps from that of ``clk`` at the slow corner and 7.4 ps
-at the fast corner (run T6).
+registers are clocked with the top's own. In flat timing of run T8 the
+partitions' mean arrival is up to 39.5 ps ahead of the top's at the slow
+corner (``u_layer1``) and 16.4 ps at the fast corner. At the slow corner
+this is outside the 30 ps that the section Boundary budgets allows, and
+the item is open. Run T6 had 20.0 ps and 9.4 ps. The three tables' clock
+pins are taken off the clock in the same way as the banks, and each is
+driven by a copy of the leaf buffer nearest to it. Thirteen buffers at the
+root of ``ctl_clk`` bring its mean arrival to 25.8 ps from that of ``clk``
+at the slow corner and 17.3 ps at the fast corner (flat timing of run T8).
 
 .. list-table:: Clock trees as built
    :header-rows: 1
 
    * - Figure
      - Partition, run L5
-     - Top, run T6
+     - Top, run T9 on layout T8
    * - mean arrival at the port registers, slow corner
      - 271 ps
-     - 449 ps
+     - 546 ps
    * - skew, as sign-off reports it
      - 21 ps
-     - 76 ps
+     - 60 ps
    * - port registers from the mean arrival, slow corner
      - within 12.6 ps
-     - up to 36.7 ps, over the 30 ps planned
+     - within 21.8 ps
    * - largest slew at a clock pin, typical corner
      - 33.1 ps
-     - 35.0 ps
+     - 32.7 ps
 
 Resets
 ======
@@ -966,7 +977,7 @@ lengths at each ``WQ_DEPTH`` are derived in the section Sizes and margins,
 and the flop count is checked against the limit at every synthesis.
 
 In run L5 each partition has eight segments of 959 or 960 flops. The top
-of run T6 has 32 chains of 1,171 or 1,172 flops. Each has a top segment of
+of run T8 has 32 chains of 1,171 or 1,172 flops. Each has a top segment of
 211 to 213 flops, then a ``DLLx1`` lockup latch on ``clk``, then its
 partition segment. The ``ctl_clk`` flops lie on chains 6 and 7, each of
 which passes from ``clk`` to ``ctl_clk`` and back, with a lockup latch at
@@ -1015,6 +1026,11 @@ the ring of reads in flight, the readout register and the BIST engine sit
 in a band of about 12 um along the south edge. The banks take 168.5 um of
 the height.
 
+.. figure:: images/sbr_layer.png
+   :width: 40%
+
+   The routed partition of run L5, north up. Made by ``make doc-pictures``.
+
 Feed pins are on the north edge. Readout, BIST, configuration, clock,
 reset and scan pins are on the south edge. Signal pins are on M5. The
 partition routes on M2 to M6, with its power grid on M1, M2, M5 and M6 and
@@ -1023,7 +1039,7 @@ its power pins on M6, and leaves M7 free for the top.
 Top
 ---
 
-The top is 764.1 um wide and 303.75 um tall (2.52:1, run T6). The
+The top is 764.1 um wide and 303.75 um tall (2.52:1, run T8). The
 partitions sit in a row in the middle band, ``u_layer0`` in the west, with
 channels of 11.93 um between them. A west region of 85 um holds the
 ingress pipeline, the C-plane writer and the three tables. The tables stand
@@ -1086,7 +1102,8 @@ The top routes on M2 to M7. M8 and M9 carry only power, fed from bumps on a
 The plan gives the outlines as approximate figures. The project's floorplan
 check accepts a partition utilization within 4 points of 52%, and an
 aspect ratio within 5% of 1.3:1 for the partition and of 2.5:1 for the
-top. The checks of run T7 read 54.2%, 1.298 and 2.516.
+top. The project's targets check reads 54.2%, 1.298 and 2.516 on the
+layouts of runs L5 and T8.
 
 Power and IR drop
 =================
@@ -1133,8 +1150,8 @@ partition at the 54.9 mW of its own run.
      - 0.292% (1.8 mV)
      - 0.4%
    * - ``sbr_top``
-     - T6
-     - 265.5 mW
+     - T9 on layout T8
+     - 266.0 mW
      - 1.915% (12.1 mV)
      - 1.915% (12.1 mV)
      - 2.0%
@@ -1229,7 +1246,7 @@ The partition was planned at 25,000 cells. Its synthesis with clock gating
 gave 17,642, 20,740 and 23,985 cells at ``WQ_DEPTH`` 1, 2 and 3 (run L2), so
 ``WQ_DEPTH`` is 3, the value nearest the plan. The frozen RTL synthesizes to
 24,028 cells at that depth (run L5). The top's own logic was first
-estimated at 16,000 cells. It synthesizes to 21,250 (runs T2 to T7), and
+estimated at 16,000 cells. It synthesizes to 21,250 (runs T2 to T8), and
 that count replaces the estimate as its planned size. The planned block is
 then four partitions of 25,000 cells and a top of 21,250, 121,250 cells in
 all.
@@ -1258,7 +1275,7 @@ The registers of the synthesized netlists lie in these blocks.
    * - total
      - 7,680
 
-.. list-table:: Registers of the top (synthesis of runs T2 to T7)
+.. list-table:: Registers of the top (synthesis of runs T2 to T8)
    :header-rows: 1
 
    * - Block
@@ -1291,7 +1308,8 @@ repair, so the placed block is well above 116,000 cells. In the partition,
 hold buffers are the largest group that placement adds, and more than half
 of them sit behind the input ports, whose minimum delays are 0 (section
 Boundary budgets). At the top their number follows the margin that the
-repair on global routes aims at, as runs T3 and T6 show.
+repair on global routes aims at, as runs T3, T6 and T8 show (section Hold
+margins).
 
 The table below holds the sizes of the built levels. Cells are counted as
 sign-off counts them, without fill, tap and decap cells, macros and
@@ -1326,12 +1344,27 @@ instance names in each run's final netlist.
      - 52,968
      - 14,983
      - 58.9%
+   * - ``sbr_top``, hold repair to 20 ps, 35 ps on the ready inputs
+     - T8
+     - 21,250
+     - 43,433
+     - 10,469
+     - 58.7%
    * - four partitions and the top
-     - L5, T6
+     - L5, T8
      - 117,362
-     - 168,076
-     - 24,055
+     - 158,541
+     - 19,541
      -
+
+The top of run T8 has 9,535 cells fewer than that of run T6. Hold repair
+placed 4,514 fewer buffers. Slew, capacitance and fanout repair placed
+7,769 fewer, most of them the router's buffers against crosstalk on nets
+over and into the partitions, which no sign-off check asks for and which
+run T8 leaves out. Global placement placed 1,284 fewer. Setup repair took
+4,070 cells more (4,991 in all), because the balanced tree no longer
+spends skew on the late paths. The cell breakdown of each stage is written
+by ``make doc-cells``.
 
 Routing capacity
 ----------------
@@ -1417,8 +1450,9 @@ synchronizer and three for the edge detector. Reading the status through
 the TAP takes ``tck`` time outside this count. The testbench starts BIST
 through the TAP and polls MBIST_STATUS. It measures 5,515 core cycles from
 the start's Update-DR to the first capture that reads done, synchronizers
-and polling included, on the RTL in runs L5 and T7 and on both levels'
-final netlists in the checks of run T7.
+and polling included, on the RTL in runs L5 and T7 and on the final
+netlists of the partition (run L5) and the top (run T8) in the project's
+own MBIST check.
 
 IR shares
 ---------
@@ -1445,14 +1479,19 @@ corner, the project's own check holds the mean ``clk`` arrival at each
 partition's registers, and the mean ``ctl_clk`` arrival at the top, to
 within the same 30 ps of the top's mean ``clk`` arrival.
 
-The partition's port registers sit within 12.6 ps of the mean (run L5). At
-the top the readout skid registers in the south-east lie up to 36.7 ps from
-it at the slow corner (run T6), so this rule is not met there and the item
-stays open in signoff/pending. The routed clock wires of those registers
-and their clock gates come out longer than the tree's placement estimate.
-The tries to close the window are in the run record T3 to T6, section Port
-registers. Sign-off's own bar, 5% of the period (47.05 ps), passes, and
-flat timing of run T6 passes in all five modes at both corners.
+The partition's port registers sit within 12.6 ps of the mean (run L5),
+and the top's within 21.8 ps at the slow corner (layout T8, sign-off run
+T9), so the rule is met at both levels. Sign-off's own bar is 5% of the
+period (47.05 ps). In run T6 the top's readout skid registers in the
+south-east lay up to 36.7 ps from the mean, because the tree was skewed for
+setup there and their routed clock wires came out longer than the tree's
+estimate (run record T3 to T6, section Port registers).
+
+Flat timing of run T8 passes in all five modes at both corners. Its worst
+setup slack is +21.2 ps at the slow corner and its worst hold slack +7.9 ps
+at the fast corner, and on the boundary paths alone they are +65.6 ps and
++39.5 ps. The partitions' mean arrival misses the 30 ps at the slow
+corner, as the section Clock trees gives.
 
 Every partition port is registered inside the partition, so each path
 between the levels runs from flop to flop, except the ready of a skid
@@ -1496,6 +1535,30 @@ counts).
 
 Between its two stages the pass-through has a full period, 913 ps after
 uncertainty, to cross the partition row on M7.
+
+Hold margins
+------------
+
+Sign-off checks hold with 8 ps of uncertainty and minimum delays of 0 at
+every port. The top's layout repairs hold to a margin above that, because
+sign-off's own extraction takes back part of what repair gains on the
+estimates. Repair after the clock tree aims at 10 ps, and repair on the
+global routes at 20 ps on every path.
+
+The four ready inputs (``ifft0_ready`` to ``ifft3_ready``) are repaired to
+35 ps, 15 ps more. They feed the readout skid registers in the south-east,
+where the tree ends last, and flat timing across both levels reads their
+hold a few ps worse than the top's own timing does. Flat timing of run T3
+missed hold at the fast corner by 1.0 to 6.2 ps on ``ifft1_ready`` into
+``u_readout1.u_skid_pin.in_ready``. The extra margin is a minimum input
+delay of -15 ps in the layout's own constraints (mode ``flow``), so the
+sign-off constraints are unchanged.
+
+Run T6 aimed at 35 ps on every path instead, which took about 6,200 more
+hold buffers (section Cell counts). Run T8 went back to 20 ps with the
+extra margin on the ready inputs alone. Its worst hold slack at the fast
+corner is +7.1 ps in sign-off (run T9) and +7.9 ps in flat timing of both
+levels.
 
 One-cycle read
 --------------
@@ -1565,20 +1628,22 @@ in steady state against the limit of 0.9.
 Status
 ======
 
-Both levels are built to GDS and signed off. The partition passed its whole
-sign-off run in run L5, and the top in run T7 on the layout of run T6, with
-the partition's run L5 as its level below. ``make signoff`` from a clean
-checkout rebuilt both levels to the same layouts and passed at both (run
-C1). One target is missed and stays open: the top's port registers lie
-further from the mean clock arrival than the 30 ps of the section Boundary
-budgets, which gives the figure.
+Both levels are built to GDS. The partition passed its whole sign-off run
+in run L5, and the top in run T9 on the layout of run T8, with the
+partition's run L5 as its level below. The top's port registers now meet
+the 30 ps of the section Boundary budgets. The project's own checks pass on
+the final netlists and layouts of runs L5 and T8 but for one target. In
+flat timing the partitions' mean clock arrival is 39.5 ps ahead of the
+top's at the slow corner, over the 30 ps of the same section, so the design
+is not yet signed off. The last ``make signoff`` from a clean checkout (run
+C1) rebuilt the layouts of runs L5 and T6.
 
 RTL freeze
 ----------
 
 The RTL is frozen at the ``rtl/`` tree of commit 8b06a78 (git tree
-5c11c4d), on which the whole sign-off runs L5 (partition) and T7 (top)
-ended SIGNOFF PASS. From the freeze on, a change to the RTL needs a reason
-from a report, a review or a failing test, named in its commit and in the
-run records. The sizes of the levels as built are given in the sections
+5c11c4d), on which the whole sign-off runs L5 (partition) and T7 and T9
+(top) ended SIGNOFF PASS. From the freeze on, a change to the RTL needs a
+reason from a report, a review or a failing test, named in its commit and
+in the run records. The sizes of the levels as built are given in the sections
 Floorplan and Sizes and margins.
