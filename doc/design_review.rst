@@ -13,13 +13,16 @@ models of the partition's storage. Every fix below is in the specification.
 
 The last column names the test or run that shows each fix. Every bench run
 named there passes on the RTL and on the synthesized and final netlists in
-the sign-off runs L5 and T7, and the protocol models (``make model``) find
-no error at queues of one and two entries. Where a finding is shown by a
-figure, the row gives it with its run. Two items stay open. Under R15 the
-top's port registers lie up to 36.7 ps from the mean clock arrival at the
-slow corner in run T6, against 30 ps, and the item stands in
-signoff/pending. Under R10 the faults that the off-chain flops leave
-untested have not been counted.
+the sign-off runs L5 (partition) and T9 (top, on layout T8), and the
+protocol models (``make model``) find no error at queues of one and two
+entries. Where a finding is shown by a figure, the row gives it with its
+run. Under R15 the port register window is now met, with the top's port
+registers within 21.8 ps of the mean clock arrival at the slow corner (run
+T9) against 30 ps. The balance of the levels under the same finding is not
+met, because flat timing of run T8 puts the partitions' mean arrival
+39.5 ps ahead of the top's at the slow corner, and that item is open.
+Under R10 the faults that the off-chain flops leave untested have not been
+counted, and that item stays open too.
 
 Recomputed and found to hold: the partition and top outlines, the pins per
 edge, the strip and M7 capacity, the one-cycle bank read (under 500 of
@@ -180,10 +183,10 @@ descriptors and feeds.
        run under every bump. Since run T3 these are meshes of 1.7 um straps
        on M8 and M9.
      - ``ir`` at both levels on the burst's activity: 0.318% in the
-       partition (run L5) and 1.915% at the top (run T6), against 0.4% and
-       2.0%. Run T2, with single straps under the bump rows, read 5.32%
-       on VDD and 5.48% on VSS.
-       The figures rest on the typical-only macro model and are estimates.
+       partition (run L5) and 1.915% at the top (run T9 on layout T8),
+       against 0.4% and 2.0%. Run T2, with single straps under the bump
+       rows, read 5.32% on VDD and 5.48% on VSS. The figures rest on the
+       typical-only macro model and are estimates.
    * - R14
      - medium
      - Counting data bits gives about 7,200 flops a partition and 5,000 in
@@ -205,13 +208,14 @@ descriptors and feeds.
        arrival at the port registers. Kept as rules: port registers within
        30 ps of the mean, the top's tree balanced to the partitions'
        insertion delay, flat timing on the boundary paths.
-     - sign-off port budgets at both levels (runs L5 and T7), and
+     - sign-off port budgets at both levels (runs L5 and T9), and
        ``flat_timing``, which passes in all five modes at both corners
-       (run T6), with the partitions' mean clock arrival 20.0 ps from the
-       top's at the slow corner. The partition's port registers lie within
-       12.6 ps of the mean (run L5). The top's lie up to 36.7 ps from it at
-       the slow corner (run T6), which misses 30 ps and stays open.
-       Sign-off's own bar of 47.05 ps passes.
+       (run T8). The partition's port registers lie within 12.6 ps of the
+       mean (run L5) and the top's within 21.8 ps at the slow corner
+       (run T9), so the window closes. Run T6 had 36.7 ps. The partitions'
+       mean clock arrival is 39.5 ps ahead of the top's at the slow corner
+       in flat timing (run T8), over the 30 ps of the project's targets
+       check, and stays open.
    * - S1
      - high
      - The chip powers up with ``trst_n`` low and ``tck`` never toggling.
