@@ -11,12 +11,12 @@ M9 supply straps. Ports, registers and the outcome of every request are
 given in the interface description. The design behind them is in the
 specification.
 
-The figures below come from the layout of run T6 (commit 0b2618e), which
-run T7 signed off, and from the partition of run L5. The views were written
-from those layouts by the views step of commit ce4348e. Figures
-that rest on the SRAM macros' model are marked as estimates, because the
-kit gives the macros a typical Liberty view only, which timing uses at
-every corner with a derate of 10%.
+The figures below come from the layout of run T8 (commit 2487228), which
+the whole sign-off run T9 passed at the same commit, and from the partition
+of run L5. The views were written from those layouts by ``make handoff`` at
+commit 2487228. Figures that rest on the SRAM macros' model are marked as
+estimates, because the kit gives the macros a typical Liberty view only,
+which timing uses at every corner with a derate of 10%.
 
 Instantiation
 =============
@@ -141,15 +141,15 @@ together.
 
 The top's trees present the insertion delays below, measured from each
 clock pin with no driving cell by the views step on the routed top of run
-T6. They are the mean of the early and late arrival, with 5% derates, at
+T8. They are the mean of the early and late arrival, with 5% derates, at
 the top's own flops (the three tables left out), and at the clock pin of
 each partition. The partition's own tree adds its mean, measured the same
 way on run L5's layout. A ``BUFx4`` driving the pin, as sign-off assumes,
-adds about 19 ps at SS (432.6 ps mean in the flow's own timing). Sign-off,
-with that driver and its own extraction, gives a mean of 448.8, 337.4 and
-274.7 ps for ``clk`` at SS, TT and FF (run T7).
+adds about 25 ps at SS (527.5 ps mean in the flow's own timing). Sign-off,
+with that driver and its own extraction, gives a mean of 545.8, 409.6 and
+332.2 ps for ``clk`` at SS, TT and FF (run T9).
 
-.. list-table:: Insertion delay in ps (views step, layout T6 and L5)
+.. list-table:: Insertion delay in ps (views step, layouts T8 and L5)
    :header-rows: 1
 
    * - Figure
@@ -157,41 +157,46 @@ with that driver and its own extraction, gives a mean of 448.8, 337.4 and
      - TT
      - FF
    * - ``clk`` at the top's 6,559 flops, mean
-     - 413.4
-     - 310.8
-     - 253.3
+     - 502.1
+     - 377.8
+     - 306.8
    * - ``clk`` at the top's flops, earliest to latest
-     - 394.4 to 449.7
-     - 293.1 to 343.6
-     - 236.0 to 284.4
+     - 476.1 to 523.3
+     - 362.3 to 394.4
+     - 289.8 to 320.8
    * - ``ctl_clk`` at the top's 233 flops, mean
-     - 418.1
-     - 313.6
-     - 253.2
+     - 500.8
+     - 373.5
+     - 299.0
    * - ``clk`` at the partitions' clock pins
-     - 139.5 to 155.9
-     - 106.5 to 123.1
-     - 88.4 to 104.5
+     - 209.0 to 221.9
+     - 161.5 to 175.9
+     - 134.3 to 149.6
    * - partition's own tree, mean at its 7,680 flops
      - 250.8
      - 189.3
      - 154.9
    * - ``clk`` at the partitions' flops, mean of each partition
-     - 390.3 to 406.7
-     - 295.8 to 312.4
-     - 243.3 to 259.4
+     - 459.8 to 472.7
+     - 350.8 to 365.2
+     - 289.2 to 304.5
    * - ``clk`` at the three tables (estimate)
-     - 379.9 to 425.3
-     - 289.9 to 322.3
-     - 239.7 to 264.7
+     - 477.1 to 526.6
+     - 363.1 to 394.3
+     - 298.1 to 318.2
    * - ``clk`` in the timing view, earliest and latest at zero input slew
-     - 359.5, 457.9
-     - 273.0, 349.9
-     - 224.6, 289.5
+     - 430.9, 533.3
+     - 329.7, 401.1
+     - 272.4, 328.5
+
+The partitions' registers are clocked 29 to 42 ps ahead of the top's own
+at SS by this table, and 2 to 18 ps at FF. Flat timing of both levels
+reads up to 39.5 ps at SS (section What is open). The boundary paths meet
+setup and hold with it.
 
 ``tck`` is held in the ``func`` mode of the timing views. Sign-off gives its
-mean arrival in the ``mbist`` and ``tap`` modes as 206.2, 158.5 and
-131.0 ps at SS, TT and FF (run T7, with a ``BUFx4`` on the pin).
+mean arrival in the ``mbist`` and ``tap`` modes as 170.7, 128.0 and
+103.9 ps at SS, TT and FF (run T9, with a ``BUFx4`` on the pin).
 
 Resets
 ======
@@ -298,6 +303,29 @@ changes on the falling edge of ``tck``, which leaves 2 ns after the 8 ns
 budget. In ``tap`` the core clocks are held and the core ports keep their
 functional budgets.
 
+.. list-table:: Worst slack at the ports, ``func`` and ``mbist`` (run T9)
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Path
+   * - input setup, SS
+     - +17.9 ps
+     - ``ifft2_ready`` to the clock gate of the skid buffer at the pins
+       (``u_readout2.u_skid_pin``)
+   * - input hold, FF
+     - +7.1 ps
+     - ``up_tdata[88]`` to the U-plane skid buffer (``u_ingress.u_up_skid``)
+   * - output setup, SS
+     - +160.5 ps
+     - second pass-through stage (``u_ul_stage2``) to ``ul_out_data[319]``
+   * - output hold, FF
+     - +51.1 ps
+     - AXI4-Lite read data register to ``s_axil_rdata[24]``
+
+The input setup and hold figures are also the worst of the whole block in
+these modes.
+
 Scan
 ====
 
@@ -345,7 +373,8 @@ register shifts least significant bit first. BIST runs on ``clk`` at its
 functional period, with ``rst_n`` released, ``test_mode`` and ``scan_en``
 at 0 and ``tck`` at up to 50 MHz. The sequence below is the one that the
 testbench runs and that the netlist simulation of both levels repeats
-three times with all 35 macros passing (run C1).
+three times with all 35 macros passing (the project's MBIST check on the
+final netlists of runs L5 and T8).
 
 .. list-table::
    :header-rows: 1
@@ -410,9 +439,10 @@ view stops it before anything is copied. From routed layouts it takes about
 two minutes with ``THREADS=4``. Each timing view is written in a session
 with its corner alone, from the ``func`` constraints without
 ``set_driving_cell``. A trial of the top's SS view with the driving cells
-kept gave the same file, byte for byte. The partition's abstract, timing
-views and GDS are the ones that runs L5 and T7 read (same SHA-256), and the
-top's GDS is the one that run T7 signed off.
+kept gave the same file, byte for byte. The partition's GDS is the one
+that run L5 signed off, its abstract and timing views are the ones that run
+T9 read, and the top's GDS is the one that run T9 signed off (same SHA-256
+in each case).
 
 .. list-table:: Corners
    :header-rows: 1
@@ -443,7 +473,7 @@ top's GDS is the one that run T7 signed off.
      - What it models
      - What the read-back checked
    * - GDS
-     - 147.3 MB, 45.5 MB
+     - 139.8 MB, 45.5 MB
      - The routed layout with the kit's cells, and at the top the
        partition merged in. The SRAM macros are empty cells.
      - One top cell of the level's name, drawn within the die. At the top,
@@ -457,11 +487,11 @@ top's GDS is the one that run T7 signed off.
        equal the DEF's and are straps of its grid. Every layer in the DEF
        is obstructed over the whole outline.
    * - netlist
-     - 19.8 MB, 6.4 MB
+     - 18.8 MB, 6.4 MB
      - The final netlist, with fill and tap cells.
      - Its ports and their directions equal the DEF's signal pins.
    * - Liberty, SS, TT, FF
-     - 5.2 to 5.3 MB, 1.5 to 1.6 MB
+     - 5.2 to 5.5 MB, 1.5 to 1.6 MB
      - The ``func`` mode, as port checks, arcs and clock tree delays.
        Paths through a macro are estimates.
      - The open timing tool reads and links it through a wrapper, with
@@ -469,10 +499,10 @@ top's GDS is the one that run T7 signed off.
        grows from SS to TT to FF, so no view carries another corner's
        clock to output.
    * - SPEF, SS, TT, FF
-     - 112.8 MB, 45.0 MB
+     - 104.7 MB, 45.0 MB
      - The routed parasitics, from the kit's one set of extraction rules.
      - The timing tool reads it onto the netlist and annotates every
-       driver with a load (the top has five adder outputs without one).
+       driver with a load (seven drivers of the top have none).
    * - SDC, each mode
      - 0.6 to 0.9 MB, 0.27 MB
      - The level's constraints of that mode with every name resolved,
@@ -498,20 +528,16 @@ exceptions, as the mode SDC files do. The views hold no arc for the
 What is open
 ============
 
-- The top's port registers lie up to 36.7 ps from the mean clock arrival
-  at SS (run T6), against the specification's 30 ps. Sign-off's own bar of
-  47.05 ps passes.
-- The top's layout will change once more, in a run with fewer buffers. Its
-  views, insertion delays and drop figures must then be rebuilt with
-  ``make handoff`` and ``make doc-ir-map``, and the tables here and in the
-  IR report updated from that run.
+- In flat timing of run T8 the partitions' registers are clocked up to
+  39.5 ps ahead of the top's own at SS (``u_layer1``) and 16.4 ps at FF.
+  At SS this misses the 30 ps of the specification, section Boundary
+  budgets, and the project's targets check fails on it. The boundary
+  paths meet setup and hold in flat timing.
 - Scan, ``mbist`` and ``tap`` timing at the chip needs the netlist, the
   SPEF and that mode's SDC, since the timing views model ``func`` alone.
 - The SRAM macros have no layout in the kit, so the chip's DRC and LVS
   must treat them as the block's sign-off did. Their timing and power rest
   on a typical-only model.
-- The specification's table of pin edges also names M6 and M7 for the
-  top's pins. The layout puts every signal pin on M4 or M5.
 - The views were read back with the block unrotated only, and nothing of
   the chip (flat timing, bumps and package, DRC) has been run with them.
 - Four mutants of the bench survive (partition 32, 33 and 105, top 23), as
