@@ -313,7 +313,7 @@ doc-pictures: $(LAYER)/final.def $(TOP)/final.def
 # the drop map of the top from the static IR results of its last sign-off
 # run, committed as doc/images/ir_drop_top.png; IR_RUN names that run
 IR_RESULTS ?= $(BUILD)/signoff/sbr_top/ir
-IR_RUN ?= T7
+IR_RUN ?= T9
 
 .PHONY: doc-ir-map
 doc-ir-map: $(TOP)/final.def $(PARTITION_LEF)

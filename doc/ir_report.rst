@@ -62,18 +62,18 @@ an estimate.
      - L5 (commit c3e3db7)
    * - ``sbr_top``
      - VDD
-     - 265.5 mW
+     - 266.0 mW
      - 12.07 mV, 1.915%
      - 2.0%
      - ``u_layer3``, at its node (662.8, 151.0)
-     - T7 (commit 1f45d56) on layout T6
+     - T9 (commit 2487228) on layout T8
    * - ``sbr_top``
      - VSS
-     - 265.5 mW
+     - 266.0 mW
      - 12.07 mV, 1.915%
      - 2.0%
      - ``u_layer2``, at its node (496.0, 150.6)
-     - T7 (commit 1f45d56) on layout T6
+     - T9 (commit 2487228) on layout T8
 
 .. list-table:: Both levels added, against the limit
    :header-rows: 1
@@ -101,7 +101,11 @@ Each sum adds the worst drop of the two levels, although the partition's
 worst point and the top's worst partition need not coincide, so the sums
 are an upper bound. The margin is 0.21 and 0.24 points of the 3%.
 
-.. list-table:: Power of run T7 by part
+The top's worst drop is that of run T7 on layout T6 to within a thousandth
+of a point, although T8 has about 9,500 cells fewer. The worst points lie
+at the partitions' nodes, whose current comes from run L5 in both runs.
+
+.. list-table:: Power of run T9 by part
    :header-rows: 1
 
    * - Part
@@ -109,11 +113,11 @@ are an upper bound. The margin is 0.21 and 0.24 points of the 3%.
    * - four partitions, each with the 54.93 mW of run L5
      - 219.71 mW
    * - three tables
-     - 18.09 mW
+     - 18.08 mW
    * - the top's own standard cells
-     - 27.71 mW
+     - 28.21 mW
    * - total
-     - 265.51 mW
+     - 266.00 mW
 
 In run L5 the eight banks take 48.06 mW of the partition's 54.93 mW. The
 instance power table of the run gives them 24.06 mW from their Liberty
@@ -126,18 +130,19 @@ Where the worst points lie
 .. figure:: images/ir_drop_top.png
    :width: 100%
 
-   Worst static drop in each 3 um tile of the top, run T7. Each partition
+   Worst static drop in each 3 um tile of the top, run T9. Each partition
    and table is filled with the drop at its one node, and the green
    squares are the bumps of the rail. Made by ``make doc-ir-map``
    (scripts/ir_map.py, which needs Python's matplotlib) from the IR
-   results of run T7.
+   results of run T9.
 
 At the top the worst drop on both rails is at the partitions' nodes, near
 their centres at y 151 um, between 5.3 and 12.1 mV. The top's own cells
-see at most 4.8 mV on VDD and 4.0 mV on VSS, in the north strip over
-``u_layer0`` at (171.5, 258.4), and 0.48 and 0.46 mV on average. Among
-the tables the range-list table in the west region sees most, 5.46 mV on
-VDD and 4.55 mV on VSS. The drop at one partition can differ much between
+see at most 4.8 mV on VDD, in the north strip over ``u_layer0`` at
+(171.7, 261.1), and 4.1 mV on VSS, in the north strip over ``u_layer2`` at
+(485.1, 281.9). They see 0.47 and 0.45 mV on average. Among the tables the
+range-list table in the west region sees most, 5.46 mV on VDD and 4.55 mV
+on VSS. The drop at one partition can differ much between
 the rails, as at ``u_layer2`` with 6.5 mV on VDD and 12.1 mV on VSS.
 
 In the partition the worst point is the clock buffer of bank 0, beside the
