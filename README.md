@@ -9,46 +9,47 @@ a core clock of 1.0625 GHz. The top `sbr_top` holds the ingress pipeline,
 the descriptor tables, control and test logic and four copies of the
 hardened partition `sbr_layer`, one per layer, each with eight SRAM banks.
 
-![Placed and routed partition sbr_layer](doc/images/sbr_layer.png)
+![Routed top sbr_top with the four partitions in a row, run T8](doc/images/sbr_top.png)
 
-![Placed and routed top sbr_top, run T6](doc/images/sbr_top.png)
+The documents in doc/ are the specification (the plan with its floorplan,
+clocking and the partition's layout), the interface description of ports
+and registers, the design review of the plan, the integration notes, the
+IR report and the scan and BIST map.
 
-The design is specified in doc/specification.rst (the plan with its
-floorplan and clocking), its ports and registers in doc/interface.rst, and
-the review of the plan in doc/design_review.rst. The scan chain and memory
-BIST map of the routed levels (run T6) is doc/scan_bist_map.rst, with every
-flop and latch of every chain and its place in doc/scan_map.tsv.
+Targets and results
+-------------------
 
-Status
-------
+The partition's figures come from run L5, its whole sign-off run at commit
+c3e3db7. The top's come from run T8, its layout at commit 2487228, and run
+T9, the whole sign-off run of that layout at the same commit. The project's
+own checks (scan shift, unknowns after reset, MBIST on the netlists,
+targets, flat timing) were run on the final netlists and layouts of L5 and
+T8. SS is 0.63 V and 100 C with 5% derates. Figures that rest on the kit's
+typical-only SRAM model, derated by 10%, are estimates.
 
-The figures below come from the commits and runs named in each row
-(runs/runs.rst): L5 is the partition's whole sign-off run at commit
-c3e3db7, T6 the top's layout at commit 0b2618e and T7 the top's whole
-sign-off run on it at commit 1f45d56, which wrote runs/signoff.csv; C1 is
-`make signoff` from a clean checkout of d8399a6. SS
-is 0.63 V and 100 C with 5% derates; the SRAM figures rest on the kit's
-typical-only macro model derated by 10% and are estimates. Both levels end
-SIGNOFF PASS. The RTL is frozen (see below).
+Both levels pass sign-off (L5 and T9). The design is not signed off yet,
+because the project's targets check misses one rule on T8 (the row on the
+levels' mean clock arrival, and the section below).
 
-| Target | Limit | Partition `sbr_layer` | Top `sbr_top` |
+| Target | Limit | Partition `sbr_layer`, L5 (c3e3db7) | Top `sbr_top`, T8 and T9 (2487228) |
 |---|---|---|---|
-| Setup at SS, every mode | slack >= 0 at 941 ps | +80.8 ps (L5) | 0.000 ps (T6) |
-| Hold at FF and SS | slack >= 0 | +9.8 ps (L5) | +15.1 ps (T6) |
-| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | setup 0.0 ps, hold +10.2 ps at FF (T6) |
-| Cells (synthesis) | planned 25,000 / 16,000 | 24,028 at `WQ_DEPTH` 3 | 21,250 |
-| Die / core | about 1.3:1 at 52% / about 2.5:1 | die 154.8 x 200.9 um (31,100 um2), core 30,336 um2 at 54.2% | die 764.1 x 303.75 um (232,095 um2), core 229,588 um2, 2.51:1, channels 11.9 um |
-| Routing layers | M2 to M6 / M2 to M7, M8 and M9 power | met (sign-off routing check) | met (T6) |
-| SLVT cells | at most 35% | 0% | 0% |
-| Latency, ingress beat to bank write | at most 12 cycles | 10 cycles (latency bench) | |
-| Readout rate, lowest port | at least 0.9 quad per cycle | 0.9642 (bench, workload) | |
-| Ingress rate over the burst | at least 0.84 PRB per cycle | 0.9386 (bench, workload) | |
-| Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 (0.09%) |
-| Memory BIST | under 20,000 core cycles | 5,126 cycles start to done; 5,515 through the TAP | all 35 macros pass on the RTL and on both levels' netlists (gatesim); one stuck bit per engine is flagged exactly |
-| Static IR drop at peak | 0.4% / 2.0% | 0.318% (L5) | 1.915% VDD, 1.915% VSS (T6), worst at the partitions' centres |
-| Port registers to mean clock arrival | within 30 ps | 12.6 ps | 36.7 ps (T6): open; sign-off's bar 47.05 ps passes |
-| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 35.0 ps (T6) |
-| DRC, LVS | clean | clean (L5) | clean (T6) |
+| Setup at SS, every mode | slack >= 0 at 941 ps | +80.8 ps | +17.9 ps (T9) |
+| Hold at FF and SS | slack >= 0 | +9.8 ps at FF | +7.1 ps at FF (T9) |
+| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | setup +21.2 ps at SS, hold +7.9 ps at FF (T8) |
+| Cells, synthesized and placed | planned 25,000 and 16,000 | 24,028 and 28,777 at `WQ_DEPTH` 3 | 21,250 and 43,433 (T8) |
+| Die and core | about 1.3:1 at 52%, about 2.5:1 | die 154.8 x 200.9 um, core 30,336 um2 at 54.2% | die 764.1 x 303.75 um, core 229,588 um2, 2.52:1, channels 11.93 um (T8) |
+| Routing layers | M2 to M6, M2 to M7 with M8 and M9 for power | met | met (T9) |
+| SLVT cells | at most 35% | 0% | 0% (T8) |
+| Latency, ingress beat to bank write | at most 12 cycles | | 10 cycles (latency bench on the frozen RTL) |
+| Readout rate, lowest port | at least 0.9 quad per cycle | 0.9642 (workload bench) | 0.9642 (T9) |
+| Ingress rate over the burst | at least 0.84 PRB per cycle | 0.9386 (workload bench) | 0.9386 (T9) |
+| Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 flops, 0.09% (T8) |
+| Memory BIST | under 20,000 core cycles | 5,126 cycles from start to done, 5,515 through the TAP | all 35 macros pass on the final netlists (T8) |
+| Static IR drop at peak (estimate) | 0.4% and 2.0% | 0.318% | 1.915% on VDD and on VSS (T9) |
+| Port registers to mean clock arrival at SS | within 30 ps | 12.6 ps | 21.8 ps (T9) |
+| Partitions' and `ctl_clk` mean clock arrival to the top's `clk` mean, flat timing | within 30 ps | | partitions 39.5 ps at SS, missed, and 16.4 ps at FF; `ctl_clk` 25.8 ps at SS (T8) |
+| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 32.7 ps (T9) |
+| DRC, LVS | clean | clean | clean (T9) |
 
 Building and testing
 --------------------
@@ -63,12 +64,12 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks and equivalence, floorplan and scan targets, early sign-off of both levels |
 | `make sbr_layer-gds sbr_layer-views` | the partition from RTL to GDS and its hand-off views |
 | `make sbr_top-gds` | the top, from the partition's views |
-| `make handoff` | the views of both levels (GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF, each mode's SDC, the top's bumps), read back against the layout and collected in build/handoff with a manifest; doc/integration.rst describes them |
+| `make handoff` | the views of both levels (GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF, each mode's SDC, the top's bumps), read back against the layout and collected in build/handoff with a manifest |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
 | `make bench` | every bench run in the simulators |
 | `make model` | the Murphi models of the partition's storage protocol (outside CI) |
 | `make checks`, `make checks-fail` | the project's own checks on the final netlists and layouts, and each of them once on a bad input |
-| `make doc-pictures doc-maps` | the layout pictures and the scan and BIST map, from the final layouts |
+| `make doc-pictures doc-maps doc-ir-map` | the layout pictures, the scan and BIST map and the drop map, from the final layouts and the last sign-off run |
 
 Each stage writes a database under build/LEVEL/ and runs again only when
 the content of its inputs changes. Runs and their records are in runs/.
@@ -80,10 +81,12 @@ Closed: the specification, interface description and review table; the
 Murphi models of the partition's storage protocol; the RTL of both levels
 at full size (`WQ_DEPTH` 3), frozen; the self-checking bench with its
 reference model; the flow of both levels from RTL to GDS with scan, clock
-trees, a power grid from the bumps and hand-off views; the project's own
-checks (scan shift, unknowns after reset, MBIST on the netlists, targets,
-flat timing); a whole `signoff run` of each level that ends SIGNOFF PASS
-(L5, T7), with the top's levels check reading L5.
+trees, a power grid from the bumps and hand-off views; a whole `signoff
+run` of each level that ends SIGNOFF PASS (L5, T9), with the top's levels
+check reading L5; the project's own checks on L5 and T8, which pass but
+for the one target below. The top's port registers lie within 21.8 ps of
+the mean clock arrival at SS (T9), so the 30 ps window of the
+specification is met.
 
 Coverage (100% of lines, 98.9% of branches) and mutants (top 29 of 30
 and 20 of 20, partition 28 of 30 and 19 of 20) run in CI.
@@ -93,19 +96,27 @@ specification, section Status, RTL freeze). A change to it from here on
 needs a reason from a report, a review or a failing test, named in its
 commit and in runs/.
 
-Open, in signoff/pending with its figure:
+Open:
 
-- The top's port registers lie up to 36.7 ps from the mean clock arrival at
-  SS (the readout skid registers in the south-east), against the plan's
-  30 ps; sign-off's own bar (5% of the period, 47 ps) passes. What was
-  tried is in runs/T3-top-grid.rst.
+- In flat timing of T8 the partitions' registers are clocked up to 39.5 ps
+  ahead of the top's at SS (`u_layer1`), against the 30 ps of the
+  specification, section Boundary budgets, and the project's targets check
+  fails on it. At FF they are 16.4 ps apart, and flat timing meets setup
+  and hold on every boundary path. Until this is closed, `make signoff`
+  stops at the targets check.
 
 Open weaknesses of the bench: four surviving mutants (partition 32, 33
 and 105, top 23), listed with what is known of them in runs/mutants.rst;
 no test that kills them has been written.
 
-`make signoff` from a clean checkout of commit d8399a6 (run C1, an empty
-build folder, 73 minutes) rebuilt both levels from the committed files,
-with the same DEFs as L5 and T6, and ended with SIGNOFF PASS at both levels
-(28 and 31 checks) and every own check passing. Sign-off excerpts of the
-last whole runs are in runs/signoff-excerpts.txt and the records in runs/.
+The last `make signoff` from a clean checkout recorded in runs/ is run C1,
+at commit d8399a6 on the layouts of L5 and T6.
+
+Releases
+--------
+
+Release 1.0 is being prepared from the partition of run L5 and the top of
+run T8.
+
+> **To be completed for release 1.0:** the release commit, and the whole
+> sign-off run of both levels at that commit with its verdict.
