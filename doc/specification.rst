@@ -155,8 +155,9 @@ this is outside the 30 ps that the section Boundary budgets allows, and
 the item is open. Run T6 had 20.0 ps and 9.4 ps. The three tables' clock
 pins are taken off the clock in the same way as the banks, and each is
 driven by a copy of the leaf buffer nearest to it. Thirteen buffers at the
-root of ``ctl_clk`` bring its mean arrival to 25.8 ps from that of ``clk``
-at the slow corner and 17.3 ps at the fast corner (flat timing of run T8).
+root of ``ctl_clk`` balance it against ``clk`` when the tree is built. In
+flat timing of run T8 its mean arrival is 25.8 ps ahead of that of ``clk``
+at the slow corner and 17.3 ps at the fast corner, within the 30 ps.
 
 .. list-table:: Clock trees as built
    :header-rows: 1
