@@ -778,8 +778,59 @@ def case_buffers():
             lists.append(finish(beats, rng, layer, 1, symbol))
         case.beats(merge("random", lists, rng=rng))
     case.check()
+    write_behind_read(case, 0)
     case.end()
     return case
+
+
+def write_behind_read(case, layer):
+    """Pairs A, B on one layer at N = 12, after a core reset so that A takes buffer 0 and the
+    section tables are free. B is PRB 5 alone, whose quad 15 goes to bank 3 of buffer 1. A is
+    PRB 11 alone, whose quad 35, the last of the symbol, is read from bank 3 of buffer 0, or
+    PRB 10 alone, read from banks 6, 7 and 0 just before. Each pair starts from an idle
+    partition, and B's beat follows A's by a sweep of offsets, at one of which B's write to
+    bank 3 meets the read of quad 35. The other layers end each symbol with a marker."""
+    rng = case.rng
+    n = 12
+    case.reset("core", 0)
+    case.segment()
+    case.cfg(n)
+    case.phase(2, "burst", 0, "behind")
+    case.ready(0, 100)
+    slot = 0
+    symbol = NUM_SYMBOLS
+    pair = []
+    for offset in range(WRITE_BEHIND_READ_FIRST, WRITE_BEHIND_READ_FIRST + WRITE_BEHIND_READ_COUNT):
+        for with_read in (True, False):
+            if symbol + 2 > NUM_SYMBOLS:
+                if pair:
+                    slot += 1
+                case.drain()
+                pair = [Section(slot, layer, 20, 0, NUM_SYMBOLS, ext=0, start_prb=11, prb_count=1),
+                        Section(slot, layer, 21, 0, NUM_SYMBOLS, ext=0, start_prb=10, prb_count=1),
+                        Section(slot, layer, 22, 0, NUM_SYMBOLS, ext=0, start_prb=5, prb_count=1)]
+                case.sections(pair)
+                case.sync()
+                symbol = 0
+            parity = slot & 1
+            case.drain()
+            for other in range(NUM_LAYERS):
+                if other != layer:
+                    case.marker(other, parity, symbol)
+                    case.marker(other, parity, symbol + 1)
+            first = pair[0] if with_read else pair[1]
+            case.beats(finish(section_beats(rng, first, parity, symbol), rng, layer, parity,
+                              symbol))
+            case.add("wait", offset)
+            case.beats(finish(section_beats(rng, pair[2], parity, symbol + 1), rng, layer,
+                              parity, symbol + 1))
+            symbol += 2
+    case.add("gaps", layer, WRITE_BEHIND_READ_COUNT)
+
+
+# offsets of B after A, in cycles, around the one at which B's write meets A's last read
+WRITE_BEHIND_READ_FIRST = 33
+WRITE_BEHIND_READ_COUNT = 11
 
 
 # RBGs of 16 PRBs: "low" writes PRBs 0 to 15 of each 32-PRB group, "high" PRBs 16 to 31
@@ -891,6 +942,27 @@ def case_resets_core():
     case.drain()
     case.cfg(n)
     emit_slots(case, [RandomSlot(rng, 1, n)])
+    case.check()
+
+    # a reset in the middle of a symbol: every layer has written all its PRBs into buffer 0,
+    # with the repetition flag and no end yet. After the reset a repeated symbol of one PRB
+    # in that buffer must read zeros elsewhere, in both passes.
+    case.reset("core", 0)
+    case.segment()
+    cut = [Section(0, layer, 63, 0, 1, ext=0, start_prb=0, prb_count=NUM_PRB_MAX, repeat=1)
+           for layer in range(NUM_LAYERS)]
+    case.sections(cut)
+    case.sync()
+    case.beats(merge("random", [section_beats(rng, section, 0, 0) for section in cut], rng=rng))
+    case.reset("core", 40)
+    case.segment()
+    single = [Section(0, layer, 63, 0, 1, ext=0, start_prb=100 + layer, prb_count=1, repeat=1)
+              for layer in range(NUM_LAYERS)]
+    case.sections(single)
+    case.sync()
+    for section in single:
+        case.beats(finish(section_beats(rng, section, 0, 0), rng, section.layer, 0, 0))
+        case.marker(section.layer, 0, 1)
     case.check()
     case.end()
     return case

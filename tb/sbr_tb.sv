@@ -251,6 +251,8 @@ module sbr_tb;
   int check_index = 0;
   int port_quads_seg [NUM_LAYERS];
   longint port_quads_total [NUM_LAYERS];
+  longint symbol_first_cycle [NUM_LAYERS][$];
+  longint symbol_last_cycle [NUM_LAYERS][$];
   bit out_hold [NUM_LAYERS];
   logic [127:0] out_hold_data [NUM_LAYERS];
   logic out_hold_last [NUM_LAYERS];
@@ -286,6 +288,8 @@ module sbr_tb;
       file_pos[l] = 0;
       port_quads_seg[l] = 0;
       out_hold[l] = 0;
+      symbol_first_cycle[l].delete();
+      symbol_last_cycle[l].delete();
     end
     if (cut_advance) begin
       seg_index++;
@@ -351,6 +355,8 @@ module sbr_tb;
     end
     port_quads_seg[layer]++;
     port_quads_total[layer]++;
+    if (q == 0) symbol_first_cycle[layer].push_back(cycle);
+    if (last) symbol_last_cycle[layer].push_back(cycle);
     if (last) begin
       void'(model.expected[layer].pop_front());
       quad_pos[layer] = 0;
@@ -1106,6 +1112,47 @@ module sbr_tb;
     end
   endtask
 
+  // pairs of symbols A, B on one port, each sent into an idle partition with B's one PRB a set
+  // number of cycles after A's, twice at each offset: first with A's last quad read from the
+  // bank of one of B's writes, then with A's PRB read from other banks. B is read once its
+  // writes have left the queues, and a queued write waits in the cycle in which its bank is
+  // read, so the gap from A's last quad to B's first is the same in both, except at the one
+  // offset where B's write meets A's last read and the first gap is a cycle longer
+  task automatic do_gaps(int layer, int offsets);
+    int total;
+    int base;
+    int longer;
+    longint gap_read;
+    longint gap_empty;
+    string line;
+    do_drain();
+    total = symbol_last_cycle[layer].size();
+    if (total < 4 * offsets || symbol_first_cycle[layer].size() != total) begin
+      fail($sformatf("port %0d read %0d symbols, fewer than the %0d of the gap pairs", layer, total,
+                     4 * offsets));
+      return;
+    end
+    base = total - 4 * offsets;
+    longer = 0;
+    line = "";
+    for (int i = 0; i < offsets; i++) begin
+      gap_read = symbol_first_cycle[layer][base + 4 * i + 1] - symbol_last_cycle[layer][base + 4 * i];
+      gap_empty = symbol_first_cycle[layer][base + 4 * i + 3] - symbol_last_cycle[layer][base + 4 * i + 2];
+      line = {line, $sformatf(" %0d/%0d", gap_read, gap_empty)};
+      if (gap_read == gap_empty + 1) begin
+        longer++;
+      end else if (gap_read != gap_empty) begin
+        fail($sformatf("port %0d, pair %0d: gap %0d after a read of the bank, %0d without", layer, i,
+                       gap_read, gap_empty));
+      end
+    end
+    $display("port %0d gaps with a read of the bank and without:%s", layer, line);
+    if (longer != 1) begin
+      fail($sformatf("port %0d: %0d offsets where B's write waited for A's read, expected 1", layer,
+                     longer));
+    end
+  endtask
+
   task automatic start_hold(int mask, int cycles, int layer, int quads);
     longint hold_end;
     if (layer >= 0) begin
@@ -1182,6 +1229,10 @@ module sbr_tb;
         flood_user = item.tuser;
         flood_left = item.args[0];
         while (flood_left > 0) @(posedge clk);
+      end else if (item.kind == "wait") begin
+        repeat (item.args[0]) @(posedge clk);
+      end else if (item.kind == "gaps") begin
+        do_gaps(item.args[0], item.args[1]);
       end else if (item.kind == "end") begin
         do_drain();
         return;
