@@ -1,7 +1,8 @@
 # the project's own checks beside sign-off: scan shift, unknowns after reset,
-# MBIST on the netlists, the targets that sign-off does not measure and flat
-# timing across the hierarchy. They read what the flow has built and never
-# start it, so a missing netlist or layout fails the check that needs it.
+# MBIST on the netlists, the targets that sign-off does not measure, flat
+# timing across the hierarchy and the proofs of the bench's surviving mutants.
+# They read what the flow has built and never start it, so a missing netlist
+# or layout fails the check that needs it.
 
 include tools/sim.mk
 
@@ -27,8 +28,8 @@ EXPECT_FAILURE := scripts/expect_failure.sh
   xcheck xcheck-sbr_top-rtl xcheck-sbr_layer-netlist xcheck-sbr_top-netlist xcheck-fails \
   mbist-netlist mbist-netlist-fails targets targets-fails flat-timing flat-timing-placed flat-timing-fails
 
-checks: scan-shift xcheck mbist-netlist flat-timing targets
-checks-fail: scan-shift-fails xcheck-fails mbist-netlist-fails targets-fails flat-timing-fails doc-maps-fails
+checks: scan-shift xcheck mbist-netlist flat-timing targets formal
+checks-fail: scan-shift-fails xcheck-fails mbist-netlist-fails targets-fails flat-timing-fails doc-maps-fails formal-fails
 
 # scan shift through every chain, each level with its own chain count; the
 # flow's stitching line is in the log of global placement
@@ -137,3 +138,38 @@ doc-maps-fails:
 	$(EXPECT_FAILURE) doc-maps-fails $(CHECKS)/scan_bist_map_bad.txt '^scan_bist_map: FAIL' \
 	  $(SCAN_BIST_MAP) --top-def $(call check_def,sbr_layer) --rst $(CHECKS)/scan_bist_map_bad/map.rst \
 	  --tsv $(CHECKS)/scan_bist_map_bad/map.tsv
+
+# proofs on the RTL of the mutants that the bench leaves alive
+# (runs/mutants.rst): PDR must close each one, and give a counterexample for
+# each bad input. ABC stalls where TMPDIR is long.
+FORMAL := $(BUILD)/formal
+FORMAL_RUN := env TMPDIR=/tmp sby -f
+FORMAL_MUTANTS := $(FORMAL)/mutants/written224.sv $(FORMAL)/mutants/repeated233.sv
+
+.PHONY: formal formal-queue-room formal-written224 formal-repeated233 formal-fails
+formal: formal-queue-room formal-written224 formal-repeated233
+
+$(FORMAL)/mutants/written224.sv: rtl/sbr_layer_bitmap.sv tests/formal/mutant105.patch
+	mkdir -p $(@D)
+	patch -s -o - rtl/sbr_layer_bitmap.sv tests/formal/mutant105.patch > $@
+
+$(FORMAL)/mutants/repeated233.sv: rtl/sbr_layer_bitmap.sv tests/formal/top_mutant23.patch
+	mkdir -p $(@D)
+	patch -s -o - rtl/sbr_layer_bitmap.sv tests/formal/top_mutant23.patch > $@
+
+# every write queue has room in every cycle (partition mutant 32)
+formal-queue-room:
+	$(FORMAL_RUN) tests/formal/queue_room.sby prove -d $(FORMAL)/queue_room_prove
+
+# the bitmap's set held off by the reset for one bit (partition mutant 105,
+# top mutant 23)
+formal-written224 formal-repeated233: formal-%: $(FORMAL_MUTANTS)
+	$(FORMAL_RUN) tests/formal/bitmap_reset.sby $* -d $(FORMAL)/bitmap_$*
+
+# queues that are never full, which they are; mutant 105 with a reset of a
+# single cycle, shorter than the specification allows
+formal-fails: $(FORMAL_MUTANTS)
+	$(EXPECT_FAILURE) formal-fails $(FORMAL)/queue_never_full.txt '^SBY .* failed assertion .*queue_room.sv' \
+	  $(FORMAL_RUN) tests/formal/queue_room.sby never_full -d $(FORMAL)/queue_room_never_full
+	$(EXPECT_FAILURE) formal-fails $(FORMAL)/one_cycle_reset.txt '^SBY .* failed assertion .*bitmap_reset.sv' \
+	  $(FORMAL_RUN) tests/formal/bitmap_reset.sby one_cycle_reset -d $(FORMAL)/bitmap_one_cycle_reset
