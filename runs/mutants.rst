@@ -1,37 +1,196 @@
 Surviving mutants of the sign-off runs L5 and T6
 ================================================
 
-Sign-off's mutants check passed at both levels (partition 28 of 30 and 19
-of 20 in control logic; top 29 of 30 and 20 of 20). These survived, from
-the runs' mutants.csv. The reasons below come from reading the RTL and the
-bench; none is proved, and no test that kills them has been written yet,
-so each stays an open weakness of the bench.
+Sign-off's mutants check passed at both levels in L5 and T6 (partition 28
+of 30 and 19 of 20 in control logic, top 29 of 30 and 20 of 20), with four
+survivors. One is now caught by a bench run, and the other three are proved
+to change nothing at the ports. Sign-off still counts those three as
+survivors, because its own equivalence proof stops after about 20 seconds
+and puts no rule on the test and reset pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Run, number
      - Change
-     - Why the bench does not catch it
-   * - L5, 32
-     - ``sbr_layer_write_queue.sv:67``: ``pop`` stuck at 1 in
-       ``room = !entry_valid[DEPTH-1] || pop``
-     - ``room`` only differs when the queue is full and not popped in the
-       same cycle; the input stage, as read, does not offer a write to a
-       full queue that is not being drained, so no run reaches it
+     - Outcome
    * - L5, 33
      - ``sbr_layer_write_queue.sv:74``: ``entry_valid[0]`` stuck at 0 in
-       the ``holds_buffer`` term of queue 3
-     - read as unreachable from the partition's ports, like 32; not
-       analysed further
-   * - L5, 105 (control); T6, 23
-     - ``sbr_layer_bitmap.sv:28``: the reset of one bitmap register bit
-       stuck inactive (``written`` in L5, ``repeated`` of ``u_layer1`` in
-       T6)
-     - read as masked by the reset's two-edge synchronizer, which holds
-       the logic in reset for several cycles; no reset run sets that bit
-       and then reads it after a reset, and no test for it has been
-       written
+       the ``holds_buffer`` term for buffer 1 of queue 3
+     - caught by bench run ``buffers`` (a write behind a read of its bank)
+   * - L5, 32
+     - ``sbr_layer_write_queue.sv:67``: ``pop`` stuck at 1 in
+       ``room = !entry_valid[DEPTH-1] || pop`` of queue 0
+     - equivalent for every input: proof ``queue_room``
+   * - L5, 105 (control)
+     - ``sbr_layer_bitmap.sv:28``: the reset's hold on the set of
+       ``written[0][224]`` stuck inactive
+     - equivalent while ``test_mode`` is static and a reset lasts two
+       cycles or more: proof ``bitmap_reset``, task ``written224``
+   * - T6, 23
+     - the same for ``repeated[0][233]`` of ``u_layer1``
+     - the same proof, task ``repeated233``
    * - L5, 6
      - set aside by sign-off itself (the reset of ``bist_mode_q``)
      -
+
+Mutant 33: a readout that starts a cycle early
+----------------------------------------------
+
+Without entry 0 of queue 3, buffer 1 counts as drained while that queue
+still holds its last write. That happens when the write waited in its queue
+because the readout read bank 3 in the same cycle, which the last quad of
+buffer 0 does when N mod 8 is 4. The readout then starts buffer 1 a cycle
+early. The bank read comes at least three cycles after the start, when the
+write has long reached the bank, so data and order at the port stay the
+same and only the start moves. A bounded cover on the partition (SBY,
+outside the repository) found the case with N = 4 and the specification's
+input rules. The bench checked data and order, never the start cycle.
+
+The bench run ``buffers`` now ends, after a core reset, with a sweep on
+layer 0 at N = 12. Each pair of one-PRB symbols goes into an idle
+partition. A is PRB 11, whose quad 35 is read last from bank 3 of buffer 0,
+or PRB 10, read from banks 6, 7 and 0. B is PRB 5, with a write to bank 3
+of buffer 1, and its beat follows A's by 33 to 43 cycles. At one offset B's
+write meets the read of quad 35 and waits a cycle, so B is read a cycle
+later than after PRB 10. The new ``gaps`` item checks exactly that: equal
+gaps at the port from A's last quad to B's first, but one cycle more at a
+single offset. The run prints::
+
+  port 0 gaps with a read of the bank and without: 4/4 4/4 4/4 4/4 4/4 6/5 6/6 7/7 8/8 9/9 10/10
+
+With mutant 33 the sixth pair reads 5/5 and the run fails with
+``port 0: 0 offsets where B's write waited for A's read, expected 1``.
+Both simulators give the same gaps. The window of offsets is set around
+the one at which the write meets the read on this RTL (38 cycles). A change
+of the ingress or readout latency moves that offset, and the check then
+fails on 0 offsets until the window is moved.
+
+Mutant 32: a queue that is full and not written
+-----------------------------------------------
+
+``room`` differs from the original only when the queue is full and does
+not write its head, that is when the readout reads its bank in that cycle.
+The readout never issues a read to a bank whose queue is full or that it
+read in the cycle before, and a queue gains at most one entry in a cycle
+in which it also writes its head, so a full queue is never read. The ports
+cannot reach the state, and no test can catch the mutant.
+
+``tests/formal/queue_room.sby`` (task ``prove``) checks this on the whole
+partition, every input free (``test_mode`` and the resets included), every
+register unknown at the start, the partition reset in the first two cycles
+and the banks' read data free. In every queue it asserts ``room``, that a
+full queue is not read, and that entries fill from entry 0 up. Abc pdr
+closes it in 12 seconds. Task ``never_full`` asserts instead that no queue
+ever fills, and gets a counterexample at step 24, so the queues do fill in
+the proof.
+
+Mutants 105 and 23: a set in the first cycle of a reset
+-------------------------------------------------------
+
+These are not lost resets. The mutated net is the reset's hold on the set
+of one bit, so in the first cycle of a reset, while the input buffer's head
+is still valid, a PRB at the head can set that bit. The next cycle of reset
+clears it again, and by then the head is empty. With ``test_mode`` at 0
+the partition's reset synchronizer holds its logic in reset for at least
+two cycles after any pulse. With ``test_mode`` at 1 the pin goes straight
+through, so only a one-cycle pulse on ``rst_n`` in test mode keeps the
+bit. The specification asks for 16 cycles.
+
+A reset in mid-symbol therefore cannot catch these mutants, but the test
+was written as asked. Bench run ``reset_core`` now ends with a core reset
+after every layer has written all 273 PRBs with the repetition flag into
+buffer 0 and sent no end. A repeated one-PRB symbol in that buffer must
+then read zeros elsewhere in both passes, against the bench model and the
+reference model's streams. It passes, and fails on a copy of the RTL whose
+bitmaps are cleared only by the first reset (tried outside the repository).
+
+``tests/formal/bitmap_reset.sby`` puts a second bitmap, with the mutation,
+beside the partition's own and drives it with the same signals. Nothing
+else reads a bitmap, so if both give the same ``look_bit`` in every cycle,
+the mutant partition follows the original cycle for cycle, and at the top
+the same holds for ``u_layer1``, whose reset and test pins are the top's.
+The harness keeps ``test_mode`` static and every reset pulse at two cycles
+or more, and otherwise leaves the inputs free, with every register unknown
+at the start. Helper invariants state where the bitmaps may differ and how
+the reset synchronizer carries a reset into the next cycle. Abc pdr proves
+all 15 assertions in 2 minutes 20 seconds for ``written224`` and about the
+same for ``repeated233`` (6 minutes 14 seconds on the loaded machine).
+Task ``one_cycle_reset`` drops the pulse rule and gets a counterexample at
+step 6: with ``test_mode`` at 1, PRB 224 of buffer 0 at the head and a
+one-cycle reset, the mutant's bit stays set.
+
+The proofs run with ``make formal`` (part of ``make checks``) and their bad
+inputs with ``make formal-fails``::
+
+  SBY [build/formal/queue_room_prove] DONE (PASS, rc=0)
+  SBY [build/formal/bitmap_written224] DONE (PASS, rc=0)
+  SBY [build/formal/bitmap_repeated233] DONE (PASS, rc=0)
+  formal-fails: the check rejected the bad input, as it must (log build/formal/queue_never_full.txt)
+  formal-fails: the check rejected the bad input, as it must (log build/formal/one_cycle_reset.txt)
+
+Mutant-check runs at commit b5cb745
+-----------------------------------
+
+``signoff run signoff/sbr_layer.toml --only design,bench,coverage,mutants
+--out build/so_layer`` and the same for ``signoff/sbr_top.toml`` with
+``--out build/so_top`` drew the same mutants as L5 and T6 (numbers, places
+and changes alike in ``mutants.csv``)::
+
+  sbr_layer (build/so_layer):
+  PASS  bench        15 of 15 items passed, 58 s
+  PASS  coverage     3 of 3 items passed, 62 s
+  PASS  mutants      2 of 2 items passed, 306 s
+          note: survivor 32 (all): rtl/sbr_layer_write_queue.sv:67: g_queue[0].u_queue.pop stuck at 1 ...
+          note: survivor 105 (control): rtl/sbr_layer_bitmap.sv:28: g_queue[0].u_queue.rst_n stuck at 1 ...
+  SIGNOFF PARTIAL sbr_layer (not signed off): 4 passed
+  mutants.csv: 33,all,caught,test=buffers,"rtl/sbr_layer_write_queue.sv:74: ..."
+
+  sbr_top (build/so_top):
+  PASS  bench        17 of 17 items passed, 55 s
+  PASS  coverage     3 of 3 items passed, 66 s
+  PASS  mutants      2 of 2 items passed, 715 s
+          note: survivor 23 (all): rtl/sbr_layer_bitmap.sv:28: u_layer1.g_queue[0].u_queue.rst_n stuck at 1 ...
+  SIGNOFF PARTIAL sbr_top (not signed off): 4 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - All
+     - Control
+     - Survivors
+   * - partition
+     - L5
+     - 28 of 30
+     - 19 of 20
+     - 32, 33, 105
+   * - partition
+     - ``build/so_layer``
+     - 29 of 30
+     - 19 of 20
+     - 32, 105 (proved)
+   * - top
+     - T6, T7
+     - 29 of 30
+     - 20 of 20
+     - 23
+   * - top
+     - ``build/so_top``
+     - 29 of 30
+     - 20 of 20
+     - 23 (proved)
+
+Coverage did not drop: the partition stays at 100% of lines and 98.17% of
+branches, the top at 100% and 98.91%. The two runs add 4,100 cycles
+(``buffers``, 17,943 to 22,082) and 3,400 cycles (``reset_core``, 16,048 to
+19,430), a few tenths of a second each in Verilator. Another whole
+sign-off run shared the machine with these two, so their check times
+(partition 306 s for mutants, top 715 s) are not comparable with the 155 s
+and 642 s of the same commands at commit 8ad3e60 before it started.
+
+Not checked: the proofs cover the partition's RTL and not the netlists,
+and sign-off's own proofs, which cannot be given the pin rules from here,
+still report the three as survivors. No bench run resets the core for a
+single cycle in test mode, since the specification gives no outcome there.

@@ -85,7 +85,7 @@ flat timing); a whole `signoff run` of each level that ends SIGNOFF PASS
 (L5, T7), with the top's levels check reading L5.
 
 Coverage (100% of lines, 98.9% of branches) and mutants (top 29 of 30
-and 20 of 20, partition 28 of 30 and 19 of 20) run in CI.
+and 20 of 20, partition 29 of 30 and 19 of 20) run in CI.
 
 RTL freeze: the RTL is frozen at the `rtl/` tree of commit 8b06a78 (the
 specification, section Status, RTL freeze). A change to it from here on
@@ -99,9 +99,11 @@ Open, in signoff/pending with its figure:
   30 ps; sign-off's own bar (5% of the period, 47 ps) passes. What was
   tried is in runs/T3-top-grid.rst.
 
-Open weaknesses of the bench: four surviving mutants (partition 32, 33
-and 105, top 23), listed with what is known of them in runs/mutants.rst;
-no test that kills them has been written.
+Of the four mutants that survived L5 and T6, partition 33 is now caught
+by the bench, and partition 32 and 105 and top 23 are proved to change
+nothing at the ports under the specification's pin rules (`make formal`,
+runs/mutants.rst); sign-off's own check still counts those three as
+survivors.
 
 `make signoff` from a clean checkout of commit d8399a6 (run C1, an empty
 build folder, 73 minutes) rebuilt both levels from the committed files,
