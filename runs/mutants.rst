@@ -5,8 +5,8 @@ Sign-off's mutants check passed at both levels in L5 and T6 (partition 28
 of 30 and 19 of 20 in control logic, top 29 of 30 and 20 of 20), with four
 survivors. One is now caught by a bench run, and the other three are proved
 to change nothing at the ports. Sign-off still counts those three as
-survivors, because its own equivalence proof stops after about 20 seconds
-and puts no rule on the test and reset pins.
+survivors, because its own equivalence proof stops within a minute and
+puts no rule on the test and reset pins.
 
 .. list-table::
    :header-rows: 1
@@ -38,12 +38,13 @@ Mutant 33: a readout that starts a cycle early
 ----------------------------------------------
 
 Without entry 0 of queue 3, buffer 1 counts as drained while that queue
-still holds its last write. That happens when the write waited in its queue
-because the readout read bank 3 in the same cycle, which the last quad of
-buffer 0 does when N mod 8 is 4. The readout then starts buffer 1 a cycle
-early. The bank read comes at least three cycles after the start, when the
-write has long reached the bank, so data and order at the port stay the
-same and only the start moves. A bounded cover on the partition (SBY,
+still holds its last write. That happens when reads of bank 3 held that
+queue back, for example when the last quad of buffer 0, which lies in bank
+3 when N mod 8 is 4, is read in the cycle of the write. If the readout is
+waiting for buffer 1 then, it starts a cycle early. The bank read comes
+at least three cycles after the start, when the write has long reached the
+bank, so data and order at the port stay the same and only the start
+moves. A bounded cover on the partition (SBY,
 outside the repository) found the case with N = 4 and the specification's
 input rules. The bench checked data and order, never the start cycle.
 
@@ -114,8 +115,8 @@ The harness keeps ``test_mode`` static and every reset pulse at two cycles
 or more, and otherwise leaves the inputs free, with every register unknown
 at the start. Helper invariants state where the bitmaps may differ and how
 the reset synchronizer carries a reset into the next cycle. Abc pdr proves
-all 15 assertions in 2 minutes 20 seconds for ``written224`` and about the
-same for ``repeated233`` (6 minutes 14 seconds on the loaded machine).
+the 15 assertions of each task in about 2.5 minutes (6 minutes for
+``repeated233`` beside a whole sign-off run).
 Task ``one_cycle_reset`` drops the pulse rule and gets a counterexample at
 step 6: with ``test_mode`` at 1, PRB 224 of buffer 0 at the head and a
 one-cycle reset, the mutant's bit stays set.
