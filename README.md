@@ -89,7 +89,7 @@ the mean clock arrival at SS (T9), so the 30 ps window of the
 specification is met.
 
 Coverage (100% of lines, 98.9% of branches) and mutants (top 29 of 30
-and 20 of 20, partition 28 of 30 and 19 of 20) run in CI.
+and 20 of 20, partition 29 of 30 and 19 of 20) run in CI.
 
 RTL freeze: the RTL is frozen at the `rtl/` tree of commit 8b06a78 (the
 specification, section Status, RTL freeze). A change to it from here on
@@ -105,9 +105,11 @@ Open:
   and hold on every boundary path. Until this is closed, `make signoff`
   stops at the targets check.
 
-Open weaknesses of the bench: four surviving mutants (partition 32, 33
-and 105, top 23), listed with what is known of them in runs/mutants.rst;
-no test that kills them has been written.
+Of the four mutants that survived L5 and T6, partition 33 is now caught
+by the bench, and partition 32 and 105 and top 23 are proved to change
+nothing at the ports under the specification's pin rules (`make formal`,
+runs/mutants.rst); sign-off's own check still counts those three as
+survivors.
 
 The last `make signoff` from a clean checkout recorded in runs/ is run C1,
 at commit d8399a6 on the layouts of L5 and T6.
