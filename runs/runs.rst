@@ -130,6 +130,36 @@ beyond those of a stock block.
      - 0
      - 0
      - DEFs identical to L5 and T6
+   * - T8
+     - 2487228
+     - sbr_top, balanced tree evened out on global routes, hold margin 20 ps, no crosstalk buffering
+     - GDS, flat timing passes, targets miss the clock levels (39.5 ps)
+     - +17.9
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 43,433 cells, 58.7%, port registers 21.8 ps
+   * - T9
+     - 2487228 (sign-off) on T8's layout
+     - sbr_top
+     - whole sign-off run with --record: SIGNOFF PASS
+     - +17.9
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 266.0 mW, IR 1.915%; figures written to runs/signoff.csv
+   * - T10
+     - 6d9e196
+     - sbr_top, a clock buffer ahead of each partition
+     - GDS, sign-off's slack check passes, flat timing in func passes
+     - +18.6
+     - 0
+     - +6.7 (FF)
+     - 0
+     - not run alone
+     - 43,437 cells, port registers 26.3 ps, levels 9.8 ps
 
 Records
 -------
@@ -143,4 +173,5 @@ Records
    T2-top-signoff
    L5-partition-signoff
    T3-top-grid
+   T8-top-closure
    mutants

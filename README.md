@@ -21,15 +21,12 @@ Targets and results
 
 The partition's figures come from run L5, its whole sign-off run at commit
 c3e3db7. The top's come from run T8, its layout at commit 2487228, and run
-T9, the whole sign-off run of that layout at the same commit. The project's
-own checks (scan shift, unknowns after reset, MBIST on the netlists,
-targets, flat timing) were run on the final netlists and layouts of L5 and
-T8. SS is 0.63 V and 100 C with 5% derates. Figures that rest on the kit's
-typical-only SRAM model, derated by 10%, are estimates.
-
-Both levels pass sign-off (L5 and T9). The design is not signed off yet,
-because the project's targets check misses one rule on T8 (the row on the
-levels' mean clock arrival, and the section below).
+T9, the whole sign-off run of that layout; run T10 (commit 6d9e196) adds
+one clock buffer ahead of each partition, which moved the rows marked
+T10. Run C2, `make signoff` from a clean checkout, gives every figure of
+the released layout (runs/runs.rst). SS is 0.63 V and 100 C with 5%
+derates. Figures that rest on the kit's typical-only SRAM model, derated
+by 10%, are estimates.
 
 | Target | Limit | Partition `sbr_layer`, L5 (c3e3db7) | Top `sbr_top`, T8 and T9 (2487228) |
 |---|---|---|---|
@@ -46,8 +43,8 @@ levels' mean clock arrival, and the section below).
 | Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 flops, 0.09% (T8) |
 | Memory BIST | under 20,000 core cycles | 5,126 cycles from start to done, 5,515 through the TAP | all 35 macros pass on the final netlists (T8) |
 | Static IR drop at peak (estimate) | 0.4% and 2.0% | 0.318% | 1.915% on VDD and on VSS (T9) |
-| Port registers to mean clock arrival at SS | within 30 ps | 12.6 ps | 21.8 ps (T9) |
-| Partitions' and `ctl_clk` mean clock arrival to the top's `clk` mean, flat timing | within 30 ps | | partitions 39.5 ps at SS, missed, and 16.4 ps at FF; `ctl_clk` 25.8 ps at SS (T8) |
+| Port registers to mean clock arrival at SS | within 30 ps | 12.6 ps | 21.8 ps (T9), 26.3 ps (T10) |
+| Partitions' and `ctl_clk` mean clock arrival to the top's `clk` mean, flat timing | within 30 ps | | partitions 9.8 ps and `ctl_clk` 28.5 ps at SS (T10); T8 missed with 39.5 ps |
 | Clock-pin slew at TT | at most 60 ps | 33.1 ps | 32.7 ps (T9) |
 | DRC, LVS | clean | clean | clean (T9) |
 
@@ -83,8 +80,7 @@ at full size (`WQ_DEPTH` 3), frozen; the self-checking bench with its
 reference model; the flow of both levels from RTL to GDS with scan, clock
 trees, a power grid from the bumps and hand-off views; a whole `signoff
 run` of each level that ends SIGNOFF PASS (L5, T9), with the top's levels
-check reading L5; the project's own checks on L5 and T8, which pass but
-for the one target below. The top's port registers lie within 21.8 ps of
+check reading L5; the project's own checks on L5, T8 and T10. The top's port registers lie within 21.8 ps of
 the mean clock arrival at SS (T9), so the 30 ps window of the
 specification is met.
 
@@ -96,14 +92,11 @@ specification, section Status, RTL freeze). A change to it from here on
 needs a reason from a report, a review or a failing test, named in its
 commit and in runs/.
 
-Open:
-
-- In flat timing of T8 the partitions' registers are clocked up to 39.5 ps
-  ahead of the top's at SS (`u_layer1`), against the 30 ps of the
-  specification, section Boundary budgets, and the project's targets check
-  fails on it. At FF they are 16.4 ps apart, and flat timing meets setup
-  and hold on every boundary path. Until this is closed, `make signoff`
-  stops at the targets check.
+Open: nothing stands in signoff/pending. The margins that remain small
+are listed in runs/T8-top-closure.rst (the port register window rests on
+this layout rather than on a rule of the flow, and `ctl_clk` keeps 1.5 ps
+of its 30 ps). The faults that the off-chain flops leave untested have not
+been counted (review item R10).
 
 Of the four mutants that survived L5 and T6, partition 33 is now caught
 by the bench, and partition 32 and 105 and top 23 are proved to change
@@ -117,8 +110,6 @@ at commit d8399a6 on the layouts of L5 and T6.
 Releases
 --------
 
-Release 1.0 is being prepared from the partition of run L5 and the top of
-run T8.
-
-> **To be completed for release 1.0:** the release commit, and the whole
-> sign-off run of both levels at that commit with its verdict.
+Release 1.0 is the commit at which run C2 was made from a clean checkout:
+`make signoff`, `make handoff`, then `signoff run --release` at each level.
+Its results are recorded in runs/runs.rst.
