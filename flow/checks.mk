@@ -30,7 +30,7 @@ EXPECT_FAILURE := scripts/expect_failure.sh
 
 checks: scan-shift xcheck mbist-netlist flat-timing targets formal
 checks-fail: scan-shift-fails xcheck-fails mbist-netlist-fails targets-fails flat-timing-fails doc-maps-fails \
-  handoff-fails doc-cells-fails formal-fails
+  handoff-fails doc-cells-fails formal-fails doc-paths-fails
 
 # scan shift through every chain, each level with its own chain count; the
 # flow's stitching line is in the log of global placement
@@ -129,6 +129,23 @@ flat-timing-fails:
 SCAN_BIST_MAP = python3 scripts/scan_bist_map.py --model $(CHECK_MODELS) \
   --top-netlist $(call check_netlist,sbr_top) --partition-netlist $(LAYER_NETLIST) \
   --partition-def $(call check_def,sbr_layer)
+
+# worst setup and hold path of every mode and corner of the last sign-off
+# run of each level, committed as runs/worst-paths.txt; PATHS_RUN names the
+# runs and commit
+PATHS_RUN ?= the last sign-off runs in build/signoff
+WORST_PATHS = python3 scripts/worst_paths.py --title "$(PATHS_RUN)"
+
+.PHONY: doc-paths doc-paths-fails
+doc-paths:
+	$(WORST_PATHS) --run sbr_layer $(BUILD)/signoff/sbr_layer --run sbr_top $(BUILD)/signoff/sbr_top --output runs/worst-paths.txt
+
+# a timing report with no path in it
+doc-paths-fails:
+	rm -rf $(CHECKS)/worst_paths_bad && mkdir -p $(CHECKS)/worst_paths_bad/timing/func/SS
+	echo 'no paths' > $(CHECKS)/worst_paths_bad/timing/func/SS/setup.rpt
+	$(EXPECT_FAILURE) doc-paths-fails $(CHECKS)/worst_paths_bad.txt '^worst_paths: FAIL' \
+	  $(WORST_PATHS) --run bad $(CHECKS)/worst_paths_bad --output $(CHECKS)/worst_paths_bad/paths.txt
 
 .PHONY: doc-maps doc-maps-fails
 doc-maps:
