@@ -328,8 +328,14 @@ doc-ir-map: $(TOP)/final.def $(PARTITION_LEF)
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-sbr_layer signoff-sbr_top
-signoff: signoff-sbr_top checks
+signoff: signoff-sbr_top signoff-checks
 	@echo "signoff: both levels run, own checks passed"
+
+# The own checks never start the flow, so under make -j they wait here for
+# both levels' layouts and run beside the sign-off runs.
+.PHONY: signoff-checks
+signoff-checks: $(TOP)/final.gds $(LAYER)/final.gds
+	$(MAKE) --no-print-directory checks
 
 signoff-sbr_layer: $(LAYER)/final.gds $(LAYER)/views/sbr_layer.lef
 	$(SIGNOFF_RUN) signoff/sbr_layer.toml -j $(SIGNOFF_CORES)
