@@ -187,9 +187,38 @@ Coverage did not drop: the partition stays at 100% of lines and 98.17% of
 branches, the top at 100% and 98.91%. The two runs add 4,100 cycles
 (``buffers``, 17,943 to 22,082) and 3,400 cycles (``reset_core``, 16,048 to
 19,430), a few tenths of a second each in Verilator. Another whole
-sign-off run shared the machine with these two, so their check times
-(partition 306 s for mutants, top 715 s) are not comparable with the 155 s
-and 642 s of the same commands at commit 8ad3e60 before it started.
+sign-off run shared the machine with the two runs above, so the same
+checks were run again side by side with those of commit 8ad3e60 (an
+archive of it under the build folder), with the same cores each. The check
+times did not change measurably:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - 8ad3e60
+     - b5cb745
+   * - partition
+     - bench
+     - 78 s
+     - 79 s
+   * - partition
+     - mutants
+     - 316 s
+     - 304 s
+   * - top
+     - bench
+     - 34 s
+     - 34 s
+   * - top
+     - mutants
+     - 607 s
+     - 606 s
+
+The partition's gatesim check (``--only gatesim``, ``build/so_layer_gatesim``)
+also passes with the new runs on the synthesized and final netlists, 24 of
+24 items in 289 s. The top's was not run.
 
 Not checked: the proofs cover the partition's RTL and not the netlists,
 and sign-off's own proofs, which cannot be given the pin rules from here,

@@ -41,6 +41,7 @@ module layer_formal #(
   logic test_mode_static;
   logic [1:0] pin_rst_n_q;
 
+  // test_mode_static keeps the unknown value that it starts with
   always_ff @(posedge clk) begin
     test_mode_static <= test_mode_static;
     pin_rst_n_q      <= {pin_rst_n_q[0], pin_rst_n};
