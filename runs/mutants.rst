@@ -216,9 +216,9 @@ times did not change measurably:
      - 607 s
      - 606 s
 
-The partition's gatesim check (``--only gatesim``, ``build/so_layer_gatesim``)
-also passes with the new runs on the synthesized and final netlists, 24 of
-24 items in 289 s. The top's was not run.
+The gatesim check (``--only gatesim``) also passes with the new runs on the
+synthesized and final netlists, 24 of 24 items at each level
+(``build/so_layer_gatesim``, 289 s, and ``build/so_top_gatesim``, 186 s).
 
 Not checked: the proofs cover the partition's RTL and not the netlists,
 and sign-off's own proofs, which cannot be given the pin rules from here,
