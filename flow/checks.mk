@@ -28,7 +28,11 @@ EXPECT_FAILURE := scripts/expect_failure.sh
   xcheck xcheck-sbr_top-rtl xcheck-sbr_layer-netlist xcheck-sbr_top-netlist xcheck-fails \
   mbist-netlist mbist-netlist-fails targets targets-fails flat-timing flat-timing-placed flat-timing-fails
 
-checks: scan-shift xcheck mbist-netlist flat-timing targets formal
+# targets reads the reports of mbist-netlist and flat-timing, so it runs
+# after them
+checks:
+	$(MAKE) --no-print-directory scan-shift xcheck mbist-netlist flat-timing formal
+	$(MAKE) --no-print-directory targets
 checks-fail: scan-shift-fails xcheck-fails mbist-netlist-fails targets-fails flat-timing-fails doc-maps-fails \
   handoff-fails doc-cells-fails formal-fails doc-paths-fails
 
