@@ -19,32 +19,40 @@ IR report and the scan and BIST map.
 Targets and results
 -------------------
 
-The partition's figures come from run L5, its whole sign-off run at commit
-c3e3db7. The top's come from run T8, its layout at commit 2487228, and run
-T9, the whole sign-off run of that layout; run T10 (commit 6d9e196) adds
-one clock buffer ahead of each partition, which moved the rows marked
-T10. Run C2, `make signoff` from a clean checkout, gives every figure of
-the released layout (runs/runs.rst). SS is 0.63 V and 100 C with 5%
-derates. Figures that rest on the kit's typical-only SRAM model, derated
-by 10%, are estimates.
+The released top is run T10, the layout of commit 6d9e196, which is the
+flow of run T8 with one `BUFx4` ahead of each partition's clock pin. Run
+C2 ran `make -j2 signoff` and then `make handoff` in a clean checkout of
+commit f6dc758. It rebuilt both levels, with DEFs identical to those of
+T10 and of the partition's run L5, and wrote their hand-off views. The
+partition's whole sign-off run ended SIGNOFF PASS, and the project's own
+checks passed on both levels. The top's sign-off run was ended by the
+machine running out of memory after 15 of its checks had passed, so it
+gave no verdict (section What is closed and what is open). Every figure
+below comes from C2 but those marked T10 or T9. The clocks check did not
+run on the top in C2, so the top's port register window (T10) comes from
+the arrivals of sign-off's slack check run alone on T10 before C2
+(runs/T8-top-closure.rst). Rows marked T9 rest on checks that C2 did not
+reach at the top, and come from layout T8 and its whole sign-off run T9.
+SS is 0.63 V and 100 C with 5% derates. Figures that rest on the kit's
+typical-only SRAM model, derated by 10%, are estimates.
 
-| Target | Limit | Partition `sbr_layer`, L5 (c3e3db7) | Top `sbr_top`, T8 and T9 (2487228) |
+| Target | Limit | Partition `sbr_layer`, C2 | Top `sbr_top`, T10/C2 |
 |---|---|---|---|
-| Setup at SS, every mode | slack >= 0 at 941 ps | +80.8 ps | +17.9 ps (T9) |
-| Hold at FF and SS | slack >= 0 | +9.8 ps at FF | +7.1 ps at FF (T9) |
-| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | setup +21.2 ps at SS, hold +7.9 ps at FF (T8) |
-| Cells, synthesized and placed | planned 25,000 and 16,000 | 24,028 and 28,777 at `WQ_DEPTH` 3 | 21,250 and 43,433 (T8) |
-| Die and core | about 1.3:1 at 52%, about 2.5:1 | die 154.8 x 200.9 um, core 30,336 um2 at 54.2% | die 764.1 x 303.75 um, core 229,588 um2, 2.52:1, channels 11.93 um (T8) |
+| Setup at SS, every mode | slack >= 0 at 941 ps | +80.8 ps | +18.6 ps |
+| Hold at FF and SS | slack >= 0 | +9.8 ps at FF | +6.7 ps at FF |
+| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | setup +17.2 ps at SS, hold +6.4 ps at FF |
+| Cells, synthesized and placed | planned 25,000 and 16,000 | 24,028 and 28,777 at `WQ_DEPTH` 3 | 21,250 and 43,437 |
+| Die and core | about 1.3:1 at 52%, about 2.5:1 | die 154.8 x 200.9 um, core 30,336 um2 at 54.2% | die 764.1 x 303.75 um, core 229,588 um2 at 58.7%, 2.52:1, channels 11.93 um |
 | Routing layers | M2 to M6, M2 to M7 with M8 and M9 for power | met | met (T9) |
-| SLVT cells | at most 35% | 0% | 0% (T8) |
-| Latency, ingress beat to bank write | at most 12 cycles | | 10 cycles (latency bench on the frozen RTL) |
-| Readout rate, lowest port | at least 0.9 quad per cycle | 0.9642 (workload bench) | 0.9642 (T9) |
-| Ingress rate over the burst | at least 0.84 PRB per cycle | 0.9386 (workload bench) | 0.9386 (T9) |
-| Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 flops, 0.09% (T8) |
-| Memory BIST | under 20,000 core cycles | 5,126 cycles from start to done, 5,515 through the TAP | all 35 macros pass on the final netlists (T8) |
+| SLVT cells | at most 35% | 0% | 0% |
+| Latency, ingress beat to bank write | at most 12 cycles | | 10 cycles |
+| Readout rate, lowest port | at least 0.9 quad per cycle | 0.9642 | 0.9642 |
+| Ingress rate over the burst | at least 0.84 PRB per cycle | 0.9386 | 0.9386 |
+| Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 flops, 0.09% |
+| Memory BIST | under 20,000 core cycles | 5,515 cycles through the TAP (5,126 from start to done by design) | all 35 macros pass on the final netlists, 5,515 cycles through the TAP |
 | Static IR drop at peak (estimate) | 0.4% and 2.0% | 0.318% | 1.915% on VDD and on VSS (T9) |
-| Port registers to mean clock arrival at SS | within 30 ps | 12.6 ps | 21.8 ps (T9), 26.3 ps (T10) |
-| Partitions' and `ctl_clk` mean clock arrival to the top's `clk` mean, flat timing | within 30 ps | | partitions 9.8 ps and `ctl_clk` 28.5 ps at SS (T10); T8 missed with 39.5 ps |
+| Port registers to mean clock arrival at SS | within 30 ps | 12.6 ps | 26.3 ps (T10) |
+| Partitions' and `ctl_clk` mean clock arrival to the top's `clk` mean, flat timing | within 30 ps | | partitions 9.8 ps and `ctl_clk` 28.5 ps at SS, 16.7 ps and 19.5 ps at FF |
 | Clock-pin slew at TT | at most 60 ps | 33.1 ps | 32.7 ps (T9) |
 | DRC, LVS | clean | clean | clean (T9) |
 
@@ -78,11 +86,15 @@ Closed: the specification, interface description and review table; the
 Murphi models of the partition's storage protocol; the RTL of both levels
 at full size (`WQ_DEPTH` 3), frozen; the self-checking bench with its
 reference model; the flow of both levels from RTL to GDS with scan, clock
-trees, a power grid from the bumps and hand-off views; a whole `signoff
-run` of each level that ends SIGNOFF PASS (L5, T9), with the top's levels
-check reading L5; the project's own checks on L5, T8 and T10. The top's port registers lie within 21.8 ps of
-the mean clock arrival at SS (T9), so the 30 ps window of the
-specification is met.
+trees, a power grid from the bumps and hand-off views, which run C2
+repeated from a clean checkout; a whole `signoff run` that ends SIGNOFF
+PASS for the partition (L5, C2) and for the top on layout T8 (T9), with
+the top's levels check reading L5; the project's own checks on the final
+netlists and layouts of C2 (scan shift through every chain, four-state
+after reset, MBIST through the TAP, flat timing in every mode at both
+corners, the targets check and the proofs). The buffers of T10 bring the
+partitions' mean clock arrival within 9.8 ps of the top's at SS, where T8
+missed with 39.5 ps.
 
 Coverage (100% of lines, 98.9% of branches) and mutants (top 29 of 30
 and 20 of 20, partition 29 of 30 and 19 of 20) run in CI.
@@ -92,11 +104,20 @@ specification, section Status, RTL freeze). A change to it from here on
 needs a reason from a report, a review or a failing test, named in its
 commit and in runs/.
 
-Open: nothing stands in signoff/pending. The margins that remain small
-are listed in runs/T8-top-closure.rst (the port register window rests on
-this layout rather than on a rule of the flow, and `ctl_clk` keeps 1.5 ps
-of its 30 ps). The faults that the off-chain flops leave untested have not
-been counted (review item R10).
+Open: the top of layout T10 has had no whole sign-off run, so the design
+is not signed off. In run C2 the operating system ended the top's
+`signoff run` when the machine ran out of memory (the run held about
+12 GB), while the project's own checks ran beside it, and `make signoff`
+exited with code 2. These 15 checks had passed: lock, rebuilt, design, size,
+structure, bench, crossings, placement, coverage, grid, parasitics,
+electrical, corners, slack and equiv. These 16 did not run on T10: rtl,
+power, lvs, macros, gatesim, exceptions, clocks, constrained, sdc,
+routing, ir, mutants, drc, levels, goals and record.
+
+The port register window rests on this layout rather than on a rule of
+the flow, and `ctl_clk` keeps 1.5 ps of its 30 ps (runs/T8-top-closure.rst).
+The faults that the off-chain flops leave untested have not been counted
+(review item R10).
 
 Of the four mutants that survived L5 and T6, partition 33 is now caught
 by the bench, and partition 32 and 105 and top 23 are proved to change
@@ -104,8 +125,8 @@ nothing at the ports under the specification's pin rules (`make formal`,
 runs/mutants.rst); sign-off's own check still counts those three as
 survivors.
 
-The last `make signoff` from a clean checkout recorded in runs/ is run C1,
-at commit d8399a6 on the layouts of L5 and T6.
+The last `make signoff` from a clean checkout that passed is run C1, at
+commit d8399a6 on the layouts of L5 and T6.
 
 Releases
 --------
