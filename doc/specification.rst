@@ -140,43 +140,54 @@ on M5, where the upper levels of the tree are routed.
 The top's tree is built balanced, and the tree builder spends no skew on
 data paths. After global routing the tree is evened out on the routed
 estimates, judged by skew alone against the same 20 ps. Routing still
-widens the spread, and on layout T8 sign-off reads the port registers
-within 21.8 ps of the mean arrival at the slow corner (run T9). In run T6
-the tree builder was free to skew the tree for setup, and the readout skid
-registers in the south-east were clocked up to 36.7 ps after the mean,
-outside the window.
+widens the spread. On layout T10 the arrivals of sign-off's slack check
+put the port registers within 26.3 ps of the mean at the slow corner, and
+on layout T8 sign-off read 21.8 ps (run T9). In run T6 the tree builder was
+free to skew the tree for setup, and the readout skid registers in the
+south-east were clocked up to 36.7 ps after the mean, outside the window.
 
 The top's tree reaches each partition's clock pin early by the insertion
 delay that the partition's timing view gives, so that the partitions'
-registers are clocked with the top's own. In flat timing of run T8 the
-partitions' mean arrival is up to 39.5 ps ahead of the top's at the slow
-corner (``u_layer1``) and 16.4 ps at the fast corner. At the slow corner
-this is outside the 30 ps that the section Boundary budgets allows, and
-the item is open. Run T6 had 20.0 ps and 9.4 ps. The three tables' clock
+registers are clocked with the top's own. The tree builder meets this,
+but the evening on global routes then delays the top's early branches,
+and the top's mean with them, by about 30 ps, while the partitions' pins
+keep their place. The route stage therefore puts one ``BUFx4`` ahead of
+each partition's clock pin, beside the pin. In flat timing of layout T10
+(run C2) the partitions' mean arrival lies between 2.6 ps ahead of the
+top's and 9.8 ps behind it at the slow corner, and 1.4 to 16.7 ps behind
+it at the fast corner, within the 30 ps that the section Boundary budgets
+allows. Without the buffers, in run T8, the partitions were up to 39.5 ps
+ahead at the slow corner (``u_layer1``). The three tables' clock
 pins are taken off the clock in the same way as the banks, and each is
 driven by a copy of the leaf buffer nearest to it. Thirteen buffers at the
 root of ``ctl_clk`` balance it against ``clk`` when the tree is built. In
-flat timing of run T8 its mean arrival is 25.8 ps ahead of that of ``clk``
-at the slow corner and 17.3 ps at the fast corner, within the 30 ps.
+flat timing of run C2 its mean arrival is 28.5 ps ahead of that of ``clk``
+at the slow corner and 19.5 ps at the fast corner, within the 30 ps but
+with little room.
 
 .. list-table:: Clock trees as built
    :header-rows: 1
 
    * - Figure
-     - Partition, run L5
+     - Partition, runs L5 and C2
      - Top, run T9 on layout T8
+     - Top, layout T10
    * - mean arrival at the port registers, slow corner
      - 271 ps
      - 546 ps
+     - not run
    * - skew, as sign-off reports it
      - 21 ps
      - 60 ps
+     - not run
    * - port registers from the mean arrival, slow corner
      - within 12.6 ps
      - within 21.8 ps
+     - within 26.3 ps (arrivals of the slack check)
    * - largest slew at a clock pin, typical corner
      - 33.1 ps
      - 32.7 ps
+     - not run
 
 Resets
 ======
@@ -865,7 +876,7 @@ Latency
 
 The latency from an accepted U-plane beat to the SRAM write edge is at most
 12 cycles without conflicts. By design it is 10, and the latency testbench
-measures 10 on the frozen RTL (the checks of run T7).
+measures 10 on the frozen RTL (the targets check of run C2).
 
 .. list-table::
    :header-rows: 1
@@ -977,15 +988,15 @@ partition segments are equal, the balance is set by the top segments. The
 lengths at each ``WQ_DEPTH`` are derived in the section Sizes and margins,
 and the flop count is checked against the limit at every synthesis.
 
-In run L5 each partition has eight segments of 959 or 960 flops. The top
-of run T8 has 32 chains of 1,171 or 1,172 flops. Each has a top segment of
-211 to 213 flops, then a ``DLLx1`` lockup latch on ``clk``, then its
-partition segment. The ``ctl_clk`` flops lie on chains 6 and 7, each of
-which passes from ``clk`` to ``ctl_clk`` and back, with a lockup latch at
-each passage. The TAP's registers and the asynchronous stages of the reset
-synchronizers, 60 flops in all, stay off the chains. ``scan_en`` is driven
-by a buffer tree of its own. The scan and BIST map lists every chain as
-built.
+In runs L5 and C2 each partition has eight segments of 959 or 960 flops.
+The top of runs T8 and T10 has 32 chains of 1,171 or 1,172 flops. Each has
+a top segment of 211 to 213 flops, then a ``DLLx1`` lockup latch on
+``clk``, then its partition segment. The ``ctl_clk`` flops lie on chains 6
+and 7, each of which passes from ``clk`` to ``ctl_clk`` and back, with a
+lockup latch at each passage. The TAP's registers and the asynchronous
+stages of the reset synchronizers, 60 flops in all, stay off the chains.
+``scan_en`` is driven by a buffer tree of its own. The scan and BIST map
+lists every chain as built.
 
 The kit's scan flop (``SDFH``) has an inverted output only, and each chain
 runs from ``SI`` to ``QN``, so a chain of odd length shifts its data out
@@ -1040,7 +1051,7 @@ its power pins on M6, and leaves M7 free for the top.
 Top
 ---
 
-The top is 764.1 um wide and 303.75 um tall (2.52:1, run T8). The
+The top is 764.1 um wide and 303.75 um tall (2.52:1, runs T8 and T10). The
 partitions sit in a row in the middle band, ``u_layer0`` in the west, with
 channels of 11.93 um between them. A west region of 85 um holds the
 ingress pipeline, the C-plane writer and the three tables. The tables stand
@@ -1104,7 +1115,7 @@ The plan gives the outlines as approximate figures. The project's floorplan
 check accepts a partition utilization within 4 points of 52%, and an
 aspect ratio within 5% of 1.3:1 for the partition and of 2.5:1 for the
 top. The project's targets check reads 54.2%, 1.298 and 2.516 on the
-layouts of runs L5 and T8.
+layouts of run C2 (L5 and T10).
 
 Power and IR drop
 =================
@@ -1145,7 +1156,7 @@ partition at the 54.9 mW of its own run.
      - Drop on VSS
      - Share
    * - ``sbr_layer``
-     - L5
+     - L5, C2
      - 54.9 mW
      - 0.318% (2.0 mV)
      - 0.292% (1.8 mV)
@@ -1157,9 +1168,11 @@ partition at the 54.9 mW of its own run.
      - 1.915% (12.1 mV)
      - 2.0%
 
-Run T2, with a single strap on M8 and M9 under each row and column of
-bumps, read 5.32% on VDD and 5.48% on VSS, and the meshes above replaced
-those straps in run T3.
+Power and drop have not been measured on layout T10, which adds four clock
+buffers to T8, because the top's sign-off run of C2 ended before it reached
+them (section Status). Run T2, with a single strap on M8 and M9 under each
+row and column of bumps, read 5.32% on VDD and 5.48% on VSS, and the meshes
+above replaced those straps in run T3.
 
 Throughput
 ==========
@@ -1180,11 +1193,11 @@ four layers interleaved, with 50-PRB packets in turn and with each layer's
 symbol sent whole, and with a skip pattern that leaves out PRBs 0 to 67 of
 the repeated layer with its 50-PRB packets in turn.
 
-The workload run of the sign-off runs L5 and T7, on the frozen RTL, prints
-these figures. Each readout rate is the lowest of the four ports in its
-phase.
+The workload run of the sign-off runs of C2 at both levels, on the frozen
+RTL, prints these figures. Each readout rate is the lowest of the four
+ports in its phase.
 
-.. list-table:: Workload figures (runs L5 and T7)
+.. list-table:: Workload figures (run C2)
    :header-rows: 1
 
    * - Figure
@@ -1328,7 +1341,7 @@ instance names in each run's final netlist.
      - Hold buffers
      - Core utilization
    * - ``sbr_layer``
-     - L5
+     - L5, C2
      - 24,028
      - 28,777
      - 2,268
@@ -1351,10 +1364,16 @@ instance names in each run's final netlist.
      - 43,433
      - 10,469
      - 58.7%
+   * - ``sbr_top``, as T8 with a buffer ahead of each partition's clock pin
+     - T10 (C2)
+     - 21,250
+     - 43,437
+     - 10,469
+     - 58.7%
    * - four partitions and the top
-     - L5, T8
+     - L5, T10 (C2)
      - 117,362
-     - 158,541
+     - 158,545
      - 19,541
      -
 
@@ -1364,8 +1383,9 @@ placed 4,514 fewer buffers. Slew, capacitance and fanout repair placed
 over and into the partitions, which no sign-off check asks for and which
 run T8 leaves out. Global placement placed 1,284 fewer. Setup repair took
 4,070 cells more (4,991 in all), because the balanced tree no longer
-spends skew on the late paths. The cell breakdown of each stage is written
-by ``make doc-cells``.
+spends skew on the late paths. Run T10 adds the four clock buffers ahead
+of the partitions and nothing else, as run C2 confirms. The cell breakdown
+of each stage is written by ``make doc-cells``.
 
 Routing capacity
 ----------------
@@ -1451,9 +1471,9 @@ synchronizer and three for the edge detector. Reading the status through
 the TAP takes ``tck`` time outside this count. The testbench starts BIST
 through the TAP and polls MBIST_STATUS. It measures 5,515 core cycles from
 the start's Update-DR to the first capture that reads done, synchronizers
-and polling included, on the RTL in runs L5 and T7 and on the final
-netlists of the partition (run L5) and the top (run T8) in the project's
-own MBIST check.
+and polling included, on the RTL in both sign-off runs of C2 and on the
+final netlists of C2 (layouts L5 and T10) in the project's own MBIST
+check.
 
 IR shares
 ---------
@@ -1480,19 +1500,22 @@ corner, the project's own check holds the mean ``clk`` arrival at each
 partition's registers, and the mean ``ctl_clk`` arrival at the top, to
 within the same 30 ps of the top's mean ``clk`` arrival.
 
-The partition's port registers sit within 12.6 ps of the mean (run L5),
-and the top's within 21.8 ps at the slow corner (layout T8, sign-off run
-T9), so the rule is met at both levels. Sign-off's own bar is 5% of the
-period (47.05 ps). In run T6 the top's readout skid registers in the
-south-east lay up to 36.7 ps from the mean, because the tree was skewed for
-setup there and their routed clock wires came out longer than the tree's
-estimate (run record T3 to T6, section Port registers).
+The partition's port registers sit within 12.6 ps of the mean (run L5), and
+the top's within 26.3 ps at the slow corner (layout T10, arrivals of
+sign-off's slack check), so the rule is met at both levels. On layout T8
+sign-off read 21.8 ps (run T9). Sign-off's own bar is 5% of the period
+(47.05 ps). In run T6 the top's readout skid registers in the south-east
+lay up to 36.7 ps from the mean, because the tree was skewed for setup
+there and their routed clock wires came out longer than the tree's estimate
+(run record T3 to T6, section Port registers).
 
-Flat timing of run T8 passes in all five modes at both corners. Its worst
-setup slack is +21.2 ps at the slow corner and its worst hold slack +7.9 ps
-at the fast corner, and on the boundary paths alone they are +65.6 ps and
-+39.5 ps. The partitions' mean arrival misses the 30 ps at the slow
-corner, as the section Clock trees gives.
+Flat timing of layout T10 passes in all five modes at both corners (run
+C2). Its worst setup slack is +17.2 ps at the slow corner and its worst
+hold slack +6.4 ps at the fast corner, and on the boundary paths alone
+they are +99.8 ps and +54.8 ps. The mean arrivals of the levels meet the
+30 ps, as the section Clock trees gives. Flat timing of layout T8 read
++21.2 ps and +7.9 ps, with the partitions' mean arrival outside the
+30 ps.
 
 Every partition port is registered inside the partition, so each path
 between the levels runs from flop to flop, except the ready of a skid
@@ -1559,7 +1582,8 @@ Run T6 aimed at 35 ps on every path instead, which took about 6,200 more
 hold buffers (section Cell counts). Run T8 went back to 20 ps with the
 extra margin on the ready inputs alone. Its worst hold slack at the fast
 corner is +7.1 ps in sign-off (run T9) and +7.9 ps in flat timing of both
-levels.
+levels. Layout T10 keeps these settings and reads +6.7 ps in sign-off's
+slack check and +6.4 ps in flat timing (run C2).
 
 One-cycle read
 --------------
@@ -1631,20 +1655,30 @@ Status
 
 Both levels are built to GDS. The partition passed its whole sign-off run
 in run L5, and the top in run T9 on the layout of run T8, with the
-partition's run L5 as its level below. The top's port registers now meet
-the 30 ps of the section Boundary budgets. The project's own checks pass on
-the final netlists and layouts of runs L5 and T8 but for one target. In
-flat timing the partitions' mean clock arrival is 39.5 ps ahead of the
-top's at the slow corner, over the 30 ps of the same section, so the design
-is not yet signed off. The last ``make signoff`` from a clean checkout (run
-C1) rebuilt the layouts of runs L5 and T6.
+partition's run L5 as its level below. The project's own checks pass on
+the final netlists and layouts of runs L5 and T8 but for one target, the
+partitions' mean clock arrival, which flat timing put 39.5 ps ahead of the
+top's at the slow corner.
+
+The released top is the layout of run T10, which adds one clock buffer
+ahead of each partition to T8 and brings that arrival within the 30 ps of
+the section Boundary budgets. Run C2, ``make signoff`` from a clean
+checkout of commit f6dc758, rebuilt the layouts of runs L5 and T10 with
+identical DEFs. The partition passed its whole sign-off run again, and the
+project's own checks pass on the final netlists and layouts of both
+levels. The top's sign-off run was ended when the machine ran out of
+memory, after 15 of its checks had passed, slack among them. Its checks
+of power, IR drop, clocks, DRC, LVS, netlist simulation and mutants did
+not run on T10, so the design is not signed off. The last ``make
+signoff`` from a clean checkout that passed (run C1) rebuilt the layouts
+of runs L5 and T6.
 
 RTL freeze
 ----------
 
 The RTL is frozen at the ``rtl/`` tree of commit 8b06a78 (git tree
-5c11c4d), on which the whole sign-off runs L5 (partition) and T7 and T9
-(top) ended SIGNOFF PASS. From the freeze on, a change to the RTL needs a
-reason from a report, a review or a failing test, named in its commit and
-in the run records. The sizes of the levels as built are given in the sections
-Floorplan and Sizes and margins.
+5c11c4d), on which the whole sign-off runs L5 and C2 (partition) and T7 and
+T9 (top) ended SIGNOFF PASS. From the freeze on, a change to the RTL needs
+a reason from a report, a review or a failing test, named in its commit and
+in the run records. The sizes of the levels as built are given in the
+sections Floorplan and Sizes and margins.
