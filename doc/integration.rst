@@ -11,12 +11,18 @@ M9 supply straps. Ports, registers and the outcome of every request are
 given in the interface description. The design behind them is in the
 specification.
 
-The figures below come from the layout of run T8 (commit 2487228), which
-the whole sign-off run T9 passed at the same commit, and from the partition
-of run L5. The views were written from those layouts by ``make handoff`` at
-commit 2487228. Figures that rest on the SRAM macros' model are marked as
-estimates, because the kit gives the macros a typical Liberty view only,
-which timing uses at every corner with a derate of 10%.
+The block is the layout of run T10 (commit 6d9e196), which is the layout of
+run T8 with one clock buffer ahead of each partition's clock pin. Run C2
+rebuilt it and the partition of run L5 from a clean checkout of commit
+f6dc758, with DEFs identical to theirs, signed off the partition again and
+wrote the views with ``make handoff``. The figures below come from run C2
+where it gives them. The top's sign-off run of C2 was ended when the
+machine ran out of memory, after 15 of its checks had passed, slack among
+them, so T10 has had no whole sign-off run. Figures of the checks that it
+did not reach come from the whole sign-off run T9 on layout T8, as each
+names. Figures that rest on the SRAM macros' model are marked as estimates,
+because the kit gives the macros a typical Liberty view only, which timing
+uses at every corner with a derate of 10%.
 
 Instantiation
 =============
@@ -141,15 +147,16 @@ together.
 
 The top's trees present the insertion delays below, measured from each
 clock pin with no driving cell by the views step on the routed top of run
-T8. They are the mean of the early and late arrival, with 5% derates, at
-the top's own flops (the three tables left out), and at the clock pin of
-each partition. The partition's own tree adds its mean, measured the same
-way on run L5's layout. A ``BUFx4`` driving the pin, as sign-off assumes,
-adds about 25 ps at SS (527.5 ps mean in the flow's own timing). Sign-off,
-with that driver and its own extraction, gives a mean of 545.8, 409.6 and
-332.2 ps for ``clk`` at SS, TT and FF (run T9).
+T10 (run C2). They are the mean of the early and late arrival, with 5%
+derates, at the top's own flops (the three tables left out), and at the
+clock pin of each partition. The partition's own tree adds its mean,
+measured the same way on run L5's layout. A ``BUFx4`` driving the pin, as
+sign-off assumes, adds about 25 ps at SS (530.0 ps mean in the flow's own
+timing, run C2). Sign-off, with that driver and its own extraction, gave a
+mean of 545.8, 409.6 and 332.2 ps for ``clk`` at SS, TT and FF on layout T8
+(run T9). Its clocks check has not been run on T10.
 
-.. list-table:: Insertion delay in ps (views step, layouts T8 and L5)
+.. list-table:: Insertion delay in ps (views step of run C2, layouts T10 and L5)
    :header-rows: 1
 
    * - Figure
@@ -157,46 +164,49 @@ with that driver and its own extraction, gives a mean of 545.8, 409.6 and
      - TT
      - FF
    * - ``clk`` at the top's 6,559 flops, mean
-     - 502.1
-     - 377.8
-     - 306.8
+     - 504.9
+     - 380.3
+     - 309.1
    * - ``clk`` at the top's flops, earliest to latest
-     - 476.1 to 523.3
-     - 362.3 to 394.4
-     - 289.8 to 320.8
+     - 478.7 to 526.5
+     - 362.5 to 397.5
+     - 291.6 to 323.9
    * - ``ctl_clk`` at the top's 233 flops, mean
      - 500.8
      - 373.5
      - 299.0
    * - ``clk`` at the partitions' clock pins
-     - 209.0 to 221.9
-     - 161.5 to 175.9
-     - 134.3 to 149.6
+     - 246.4 to 258.0
+     - 189.0 to 202.0
+     - 155.4 to 169.7
    * - partition's own tree, mean at its 7,680 flops
      - 250.8
      - 189.3
      - 154.9
    * - ``clk`` at the partitions' flops, mean of each partition
-     - 459.8 to 472.7
-     - 350.8 to 365.2
-     - 289.2 to 304.5
+     - 497.2 to 508.8
+     - 378.3 to 391.3
+     - 310.3 to 324.6
    * - ``clk`` at the three tables (estimate)
-     - 477.1 to 526.6
-     - 363.1 to 394.3
-     - 298.1 to 318.2
+     - 480.5 to 530.6
+     - 366.4 to 398.0
+     - 301.2 to 321.4
    * - ``clk`` in the timing view, earliest and latest at zero input slew
-     - 430.9, 533.3
-     - 329.7, 401.1
-     - 272.4, 328.5
+     - 464.3, 551.8
+     - 353.8, 420.6
+     - 286.1, 346.3
 
-The partitions' registers are clocked 29 to 42 ps ahead of the top's own
-at SS by this table, and 2 to 18 ps at FF. Flat timing of both levels
-reads up to 39.5 ps at SS (section What is open). The boundary paths meet
-setup and hold with it.
+By this table the partitions' registers are clocked between 7.7 ps ahead
+of the top's own and 3.9 ps behind them at SS, and 1.2 to 15.5 ps behind
+them at FF. Flat timing of both levels in ``func`` puts them within
+9.8 ps of the top's at SS and 16.7 ps at FF (run C2). On layout T8,
+without the buffers ahead of the partitions, flat timing put them up to
+39.5 ps ahead at SS.
 
-``tck`` is held in the ``func`` mode of the timing views. Sign-off gives its
+``tck`` is held in the ``func`` mode of the timing views. Sign-off gave its
 mean arrival in the ``mbist`` and ``tap`` modes as 170.7, 128.0 and
-103.9 ps at SS, TT and FF (run T9, with a ``BUFx4`` on the pin).
+103.9 ps at SS, TT and FF (run T9 on layout T8, with a ``BUFx4`` on the
+pin). T10 adds no cell to the ``tck`` tree.
 
 Resets
 ======
@@ -303,28 +313,30 @@ changes on the falling edge of ``tck``, which leaves 2 ns after the 8 ns
 budget. In ``tap`` the core clocks are held and the core ports keep their
 functional budgets.
 
-.. list-table:: Worst slack at the ports, ``func`` and ``mbist`` (run T9)
+.. list-table:: Worst slack at the ports, ``func`` and ``mbist`` (sign-off's slack check of run C2 on layout T10)
    :header-rows: 1
 
    * - Check
      - Slack
      - Path
    * - input setup, SS
-     - +17.9 ps
+     - +18.6 ps
      - ``ifft2_ready`` to the clock gate of the skid buffer at the pins
        (``u_readout2.u_skid_pin``)
    * - input hold, FF
-     - +7.1 ps
+     - +6.7 ps
      - ``up_tdata[88]`` to the U-plane skid buffer (``u_ingress.u_up_skid``)
    * - output setup, SS
-     - +160.5 ps
-     - second pass-through stage (``u_ul_stage2``) to ``ul_out_data[319]``
+     - +162.5 ps
+     - readout skid buffer at the pins (``u_readout1.u_skid_pin``) to
+       ``ifft1_data[86]``
    * - output hold, FF
-     - +51.1 ps
+     - +51.3 ps
      - AXI4-Lite read data register to ``s_axil_rdata[24]``
 
 The input setup and hold figures are also the worst of the whole block in
-these modes.
+these modes. On layout T8 the whole sign-off run T9 read +17.9, +7.1,
++160.5 (``ul_out_data[319]``) and +51.1 ps on the same checks.
 
 Scan
 ====
@@ -374,7 +386,7 @@ functional period, with ``rst_n`` released, ``test_mode`` and ``scan_en``
 at 0 and ``tck`` at up to 50 MHz. The sequence below is the one that the
 testbench runs and that the netlist simulation of both levels repeats
 three times with all 35 macros passing (the project's MBIST check on the
-final netlists of runs L5 and T8).
+final netlists of run C2, layouts L5 and T10).
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +451,12 @@ view stops it before anything is copied. From routed layouts it takes about
 two minutes with ``THREADS=4``. Each timing view is written in a session
 with its corner alone, from the ``func`` constraints without
 ``set_driving_cell``. A trial of the top's SS view with the driving cells
-kept gave the same file, byte for byte. The partition's GDS is the one
-that run L5 signed off, its abstract and timing views are the ones that run
-T9 read, and the top's GDS is the one that run T9 signed off (same SHA-256
-in each case).
+kept gave the same file, byte for byte. The views below are those of run
+C2, 28 files of 683.7 MB. Every view of the partition but its GDS has the
+same SHA-256 as in the hand-off of layout T8, whose abstract and timing
+views run T9 read. The partition's GDS differs from the one that run L5
+signed off only in the dates of its library and cell records, compared
+record by record. No sign-off run has read the top's views of T10.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -473,7 +487,7 @@ in each case).
      - What it models
      - What the read-back checked
    * - GDS
-     - 139.8 MB, 45.5 MB
+     - 139.2 MB, 45.5 MB
      - The routed layout with the kit's cells, and at the top the
        partition merged in. The SRAM macros are empty cells.
      - One top cell of the level's name, drawn within the die. At the top,
@@ -491,7 +505,7 @@ in each case).
      - The final netlist, with fill and tap cells.
      - Its ports and their directions equal the DEF's signal pins.
    * - Liberty, SS, TT, FF
-     - 5.2 to 5.5 MB, 1.5 to 1.6 MB
+     - 5.1 to 5.6 MB, 1.5 to 1.6 MB
      - The ``func`` mode, as port checks, arcs and clock tree delays.
        Paths through a macro are estimates.
      - The open timing tool reads and links it through a wrapper, with
@@ -499,7 +513,7 @@ in each case).
        grows from SS to TT to FF, so no view carries another corner's
        clock to output.
    * - SPEF, SS, TT, FF
-     - 104.7 MB, 45.0 MB
+     - 104.1 MB, 45.0 MB
      - The routed parasitics, from the kit's one set of extraction rules.
      - The timing tool reads it onto the netlist and annotates every
        driver with a load (seven drivers of the top have none).
@@ -517,22 +531,24 @@ in each case).
 
 The timing views model the ``func`` mode only. Their arcs through the
 macros, the power and the IR drop rest on the macros' typical view and are
-estimates. The three SPEF files of a level come from the same extraction
-and differ only in a few dozen values at the fifth digit. The model writer
-leaves out path exceptions given with ``-to`` or ``-through``, so the
-views keep arcs that the constraints declare false, such as about 980 ps
-from ``clk`` to ``scan_out`` at SS. The chip's constraints must carry those
-exceptions, as the mode SDC files do. The views hold no arc for the
-``tap_`` ports, since ``tck`` is held in ``func``.
+estimates. The three SPEF files of a level come from the kit's one set of
+extraction rules and are not byte-identical. The top's TT and FF files
+differ from its SS file in 66 and about 970 lines of 3.6 million (run C2).
+The model writer leaves out path exceptions given with ``-to`` or
+``-through``, so the views keep arcs that the constraints declare false,
+such as about 1,020 ps from ``clk`` to ``scan_out`` at SS. The chip's
+constraints must carry those exceptions, as the mode SDC files do. The
+views hold no arc for the ``tap_`` ports, since ``tck`` is held in
+``func``.
 
 What is open
 ============
 
-- In flat timing of run T8 the partitions' registers are clocked up to
-  39.5 ps ahead of the top's own at SS (``u_layer1``) and 16.4 ps at FF.
-  At SS this misses the 30 ps of the specification, section Boundary
-  budgets, and the project's targets check fails on it. The boundary
-  paths meet setup and hold in flat timing.
+- Layout T10 has had no whole sign-off run. The top's sign-off run of C2
+  stopped after 15 checks. Sign-off's checks of power, IR drop, clocks
+  (port register window and slew), DRC, LVS, netlist simulation and
+  mutants have not run on T10, and their figures rest on layout T8 (run
+  T9), which lacks the four clock buffers ahead of the partitions.
 - Scan, ``mbist`` and ``tap`` timing at the chip needs the netlist, the
   SPEF and that mode's SDC, since the timing views model ``func`` alone.
 - The SRAM macros have no layout in the kit, so the chip's DRC and LVS
@@ -540,5 +556,6 @@ What is open
   on a typical-only model.
 - The views were read back with the block unrotated only, and nothing of
   the chip (flat timing, bumps and package, DRC) has been run with them.
-- Four mutants of the bench survive (partition 32, 33 and 105, top 23), as
-  the README lists.
+- Sign-off's mutants check counts three survivors (partition 32 and 105,
+  top 23), which proofs show to change nothing at the ports under the
+  specification's pin rules, as the README lists.
