@@ -34,6 +34,13 @@ the new top run's IR results with ``make doc-ir-map IR_RESULTS=FOLDER
 IR_RUN=NAME``. Every figure rests on the macros' typical-only model and is
 an estimate.
 
+The released top, layout T10, is layout T8 with one clock buffer ahead of
+each partition's clock pin, and has had no power or IR run. The top's
+sign-off run of C2 (commit f6dc758) was ended when the machine ran out of
+memory, before its power and IR checks, so the top's rows and the picture
+below stay those of run T9 on layout T8. The partition's sign-off run of
+C2, on the DEF of run L5, gave the same figures as L5.
+
 .. list-table:: Power and worst static drop at peak, SS, 0.63 V
    :header-rows: 1
    :widths: 10 7 12 14 10 31 16
@@ -52,14 +59,14 @@ an estimate.
      - 0.4%
      - clock buffer of bank 0 (21.3, 97.5), between the two banks of the
        west column
-     - L5 (commit c3e3db7)
+     - L5 (commit c3e3db7), C2 (commit f6dc758)
    * - ``sbr_layer``
      - VSS
      - 54.93 mW
      - 1.84 mV, 0.292%
      - 0.4%
      - the same buffer (21.3, 97.2)
-     - L5 (commit c3e3db7)
+     - L5 (commit c3e3db7), C2 (commit f6dc758)
    * - ``sbr_top``
      - VDD
      - 266.0 mW
