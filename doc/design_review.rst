@@ -13,16 +13,18 @@ models of the partition's storage. Every fix below is in the specification.
 
 The last column names the test or run that shows each fix. Every bench run
 named there passes on the RTL and on the synthesized and final netlists in
-the sign-off runs L5 (partition) and T9 (top, on layout T8), and the
+the sign-off runs L5 and C2 (partition) and T9 (top, on layout T8), and the
 protocol models (``make model``) find no error at queues of one and two
-entries. Where a finding is shown by a figure, the row gives it with its
-run. Under R15 the port register window is now met, with the top's port
-registers within 21.8 ps of the mean clock arrival at the slow corner (run
-T9) against 30 ps. The balance of the levels under the same finding is not
-met, because flat timing of run T8 puts the partitions' mean arrival
-39.5 ps ahead of the top's at the slow corner, and that item is open.
-Under R10 the faults that the off-chain flops leave untested have not been
-counted, and that item stays open too.
+entries. The released top, layout T10, adds one clock buffer ahead of each
+partition to T8 and has had no whole sign-off run, so the bench has not
+been run on its final netlist. Where a finding is shown by a figure, the
+row gives it with its run. Under R15 the port register window is met, with
+the top's port registers within 26.3 ps of the mean clock arrival at the
+slow corner on T10 (arrivals of sign-off's slack check) against 30 ps. The
+balance of the levels is met too, since flat timing of T10 in run C2 puts
+the partitions' mean arrival within 9.8 ps of the top's at the slow corner.
+Layout T8 had 21.8 ps and 39.5 ps. Under R10 the faults that the off-chain
+flops leave untested have not been counted, and that item stays open.
 
 Recomputed and found to hold: the partition and top outlines, the pins per
 edge, the strip and M7 capacity, the one-cycle bank read (under 500 of
@@ -208,14 +210,15 @@ descriptors and feeds.
        arrival at the port registers. Kept as rules: port registers within
        30 ps of the mean, the top's tree balanced to the partitions'
        insertion delay, flat timing on the boundary paths.
-     - sign-off port budgets at both levels (runs L5 and T9), and
-       ``flat_timing``, which passes in all five modes at both corners
-       (run T8). The partition's port registers lie within 12.6 ps of the
-       mean (run L5) and the top's within 21.8 ps at the slow corner
-       (run T9), so the window closes. Run T6 had 36.7 ps. The partitions'
-       mean clock arrival is 39.5 ps ahead of the top's at the slow corner
-       in flat timing (run T8), over the 30 ps of the project's targets
-       check, and stays open.
+     - sign-off port budgets at both levels (runs L5, C2 and T9, and the
+       slack check of C2 on T10), and ``flat_timing``, which passes in all
+       five modes at both corners on T8 and on T10 (run C2). The
+       partition's port registers lie within 12.6 ps of the mean (runs L5
+       and C2) and the top's within 26.3 ps at the slow corner on T10
+       (21.8 ps in run T9, 36.7 ps in run T6). In flat timing of T10 the
+       partitions' mean clock arrival lies within 9.8 ps of the top's at
+       the slow corner, where T8 had 39.5 ps, and ``ctl_clk`` within
+       28.5 ps (targets check of run C2).
    * - S1
      - high
      - The chip powers up with ``trst_n`` low and ``tck`` never toggling.
