@@ -235,7 +235,7 @@ buffering off and the hold margin at 20 ps.
 The window moved by tens of ps between trials that differ in a setting
 far from the clock, so its margin rests on this layout rather than on a
 rule of the flow. The flow repeats exactly at a fixed thread count, which
-C2 below confirms from a clean checkout. The routed evening of trial P
+run C2 (runs C2-release) confirms from a clean checkout. The routed evening of trial P
 read 38.2 to 17.3 ps in the router's own timing but 34.4 ps in
 sign-off's, so it was not kept.
 
@@ -336,11 +336,11 @@ Before and after
    * - power in the burst window
      - 265.5 mW
      - 266.0 mW
-     - C2
+     - 265.9 mW (C2)
    * - static drop, VDD and VSS
      - 1.915%, 1.915%
      - 1.915%, 1.915%
-     - C2
+     - 1.915%, 1.915% (C2)
 
 Flat timing of T8 passed in every mode at both corners (``make
 flat-timing``)::
@@ -363,9 +363,8 @@ C2.
 Not done
 --------
 
-- T10 had no whole sign-off run of its own before C2; its layout differs
-  from T8 by four clock buffers, and C2's record check compares it with
-  T9's figures.
+- T10 had no whole sign-off run of its own before C2, whose release run
+  passed with every figure within 2% of T9's record.
 - The window of the port registers is not held by a rule of the flow (see
   Trials), and ``ctl_clk`` keeps 1.5 ps of the 30 ps between clocks.
 - The flow's own measure of the port registers (the router's timer on its

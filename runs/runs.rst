@@ -160,6 +160,16 @@ beyond those of a stock block.
      - 0
      - not run alone
      - 43,437 cells, port registers 26.3 ps, levels 9.8 ps
+   * - C2
+     - f6dc758
+     - both levels, release 1.0
+     - clean checkout: make signoff (partition SIGNOFF PASS, own checks pass, the top's run killed for memory), make handoff, signoff run --release at each level
+     - +80.8 / +18.6
+     - 0
+     - +9.8 / +6.7 (FF)
+     - 0
+     - 0
+     - DEFs identical to L5 and T10; release runs SIGNOFF PASS at both levels; 265.9 mW, IR 1.915%, port registers 26.3 ps
 
 Records
 -------
@@ -174,4 +184,5 @@ Records
    L5-partition-signoff
    T3-top-grid
    T8-top-closure
+   C2-release
    mutants

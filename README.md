@@ -21,20 +21,16 @@ Targets and results
 
 The released top is run T10, the layout of commit 6d9e196, which is the
 flow of run T8 with one `BUFx4` ahead of each partition's clock pin. Run
-C2 ran `make -j2 signoff` and then `make handoff` in a clean checkout of
-commit f6dc758. It rebuilt both levels, with DEFs identical to those of
-T10 and of the partition's run L5, and wrote their hand-off views. The
-partition's whole sign-off run ended SIGNOFF PASS, and the project's own
-checks passed on both levels. The top's sign-off run was ended by the
-machine running out of memory after 15 of its checks had passed, so it
-gave no verdict (section What is closed and what is open). Every figure
-below comes from C2 but those marked T10 or T9. The clocks check did not
-run on the top in C2, so the top's port register window (T10) comes from
-the arrivals of sign-off's slack check run alone on T10 before C2
-(runs/T8-top-closure.rst). Rows marked T9 rest on checks that C2 did not
-reach at the top, and come from layout T8 and its whole sign-off run T9.
-SS is 0.63 V and 100 C with 5% derates. Figures that rest on the kit's
-typical-only SRAM model, derated by 10%, are estimates.
+C2 is release 1.0: in a clean checkout of commit f6dc758 with an empty
+build folder it ran `make -j2 signoff`, `make handoff` and then
+`signoff run --release` at each level. It rebuilt both levels with DEFs
+identical to those of T10 and of the partition's run L5. Both release runs
+end SIGNOFF PASS, and the project's own checks pass on both levels. The
+top's run inside `make signoff` was killed for memory and gave no verdict
+(runs/C2-release.rst), so its whole sign-off run in C2 is the release run.
+Every figure below comes from C2. SS is 0.63 V and 100 C with 5% derates.
+Figures that rest on the kit's typical-only SRAM model, derated by 10%,
+are estimates.
 
 | Target | Limit | Partition `sbr_layer`, C2 | Top `sbr_top`, T10/C2 |
 |---|---|---|---|
@@ -43,18 +39,18 @@ typical-only SRAM model, derated by 10%, are estimates.
 | Flat timing, both levels, every mode, SS and FF | slack >= 0 | | setup +17.2 ps at SS, hold +6.4 ps at FF |
 | Cells, synthesized and placed | planned 25,000 and 16,000 | 24,028 and 28,777 at `WQ_DEPTH` 3 | 21,250 and 43,437 |
 | Die and core | about 1.3:1 at 52%, about 2.5:1 | die 154.8 x 200.9 um, core 30,336 um2 at 54.2% | die 764.1 x 303.75 um, core 229,588 um2 at 58.7%, 2.52:1, channels 11.93 um |
-| Routing layers | M2 to M6, M2 to M7 with M8 and M9 for power | met | met (T9) |
+| Routing layers | M2 to M6, M2 to M7 with M8 and M9 for power | met | met |
 | SLVT cells | at most 35% | 0% | 0% |
 | Latency, ingress beat to bank write | at most 12 cycles | | 10 cycles |
 | Readout rate, lowest port | at least 0.9 quad per cycle | 0.9642 | 0.9642 |
 | Ingress rate over the burst | at least 0.84 PRB per cycle | 0.9386 | 0.9386 |
 | Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 flops, 0.09% |
 | Memory BIST | under 20,000 core cycles | 5,515 cycles through the TAP (5,126 from start to done by design) | all 35 macros pass on the final netlists, 5,515 cycles through the TAP |
-| Static IR drop at peak (estimate) | 0.4% and 2.0% | 0.318% | 1.915% on VDD and on VSS (T9) |
-| Port registers to mean clock arrival at SS | within 30 ps | 12.6 ps | 26.3 ps (T10) |
+| Static IR drop at peak (estimate) | 0.4% and 2.0% | 0.318% | 1.9152% on VDD, 1.9154% on VSS |
+| Port registers to mean clock arrival at SS | within 30 ps | 12.6 ps | 26.3 ps (21.7 ps at TT, 23.4 ps at FF) |
 | Partitions' and `ctl_clk` mean clock arrival to the top's `clk` mean, flat timing | within 30 ps | | partitions 9.8 ps and `ctl_clk` 28.5 ps at SS, 16.7 ps and 19.5 ps at FF |
-| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 32.7 ps (T9) |
-| DRC, LVS | clean | clean | clean (T9) |
+| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 31.0 ps |
+| DRC, LVS | clean | clean | clean |
 
 Building and testing
 --------------------
@@ -88,8 +84,9 @@ at full size (`WQ_DEPTH` 3), frozen; the self-checking bench with its
 reference model; the flow of both levels from RTL to GDS with scan, clock
 trees, a power grid from the bumps and hand-off views, which run C2
 repeated from a clean checkout; a whole `signoff run` that ends SIGNOFF
-PASS for the partition (L5, C2) and for the top on layout T8 (T9), with
-the top's levels check reading L5; the project's own checks on the final
+PASS for the partition (L5, and C2's release run) and for the top (T9 on
+layout T8, and C2's release run on T10), with the top's levels check
+reading the partition's run; the project's own checks on the final
 netlists and layouts of C2 (scan shift through every chain, four-state
 after reset, MBIST through the TAP, flat timing in every mode at both
 corners, the targets check and the proofs). The buffers of T10 bring the
@@ -104,16 +101,7 @@ specification, section Status, RTL freeze). A change to it from here on
 needs a reason from a report, a review or a failing test, named in its
 commit and in runs/.
 
-Open: the top of layout T10 has had no whole sign-off run, so the design
-is not signed off. In run C2 the operating system ended the top's
-`signoff run` when the machine ran out of memory (the run held about
-12 GB), while the project's own checks ran beside it, and `make signoff`
-exited with code 2. These 15 checks had passed: lock, rebuilt, design, size,
-structure, bench, crossings, placement, coverage, grid, parasitics,
-electrical, corners, slack and equiv. These 16 did not run on T10: rtl,
-power, lvs, macros, gatesim, exceptions, clocks, constrained, sdc,
-routing, ir, mutants, drc, levels, goals and record.
-
+Open: signoff/pending is empty, and both levels pass their release runs.
 The port register window rests on this layout rather than on a rule of
 the flow, and `ctl_clk` keeps 1.5 ps of its 30 ps (runs/T8-top-closure.rst).
 The faults that the off-chain flops leave untested have not been counted
@@ -125,12 +113,18 @@ nothing at the ports under the specification's pin rules (`make formal`,
 runs/mutants.rst); sign-off's own check still counts those three as
 survivors.
 
-The last `make signoff` from a clean checkout that passed is run C1, at
-commit d8399a6 on the layouts of L5 and T6.
-
 Releases
 --------
 
-Release 1.0 is the commit at which run C2 was made from a clean checkout:
-`make signoff`, `make handoff`, then `signoff run --release` at each level.
-Its results are recorded in runs/runs.rst.
+Release 1.0 is commit f6dc758, the layouts of runs L5 (partition) and T10
+(top). Run C2 made it from a clean checkout with an empty build folder
+(runs/C2-release.rst):
+
+```
+SIGNOFF PASS sbr_layer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS sbr_top: 31 passed; not applicable: frozen, antenna, faults
+```
+
+Both are `signoff run --release` runs. The scan shift and memory BIST
+simulations pass on the final netlists of both levels, and `make handoff`
+wrote the views of both levels with their manifest.
