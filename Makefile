@@ -229,6 +229,9 @@ sbr_layer-views: $(LAYER)/views/sbr_layer.lef
 # the project's own checks beside sign-off
 include flow/checks.mk
 
+# run records from a built release and its sign-off runs
+include flow/records.mk
+
 # the views of both levels, read back and collected for the chip
 include flow/handoff.mk
 
