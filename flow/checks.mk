@@ -34,7 +34,7 @@ checks:
 	$(MAKE) --no-print-directory scan-shift xcheck mbist-netlist flat-timing formal
 	$(MAKE) --no-print-directory targets
 checks-fail: scan-shift-fails xcheck-fails mbist-netlist-fails targets-fails flat-timing-fails doc-maps-fails \
-  handoff-fails doc-cells-fails formal-fails doc-paths-fails
+  handoff-fails doc-cells-fails formal-fails doc-paths-fails doc-hold-fails
 
 # scan shift through every chain, each level with its own chain count; the
 # flow's stitching line is in the log of global placement
