@@ -229,6 +229,9 @@ sbr_layer-views: $(LAYER)/views/sbr_layer.lef
 # the project's own checks beside sign-off
 include flow/checks.mk
 
+# the clock trees as built, their table and pictures
+include flow/trees.mk
+
 # the views of both levels, read back and collected for the chip
 include flow/handoff.mk
 
