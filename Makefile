@@ -232,6 +232,9 @@ include flow/checks.mk
 # run records from a built release and its sign-off runs
 include flow/records.mk
 
+# the clock trees as built, their table and pictures
+include flow/trees.mk
+
 # the views of both levels, read back and collected for the chip
 include flow/handoff.mk
 
