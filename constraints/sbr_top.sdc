@@ -9,6 +9,7 @@ if {$mode ni {func scan_shift scan_capture mbist tap flow}} {
   error "sbr_top.sdc: unknown mode $mode"
 }
 set scan [expr {$mode in {scan_shift scan_capture}}]
+set ::sbr_top_layout [expr {$mode eq "flow"}]
 
 # clk and ctl_clk
 if {$scan} {
@@ -111,7 +112,33 @@ set jtag [at_mean_arrival tck]
 
 proc port_budget {command clock max ports} {
   $command {*}$clock -max $max $ports
-  $command {*}$clock -min 0 $ports
+  set min 0
+  if {$command eq "set_output_delay"} {
+    set min [output_hold_allowance $clock]
+  }
+  $command {*}$clock -min $min $ports
+}
+
+# The router's timer checks an output's hold against the late arrival at the
+# reference register, sign-off's timer against its early one. In the layout
+# the outputs get that difference, taken at the corner where it is least, as
+# their minimum delay, so that hold repair aims where sign-off checks.
+proc output_hold_allowance {clock} {
+  set at [lsearch $clock -reference_pin]
+  if {!$::sbr_top_layout || $at < 0} {
+    return 0
+  }
+  set pin [lindex $clock $at+1]
+  set name [lindex $clock [lsearch $clock -clock]+1]
+  set spread {}
+  foreach scene [sta::scenes] {
+    with_output_to_variable text {report_arrival -scene [$scene name] -digits 3 $pin}
+    if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "sbr_top.sdc: no arrival of $name at [get_full_name $pin]"
+    }
+    lappend spread [expr {$late - $early}]
+  }
+  return [tcl::mathfunc::min {*}$spread]
 }
 
 # In the scan modes the tester's inputs settle 4 ns after the clock and its
@@ -172,6 +199,16 @@ if {$mode eq "flow"} {
   # shifting runs at 10 ns, so the layout holds the scan ports to hold alone
   set_false_path -setup -from [get_ports {scan_in[*]}]
   set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
+# Sign-off's slack counts a latch that borrows as zero slack. In the layout
+# the scan lockup latches may borrow nothing, so that repair keeps the data
+# of the last top flop of each chain ahead of the opening edge.
+if {$mode eq "flow"} {
+  set lockups [get_cells -quiet scan_lockup_*]
+  if {[llength $lockups]} {
+    set_max_time_borrow 0 $lockups
+  }
 }
 
 # test controls

@@ -14,7 +14,8 @@ report_worst_slack -min -digits 1
 
 # setup and hold on the routes' parasitics, then the touched nets again
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 5 -hold_margin 8
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement

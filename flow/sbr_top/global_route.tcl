@@ -19,7 +19,8 @@ foreach corner {slow fast} {
 # repair on the global routes, which are rerouted where cells changed
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $results/reports/global_route_congestion.rpt
 check_placement
