@@ -19,7 +19,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 CORNERS := SS TT FF
-FLAVORS := RVT LVT
+FLAVORS := RVT LVT SLVT
 CELL_GROUPS := AO INVBUF OA SIMPLE SEQ
 flavor_tag = $(patsubst %VT,%,$(1))
 cell_libs = $(foreach flavor,$(FLAVORS),$(foreach group,$(CELL_GROUPS),$(filter-out %_250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_$(1)_nldm_*))))
@@ -29,8 +29,11 @@ CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach flavor,$(FLAVORS),$(L
 OPENROAD ?= openroad
 
 # cells barred everywhere: the kit's narrowest cells, which crowd the pins,
-# and the flops that have no scan twin
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+# the flops that have no scan twin, and the ICG*DC clock gates, whose
+# enable setup at the slow corner is about 50 ps longer than the others'
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC_ASAP7*
+# the super-low-threshold cells too: only the clock trees' buffers use them
+DONT_USE += *_ASAP7_75t_SL
 # synthesis also leaves out the scan flops, which the floorplan swaps in, and
 # every clock gate but one
 SYNTH_DONT_USE := $(DONT_USE) SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*

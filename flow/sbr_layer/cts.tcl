@@ -8,8 +8,9 @@
 #   of it with the clock gates. A bank clocked early eases its 50 ps input
 #   hold and gives the one-cycle read path more time.
 #   wires: estimated as M5, where the tree's upper levels are routed
-#   cells: low-threshold buffers, BUFx16f at the root and BUFx4 to BUFx12f
-#   below, for an insertion of about 300 ps at the slow corner
+#   cells: super-low-threshold buffers, BUFx16f at the root and BUFx4 to
+#   BUFx12f below, for an insertion of about 205 ps at the slow corner. The
+#   rest of the design keeps to the low and regular thresholds.
 #   skew: at most 30 ps over the tree, so that every port register stays
 #   within 30 ps of the mean arrival
 #   slew: 50 ps at the slow corner on clock pins, which keeps them under
@@ -31,10 +32,14 @@ foreach bank $banks {
   [$bank findITerm clk] disconnect
 }
 
+# Every other step bars the super-low-threshold cells, so the tree's own are
+# freed for the tree alone and barred again before the repairs.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+unset_dont_use [get_lib_cells [concat BUFx16f_ASAP7_75t_SL $clock_buffers]]
 set_wire_rc -clock -layer M5
-bounded_clock_tree BUFx16f_ASAP7_75t_L \
-  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} 30 50
+bounded_clock_tree BUFx16f_ASAP7_75t_SL $clock_buffers 30 50
 report_cts
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 set leaves {}
 foreach inst [[design_block] getInsts] {
@@ -98,7 +103,8 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_timing -setup -hold -setup_margin 10 -hold_margin 10
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 

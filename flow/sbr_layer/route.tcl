@@ -6,9 +6,9 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # decap and filler cells fill the rows before routing, so that the router
-# sees the decaps' own M1
+# sees the decaps' own M1; each threshold needs fill of its own implant
 set fill_cells {}
-foreach flavor {R L} {
+foreach flavor {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavor
   }

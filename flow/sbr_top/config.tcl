@@ -38,9 +38,10 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M5
 
-# fill, of both thresholds, since a gap takes the implant of the cells beside it
+# fill, of every threshold in use, since a gap takes the implant of the
+# cells beside it
 set fill_cells {}
-foreach flavor {R L} {
+foreach flavor {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavor
   }
@@ -63,22 +64,33 @@ set crossing_strap_pitch 10.8
 set place_density 0.55
 
 # clock trees
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_max_skew 20
 set clock_max_slew 50
 # the tree spends no skew on data paths, since every port register must
 # stay within 30 ps of the mean arrival
 set clock_balanced 1
+set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 8
-set partition_clock_buffer BUFx4_ASAP7_75t_L
+# after routing, on sign-off's extraction: the first balance buffer takes
+# the size that fits best, and port registers more than the tolerance ahead
+# of the mean get a delay cell
+set clock_balance_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set port_register_tolerance 15
+set clock_delay_cells {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# the layout fails where the port registers or ctl_clk end further than
+# the specification's limit from clk's mean arrival at the slow corner
+set clock_balance_limit 30
 set table_masters {fakeram_256x128 fakeram_256x64}
 set setup_margin 10
-set hold_margin 10
-# on global routes, what extraction later took away
+# on global routes; the routed database's hold is repaired again on
+# sign-off's extraction
 set route_setup_margin 25
-set route_hold_margin 20
+set route_hold_margin 5
+# on the routed database with sign-off's extraction
+set eco_hold_margin 3
 
 # scan
 set scan_unswapped {u_rst_*.release_q* u_tap.* u_rst_tap.*}

@@ -3,19 +3,21 @@
 #   u_layer2 to the top's flops, lockup latches and clock gates, whose gated
 #   branches are balanced against the rest, and to the four partition clock
 #   pins. A partition pin counts with the clock latency of the partition's
-#   Liberty view (about 300 ps at the slow corner), so the tree reaches it
-#   that much ahead of the top's own flops.
+#   Liberty view (about 205 ps at the slow corner), so the tree reaches it
+#   that much ahead of the top's own flops, at about 190 ps.
 #   tables: their clock pins come off clk before the tree; afterwards each is
 #   driven by a buffer of the leaf size, fed from the net that feeds the
 #   nearest leaf buffer, so a table is clocked with the ingress flops around
 #   it and not on a macro branch of its own
 #   ctl_clk: a small tree of its own, then buffers at its root until the mean
 #   arrival at its registers meets that of clk at the slow corner, since
-#   paths between the two clocks are timed as synchronous
+#   paths between the two clocks are timed as synchronous; balanced again
+#   after routing (eco.tcl)
 #   tck: a small tree of its own
 #   wires: trunk nets on M5 to M7, where the estimates price them
-#   cells: low-threshold buffers, BUFx16f at the root and BUFx4 to BUFx12f
-#   below, for an insertion of about 450 to 500 ps at the slow corner
+#   cells: super-low-threshold buffers, BUFx24 at the root and BUFx12f to
+#   BUFx24 below, for an insertion of about 395 ps at the slow corner;
+#   clock gates all of one size
 #   skew: at most 20 ps over a tree, which routing widens, so that every
 #   port register stays within 30 ps of the mean arrival
 #   slew: 50 ps at the slow corner on clock pins, which keeps them under
@@ -40,8 +42,22 @@ foreach table $table_macros {
   [$table findITerm clk] disconnect
 }
 
+# Synthesis gives every clock gate the smallest size, which after routing
+# clocked gated branches 30 ps and more after the mean. Each gate takes one
+# size for all, strong enough to drive its branch as the tree builder
+# expects.
+foreach inst [[design_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    replace_cell [$inst getName] $clock_gate_master
+  }
+}
+
+# Every other step bars the super-low-threshold cells, so the tree's own are
+# freed for the tree alone and barred again before the repairs.
+unset_dont_use [get_lib_cells [concat $clock_root_buffer $clock_buffers]]
 bounded_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew $clock_balanced
 report_cts
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # a table takes the leaf buffer nearest its clock pin as its model
 proc leaf_buffers {} {
@@ -140,7 +156,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+# Hold waits for the global routes: repaired here on the placement's
+# estimates as well, each step kept its own margin, and the ul_in inputs
+# took up to four delay cells where two serve.
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 

@@ -5,19 +5,6 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
-# The evening of the trees on global routes delays the top's early branches
-# and with them its mean arrival, while the partitions' clock pins keep
-# their place in the tree: flat timing of T8 put the partitions' registers
-# 26 to 40 ps ahead of the top's at SS. Each partition's clock pin gets one
-# buffer more, beside the pin.
-foreach partition $partitions {
-  set pin [[[design_block] findInst $partition] findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins $partition/clk] \
-    -location [list [microns $x] [microns $y]] -buffer_name ${partition}_clock_delay -net_name ${partition}_clock_delay
-}
-detailed_placement
-
 # Fill goes in ahead of the router, so that it routes around the decaps'
 # own metal.
 filler_placement $fill_cells
