@@ -10,6 +10,8 @@ import re
 import sys
 
 STAGES = ['synth', 'floorplan', 'pdn', 'place_global', 'place', 'cts', 'global_route', 'route', 'final']
+# the top repairs its clock balance and hold once more on the routed database
+LEVEL_STAGES = {'sbr_top': STAGES[:-1] + ['eco', 'final']}
 
 # causes in the order of the flow: (key, label)
 CAUSES = [
@@ -427,6 +429,8 @@ def main():
     parser.add_argument('--output', help='reStructuredText file (default: standard output)')
     arguments = parser.parse_args()
 
+    global STAGES
+    STAGES = LEVEL_STAGES.get(os.path.basename(os.path.normpath(arguments.build)), STAGES)
     lefs = arguments.lef or default_lefs(arguments.build)
     try:
         missing = [path for path in lefs if not os.path.exists(path)]

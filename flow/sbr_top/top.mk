@@ -97,17 +97,35 @@ $(TOP)/global_route.odb: $(TOP)/global_route.stamp
 	$(call run_logged,$(TOP)/logs/global_route.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/global_route.tcl)
 	@grep -h "^global route\|$(ROUTE_OVERFLOW_LINES)" $(TOP)/logs/global_route.log
 
-# fill, detailed route and antenna check
-$(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/global_route.odb flow/sbr_top/route.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
+# fill, detailed route and antenna check, then sign-off's extraction
+$(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/global_route.odb flow/sbr_top/route.tcl flow/common/extract.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run_logged,$(TOP)/logs/route.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/route.tcl)
 	@grep -h "^route\|^antennas" $(TOP)/logs/route.log
+	$(call run_logged,$(TOP)/logs/route_extract.log,$(call top_env,SS,flow) EXTRACT_DEF=$(TOP)/route.def \
+	  EXTRACT_SPEF=$(TOP)/route.spef $(OPENROAD) -no_init -exit flow/common/extract.tcl)
 
-# final database, DEF and netlist, then extraction and timing
-$(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/route.odb flow/sbr_top/final.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
+# on the routed database with sign-off's parasitics: the ctl_clk balance,
+# delay cells for the early port registers and hold repair, then routing
+# again
+$(eval $(call stamp,$(TOP)/eco.stamp,$(TOP)/route.odb flow/sbr_top/eco.tcl flow/common/clock_balance.tcl $(LAYOUT_HOOKS) $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call run_logged,$(TOP)/logs/eco.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/eco.tcl)
+	@grep -h "^eco\|^clock balance\|^antennas" $(TOP)/logs/eco.log
+
+# final database, DEF and netlist
+$(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/eco.odb flow/sbr_top/final.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(call run_logged,$(TOP)/logs/final.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/final.tcl)
-	@grep -h "^final" $(TOP)/logs/final.log
+
+# sign-off's extraction and the final timing, which fails on a clock
+# balance over its limit and so holds back the GDS
+$(eval $(call stamp,$(TOP)/final_report.stamp,$(TOP)/final.odb flow/sbr_top/final_report.tcl flow/common/extract.tcl flow/common/clock_balance.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
+$(TOP)/final.spef: $(TOP)/final_report.stamp
+	$(call run_logged,$(TOP)/logs/final_extract.log,$(call top_env,SS,flow) EXTRACT_DEF=$(TOP)/final.def \
+	  EXTRACT_SPEF=$(TOP)/final.spef $(OPENROAD) -no_init -exit flow/common/extract.tcl)
+	$(call run_logged,$(TOP)/logs/final_report.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/final_report.tcl)
+	@grep -h "^final" $(TOP)/logs/final_report.log
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 
 # GDS: the kit's cell layouts merged into the routed DEF, then the
@@ -116,7 +134,7 @@ $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 KLAYOUT ?= klayout
 TOP_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TOP_CELL_GDS := $(foreach flavor,$(FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call flavor_tag,$(flavor))_220121a.gds)
-$(eval $(call stamp,$(TOP)/gds.stamp,$(TOP)/final.def $(LAYER)/final.gds flow/common/stream_gds.py flow/sbr_top/merge_blocks.py $(TOP_LYT) $(TOP_CELL_GDS) $(PARTITION_LEF),$(FLAVORS) $(TOP_MACROS)))
+$(eval $(call stamp,$(TOP)/gds.stamp,$(TOP)/final.def $(TOP)/final.spef $(LAYER)/final.gds flow/common/stream_gds.py flow/sbr_top/merge_blocks.py $(TOP_LYT) $(TOP_CELL_GDS) $(PARTITION_LEF),$(FLAVORS) $(TOP_MACROS)))
 $(TOP)/final.gds: $(TOP)/gds.stamp
 	$(call run_logged,$(TOP)/logs/gds.log,$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd def=$(TOP)/final.def -rd lyt=$(TOP_LYT) \
 	  -rd lefs="$(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(PARTITION_LEF)" -rd gds="$(TOP_CELL_GDS)" \

@@ -1,0 +1,53 @@
+source flow/common/corners.tcl
+source flow/common/clock_balance.tcl
+source $::env(LAYOUT_HOOKS)
+
+# the routed database with parasitics extracted as sign-off extracts them
+read_db $results/route.odb
+read_spef -corner slow $results/route.spef
+read_spef -corner fast $results/route.spef
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+proc report_balance {stage} {
+  set offsets [port_register_offsets clk slow]
+  puts [format "%s: clk port registers %.1f to %.1f ps from the mean, ctl_clk %.1f ps ahead of clk, at slow" $stage \
+    [lindex $offsets end 1] [lindex $offsets 0 1] [clock_gap]]
+  foreach entry [concat [lrange $offsets 0 2] [lrange $offsets end-2 end]] {
+    lassign $entry pin offset
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    puts [format "%s: %s %.1f ps, clocked by %s" $stage [get_full_name $pin] $offset [get_full_name $driver]]
+  }
+  foreach corner {slow fast} {
+    puts [format "%s %s: setup WNS %.1f ps, hold WNS %.1f ps" $stage $corner [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+  }
+}
+report_balance "eco before"
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+
+remove_fillers
+global_route -start_incremental
+
+balance_control_clock $clock_balance_buffer $clock_balance_sizes
+delay_early_registers clk slow $port_register_tolerance $clock_delay_cells
+read_constraints
+
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement
+report_balance "eco after"
+
+global_route -end_incremental -verbose -congestion_report_file $results/reports/eco_congestion.rpt
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+set channel [open $results/reports/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco: $violations violations left by the router"
+puts "antennas: [check_antennas -report_file $results/reports/eco_antennas.rpt] nets over the rules"
+
+save_stage eco
