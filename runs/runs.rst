@@ -185,4 +185,5 @@ Records
    T3-top-grid
    T8-top-closure
    C2-release
+   partition-tree-trials
    mutants
