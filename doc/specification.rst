@@ -116,78 +116,110 @@ Clock trees
 -----------
 
 Each level has one tree for ``clk``, which reaches the flops directly or
-through the clock gates and is balanced with the gated branches. The
-macros' clock pins are leaves of the same tree. The top has small trees of
-its own for ``ctl_clk`` and ``tck``, and its ``ctl_clk`` tree is balanced
-against its ``clk`` tree. The top's ``clk`` tree is balanced against the
-partitions' insertion delay as their timing views give it. The trees use
-low-threshold buffers (``BUFx16f`` at the root, ``BUFx4`` to ``BUFx12f``
-below) and are built to a slew of 50 ps at the slow corner. The
-partition's tree is built to a skew of 30 ps and the top's to 20 ps, so that
-every port register stays inside the window of the section Boundary
-budgets.
+through the clock gates and is balanced with the gated branches. The top
+has small trees of its own for ``ctl_clk`` and ``tck``. The top's ``clk``
+tree reaches each partition's clock pin early by the partition's insertion
+delay, as its timing view gives it, so that the partitions' registers are
+clocked with the top's own. Every figure of the plan is at the slow corner.
 
-The partition's tree has 7,680 sinks (run L5). About 1,340 of them hang
-directly on ``clk``, and the rest sit behind 1,074 clock gates, which
-synthesis infers as ``ICGx1``. The eight bank clock pins are taken off the
-clock before the tree is built, since the tree would otherwise spend a level
-on them. Each is then driven by its own copy of the leaf buffer nearest to
-it, fed from the same net. The banks need 50 ps of input hold, so they are
-clocked mostly early: in run L5 they land between 28 ps before and 20 ps
-after the flops' mean arrival at the slow corner. Clock wires are estimated
-on M5, where the upper levels of the tree are routed.
+The top's insertion is the partition's insertion plus the way from the
+top's pin to the partitions' pins, and the derates of 5% act on the whole
+of it wherever two registers share only the root. The plan therefore keeps
+the partition's own insertion as short as its floorplan allows, so that
+the top does not have to delay its registers to match it, and builds both
+trees from super-low-threshold buffers. These are the only SLVT cells of
+the design. They are about 16% faster than the low-threshold ones at the
+slow corner, and about 500 of them sit in the trees and their rows' fill,
+far below the 35% limit.
 
-The top's tree is built balanced, and the tree builder spends no skew on
-data paths. After global routing the tree is evened out on the routed
-estimates, judged by skew alone against the same 20 ps. Routing still
-widens the spread. On layout T10 the arrivals of sign-off's slack check
-put the port registers within 26.3 ps of the mean at the slow corner, and
-on layout T8 sign-off read 21.8 ps (run T9). In run T6 the tree builder was
-free to skew the tree for setup, and the readout skid registers in the
-south-east were clocked up to 36.7 ps after the mean, outside the window.
-
-The top's tree reaches each partition's clock pin early by the insertion
-delay that the partition's timing view gives, so that the partitions'
-registers are clocked with the top's own. The tree builder meets this,
-but the evening on global routes then delays the top's early branches,
-and the top's mean with them, by about 30 ps, while the partitions' pins
-keep their place. The route stage therefore puts one ``BUFx4`` ahead of
-each partition's clock pin, beside the pin. In flat timing of layout T10
-(run C2) the partitions' mean arrival lies between 2.6 ps ahead of the
-top's and 9.8 ps behind it at the slow corner, and 1.4 to 16.7 ps behind
-it at the fast corner, within the 30 ps that the section Boundary budgets
-allows. Without the buffers, in run T8, the partitions were up to 39.5 ps
-ahead at the slow corner (``u_layer1``). The three tables' clock
-pins are taken off the clock in the same way as the banks, and each is
-driven by a copy of the leaf buffer nearest to it. Thirteen buffers at the
-root of ``ctl_clk`` balance it against ``clk`` when the tree is built. In
-flat timing of run C2 its mean arrival is 28.5 ps ahead of that of ``clk``
-at the slow corner and 19.5 ps at the fast corner, within the 30 ps but
-with little room.
-
-.. list-table:: Clock trees as built
+.. list-table:: Clock plan for ``clk``
    :header-rows: 1
 
    * - Figure
-     - Partition, runs L5 and C2
-     - Top, run T9 on layout T8
-     - Top, layout T10
-   * - mean arrival at the port registers, slow corner
-     - 271 ps
-     - 546 ps
-     - not run
-   * - skew, as sign-off reports it
-     - 21 ps
-     - 60 ps
-     - not run
-   * - port registers from the mean arrival, slow corner
-     - within 12.6 ps
-     - within 21.8 ps
-     - within 26.3 ps (arrivals of the slack check)
-   * - largest slew at a clock pin, typical corner
-     - 33.1 ps
-     - 32.7 ps
-     - not run
+     - Partition ``sbr_layer``
+     - Top ``sbr_top``
+   * - clock pin
+     - south edge, 95.3 um from the west edge
+     - south edge at x = 411.5 um, at the mouth of the channel west of
+       ``u_layer2``
+   * - sinks
+     - 7,680 flops, about 1,340 on ``clk`` and the rest behind 1,074 clock
+       gates, and the 8 bank clock pins
+     - 6,559 flops, most behind 1,008 clock gates, the lockup latches, the
+       3 table clock pins and the 4 partition clock pins
+   * - farthest sink from the pin
+     - 268 um, a clock gate in the north-west
+     - 627 um to the top's own flops in the north-west; 116, 154, 283 and
+       321 um to the clock pins of ``u_layer1``, ``u_layer2``,
+       ``u_layer0`` and ``u_layer3``
+   * - wires
+     - estimated on M5, routed on M2 to M6 with the upper levels on M5 and
+       M6
+     - routed on M5 to M7
+   * - cells
+     - SLVT ``BUFx16f`` at the root and ``BUFx4`` to ``BUFx12f`` below
+     - SLVT ``BUFx24`` at the root and ``BUFx12f`` to ``BUFx24`` below
+   * - levels
+     - 6 to 7 buffers, then the clock gate where there is one
+     - about 5 buffers to the partition pins, 8 to 11 to the top's flops
+   * - planned mean insertion
+     - 205 ps: six levels of about 30 ps and the gate
+     - 395 ps: the partition pins at about 190 ps, which four trunk levels
+       of 45 to 50 ps reach at 283 and 321 um, plus the partition's 205 ps
+   * - tolerance of the plan
+     - 10%
+     - 10%
+
+The partition's pin sits in the middle of its south edge and its logic
+fills a central column and a north band between the bank columns. The tree
+builder starts its tree at the sinks' centre, so every level is short and
+lightly loaded, and cell delay rather than wire sets the insertion. The
+SLVT buffers bring each level from about 40 to about 30 ps. A tree of its
+own, with one tap for each region of logic, was tried and left: the regions
+then share only the root, so every path between them carries the full
+derate, and hold repair doubled.
+
+The top's own flops lie up to 627 um from the pin, in the west region, the
+north strip and the south strip, and would be clocked at about 350 ps by a
+tree of their own. The partitions' 205 ps and the 190 ps to their pins set
+the mean instead, and the tree builder delays the near branches to meet
+it. The tree is built balanced, and the tree builder spends no skew on data
+paths. Synthesis infers every clock gate as ``ICGx1``, which drives the
+branch below it too weakly: after routing, gated branches ended 30 ps and
+more after the mean, and a gate whose registers lie apart was clocked high
+in the tree, so that its enable from ``ifft2_ready`` missed setup by 43 ps.
+Before the tree is built, every gate of the top takes ``ICGx4``. Clock
+gates take no ``ICG*DC`` variant, whose enable setup is about 50 ps longer
+at the slow corner.
+
+The bank and table clock pins are taken off the clock before the tree is
+built, since the tree would otherwise spend a level on them. Each is then
+driven by its own copy of the leaf buffer nearest to it, fed from the same
+net, so that it is clocked with the flops around it. The banks need 50 ps
+of input hold, so they are clocked mostly early.
+
+Clock balance of the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port registers must lie within 30 ps of the mean arrival of ``clk``,
+and ``ctl_clk``'s mean within 30 ps of ``clk``'s (section Boundary budgets).
+The layout aims at 22 ps for both and fails beyond 30 ps. Routing moves
+the arrivals by tens of ps from what the tree builder estimated, so the top
+balances its clocks on the routed database, with parasitics extracted as
+sign-off extracts them:
+
+- Buffers at the root of ``ctl_clk`` are added until its mean arrival meets
+  that of ``clk``, and the first of them takes the size that fits best.
+- Port registers clocked more than 15 ps ahead of the mean get a delay
+  cell: one after the driver of a clock net whose flops are all early, or
+  one at the register's own clock pin.
+- Hold is repaired with a margin of 3 ps, and the layout is routed again.
+
+The last extraction reports both figures, and the layout stops if either
+is over 30 ps. The router's own extraction leaves the vias' resistance out
+and put the top's mean arrival 16 ps ahead of sign-off's, so the layout's
+extractions after routing come from OpenROAD with the cut resistances of
+the platform's estimates, which gives sign-off's parasitics.
 
 Resets
 ======
@@ -1564,26 +1596,42 @@ Hold margins
 ------------
 
 Sign-off checks hold with 8 ps of uncertainty and minimum delays of 0 at
-every port. The top's layout repairs hold to a margin above that, because
-sign-off's own extraction takes back part of what repair gains on the
-estimates. Repair after the clock tree aims at 10 ps, and repair on the
-global routes at 20 ps on every path.
+every port. The top's layout repairs hold on the global routes to a margin
+of 5 ps, and again on the routed database, with sign-off's parasitics, to
+3 ps. It no longer repairs hold after the tree: on the placement's
+estimates that step added buffers that the later steps would not have
+needed. The partition repairs to 10 ps after its tree and 8 ps on the
+global routes. Hold repair uses buffers. The kit's delay cells
+``HB3xp67`` and ``HB4xp67`` were tried on both levels: they cut the top's
+hold buffers by about 40% and the partition's by 44%, but the top then
+missed setup at the slow corner by 39 to 46 ps, on the ``ul_in`` inputs
+and on paths into the partitions, whose hold cells lengthened their input
+paths. They were set aside (run record T11, release 1.1).
 
-The four ready inputs (``ifft0_ready`` to ``ifft3_ready``) are repaired to
-35 ps, 15 ps more. They feed the readout skid registers in the south-east,
-where the tree ends last, and flat timing across both levels reads their
-hold a few ps worse than the top's own timing does. Flat timing of run T3
-missed hold at the fast corner by 1.0 to 6.2 ps on ``ifft1_ready`` into
-``u_readout1.u_skid_pin.in_ready``. The extra margin is a minimum input
-delay of -15 ps in the layout's own constraints (mode ``flow``), so the
-sign-off constraints are unchanged.
+The repair's margins rest on measured gaps between the layout's timing and
+sign-off's. On the global routes of release 1.0, the flow read the top's
+hold slack at most 9 ps more optimistic than sign-off at 95% of the end
+points and 13 ps at 99%, and the partition's 2 to 10 ps at 95%. The
+remaining few are taken up by the repair on sign-off's own parasitics.
 
-Run T6 aimed at 35 ps on every path instead, which took about 6,200 more
-hold buffers (section Cell counts). Run T8 went back to 20 ps with the
-extra margin on the ready inputs alone. Its worst hold slack at the fast
-corner is +7.1 ps in sign-off (run T9) and +7.9 ps in flat timing of both
-levels. Layout T10 keeps these settings and reads +6.7 ps in sign-off's
-slack check and +6.4 ps in flat timing (run C2).
+Two differences between the router's timer and sign-off's are made up in
+the layout's own constraints (mode ``flow``), so that repair aims where
+sign-off checks:
+
+- An output's hold is checked against the late arrival at the reference
+  register by the router's timer and against its early arrival by
+  sign-off's, about 45 ps apart at the fast corner on release 1.0. In the
+  layout each output's minimum delay is that difference, as measured at the
+  reference register. Release 1.0 spent 2,319 hold buffers on outputs that
+  sign-off did not need.
+- Sign-off's slack counts a latch that borrows as zero slack. In the layout
+  the scan lockup latches may borrow nothing, so that repair keeps the data
+  of each chain's last top flop ahead of the latch's opening edge.
+
+The four ready inputs (``ifft0_ready`` to ``ifft3_ready``) keep a minimum
+input delay of -15 ps in the layout's constraints, because flat timing
+across both levels reads their hold a few ps worse than the top's own
+timing does.
 
 One-cycle read
 --------------
