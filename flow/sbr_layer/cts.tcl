@@ -9,8 +9,9 @@
 #   hold and gives the one-cycle read path more time.
 #   wires: estimated as M5, where the tree's upper levels are routed
 #   cells: super-low-threshold buffers, BUFx16f at the root and BUFx4 to
-#   BUFx12f below, for an insertion of about 205 ps at the slow corner. The
-#   rest of the design keeps to the low and regular thresholds.
+#   BUFx12f below, with low-threshold BUFx12f at the leaves, for an
+#   insertion of about 210 ps at the slow corner. The rest of the design
+#   keeps to the low and regular thresholds.
 #   skew: at most 30 ps over the tree, so that every port register stays
 #   within 30 ps of the mean arrival
 #   slew: 50 ps at the slow corner on clock pins, which keeps them under
@@ -37,7 +38,10 @@ foreach bank $banks {
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 unset_dont_use [get_lib_cells [concat BUFx16f_ASAP7_75t_SL $clock_buffers]]
 set_wire_rc -clock -layer M5
-bounded_clock_tree BUFx16f_ASAP7_75t_SL $clock_buffers 30 50
+# An SLVT leaf draws about 45% more internal power than an LVT one, and
+# with SLVT leaves the drop at the busiest leaf reached 0.50% of VDD
+# against the partition's 0.4%.
+bounded_clock_tree BUFx16f_ASAP7_75t_SL $clock_buffers 30 50 0 BUFx12f_ASAP7_75t_L
 report_cts
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
