@@ -37,6 +37,7 @@ CAUSES = [
     ('clock_loads', 'Clock tree dummy loads (clkload*)'),
     ('macro_clocks', 'Macro clock buffers (*_macro_clock*)'),
     ('clock_balance', 'Delay buffers at the ctl_clk root (ctl_clk_balance*)'),
+    ('clock_delays', 'Delay cells ahead of early port registers (clock_delay*)'),
     ('decaps', 'Decap cells (FILLER_*, DECAP*)'),
     ('fillers', 'Filler cells (FILLER_*, FILLER*)'),
 ]
@@ -64,7 +65,8 @@ RULES = [
     ('clock_tree', r'clkbuf_\w+', r'(BUF|INV)\w+', None),
     ('clock_loads', r'clkload\d+', r'\w+', None),
     ('macro_clocks', r'\w+_macro_clock(_buffer)?', r'BUF\w+', {'cts'}),
-    ('clock_balance', r'ctl_clk_balance\d+', r'BUF\w+', {'cts'}),
+    ('clock_balance', r'ctl_clk_balance\d+', r'BUF\w+', {'cts', 'eco'}),
+    ('clock_delays', r'clock_delay\d+', r'(BUF|HB)\w+', {'eco'}),
     ('ties', r'\S+', r'TIE(HI|LO)\w+', None),
 ]
 RULES = [(cause, re.compile(name), re.compile(master), stages) for cause, name, master, stages in RULES]
