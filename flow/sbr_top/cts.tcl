@@ -25,6 +25,7 @@
 
 source flow/common/corners.tcl
 source flow/common/clock_leaves.tcl
+source flow/common/clock_balance.tcl
 source $::env(LAYOUT_HOOKS)
 
 read_db $results/place.odb
@@ -51,6 +52,7 @@ foreach inst [[design_block] getInsts] {
     replace_cell [$inst getName] $clock_gate_master
   }
 }
+keep_clock_gate_size $clock_gate_master
 
 # Every other step bars the super-low-threshold cells, so the tree's own are
 # freed for the tree alone and barred again before the repairs.

@@ -4,6 +4,7 @@ source $::env(LAYOUT_HOOKS)
 
 # the routed database with parasitics extracted as sign-off extracts them
 read_db $results/route.odb
+keep_clock_gate_size $clock_gate_master
 read_spef -corner slow $results/route.spef
 read_spef -corner fast $results/route.spef
 set ::clock_tree_built 1
@@ -29,8 +30,8 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 remove_fillers
 global_route -start_incremental
 
-balance_control_clock $clock_balance_buffer $clock_balance_sizes
 delay_early_registers clk slow $port_register_tolerance $clock_delay_cells
+balance_control_clock $clock_balance_buffer $clock_balance_sizes
 read_constraints
 
 repair_timing -hold -hold_margin $eco_hold_margin
