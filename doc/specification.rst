@@ -188,9 +188,10 @@ paths. Synthesis infers every clock gate as ``ICGx1``, which drives the
 branch below it too weakly: after routing, gated branches ended 30 ps and
 more after the mean, and a gate whose registers lie apart was clocked high
 in the tree, so that its enable from ``ifft2_ready`` missed setup by 43 ps.
-Before the tree is built, every gate of the top takes ``ICGx4``. Clock
-gates take no ``ICG*DC`` variant, whose enable setup is about 50 ps longer
-at the slow corner.
+Before the tree is built, every gate of the top takes ``ICGx4`` and keeps
+it: the repairs after the tree may not trade a gate down, as they did to
+all but 34 gates of layout T11. Clock gates take no ``ICG*DC`` variant,
+whose enable setup is about 50 ps longer at the slow corner.
 
 The bank and table clock pins are taken off the clock before the tree is
 built, since the tree would otherwise spend a level on them. Each is then
@@ -208,11 +209,11 @@ the arrivals by tens of ps from what the tree builder estimated, so the top
 balances its clocks on the routed database, with parasitics extracted as
 sign-off extracts them:
 
-- Buffers at the root of ``ctl_clk`` are added until its mean arrival meets
-  that of ``clk``, and the first of them takes the size that fits best.
 - Port registers clocked more than 15 ps ahead of the mean get a delay
   cell: one after the driver of a clock net whose flops are all early, or
   one at the register's own clock pin.
+- Buffers at the root of ``ctl_clk`` are added until its mean arrival meets
+  that of ``clk``, and the first of them takes the size that fits best.
 - Hold is repaired with a margin of 3 ps, and the layout is routed again.
 
 The last extraction reports both figures, and the layout stops if either
