@@ -3,15 +3,10 @@
 # -max_slew is its aim on the register clock pins at the slow corner.
 # balanced: the tree spends no skew on data paths (-no_timing), as where
 # port registers must stay near the mean arrival
-# leaf: the buffer that drives the register clusters, where it differs
-# from the rest of the tree
-proc bounded_clock_tree {root buffers skew slew {balanced 0} {leaf {}}} {
+proc bounded_clock_tree {root buffers skew slew {balanced 0}} {
   set options {}
   if {$balanced} {
     lappend options -no_timing
-  }
-  if {$leaf ne {}} {
-    lappend options -sink_clustering_buffer $leaf
   }
   clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $skew -max_slew $slew {*}$options
 }
