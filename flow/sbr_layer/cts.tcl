@@ -38,11 +38,19 @@ foreach bank $banks {
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 unset_dont_use [get_lib_cells [concat BUFx16f_ASAP7_75t_SL $clock_buffers]]
 set_wire_rc -clock -layer M5
+bounded_clock_tree BUFx16f_ASAP7_75t_SL $clock_buffers 30 50
+report_cts
+
 # An SLVT leaf draws about 45% more internal power than an LVT one, and
 # with SLVT leaves the drop at the busiest leaf reached 0.50% of VDD
-# against the partition's 0.4%.
-bounded_clock_tree BUFx16f_ASAP7_75t_SL $clock_buffers 30 50 0 BUFx12f_ASAP7_75t_L
-report_cts
+# against the partition's 0.4%. The leaves take the LVT cell of the same
+# size, every one alike, so the tree stays balanced.
+foreach inst [[design_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf_leaf* [$inst getName]] && [string match *_ASAP7_75t_SL $master]} {
+    replace_cell [$inst getName] [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+  }
+}
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 set leaves {}
