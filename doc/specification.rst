@@ -188,10 +188,9 @@ paths. Synthesis infers every clock gate as ``ICGx1``, which drives the
 branch below it too weakly: after routing, gated branches ended 30 ps and
 more after the mean, and a gate whose registers lie apart was clocked high
 in the tree, so that its enable from ``ifft2_ready`` missed setup by 43 ps.
-Before the tree is built, every gate of the top takes ``ICGx4`` and keeps
-it: the repairs after the tree may not trade a gate down, as they did to
-all but 34 gates of layout T11. Clock gates take no ``ICG*DC`` variant,
-whose enable setup is about 50 ps longer at the slow corner.
+Before the tree is built, every gate of the top takes ``ICGx4``. Clock
+gates take no ``ICG*DC`` variant, whose enable setup is about 50 ps longer
+at the slow corner.
 
 The bank and table clock pins are taken off the clock before the tree is
 built, since the tree would otherwise spend a level on them. Each is then
@@ -1607,7 +1606,7 @@ global routes. Hold repair uses buffers. The kit's delay cells
 hold buffers by about 40% and the partition's by 44%, but the top then
 missed setup at the slow corner by 39 to 46 ps, on the ``ul_in`` inputs
 and on paths into the partitions, whose hold cells lengthened their input
-paths. They were set aside (run record T11, release 1.1).
+paths. They were set aside (run record T13, release 1.1).
 
 The repair's margins rest on measured gaps between the layout's timing and
 sign-off's. On the global routes of release 1.0, the flow read the top's

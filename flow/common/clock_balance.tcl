@@ -198,10 +198,3 @@ proc delay_early_registers {clock scene tolerance cells} {
   }
   puts "clock balance: delay cells on $delayed_nets clock nets and at $delayed_registers port registers of $clock"
 }
-
-# the clock gates keep the one size that the tree was built for, which
-# repair would otherwise trade down where setup allows
-proc keep_clock_gate_size {master} {
-  set_dont_use [get_lib_cells */ICG*]
-  unset_dont_use [get_lib_cells */$master]
-}

@@ -61,7 +61,7 @@ set crossing_strap_width 0.544
 set crossing_strap_pitch 10.8
 
 # placement
-set place_density 0.60
+set place_density 0.55
 
 # clock trees
 set clock_root_buffer BUFx24_ASAP7_75t_SL

@@ -25,7 +25,6 @@
 
 source flow/common/corners.tcl
 source flow/common/clock_leaves.tcl
-source flow/common/clock_balance.tcl
 source $::env(LAYOUT_HOOKS)
 
 read_db $results/place.odb
@@ -52,7 +51,6 @@ foreach inst [[design_block] getInsts] {
     replace_cell [$inst getName] $clock_gate_master
   }
 }
-keep_clock_gate_size $clock_gate_master
 
 # Every other step bars the super-low-threshold cells, so the tree's own are
 # freed for the tree alone and barred again before the repairs.

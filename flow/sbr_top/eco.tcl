@@ -4,7 +4,6 @@ source $::env(LAYOUT_HOOKS)
 
 # the routed database with parasitics extracted as sign-off extracts them
 read_db $results/route.odb
-keep_clock_gate_size $clock_gate_master
 read_spef -corner slow $results/route.spef
 read_spef -corner fast $results/route.spef
 set ::clock_tree_built 1

@@ -1,9 +1,7 @@
 source flow/common/corners.tcl
-source flow/common/clock_balance.tcl
 source $::env(LAYOUT_HOOKS)
 
 read_db $results/cts.odb
-keep_clock_gate_size $clock_gate_master
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer

@@ -86,13 +86,13 @@ TOP_CORNER_INPUTS := $(TOP_LAYOUT_INPUTS) flow/common/corners.tcl $(call partiti
 TOP_SETTINGS = $(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)
 
 # clock trees, then setup and hold repair at the slow and fast corners
-$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.odb flow/sbr_top/cts.tcl flow/common/clock_balance.tcl $(LAYOUT_HOOKS) $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.odb flow/sbr_top/cts.tcl $(LAYOUT_HOOKS) $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_logged,$(TOP)/logs/cts.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/cts.tcl)
 	@grep -h "^clock tree: [0-9]\|^timing" $(TOP)/logs/cts.log
 
 # global route and repair on its parasitics; it stops on any overflow
-$(eval $(call stamp,$(TOP)/global_route.stamp,$(TOP)/cts.odb flow/sbr_top/global_route.tcl flow/common/clock_balance.tcl $(LAYOUT_HOOKS) $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP)/global_route.stamp,$(TOP)/cts.odb flow/sbr_top/global_route.tcl $(LAYOUT_HOOKS) $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp
 	$(call run_logged,$(TOP)/logs/global_route.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/global_route.tcl)
 	@grep -h "^global route\|$(ROUTE_OVERFLOW_LINES)" $(TOP)/logs/global_route.log
