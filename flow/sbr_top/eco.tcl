@@ -29,6 +29,25 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 remove_fillers
 global_route -start_incremental
 
+# an input whose net reaches logic with no buffer, where repair has taken
+# the port's buffer out, gets one again at its pin
+set port_buffer BUFx4_ASAP7_75t_L
+foreach bterm [[design_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -location [list [microns [$box xCenter]] [microns [$box yCenter]]] -buffer_name input -net_name input
+  puts "eco: buffer at [$bterm getName]"
+}
+
 delay_early_registers clk slow $port_register_tolerance $clock_delay_cells
 balance_control_clock $clock_balance_buffer $clock_balance_sizes
 read_constraints
