@@ -129,8 +129,11 @@ the partition's own insertion as short as its floorplan allows, so that
 the top does not have to delay its registers to match it, and builds both
 trees from super-low-threshold buffers. These are the only SLVT cells of
 the design. They are about 16% faster than the low-threshold ones at the
-slow corner, and about 500 of them sit in the trees and their rows' fill,
-far below the 35% limit.
+slow corner, and a few hundred of them sit in the trees and their rows'
+fill, far below the 35% limit. The partition's leaves take the LVT cell of
+the same size once the tree is built, since an SLVT leaf draws about 45%
+more internal power and raised the drop at the busiest leaf over the
+partition's 0.4%.
 
 .. list-table:: Clock plan for ``clk``
    :header-rows: 1
@@ -157,7 +160,8 @@ far below the 35% limit.
        M6
      - routed on M5 to M7
    * - cells
-     - SLVT ``BUFx16f`` at the root and ``BUFx4`` to ``BUFx12f`` below
+     - SLVT ``BUFx16f`` at the root and ``BUFx4`` to ``BUFx12f`` below,
+       each leaf then on the LVT cell of the same size
      - SLVT ``BUFx24`` at the root and ``BUFx12f`` to ``BUFx24`` below
    * - levels
      - 6 to 7 buffers, then the clock gate where there is one
@@ -169,6 +173,10 @@ far below the 35% limit.
    * - tolerance of the plan
      - 10%
      - 10%
+   * - mean insertion as built, from the pin alone (with sign-off's
+       driver on the pin)
+     - 197.9 ps (214.4 ps), layout L8, 3.5% under the plan
+     - 356.6 ps (373.7 ps), layout T14, 9.7% under the plan
 
 The partition's pin sits in the middle of its south edge and its logic
 fills a central column and a north band between the bank columns. The tree
@@ -1606,7 +1614,7 @@ global routes. Hold repair uses buffers. The kit's delay cells
 hold buffers by about 40% and the partition's by 44%, but the top then
 missed setup at the slow corner by 39 to 46 ps, on the ``ul_in`` inputs
 and on paths into the partitions, whose hold cells lengthened their input
-paths. They were set aside (run record T13, release 1.1).
+paths. They were set aside (run record T14, release 1.1).
 
 The repair's margins rest on measured gaps between the layout's timing and
 sign-off's. On the global routes of release 1.0, the flow read the top's

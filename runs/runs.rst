@@ -170,6 +170,36 @@ beyond those of a stock block.
      - 0
      - 0
      - DEFs identical to L5 and T10; release runs SIGNOFF PASS at both levels; 265.9 mW, IR 1.915%, port registers 26.3 ps
+   * - L6
+     - 43df926
+     - sbr_layer, SLVT clock tree
+     - GDS and a whole sign-off run
+     - +47.7
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 28,390 cells; drop 0.504% VDD, over 0.4%
+   * - L7, T12
+     - 8e55928, 27c4a77
+     - both levels, the partition's leaves by an LVT cluster buffer, top density 0.60
+     - partition whole sign-off run; top to the flow's final timing
+     - +74.4 / +20.5 (flow)
+     - 0
+     - +9.3 / +9.2 (FF)
+     - 0
+     - 0
+     - partition drop 0.428%; top window 27.8 ps, 39,302 cells
+   * - L8, T14
+     - 1a59d16
+     - both levels, release 1.1 candidate
+     - partition whole sign-off run; top sign-off of timing, clocks, power and drop; flat timing of both
+     - +67.0 / +23.8
+     - 0
+     - +9.7 / +10.1 (FF)
+     - 0
+     - not run on T14
+     - partition drop VSS 0.413%; top 39,080 cells, 6,918 hold buffers, window 24.7 ps, ctl_clk 3.2 ps, 261.2 mW, IR 1.890%
 
 Records
 -------
@@ -186,4 +216,8 @@ Records
    T8-top-closure
    C2-release
    partition-tree-trials
+   hold-breakdown-1.0
+   clock-trees-1.0
+   clock-trees-1.1
+   T14-release-1.1
    mutants

@@ -9,7 +9,7 @@ a core clock of 1.0625 GHz. The top `sbr_top` holds the ingress pipeline,
 the descriptor tables, control and test logic and four copies of the
 hardened partition `sbr_layer`, one per layer, each with eight SRAM banks.
 
-![Routed top sbr_top with the four partitions in a row, run T8](doc/images/sbr_top.png)
+![Routed top sbr_top with the four partitions in a row, layout T14](doc/images/sbr_top.png)
 
 The documents in doc/ are the specification (the plan with its floorplan,
 clocking and the partition's layout), the interface description of ports
@@ -19,38 +19,38 @@ IR report and the scan and BIST map.
 Targets and results
 -------------------
 
-The released top is run T10, the layout of commit 6d9e196, which is the
-flow of run T8 with one `BUFx4` ahead of each partition's clock pin. Run
-C2 is release 1.0: in a clean checkout of commit f6dc758 with an empty
-build folder it ran `make -j2 signoff`, `make handoff` and then
-`signoff run --release` at each level. It rebuilt both levels with DEFs
-identical to those of T10 and of the partition's run L5. Both release runs
-end SIGNOFF PASS, and the project's own checks pass on both levels. The
-top's run inside `make signoff` was killed for memory and gave no verdict
-(runs/C2-release.rst), so its whole sign-off run in C2 is the release run.
-Every figure below comes from C2. SS is 0.63 V and 100 C with 5% derates.
-Figures that rest on the kit's typical-only SRAM model, derated by 10%,
-are estimates.
+Release 1.0 is commit f6dc758 with layouts L5 (partition) and T10 (top),
+made from a clean checkout in run C2; both levels end SIGNOFF PASS in
+their release runs (runs/C2-release.rst). Release 1.1, which recovers the
+clock trees and the hold buffering at their cause, is in progress at
+commit 1a59d16 with layouts L8 and T14 (runs/T14-release-1.1.rst): L8 has
+had a whole sign-off run, which misses the partition's drop limit on VSS
+by 0.013 points, and T14 a sign-off run of its timing, clock, power and
+drop checks, with flat timing of both levels. SS is 0.63 V and 100 C with
+5% derates. Figures that rest on the kit's typical-only SRAM model,
+derated by 10%, are estimates.
 
-| Target | Limit | Partition `sbr_layer`, C2 | Top `sbr_top`, T10/C2 |
-|---|---|---|---|
-| Setup at SS, every mode | slack >= 0 at 941 ps | +80.8 ps | +18.6 ps |
-| Hold at FF and SS | slack >= 0 | +9.8 ps at FF | +6.7 ps at FF |
-| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | setup +17.2 ps at SS, hold +6.4 ps at FF |
-| Cells, synthesized and placed | planned 25,000 and 16,000 | 24,028 and 28,777 at `WQ_DEPTH` 3 | 21,250 and 43,437 |
-| Die and core | about 1.3:1 at 52%, about 2.5:1 | die 154.8 x 200.9 um, core 30,336 um2 at 54.2% | die 764.1 x 303.75 um, core 229,588 um2 at 58.7%, 2.52:1, channels 11.93 um |
-| Routing layers | M2 to M6, M2 to M7 with M8 and M9 for power | met | met |
-| SLVT cells | at most 35% | 0% | 0% |
-| Latency, ingress beat to bank write | at most 12 cycles | | 10 cycles |
-| Readout rate, lowest port | at least 0.9 quad per cycle | 0.9642 | 0.9642 |
-| Ingress rate over the burst | at least 0.84 PRB per cycle | 0.9386 | 0.9386 |
-| Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 flops, 0.09% |
-| Memory BIST | under 20,000 core cycles | 5,515 cycles through the TAP (5,126 from start to done by design) | all 35 macros pass on the final netlists, 5,515 cycles through the TAP |
-| Static IR drop at peak (estimate) | 0.4% and 2.0% | 0.318% | 1.9152% on VDD, 1.9154% on VSS |
-| Port registers to mean clock arrival at SS | within 30 ps | 12.6 ps | 26.3 ps (21.7 ps at TT, 23.4 ps at FF) |
-| Partitions' and `ctl_clk` mean clock arrival to the top's `clk` mean, flat timing | within 30 ps | | partitions 9.8 ps and `ctl_clk` 28.5 ps at SS, 16.7 ps and 19.5 ps at FF |
-| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 31.0 ps |
-| DRC, LVS | clean | clean | clean |
+| Target | Limit | Partition 1.0, C2 | Partition L8 | Top 1.0, T10/C2 | Top T14 |
+|---|---|---|---|---|---|
+| Setup at SS, func and mbist | slack >= 0 at 941 ps; release 1.1 aims at +28 ps | +80.8 ps | +67.0 ps | +18.6 ps | +23.8 ps (sign-off slack check) |
+| Hold at FF and SS | slack >= 0 | +9.8 ps at FF | +9.7 ps at FF | +6.7 ps at FF | +10.1 ps at FF |
+| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | | setup +17.2 ps at SS, hold +6.4 ps at FF | setup +25.4 ps at SS, hold +9.4 ps at FF |
+| Cells, synthesized and placed | planned 25,000 and 16,000; release 1.1: partition at most 28,777 placed, top at most 34,000 | 24,028 and 28,777 | 24,028 and 28,585 | 21,250 and 43,437 | 21,250 and 39,080 |
+| Hold buffers | release 1.1: top at most 4,000 | 2,268 | 2,082 | 10,469 | 6,918 |
+| Mean clock insertion at SS, with the driver on the pin | plan within 10% (specification, Clock trees) | 271 ps | 214 ps (198 ps from the pin alone) | 546 ps | 374 ps (357 ps from the pin alone) |
+| Power in the burst window | release 1.1: below release 1.0 | 54.93 mW | 54.20 mW | 265.9 mW | 261.2 mW |
+| Static IR drop at peak (estimate) | 0.4% and 2.0% | 0.318% | VDD passes, VSS 0.413% | 1.9152% on VDD, 1.9154% on VSS | 1.890% on VDD, 1.889% on VSS |
+| Port registers to mean clock arrival at SS | within 30 ps; release 1.1 at most 22 ps | 12.6 ps | 12.2 ps | 26.3 ps | 24.7 ps (17.1 ps at FF) |
+| `ctl_clk` and partitions' mean arrival to the top's `clk` mean, flat timing, SS | within 30 ps; release 1.1 at most 22 ps for `ctl_clk` | | | `ctl_clk` 28.5 ps, partitions 9.8 ps | `ctl_clk` 3.2 ps in sign-off's clock check (370.5 against 373.7 ps) |
+| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 36.2 ps | 31.0 ps | 45.0 ps |
+| SLVT cells | at most 35% | 0% | clock trunk only | 0% | clock tree only |
+| Die and core | about 1.3:1 at 52%, about 2.5:1 | die 154.8 x 200.9 um, core 30,336 um2 at 54.2% | same | die 764.1 x 303.75 um, core 229,588 um2 at 58.7%, 2.52:1 | same |
+| Latency, ingress beat to bank write | at most 12 cycles | | | 10 cycles | unchanged (RTL frozen) |
+| Readout rate, lowest port | at least 0.9 quad per cycle | 0.9642 | 0.9642 | 0.9642 | unchanged |
+| Ingress rate over the burst | at least 0.84 PRB per cycle | 0.9386 | 0.9386 | 0.9386 | unchanged |
+| Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | same | 32 chains of 1,171 to 1,172 flops | same stitching |
+| Memory BIST | under 20,000 core cycles | 5,515 cycles through the TAP | same | all 35 macros pass on the final netlists | not rerun on T14 |
+| DRC, LVS | clean | clean | clean | clean | not run on T14 |
 
 Building and testing
 --------------------
@@ -78,40 +78,70 @@ the content of its inputs changes. Runs and their records are in runs/.
 What is closed and what is open
 -------------------------------
 
-Closed: the specification, interface description and review table; the
-Murphi models of the partition's storage protocol; the RTL of both levels
-at full size (`WQ_DEPTH` 3), frozen; the self-checking bench with its
-reference model; the flow of both levels from RTL to GDS with scan, clock
-trees, a power grid from the bumps and hand-off views, which run C2
-repeated from a clean checkout; a whole `signoff run` that ends SIGNOFF
-PASS for the partition (L5, and C2's release run) and for the top (T9 on
-layout T8, and C2's release run on T10), with the top's levels check
-reading the partition's run; the project's own checks on the final
-netlists and layouts of C2 (scan shift through every chain, four-state
-after reset, MBIST through the TAP, flat timing in every mode at both
-corners, the targets check and the proofs). The buffers of T10 bring the
-partitions' mean clock arrival within 9.8 ps of the top's at SS, where T8
-missed with 39.5 ps.
+Closed for release 1.0 (commit f6dc758): the specification, interface
+description and review table; the Murphi models of the partition's
+storage protocol; the RTL of both levels at full size (`WQ_DEPTH` 3),
+frozen; the self-checking bench with its reference model; the flow of
+both levels from RTL to GDS with scan, clock trees, a power grid from the
+bumps and hand-off views; whole sign-off runs that end SIGNOFF PASS at both
+levels (C2's release runs on L5 and T10); the project's own checks on C2's
+final netlists and layouts.
+
+Release 1.1, in progress at commit 1a59d16 (runs/T14-release-1.1.rst):
+
+- The hold buffers of release 1.0 are broken down by path class, binding
+  mode and corner, clock spread and derate share
+  (runs/hold-breakdown-1.0.rst, `make doc-hold`), and each level's trees
+  as built (runs/clock-trees-1.0.rst and runs/clock-trees-1.1.rst with
+  pictures in runs/images, `make doc-clock-trees doc-clock-pictures`).
+- The specification's section Clock trees holds the clock plan of both
+  levels. Both trees as built lie within 10% of it at SS: the partition
+  198 ps against 205 ps, the top 357 ps against 395 ps, from the pin alone.
+- Causes removed: the router's timer over-repaired output hold by about
+  45 ps (2,319 buffers in release 1.0); a borrowing lockup latch capped
+  the setup figure at 0; the insertion, and with it the derate on every
+  unshared clock path, is 32% shorter at the top and 21% in the partition
+  (SLVT trunks, strong top buffers, every gate sized for the tree); hold
+  is no longer repaired on placement estimates and is repaired last on
+  sign-off's parasitics; the top's extractions after routing equal
+  sign-off's; the port registers' window and `ctl_clk`'s offset are
+  measured and mended on them, and the layout stops beyond 30 ps.
+- L8 has had a whole sign-off run: 27 checks pass and the drop on VSS
+  misses its 0.4% by 0.013 points. T14 passes sign-off's slack, clocks,
+  electrical, sdc, constrained, exceptions, corners, parasitics, power and
+  ir checks; flat timing of both levels passes in every mode at SS and FF.
+
+Open (signoff/pending lists each with its best figure):
+
+- The partition's drop on VSS, 0.413% against 0.4% (L8): the SLVT trunk
+  buffers stand at the bank columns' edges, where the grid also feeds the
+  banks.
+- The top's cells, 39,080 against 34,000, and its hold buffers, 6,918
+  against 4,000 (T14). The kit's delay cells took the hold buffers to
+  3,784 but cost setup at the slow corner in three attempts.
+- The top's setup at SS, +23.8 ps against +28 ps (T14; +28.7 ps in
+  trial T11 against an earlier partition).
+- The port register window, 24.7 ps against 22 ps at SS (T14), and the
+  second layout with one setting changed far from the clock: at a
+  placement density of 0.60 the window came out at 29.7 ps (trial vB),
+  and holding the gates at one size gave 27.8 ps at 0.60 and 48.2 ps at
+  0.55 (trials T12 and t12). The late side is set by a few gated readout
+  groups in the east whose long branches the tree builder estimates
+  poorly; `ctl_clk`'s offset is 1.3 to 7.2 ps in every trial.
+- Release 1.1 itself: no whole sign-off run of T14, no `make signoff`
+  from a clean checkout, no `make handoff` and no release runs. The scan
+  shift and MBIST simulations have not been run on L8 and T14's netlists.
+- The faults that the off-chain flops leave untested have not been
+  counted (review item R10). Of the four mutants that survived L5 and
+  T6, partition 33 is now caught by the bench, and partition 32 and 105
+  and top 23 are proved to change nothing at the ports (`make formal`,
+  runs/mutants.rst); sign-off's own check still counts those three.
 
 Coverage (100% of lines, 98.9% of branches) and mutants (top 29 of 30
 and 20 of 20, partition 29 of 30 and 19 of 20) run in CI.
 
 RTL freeze: the RTL is frozen at the `rtl/` tree of commit 8b06a78 (the
-specification, section Status, RTL freeze). A change to it from here on
-needs a reason from a report, a review or a failing test, named in its
-commit and in runs/.
-
-Open: signoff/pending is empty, and both levels pass their release runs.
-The port register window rests on this layout rather than on a rule of
-the flow, and `ctl_clk` keeps 1.5 ps of its 30 ps (runs/T8-top-closure.rst).
-The faults that the off-chain flops leave untested have not been counted
-(review item R10).
-
-Of the four mutants that survived L5 and T6, partition 33 is now caught
-by the bench, and partition 32 and 105 and top 23 are proved to change
-nothing at the ports under the specification's pin rules (`make formal`,
-runs/mutants.rst); sign-off's own check still counts those three as
-survivors.
+specification, section Status, RTL freeze). Release 1.1 changes no RTL.
 
 Releases
 --------
@@ -128,3 +158,7 @@ SIGNOFF PASS sbr_top: 31 passed; not applicable: frozen, antenna, faults
 Both are `signoff run --release` runs. The scan shift and memory BIST
 simulations pass on the final netlists of both levels, and `make handoff`
 wrote the views of both levels with their manifest.
+
+Release 1.1 has not been made. Its candidate is commit 1a59d16, layouts
+L8 and T14; the open items above stand between it and a release run.
+Release 1.0 stays buildable from its own commit.
