@@ -318,7 +318,7 @@ def cell_kind(master):
         return 'other'
     if re.match(r'(BUF|HB)', base):
         return 'buffer'
-    if base.startswith('INV'):
+    if re.match(r'(INV|CKINV)', base):
         return 'inverter'
     if base.startswith('SDF'):
         return 'scan_flop'
