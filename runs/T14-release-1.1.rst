@@ -360,13 +360,36 @@ each time by gated readout groups in the east (``u_readout2.u_skid_pin``
 most often), whose long branches the tree builder's estimate misses
 after routing.
 
+The project's checks on L8 and T14
+-----------------------------------
+
+``make flat-timing`` passes in every mode at SS and FF: func setup
++25.4 ps at SS and hold +9.4 ps at FF. ``make targets`` passes every
+target but the partitions' clock levels: in flat timing their mean arrival
+lies up to 32.4 ps ahead of the top's at SS (``u_layer1``, 370.6 against
+403.0 ps) and 30.8 ps at FF, over 30 ps; ``ctl_clk`` lies 7.2 ps from
+``clk`` at SS and 14.8 ps at FF. Release 1.0 met the levels with a
+``BUFx4`` ahead of each partition's clock pin (9.8 ps at SS), which
+release 1.1 took out; the top's tree now reaches the pins about 30 ps
+before the partitions' timing view asks, and the ECO does not balance
+them yet. The scan shift through all 32 chains (1,171 to 1,172 flops)
+and MBIST through the TAP (35 macros, 5,515 cycles) pass on the final
+netlists. The chain tracer first stopped on chain 16 at a
+``CKINVDCx20`` that setup repair had put on it; the netlist reader now
+takes the kit's ``CKINVDC`` cells as inverters (commit eaaa794).
+
+A trial that gave the partition's trunk buffers within 8 um of a bank
+the LVT cell brought L8's drop on VSS to 0.366%, but the top built
+against it ended with a window of 31.3 ps and setup 8.6 ps short in the
+flow's final timing, and was not kept.
+
 Not run
 -------
 
 T14 has had no whole sign-off run: its bench, coverage, mutants, gate
 simulation, equivalence, rtl, structure, crossings, placement, macros,
 grid, routing, DRC, LVS and levels checks were not run on it, and the
-levels check could not pass while L8 misses its drop limit. The scan
-shift, four-state and MBIST simulations of the project's own checks
-were not run on L8 and T14's netlists. No ``make signoff`` from a clean
-checkout, no ``make handoff`` and no release run were made.
+levels check could not pass while L8 misses its drop limit. The
+four-state check and the proofs of ``make checks`` were not rerun on L8
+and T14. No ``make signoff`` from a clean checkout, no ``make handoff``
+and no release run were made.

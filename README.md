@@ -41,15 +41,15 @@ derated by 10%, are estimates.
 | Power in the burst window | release 1.1: below release 1.0 | 54.93 mW | 54.20 mW | 265.9 mW | 261.2 mW |
 | Static IR drop at peak (estimate) | 0.4% and 2.0% | 0.318% | VDD passes, VSS 0.413% | 1.9152% on VDD, 1.9154% on VSS | 1.890% on VDD, 1.889% on VSS |
 | Port registers to mean clock arrival at SS | within 30 ps; release 1.1 at most 22 ps | 12.6 ps | 12.2 ps | 26.3 ps | 24.7 ps (17.1 ps at FF) |
-| `ctl_clk` and partitions' mean arrival to the top's `clk` mean, flat timing, SS | within 30 ps; release 1.1 at most 22 ps for `ctl_clk` | | | `ctl_clk` 28.5 ps, partitions 9.8 ps | `ctl_clk` 3.2 ps in sign-off's clock check (370.5 against 373.7 ps) |
+| `ctl_clk` and partitions' mean arrival to the top's `clk` mean, flat timing | within 30 ps; release 1.1 at most 22 ps for `ctl_clk` at SS | | | `ctl_clk` 28.5 ps, partitions 9.8 ps at SS | `ctl_clk` 7.2 ps at SS and 14.8 ps at FF; partitions up to 32.4 ps at SS and 30.8 ps at FF, over the limit |
 | Clock-pin slew at TT | at most 60 ps | 33.1 ps | 36.2 ps | 31.0 ps | 45.0 ps |
 | SLVT cells | at most 35% | 0% | clock trunk only | 0% | clock tree only |
 | Die and core | about 1.3:1 at 52%, about 2.5:1 | die 154.8 x 200.9 um, core 30,336 um2 at 54.2% | same | die 764.1 x 303.75 um, core 229,588 um2 at 58.7%, 2.52:1 | same |
 | Latency, ingress beat to bank write | at most 12 cycles | | | 10 cycles | unchanged (RTL frozen) |
 | Readout rate, lowest port | at least 0.9 quad per cycle | 0.9642 | 0.9642 | 0.9642 | unchanged |
 | Ingress rate over the burst | at least 0.84 PRB per cycle | 0.9386 | 0.9386 | 0.9386 | unchanged |
-| Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | same | 32 chains of 1,171 to 1,172 flops | same stitching |
-| Memory BIST | under 20,000 core cycles | 5,515 cycles through the TAP | same | all 35 macros pass on the final netlists | not rerun on T14 |
+| Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | same | 32 chains of 1,171 to 1,172 flops | 32 chains of 1,171 to 1,172 flops, shift simulation passes |
+| Memory BIST | under 20,000 core cycles | 5,515 cycles through the TAP | same | all 35 macros pass on the final netlists | all 35 macros pass on L8 and T14's netlists, 5,515 cycles |
 | DRC, LVS | clean | clean | clean | clean | not run on T14 |
 
 Building and testing
@@ -128,9 +128,16 @@ Open (signoff/pending lists each with its best figure):
   0.55 (trials T12 and t12). The late side is set by a few gated readout
   groups in the east whose long branches the tree builder estimates
   poorly; `ctl_clk`'s offset is 1.3 to 7.2 ps in every trial.
+- The partitions' mean clock arrival lies up to 32.4 ps ahead of the top's
+  at SS and 30.8 ps at FF in flat timing of L8 and T14, over the 30 ps
+  that release 1.0 met with 9.8 ps. Release 1.1 took out the `BUFx4` ahead
+  of each partition's clock pin, and the top's tree now reaches the pins
+  about 30 ps before the partitions' timing view asks; the ECO does not
+  yet balance them.
 - Release 1.1 itself: no whole sign-off run of T14, no `make signoff`
-  from a clean checkout, no `make handoff` and no release runs. The scan
-  shift and MBIST simulations have not been run on L8 and T14's netlists.
+  from a clean checkout, no `make handoff` and no release runs. On L8 and
+  T14's netlists the scan shift through all 32 chains and MBIST through
+  the TAP pass; the four-state check and the proofs were not rerun.
 - The faults that the off-chain flops leave untested have not been
   counted (review item R10). Of the four mutants that survived L5 and
   T6, partition 33 is now caught by the bench, and partition 32 and 105
