@@ -5,6 +5,8 @@ set core_margin 1.08
 set bank_master fakeram_256x128
 set bank_columns 4
 set bank_halo 2.0
+# clock trunk buffers this close to a bank stay low-threshold
+set bank_clearance 8.0
 set north_band_share 0.6
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25

@@ -51,6 +51,24 @@ foreach inst [[design_block] getInsts] {
     replace_cell [$inst getName] [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
   }
 }
+
+# The grid beside a bank also feeds the bank, so a trunk buffer within
+# bank_clearance of one takes the LVT cell too: in layout L8 one such
+# buffer set the partition's worst drop on VSS.
+foreach inst [[design_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] || ![string match *_ASAP7_75t_SL $master]} continue
+  set box [$inst getBBox]
+  foreach bank $banks {
+    set bank_box [$bank getBBox]
+    set dx [expr {max([$bank_box xMin] - [$box xMax], [$box xMin] - [$bank_box xMax], 0)}]
+    set dy [expr {max([$bank_box yMin] - [$box yMax], [$box yMin] - [$bank_box yMax], 0)}]
+    if {[microns [expr {max($dx, $dy)}]] <= $bank_clearance} {
+      replace_cell [$inst getName] [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+      break
+    }
+  }
+}
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 set leaves {}
