@@ -211,20 +211,46 @@ Clock balance of the top
 
 The port registers must lie within 30 ps of the mean arrival of ``clk``,
 and ``ctl_clk``'s mean within 30 ps of ``clk``'s (section Boundary budgets).
-The layout aims at 22 ps for both and fails beyond 30 ps. Routing moves
-the arrivals by tens of ps from what the tree builder estimated, so the top
-balances its clocks on the routed database, with parasitics extracted as
-sign-off extracts them:
+The partitions' registers must be clocked with the top's own, to the same
+30 ps, or the budgets at their pins no longer hold. The layout aims at
+22 ps for the port registers and ``ctl_clk`` and fails beyond 30 ps on any
+of the three. Routing moves the arrivals by tens of ps from what the tree
+builder estimated, so the top balances its clocks on the routed database,
+with parasitics extracted as sign-off extracts them. The port registers are
+those of the functional mode, where ``test_mode``, ``scan_en``, ``tck`` and
+``trst_n`` are held; the mean is that of all the top's registers.
 
+- Port registers clocked more than 18 ps after the mean: the clock cells
+  above them, from the register up, take another size (SLVT clock buffers
+  from ``BUFx4`` to ``BUFx24``, since a leaf that drives one or two flops
+  is faster on a small one; clock gates ``ICGx2`` to ``ICGx5`` in LVT) where
+  that narrows the window, or lessens the lateness past 18 ps summed over
+  the port registers without widening it, and leaves setup at the slow
+  corner no worse than before or than 0. Synthesis and the repairs after
+  the tree leave many gates at ``ICGx1`` or ``ICGx2``, and the gated
+  readout groups are the late side of the window. The step runs once
+  more after the three below, which move the mean.
 - Port registers clocked more than 15 ps ahead of the mean get a delay
   cell: one after the driver of a clock net whose flops are all early, or
   one at the register's own clock pin.
+- Each partition's registers are placed at the arrival at its clock pin
+  plus the insertion that its timing view gives there (midway between the
+  view's early and late clock tree paths, at the pin's transition). A
+  partition clocked more than 8 ps ahead of the top's mean gets buffers
+  ahead of its clock pin, one more while it is early by more than half a
+  buffer, and the last takes the size that fits best. The tree builder
+  reaches the pins by the views' insertion on estimated wires, and routing
+  and the delay cells move the top's mean later: the partitions were 27 to
+  44 ps early before the balance in layout T15.
 - Buffers at the root of ``ctl_clk`` are added until its mean arrival meets
   that of ``clk``, and the first of them takes the size that fits best.
-- Hold is repaired with a margin of 3 ps, and the layout is routed again.
+- Hold is repaired with a margin of 3 ps, setup at the slow corner with a
+  margin of 30 ps (sizes and buffers only: no buffer taken out, no cell
+  moved, the clock tree left as it is), hold again, and the layout is
+  routed again.
 
-The last extraction reports both figures, and the layout stops if either
-is over 30 ps. The router's own extraction leaves the vias' resistance out
+The last extraction reports the three figures, and the layout stops if
+any is over 30 ps. The router's own extraction leaves the vias' resistance out
 and put the top's mean arrival 16 ps ahead of sign-off's, so the layout's
 extractions after routing come from OpenROAD with the cut resistances of
 the platform's estimates, which gives sign-off's parasitics.

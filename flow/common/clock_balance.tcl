@@ -8,11 +8,18 @@ proc register_arrival {pin clock scene} {
   return [expr {($early + $late) / 2}]
 }
 
-# clock pins of the registers that ports reach or that reach ports
+# clock pins of the registers that ports reach or that reach ports, as in
+# the functional mode, where the inputs in balance_held_ports are held
 proc port_register_pins {clock} {
   set pins {}
   set clocks [get_clocks $clock]
-  foreach pin [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only] {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $::balance_held_ports} {
+      lappend inputs $port
+    }
+  }
+  foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_macro]} continue
     lappend pins {*}[get_pins -quiet -of_objects $cell -filter "is_clock"]
@@ -197,4 +204,310 @@ proc delay_early_registers {clock scene tolerance cells} {
     incr delayed_registers [fit_delay_cell [instance_name $buffer] [list $pin] $clock $scene $mean $cells $offset]
   }
   puts "clock balance: delay cells on $delayed_nets clock nets and at $delayed_registers port registers of $clock"
+}
+
+# ---------------------------------------------------------------------------
+# the partitions' registers against the top's
+
+# a hardened block's clock pin: its input on a net of clock type
+proc block_clock_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  error "clock balance: [$inst getName] has no clock pin on a clock net"
+}
+
+proc block_clock_pin {inst} {
+  return [get_pins [$inst getName]/[[[block_clock_iterm $inst] getMTerm] getName]]
+}
+
+# the block's timing view at the slow corner, among the libraries read
+proc block_view {master} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[string match "${master}_*.lib" [file tail $lib]]} {
+      return $lib
+    }
+  }
+  error "clock balance: no slow timing view of $master"
+}
+
+# linear interpolation in a table row at x
+proc table_value {indices values x} {
+  if {$x <= [lindex $indices 0]} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $indices]} {incr i} {
+    set x1 [lindex $indices $i]
+    if {$x <= $x1 || $i == [llength $indices] - 1} {
+      set x0 [lindex $indices [expr {$i - 1}]]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
+
+# The insertion from the block's clock pin to its registers, midway between
+# the early and late insertion that its view gives (min_clock_tree_path and
+# max_clock_tree_path, rising), at the pin's transition. The timing model
+# writer puts these two arcs on the clock pin alone.
+proc view_insertion {lib slew} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set insertion {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;"
+    append pattern {\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}
+    if {![regexp $pattern $text -> template values]} {
+      error "clock balance: no ${kind}_clock_tree_path in $lib"
+    }
+    set pattern {lu_table_template\(}
+    append pattern $template {\) \{[^\}]*index_1\("([^"]+)"\)}
+    if {![regexp $pattern $text -> indices]} {
+      error "clock balance: no template $template in $lib"
+    }
+    set indices [split [string map {" " ""} $indices] ,]
+    set values [split [string map {" " ""} $values] ,]
+    lappend insertion [table_value [lrange $indices 0 [expr {[llength $values] - 1}]] $values $slew]
+  }
+  return [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
+}
+
+proc pin_slew {pin} {
+  set slew [get_property $pin slew_max_rise]
+  if {![string is double -strict $slew]} {
+    error "clock balance: no transition at [get_full_name $pin]"
+  }
+  return $slew
+}
+
+# offset of a block's registers from the top's mean arrival: the arrival at
+# its clock pin plus the view's insertion, less the mean
+proc block_offset {inst clock scene mean} {
+  set pin [block_clock_pin $inst]
+  set view [view_insertion [block_view [[$inst getMaster] getName]] [pin_slew $pin]]
+  return [expr {[register_arrival $pin $clock $scene] + $view - $mean}]
+}
+
+# the instances of a hardened partition
+proc partition_instances {master} {
+  set found {}
+  foreach inst [[design_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} {
+    error "clock balance: no instance of $master"
+  }
+  return $found
+}
+
+# Each partition whose registers are clocked more than tolerance ahead of
+# the top's mean gets buffers ahead of its clock pin, one more while it is
+# early by more than half a buffer, then the last one takes the size that
+# fits best. The top's tree reaches the pins by the views' insertion on
+# estimated wires, which routing and the clock balance move.
+proc balance_partition_pins {master clock scene tolerance buffer sizes} {
+  set mean [mean_clock_arrival $clock $scene]
+  foreach inst [partition_instances $master] {
+    set name [$inst getName]
+    set pin [block_clock_pin $inst]
+    set offset [block_offset $inst $clock $scene $mean]
+    set before $offset
+    set box [$inst getBBox]
+    set iterm [block_clock_iterm $inst]
+    set step 0.0
+    set inserted {}
+    for {set round 0} {$round < 8 && -$offset > $tolerance && -$offset > $step / 2} {incr round} {
+      lassign [$iterm getAvgXY] found x y
+      # just outside the block's edge nearest the pin
+      set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      set side [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+      set out [dbu 3.0]
+      switch $side {
+        0 { set x [expr {[$box xMin] - $out}] }
+        1 { set x [expr {[$box xMax] + $out}] }
+        2 { set y [expr {[$box yMin] - $out}] }
+        3 { set y [expr {[$box yMax] + $out}] }
+      }
+      set added [insert_buffer -buffer_cell $buffer -load_pins $pin -location [list [microns $x] [microns $y]] \
+        -buffer_name ${name}_clock_balance -net_name ${name}_clock_balance]
+      lappend inserted [instance_name $added]
+      set previous $offset
+      set offset [block_offset $inst $clock $scene $mean]
+      set step [expr {$offset - $previous}]
+      if {$step <= 0} {
+        error "clock balance: a buffer ahead of $name does not delay its clock"
+      }
+    }
+    if {[llength $inserted]} {
+      set last [lindex $inserted end]
+      set best [[[[design_block] findInst $last] getMaster] getName]
+      set best_offset $offset
+      foreach size $sizes {
+        replace_cell $last $size
+        set trial [block_offset $inst $clock $scene $mean]
+        if {abs($trial) < abs($best_offset)} {
+          set best $size
+          set best_offset $trial
+        }
+      }
+      replace_cell $last $best
+      set offset $best_offset
+    }
+    puts [format "clock balance: %s registers %.1f ps from the top's mean at %s (%.1f before), %d buffers ahead of its clock pin" \
+      $name $offset $scene $before [llength $inserted]]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# late port registers
+
+# the cells of the clock path above a register's clock pin, nearest first
+proc clock_path_cells {pin} {
+  set cells {}
+  regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name pin_name
+  set net [[[[design_block] findInst $inst_name] findITerm $pin_name] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq {}} break
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input A
+    } elseif {[string match ICG* $master]} {
+      set input CLK
+    } else {
+      break
+    }
+    lappend cells $driver
+    set net [[$driver findITerm $input] getNet]
+    if {$net eq "NULL"} break
+  }
+  return $cells
+}
+
+# the register clock pins below a clock cell, through buffers and gates
+proc clock_sinks {inst} {
+  set sinks {}
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set stack [list [[$inst findITerm $output] getNet]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend stack [[$load findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend stack [[$load findITerm GCLK] getNet]
+      } elseif {[[$load getMaster] isSequential]} {
+        lappend sinks [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc port_register_window {clock scene} {
+  set offsets [port_register_offsets $clock $scene]
+  return [expr {max([lindex $offsets 0 1], -[lindex $offsets end 1])}]
+}
+
+# the window, and the lateness past the tolerance summed over the port
+# registers
+proc port_register_lateness {clock scene tolerance} {
+  set offsets [port_register_offsets $clock $scene]
+  set excess 0.0
+  foreach entry $offsets {
+    set offset [lindex $entry 1]
+    if {$offset <= $tolerance} break
+    set excess [expr {$excess + $offset - $tolerance}]
+  }
+  return [list [expr {max([lindex $offsets 0 1], -[lindex $offsets end 1])}] $excess]
+}
+
+# the other cells that a clock cell may take: clock buffers of the sizes
+# given, gates of the sizes without the DC variant
+proc other_masters {master buffers gates} {
+  if {[string match ICG* $master]} {
+    set family $gates
+  } elseif {[string match BUF* $master] && $master in $buffers} {
+    set family $buffers
+  } else {
+    # a buffer outside the family is a balance or delay cell
+    return {}
+  }
+  return [lsearch -all -inline -exact -not $family $master]
+}
+
+# Port registers clocked more than tolerance after the mean: the clock
+# cells above them, from the register upwards, take another size where
+# that lessens their lateness past the tolerance, summed over all port
+# registers at the scene, without widening the window, and with setup at
+# the slow corner no worse than before or than the floor. Several gated
+# branches lie near the late end, so the sum and not the window alone
+# judges a change. Registers are taken latest first until time_limit
+# seconds have passed.
+proc speed_late_registers {clock scene tolerance buffers gates setup_floor time_limit} {
+  set start [clock seconds]
+  lassign [port_register_lateness $clock $scene $tolerance] window excess
+  puts [format "clock balance: port registers within %.1f ps, %.1f ps past %.1f ps in all" $window $excess $tolerance]
+  set setup [worst_slack -max -scene slow]
+  set tried {}
+  set resized 0
+  foreach entry [port_register_offsets $clock $scene] {
+    lassign $entry pin offset
+    if {$offset <= $tolerance || [clock seconds] - $start > $time_limit} break
+    foreach cell [clock_path_cells $pin] {
+      set name [$cell getName]
+      if {[dict exists $tried $name]} continue
+      dict set tried $name 1
+      set sinks [clock_sinks $cell]
+      if {![llength $sinks]} continue
+      set mean [mean_clock_arrival $clock $scene]
+      set total 0.0
+      set counted 0
+      foreach sink $sinks {
+        set arrival [register_arrival $sink $clock $scene]
+        if {$arrival eq {}} continue
+        set total [expr {$total + $arrival - $mean}]
+        incr counted
+      }
+      # a branch that is not late as a whole is left as it is
+      if {!$counted || $total / $counted <= 0} continue
+      set original [[$cell getMaster] getName]
+      set best $original
+      set best_window $window
+      set best_excess $excess
+      foreach master [other_masters $original $buffers $gates] {
+        replace_cell $name $master
+        lassign [port_register_lateness $clock $scene $tolerance] trial_window trial_excess
+        set trial_setup [worst_slack -max -scene slow]
+        if {$trial_setup < min($setup, $setup_floor)} continue
+        if {$trial_window < $best_window - 0.05 \
+            || ($trial_window <= $best_window + 0.02 && $trial_excess < $best_excess - 1.0)} {
+          set best $master
+          set best_window $trial_window
+          set best_excess $trial_excess
+        }
+      }
+      replace_cell $name $best
+      if {$best ne $original} {
+        incr resized
+        set window $best_window
+        set excess $best_excess
+        set setup [worst_slack -max -scene slow]
+        puts [format "clock balance: %s %s -> %s, port registers within %.1f ps, %.1f ps past %.1f ps" \
+          $name $original $best $window $excess $tolerance]
+      }
+    }
+  }
+  puts "clock balance: $resized clock cells above late port registers of $clock resized in [expr {[clock seconds] - $start}] s"
 }

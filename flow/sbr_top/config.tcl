@@ -79,6 +79,22 @@ set clock_balance_tolerance 8
 # of the mean get a delay cell
 set clock_balance_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set port_register_tolerance 15
+# the inputs that the functional mode holds, whose registers are no port
+# registers there
+set balance_held_ports {test_mode scan_en tck trst_n}
+# port registers more than this after the mean: the clock cells above them
+# take another size where that narrows the window, buffers of these SLVT
+# sizes (a leaf that drives one or two flops is faster on a small one) and
+# gates of these sizes, while setup at the slow corner stays at least at
+# the floor; repair follows
+set late_register_tolerance 18
+set late_register_time 600
+set late_register_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set eco_setup_floor 0
+# a partition whose registers the top's tree clocks more than this ahead
+# of the top's own gets buffers ahead of its clock pin
+set partition_balance_tolerance 8
 set clock_delay_cells {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # the layout fails where the port registers or ctl_clk end further than
 # the specification's limit from clk's mean arrival at the slow corner
@@ -91,6 +107,7 @@ set route_setup_margin 25
 set route_hold_margin 5
 # on the routed database with sign-off's extraction
 set eco_hold_margin 3
+set eco_setup_margin 30
 
 # scan
 set scan_unswapped {u_rst_*.release_q* u_tap.* u_rst_tap.*}

@@ -1,4 +1,5 @@
 source flow/common/corners.tcl
+source flow/common/clock_leaves.tcl
 source flow/common/clock_balance.tcl
 source $::env(LAYOUT_HOOKS)
 
@@ -18,6 +19,11 @@ proc report_balance {stage} {
     lassign $entry pin offset
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     puts [format "%s: %s %.1f ps, clocked by %s" $stage [get_full_name $pin] $offset [get_full_name $driver]]
+  }
+  set mean [mean_clock_arrival clk slow]
+  foreach block [partition_instances $::partition_master] {
+    puts [format "%s: %s registers %.1f ps from the top's mean, at slow" $stage [$block getName] \
+      [block_offset $block clk slow $mean]]
   }
   foreach corner {slow fast} {
     puts [format "%s %s: setup WNS %.1f ps, hold WNS %.1f ps" $stage $corner [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
@@ -48,10 +54,19 @@ foreach bterm [[design_block] getBTerms] {
   puts "eco: buffer at [$bterm getName]"
 }
 
+speed_late_registers clk slow $late_register_tolerance $late_register_buffers $clock_gate_sizes $eco_setup_floor $late_register_time
 delay_early_registers clk slow $port_register_tolerance $clock_delay_cells
+balance_partition_pins $partition_master clk slow $partition_balance_tolerance $clock_balance_buffer $clock_balance_sizes
 balance_control_clock $clock_balance_buffer $clock_balance_sizes
+# the delay cells and the balance move the mean: the late side once more
+speed_late_registers clk slow $late_register_tolerance $late_register_buffers $clock_gate_sizes $eco_setup_floor $late_register_time
 read_constraints
 
+repair_timing -hold -hold_margin $eco_hold_margin
+# setup at the slow corner on sign-off's extraction: cells sized or
+# buffered, no buffer taken out, no cell moved, the clock tree left as it
+# is; then hold again where sizing took it
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_cell_moves -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement

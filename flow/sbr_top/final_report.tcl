@@ -30,6 +30,13 @@ set window [expr {max([lindex $offsets 0 1], -[lindex $offsets end 1])}]
 set gap [expr {abs([clock_gap])}]
 puts [format "final: clk port registers within %.1f ps of the mean (%s), ctl_clk %.1f ps from clk, at slow" \
   $window [get_full_name [lindex $offsets [expr {[lindex $offsets 0 1] > -[lindex $offsets end 1] ? 0 : "end"}] 0]] $gap]
-if {$window > $clock_balance_limit || $gap > $clock_balance_limit} {
+set mean [mean_clock_arrival clk slow]
+set level 0.0
+foreach block [partition_instances $partition_master] {
+  set offset [block_offset $block clk slow $mean]
+  puts [format "final: %s registers %.1f ps from the top's mean, at slow" [$block getName] $offset]
+  set level [expr {max($level, abs($offset))}]
+}
+if {$window > $clock_balance_limit || $gap > $clock_balance_limit || $level > $clock_balance_limit} {
   error "final: clock balance over $clock_balance_limit ps"
 }
