@@ -244,6 +244,9 @@ those of the functional mode, where ``test_mode``, ``scan_en``, ``tck`` and
   44 ps early before the balance in layout T15.
 - Buffers at the root of ``ctl_clk`` are added until its mean arrival meets
   that of ``clk``, and the first of them takes the size that fits best.
+- Slew, capacitance and fanout are repaired on the extracted wires: in
+  layout T15 a 125 um net into ``u_layer2`` left the global routes within
+  its limit and ended 31 ps over the 320 ps slew limit after routing.
 - Hold is repaired with a margin of 3 ps, setup at the slow corner with a
   margin of 30 ps (sizes and buffers only: no buffer taken out, no cell
   moved, the clock tree left as it is), hold again, and the layout is

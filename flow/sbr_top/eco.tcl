@@ -62,6 +62,9 @@ balance_control_clock $clock_balance_buffer $clock_balance_sizes
 speed_late_registers clk slow $late_register_tolerance $late_register_buffers $clock_gate_sizes $eco_setup_floor $late_register_time
 read_constraints
 
+# slew, capacitance and fanout on sign-off's extraction: a long net that
+# the global routes priced too low gets its buffers here
+repair_design
 repair_timing -hold -hold_margin $eco_hold_margin
 # setup at the slow corner on sign-off's extraction: cells sized or
 # buffered, no buffer taken out, no cell moved, the clock tree left as it
