@@ -38,6 +38,7 @@ CAUSES = [
     ('macro_clocks', 'Macro clock buffers (*_macro_clock*)'),
     ('clock_balance', 'Delay buffers at the ctl_clk root (ctl_clk_balance*)'),
     ('clock_delays', 'Delay cells ahead of early port registers (clock_delay*)'),
+    ('partition_balance', 'Buffers ahead of the partitions\' clock pins (*_clock_balance*)'),
     ('decaps', 'Decap cells (FILLER_*, DECAP*)'),
     ('fillers', 'Filler cells (FILLER_*, FILLER*)'),
 ]
@@ -67,6 +68,7 @@ RULES = [
     ('macro_clocks', r'\w+_macro_clock(_buffer)?', r'BUF\w+', {'cts'}),
     ('clock_balance', r'ctl_clk_balance\d+', r'BUF\w+', {'cts', 'eco'}),
     ('clock_delays', r'clock_delay\d+', r'(BUF|HB)\w+', {'eco'}),
+    ('partition_balance', r'\w+_clock_balance\d+', r'BUF\w+', {'eco'}),
     ('ties', r'\S+', r'TIE(HI|LO)\w+', None),
 ]
 RULES = [(cause, re.compile(name), re.compile(master), stages) for cause, name, master, stages in RULES]
