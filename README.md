@@ -166,6 +166,8 @@ Both are `signoff run --release` runs. The scan shift and memory BIST
 simulations pass on the final netlists of both levels, and `make handoff`
 wrote the views of both levels with their manifest.
 
-Release 1.1 has not been made. Its candidate is commit 1a59d16, layouts
-L8 and T14; the open items above stand between it and a release run.
-Release 1.0 stays buildable from its own commit.
+Release 1.1 is being made from layouts L9 and T15 (the flow of commit
+8396e28): run C3's `make signoff` from a clean checkout ended with exit 0,
+both levels SIGNOFF PASS and every own check passing, and its figures are
+in runs/signoff.csv; `make handoff` and the release runs follow. Release
+1.0 stays buildable from its own commit.
