@@ -306,7 +306,9 @@ ci-early: $(LAYER)/place_global.odb $(TOP)/synth.v
 	$(SIGNOFF_RUN) signoff/sbr_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/sbr_top_early
 
 # the small pictures of the routed levels that the README shows, generated
-# from the final DEF and committed
+# from the final DEF and committed; the top's is kept in runs/images as well
+# under the release that PICTURE_RELEASE names
+PICTURE_RELEASE ?= 1.1
 .PHONY: doc-pictures
 doc-pictures: $(LAYER)/final.def $(TOP)/final.def
 	@mkdir -p doc/images
@@ -318,6 +320,8 @@ doc-pictures: $(LAYER)/final.def $(TOP)/final.def
 	  PICTURE_DEF=$(TOP)/final.def PICTURE=doc/images/sbr_top.png PICTURE_WIDTH=900 \
 	  $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(TOP)/logs/doc_picture.log 2>&1
 	@echo "picture: doc/images/sbr_top.png"
+	@mkdir -p runs/images && cp doc/images/sbr_top.png runs/images/sbr_top_$(PICTURE_RELEASE).png
+	@echo "picture: runs/images/sbr_top_$(PICTURE_RELEASE).png"
 
 # the drop map of the top from the static IR results of its last sign-off
 # run, committed as doc/images/ir_drop_top.png; IR_RUN names that run
