@@ -11,19 +11,20 @@ M9 supply straps. Ports, registers and the outcome of every request are
 given in the interface description. The design behind them is in the
 specification.
 
-The block is the layout of run T10 (commit 6d9e196), which is the layout of
-run T8 with one clock buffer ahead of each partition's clock pin. Run C2
-rebuilt it and the partition of run L5 from a clean checkout of commit
-f6dc758, with DEFs identical to theirs, signed off the partition again and
-wrote the views with ``make handoff``. The figures below come from run C2
-where it gives them. The top's sign-off run inside ``make signoff`` was ended
-when the machine ran out of memory, and C2's release run of the top
-(``signoff run --release``) then passed every check on T10. Figures named
-T9 come from the whole sign-off run of layout T8, which T10's release run
-repeats within 2% (power 265.9 mW, drop 1.9152% and 1.9154%, port
-registers 26.3 ps at SS, clock-pin slew 31.0 ps at TT). Figures that rest on the SRAM macros' model are marked as estimates,
-because the kit gives the macros a typical Liberty view only, which timing
-uses at every corner with a derate of 10%.
+The block is the layout of run T15 (commit 8396e28). Its flow is that of
+T10, except that the clock trees are rebuilt with SLVT trunk buffers and
+every clock gate sized, and hold is repaired last on sign-off's
+parasitics. An ECO on the routed top then balances the clocks on
+sign-off's extraction (section Clocks). The partition is the layout of run
+L9 (commit 5a311f5), in which the clock trunk buffers within 8 um of a
+bank use the LVT cell. Run C3 built both levels from a clean checkout of
+commit 8396e28. Its ``make signoff`` passed the whole sign-off run of each
+level and the project's own checks, and ``make handoff`` then wrote the
+views in the same checkout. The figures below come from run C3, and each
+names the step that gave it. Figures that rest on the SRAM macros' model
+are marked as estimates, because the kit gives the macros a typical
+Liberty view only, which timing uses at every corner with a derate of
+10%.
 
 Instantiation
 =============
@@ -147,17 +148,18 @@ keeps the TAP in reset, and the ``mbist`` mode times all three clocks
 together.
 
 The top's trees present the insertion delays below, measured from each
-clock pin with no driving cell by the views step on the routed top of run
-T10 (run C2). They are the mean of the early and late arrival, with 5%
-derates, at the top's own flops (the three tables left out), and at the
+clock pin with no driving cell by the views step on the routed top of
+layout T15 (run C3). They are the mean of the early and late arrival, with
+5% derates, at the top's own flops (the three tables left out), and at the
 clock pin of each partition. The partition's own tree adds its mean,
-measured the same way on run L5's layout. A ``BUFx4`` driving the pin, as
-sign-off assumes, adds about 25 ps at SS (530.0 ps mean in the flow's own
-timing, run C2). Sign-off, with that driver and its own extraction, gave a
-mean of 545.8, 409.6 and 332.2 ps for ``clk`` at SS, TT and FF on layout T8
-(run T9). Its clocks check has not been run on T10.
+measured the same way on layout L9. Sign-off drives each clock pin with a
+``BUFx4`` and extracts the layout itself. Its whole sign-off run of the
+top gave a mean arrival of 415.2, 330.3 and 285.9 ps for ``clk`` at SS, TT
+and FF, and of 421.8, 322.4 and 265.1 ps for ``ctl_clk`` (run C3). Its
+clocks check put every port register of ``clk`` within 21.9 ps of that
+mean at SS and within 18.8 ps at FF.
 
-.. list-table:: Insertion delay in ps (views step of run C2, layouts T10 and L5)
+.. list-table:: Insertion delay in ps (views step of run C3, layouts T15 and L9)
    :header-rows: 1
 
    * - Figure
@@ -165,49 +167,63 @@ mean of 545.8, 409.6 and 332.2 ps for ``clk`` at SS, TT and FF on layout T8
      - TT
      - FF
    * - ``clk`` at the top's 6,559 flops, mean
-     - 504.9
-     - 380.3
-     - 309.1
+     - 384.3
+     - 306.7
+     - 266.5
    * - ``clk`` at the top's flops, earliest to latest
-     - 478.7 to 526.5
-     - 362.5 to 397.5
-     - 291.6 to 323.9
+     - 365.0 to 416.5
+     - 293.9 to 335.7
+     - 254.9 to 294.0
    * - ``ctl_clk`` at the top's 233 flops, mean
-     - 500.8
-     - 373.5
-     - 299.0
+     - 415.3
+     - 317.7
+     - 261.2
    * - ``clk`` at the partitions' clock pins
-     - 246.4 to 258.0
-     - 189.0 to 202.0
-     - 155.4 to 169.7
+     - 166.9 to 169.5
+     - 131.6 to 136.7
+     - 112.5 to 120.9
    * - partition's own tree, mean at its 7,680 flops
-     - 250.8
-     - 189.3
-     - 154.9
+     - 209.6
+     - 159.8
+     - 132.4
    * - ``clk`` at the partitions' flops, mean of each partition
-     - 497.2 to 508.8
-     - 378.3 to 391.3
-     - 310.3 to 324.6
+     - 376.5 to 379.1
+     - 291.4 to 296.5
+     - 244.9 to 253.3
    * - ``clk`` at the three tables (estimate)
-     - 480.5 to 530.6
-     - 366.4 to 398.0
-     - 301.2 to 321.4
+     - 299.3 to 379.4
+     - 241.3 to 307.0
+     - 211.2 to 269.6
    * - ``clk`` in the timing view, earliest and latest at zero input slew
-     - 464.3, 551.8
-     - 353.8, 420.6
-     - 286.1, 346.3
+     - 295.2, 438.3
+     - 238.0, 341.1
+     - 208.3, 298.4
 
-By this table the partitions' registers are clocked between 7.7 ps ahead
-of the top's own and 3.9 ps behind them at SS, and 1.2 to 15.5 ps behind
-them at FF. Flat timing of both levels in ``func`` puts them within
-9.8 ps of the top's at SS and 16.7 ps at FF (run C2). On layout T8,
-without the buffers ahead of the partitions, flat timing put them up to
-39.5 ps ahead at SS.
+The ECO on the routed top resized the clock cells above late port
+registers and placed 45 delay cells (``clock_delay*``) ahead of early port
+registers. One buffer ahead of each partition's clock pin
+(``*_clock_balance*``) brings that partition's registers to the top's
+mean. These four buffers take the place of the single ``BUFx4`` that
+release 1.0 placed ahead of each partition's pin. Buffers at the root of
+``ctl_clk`` (``ctl_clk_balance*``, 11 in the final netlist) align its
+mean arrival with that of ``clk`` at SS, and sign-off puts it 6.6 ps
+later there.
+
+By the table above the partitions' registers are clocked 5.2 to 7.8 ps
+ahead of the top's own at SS and 13.2 to 21.6 ps ahead at FF. Flat timing
+of both levels in ``func`` puts them 3.1 to 4.6 ps ahead of the top's at
+SS and 14.7 to 28.9 ps ahead at FF, with ``u_layer0`` furthest at both
+corners (run C3). In the same runs the mean of ``ctl_clk`` at the top's
+registers is 3.0 ps behind that of ``clk`` at SS and 24.2 ps ahead at FF.
+The ECO balances the levels at the slow corner only, which leaves 1.1 ps
+at FF to the 30 ps that the targets allow between the levels. In release
+1.0 (run C2) flat timing put the partitions within 9.8 ps of the top's
+registers at SS and 16.7 ps at FF.
 
 ``tck`` is held in the ``func`` mode of the timing views. Sign-off gave its
-mean arrival in the ``mbist`` and ``tap`` modes as 170.7, 128.0 and
-103.9 ps at SS, TT and FF (run T9 on layout T8, with a ``BUFx4`` on the
-pin). T10 adds no cell to the ``tck`` tree.
+mean arrival in the ``mbist`` and ``tap`` modes as 148.7, 117.5 and
+100.8 ps at SS, TT and FF (run C3 on layout T15, with a ``BUFx4`` on the
+pin).
 
 Resets
 ======
@@ -314,37 +330,40 @@ changes on the falling edge of ``tck``, which leaves 2 ns after the 8 ns
 budget. In ``tap`` the core clocks are held and the core ports keep their
 functional budgets.
 
-.. list-table:: Worst slack at the ports, ``func`` and ``mbist`` (sign-off's slack check of run C2 on layout T10)
+.. list-table:: Worst slack at the ports, ``func`` and ``mbist`` (whole sign-off run of the top in run C3, layout T15)
    :header-rows: 1
 
    * - Check
      - Slack
      - Path
    * - input setup, SS
-     - +18.6 ps
-     - ``ifft2_ready`` to the clock gate of the skid buffer at the pins
+     - +36.3 ps
+     - ``ifft2_ready`` to a clock gate of the skid buffer at the pins
        (``u_readout2.u_skid_pin``)
    * - input hold, FF
-     - +6.7 ps
-     - ``up_tdata[88]`` to the U-plane skid buffer (``u_ingress.u_up_skid``)
+     - +6.0 ps
+     - ``ul_in_data[490]`` to the first pass-through stage
+       (``u_ul_stage1``)
    * - output setup, SS
-     - +162.5 ps
+     - +135.0 ps
      - readout skid buffer at the pins (``u_readout1.u_skid_pin``) to
-       ``ifft1_data[86]``
+       ``ifft1_data[95]``
    * - output hold, FF
-     - +51.3 ps
-     - AXI4-Lite read data register to ``s_axil_rdata[24]``
+     - +48.7 ps
+     - second pass-through stage (``u_ul_stage2``) to ``ul_out_data[357]``
 
 The input setup and hold figures are also the worst of the whole block in
-these modes. On layout T8 the whole sign-off run T9 read +17.9, +7.1,
-+160.5 (``ul_out_data[319]``) and +51.1 ps on the same checks.
+these modes. Release 1.0 (run C2 on layout T10) read +18.6, +6.7, +162.5
+and +51.3 ps on the same checks.
 
 Scan
 ====
 
 The block has 32 chains, from ``scan_in[c]`` to ``scan_out[c]``. Each chain
 holds 1,171 or 1,172 flops: a top segment of 211 to 213 flops, a ``DLLx1``
-lockup latch, and segment c mod 8 of partition c / 8. Chains 28 to 31 have
+lockup latch, and segment c mod 8 of partition c / 8. Chains 6 and 7 hold
+two more lockup latches, where their top segment passes between ``clk``
+and ``ctl_clk`` (36 latches in all). Chains 28 to 31 have
 an odd length and shift their data out inverted, because the kit's scan
 flop has an inverted output only. The Scan and BIST map gives every chain
 with its blocks and latches.
@@ -387,7 +406,7 @@ functional period, with ``rst_n`` released, ``test_mode`` and ``scan_en``
 at 0 and ``tck`` at up to 50 MHz. The sequence below is the one that the
 testbench runs and that the netlist simulation of both levels repeats
 three times with all 35 macros passing (the project's MBIST check on the
-final netlists of run C2, layouts L5 and T10).
+final netlists of run C3, layouts L9 and T15).
 
 .. list-table::
    :header-rows: 1
@@ -451,13 +470,16 @@ SHA-256 and the commit whose files the build matched. A missing or empty
 view stops it before anything is copied. From routed layouts it takes about
 two minutes with ``THREADS=4``. Each timing view is written in a session
 with its corner alone, from the ``func`` constraints without
-``set_driving_cell``. A trial of the top's SS view with the driving cells
-kept gave the same file, byte for byte. The views below are those of run
-C2, 28 files of 683.7 MB. Every view of the partition but its GDS has the
-same SHA-256 as in the hand-off of layout T8, whose abstract and timing
-views run T9 read. The partition's GDS differs from the one that run L5
-signed off only in the dates of its library and cell records, compared
-record by record. No sign-off run has read the top's views of T10.
+``set_driving_cell``. In release 1.0 a trial of the top's SS view with the
+driving cells kept gave the same file, byte for byte. The views below are
+those of run C3, 28 files of 675.5 MB. They were written from layouts
+whose final DEFs have the same SHA-256 as those that the sign-off runs of
+C3 read. The partition's GDS, abstract and three Liberty views, and the
+top's GDS, also have the same SHA-256 as the files that those runs read.
+No sign-off run has read the top's other views. The manifest gives the
+commit as 8396e28 marked dirty, because the record runs of ``make
+signoff`` had written their figures to runs/signoff.csv in that checkout,
+the one file that differed from the commit.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -488,7 +510,7 @@ record by record. No sign-off run has read the top's views of T10.
      - What it models
      - What the read-back checked
    * - GDS
-     - 139.2 MB, 45.5 MB
+     - 137.7 MB, 45.3 MB
      - The routed layout with the kit's cells, and at the top the
        partition merged in. The SRAM macros are empty cells.
      - One top cell of the level's name, drawn within the die. At the top,
@@ -502,11 +524,11 @@ record by record. No sign-off run has read the top's views of T10.
        equal the DEF's and are straps of its grid. Every layer in the DEF
        is obstructed over the whole outline.
    * - netlist
-     - 18.8 MB, 6.4 MB
+     - 18.6 MB, 6.4 MB
      - The final netlist, with fill and tap cells.
      - Its ports and their directions equal the DEF's signal pins.
    * - Liberty, SS, TT, FF
-     - 5.1 to 5.6 MB, 1.5 to 1.6 MB
+     - 5.2 to 5.4 MB, 1.5 MB
      - The ``func`` mode, as port checks, arcs and clock tree delays.
        Paths through a macro are estimates.
      - The open timing tool reads and links it through a wrapper, with
@@ -514,10 +536,10 @@ record by record. No sign-off run has read the top's views of T10.
        grows from SS to TT to FF, so no view carries another corner's
        clock to output.
    * - SPEF, SS, TT, FF
-     - 104.1 MB, 45.0 MB
+     - 102.2 MB, 44.9 MB
      - The routed parasitics, from the kit's one set of extraction rules.
      - The timing tool reads it onto the netlist and annotates every
-       driver with a load (seven drivers of the top have none).
+       driver with a load (five drivers of the top have none).
    * - SDC, each mode
      - 0.6 to 0.9 MB, 0.27 MB
      - The level's constraints of that mode with every name resolved,
@@ -534,10 +556,10 @@ The timing views model the ``func`` mode only. Their arcs through the
 macros, the power and the IR drop rest on the macros' typical view and are
 estimates. The three SPEF files of a level come from the kit's one set of
 extraction rules and are not byte-identical. The top's TT and FF files
-differ from its SS file in 66 and about 970 lines of 3.6 million (run C2).
+differ from its SS file in 36 and about 155 lines of 3.5 million (run C3).
 The model writer leaves out path exceptions given with ``-to`` or
 ``-through``, so the views keep arcs that the constraints declare false,
-such as about 1,020 ps from ``clk`` to ``scan_out`` at SS. The chip's
+such as about 920 ps from ``clk`` to ``scan_out`` at SS. The chip's
 constraints must carry those exceptions, as the mode SDC files do. The
 views hold no arc for the ``tap_`` ports, since ``tck`` is held in
 ``func``.
@@ -545,9 +567,9 @@ views hold no arc for the ``tap_`` ports, since ``tck`` is held in
 What is open
 ============
 
-- The drop map and a few figures named T9 were taken on layout T8, which
-  lacks the four clock buffers ahead of the partitions; T10's release run
-  (C2) gives the same drop and power within 0.1%.
+- The top's release run (``signoff run --release``) has not yet been made
+  on T15. The sign-off figures in these notes come from the whole sign-off
+  runs of run C3.
 - Scan, ``mbist`` and ``tap`` timing at the chip needs the netlist, the
   SPEF and that mode's SDC, since the timing views model ``func`` alone.
 - The SRAM macros have no layout in the kit, so the chip's DRC and LVS

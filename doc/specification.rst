@@ -175,8 +175,10 @@ partition's 0.4%.
      - 10%
    * - mean insertion as built, from the pin alone (with sign-off's
        driver on the pin)
-     - 197.9 ps (214.4 ps), layout L8, 3.5% under the plan
-     - 356.6 ps (373.7 ps), layout T14, 9.7% under the plan
+     - 212.3 ps (230.3 ps), layout L9 of release 1.1, 3.6% over the
+       plan
+     - 396.7 ps (415.2 ps), layout T15 of release 1.1, 0.4% over the
+       plan
 
 The partition's pin sits in the middle of its south edge and its logic
 fills a central column and a north band between the bank columns. The tree
@@ -1445,6 +1447,25 @@ instance names in each run's final netlist.
      - 158,545
      - 19,541
      -
+   * - ``sbr_layer``, release 1.1
+     - L9 (C3)
+     - 24,028
+     - 28,761
+     - 2,258
+     - 53.9%
+   * - ``sbr_top``, release 1.1: hold repaired last on sign-off's
+       parasitics, clock balance by the ECO
+     - T15 (C3)
+     - 21,495
+     - 39,414
+     - 6,532
+     - 58.3%
+   * - four partitions and the top, release 1.1
+     - L9, T15 (C3)
+     - 117,607
+     - 154,458
+     - 15,564
+     -
 
 The top of run T8 has 9,535 cells fewer than that of run T6. Hold repair
 placed 4,514 fewer buffers. Slew, capacitance and fanout repair placed
@@ -1453,8 +1474,12 @@ over and into the partitions, which no sign-off check asks for and which
 run T8 leaves out. Global placement placed 1,284 fewer. Setup repair took
 4,070 cells more (4,991 in all), because the balanced tree no longer
 spends skew on the late paths. Run T10 adds the four clock buffers ahead
-of the partitions and nothing else, as run C2 confirms. The cell breakdown
-of each stage is written by ``make doc-cells``.
+of the partitions and nothing else, as run C2 confirms. The top of run
+T15 (release 1.1) has 4,023 cells fewer than T10, 3,937 of them hold
+buffers. Of its 6,532, 77 are placed after the tree, 5,991 on the global
+routes and 463 last on sign-off's parasitics, and the shorter tree
+carries less derate on the clock paths that launch and capture do not
+share. The cell breakdown of each stage is written by ``make doc-cells``.
 
 Routing capacity
 ----------------
