@@ -201,6 +201,47 @@ beyond those of a stock block.
      - not run on T14
      - partition drop VSS 0.413%; top 39,080 cells, 6,918 hold buffers, window 24.7 ps, ctl_clk 3.2 ps, 261.2 mW, IR 1.890%
 
+   * - L9
+     - 5a311f5
+     - sbr_layer, trunk buffers within 8 um of a bank on LVT
+     - GDS and whole sign-off runs (trial, then run C3)
+     - +35.7
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 28,761 cells, 2,258 hold buffers; drop 0.310% VDD, 0.366% VSS; 54.27 mW; window 22.4 ps
+   * - T15
+     - 8396e28
+     - sbr_top, clock balance and setup by the ECO on sign-off's parasitics
+     - GDS and whole sign-off run (run C3)
+     - +36.3
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 39,414 cells, 6,532 hold buffers; window 21.9 ps, ctl_clk 6.6 ps; 261.3 mW, IR 1.892%
+   * - T16
+     - 8396e28 with place_density 0.60
+     - sbr_top, second layout of release 1.1
+     - GDS; sign-off's slack and clocks checks
+     - +29.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - not run
+     - window 27.6 ps, ctl_clk 1.3 ps; clock slew 71.6 ps at TT over 60 ps at one ECO delay cell
+   * - C3
+     - c7a931e (flow of 8396e28)
+     - both levels, release 1.1
+     - clean checkout: make signoff (exit 0, both levels SIGNOFF PASS, own checks pass), make handoff, signoff run --release at each level
+     - +35.7 / +36.3
+     - 0
+     - +9.8 / +6.0 (FF)
+     - 0
+     - 0
+     - DEFs identical to L9 and T15; release runs SIGNOFF PASS at both levels (29 and 31 checks); 54.27 mW and 261.3 mW
+
 Records
 -------
 
@@ -217,7 +258,9 @@ Records
    C2-release
    partition-tree-trials
    hold-breakdown-1.0
+   hold-breakdown-1.1
    clock-trees-1.0
    clock-trees-1.1
    T14-release-1.1
+   T15-release-1.1
    mutants
