@@ -567,9 +567,9 @@ views hold no arc for the ``tap_`` ports, since ``tck`` is held in
 What is open
 ============
 
-- The top's release run (``signoff run --release``) has not yet been made
-  on T15. The sign-off figures in these notes come from the whole sign-off
-  runs of run C3.
+- The sign-off figures in these notes come from the whole sign-off runs
+  of run C3. The release runs of both levels (``signoff run --release``)
+  then passed on the same layouts with the same figures.
 - Scan, ``mbist`` and ``tap`` timing at the chip needs the netlist, the
   SPEF and that mode's SDC, since the timing views model ``func`` alone.
 - The SRAM macros have no layout in the kit, so the chip's DRC and LVS
