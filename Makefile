@@ -241,6 +241,11 @@ include flow/trees.mk
 # the views of both levels, read back and collected for the chip
 include flow/handoff.mk
 
+# production test: the pattern generator and fault simulator, and the small
+# circuits that check it against exhaustive simulation
+include flow/atpg.mk
+include flow/atpg_circuits.mk
+
 # stages by level, as LEVEL-STAGE or as STAGE for the level that LEVEL names
 stage_output = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(subst -,_,$(2)).odb)
 STAGES := synth floorplan pdn place-global place

@@ -1,0 +1,131 @@
+#pragma once
+
+#include <cstdio>
+#include <random>
+
+#include "model.hpp"
+
+namespace atpg {
+
+enum FaultClass : uint8_t { DT, TI, UU, BL, RE, AU, AB, UD };
+extern const char *CLASS_NAMES[8];
+
+struct Fault {
+    int cell = -1;  // -1 for a port fault
+    int pin = 0;    // library pin, or port index
+    int stuck = 0;
+    FaultClass cls = UD;
+    int rep = 0;
+    int pattern = -1;
+    int block = 0;
+    std::string cause;
+};
+
+struct Options {
+    std::string top;
+    std::vector<std::string> netlists, liberties;
+    std::string protocol = "stated";
+    uint64_t seed = 1;
+    int threads = 1;
+    std::string out;
+    std::vector<std::string> clocks;
+    std::vector<std::pair<std::string, int>> holds;
+    std::string scan_enable = "scan_en";
+    std::vector<std::string> resets;
+    std::vector<std::string> controls;  // driven and strobed in both protocols
+    std::vector<std::string> unstrobed;  // outputs never strobed
+    std::string scan_in = "scan_in", scan_out = "scan_out";
+    int random_batches = 100;
+    int backtracks = 256;
+    long evaluations = 20000;
+    long target_limit = -1;
+    double reset_probability = 0.125;
+};
+
+struct ChainCell {
+    int ff;  // index into Model::ff_cells
+    int in_parity, out_parity;
+};
+
+struct Chain {
+    int index;
+    int scan_in_port, scan_out_port;
+    std::vector<ChainCell> cells;  // position 1 first
+    std::vector<int> latches;      // flat cells
+};
+
+struct Pattern {
+    bool chain = false;
+    std::vector<uint8_t> load;   // by scan cell (global order), stored values
+    std::vector<uint8_t> force;  // by input column, 0 1 or 2 (X)
+    std::vector<uint8_t> measure, unload;
+};
+
+enum PortRole : uint8_t { ROLE_CLOCK, ROLE_HOLD, ROLE_SCAN_ENABLE, ROLE_RESET, ROLE_SCAN_IN, ROLE_SCAN_OUT, ROLE_CONTROL, ROLE_UNSTROBED, ROLE_FUNCTIONAL };
+
+class Engine {
+  public:
+    Options options;
+    Library library;
+    VDesign design;
+    Netlist netlist;
+    Model model;
+    FILE *log = nullptr;
+
+    std::vector<PortRole> role;
+    std::vector<int> hold_value;
+    std::vector<int> input_columns, output_columns;
+    std::vector<char> strobed;  // by port
+    std::vector<char> driven;   // by port, in capture
+    std::vector<Chain> chains;
+    std::vector<int> scan_cells;      // ff index, in chain order
+    std::vector<int> scan_cell_of;    // by ff, -1 off chain
+    std::vector<int> chain_of_ff;     // by ff
+    std::vector<int> var_inv;         // by ff: state variable = stored ^ var_inv
+    int longest = 0;
+
+    std::vector<Fault> faults;
+    std::vector<int> representatives;
+    std::vector<Pattern> patterns;
+
+    std::vector<Word> held;        // held-value simulation
+    std::vector<Word> shift_values;
+    std::vector<uint64_t> chain_mask;
+    std::vector<char> se_cone;
+    std::vector<char> observed;    // observation nodes of a capture
+    std::vector<char> controllable;
+    std::vector<char> reach_control;
+    std::vector<char> shift_relevant;  // by fault
+
+    void run();
+
+  private:
+    void assign_roles();
+    void trace_chains();
+    void build_faults();
+    void collapse();
+    void classify_static();
+    void analyse_shift();
+    void make_chain_pattern();
+    void chain_test();
+    void capture_patterns();
+    void deterministic();
+    void finish_classes();
+    void compute_expected();
+    void write_patterns();
+    void write_faults();
+    void write_coverage();
+
+    // small utilities
+    std::vector<int> fault_nodes(const Fault &fault) const;
+    std::string site_name(const Fault &fault) const;
+    void set_capture_sources(std::vector<Word> &values, const std::vector<const Pattern *> &batch) const;
+    void simulate(std::vector<Word> &values) const;
+    void base_sources_shift(std::vector<Word> &values) const;
+    uint64_t fault_simulate(const Fault &fault, const std::vector<Word> &good, uint64_t valid, struct Scratch &scratch) const;
+    void fault_sim_batch(std::vector<const Pattern *> &batch, std::vector<int> &first_bit);
+    int podem(const Fault &fault, struct Podem &state, std::vector<std::pair<int, int>> &cube, std::string &cause);
+    void say(const char *format, ...);
+};
+
+}  // namespace atpg

@@ -1,0 +1,350 @@
+==============================
+Stuck-at patterns and faults
+==============================
+
+The block's production test is a set of scan patterns for single stuck-at
+faults, made by the project's own pattern generator and fault simulator
+(``sbr_atpg``, sources in ``atpg/``). It reads the final netlists of the top
+and of the partition, flattens the top with its four partition instances, and
+takes the function of every cell from the kit's Liberty views. It writes the
+pattern set, the fault list with a class for every fault, and the coverage
+report. The scan protocol that the patterns follow is the one of the
+specification, section Scan.
+
+Circuit model
+=============
+
+Every cell is modelled from its Liberty description: combinational cells
+from the ``function`` of each output, flops from their ``ff`` group
+(``clocked_on``, ``next_state``, ``clear``, ``preset`` and
+``clear_preset_var1``), latches from their ``latch`` group, and clock gates
+(``clock_gating_integrated_cell`` of type ``latch_posedge``) as a latch on the
+OR of the enable and test enable pins, open while the clock pin is low,
+followed by the AND with the clock. A cell whose function cannot be read, or
+a netlist line that cannot be parsed, stops the run with an error. Fill, tap
+and decap cells have no signal pins and are dropped. The SRAM macros have no
+function in their Liberty view and are modelled as described below.
+
+Each test cycle is evaluated in two phases, with the clocks low and with the
+clocks high, in three-valued logic (0, 1 and X) on 64 patterns or 64 faulty
+machines at once. Only the nets that the clock ports reach through
+combinational cells, latches and clock gates take a second value in the high
+phase. A flop takes its data only where its clock pin goes from 0 in the low
+phase to 1 in the high phase, so a fault on a clock buffer, a clock gate, a
+clock gate's test enable or the ``scan_en`` tree acts on the flops exactly as
+the netlist connects them. A latch keeps its value from the low phase while
+its enable is inactive, and a latch that is never open holds X. The output of
+a flop does not change within the cycle that clocks it, so a clock derived
+from a flop's output is not modelled.
+
+The macros' words and outputs are unknown after every load, because the
+macros are read and written on every shift edge. Since the pattern set has
+no multi-capture pattern, a macro's output is X in every capture, and the
+faults that reach only its inputs or start at its outputs are untestable
+under this protocol (class AU).
+
+Test protocol
+=============
+
+The generator holds ``test_mode`` at 1 and ``tck`` and ``trst_n`` at 0 for the
+whole test. ``scan_en`` is 1 in shift and 0 in capture, and ``clk`` and
+``ctl_clk`` are pulsed together on every shift and capture edge. A load takes
+as many shift edges as the longest chain. In capture the tester drives every
+input, a reset included, and strobes every output before the capture edge
+(protocol ``stated``). In the ``isolated`` protocol every functional input is
+X and no functional output is strobed. The scan ports, the clocks,
+``test_mode``, ``scan_en``, the resets and the TAP inputs (``tap_tms`` and
+``tap_tdi``) stay driven in both, and ``tap_tdo`` is never strobed. During shift the
+inputs hold the values of the first capture cycle of the pattern being
+loaded, except the resets, which hold 1. While the chain test loads, every
+driven input is 0 and the resets are 1, and while it unloads the inputs hold
+the values of the first capture pattern.
+
+The pattern set starts with the chain test, a flush of the repeated sequence
+0011 through every chain. Its load and unload are simulated edge by edge
+through the traced chains with their lockup latches, so that faults seen only
+while shifting are credited to it. Random single-capture patterns with fault
+dropping follow, then patterns from a deterministic search for the remaining
+faults.
+
+Fault list
+==========
+
+A single stuck-at-0 and a single stuck-at-1 fault is placed on every input and
+output pin of every standard cell of the flattened netlist, clock buffers,
+clock gates, lockup latches, hold and repair buffers and tie cells included,
+on every bit of every macro pin, and on every bit of every top port. A pin
+that the netlist leaves open carries its faults too. The site of a pin fault
+is the hierarchical instance path with ``/`` between levels and the pin name
+(``u_layer0/_12345_/A``), and the site of a port fault is the port bit
+(``scan_in[3]``).
+
+The faults are collapsed into equivalence classes by two rules, applied with
+a union of sets:
+
+* An input of a combinational cell with one output, stuck at v, is merged
+  with the output stuck at w when the cell's function with that input at v is
+  the constant w. This contains the usual rules (buffer and inverter input
+  and output, AND and NAND inputs stuck at 0, OR and NOR inputs stuck at 1)
+  and the same condition for the kit's AO and OA cells.
+* On a net with one driver and one load, the driver's fault is merged with
+  the load's fault of the same value. The driver is a cell output or an input
+  port, and the load a cell input or an output port.
+
+No other rule is applied. Flops, latches, clock gates, macros and cells with
+two outputs (``FAx1``) are merged only through their nets. The fault of
+lowest number in a class is its representative. Coverage counts
+representatives only.
+
+Fault classes
+=============
+
+Every collapsed fault takes exactly one class. The classes are decided in
+the order of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Class
+     - How it is decided
+   * - TI
+     - Tied. The site holds the stuck value in both phases in a simulation in
+       which only the held pins (``test_mode``, ``tck``, ``trst_n``) and the
+       constants are known, every flop is X and every asynchronous set or
+       reset is applied.
+   * - UU
+     - Unused. No path leads from the site to an output port or to a pin of a
+       scan cell, through cells, latches, clock gates, off-chain registers and
+       macros.
+   * - BL
+     - Blocked. Paths exist, but every one passes a cell input that cannot
+       change the cell's output while the other inputs have their held
+       values. ``scan_en`` and the other pins that the protocol changes are X
+       here.
+   * - DT
+     - Detected. The fault simulation finds a strobe, known in the good
+       machine, at which the faulty machine has the opposite known value: at
+       a scan output during the chain test's unload, at an output port before
+       a capture edge, or in a scan cell after the capture edge. The pattern
+       column gives the pattern that the generator credits (see Crediting).
+   * - RE
+     - Redundant, with a proof. The deterministic search of the capture frame
+       has run to its end without reaching its limits, every conflict was a
+       real one (the effect could not pass any gate, or the site can only
+       hold the stuck value), and no unknown source took part. Faults that can
+       disturb the shift never become RE.
+   * - AU
+     - Untestable under the protocol, with its cause. Either the fault's
+       effect reaches only a macro's inputs, an off-chain register or an
+       unstrobed port, or the site's value is set only by unknown sources
+       (macro outputs, off-chain registers, undriven inputs), or the complete
+       search ended on such a source. Macro pins are AU. A search that ends
+       on a latch's held value leaves the fault UD, because the model keeps
+       that value X where the tester knows it.
+   * - AB
+     - Aborted. The deterministic search reached its limit on backtracks or
+       on gate evaluations for this fault.
+   * - UD
+     - Undetected. Every other fault, among them faults that can disturb the
+       shift and that neither the chain test nor any capture detects.
+
+Test coverage is DT / (all - TI - UU - BL - RE) and fault coverage is
+DT / all, both over the collapsed faults. AU, AB and UD stay in both
+denominators.
+
+Crediting
+---------
+
+The capture patterns are simulated in their capture-only form: the scan
+cells hold the loaded values, one capture is simulated, and the output ports
+and the captured scan cells are compared. The chain test is simulated for the
+faults that no capture pattern detects and that can disturb the shift (their
+site reaches a scan input, scan enable or clock pin of a scan cell, a lockup
+latch, a clock gate's test enable or clock, or a scan output, and does not
+hold the stuck value throughout the shift). A fault that the chain test
+detects is credited to pattern 1, and the others to the first capture pattern
+that detects them. A fault credited to the chain test is therefore checked
+in the full-shift form, and any other detected fault in the capture-only
+form.
+
+In the shift simulation the faulty machines of a group share the chains that
+their faults can reach. A fault that turns off a scan enable also brings in
+the chains of the registers that feed the data or functional enable that then
+takes over. Flops of other chains, off-chain registers and macro outputs are
+X.
+
+Deterministic search
+--------------------
+
+The search is a path-oriented decision procedure (PODEM) on the capture
+frame of both phases, with decisions only on the scan cells and on the inputs
+that the protocol drives. It carries the good and the faulty machine in
+three-valued logic and stops at a strobed difference. The first search keeps
+the resets at 1, because a decision on a reset implies nearly every register.
+A fault that it does not detect is searched again with the resets free, and
+only this second search decides RE, AU or AB. Each search is limited to 256
+backtracks and 20,000 gate evaluations by default. Faults that structural
+analysis already shows untestable under the protocol (observed only beyond a
+macro, an off-chain register or an unstrobed port, or set only by unknown
+sources) are classed AU without a search. The test cubes of 512
+consecutive target faults are merged into at most 64 patterns where their
+assigned values agree, the unassigned bits are filled from the seed (resets
+at 1), and the patterns are fault simulated against every remaining fault. A
+fault whose cube does not detect it in that simulation, or an RE fault that
+any pattern detects, stops the run with an error. An AU fault that a pattern
+detects becomes DT with a warning in the log.
+
+Command line
+============
+
+::
+
+  sbr_atpg --top TOP --netlist F.v [--netlist F.v ...]
+           --liberty F.lib[.gz] [--liberty ...] --out DIR
+           [--protocol stated|isolated] [--seed N] [--threads N]
+           [--clock PORT]... [--hold PORT=0|1]... [--reset PORT]...
+           [--control PORT]... [--unstrobed PORT]... [--scan-enable PORT]
+           [--scan-in NAME] [--scan-out NAME]
+           [--random-batches N] [--backtracks N] [--evaluations N]
+           [--target-limit N]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Option
+     - Meaning
+   * - ``--clock``
+     - Clock port, pulsed on every edge (default ``clk`` and ``ctl_clk``
+       where they exist).
+   * - ``--hold``
+     - Port held for the whole test (default ``test_mode=1``, ``tck=0``,
+       ``trst_n=0`` where they exist).
+   * - ``--reset``
+     - Active-low reset, 1 in shift and free in capture (default ``rst_n`` and
+       ``ctl_rst_n``). Random patterns pull a reset low in one pattern of
+       eight.
+   * - ``--control``
+     - Input that stays driven in the isolated protocol (default ``tap_tms``
+       and ``tap_tdi``).
+   * - ``--unstrobed``
+     - Output that is never strobed (default ``tap_tdo``, since the TAP is
+       held in reset).
+   * - ``--scan-enable``, ``--scan-in``, ``--scan-out``
+     - Scan port names (default ``scan_en``, ``scan_in`` and ``scan_out``).
+       Chain c runs from ``scan_in[c]`` to ``scan_out[c]``.
+   * - ``--seed``, ``--threads``
+     - The run repeats exactly for the same seed and thread count.
+   * - ``--random-batches``
+     - At most this many batches of 64 random patterns (default 100).
+   * - ``--backtracks``, ``--evaluations``
+     - Limits of each deterministic search per fault (default 256 and
+       20,000).
+   * - ``--target-limit``
+     - Search at most this many faults (for trials; the rest stay UD).
+
+A port given by an option must exist. The engine exits with 1 on any error.
+The make rules are in ``flow/atpg.mk``: ``make atpg`` builds the engine into
+``$(BUILD)/atpg/bin`` and runs both protocols into ``$(BUILD)/atpg/stated``
+and ``$(BUILD)/atpg/isolated``, ``make atpg-check`` reads an existing run
+again, and ``make atpg-fails`` shows the engine and the reader failing on bad
+inputs. ``ATPG_TOP_NETLIST``, ``ATPG_LAYER_NETLIST``, ``ATPG_OUT``,
+``ATPG_SEED`` and ``ATPG_THREADS`` can be overridden.
+
+Files
+=====
+
+Each run writes ``patterns.txt``, ``faults.tsv``, ``coverage.txt`` and its log
+``atpg.log`` into its folder. ``scripts/test_patterns.py`` reads and checks the
+first three and gives other scripts the chains' scan streams.
+
+patterns.txt
+------------
+
+A text file in which ``#`` starts a comment line. The header lines come
+first, then one block per pattern, and the file ends with ``end``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Line
+     - Meaning
+   * - ``format sbr-patterns 1``
+     - First line that is not a comment.
+   * - ``design <top>``, ``protocol <stated|isolated>``
+     - The top and the protocol.
+   * - ``hold <port> <0|1>``
+     - Pin held for the whole test.
+   * - ``shift <port> <value>``, ``capture <port> <value>``
+     - Value in shift (``scan_en`` 1, resets 1) and in capture.
+   * - ``clock <port>``
+     - Clock pulsed on every shift and capture edge.
+   * - ``chain <c> <length> <scan_in bit> <scan_out bit>``
+     - One line per chain.
+   * - ``cell <c> <position> <instance> <in_parity> <out_parity>``
+     - Scan cell; position 1 is next to ``scan_in``.
+   * - ``input <k> <port bit>``, ``output <k> <port bit>``
+     - Columns of the force and measure lines.
+   * - ``pattern <n> <chain|capture> <captures>``
+     - Start of pattern n, numbered from 1.
+   * - ``load <c> <bits>``
+     - Stored values after the load, position 1 first.
+   * - ``force <j> <bits>``
+     - Inputs in capture cycle j; X is not driven.
+   * - ``measure <j> <bits>``
+     - Outputs strobed before capture edge j; X is masked.
+   * - ``unload <c> <bits>``
+     - Stored values after the last capture edge; X is masked.
+
+The stored value of a scan flop is the value that ``SI`` or ``D`` had at the
+clock edge, the complement of ``QN`` for ``SDFH``. A value applied at
+``scan_in`` arrives in a cell as value XOR in_parity, and a cell's stored
+value appears at ``scan_out`` as stored XOR out_parity. Lockup latches,
+buffers and inverters are not cells, and their inversions are in the
+parities. With L the longest chain, a load takes L shift edges, a chain of
+length m gets L - m padding bits first (0 at ``scan_in``), and the bit applied at shift cycle
+t ends in position L - t + 1. The unload overlaps the next load: before shift
+edge k (k = 1 to m) ``scan_out`` shows the cell at position m - k + 1. Pattern
+1 is the chain test, with no capture, no force or measure line, and an
+unload equal to its load. Every other pattern has one capture.
+
+faults.tsv
+----------
+
+Tab-separated, with the header line
+``id site stuck class representative pattern block cause`` and one line per
+uncollapsed fault. ``class`` is the class of the fault's representative,
+``pattern`` the credited pattern of a DT fault and ``-`` otherwise, ``block``
+one of ``top`` and ``u_layer0`` to ``u_layer3``, and ``cause`` the cause of an
+AU fault or the proof of an RE fault, ``-`` otherwise.
+
+coverage.txt
+------------
+
+Sections in this order, each opened by its name in brackets, and a closing
+``end`` line. A run that lacks a section fails its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Section
+     - Contents
+   * - ``[faults]``
+     - Uncollapsed and collapsed counts, collapsed counts by class, test and
+       fault coverage, for the top's own logic, each partition instance and
+       the whole block (``all``).
+   * - ``[causes]``
+     - Collapsed AU and RE faults by cause and block.
+   * - ``[off_chain]``
+     - The off-chain registers (the TAP's registers and the reset
+       synchronizers' asynchronous stages) and the classes of their pin
+       faults.
+   * - ``[patterns]``
+     - Pattern counts, chains, the longest chain, and the test time
+       (L x (patterns + 1) + capture cycles, at 10 ns a cycle).
+
+``scripts/atpg_compare.py`` sets the two protocols' coverage side by side and
+lists the faults that the isolated protocol loses, by class, cause and block.
