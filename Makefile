@@ -246,6 +246,9 @@ include flow/handoff.mk
 include flow/atpg.mk
 include flow/atpg_circuits.mk
 
+# the test protocol held to the scan modes' constraints, and the test views
+include flow/test_views.mk
+
 # stages by level, as LEVEL-STAGE or as STAGE for the level that LEVEL names
 stage_output = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(subst -,_,$(2)).odb)
 STAGES := synth floorplan pdn place-global place

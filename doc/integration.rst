@@ -397,6 +397,153 @@ with its blocks and latches.
 shifts in ``scan_shift``. The TAP's registers and the asynchronous stages of
 the reset synchronizers, 60 flops in all, are on no chain.
 
+Production test
+===============
+
+The block's stuck-at pattern set applies at the block's own pins, with
+the protocol that the specification gives in its section Scan. The chip's
+production test must give the tester the pins below for the whole of the
+scan test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Pin
+     - Value
+     - Notes
+   * - ``clk``, ``ctl_clk``
+     - 10 ns pulses
+     - One source, rising edges aligned, high for the first 5 ns. Both
+       pulse in every shift and capture cycle.
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - driven, strobed
+     - One tester channel each way per chain, driven 4.0 ns after the
+       rising edge and strobed 4.0 ns before the next.
+   * - ``test_mode``
+     - 1
+     - Held for the whole test.
+   * - ``scan_en``
+     - 1 in shift, 0 in capture
+     - Changes 4.0 ns after the last shift edge and after the last capture
+       edge of a pattern.
+   * - ``rst_n``, ``ctl_rst_n``
+     - 1 in shift, driven in capture
+     - A pattern can pulse either low in a capture cycle.
+   * - ``tck``, ``trst_n``
+     - 0
+     - Held for the whole test, so the TAP stays in reset.
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - any, not strobed
+     - The TAP takes no part in the scan test.
+
+The chain order, the flop count of each chain and the inversions are those
+of the hand-off netlist, and the pattern set's scan structures repeat them.
+
+Functional ports
+----------------
+
+The chip's production test reaches the block's functional ports (the
+``cp_``, ``up_``, ``ifft``, ``ul_`` and ``s_axil_`` ports) through the
+chip's own logic, not through the 32 tester channels. The pattern set is
+generated for two assumptions about them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Protocol
+     - Functional inputs
+     - Functional outputs
+   * - stated
+     - Driven by the chip's test in every capture cycle, 4.0 ns after the
+       rising edge, with the pattern's values, and held at the first
+       capture cycle's values while the chains shift.
+     - Strobed by the chip's test 4.0 ns before each capture edge where
+       the pattern gives a value.
+   * - isolated
+     - At X: driven to any value, which the patterns do not rely on.
+     - Not strobed.
+
+The stated protocol needs chip logic that drives and observes the ports in
+step with ``clk`` and ``ctl_clk`` at 10 ns, such as wrapper cells on the
+chip side. The coverage target of the block is set on it. Where the chip
+provides no such logic, the isolated figure applies, and the faults that
+only the functional ports reach stay untested. Among them are the hold
+buffers that the layout added on the top's input ports.
+
+.. list-table:: Coverage of the two protocols
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Stated
+     - Isolated
+   * - test coverage
+     - not measured
+     - not measured
+   * - fault coverage
+     - not measured
+     - not measured
+   * - faults detected
+     - not measured
+     - not measured
+   * - faults that the isolated protocol loses, by the class that they take
+     -
+     - not measured
+
+The two columns are filled from the pattern generator's runs on the final
+netlists of the release, with the run that gave each figure. No final run
+of the generator has given them yet.
+
+Test views
+----------
+
+``make handoff`` collects three test views of ``sbr_top`` beside the
+layout views and lists them in the manifest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - STIL
+     - The pattern set in STIL (IEEE 1450-1999): the signals, the signal
+       groups, one scan structure for each of the 32 chains with its
+       length, scan-in and scan-out signals, inversion and cells, one
+       waveform table with the timing above, the procedures
+       ``test_setup``, ``load_unload`` and one capture procedure for each
+       number of capture cycles, and the patterns with their expected
+       responses, masked with X where the response is unknown.
+   * - chain order
+     - One line for each flop of each chain, from ``scan_in``, with its
+       instance path and the inversion on its way in and out.
+   * - fault list
+     - Every stuck-at fault with its class (detected, tied, unused,
+       blocked, redundant, untestable, aborted or undetected) and the
+       pattern that first detects it.
+
+Each vector of the STIL starts at a rising clock edge, as in the tester
+cycle of the specification, so the inputs that a vector applies are taken
+by the next vector's edge and its strobes see the state after its own edge.
+The ``load_unload`` procedure therefore starts with the vector that pulses
+the last edge of the pattern before it, and a capture procedure starts
+with the vector that pulses the last shift edge. Each pattern then takes
+L plus its capture cycles, L being the longest chain, and the set ends
+with one more load for the last unload. The test time at 10 ns is the sum
+of these cycles, with the memory BIST through the TAP added.
+
+An expected value that the pattern file gives on an output that the
+protocol does not strobe (``tap_tdo``) is masked in the STIL, and the
+writer reports how many it masked.
+
+``make test-views`` writes the STIL and the chain order from the pattern
+generator's pattern file and reads the STIL back, so that every chain,
+length, signal, pattern and expected bit is compared with the pattern file,
+and every chain's cells, order and inversion with the chains traced through
+the final netlists.
+
 Memory BIST through the TAP
 ===========================
 

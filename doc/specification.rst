@@ -1034,8 +1034,8 @@ Every register is a scan flop except the TAP's and the two asynchronous
 stages of each reset synchronizer. The TAP controller, its instruction
 register and its data registers run on ``tck``, which the scan modes stop,
 so they stay off the chains. Their count is given below. The stuck-at
-faults that they leave untested have not been counted, because the project
-runs no fault simulation.
+faults that they leave untested are classed by the fault simulation of the
+production pattern set, whose figures the test pattern description gives.
 
 There are 32 chains at the top, the number of the package's tester
 channels. Chain c starts at ``scan_in[c]``, passes a top segment of about a
@@ -1072,6 +1072,208 @@ lists every chain as built.
 The kit's scan flop (``SDFH``) has an inverted output only, and each chain
 runs from ``SI`` to ``QN``, so a chain of odd length shifts its data out
 inverted.
+
+Test protocol
+-------------
+
+Production test loads and unloads the 32 chains in ``scan_shift`` and
+captures in ``scan_capture``, with ``clk`` and ``ctl_clk`` at 10 ns
+(100 MHz) in both. The protocol uses only what the scan modes' constraints
+time, and it needed no change to their case analysis (section Modes and
+case analysis). Its held values, clocks and port times are kept in one
+table, constraints/scan_protocol.txt. A pattern file repeats the table's
+held values and clocks in its head, and the STIL writer refuses a pattern
+file whose head differs from the table. ``make protocol`` reads the
+constraints of both scan modes at both levels in the timer and fails on any
+difference from the table, on a port that the table leaves out, and on any
+exception or held pin in a scan mode that the comparison cannot judge.
+
+Tester cycle
+~~~~~~~~~~~~
+
+Every tester cycle is 10 ns long and starts with a rising edge of both
+``clk`` and ``ctl_clk``, which fall 5 ns later, as the constraints'
+waveforms have them. Every shift cycle and every capture cycle pulses both
+clocks once. No cycle pulses one clock alone, and no cycle is left without
+a pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time after the rising edge
+   * - ``clk`` and ``ctl_clk`` fall
+     - 5.0 ns
+   * - inputs change, ``scan_en`` included
+     - 4.0 ns
+   * - outputs strobed
+     - 6.0 ns, 4.0 ns before the next rising edge
+
+The 4.0 ns are the maximum input and output delays of the scan modes'
+constraints on every top port of ``clk`` and ``ctl_clk``. Their minimum
+delays are 0, which is stricter than the tester's times, since an input
+that changes at 4.0 ns and an output that is strobed at 6.0 ns leave more
+hold margin than the constraints assume.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Pin
+     - Shift
+     - Capture
+     - Purpose
+   * - ``test_mode``
+     - 1
+     - 1
+     - Bypasses the reset synchronizers, so that their outputs follow
+       the reset pins.
+   * - ``tck``
+     - 0
+     - 0
+     - Stops the TAP, whose registers are on no chain.
+   * - ``trst_n``
+     - 0
+     - 0
+     - Holds the TAP in Test-Logic-Reset with the MBIST control register
+       cleared.
+   * - ``scan_en``
+     - 1
+     - 0
+     - Selects the scan inputs of every scan flop and opens every clock
+       gate while shifting.
+   * - ``rst_n``, ``ctl_rst_n``
+     - 1
+     - driven
+     - Reset the core and the AXI4-Lite slave in a capture cycle in which
+       a pattern drives them low.
+   * - ``tap_tms``, ``tap_tdi``
+     - any
+     - any
+     - Reach only the TAP, which is held in reset.
+
+BIST select and the BIST start have no pin. They are registers of the MBIST
+controller on the chains (``bist_mode_q`` and the synchronizers behind the
+TAP), so every pattern loads them. The scan modes leave them free, and both
+inputs of every SRAM wrapper's multiplexer are timed in both modes.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 12 32
+
+   * - Group
+     - Ports
+     - Clock
+     - Use
+   * - scan
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - ``clk``
+     - Driven and strobed in every shift cycle.
+   * - reset
+     - ``rst_n``, ``ctl_rst_n``
+     - ``clk``, ``ctl_clk``
+     - Driven in every capture cycle, held at 1 while shifting.
+   * - functional inputs
+     - ``cp_``, ``up_``, ``ifft?_ready``, ``ul_in_`` and the AXI4-Lite
+       requests (937 bits with the resets)
+     - ``clk``, ``ctl_clk``
+     - Driven in every capture cycle. While shifting they hold the
+       values of the first capture cycle of the pattern being loaded.
+   * - functional outputs
+     - ``cp_tready``, ``up_tready``, the readouts, ``ul_out_`` and the
+       AXI4-Lite responses (1,092 bits)
+     - ``clk``, ``ctl_clk``
+     - Strobed in every capture cycle, at X where the pattern masks them.
+   * - TAP
+     - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - ``tck``
+     - Neither driven to a set value nor strobed.
+
+This is the stated protocol, on which the coverage target is set. The
+functional ports reach the chip's test only through the chip's own logic,
+so the isolated protocol (every functional input at X and no functional
+output strobed) is also simulated. It keeps the scan and reset groups as
+above.
+
+Pattern sequence
+~~~~~~~~~~~~~~~~
+
+A pattern loads every chain in L shift cycles, L being the longest chain
+(1,172 flops in release 1.1). A chain of m flops takes L - m padding bits
+first. The previous pattern's response is unloaded in the same cycles:
+before shift edge k the tester strobes the flop at position m - k + 1 of
+each chain, counted from ``scan_in``. One or two capture cycles follow,
+then the next pattern's load. A chain pattern has no capture cycle, and
+``scan_en`` stays at 1 through it.
+
+.. list-table:: A pattern with two capture cycles
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Cycle, from its edge
+     - ``scan_en``
+     - Tester
+   * - shift 1 to L - 1
+     - 1
+     - Scan bit k + 1 at 4.0 ns. The previous response strobed at 6.0 ns.
+   * - shift L
+     - 1 until 4.0 ns, then 0
+     - Capture 1's inputs and resets at 4.0 ns. Capture 1's outputs
+       strobed at 6.0 ns.
+   * - capture 1
+     - 0
+     - Capture 2's inputs at 4.0 ns. Capture 2's outputs strobed at
+       6.0 ns.
+   * - capture 2
+     - 0 until 4.0 ns, then 1
+     - Resets to 1, the next pattern's shift values and first scan bit at
+       4.0 ns. The first bit of the response strobed at 6.0 ns.
+
+The SRAM wrappers enable the macros with ``bist_mode ? bist_ce : ce``,
+which has no ``scan_en`` term, so the macros are read and written at every
+shift edge from the shifting chains. A macro's words and outputs are
+therefore unknown after each load. A pattern that relies on a macro writes
+the word in its first capture cycle and reads it in the second.
+
+What the constraints time
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path that a pattern relies on is timed at 10 ns in one of the scan
+modes.
+
+- Shift paths, from ``scan_in`` through the flops, buffers and lockup
+  latches to ``scan_out``, in ``scan_shift``.
+- Capture paths in ``scan_capture``, between ``clk`` and ``ctl_clk`` in
+  both directions at one period, since no exception in the scan modes
+  separates the two clocks.
+- ``rst_n`` and ``ctl_rst_n`` as inputs at 4.0 ns in both scan modes,
+  through the bypassed synchronizers to the synchronous resets, and as
+  recovery and removal at the synchronizers' asynchronous stages.
+- The macros' pins in both modes, since the scan modes hold neither BIST
+  select nor any macro input.
+
+``scan_en`` is held in both scan modes, so neither times its tree. The flat
+timing of both levels (``make flat-timing``) times it with the case
+analysis removed, from the port to the ``SE`` pin of every scan flop and
+clock gate, at SS and FF. It changes 4.0 ns after an edge, counted like
+the other inputs from the mean clock arrival at the top's registers, and
+must reach every pin after that edge's latest clock plus the pin's hold
+time and before the next edge's earliest clock less its setup time. A pin
+that the port does not reach fails the check, and so does a pin that keeps
+a timed path from anywhere else once the port is cut off.
+
+The TAP is the one part that the protocol cannot reach. Both scan modes
+stop ``tck`` and hold ``trst_n`` at 0, so the TAP's registers stay in reset
+through the whole test, and no pattern can reach them through the TAP
+without a scan mode that runs ``tck``. The asynchronous stages of the
+reset synchronizers are clocked in both scan modes but lie on no chain, so
+a pattern reaches them only through ``rst_n`` and ``ctl_rst_n``.
 
 Clock gating
 ============

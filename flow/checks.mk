@@ -31,10 +31,11 @@ EXPECT_FAILURE := scripts/expect_failure.sh
 # targets reads the reports of mbist-netlist and flat-timing, so it runs
 # after them
 checks:
-	$(MAKE) --no-print-directory scan-shift xcheck mbist-netlist flat-timing formal
+	$(MAKE) --no-print-directory scan-shift xcheck mbist-netlist flat-timing formal protocol
 	$(MAKE) --no-print-directory targets
 checks-fail: scan-shift-fails xcheck-fails mbist-netlist-fails targets-fails flat-timing-fails doc-maps-fails \
-  handoff-fails doc-cells-fails formal-fails doc-paths-fails doc-hold-fails
+  handoff-fails doc-cells-fails formal-fails doc-paths-fails doc-hold-fails protocol-fails scan-enable-fails \
+  clock-limits-fails test-views-fails
 
 # scan shift through every chain, each level with its own chain count; the
 # flow's stitching line is in the log of global placement
@@ -105,12 +106,12 @@ targets-fails:
 	  --out $(CHECKS)/targets_slvt
 
 # flat timing of both levels with every partition instance's parasitics, at
-# SS and FF in every mode of the top
+# SS and FF in every mode of the top, and scan_en at the protocol's time
 FLAT_TIMING = python3 scripts/flat_timing.py --top sbr_top --partition sbr_layer --sdc $(TOP_SDC) \
   --libs SS $(call check_libs,SS) --libs FF $(call check_libs,FF)
 
 flat-timing:
-	$(FLAT_TIMING) --modes $(TOP_MODES) --netlist $(TOP)/final.v $(LAYER)/final.v \
+	$(FLAT_TIMING) --modes $(TOP_MODES) scan_enable --protocol $(SCAN_PROTOCOL) --netlist $(TOP)/final.v $(LAYER)/final.v \
 	  --top-spef $(TOP)/final.spef --partition-spef $(LAYER)/final.spef --out $(CHECKS)/flat_timing/final
 
 # the same on the placed netlists, without parasitics and with ideal clocks:

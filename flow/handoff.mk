@@ -47,7 +47,7 @@ handoff_views = --view $(1) gds - $(BUILD)/$(1)/final.gds --view $(1) lef - $(BU
     --view $(1) spef $(corner) $(BUILD)/$(1)/views/$(1)_$(corner).spef) \
   $(foreach mode,$(2),--view $(1) sdc $(mode) $(BUILD)/$(1)/views/$(1)_$(mode).sdc)
 HANDOFF_VIEWS = $(call handoff_views,sbr_layer,$(LAYER_MODES)) $(call handoff_views,sbr_top,$(TOP_MODES)) \
-  --view sbr_top bumps - $(TOP)/reports/bumps.tsv
+  --view sbr_top bumps - $(TOP)/reports/bumps.tsv $(TEST_HANDOFF_VIEWS)
 
 .PHONY: handoff handoff-fails
 handoff: $(VIEW_CHECKS)/sbr_layer.pass $(VIEW_CHECKS)/sbr_top.pass

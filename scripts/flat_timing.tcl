@@ -54,7 +54,7 @@ if {$parasitics eq "required"} {
 # The top's port budgets count from the mean clock arrival at the top's own
 # registers, as in the top's sign-off, where each partition is a macro and
 # its registers are no sinks. Linked flat, the partitions' registers would
-# join that mean, so the arrival helper that the SDC sources is given a
+# join that mean, so the arrival procedure that the SDC sources is given a
 # filter that leaves out every register inside a partition instance.
 proc top_registers_only {command code result operation} {
   if {![string match "*/sdc.tcl" [lindex $command end]]} return
@@ -75,8 +75,10 @@ proc top_registers_only {command code result operation} {
 }
 trace add execution source leave top_registers_only
 
-# constraints of the mode
-set ::SIGNOFF_MODE $mode
+# constraints of the mode; scan_en is timed in the capture mode's
+# constraints with its case analysis taken off
+set timing_scan_enable [expr {$mode eq "scan_enable"}]
+set ::SIGNOFF_MODE [expr {$timing_scan_enable ? "scan_capture" : $mode}]
 foreach sdc $::env(FLAT_SDC) {
   source $sdc
 }
@@ -85,6 +87,89 @@ if {$parasitics eq "required"} {
 }
 
 progress "constraints read"
+
+# Both scan modes hold scan_en, so neither times its tree. Here it changes
+# at the protocol's time after an edge of clk, counted from the same mean
+# arrival as the tester's other inputs, and each scan enable pin must take
+# the change after that edge's latest clock plus hold and before the next
+# edge's earliest clock less setup: the setup and hold checks of the pin.
+if {$timing_scan_enable} {
+  set change $::env(FLAT_SCAN_ENABLE_CHANGE)
+  unset_case_analysis [get_ports scan_en]
+  set tester [at_mean_arrival clk]
+  set_input_delay {*}$tester -max $change [get_ports scan_en]
+  set_input_delay {*}$tester -min $change [get_ports scan_en]
+
+  set enables [get_pins -hierarchical */SE]
+  set reached 0
+  set unreached {}
+  set setup {}
+  set hold {}
+  foreach pin $enables {
+    set margins [list [get_property $pin slack_max] [get_property $pin slack_min]]
+    if {[catch {expr {abs([lindex $margins 0]) < 1e9 && abs([lindex $margins 1]) < 1e9}} timed] || !$timed} {
+      lappend unreached [get_full_name $pin]
+      continue
+    }
+    incr reached
+    if {![llength $setup] || [lindex $margins 0] < [lindex $setup 0]} {
+      set setup [list [lindex $margins 0] [get_full_name $pin]]
+    }
+    if {![llength $hold] || [lindex $margins 1] < [lindex $hold 0]} {
+      set hold [list [lindex $margins 1] [get_full_name $pin]]
+    }
+  }
+  report_checks -from [get_ports scan_en] -path_delay max -group_path_count 3 -digits 3 -fields {slew cap fanout} \
+    > $out/scan_enable_paths_${corner}.rpt
+  report_checks -from [get_ports scan_en] -path_delay min -group_path_count 3 -digits 3 >> $out/scan_enable_paths_${corner}.rpt
+
+  # every enable must take its timing from scan_en alone: with the port cut
+  # off, no pin may keep a timed path from anywhere else
+  set_false_path -from [get_ports scan_en]
+  set others {}
+  foreach pin $enables {
+    set margins [list [get_property $pin slack_max] [get_property $pin slack_min]]
+    if {![catch {expr {abs([lindex $margins 0]) < 1e9 || abs([lindex $margins 1]) < 1e9}} timed] && $timed} {
+      lappend others [get_full_name $pin]
+    }
+  }
+
+  set flops 0
+  set gates 0
+  foreach pin $enables {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match SDF* $cell]} {
+      incr flops
+    } elseif {[string match ICG* $cell]} {
+      incr gates
+    }
+  }
+
+  set report [open $out/scan_enable_${corner}.rpt w]
+  puts $report "mode scan_enable corner $corner"
+  puts $report "parasitics [expr {[llength $annotated] ? [join $annotated { }] : "none"}]"
+  puts $report "change_ps $change"
+  puts $report "enable_pins [llength $enables]"
+  puts $report "scan_flop_pins $flops"
+  puts $report "clock_gate_pins $gates"
+  puts $report "reached_pins $reached"
+  foreach pin [lrange $unreached 0 19] {
+    puts $report "unreached $pin"
+  }
+  puts $report "other_sources [llength $others]"
+  foreach pin [lrange $others 0 19] {
+    puts $report "other $pin"
+  }
+  if {[llength $setup]} {
+    puts $report [format "setup_ps %.1f %s" {*}$setup]
+    puts $report [format "hold_ps %.1f %s" {*}$hold]
+  }
+  close $report
+  progress "scan enables timed"
+
+  puts "flat timing: scan_enable $corner reached $reached of [llength $enables] setup $setup hold $hold"
+  exit
+}
 
 # results
 set report [open $out/timing_${mode}_${corner}.rpt w]

@@ -17,6 +17,9 @@ NAMES = {
     'spef': '{level}_{condition}.spef',
     'sdc': '{level}_{condition}.sdc',
     'bumps': '{level}_bumps.tsv',
+    'stil': '{level}.stil',
+    'chains': '{level}_scan_chains.tsv',
+    'faults': '{level}_faults.tsv',
 }
 
 
