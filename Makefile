@@ -185,7 +185,7 @@ $(LAYER)/route.odb: $(LAYER)/route.stamp
 	@grep -h "Number of violations\|ANT-0002" $(LAYER)/logs/route.log | tail -2
 
 # final database, DEF, netlist and SDC, then extraction and timing
-$(eval $(call stamp,$(LAYER)/final.stamp,$(LAYER)/route.odb flow/sbr_layer/final.tcl $(LAYER_BACKEND_INPUTS),$(LAYER_SETTINGS)))
+$(eval $(call stamp,$(LAYER)/final.stamp,$(LAYER)/route.odb flow/sbr_layer/final.tcl flow/common/extract.tcl $(LAYER_BACKEND_INPUTS),$(LAYER_SETTINGS)))
 $(LAYER)/final.odb: $(LAYER)/final.stamp
 	@echo "final database of sbr_layer"
 	@$(call layer_step,final,$(call layer_env,SS,flow) $(LAYER_CORNER_LIBS) $(LAYOUT) flow/sbr_layer/final.tcl)
@@ -206,7 +206,7 @@ $(LAYER)/final.gds: $(LAYER)/gds.stamp
 
 # abstract, timing views, netlist and parasitics for the top, from the final
 # database, one session a corner, then the constraints of each mode
-VIEW_SCRIPTS := flow/common/handoff.tcl flow/common/handoff_mode.tcl
+VIEW_SCRIPTS := flow/common/handoff.tcl flow/common/handoff_mode.tcl flow/common/extract.tcl
 $(eval $(call stamp,$(LAYER)/views.stamp,$(LAYER)/final.odb $(VIEW_SCRIPTS) $(LAYER_CONFIG) $(FLOW_COMMON) $(LAYER_SDC) $(SIGNOFF_SDC_HELPER),$(LAYER_SETTINGS) $(CORNERS) $(LAYER_MODES)))
 $(LAYER)/views/sbr_layer.lef: $(LAYER)/views.stamp
 	@rm -rf $(LAYER)/views && mkdir -p $(LAYER)/views

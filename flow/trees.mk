@@ -65,3 +65,24 @@ doc-clock-trees-fails:
 	$(EXPECT_FAILURE) doc-clock-trees-fails $(TREE_BAD)/no_spef.txt 'cannot read .*/parasitics/SS.spef' \
 	  env $(call tree_env,sbr_layer,SS,func,$(call tree_layer_libs,SS),$(LAYER_SDC),$(TREE_BAD)/no_run) \
 	  TREE_OUT=$(TREE_BAD)/no_spef.txt $(LAYOUT) scripts/clock_tree_report.tcl
+
+# the views' parasitics against sign-off's extraction of the same layout:
+# the mean clock arrival from the pin at each corner, within 1 ps.
+# PARASITICS_RUN names the sign-off run, whose parasitics/CORNER.spef are read.
+PARASITICS_RUN ?= $(BUILD)/signoff/$(LEVEL)
+PARASITICS_LIMIT := 1.0
+PARASITICS_OUT := $(BUILD)/checks/views_parasitics
+views_parasitics_env = $(if $(filter sbr_top,$(1)),$(call top_env,$(2),func),$(call layer_env,$(2),func)) \
+  VIEW_CORNER=$(2) VIEW_SPEF=$(BUILD)/$(1)/views/$(1)_$(2).spef SIGNOFF_SPEF=$(PARASITICS_RUN)/parasitics/$(2).spef \
+  PARASITICS_LIMIT=$(PARASITICS_LIMIT) PARASITICS_CLOCKS="$(if $(filter sbr_top,$(1)),clk ctl_clk,clk)"
+
+.PHONY: views-parasitics views-parasitics-fails
+views-parasitics:
+	@$(foreach corner,$(CORNERS),$(call run_logged,$(PARASITICS_OUT)/$(LEVEL)_$(corner).log,$(call views_parasitics_env,$(LEVEL),$(corner)) \
+	  $(LAYOUT) flow/common/views_parasitics.tcl) && grep -h "^views parasitics:" $(PARASITICS_OUT)/$(LEVEL)_$(corner).log && ) true
+
+# the router's own extraction, without the cuts' resistance, at SS
+views-parasitics-fails:
+	$(EXPECT_FAILURE) views-parasitics-fails $(PARASITICS_OUT)/$(LEVEL)_router.log '^views parasitics: .*: FAIL$$' \
+	  env $(call views_parasitics_env,$(LEVEL),SS) PARASITICS_ROUTER=1 PARASITICS_ROUTER_SPEF=$(PARASITICS_OUT)/$(LEVEL)_router.spef \
+	  $(LAYOUT) flow/common/views_parasitics.tcl

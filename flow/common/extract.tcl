@@ -1,7 +1,8 @@
-# Parasitics of a routed DEF. The technology LEF gives the cuts no
-# resistance, and the router's own extraction leaves the vias out: on the
-# top it put the clock's mean arrival 16 ps ahead of sign-off's. This
-# extraction gives each cut the resistance of the platform's estimates.
+# Parasitics of a routed DEF, as sign-off extracts them. The technology LEF
+# gives the cuts no resistance, and the router's own extraction leaves the
+# vias out: on the top it put the clock's mean arrival 12 to 16 ps ahead of
+# sign-off's. This extraction gives each cut the resistance of the
+# platform's estimates. Every SPEF that the flow hands on comes from here.
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef

@@ -17,14 +17,17 @@ read_constraints
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-# the kit has one set of extraction rules, so each corner's parasitics come
-# from the same extraction
+# The parasitics are sign-off's: the final DEF extracted in a session of
+# its own with the cuts' resistance. The router's extraction, which leaves
+# the vias out, put the top's mean clock arrival 12 ps early at SS. The kit
+# has one set of extraction rules, so every corner reads the same.
 set top $::env(VIEW_TOP)
 set corner $::env(VIEW_CORNER)
 set views $results/views
 file mkdir $views
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/${top}_$corner.spef
+set ::env(EXTRACT_DEF) $results/final.def
+set ::env(EXTRACT_SPEF) $views/${top}_$corner.spef
+puts [exec openroad -no_init -exit flow/common/extract.tcl 2>@1]
 read_spef $views/${top}_$corner.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -12,8 +12,10 @@ save_stage final
 write_verilog $results/final.v
 write_sdc $results/final.sdc
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
+# sign-off's extraction of the final DEF, with the cuts' resistance
+set ::env(EXTRACT_DEF) $results/final.def
+set ::env(EXTRACT_SPEF) $results/final.spef
+puts [exec openroad -no_init -exit flow/common/extract.tcl 2>@1]
 read_spef $results/final.spef
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1

@@ -60,8 +60,11 @@ set source_points 9
 set crossing_strap_width 0.544
 set crossing_strap_pitch 10.8
 
-# placement
+# placement; make's TOP_PLACE_DENSITY overrides the density for a trial layout
 set place_density 0.55
+if {[info exists ::env(TOP_PLACE_DENSITY)] && $::env(TOP_PLACE_DENSITY) ne ""} {
+  set place_density $::env(TOP_PLACE_DENSITY)
+}
 
 # clock trees
 set clock_root_buffer BUFx24_ASAP7_75t_SL
@@ -72,12 +75,16 @@ set clock_max_slew 50
 # stay within 30 ps of the mean arrival
 set clock_balanced 1
 set clock_gate_master ICGx4_ASAP7_75t_L
-set clock_balance_buffer BUFx4_ASAP7_75t_L
+# The balance buffers at the ctl_clk root and ahead of the partitions' pins
+# take the clk tree's threshold. LVT ones scale more from FF to SS than the
+# tree, so a delay matched at SS left ctl_clk 29 ps early at FF.
+set clock_balance_buffer BUFx4_ASAP7_75t_SL
 set clock_balance_tolerance 8
-# after routing, on sign-off's extraction: the first balance buffer takes
-# the size that fits best, and port registers more than the tolerance ahead
-# of the mean get a delay cell
-set clock_balance_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# After routing, on sign-off's extraction, the first balance buffer takes
+# the size and threshold that fit best, and port registers more than the
+# tolerance ahead of the mean get a delay cell.
+set clock_balance_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set port_register_tolerance 15
 # the inputs that the functional mode holds, whose registers are no port
 # registers there
@@ -95,10 +102,19 @@ set eco_setup_floor 0
 # a partition whose registers the top's tree clocks more than this ahead
 # of the top's own gets buffers ahead of its clock pin
 set partition_balance_tolerance 8
-set clock_delay_cells {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# the layout fails where the port registers or ctl_clk end further than
-# the specification's limit from clk's mean arrival at the slow corner
-set clock_balance_limit 30
+# the stronger buffers serve a delay cell that drives a whole leaf within
+# the slew bound
+set clock_delay_cells {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# the layout fails where the port registers, ctl_clk or a partition's
+# registers end further than this from clk's mean arrival at the slow or
+# the fast corner
+set clock_balance_limit 22
+# Every clock cell that the ECO adds or resizes keeps the transition at
+# the clock pins below it under this at the slow corner. Sign-off's limit
+# is 60 ps at the typical corner, and the kit's buffers switch 1.36 to 1.55
+# times slower at SS than at TT, so 75 ps leaves about 5 ps.
+set clock_eco_max_slew 75
 set table_masters {fakeram_256x128 fakeram_256x64}
 set setup_margin 10
 # on global routes; the routed database's hold is repaired again on
@@ -107,7 +123,9 @@ set route_setup_margin 25
 set route_hold_margin 5
 # on the routed database with sign-off's extraction
 set eco_hold_margin 3
-set eco_setup_margin 30
+# Sign-off read the input ports' paths 3 ps below the flow after routing
+# again (T17: +25.0 against +28.1 ps), so setup is repaired to 34 ps.
+set eco_setup_margin 34
 
 # scan
 set scan_unswapped {u_rst_*.release_q* u_tap.* u_rst_tap.*}

@@ -12,19 +12,22 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 proc report_balance {stage} {
-  set offsets [port_register_offsets clk slow]
-  puts [format "%s: clk port registers %.1f to %.1f ps from the mean, ctl_clk %.1f ps ahead of clk, at slow" $stage \
-    [lindex $offsets end 1] [lindex $offsets 0 1] [clock_gap]]
-  foreach entry [concat [lrange $offsets 0 2] [lrange $offsets end-2 end]] {
-    lassign $entry pin offset
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    puts [format "%s: %s %.1f ps, clocked by %s" $stage [get_full_name $pin] $offset [get_full_name $driver]]
+  foreach scene {slow fast} {
+    set offsets [port_register_offsets clk $scene]
+    puts [format "%s: clk port registers %.1f to %.1f ps from the mean, ctl_clk %.1f ps ahead of clk, at %s" $stage \
+      [lindex $offsets end 1] [lindex $offsets 0 1] [clock_gap $scene] $scene]
+    foreach entry [concat [lrange $offsets 0 2] [lrange $offsets end-2 end]] {
+      lassign $entry pin offset
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      puts [format "%s: %s %.1f ps at %s, clocked by %s" $stage [get_full_name $pin] $offset $scene [get_full_name $driver]]
+    }
+    set mean [mean_clock_arrival clk $scene]
+    foreach block [partition_instances $::partition_master] {
+      puts [format "%s: %s registers %.1f ps from the top's mean, at %s" $stage [$block getName] \
+        [block_offset $block clk $scene $mean] $scene]
+    }
   }
-  set mean [mean_clock_arrival clk slow]
-  foreach block [partition_instances $::partition_master] {
-    puts [format "%s: %s registers %.1f ps from the top's mean, at slow" $stage [$block getName] \
-      [block_offset $block clk slow $mean]]
-  }
+  puts [format "%s: worst clock-pin transition %.1f ps at slow" $stage [clock_slew [all_registers -clock_pins]]]
   foreach corner {slow fast} {
     puts [format "%s %s: setup WNS %.1f ps, hold WNS %.1f ps" $stage $corner [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
   }
@@ -54,12 +57,16 @@ foreach bterm [[design_block] getBTerms] {
   puts "eco: buffer at [$bterm getName]"
 }
 
-speed_late_registers clk slow $late_register_tolerance $late_register_buffers $clock_gate_sizes $eco_setup_floor $late_register_time
-delay_early_registers clk slow $port_register_tolerance $clock_delay_cells
-balance_partition_pins $partition_master clk slow $partition_balance_tolerance $clock_balance_buffer $clock_balance_sizes
-balance_control_clock $clock_balance_buffer $clock_balance_sizes
+# every clock cell chosen here is bounded by its transition at SS, and
+# the balance is judged at SS and FF
+set late_settings [list $late_register_tolerance $late_register_buffers $clock_gate_sizes $eco_setup_floor \
+  $late_register_time $clock_eco_max_slew $clock_balance_limit]
+speed_late_registers clk slow {*}$late_settings
+delay_early_registers clk slow $port_register_tolerance $clock_delay_cells $clock_eco_max_slew
+balance_partition_pins $partition_master clk $partition_balance_tolerance $clock_balance_buffer $clock_balance_sizes $clock_eco_max_slew
+balance_control_clock $clock_balance_buffer $clock_balance_sizes $clock_eco_max_slew
 # the delay cells and the balance move the mean: the late side once more
-speed_late_registers clk slow $late_register_tolerance $late_register_buffers $clock_gate_sizes $eco_setup_floor $late_register_time
+speed_late_registers clk slow {*}$late_settings
 read_constraints
 
 # slew, capacitance and fanout on sign-off's extraction: a long net that

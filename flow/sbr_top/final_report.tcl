@@ -7,6 +7,15 @@ read_spef -corner fast $results/final.spef
 set ::clock_tree_built 1
 read_constraints
 
+# A bad layout for the balance check itself: delay cells ahead of one
+# partition's clock pin, in this session only.
+if {[info exists ::env(BALANCE_BAD_PARTITION)]} {
+  set pin [block_clock_pin [[design_block] findInst $::env(BALANCE_BAD_PARTITION)]]
+  foreach round {1 2 3} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name balance_bad -net_name balance_bad
+  }
+}
+
 report_clock_skew -digits 1
 foreach clock {clk ctl_clk tck} {
   foreach corner {slow fast} {
@@ -23,20 +32,31 @@ report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-# the port register window and the ctl_clk offset, which the layout holds
-# to clock_balance_limit at the slow corner
-set offsets [port_register_offsets clk slow]
-set window [expr {max([lindex $offsets 0 1], -[lindex $offsets end 1])}]
-set gap [expr {abs([clock_gap])}]
-puts [format "final: clk port registers within %.1f ps of the mean (%s), ctl_clk %.1f ps from clk, at slow" \
-  $window [get_full_name [lindex $offsets [expr {[lindex $offsets 0 1] > -[lindex $offsets end 1] ? 0 : "end"}] 0]] $gap]
-set mean [mean_clock_arrival clk slow]
-set level 0.0
-foreach block [partition_instances $partition_master] {
-  set offset [block_offset $block clk slow $mean]
-  puts [format "final: %s registers %.1f ps from the top's mean, at slow" [$block getName] $offset]
-  set level [expr {max($level, abs($offset))}]
+# the port register window, the ctl_clk offset and the partitions' offsets,
+# which the layout holds to clock_balance_limit at the slow and the fast corner
+set over {}
+foreach scene {slow fast} {
+  set offsets [port_register_offsets clk $scene]
+  set window [expr {max([lindex $offsets 0 1], -[lindex $offsets end 1])}]
+  set gap [clock_gap $scene]
+  puts [format "final: clk port registers within %.1f ps of the mean (%s), ctl_clk %.1f ps ahead of clk, at %s" \
+    $window [get_full_name [lindex $offsets [expr {[lindex $offsets 0 1] > -[lindex $offsets end 1] ? 0 : "end"}] 0]] $gap $scene]
+  if {$window > $clock_balance_limit} {
+    lappend over "port registers at $scene"
+  }
+  if {abs($gap) > $clock_balance_limit} {
+    lappend over "ctl_clk at $scene"
+  }
+  set mean [mean_clock_arrival clk $scene]
+  foreach block [partition_instances $partition_master] {
+    set offset [block_offset $block clk $scene $mean]
+    puts [format "final: %s registers %.1f ps from the top's mean, at %s" [$block getName] $offset $scene]
+    if {abs($offset) > $clock_balance_limit} {
+      lappend over "[$block getName] at $scene"
+    }
+  }
 }
-if {$window > $clock_balance_limit || $gap > $clock_balance_limit || $level > $clock_balance_limit} {
-  error "final: clock balance over $clock_balance_limit ps"
+puts [format "final: worst clock-pin transition %.1f ps at slow" [clock_slew [all_registers -clock_pins]]]
+if {[llength $over]} {
+  error "final: clock balance over $clock_balance_limit ps: [join $over {, }]"
 }

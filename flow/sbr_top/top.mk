@@ -19,17 +19,22 @@ $(foreach corner,$(CORNERS),$(call partition_lib,$(corner))): $(PARTITION_LEF) ;
 PARTITION_NETLIST := $(PARTITION_VIEWS)/sbr_layer.v
 $(PARTITION_NETLIST): $(PARTITION_LEF) ;
 
+# a placement density other than the settings' own, for a second layout
+# (make TOP_PLACE_DENSITY=0.60 BUILD=...); it counts into every stamp of the level
+TOP_PLACE_DENSITY ?=
+
 # $(call top_env,CORNER,MODE): the level's settings, with the partition's views added to the files
 top_env = $(call layout_env,sbr_top,$(1),$(TOP_MACROS),$(TOP_SDC),$(2)) RESULTS=$(TOP) \
   LEF_FILES="$(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(PARTITION_LEF)" \
   LIB_FILES="$(call cell_libs,$(1)) $(call macro_libs,$(TOP_MACROS)) $(call partition_lib,$(1))" \
-  PARTITION_NETLIST=$(PARTITION_NETLIST)
+  PARTITION_NETLIST=$(PARTITION_NETLIST) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
 # the slow and fast corners together, for the steps from the clock tree on
 top_corners_env = $(call top_env,SS,flow) \
   SLOW_LIB_FILES="$(call cell_libs,SS) $(call macro_libs,$(TOP_MACROS)) $(call partition_lib,SS)" \
   FAST_LIB_FILES="$(call cell_libs,FF) $(call macro_libs,$(TOP_MACROS)) $(call partition_lib,FF)"
 
+TOP_SETTINGS = $(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE) $(TOP_PLACE_DENSITY)
 TOP_LAYOUT_INPUTS := $(TOP_CONFIG) $(FLOW_COMMON) $(TOP_SDC) $(PARTITION_LEF) $(call partition_lib,SS)
 
 .PHONY: lint-sbr_top
@@ -49,33 +54,33 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	@grep -h "^cells\|^registers\|^area\|^worst\|^total" $(TOP)/synth/synth_results.txt
 
 # floorplan: partitions, tables, pins and the pass-through fences, with the scan flops swapped in
-$(eval $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.v flow/sbr_top/floorplan.tcl $(TOP_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)))
+$(eval $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/synth.v flow/sbr_top/floorplan.tcl $(TOP_LAYOUT_INPUTS),$(TOP_SETTINGS)))
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call run_logged,$(TOP)/logs/floorplan.log,$(call top_env,SS,flow) NETLIST=$(TOP)/synth.v $(LAYOUT) flow/sbr_top/floorplan.tcl)
 	@grep -h "^floorplan:\|^scan:" $(TOP)/logs/floorplan.log
 
 # power grid up to the bump straps on M8 and M9
-$(eval $(call stamp,$(TOP)/pdn.stamp,$(TOP)/floorplan.odb flow/sbr_top/pdn.tcl $(TOP_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)))
+$(eval $(call stamp,$(TOP)/pdn.stamp,$(TOP)/floorplan.odb flow/sbr_top/pdn.tcl $(TOP_LAYOUT_INPUTS),$(TOP_SETTINGS)))
 $(TOP)/pdn.odb: $(TOP)/pdn.stamp
 	$(call run_logged,$(TOP)/logs/pdn.log,$(call top_env,SS,flow) $(LAYOUT) flow/sbr_top/pdn.tcl)
 	@grep -h "^pdn:" $(TOP)/logs/pdn.log
 $(TOP)/reports/bumps.tsv $(TOP)/reports/power_sources.toml: $(TOP)/pdn.odb ;
 
 # global placement, with the scan chains stitched and the scan enable tree built
-$(eval $(call stamp,$(TOP)/place_global.stamp,$(TOP)/pdn.odb flow/sbr_top/place_global.tcl flow/common/top_scan.tcl $(PARTITION_NETLIST) $(TOP_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)))
+$(eval $(call stamp,$(TOP)/place_global.stamp,$(TOP)/pdn.odb flow/sbr_top/place_global.tcl flow/common/top_scan.tcl $(PARTITION_NETLIST) $(TOP_LAYOUT_INPUTS),$(TOP_SETTINGS)))
 $(TOP)/place_global.odb: $(TOP)/place_global.stamp
 	$(call run_logged,$(TOP)/logs/place_global.log,$(call top_env,SS,flow) $(LAYOUT) flow/sbr_top/place_global.tcl)
 	@grep -h "^scan\|^worst\|^tns" $(TOP)/logs/place_global.log
 $(TOP)/reports/scan_chains.tsv: $(TOP)/place_global.odb ;
 
 # port buffers, repair and detailed placement
-$(eval $(call stamp,$(TOP)/place.stamp,$(TOP)/place_global.odb flow/sbr_top/place.tcl $(LAYOUT_HOOKS) $(TOP_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)))
+$(eval $(call stamp,$(TOP)/place.stamp,$(TOP)/place_global.odb flow/sbr_top/place.tcl $(LAYOUT_HOOKS) $(TOP_LAYOUT_INPUTS),$(TOP_SETTINGS)))
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_logged,$(TOP)/logs/place.log,$(call top_env,SS,flow) $(LAYOUT) flow/sbr_top/place.tcl)
 	@grep -h "^worst\|^tns\|^Design area" $(TOP)/logs/place.log
 
 # timing and area at SS in every mode, and routing demand
-$(eval $(call stamp,$(TOP)/reports.stamp,$(TOP)/place.odb flow/common/report.tcl $(TOP_LAYOUT_INPUTS),$(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)))
+$(eval $(call stamp,$(TOP)/reports.stamp,$(TOP)/place.odb flow/common/report.tcl $(TOP_LAYOUT_INPUTS),$(TOP_SETTINGS)))
 $(TOP)/reports/place.done: $(TOP)/reports.stamp
 	$(foreach mode,$(TOP_MODES),$(call run_logged,$(TOP)/logs/report_$(mode).log,$(call top_env,SS,$(mode)) REPORT_STAGE=place REPORT_MACROS="$(TOP_MACROS)" $(LAYOUT) flow/common/report.tcl) && ) true
 	@for mode in $(TOP_MODES); do grep -h "^summary" $(TOP)/reports/place_$$mode.rpt; done
@@ -83,7 +88,6 @@ $(TOP)/reports/place.done: $(TOP)/reports.stamp
 	touch $@
 
 TOP_CORNER_INPUTS := $(TOP_LAYOUT_INPUTS) flow/common/corners.tcl $(call partition_lib,FF) $(SIGNOFF_SDC_HELPER) flow/common/clock_leaves.tcl
-TOP_SETTINGS = $(TOOL_VERSIONS) $(FLAVORS) $(DONT_USE)
 
 # clock trees, then setup and hold repair at the slow and fast corners
 $(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/place.odb flow/sbr_top/cts.tcl $(LAYOUT_HOOKS) $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
@@ -128,6 +132,13 @@ $(TOP)/final.spef: $(TOP)/final_report.stamp
 	@grep -h "^final" $(TOP)/logs/final_report.log
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 
+# the final report on a bad layout: three delay cells ahead of u_layer0's
+# clock pin put its registers far behind the top's
+.PHONY: sbr_top-balance-fails
+sbr_top-balance-fails: $(TOP)/final.spef
+	$(EXPECT_FAILURE) sbr_top-balance-fails $(TOP)/logs/balance_bad.log '^Error.*clock balance over [0-9.]+ ps: .*u_layer0 at slow' \
+	  env $(call top_corners_env) BALANCE_BAD_PARTITION=u_layer0 $(LAYOUT) flow/sbr_top/final_report.tcl
+
 # GDS: the kit's cell layouts merged into the routed DEF, then the
 # partition's own GDS in place of its abstract; the tables stay black boxes,
 # since the kit draws no layout for them
@@ -144,7 +155,7 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 
 # abstract, timing views, netlist and parasitics for the chip, from the final
 # database, one session a corner, then the constraints of each mode
-$(eval $(call stamp,$(TOP)/views.stamp,$(TOP)/final.odb $(VIEW_SCRIPTS) $(TOP_CORNER_INPUTS) $(call partition_lib,TT),$(TOP_SETTINGS) $(CORNERS) $(TOP_MODES)))
+$(eval $(call stamp,$(TOP)/views.stamp,$(TOP)/final.odb $(TOP)/final.def $(VIEW_SCRIPTS) flow/common/extract.tcl $(TOP_CORNER_INPUTS) $(call partition_lib,TT),$(TOP_SETTINGS) $(CORNERS) $(TOP_MODES)))
 $(TOP)/views/sbr_top.lef: $(TOP)/views.stamp
 	rm -rf $(TOP)/views && mkdir -p $(TOP)/views
 	@$(foreach corner,$(CORNERS),$(call run_logged,$(TOP)/logs/views_$(corner).log,$(call top_env,$(corner),func) \
