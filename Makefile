@@ -246,6 +246,9 @@ include flow/handoff.mk
 include flow/atpg.mk
 include flow/atpg_circuits.mk
 
+# the gate-level proofs of the patterns and the fault classes
+include flow/test_proof.mk
+
 # the test protocol held to the scan modes' constraints, and the test views
 include flow/test_views.mk
 
