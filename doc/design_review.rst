@@ -23,8 +23,13 @@ the top's port registers within 26.3 ps of the mean clock arrival at the
 slow corner on T10 (arrivals of sign-off's slack check) against 30 ps. The
 balance of the levels is met too, since flat timing of T10 in run C2 puts
 the partitions' mean arrival within 9.8 ps of the top's at the slow corner.
-Layout T8 had 21.8 ps and 39.5 ps. Under R10 the faults that the off-chain
-flops leave untested have not been counted, and that item stays open.
+Layout T8 had 21.8 ps and 39.5 ps. Under R10 the faults of the off-chain
+registers are now counted and classed by the pattern generator (run G1:
+68 registers, their collapsed pin faults DT 2, TI 107, UU 94, BL 53, AU 54,
+AB 16 and UD 2).
+
+Findings P1 to P5 come from a review, by reading, of the plan for the
+production test of release 1.2.
 
 Recomputed and found to hold: the partition and top outlines, the pins per
 edge, the strip and M7 capacity, the one-cycle bank read (under 500 of
@@ -141,12 +146,12 @@ descriptors and feeds.
        the scan modes, so the chains through them passed nothing.
      - The TAP's registers stay off the chains. Their count, 60 flops with
        the asynchronous stages of the reset synchronizers, is given in the
-       specification, section Scan. The faults that they leave untested
-       have not been counted, because the project runs no fault
-       simulation.
+       specification, section Scan. The faults on their pins are counted
+       and classed by the fault simulation of the production patterns.
      - ``scan_shift`` through all 32 chains of T6's final netlist (run
        T7's checks), and the scan modes' timing at sign-off, where every
-       register clock pin has a clock (runs L5 and T7)
+       register clock pin has a clock (runs L5 and T7); their faults'
+       classes in run G1 (runs/G1-test-patterns.rst)
    * - R11
      - high
      - The repeated layer's copies into symbol t+1 waited for the readout
@@ -308,3 +313,75 @@ descriptors and feeds.
      - bench run ``buffers`` (this drain case), and ``murphi``
        (``pipeline_open_drain`` and ``messages_open_drain`` give the
        counterexample under the old rule)
+   * - P1
+     - high
+     - A fault on a scan flop's scan input or scan enable, on the
+       ``scan_en`` tree, a lockup latch or a buffer between ``QN`` and the
+       next ``SI`` changes only what is shifted. A fault simulator that
+       starts each capture from the loaded state never detects it, and
+       counts it as untestable although a flush finds it.
+     - The pattern set starts with a chain test, a flush through every
+       chain, and the fault simulator simulates load and unload and
+       credits the faults seen while shifting to it.
+     - ``make atpg-circuits``: on the small circuits, the scan-enable and
+       clock faults that exhaustive simulation detects only in the shift
+       are credited to the flush or to a pattern's shift, and no fault
+       class disagrees (run G2); the gate-level proof runs the faults
+       credited to the chain test in the full-shift form
+   * - P2
+     - high
+     - The SRAM wrappers' enables do not depend on ``scan_en``
+       (``bist_mode ? bist_ce : ce``), so every shift edge reads or writes
+       the macros at addresses set by the shifting flops. Patterns that
+       expect a word or a read output known from before the load fail on
+       silicon.
+     - A macro's words and outputs are unknown after each load. A read
+       counts only for a word written in the same pattern after its last
+       shift, so the macros' shadow logic needs patterns that write in one
+       capture and read in the next.
+     - run G1 classes the macros' shadow logic AU (66,956 faults); the
+       gate-level proof's capture-only form found 2,660 strobes behind
+       clock gates whose enable is a macro output, where the generator
+       expected a held value (runs/test-proof-method.rst); open until that
+       form passes and multi-capture patterns exist
+   * - P3
+     - medium
+     - Each faulty machine of the gate-level proof, shifted through the
+       real chains, takes about 1,172 cycles a pattern over some 155,000
+       cells. Unbudgeted, a run of 1,200 faults outlasts a session, and a
+       stopped run starts again from the first fault.
+     - Faults credited to a capture run in the capture-only form, the rate
+       is measured on the scan shift check first, the process count is
+       fitted to memory, and one result line is written per fault, so that
+       a stopped run resumes.
+     - runs/test-proof-method.rst, section Budget: rates measured on the
+       scan shift check and on the first pattern set, one bench a fault,
+       one result line a fault, a stopped run resumed past its 511 and 524
+       judged faults
+   * - P4
+     - high
+     - A sample drawn from all faults is mostly detected faults, and a pass
+       rule on the detected share passes a generator that calls some
+       undetectable faults detected, or never samples a fault that it
+       calls tied or redundant.
+     - The sample is drawn from the faults that the test coverage counts,
+       with at least 200 more from those classed TI, UU, BL and RE. It
+       passes only on agreement fault by fault: each DT fault fails at the
+       pattern that it is credited to, and no other sampled fault fails.
+     - ``make test-proof-faults`` on the first pattern set: 784 of 1,200
+       sampled faults judged fault by fault, 8 disagreements listed, which
+       are generator defects (runs/test-proof-method.rst)
+   * - P5
+     - high
+     - ``scan_en`` is held by case analysis in both scan modes, so no
+       sign-off mode times its tree to the scan enables of the flops and
+       clock gates. A slow branch would make the first capture edge, or the
+       first shift edge after it, take the wrong input unseen.
+     - Flat timing times ``scan_en`` from the port to every scan enable at
+       SS and FF with that case analysis removed, against the change time
+       that the protocol gives, and fails outside the setup and hold
+       window of the edges on either side.
+     - flat timing's ``scan_enable`` mode on release 1.1: all 42,804
+       scan enables, setup +2187.1 ps and hold +4115.7 ps at SS, +4067.4
+       and +4052.8 ps at FF; ``make scan-enable-fails`` fails a change at
+       9.99 ns

@@ -1035,7 +1035,7 @@ stages of each reset synchronizer. The TAP controller, its instruction
 register and its data registers run on ``tck``, which the scan modes stop,
 so they stay off the chains. Their count is given below. The stuck-at
 faults that they leave untested are classed by the fault simulation of the
-production pattern set, whose figures the test pattern description gives.
+production pattern set (subsection Faults and coverage).
 
 There are 32 chains at the top, the number of the package's tester
 channels. Chain c starts at ``scan_in[c]``, passes a top segment of about a
@@ -1240,6 +1240,61 @@ which has no ``scan_en`` term, so the macros are read and written at every
 shift edge from the shifting chains. A macro's words and outputs are
 therefore unknown after each load. A pattern that relies on a macro writes
 the word in its first capture cycle and reads it in the second.
+
+Faults and coverage
+~~~~~~~~~~~~~~~~~~~
+
+Production test targets single stuck-at faults. Each input and output pin
+of every standard cell of the final netlists carries a stuck-at-0 and a
+stuck-at-1 fault, scan flops, clock trees, clock gates, lockup latches,
+hold and repair buffers and tie cells included, and so do the macros' pins
+as seen from outside and the top's ports. Fill, tap and decap cells carry
+none. The top with its four partition instances, flat, has 1,225,102 such
+faults in release 1.1.
+
+Faults are collapsed into equivalence classes by two rules. An input of a
+single-output combinational cell, stuck at v, joins the output stuck at w
+where the cell's function with that input at v is the constant w (the
+buffer, inverter, AND, NAND, OR and NOR rules, and the same for the AO and
+OA cells). On a net with one driver and one load, the driver's fault joins
+the load's fault of the same value. Flops, latches, clock gates, macros and
+two-output cells join only through their nets. Release 1.1's faults
+collapse to 877,147, and coverage counts one fault of each class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Class
+     - Meaning
+   * - DT
+     - Detected by the pattern set as simulated, load and unload included,
+       at a strobe that is known in the good machine
+   * - TI
+     - Tied to the stuck value by the netlist and the held pins
+       (``test_mode``, ``tck``, ``trst_n``)
+   * - UU
+     - Unused: no path to an output port or a scan cell
+   * - BL
+     - Blocked by the held pins on every path
+   * - RE
+     - Redundant, with a proof: a complete search or an unsatisfiable
+       instance
+   * - AU
+     - Untestable under this protocol, with its cause (a macro's input or
+       output, an off-chain register, an unstrobed port or an undriven
+       input)
+   * - AB
+     - Aborted at the search's limit
+   * - UD
+     - Undetected
+
+Test coverage is DT / (all - TI - UU - BL - RE), and fault coverage is
+DT / all, both over the collapsed faults. AU, AB and UD stay in both
+denominators, and an aborted or undecided fault is never counted as
+untestable. The target is 99.0% test coverage of the whole block on the
+stated protocol. The pattern generator, its crediting rules and its files
+are described in the document Stuck-at patterns and faults.
 
 What the constraints time
 ~~~~~~~~~~~~~~~~~~~~~~~~~

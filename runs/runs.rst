@@ -241,6 +241,36 @@ beyond those of a stock block.
      - 0
      - 0
      - DEFs identical to L9 and T15; release runs SIGNOFF PASS at both levels (29 and 31 checks); 54.27 mW and 261.3 mW
+   * - T17
+     - dfd4146
+     - sbr_top, layout fixes: sign-off's parasitics in the views, ECO clock cells bounded by slew, balance at SS and FF
+     - GDS; sign-off's slack, clocks and electrical checks; flat timing
+     - +29.5
+     - 0
+     - +8.5 (FF)
+     - 0
+     - not run
+     - 41,532 cells, 8,182 hold buffers; window 16.8 ps; ctl_clk +4.6/-11.6 ps and partitions -19.2 ps at worst at SS/FF; clock slew 45.3 ps at TT
+   * - T18
+     - dfd4146 with TOP_PLACE_DENSITY=0.60
+     - sbr_top, second layout of the fixes
+     - ECO and final report (fails on the window); sign-off's slack, clocks and electrical checks; flat timing
+     - +33.7
+     - 0
+     - +7.0 (FF)
+     - 0
+     - not run
+     - window 27.4 ps over 22 ps; ctl_clk -0.5/-15.9 ps; partitions within 16 ps; clock slew 52.0 ps at TT
+   * - G1
+     - ab9e231
+     - pattern generator on release 1.1's final netlists (T15 with four L9), stated and isolated protocols
+     - 10,655 patterns, fault list with classes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - test coverage 81.57% (isolated 79.93%), 877,147 collapsed faults, 125.0 ms of test
 
 Records
 -------
@@ -263,4 +293,7 @@ Records
    clock-trees-1.1
    T14-release-1.1
    T15-release-1.1
+   T17-layout-fixes
+   G1-test-patterns
+   test-proof-method
    mutants
