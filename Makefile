@@ -295,12 +295,13 @@ FORCE:
 # continuous integration, the README's test command: the lock, the design and
 # the bench with its coverage and mutants at both levels, the partition's flow through
 # global placement with its checks and equivalence, the floorplan and scan
-# targets, and the early sign-off run on each level
+# targets, the early sign-off run on each level, and the small circuits
+# that check the pattern generator against exhaustive fault simulation
 SIGNOFF_RUN := signoff run
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-lock ci-function ci-early
-ci: ci-lock ci-function ci-flow equivalence-ci check-floorplan check-floorplan-fails ci-early
+ci: ci-lock ci-function ci-flow equivalence-ci check-floorplan check-floorplan-fails ci-early atpg-circuits atpg-circuits-fails
 	@echo "ci: every step passed"
 
 ci-lock:

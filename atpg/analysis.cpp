@@ -183,33 +183,48 @@ void Engine::analyse_shift() {
     for (size_t c = 0; c < chains.size(); c++)
         for (int latch : chains[c].latches) latch_mask[latch] |= 1ull << c;
     for (size_t c = 0; c < chains.size(); c++) chain_mask[model.port_node[chains[c].scan_out_port]] |= 1ull << c;
-    for (int g = (int)model.gates.size() - 1; g >= 0; g--) {
-        const Gate &gate = model.gates[g];
-        const CellModel &cm = model.cell_models[model.model_of[gate.cell]];
-        const LibCell &lib = *netlist.cells[gate.cell].lib;
-        uint64_t mask = 0;
-        bool scan_next = false;
-        if (gate.kind == G_NEXT) {
-            int f = ff_of_next[gate.out];
-            if (chain_of_ff[f] < 0) continue;
-            mask = 1ull << chain_of_ff[f];
-            scan_next = true;
-        } else {
-            mask = chain_mask[gate.out] | latch_mask[gate.cell];
+    // registers off the chains pass a disturbance on to the chains that read
+    // them, so the pass repeats until the masks settle
+    for (int pass = 0; pass < 8; pass++) {
+        bool changed = false;
+        for (int g = (int)model.gates.size() - 1; g >= 0; g--) {
+            const Gate &gate = model.gates[g];
+            const CellModel &cm = model.cell_models[model.model_of[gate.cell]];
+            const LibCell &lib = *netlist.cells[gate.cell].lib;
+            uint64_t mask = 0;
+            bool scan_next = false;
+            if (gate.kind == G_NEXT) {
+                int f = ff_of_next[gate.out];
+                if (chain_of_ff[f] < 0) {
+                    mask = chain_mask[model.ff_state[f]];
+                    if (!mask) continue;
+                } else {
+                    mask = 1ull << chain_of_ff[f];
+                    scan_next = true;
+                }
+            } else {
+                mask = chain_mask[gate.out] | latch_mask[gate.cell];
+            }
+            bool gate_se = se_cone[gate.out] != 0;
+            for (int s = 0; s < gate.count; s++) {
+                int node = model.slots[gate.first + s];
+                if (node < 0) continue;
+                int pin = model.slot_pin[gate.first + s];
+                // the data pin of a scan flop and the functional enable of a clock gate do not act while shifting
+                if (scan_next && pin == cm.pin_d) continue;
+                if (lib.kind == CELL_ICG && pin >= 0 && lib.pins[pin].name != "SE" && pin != cm.pin_clock) continue;
+                if ((chain_mask[node] | mask) != chain_mask[node]) changed = true;
+                chain_mask[node] |= mask;
+                bool se_pin = pin >= 0 && pin == cm.pin_se && (lib.kind == CELL_ICG || scan_next);
+                if (se_pin || gate_se) se_cone[node] = 1;
+            }
         }
-        bool gate_se = se_cone[gate.out] != 0;
-        for (int s = 0; s < gate.count; s++) {
-            int node = model.slots[gate.first + s];
-            if (node < 0) continue;
-            int pin = model.slot_pin[gate.first + s];
-            // the data pin of a scan flop and the functional enable of a clock gate do not act while shifting
-            if (scan_next && pin == cm.pin_d) continue;
-            if (lib.kind == CELL_ICG && pin >= 0 && lib.pins[pin].name != "SE" && pin != cm.pin_clock) continue;
-            chain_mask[node] |= mask;
-            bool se_pin = pin >= 0 && pin == cm.pin_se && (lib.kind == CELL_ICG || scan_next);
-            if (se_pin || gate_se) se_cone[node] = 1;
-        }
+        if (!changed) break;
     }
+
+    varying_node.assign(model.nodes, 0);
+    for (size_t net = 2; net < netlist.net_names.size(); net++)
+        if (model.node_high[net] != model.node_low[net]) varying_node[model.node_low[net]] = varying_node[model.node_high[net]] = 1;
 
     // a fault disturbs the shift unless its site holds the stuck value throughout
     shift_relevant.assign(faults.size(), 0);

@@ -40,7 +40,22 @@ struct Options {
     long evaluations = 20000;
     long target_limit = -1;
     double reset_probability = 0.125;
+    int shift_windows = 16;
+    int shift_patterns = 16;
+    bool compaction = true;
+    long sat_conflicts = 10000;
+    long sat_gates = 20000;
 };
+
+struct Injection {
+    int slot;  // gate input, or -1 for the output
+    uint64_t mask;
+    int stuck;
+};
+
+struct ShiftFrame;
+struct SatState;
+struct ShiftWindow;
 
 struct ChainCell {
     int ff;  // index into Model::ff_cells
@@ -96,6 +111,9 @@ class Engine {
     std::vector<char> controllable;
     std::vector<char> reach_control;
     std::vector<char> shift_relevant;  // by fault
+    std::vector<char> varying_node;    // nodes of the clock network
+    std::vector<int8_t> load_constant; // by flop: state of an off-chain register after any load, 2 if unknown
+    std::unordered_map<int, std::vector<std::pair<int, int>>> load_override;  // by fault: (flop, state) after a load
 
     void run();
 
@@ -107,7 +125,23 @@ class Engine {
     void classify_static();
     void analyse_shift();
     void make_chain_pattern();
-    void chain_test();
+    void shift_test();
+    void load_constants();
+    void build_frame(ShiftFrame &frame, const std::vector<int> &gate_list,
+                     const std::vector<std::vector<Injection>> *gate_inject) const;
+    uint64_t run_frame(const ShiftFrame &frame, const ShiftWindow &window, const std::vector<uint8_t> *record, int record_until,
+                       const std::vector<std::pair<int, Injection>> *sources,
+                       const std::vector<std::pair<int, std::pair<uint64_t, uint64_t>>> *initial, uint64_t goal,
+                       const std::vector<std::vector<int>> *expected, std::vector<uint8_t> *record_out,
+                       std::vector<std::vector<int>> *outputs_out, std::vector<Word> *final_states) const;
+    std::vector<int> frame_gates(uint64_t mask, const std::vector<int> &roots, bool with_data) const;
+    void add_injection(const Fault &fault, uint64_t bit, std::vector<std::vector<Injection>> &gate_inject,
+                       std::vector<std::pair<int, Injection>> &sources) const;
+    std::vector<int> stopped_elements(const Fault &fault) const;
+    SatState *sat_state() const;
+    void sat_release(SatState *state) const;
+    int sat_search(const Fault &fault, SatState &state, const std::vector<char> &can_set, const std::vector<Word> &frame,
+                   const std::vector<uint8_t> &source_kind, std::vector<std::pair<int, int>> &cube, int &involved) const;
     void capture_patterns();
     void deterministic();
     void finish_classes();
@@ -123,7 +157,9 @@ class Engine {
     void simulate(std::vector<Word> &values) const;
     void base_sources_shift(std::vector<Word> &values) const;
     uint64_t fault_simulate(const Fault &fault, const std::vector<Word> &good, uint64_t valid, struct Scratch &scratch) const;
-    void fault_sim_batch(std::vector<const Pattern *> &batch, std::vector<int> &first_bit);
+    void fault_sim_batch(std::vector<const Pattern *> &batch, std::vector<int> &first_bit,
+                         const std::vector<int> *only = nullptr);
+    void compact();
     int podem(const Fault &fault, struct Podem &state, std::vector<std::pair<int, int>> &cube, std::string &cause);
     void say(const char *format, ...);
 };

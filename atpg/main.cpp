@@ -14,7 +14,9 @@ const char *USAGE =
     "                [--protocol stated|isolated] [--seed N] [--threads N]\n"
     "                [--clock PORT]... [--hold PORT=0|1]... [--reset PORT]... [--control PORT]... [--unstrobed PORT]...\n"
     "                [--scan-enable PORT] [--scan-in NAME] [--scan-out NAME]\n"
-    "                [--random-batches N] [--backtracks N] [--evaluations N] [--target-limit N]\n";
+    "                [--random-batches N] [--backtracks N] [--evaluations N] [--target-limit N]\n"
+    "                [--shift-windows N] [--shift-patterns N] [--sat-conflicts N]\n"
+    "                [--sat-gates N] [--no-compaction]\n";
 
 double seconds_since(std::chrono::steady_clock::time_point start) {
     return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
@@ -77,15 +79,20 @@ void Engine::run() {
     collapse();
     classify_static();
     analyse_shift();
+    load_constants();
     make_chain_pattern();
     capture_patterns();
     say("random patterns done (%.1f s)\n", seconds_since(start));
     deterministic();
     say("deterministic patterns done (%.1f s)\n", seconds_since(start));
-    // the shift is simulated for the faults that no capture detects, so that a
-    // fault is credited to the chain test only where the captures miss it
-    chain_test();
-    say("chain test done (%.1f s)\n", seconds_since(start));
+    if (options.compaction) {
+        compact();
+        say("compaction done (%.1f s)\n", seconds_since(start));
+    }
+    // faults that can disturb the shift are credited only where a simulated
+    // load and unload show them, since a capture-only form assumes their load
+    shift_test();
+    say("shift simulation done (%.1f s)\n", seconds_since(start));
     finish_classes();
     compute_expected();
     write_patterns();
@@ -130,6 +137,11 @@ int main(int argc, char **argv) {
             else if (arg == "--backtracks") options.backtracks = std::stoi(value());
             else if (arg == "--evaluations") options.evaluations = std::stol(value());
             else if (arg == "--target-limit") options.target_limit = std::stol(value());
+            else if (arg == "--shift-windows") options.shift_windows = std::stoi(value());
+            else if (arg == "--shift-patterns") options.shift_patterns = std::stoi(value());
+            else if (arg == "--sat-conflicts") options.sat_conflicts = std::stol(value());
+            else if (arg == "--sat-gates") options.sat_gates = std::stol(value());
+            else if (arg == "--no-compaction") options.compaction = false;
             else if (arg == "--help" || arg == "-h") {
                 std::cout << USAGE;
                 return 0;

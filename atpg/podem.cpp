@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <atomic>
+#include <chrono>
 #include <thread>
 
 #include "engine.hpp"
@@ -550,6 +551,8 @@ void Engine::deterministic() {
     std::vector<int> targets;
     for (int r : representatives) {
         if (faults[r].cls != UD) continue;
+        // the shift simulation decides these, and a changed load leaves a fault to the random patterns
+        if (shift_relevant[r] || load_override.count(r)) continue;
         const Fault &fault = faults[r];
         bool is_input = fault.cell >= 0 && netlist.cells[fault.cell].lib->pins[fault.pin].direction == DIR_INPUT;
         bool is_output_port = fault.cell < 0 && !netlist.ports[fault.pin].input;
@@ -639,11 +642,14 @@ void Engine::deterministic() {
         std::vector<int> outcome(work.size(), 0);
         std::vector<std::vector<std::pair<int, int>>> cubes(work.size());
         std::vector<std::string> causes(work.size());
+        std::vector<char> by_sat(work.size(), 0);
+        std::atomic<long> sat_calls{0}, sat_micros{0};
         std::atomic<size_t> next{0};
         std::vector<std::thread> workers;
         for (int t = 0; t < threads; t++) {
             workers.emplace_back([&]() {
                 Podem state, proof, other;
+                SatState *solver = sat_state();
                 for (Podem *one : {&state, &proof, &other}) {
                     one->base = one == &state ? &base_frame : &open_frame;
                     one->all_inputs = one != &state;
@@ -663,7 +669,23 @@ void Engine::deterministic() {
                     // only a search that may also pull the resets low proves anything untestable
                     if (outcome[i] != 1) outcome[i] = podem(faults[work[i]], proof, cubes[i], causes[i]);
                     if (outcome[i] == -2) outcome[i] = podem(faults[work[i]], other, cubes[i], causes[i]);
+                    if ((outcome[i] != -2 && outcome[i] != -3) || options.sat_conflicts <= 0) continue;
+                    // what the path search leaves open goes to the satisfiability search
+                    int involved = 0;
+                    auto sat_start = std::chrono::steady_clock::now();
+                    int found = sat_search(faults[work[i]], *solver, controllable_all, open_frame, xkind, cubes[i], involved);
+                    sat_calls++;
+                    sat_micros += (long)std::chrono::duration_cast<std::chrono::microseconds>(std::chrono::steady_clock::now() - sat_start).count();
+                    if (found == 1) {
+                        outcome[i] = 1;
+                        by_sat[i] = 1;
+                    } else if (found == -1) {
+                        by_sat[i] = 1;
+                        outcome[i] = involved & X_LATCH ? -3 : -1;
+                        causes[i] = cause_text(involved);
+                    }
                 }
+                sat_release(solver);
             });
         }
         for (auto &worker : workers) worker.join();
@@ -682,7 +704,7 @@ void Engine::deterministic() {
                 bool clean = causes[i].empty() && outcome[i] == -1;
                 if (clean && !shift_relevant[work[i]]) {
                     fault.cls = RE;
-                    fault.cause = "complete search of the capture frame";
+                    fault.cause = by_sat[i] ? "unsatisfiable instance of the capture frame" : "complete search of the capture frame";
                     untestable++;
                 } else if (!causes[i].empty() && outcome[i] == -1 && !shift_relevant[work[i]] &&
                            causes[i].find("latch state") == std::string::npos) {
@@ -764,9 +786,10 @@ void Engine::deterministic() {
         found_total += found;
         long live = 0;
         for (int r : representatives) live += faults[r].cls == UD;
-        say("deterministic %zu/%zu: %d detected by %zu patterns, %ld untestable, %ld aborted, %ld undecided, %ld left\n",
+        say("deterministic %zu/%zu: %d detected by %zu patterns, %ld untestable, %ld aborted, %ld undecided, %ld left, "
+            "%ld satisfiability searches in %.1f s of thread time\n",
             std::min(targets.size(), begin + slice), targets.size(), found, merged.size(), untestable, aborted, undecided,
-            live);
+            live, sat_calls.load(), sat_micros.load() * 1e-6);
     }
 }
 

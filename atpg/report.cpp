@@ -115,7 +115,7 @@ void Engine::write_faults() {
         const Fault &fault = faults[f];
         const Fault &rep = faults[fault.rep];
         std::string pattern = rep.pattern > 0 ? std::to_string(rep.pattern) : "-";
-        std::string cause = rep.cause.empty() || (rep.cls != AU && rep.cls != RE) ? "-" : rep.cause;
+        std::string cause = rep.cause.empty() || (rep.cls != AU && rep.cls != RE && rep.cls != DT) ? "-" : rep.cause;
         fprintf(file, "%zu\t%s\t%d\t%s\t%d\t%s\t%s\t%s\n", f, site_name(fault).c_str(), fault.stuck, CLASS_NAMES[rep.cls],
                 fault.rep, pattern.c_str(), netlist.blocks[fault.block].c_str(), cause.c_str());
     }

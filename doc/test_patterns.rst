@@ -33,9 +33,18 @@ phase. A flop takes its data only where its clock pin goes from 0 in the low
 phase to 1 in the high phase, so a fault on a clock buffer, a clock gate, a
 clock gate's test enable or the ``scan_en`` tree acts on the flops exactly as
 the netlist connects them. A latch keeps its value from the low phase while
-its enable is inactive, and a latch that is never open holds X. The output of
-a flop does not change within the cycle that clocks it, so a clock derived
-from a flop's output is not modelled.
+its enable is inactive. In a capture a latch that is never open holds X,
+while in the simulation of load and unload every latch keeps its value from
+one cycle to the next. The output of a flop does not change within the cycle
+that clocks it, so a clock derived from a flop's output is not modelled.
+
+A register off the chains can hold a known state after every load, such as a
+reset release register whose ``D`` is tied high and whose clock runs on every
+shift edge. The load is simulated from an unknown state with every scan
+input and driven input unknown, and each register that ends known is set to
+that value at the start of every capture. A fault that changes that value
+(its ``D`` tie stuck at 0, say) is simulated from the value that the same
+simulation gives with the fault in place.
 
 The macros' words and outputs are unknown after every load, because the
 macros are read and written on every shift edge. Since the pattern set has
@@ -61,11 +70,10 @@ driven input is 0 and the resets are 1, and while it unloads the inputs hold
 the values of the first capture pattern.
 
 The pattern set starts with the chain test, a flush of the repeated sequence
-0011 through every chain. Its load and unload are simulated edge by edge
-through the traced chains with their lockup latches, so that faults seen only
-while shifting are credited to it. Random single-capture patterns with fault
-dropping follow, then patterns from a deterministic search for the remaining
-faults.
+0011 through every chain. Random single-capture patterns with fault dropping
+follow, then patterns from a deterministic search for the remaining faults,
+compacted, then random patterns kept only for the faults that they show in
+their load and unload (see Crediting).
 
 Fault list
 ==========
@@ -129,22 +137,26 @@ the order of the table.
        a capture edge, or in a scan cell after the capture edge. The pattern
        column gives the pattern that the generator credits (see Crediting).
    * - RE
-     - Redundant, with a proof. The deterministic search of the capture frame
+     - Redundant, with a proof. Either the path search of the capture frame
        has run to its end without reaching its limits, every conflict was a
        real one (the effect could not pass any gate, or the site can only
-       hold the stuck value), and no unknown source took part. Faults that can
-       disturb the shift never become RE.
+       hold the stuck value) and no unknown source took part, or the
+       satisfiability instance of the fault's capture frame is unsatisfiable
+       and contains no unknown source. Faults that can disturb the shift, and
+       faults that change a register's state after the load, never become
+       RE.
    * - AU
      - Untestable under the protocol, with its cause. Either the fault's
        effect reaches only a macro's inputs, an off-chain register or an
        unstrobed port, or the site's value is set only by unknown sources
        (macro outputs, off-chain registers, undriven inputs), or the complete
-       search ended on such a source. Macro pins are AU. A search that ends
-       on a latch's held value leaves the fault UD, because the model keeps
-       that value X where the tester knows it.
+       search ended on such a source, or the satisfiability instance is
+       unsatisfiable with such a source in it. Macro pins are AU. A search
+       that ends on a latch's held value leaves the fault UD, because the
+       model keeps that value X where the tester knows it.
    * - AB
-     - Aborted. The deterministic search reached its limit on backtracks or
-       on gate evaluations for this fault.
+     - Aborted. The path search reached its limit on backtracks or gate
+       evaluations, and the satisfiability search its limit on conflicts.
    * - UD
      - Undetected. Every other fault, among them faults that can disturb the
        shift and that neither the chain test nor any capture detects.
@@ -156,23 +168,43 @@ denominators.
 Crediting
 ---------
 
-The capture patterns are simulated in their capture-only form: the scan
-cells hold the loaded values, one capture is simulated, and the output ports
-and the captured scan cells are compared. The chain test is simulated for the
-faults that no capture pattern detects and that can disturb the shift (their
-site reaches a scan input, scan enable or clock pin of a scan cell, a lockup
-latch, a clock gate's test enable or clock, or a scan output, and does not
-hold the stuck value throughout the shift). A fault that the chain test
-detects is credited to pattern 1, and the others to the first capture pattern
-that detects them. A fault credited to the chain test is therefore checked
-in the full-shift form, and any other detected fault in the capture-only
-form.
+A fault that can disturb the shift is one whose site reaches a scan input,
+scan enable or clock pin of a scan cell, a lockup latch, a clock gate's test
+enable or clock, or a scan output, directly or through a register off the
+chains, and does not hold the stuck value throughout the shift. Such a fault
+may change the load itself, so it is credited only where a simulation of the
+whole load and unload shows it, never by the capture-only form. Every other
+fault is credited to the first capture pattern that detects it in the
+capture-only form: the scan cells hold the loaded values, one capture is
+simulated, and the output ports and the captured scan cells are compared.
 
-In the shift simulation the faulty machines of a group share the chains that
-their faults can reach. A fault that turns off a scan enable also brings in
-the chains of the registers that feed the data or functional enable that then
-takes over. Flops of other chains, off-chain registers and macro outputs are
-X.
+The shift simulation takes one pattern at a time, first the chain test,
+then the capture patterns in order (``--shift-windows``, default 16), then
+random capture patterns added for the shift alone (``--shift-patterns``,
+default 16), each kept only if it detects a fault. A window is the pattern's
+load, its capture and its unload, in which the inputs hold the next pattern's
+first force values, or are unknown after the last pattern. The fault-free
+machine is simulated over the whole circuit from an unknown state, and every
+flop's state is recorded at every cycle. The faulty machines, 64 at a time,
+are simulated from an unknown state on the chains that their faults can
+disturb, with the cones of the data and functional enables that take over
+when a scan enable is stuck, and with every register off the chains that
+those cones read. The flops of the other chains take their recorded
+fault-free values, which the fault cannot change while they shift, and become
+unknown after the capture, which it can. A wrong known bit at a scan output in
+the unload, where the fault-free value is known, credits the fault to the
+pattern of that window. A scan enable stuck at 0 is therefore credited where
+the captured data differs from the scan input at a cycle whose bit reaches
+the scan output.
+
+A fault that stops a clock leaves the elements on it at their unknown
+power-up values, and three-valued simulation cannot show the constant stream
+that they then give. For such a fault the window is simulated once more with
+the power-up values enumerated across the 64 machines: for each chain the
+stopped flop nearest the scan output and every stopped latch, at most six
+elements, the others unknown. A chain whose scan cells all lie in the fault's
+reach and number at most six is enumerated whole. The fault counts as
+detected only if every enumerated value detects it.
 
 Deterministic search
 --------------------
@@ -183,17 +215,45 @@ that the protocol drives. It carries the good and the faulty machine in
 three-valued logic and stops at a strobed difference. The first search keeps
 the resets at 1, because a decision on a reset implies nearly every register.
 A fault that it does not detect is searched again with the resets free, and
-only this second search decides RE, AU or AB. Each search is limited to 256
-backtracks and 20,000 gate evaluations by default. Faults that structural
-analysis already shows untestable under the protocol (observed only beyond a
-macro, an off-chain register or an unstrobed port, or set only by unknown
-sources) are classed AU without a search. The test cubes of 512
-consecutive target faults are merged into at most 64 patterns where their
-assigned values agree, the unassigned bits are filled from the seed (resets
-at 1), and the patterns are fault simulated against every remaining fault. A
-fault whose cube does not detect it in that simulation, or an RE fault that
-any pattern detects, stops the run with an error. An AU fault that a pattern
-detects becomes DT with a warning in the log.
+only this second search decides RE or AU. Each search is limited to 256
+backtracks and 20,000 gate evaluations by default.
+
+A fault that both path searches leave aborted or undecided is then written
+as a satisfiability instance and given to the CaDiCaL solver (the Debian
+package ``libcadical-dev``, linked statically). The instance holds the
+fault's forward cone up to the strobes and the captured scan cells, and the
+fan-in of everything that cone reads, for the good and the faulty machine in
+dual-rail three-valued logic. Each net has a rail for 1 and a rail for 0,
+defined by the same gate functions as the fault simulator's. The scan cells
+and the driven inputs, resets included, are free but known, the held pins,
+clocks and constants take their values, and macro outputs, off-chain
+registers with an unknown state, undriven inputs and a latch's held value are
+unknown (both rails false), so an unknown value never counts as a detection.
+The instance asks for a strobe at which both machines are known and differ.
+A satisfying assignment gives the cube of the fault. An unsatisfiable
+instance without an unknown source proves the fault RE, and one with such a
+source proves it AU with the sources as its cause, except a latch's held
+value, which leaves it UD. The solver stops at 10,000 conflicts by default
+(``--sat-conflicts``), and an instance of more than 20,000 gates is not
+built (``--sat-gates``). The fault is then AB.
+
+Faults that can disturb the shift and faults that change a register's state
+after a load are left to the simulations above and are not searched. Faults
+that structural analysis already shows untestable under the protocol
+(observed only beyond a macro, an off-chain register or an unstrobed port,
+or set only by unknown sources) are classed AU without a search. The test
+cubes of 512 consecutive target faults are merged into at most 64 patterns
+where their assigned values agree, the unassigned bits are filled from the
+seed (resets at 1), and the patterns are fault simulated against every
+remaining fault. A fault whose cube does not detect it in that simulation,
+or an RE fault that any pattern detects, stops the run with an error. An AU
+fault that a pattern detects becomes DT with a warning in the log.
+
+The capture patterns are then compacted statically. They are fault simulated
+again from the last to the first against the faults that they detect, a
+pattern is kept only if it detects a fault that no later pattern detects,
+and each such fault is credited to that pattern (``--no-compaction`` turns
+this off). The shift simulation runs on the compacted set.
 
 Command line
 ============
@@ -207,6 +267,7 @@ Command line
            [--control PORT]... [--unstrobed PORT]... [--scan-enable PORT]
            [--scan-in NAME] [--scan-out NAME]
            [--random-batches N] [--backtracks N] [--evaluations N]
+           [--sat-conflicts N] [--shift-windows N] [--shift-patterns N]
            [--target-limit N]
 
 .. list-table::
@@ -241,6 +302,16 @@ Command line
    * - ``--backtracks``, ``--evaluations``
      - Limits of each deterministic search per fault (default 256 and
        20,000).
+   * - ``--sat-conflicts``, ``--sat-gates``
+     - Limits of the satisfiability search per fault: conflicts (default
+       10,000, and 0 turns the search off) and gates in the instance
+       (default 20,000).
+   * - ``--shift-windows``, ``--shift-patterns``
+     - Patterns whose load and unload are simulated for the faults that can
+       disturb the shift, and random patterns added for them (default 16
+       each).
+   * - ``--no-compaction``
+     - Keeps every capture pattern.
    * - ``--target-limit``
      - Search at most this many faults (for trials; the rest stay UD).
 
@@ -250,7 +321,15 @@ The make rules are in ``flow/atpg.mk``: ``make atpg`` builds the engine into
 and ``$(BUILD)/atpg/isolated``, ``make atpg-check`` reads an existing run
 again, and ``make atpg-fails`` shows the engine and the reader failing on bad
 inputs. ``ATPG_TOP_NETLIST``, ``ATPG_LAYER_NETLIST``, ``ATPG_OUT``,
-``ATPG_SEED`` and ``ATPG_THREADS`` can be overridden.
+``ATPG_SEED``, ``ATPG_THREADS`` and ``ATPG_OPTIONS`` (further engine
+options) can be overridden. ``make atpg-circuits-sat`` runs the small
+circuits of the exhaustive checks with the random patterns off and the path
+search at no backtracks, so that the satisfiability search decides every
+target, and checks them as ``make atpg-circuits`` does.
+``make atpg-circuits-sat-fails`` turns that search off as well and expects
+the check to find detectable faults left aborted. ``make atpg-threads`` runs
+one small circuit at one and at two threads and fails unless the files are
+the same but for their comment lines.
 
 Files
 =====
@@ -318,7 +397,10 @@ Tab-separated, with the header line
 uncollapsed fault. ``class`` is the class of the fault's representative,
 ``pattern`` the credited pattern of a DT fault and ``-`` otherwise, ``block``
 one of ``top`` and ``u_layer0`` to ``u_layer3``, and ``cause`` the cause of an
-AU fault or the proof of an RE fault, ``-`` otherwise.
+AU fault, the proof of an RE fault, ``full shift`` for a DT fault credited by
+the simulation of load and unload, and ``-`` otherwise. A fault marked
+``full shift`` shows at its credited pattern only when that pattern is
+shifted in and out, and never in the capture-only form.
 
 coverage.txt
 ------------
