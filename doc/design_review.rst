@@ -340,10 +340,11 @@ descriptors and feeds.
        shift, so the macros' shadow logic needs patterns that write in one
        capture and read in the next.
      - run G1 classes the macros' shadow logic AU (66,956 faults); the
-       gate-level proof's capture-only form found 2,660 strobes behind
-       clock gates whose enable is a macro output, where the generator
-       expected a held value (runs/test-proof-method.rst); open until that
-       form passes and multi-capture patterns exist
+       gate-level proof's capture-only form finds strobes behind clock
+       gates whose enable is a macro output where the generator expects a
+       known value and the simulation gives X (2,660 on the first pattern
+       set, 3,833 on run G2's); open until that form passes and
+       multi-capture patterns exist
    * - P3
      - medium
      - Each faulty machine of the gate-level proof, shifted through the

@@ -472,7 +472,7 @@ provides no such logic, the isolated figure applies, and the faults that
 only the functional ports reach stay untested. Among them are the hold
 buffers that the layout added on the top's input ports.
 
-.. list-table:: Coverage of the two protocols
+.. list-table:: Coverage of the two protocols, run G1 on release 1.1's final netlists
    :header-rows: 1
    :widths: 40 30 30
 
@@ -480,21 +480,22 @@ buffers that the layout added on the top's input ports.
      - Stated
      - Isolated
    * - test coverage
-     - not measured
-     - not measured
+     - 81.57%
+     - 79.93%
    * - fault coverage
-     - not measured
-     - not measured
-   * - faults detected
-     - not measured
-     - not measured
+     - 81.42%
+     - 79.78%
+   * - faults detected (collapsed)
+     - 714,135
+     - 699,758
    * - faults that the isolated protocol loses, by the class that they take
      -
-     - not measured
+     - 20,003: 7,532 UD, 6,782 AB, 3,505 AU set only by undriven inputs,
+       2,184 AU on unstrobed ports
 
-The two columns are filled from the pattern generator's runs on the final
-netlists of the release, with the run that gave each figure. No final run
-of the generator has given them yet.
+These figures come from the first pattern set of the generator, run G1,
+on the final netlists of release 1.1. The release whose hand-off carries
+the test views gives its own figures from the same runs on its netlists.
 
 Test views
 ----------

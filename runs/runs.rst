@@ -271,6 +271,16 @@ beyond those of a stock block.
      - 
      - 
      - test coverage 81.57% (isolated 79.93%), 877,147 collapsed faults, 125.0 ms of test
+   * - G2
+     - between ab9e231 and 1f9a5c0
+     - pattern generator with shift windows and SAT, release 1.1's final netlists, stated protocol
+     - 9,825 patterns, fault list with classes; good machine in the gate-level proof
+     - 
+     - 
+     - 
+     - 
+     - 
+     - test coverage 84.02%, AB 217, RE 9,338; capture-only form 3,833 strobes simulated X
 
 Records
 -------
@@ -295,5 +305,6 @@ Records
    T15-release-1.1
    T17-layout-fixes
    G1-test-patterns
+   G2-test-patterns
    test-proof-method
    mutants
