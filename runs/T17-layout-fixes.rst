@@ -153,5 +153,27 @@ Open
   limit on the count of cells tried would make it repeat exactly.
 - The partitions' SS-to-FF split of 26 to 33 ps leaves T17's ``u_layer1``
   at -19.2 ps at FF and T18's ``ctl_clk`` at -19.7 ps at FF, within 22 ps.
-- Not run: whole sign-off runs, DRC, LVS and IR of T17 and T18, the views
-  of T18, and ``make handoff``.
+- Not run: a whole sign-off run of T18, the views of T18, and ``make
+  handoff``.
+
+Whole sign-off runs (run S12)
+-----------------------------
+
+``signoff run signoff/sbr_layer.toml`` on L9 with its new views ended
+SIGNOFF PASS with 29 checks, its record included. ``signoff run
+signoff/sbr_top.toml -j 8`` on T17 took 73 minutes and passed 30 checks,
+DRC (0 violations), LVS, IR, clocks and slack among them, and failed one,
+``record``, which compares the run's figures with release 1.1's::
+
+  PASS  ir           2 of 2 items passed, 2015 s
+  PASS  mutants      2 of 2 items passed, 2629 s
+  FAIL  record       27 of 28 items passed, 0 s
+          fail cell_area_um2: 5735, recorded as 5608.3 (within 112)
+  SIGNOFF FAIL sbr_top (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, faults
+
+Its figures: setup +29.5 ps at SS, hold +8.5 ps at FF, 261.47 mW, IR drop
+1.8925% on VDD and 1.8921% on VSS, clock-pin slew 45.32 ps, 21,586 cells
+from synthesis (the partition's new views changed the top's synthesis).
+The cell area grew 2.3%, beyond the record's 2%, with the 1,650 added hold
+buffers and the ECO's setup repair to 34 ps. A release of T17 records its
+figures with ``signoff run --record``.

@@ -281,6 +281,16 @@ beyond those of a stock block.
      - 
      - 
      - test coverage 84.02%, AB 217, RE 9,338; capture-only form 3,833 strobes simulated X
+   * - S12
+     - dfd4146 (layouts L9 with new views and T17)
+     - both levels, whole sign-off runs in the working build
+     - signoff run of each level
+     - +35.7 / +29.5
+     - 0
+     - +9.8 / +8.5 (FF)
+     - 0
+     - 0
+     - L9 SIGNOFF PASS (29); T17 30 checks pass, record fails on cell area 5,735 against 5,608.3 um2; 261.47 mW, IR 1.8925%
 
 Records
 -------

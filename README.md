@@ -14,7 +14,8 @@ hardened partition `sbr_layer`, one per layer, each with eight SRAM banks.
 The documents in doc/ are the specification (the plan with its floorplan,
 clocking and the partition's layout), the interface description of ports
 and registers, the design review of the plan, the integration notes, the
-IR report and the scan and BIST map.
+IR report, the scan and BIST map, and the description of the stuck-at
+pattern generator and its files.
 
 Targets and results
 -------------------
@@ -53,13 +54,37 @@ derated by 10%, are estimates.
 | Memory BIST | under 20,000 core cycles | 5,515 cycles through the TAP | 5,515 cycles | all 35 macros pass on the final netlists | 5,515 cycles; all 35 macros pass on the final netlists |
 | DRC, LVS | clean | clean | clean | clean | clean |
 
+Work toward release 1.2 (production test) is not yet a release. Its
+figures so far, each with its run: layouts T17 and T18 of commit dfd4146
+(runs/T17-layout-fixes.rst), the pattern runs G1 on release 1.1's final
+netlists (runs/G1-test-patterns.rst) and G2 (runs/G2-test-patterns.rst), and the
+gate-level proofs (runs/test-proof-method.rst).
+
+| Target | Limit | Figure so far |
+|---|---|---|
+| Stuck-at test coverage, whole block, stated protocol | at least 99.0% of the collapsed faults | 84.02% (G2; 81.57% in G1), missed: the macros' shadow logic is 67,052 AU faults |
+| Fault coverage, and the isolated figure | reported | fault coverage 82.97% (G2); isolated test coverage 79.93% (G1), which loses 20,003 faults, mostly in the top's own logic |
+| Test coverage by block | reported | top 92.20%, partition instances 82.23% to 82.43% (G2) |
+| Faults of the off-chain registers (R10) | counted with their class | 68 registers: DT 2, TI 107, UU 94, BL 53, AU 54, AB 16, UD 2 (G1) |
+| Patterns and test time at 100 MHz, 32 chains | reported, with the memory BIST | 9,825 patterns, 115.3 ms without the memory BIST (G2, before compaction); BIST 5,515 core cycles through the TAP |
+| Gate-level proofs agree with the generator | every sampled fault and every strobe | not yet: full-shift form passes, capture-only form 3,833 strobes simulated X where a known value is expected (G2); 8 of 784 sampled faults disagree (first pattern set) |
+| `scan_en` from its port to every scan enable, SS and FF | settles within the protocol's window | passes: setup +2187.1 ps, hold +4052.8 ps at the worst (release 1.1's netlists) |
+| Protocol against the scan modes' constraints | no difference | passes: 31 comparisons (`make protocol`) |
+| Hand-off parasitics against sign-off's, mean clock | within 1 ps at SS, TT, FF | 0.0 ps on L9 and T17 (12.0 ps on T15) |
+| Clock-pin slew at TT, released and second layout | at most 60 ps | 45.3 ps (T17), 52.0 ps (T18) |
+| Partitions and `ctl_clk` from the top's `clk`, SS and FF | at most 22 ps | 19.2 ps (T17), 19.7 ps (T18) at the worst |
+| Setup at SS, both levels | at least +28 ps | +29.5 ps (T17), +35.7 ps (L9) |
+
 Building and testing
 --------------------
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and the synthesis, layout, simulation and equivalence tools named
-in tools/README.rst, with OpenROAD, Yosys, Verilator, KLayout and Python 3.
-The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
+in tools/README.rst, with OpenROAD, Yosys, Verilator, KLayout and Python 3,
+and g++ with the development files of zlib and the CaDiCaL solver
+(Debian's zlib1g-dev and libcadical-dev, which the CI script installs where
+they are missing) for the pattern generator. The ASAP7 kit is read from
+`$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
@@ -73,6 +98,11 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `make checks`, `make checks-fail` | the project's own checks on the final netlists and layouts, and each of them once on a bad input |
 | `make doc-pictures doc-maps doc-ir-map` | the layout pictures, the scan and BIST map and the drop map, from the final layouts and the last sign-off run |
 | `make doc-cells doc-hold doc-paths doc-clock-trees doc-clock-pictures` | the records' tables: cells by what added them, hold buffers by path class, the worst path of each mode and corner, and each level's clock tree with its picture |
+| `make atpg` | the stuck-at pattern set and fault list of the whole block, flat, on the final netlists, for the stated and the isolated protocol, with their comparison |
+| `make atpg-circuits`, `make atpg-circuits-fails` | the small scan circuits on which every fault class of the generator is checked against exhaustive simulation (in CI), and that check on bad inputs |
+| `make test-proof-good test-proof-faults test-proof-fails` | the gate-level proofs of the pattern set: the good machine in the full-shift and capture-only forms, the sampled faulty machines (hours, outside CI, resumable), and both on bad inputs |
+| `make protocol test-views` | the scan test protocol against both scan modes' constraints, and the pattern set as STIL with the chain order for the hand-off |
+| `make views-parasitics LEVEL=... PARASITICS_RUN=...` | the hand-off's parasitics against those of a sign-off run, by mean clock arrival at each corner |
 
 Each stage writes a database under build/LEVEL/ and runs again only when
 the content of its inputs changes. Runs and their records are in runs/.
@@ -120,7 +150,60 @@ Closed for release 1.1 (commit c7a931e, runs/T15-release-1.1.rst):
   both, power below release 1.0 at both levels, the partition's cells
   below release 1.0's, both levels SIGNOFF PASS in release runs.
 
-Open (signoff/pending lists each with its best figure and what limits it):
+Work toward release 1.2, production test (not yet a release; layouts
+T17 and T18 of commit dfd4146, pattern runs G1 and G2):
+
+- Closed: the scan test protocol in the specification, section Scan, with
+  its values in one table that `make protocol` holds to both levels' scan
+  modes; `scan_en` timed flat from its port to all 42,804 scan enables at
+  SS and FF (release 1.1: setup +2187.1 ps, hold +4052.8 ps at the worst);
+  the fault model, collapsing rules and classes in the specification; the
+  project's own pattern generator and fault simulator (atpg/, CaDiCaL from
+  Debian as its solver), the STIL writer and the hand-off's test views;
+  small circuits checked against exhaustive fault simulation in CI; the
+  gate-level proofs with their budget and bad inputs; the off-chain
+  registers' faults counted (review item R10, runs/G1-test-patterns.rst).
+- Closed on T17 (runs/T17-layout-fixes.rst): the hand-off's parasitics are
+  sign-off's (0.0 ps of mean clock difference at SS, TT and FF on both
+  levels, against 12.0 ps on the top before); the ECO bounds its clock
+  cells by slew (45.3 ps at TT on T17, 52.0 ps on the second layout T18,
+  against T16's 71.6 ps); the partitions and `ctl_clk` lie within 22 ps of
+  the top's `clk` at SS and FF in flat timing and sign-off's clocks check
+  on T17 and T18 (FF: -19.2 ps and -19.7 ps at the worst). Sign-off's
+  slack, clocks and electrical checks pass on both; setup +29.5 ps at SS
+  on T17.
+- Open: test coverage is 84.02% (run G2, runs/G2-test-patterns.rst; 81.57% in G1) against the 99.0% target. The
+  macros' shadow logic needs patterns that write in one capture and read
+  in the next, which the generator does not make yet; 71,164 faults stay undetected, most of them SAT instances set aside on a clock gate's held latch value, which the committed engine treats more finely but has not yet been run on the whole block.
+- Open: the gate-level proof's capture-only form found 2,660 strobes in
+  `u_ingress.u_expand` where the generator of run G1 expected a loaded
+  value behind a clock gate whose enable is a macro output (unknown after
+  a load); 8 of 784 sampled faults disagreed. On run G2's 9,825 patterns the full-shift form
+  passes (4,958,356 strobes) and the capture-only form again finds 3,833
+  strobes where the generator expects a known value and the simulation
+  gives X, first at `u_ingress.u_expand.resolved_base[1]`, whose clock
+  gate's enable comes from the range-list table's output. The generator's
+  flop model takes an unknown clock as a possible edge, so the cause, in
+  the generator's evaluation or in the cell models' handling of X, is not
+  yet found. The whole fault run needs about 6 hours on four processes
+  and has not been run on G2.
+- Open: T18's port-register window is 27.4 ps against 22 ps, so its final
+  report fails; T17 has 8,182 hold buffers and 41,532 cells against T15's
+  6,532 and 39,414, not yet broken down; the ECO's resizing of late
+  registers' clock cells stops on a 600 s wall-clock limit, which T18
+  reached, so a loaded machine can change its result.
+- A whole sign-off run of T17 (run S12, 73 minutes) passes 30 checks,
+  DRC, LVS, IR (1.893%), clocks and slack among them (setup +29.5 ps,
+  hold +8.5 ps, 261.5 mW), and fails only `record`, which compares its
+  figures with release 1.1's record: cell area 5,735 against
+  5,608.3 um2, 2.3% more. L9 with its new views passes its whole run
+  (SIGNOFF PASS, 29 checks, record included). A release records T17's
+  figures with `signoff run --record` from a clean checkout.
+- Open: no release 1.2 layout has been made from a clean checkout; no
+  `make signoff`, `make handoff` or release runs for 1.2.
+
+Open from release 1.1 (signoff/pending lists each with its best figure and
+what limits it):
 
 - The top's cells, 39,414 against 34,000, and its hold buffers, 6,532
   against 4,000 (T15). 5,154 of the hold buffers sit on the input ports,
@@ -129,23 +212,12 @@ Open (signoff/pending lists each with its best figure and what limits it):
   share (runs/hold-breakdown-1.1.rst). The kit's delay cells took them to
   3,784 in T14's trials but cost 39 to 46 ps of setup at SS in three
   attempts.
-- The ECO's delay cells and resized clock cells are chosen by their delay
-  alone. On T16 one `BUFx2` delay cell drives a 29-load leaf at 71.6 ps
-  of slew at TT, over the 60 ps limit; T15's worst, at such a cell, is
-  56.1 ps. A slew bound in that choice changes T15 and was left for after
-  release 1.1.
-- The ECO balances the clock levels at SS. At FF flat timing puts the
-  partitions 28.9 ps ahead of the top's registers, 1.1 ps inside the
-  30 ps.
-- The views step extracts the routed top without the cuts' resistance,
-  so the top's handed-off timing views put the mean of `clk` 12 ps
-  earlier at SS than sign-off's extraction does (384.3 against 396.7 ps
-  from the pin).
-- The faults that the off-chain flops leave untested have not been
-  counted (review item R10). Of the four mutants that survived L5 and
-  T6, partition 33 is now caught by the bench, and partition 32 and 105
-  and top 23 are proved to change nothing at the ports (`make formal`,
-  runs/mutants.rst); sign-off's own check still counts those three.
+- The ECO's clock cells chosen by delay alone (fixed in the flow of
+  commit dfd4146, not yet released).
+- Of the four mutants that survived L5 and T6, partition 33 is now caught
+  by the bench, and partition 32 and 105 and top 23 are proved to change
+  nothing at the ports (`make formal`, runs/mutants.rst); sign-off's own
+  check still counts those three.
 
 Coverage (100% of lines at both levels, 98.9% of branches at the top and
 98.2% in the partition) and mutants (top 29 of 30 and 20 of 20, partition
