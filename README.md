@@ -65,7 +65,7 @@ gate-level proofs (runs/test-proof-method.rst).
 | Stuck-at test coverage, whole block, stated protocol | at least 99.0% of the collapsed faults | 84.02% (G2; 81.57% in G1), missed: the macros' shadow logic is 67,052 AU faults |
 | Fault coverage, and the isolated figure | reported | fault coverage 82.97% (G2); isolated test coverage 79.93% (G1), which loses 20,003 faults, mostly in the top's own logic |
 | Test coverage by block | reported | top 92.20%, partition instances 82.23% to 82.43% (G2) |
-| Faults of the off-chain registers (R10) | counted with their class | 68 registers: DT 2, TI 107, UU 94, BL 53, AU 54, AB 16, UD 2 (G1) |
+| Faults of the off-chain registers (R10) | counted with their class | 68 registers: DT 2, TI 107, UU 94, BL 53, RE 13, AU 13, UD 46 (G2) |
 | Patterns and test time at 100 MHz, 32 chains | reported, with the memory BIST | 9,825 patterns, 115.3 ms without the memory BIST (G2, before compaction); BIST 5,515 core cycles through the TAP |
 | Gate-level proofs agree with the generator | every sampled fault and every strobe | not yet: full-shift form passes, capture-only form 3,833 strobes simulated X where a known value is expected (G2); 8 of 784 sampled faults disagree (first pattern set) |
 | `scan_en` from its port to every scan enable, SS and FF | settles within the protocol's window | passes: setup +2187.1 ps, hold +4052.8 ps at the worst (release 1.1's netlists) |
@@ -74,6 +74,7 @@ gate-level proofs (runs/test-proof-method.rst).
 | Clock-pin slew at TT, released and second layout | at most 60 ps | 45.3 ps (T17), 52.0 ps (T18) |
 | Partitions and `ctl_clk` from the top's `clk`, SS and FF | at most 22 ps | 19.2 ps (T17), 19.7 ps (T18) at the worst |
 | Setup at SS, both levels | at least +28 ps | +29.5 ps (T17), +35.7 ps (L9) |
+| Both levels SIGNOFF PASS | whole runs, then release runs | L9 SIGNOFF PASS; T17 passes 30 checks and fails `record` against release 1.1's cell area (run S12); no release runs |
 
 Building and testing
 --------------------
