@@ -134,3 +134,58 @@ been found.
 Not run: the whole block with the engine of commit 1f9a5c0, the isolated
 protocol with either, and the faulty machines on G2's patterns. The 9,299
 faults proved redundant by SAT are confirmed only on the small circuits.
+
+Run G3: the committed engine on the same netlists
+-------------------------------------------------
+
+Run G3 is the engine of commit 1f9a5c0 (static compaction, the finer rule
+for a clock gate's latch in the SAT search, the ``full shift`` cause) with
+G2's command and netlists. It took 51 minutes at six threads.
+
+.. list-table:: Collapsed faults by class, stated protocol
+   :header-rows: 1
+
+   * - Block
+     - DT
+     - RE
+     - AU
+     - AB
+     - UD
+     - Test coverage
+     - Fault coverage
+   * - top
+     - 134,459
+     - 3,120
+     - 5,480
+     - 11
+     - 4,686
+     - 92.96%
+     - 90.04%
+   * - ``u_layer0`` to ``u_layer3``
+     - 148,191 to 148,869
+     - 7,092 each
+     - 17,742 each
+     - 45 to 56
+     - 8,323 to 8,621
+     - 84.92% to 85.05%
+     - 81.60% to 81.72%
+   * - all
+     - 728,790
+     - 31,488
+     - 76,448
+     - 217
+     - 38,596
+     - 86.34%
+     - 83.09%
+
+Compaction kept 6,812 of 9,821 patterns: the set has 6,816 patterns and
+takes 7,996,339 tester cycles, 80.0 ms at 10 ns, without the memory BIST.
+Against G2, 32,568 undetected faults became RE (31,449 of the 31,488 by
+an unsatisfiable SAT instance) or AU (9,472 more with a macro in the
+instance). Since RE leaves the test coverage's denominator, 2.2 of G3's
+2.3 points over G2 rest on these proofs: with G2's RE count, G3's 728,790
+detected faults would give 84.14%. They are confirmed
+exhaustively on the small circuits only; the gate-level sample of faults
+classed TI, UU, BL or RE has not been run on G3's fault list, and until it
+has, G3's RE count is the weakest part of its figure. The isolated
+protocol and the gate-level proofs were not run on G3.

@@ -291,6 +291,16 @@ beyond those of a stock block.
      - 0
      - 0
      - L9 SIGNOFF PASS (29); T17 30 checks pass, record fails on cell area 5,735 against 5,608.3 um2; 261.47 mW, IR 1.8925%
+   * - G3
+     - 1f9a5c0
+     - pattern generator as committed (compaction, finer latch rule), release 1.1's final netlists, stated protocol
+     - 6,816 patterns, fault list with classes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - test coverage 86.34%, fault coverage 83.09%, RE 31,488 (SAT), 80.0 ms of test
 
 Records
 -------

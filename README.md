@@ -57,16 +57,16 @@ derated by 10%, are estimates.
 Work toward release 1.2 (production test) is not yet a release. Its
 figures so far, each with its run: layouts T17 and T18 of commit dfd4146
 (runs/T17-layout-fixes.rst), the pattern runs G1 on release 1.1's final
-netlists (runs/G1-test-patterns.rst) and G2 (runs/G2-test-patterns.rst), and the
+netlists (runs/G1-test-patterns.rst), G2 and G3 (runs/G2-test-patterns.rst), and the
 gate-level proofs (runs/test-proof-method.rst).
 
 | Target | Limit | Figure so far |
 |---|---|---|
-| Stuck-at test coverage, whole block, stated protocol | at least 99.0% of the collapsed faults | 84.02% (G2; 81.57% in G1), missed: the macros' shadow logic is 67,052 AU faults |
-| Fault coverage, and the isolated figure | reported | fault coverage 82.97% (G2); isolated test coverage 79.93% (G1), which loses 20,003 faults, mostly in the top's own logic |
-| Test coverage by block | reported | top 92.20%, partition instances 82.23% to 82.43% (G2) |
+| Stuck-at test coverage, whole block, stated protocol | at least 99.0% of the collapsed faults | 86.34% (G3, committed engine; 84.14% with G2's RE count), missed: 76,448 AU faults, nearly all the macros' shadow logic, and 31,488 RE proofs are confirmed on the small circuits only |
+| Fault coverage, and the isolated figure | reported | fault coverage 83.09% (G3); isolated test coverage 79.93% (G1), which loses 20,003 faults, mostly in the top's own logic |
+| Test coverage by block | reported | top 92.96%, partition instances 84.92% to 85.05% (G3) |
 | Faults of the off-chain registers (R10) | counted with their class | 68 registers: DT 2, TI 107, UU 94, BL 53, RE 13, AU 13, UD 46 (G2) |
-| Patterns and test time at 100 MHz, 32 chains | reported, with the memory BIST | 9,825 patterns, 115.3 ms without the memory BIST (G2, before compaction); BIST 5,515 core cycles through the TAP |
+| Patterns and test time at 100 MHz, 32 chains | reported, with the memory BIST | 6,816 patterns, 80.0 ms without the memory BIST (G3, compacted); the memory BIST adds 5,515 core cycles and its TAP accesses, not yet summed |
 | Gate-level proofs agree with the generator | every sampled fault and every strobe | not yet: full-shift form passes, capture-only form 3,833 strobes simulated X where a known value is expected (G2); 8 of 784 sampled faults disagree (first pattern set) |
 | `scan_en` from its port to every scan enable, SS and FF | settles within the protocol's window | passes: setup +2187.1 ps, hold +4052.8 ps at the worst (release 1.1's netlists) |
 | Protocol against the scan modes' constraints | no difference | passes: 31 comparisons (`make protocol`) |
@@ -152,7 +152,7 @@ Closed for release 1.1 (commit c7a931e, runs/T15-release-1.1.rst):
   below release 1.0's, both levels SIGNOFF PASS in release runs.
 
 Work toward release 1.2, production test (not yet a release; layouts
-T17 and T18 of commit dfd4146, pattern runs G1 and G2):
+T17 and T18 of commit dfd4146, pattern runs G1 to G3):
 
 - Closed: the scan test protocol in the specification, section Scan, with
   its values in one table that `make protocol` holds to both levels' scan
@@ -173,9 +173,12 @@ T17 and T18 of commit dfd4146, pattern runs G1 and G2):
   on T17 and T18 (FF: -19.2 ps and -19.7 ps at the worst). Sign-off's
   slack, clocks and electrical checks pass on both; setup +29.5 ps at SS
   on T17.
-- Open: test coverage is 84.02% (run G2, runs/G2-test-patterns.rst; 81.57% in G1) against the 99.0% target. The
-  macros' shadow logic needs patterns that write in one capture and read
-  in the next, which the generator does not make yet; 71,164 faults stay undetected, most of them SAT instances set aside on a clock gate's held latch value, which the committed engine treats more finely but has not yet been run on the whole block.
+- Open: test coverage is 86.34% with the committed engine (run G3,
+  runs/G2-test-patterns.rst; 84.02% in G2, 81.57% in G1) against the
+  99.0% target. The macros' shadow logic needs patterns that write in
+  one capture and read in the next, which the generator does not make
+  yet. 2.2 points of G3's rise over G2 come from 31,488 faults proved
+  redundant by SAT, which are confirmed only on the small circuits.
 - Open: the gate-level proof's capture-only form found 2,660 strobes in
   `u_ingress.u_expand` where the generator of run G1 expected a loaded
   value behind a clock gate whose enable is a macro output (unknown after
