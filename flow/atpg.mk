@@ -7,12 +7,13 @@ ATPG_SOURCES := $(sort $(wildcard atpg/*.cpp))
 ATPG_HEADERS := $(sort $(wildcard atpg/*.hpp))
 ATPG_CXX ?= g++
 ATPG_CXXFLAGS := -O2 -std=c++17 -Wall -Werror
-ATPG_THREADS ?= 4
+# results repeat exactly at a fixed thread count and seed
+ATPG_THREADS ?= 6
 ATPG_SEED ?= 1
 ATPG_TOP_NETLIST ?= $(BUILD)/sbr_top/final.v
 ATPG_LAYER_NETLIST ?= $(BUILD)/sbr_layer/final.v
 ATPG_OUT ?= $(ATPG)
-ATPG_OPTIONS ?=
+ATPG_OPTIONS ?= --shift-windows 8 --shift-patterns 4
 # cell functions are the same at every corner, so the typical views serve
 ATPG_LIBS := $(call cell_libs,TT) $(call macro_libs,fakeram_256x128 fakeram_256x64)
 ATPG_RUN = $(ATPG_BIN) --top sbr_top --netlist $(ATPG_TOP_NETLIST) --netlist $(ATPG_LAYER_NETLIST) \
@@ -34,6 +35,14 @@ atpg: atpg-stated atpg-isolated
 atpg-stated atpg-isolated: atpg-%: $(ATPG_BIN)
 	$(ATPG_RUN) --protocol $* --out $(ATPG_OUT)/$*
 	$(ATPG_CHECK) $(ATPG_OUT)/$*/patterns.txt $(ATPG_OUT)/$*/faults.tsv --coverage $(ATPG_OUT)/$*/coverage.txt
+
+# the hand-off's pattern set and fault list, made again when the engine, its
+# settings or the final netlists change
+$(eval $(call stamp,$(ATPG_OUT)/stated.stamp,$(ATPG_BIN) $(ATPG_TOP_NETLIST) $(ATPG_LAYER_NETLIST),$(ATPG_RUN)))
+$(ATPG_OUT)/stated/patterns.txt $(ATPG_OUT)/stated/faults.tsv $(ATPG_OUT)/stated/coverage.txt &: $(ATPG_OUT)/stated.stamp
+	@rm -rf $(ATPG_OUT)/stated
+	$(ATPG_RUN) --protocol stated --out $(ATPG_OUT)/stated
+	$(ATPG_CHECK) $(ATPG_OUT)/stated/patterns.txt $(ATPG_OUT)/stated/faults.tsv --coverage $(ATPG_OUT)/stated/coverage.txt
 
 # the reader of an existing run, without running the engine again
 atpg-check:

@@ -7,6 +7,7 @@ PROTOCOL_OUT := $(CHECKS)/protocol
 # the generator's pattern set and fault list on the stated protocol
 TEST_PATTERNS ?= $(ATPG_OUT)/stated/patterns.txt
 TEST_FAULTS ?= $(ATPG_OUT)/stated/faults.tsv
+TEST_COVERAGE ?= $(ATPG_OUT)/stated/coverage.txt
 TEST_VIEWS := $(BUILD)/test_views
 
 .PHONY: protocol protocol-fails scan-enable scan-enable-fails clock-limits clock-limits-fails \
@@ -101,6 +102,7 @@ test-views-fails: $(TEST_VIEW_FILES)
 	  --chains $(TEST_VIEWS)/sbr_top_scan_chains.tsv
 
 # the hand-off takes the test views and the fault list beside the layouts' views
-handoff: $(TEST_VIEW_FILES) $(TEST_FAULTS)
+handoff: $(TEST_VIEW_FILES) $(TEST_FAULTS) $(TEST_COVERAGE)
 TEST_HANDOFF_VIEWS = --view sbr_top stil - $(TEST_VIEWS)/sbr_top.stil \
-  --view sbr_top chains - $(TEST_VIEWS)/sbr_top_scan_chains.tsv --view sbr_top faults - $(TEST_FAULTS)
+  --view sbr_top chains - $(TEST_VIEWS)/sbr_top_scan_chains.tsv --view sbr_top faults - $(TEST_FAULTS) \
+  --view sbr_top coverage - $(TEST_COVERAGE)

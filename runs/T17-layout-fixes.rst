@@ -147,10 +147,12 @@ Open
   so T18 has no GDS of its own.
 - T17 has 1,650 more hold buffers than T15 and 2,118 more cells. Their
   cause has not been broken down.
-- The resizing of late registers' clock cells stops on a wall-clock limit
+- The resizing of late registers' clock cells stopped on a wall-clock limit
   of 600 s. T17's two passes took 286 s and 38 s, but T18 reached the limit
-  (39 cells resized), so a loaded machine can change the ECO's result. A
-  limit on the count of cells tried would make it repeat exactly.
+  (39 cells resized), so a loaded machine could change the ECO's result.
+  The limit is now a count of 60 registers a pass. T17's passes take 26
+  and 19 registers and end on the tolerance, and the top rebuilt with the
+  count (T19) has a final DEF and netlist identical to T17's.
 - The partitions' SS-to-FF split of 26 to 33 ps leaves T17's ``u_layer1``
   at -19.2 ps at FF and T18's ``ctl_clk`` at -19.7 ps at FF, within 22 ps.
 - Not run: a whole sign-off run of T18, the views of T18, and ``make

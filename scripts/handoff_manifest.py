@@ -20,6 +20,7 @@ NAMES = {
     'stil': '{level}.stil',
     'chains': '{level}_scan_chains.tsv',
     'faults': '{level}_faults.tsv',
+    'coverage': '{level}_coverage.txt',
 }
 
 

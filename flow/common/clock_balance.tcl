@@ -578,9 +578,11 @@ proc other_corner_offset {pins clock scene} {
 # judges a change. A size is refused where it takes a clock pin below the
 # cell over max_slew, or a register below it further than window_limit
 # from the mean at the other corner (either beyond what they had before).
-# Registers are taken latest first until time_limit seconds have passed.
-proc speed_late_registers {clock scene tolerance buffers gates setup_floor time_limit max_slew window_limit} {
+# Registers are taken latest first, at most register_limit of them, so that
+# the result does not depend on the machine's load.
+proc speed_late_registers {clock scene tolerance buffers gates setup_floor register_limit max_slew window_limit} {
   set start [clock seconds]
+  set taken 0
   lassign [port_register_lateness $clock $scene $tolerance] window excess
   puts [format "clock balance: port registers within %.1f ps, %.1f ps past %.1f ps in all" $window $excess $tolerance]
   set setup [worst_slack -max -scene slow]
@@ -588,7 +590,8 @@ proc speed_late_registers {clock scene tolerance buffers gates setup_floor time_
   set resized 0
   foreach entry [port_register_offsets $clock $scene] {
     lassign $entry pin offset
-    if {$offset <= $tolerance || [clock seconds] - $start > $time_limit} break
+    if {$offset <= $tolerance || $taken >= $register_limit} break
+    incr taken
     foreach cell [clock_path_cells $pin] {
       set name [$cell getName]
       if {[dict exists $tried $name]} continue
@@ -640,5 +643,5 @@ proc speed_late_registers {clock scene tolerance buffers gates setup_floor time_
       }
     }
   }
-  puts "clock balance: $resized clock cells above late port registers of $clock resized in [expr {[clock seconds] - $start}] s"
+  puts "clock balance: $resized clock cells above $taken late port registers of $clock resized in [expr {[clock seconds] - $start}] s"
 }

@@ -93,9 +93,9 @@ set balance_held_ports {test_mode scan_en tck trst_n}
 # take another size where that narrows the window, buffers of these SLVT
 # sizes (a leaf that drives one or two flops is faster on a small one) and
 # gates of these sizes, while setup at the slow corner stays at least at
-# the floor; repair follows
+# the floor, for at most a set number of registers; repair follows
 set late_register_tolerance 18
-set late_register_time 600
+set late_register_limit 60
 set late_register_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set eco_setup_floor 0

@@ -60,7 +60,7 @@ foreach bterm [[design_block] getBTerms] {
 # every clock cell chosen here is bounded by its transition at SS, and
 # the balance is judged at SS and FF
 set late_settings [list $late_register_tolerance $late_register_buffers $clock_gate_sizes $eco_setup_floor \
-  $late_register_time $clock_eco_max_slew $clock_balance_limit]
+  $late_register_limit $clock_eco_max_slew $clock_balance_limit]
 speed_late_registers clk slow {*}$late_settings
 delay_early_registers clk slow $port_register_tolerance $clock_delay_cells $clock_eco_max_slew
 balance_partition_pins $partition_master clk $partition_balance_tolerance $clock_balance_buffer $clock_balance_sizes $clock_eco_max_slew
