@@ -633,7 +633,8 @@ void Engine::deterministic() {
     const size_t slice = 512;
     if (options.target_limit >= 0 && targets.size() > (size_t)options.target_limit) targets.resize(options.target_limit);
     int threads = std::max(1, options.threads);
-    long found_total = 0, untestable = 0, aborted = 0, undecided = 0;
+    long found_total = 0, untestable = 0, aborted = 0, undecided = 0, deferred = 0;
+    std::vector<uint8_t> requeued(faults.size(), 0);
     for (size_t begin = 0; begin < targets.size(); begin += slice) {
         std::vector<int> work;
         for (size_t i = begin; i < std::min(targets.size(), begin + slice); i++)
@@ -713,7 +714,7 @@ void Engine::deterministic() {
                     fault.cause = causes[i];
                     untestable++;
                 } else {
-                    fault.cause = causes[i];
+                    fault.cause = "search undecided" + (causes[i].empty() ? std::string() : ": " + causes[i]);
                     undecided++;
                 }
                 continue;
@@ -736,6 +737,16 @@ void Engine::deterministic() {
                 }
                 owners[m].push_back(work[i]);
                 placed = true;
+            }
+            if (!placed && merged.size() >= 64) {
+                // the slice's patterns are full: the fault goes to a later slice
+                // rather than stay undetected with a test in hand
+                if (requeued[work[i]]++ < 4) {
+                    targets.push_back(work[i]);
+                    deferred++;
+                } else {
+                    fault.cause = "test found, no room in a pattern";
+                }
             }
             if (!placed && merged.size() < 64) {
                 Pattern pattern;
@@ -786,10 +797,10 @@ void Engine::deterministic() {
         found_total += found;
         long live = 0;
         for (int r : representatives) live += faults[r].cls == UD;
-        say("deterministic %zu/%zu: %d detected by %zu patterns, %ld untestable, %ld aborted, %ld undecided, %ld left, "
-            "%ld satisfiability searches in %.1f s of thread time\n",
+        say("deterministic %zu/%zu: %d detected by %zu patterns, %ld untestable, %ld aborted, %ld undecided, %ld deferred, "
+            "%ld left, %ld satisfiability searches in %.1f s of thread time\n",
             std::min(targets.size(), begin + slice), targets.size(), found, merged.size(), untestable, aborted, undecided,
-            live, sat_calls.load(), sat_micros.load() * 1e-6);
+            deferred, live, sat_calls.load(), sat_micros.load() * 1e-6);
     }
 }
 
