@@ -40,6 +40,7 @@ struct LibCell {
     std::string gate_clock, gate_out;
     std::vector<std::string> gate_enables;
     std::vector<std::string> internal_pins;
+    int memory_address = 0, memory_word = 0;  // memory group, 0 where the cell has none
     int find(const std::string &pin) const {
         auto it = pin_index.find(pin);
         return it == pin_index.end() ? -1 : it->second;

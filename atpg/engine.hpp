@@ -45,6 +45,8 @@ struct Options {
     bool compaction = true;
     long sat_conflicts = 10000;
     long sat_gates = 20000;
+    int memory_rounds = 32;
+    int memory_random = 2;
 };
 
 struct Injection {
@@ -71,9 +73,44 @@ struct Chain {
 
 struct Pattern {
     bool chain = false;
+    int captures = 1;
     std::vector<uint8_t> load;   // by scan cell (global order), stored values
-    std::vector<uint8_t> force;  // by input column, 0 1 or 2 (X)
+    std::vector<uint8_t> force;  // by input column, 0 1 or 2 (X), the same in every capture
     std::vector<uint8_t> measure, unload;
+    std::vector<std::vector<uint8_t>> measures;  // by capture, where there is more than one
+};
+
+// a macro with a memory group and the pins of the kit's RAMs
+struct Memory {
+    int cell = -1;
+    int clock_pin = -1, enable_pin = -1, write_pin = -1;
+    std::vector<int> address_pin, data_pin, read_pin;
+    int clock_low = -1, clock_high = -1, enable = -1, write = -1;  // nodes
+    std::vector<int> address, data, read;                          // nodes, -1 where open
+};
+
+// one macro in one lane: the words written since the load, each bit 0, 1 or
+// 2 (unknown), sorted by address; every other word is unknown
+struct MemoryLane {
+    std::vector<std::pair<int, std::vector<uint8_t>>> words;
+    std::vector<uint8_t> read;  // empty while the output is unknown
+    bool operator==(const MemoryLane &other) const { return words == other.words && read == other.read; }
+};
+using MemoryState = std::vector<MemoryLane>;  // 64 lanes
+
+// the good machine of a batch of patterns with several captures
+struct Sequence {
+    int captures = 0;
+    uint64_t valid = 0;
+    std::vector<std::vector<Word>> frames;          // by capture
+    std::vector<std::vector<MemoryState>> memory;   // by capture, state before its edge, then after the last
+};
+
+struct SequenceGoal {
+    int memory = -1;
+    int bit = 0;
+    int address = -1;  // -1 free
+    uint64_t seed = 0;
 };
 
 enum PortRole : uint8_t { ROLE_CLOCK, ROLE_HOLD, ROLE_SCAN_ENABLE, ROLE_RESET, ROLE_SCAN_IN, ROLE_SCAN_OUT, ROLE_CONTROL, ROLE_UNSTROBED, ROLE_FUNCTIONAL };
@@ -114,6 +151,14 @@ class Engine {
     std::vector<char> varying_node;    // nodes of the clock network
     std::vector<int8_t> load_constant; // by flop: state of an off-chain register after any load, 2 if unknown
     std::unordered_map<int, std::vector<std::pair<int, int>>> load_override;  // by fault: (flop, state) after a load
+    std::vector<Memory> memories;
+    std::vector<int> memory_of_cell;            // by flat cell, -1 where not a modelled memory
+    std::vector<int> memory_input_first, memory_input_list;  // by node: memories that read it
+    std::vector<int> ff_of_next_node;          // by node
+    std::vector<int> ff_of_state_node;         // by node
+    std::vector<int> port_of_node;             // by node, input ports
+    std::vector<char> observed_port;           // strobed outputs, observed in every capture
+    std::vector<char> memory_sink;             // nodes that are inputs of a macro
 
     void run();
 
@@ -143,6 +188,14 @@ class Engine {
     int sat_search(const Fault &fault, SatState &state, const std::vector<char> &can_set, const std::vector<Word> &frame,
                    const std::vector<uint8_t> &source_kind, std::vector<std::pair<int, int>> &cube, int &involved) const;
     void capture_patterns();
+    void find_memories();
+    void multi_capture();
+    void simulate_sequence(const std::vector<const Pattern *> &batch, Sequence &sequence) const;
+    void step_memory(const Memory &memory, MemoryState &state, const std::vector<Word> &good, const struct Scratch *faulty,
+                     int stuck_pin, int stuck, uint64_t lanes) const;
+    uint64_t fault_sequence(const Fault &fault, const Sequence &sequence, struct Scratch &scratch) const;
+    void fault_sim_sequence(std::vector<const Pattern *> &batch, std::vector<int> &first_bit, const std::vector<int> &live);
+    int sat_sequence(const SequenceGoal &goal, std::vector<std::pair<int, int>> &cube, long &size) const;
     void deterministic();
     void finish_classes();
     void compute_expected();

@@ -94,7 +94,7 @@ struct Group {
     std::vector<std::unique_ptr<Group>> groups;
 };
 
-const char *KEPT[] = {"library", "cell", "pin", "bus", "ff", "latch", "statetable", "type", "pg_pin", nullptr};
+const char *KEPT[] = {"library", "cell", "pin", "bus", "ff", "latch", "statetable", "type", "pg_pin", "memory", nullptr};
 
 bool kept(const std::string &type) {
     for (int i = 0; KEPT[i]; i++)
@@ -272,6 +272,13 @@ void Library::read(const std::string &path) {
                 cell.data_in = attribute(*child, "data_in");
             } else if (child->type == "statetable") {
                 cell.has_statetable = true;
+            } else if (child->type == "memory") {
+                std::string address = attribute(*child, "address_width"), word = attribute(*child, "word_width");
+                if (!address.empty() && !word.empty()) {
+                    cell.memory_address = std::stoi(address);
+                    cell.memory_word = std::stoi(word);
+                }
+                is_macro = true;
             }
         }
         if (!cell.gating.empty()) cell.kind = CELL_ICG;

@@ -16,7 +16,7 @@ const char *USAGE =
     "                [--scan-enable PORT] [--scan-in NAME] [--scan-out NAME]\n"
     "                [--random-batches N] [--backtracks N] [--evaluations N] [--target-limit N]\n"
     "                [--shift-windows N] [--shift-patterns N] [--sat-conflicts N]\n"
-    "                [--sat-gates N] [--no-compaction]\n";
+    "                [--sat-gates N] [--no-compaction] [--memory-rounds N] [--memory-random N]\n";
 
 double seconds_since(std::chrono::steady_clock::time_point start) {
     return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
@@ -74,6 +74,7 @@ void Engine::run() {
         model.gates.size(), seconds_since(start));
 
     assign_roles();
+    find_memories();
     trace_chains();
     build_faults();
     collapse();
@@ -89,6 +90,8 @@ void Engine::run() {
         compact();
         say("compaction done (%.1f s)\n", seconds_since(start));
     }
+    multi_capture();
+    say("multi-capture patterns done (%.1f s)\n", seconds_since(start));
     // faults that can disturb the shift are credited only where a simulated
     // load and unload show them, since a capture-only form assumes their load
     shift_test();
@@ -142,6 +145,8 @@ int main(int argc, char **argv) {
             else if (arg == "--sat-conflicts") options.sat_conflicts = std::stol(value());
             else if (arg == "--sat-gates") options.sat_gates = std::stol(value());
             else if (arg == "--no-compaction") options.compaction = false;
+            else if (arg == "--memory-rounds") options.memory_rounds = std::stoi(value());
+            else if (arg == "--memory-random") options.memory_random = std::stoi(value());
             else if (arg == "--help" || arg == "-h") {
                 std::cout << USAGE;
                 return 0;

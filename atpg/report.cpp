@@ -20,13 +20,50 @@ static void close_out(FILE *file, const std::string &path) {
 
 void Engine::compute_expected() {
     std::vector<Word> good(model.nodes);
-    for (size_t first = 1; first < patterns.size(); first += 64) {
+    // patterns of several captures, by their capture count
+    for (size_t first = 1; first < patterns.size();) {
+        if (patterns[first].captures < 2) {
+            first++;
+            continue;
+        }
+        size_t end = first;
+        while (end < patterns.size() && end < first + 64 && patterns[end].captures == patterns[first].captures) end++;
         std::vector<const Pattern *> batch;
-        for (size_t i = first; i < std::min(patterns.size(), first + 64); i++) batch.push_back(&patterns[i]);
+        for (size_t i = first; i < end; i++) batch.push_back(&patterns[i]);
+        Sequence sequence;
+        simulate_sequence(batch, sequence);
+        for (size_t b = 0; b < batch.size(); b++) {
+            Pattern &pattern = patterns[first + b];
+            pattern.measures.assign(sequence.captures, std::vector<uint8_t>(output_columns.size(), 2));
+            for (int k = 0; k < sequence.captures; k++)
+                for (size_t c = 0; c < output_columns.size(); c++) {
+                    int port = output_columns[c];
+                    if (!strobed[port]) continue;
+                    Word w = sequence.frames[k][model.port_node[port]];
+                    pattern.measures[k][c] = (w.one >> b & 1) ? 1 : (w.zero >> b & 1) ? 0 : 2;
+                }
+            pattern.measure = pattern.measures.back();
+            pattern.unload.assign(scan_cells.size(), 2);
+            const std::vector<Word> &last = sequence.frames.back();
+            for (size_t i = 0; i < scan_cells.size(); i++) {
+                int ff = scan_cells[i];
+                Word w = last[model.ff_next[ff]];
+                int var = (w.one >> b & 1) ? 1 : (w.zero >> b & 1) ? 0 : 2;
+                pattern.unload[i] = var == 2 ? 2 : var ^ var_inv[ff];
+            }
+        }
+        first = end;
+    }
+    std::vector<size_t> single;
+    for (size_t i = 1; i < patterns.size(); i++)
+        if (patterns[i].captures < 2) single.push_back(i);
+    for (size_t first = 0; first < single.size(); first += 64) {
+        std::vector<const Pattern *> batch;
+        for (size_t i = first; i < std::min(single.size(), first + 64); i++) batch.push_back(&patterns[single[i]]);
         set_capture_sources(good, batch);
         simulate(good);
         for (size_t b = 0; b < batch.size(); b++) {
-            Pattern &pattern = patterns[first + b];
+            Pattern &pattern = patterns[single[first + b]];
             pattern.measure.assign(output_columns.size(), 2);
             for (size_t k = 0; k < output_columns.size(); k++) {
                 int port = output_columns[k];
@@ -83,19 +120,19 @@ void Engine::write_patterns() {
     std::string bits;
     for (size_t n = 0; n < patterns.size(); n++) {
         const Pattern &pattern = patterns[n];
-        fprintf(file, "pattern %zu %s %d\n", n + 1, pattern.chain ? "chain" : "capture", pattern.chain ? 0 : 1);
+        fprintf(file, "pattern %zu %s %d\n", n + 1, pattern.chain ? "chain" : "capture", pattern.chain ? 0 : pattern.captures);
         for (size_t c = 0; c < chains.size(); c++) {
             bits.clear();
             for (size_t i = 0; i < chains[c].cells.size(); i++) bits += bit_char(pattern.load[base[c] + i]);
             fprintf(file, "load %d %s\n", chains[c].index, bits.c_str());
         }
-        if (!pattern.chain) {
+        for (int k = 1; !pattern.chain && k <= pattern.captures; k++) {
             bits.clear();
             for (auto v : pattern.force) bits += bit_char(v);
-            fprintf(file, "force 1 %s\n", bits.c_str());
+            fprintf(file, "force %d %s\n", k, bits.c_str());
             bits.clear();
-            for (auto v : pattern.measure) bits += bit_char(v);
-            fprintf(file, "measure 1 %s\n", bits.c_str());
+            for (auto v : pattern.captures > 1 ? pattern.measures[k - 1] : pattern.measure) bits += bit_char(v);
+            fprintf(file, "measure %d %s\n", k, bits.c_str());
         }
         for (size_t c = 0; c < chains.size(); c++) {
             bits.clear();
@@ -115,7 +152,7 @@ void Engine::write_faults() {
         const Fault &fault = faults[f];
         const Fault &rep = faults[fault.rep];
         std::string pattern = rep.pattern > 0 ? std::to_string(rep.pattern) : "-";
-        std::string cause = rep.cause.empty() || (rep.cls != AU && rep.cls != RE && rep.cls != DT) ? "-" : rep.cause;
+        std::string cause = rep.cause.empty() || (rep.cls != AU && rep.cls != RE && rep.cls != DT && rep.cls != UD) ? "-" : rep.cause;
         fprintf(file, "%zu\t%s\t%d\t%s\t%d\t%s\t%s\t%s\n", f, site_name(fault).c_str(), fault.stuck, CLASS_NAMES[rep.cls],
                 fault.rep, pattern.c_str(), netlist.blocks[fault.block].c_str(), cause.c_str());
     }
@@ -143,8 +180,9 @@ void Engine::write_coverage() {
         counts[blocks][fault.cls]++;
         collapsed[fault.block]++;
         collapsed[blocks]++;
-        if (fault.cls == AU || fault.cls == RE) {
-            std::string key = std::string(CLASS_NAMES[fault.cls]) + " " + fault.cause;
+        if (fault.cls == AU || fault.cls == RE || fault.cls == UD) {
+            std::string cause = fault.cause.empty() ? "no test found" : fault.cause;
+            std::string key = std::string(CLASS_NAMES[fault.cls]) + " " + cause;
             auto &row = causes[key];
             row.resize(blocks + 1, 0);
             row[fault.block]++;
@@ -189,13 +227,15 @@ void Engine::write_coverage() {
     for (int c = 0; c < 8; c++) fprintf(file, "%s %ld\n", CLASS_NAMES[c], off[c]);
 
     long captures = 0, capture_patterns = 0;
+    long multiple = 0;
     for (auto &pattern : patterns)
-        if (!pattern.chain) captures++, capture_patterns++;
+        if (!pattern.chain) captures += pattern.captures, capture_patterns++, multiple += pattern.captures > 1;
     long cycles = (long)longest * ((long)patterns.size() + 1) + captures;
     fprintf(file, "\n[patterns]\n");
     fprintf(file, "patterns %zu\n", patterns.size());
     fprintf(file, "chain_patterns %zu\n", patterns.size() - capture_patterns);
     fprintf(file, "capture_patterns %ld\n", capture_patterns);
+    fprintf(file, "multi_capture_patterns %ld\n", multiple);
     fprintf(file, "capture_cycles %ld\n", captures);
     fprintf(file, "chains %zu\n", chains.size());
     fprintf(file, "longest_chain %d\n", longest);

@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cadical.hpp>
+#include <unordered_map>
 
 #include "engine.hpp"
 
@@ -194,8 +195,11 @@ int Engine::sat_search(const Fault &fault, SatState &state, const std::vector<ch
         }
     }
     std::vector<int> strobes;
-    for (int node : cone_nodes)
+    for (int node : cone_nodes) {
         if (observed[node]) strobes.push_back(node);
+        // a macro's input is no strobe, but the patterns of several captures read behind it
+        if (memory_sink[node]) involved |= 1;
+    }
     if (strobes.empty()) return -1;
 
     // fan-in of everything the faulty machine reads, for the good machine
@@ -342,6 +346,204 @@ int Engine::sat_search(const Fault &fault, SatState &state, const std::vector<ch
     for (int node : forced) state.bad_index[node] = -1;
     for (int g : cone_gates) state.bad_index[model.gates[g].out] = -1;
     for (int g : good_gates) state.good_index[model.gates[g].out] = -1;
+    builder = nullptr;
+    return result;
+}
+
+// the setup of one memory over three captures, good machine only: a write in
+// the first, a read of the same address in the second, and the goal bit of
+// the word observed at a strobe in the third, found as the difference between
+// the frame and a copy of its fan-out with that bit inverted. The driven
+// inputs take one value in every capture, and the resets stay inactive.
+int Engine::sat_sequence(const SequenceGoal &goal, std::vector<std::pair<int, int>> &cube, long &size) const {
+    cube.clear();
+    size = 0;
+    const Memory &memory = memories[goal.memory];
+    int read = memory.read[goal.bit];
+    if (read < 0 || memory.enable < 0 || memory.write < 0) return -1;
+    const int frames = 3;
+    const long limit = std::max<long>(200000, options.sat_gates * 10);
+    CaDiCaL::Solver solver;
+    Builder build;
+    build.solver = &solver;
+    builder = &build;
+    solver.add(1), solver.add(0);
+    uint64_t mix = goal.seed * 0x9E3779B97F4A7C15ull + 1;
+    auto coin = [&]() {
+        mix ^= mix << 13, mix ^= mix >> 7, mix ^= mix << 17;
+        return (mix >> 11) & 1;
+    };
+    std::vector<std::unordered_map<int, Rails>> value(frames);
+    std::unordered_map<int, int> port_var;
+    std::vector<std::pair<int, int>> decisions;  // node, variable
+    auto fresh = [&](int node) {
+        int v = build.fresh();
+        solver.phase(coin() ? v : -v);
+        decisions.push_back({node, v});
+        return Rails{Bit{v}, Bit{-v}};
+    };
+    bool overflow = false;
+    // value of a source, or false with the frame and node it waits for
+    auto source = [&](int f, int n, Rails &out, int &wait_frame, int &wait_node) -> bool {
+        if (n == model.const_nodes[0]) return out = r_const(0), true;
+        if (n == model.const_nodes[1]) return out = r_const(1), true;
+        if (n == model.x_node) return out = r_const(2), true;
+        int ff = ff_of_state_node[n];
+        if (ff >= 0) {
+            if (f > 0) {
+                auto it = value[f - 1].find(model.ff_next[ff]);
+                if (it == value[f - 1].end()) return wait_frame = f - 1, wait_node = model.ff_next[ff], false;
+                return out = it->second, true;
+            }
+            if (scan_cell_of[ff] >= 0) return out = fresh(n), true;
+            return out = r_const(load_constant[ff]), true;
+        }
+        int port = port_of_node[n];
+        if (port >= 0) {
+            switch (role[port]) {
+                case ROLE_CLOCK: return out = r_const(n == model.port_node_high[port] ? 1 : 0), true;
+                case ROLE_HOLD: return out = r_const(hold_value[port]), true;
+                case ROLE_SCAN_ENABLE: return out = r_const(0), true;
+                case ROLE_RESET: return out = r_const(driven[port] ? 1 : 2), true;
+                default: break;
+            }
+            if (!driven[port]) return out = r_const(2), true;
+            auto it = port_var.find(port);
+            if (it != port_var.end()) return out = Rails{Bit{it->second}, Bit{-it->second}}, true;
+            Rails r = fresh(n);
+            port_var[port] = r.one.lit;
+            return out = r, true;
+        }
+        if (f == frames - 1) {
+            for (size_t j = 0; j < memory.read.size(); j++)
+                if (memory.read[j] == n) {
+                    int data = memory.data[j];
+                    if (data < 0) return out = r_const(2), true;
+                    auto it = value[0].find(data);
+                    if (it == value[0].end()) return wait_frame = 0, wait_node = data, false;
+                    return out = it->second, true;
+                }
+        }
+        return out = r_const(2), true;
+    };
+    auto eval = [&](int frame, int node) -> Rails {
+        if (node < 0) return r_const(2);
+        auto found = value[frame].find(node);
+        if (found != value[frame].end()) return found->second;
+        std::vector<std::pair<int, int>> stack{{frame, node}};
+        Rails inputs[64];
+        while (!stack.empty() && !overflow) {
+            int f = stack.back().first, n = stack.back().second;
+            if (value[f].count(n)) {
+                stack.pop_back();
+                continue;
+            }
+            int g = model.node_driver[n];
+            if (g < 0) {
+                Rails out;
+                int wait_frame = 0, wait_node = 0;
+                if (source(f, n, out, wait_frame, wait_node)) {
+                    value[f][n] = out;
+                    size++;
+                    stack.pop_back();
+                } else {
+                    stack.push_back({wait_frame, wait_node});
+                }
+                continue;
+            }
+            const Gate &gate = model.gates[g];
+            bool ready = true;
+            for (int s = 0; s < gate.count; s++) {
+                int input = model.slots[gate.first + s];
+                if (input >= 0 && !value[f].count(input)) {
+                    stack.push_back({f, input});
+                    ready = false;
+                }
+            }
+            if (!ready) continue;
+            for (int s = 0; s < gate.count; s++) {
+                int input = model.slots[gate.first + s];
+                inputs[s] = input < 0 ? r_const(2) : value[f][input];
+            }
+            value[f][n] = r_gate(model, gate, inputs);
+            stack.pop_back();
+            if (++size > limit) overflow = true;
+        }
+        if (overflow) return r_const(2);
+        return value[frame][node];
+    };
+    auto require = [&](Bit bit) {
+        solver.add(bit.lit);
+        solver.add(0);
+    };
+
+    // a write, then a read of the same address, each on a clean clock edge
+    for (int f = 0; f < 2; f++) {
+        require(eval(f, memory.clock_low).zero);
+        require(eval(f, memory.clock_high).one);
+        require(eval(f, memory.enable).one);
+        require(f == 0 ? eval(f, memory.write).one : eval(f, memory.write).zero);
+    }
+    for (size_t i = 0; i < memory.address.size(); i++) {
+        Rails first = eval(0, memory.address[i]), second = eval(1, memory.address[i]);
+        int same_one = build.conjunction(first.one.lit, second.one.lit);
+        int same_zero = build.conjunction(first.zero.lit, second.zero.lit);
+        solver.add(same_one), solver.add(same_zero), solver.add(0);
+        if (goal.address >= 0) require((goal.address >> i & 1) ? first.one : first.zero);
+    }
+
+    // the word's bit observed in the third capture
+    Rails good = eval(frames - 1, read);
+    std::unordered_map<int, Rails> flipped;
+    flipped[read] = r_not(good);
+    std::vector<int> cone, stack{read};
+    std::unordered_map<int, char> in_cone;
+    while (!stack.empty() && !overflow) {
+        int node = stack.back();
+        stack.pop_back();
+        for (int g : model.fanout[node]) {
+            if (in_cone.count(g)) continue;
+            in_cone[g] = 1;
+            cone.push_back(g);
+            if ((long)cone.size() > limit / 4) overflow = true;
+            stack.push_back(model.gates[g].out);
+        }
+    }
+    std::sort(cone.begin(), cone.end());
+    std::vector<int> terms;
+    Rails inputs[64];
+    for (int g : cone) {
+        if (overflow) break;
+        const Gate &gate = model.gates[g];
+        for (int s = 0; s < gate.count; s++) {
+            int input = model.slots[gate.first + s];
+            auto it = input < 0 ? flipped.end() : flipped.find(input);
+            inputs[s] = it != flipped.end() ? it->second : eval(frames - 1, input);
+        }
+        Rails bad = r_gate(model, gate, inputs);
+        flipped[gate.out] = bad;
+        if (!observed[gate.out]) continue;
+        Rails base = eval(frames - 1, gate.out);
+        int a = build.conjunction(base.one.lit, bad.zero.lit);
+        int b = build.conjunction(base.zero.lit, bad.one.lit);
+        if (a != -1) terms.push_back(a);
+        if (b != -1) terms.push_back(b);
+    }
+    if (overflow) {
+        builder = nullptr;
+        return -2;
+    }
+    if (terms.empty()) {
+        builder = nullptr;
+        return -1;
+    }
+    for (int t : terms) solver.add(t);
+    solver.add(0);
+    solver.limit("conflicts", (int)std::min<long>(options.sat_conflicts * 4, 1000000000L));
+    int status = solver.solve();
+    int result = status == 10 ? 1 : status == 20 ? -1 : -2;
+    if (result == 1)
+        for (auto &entry : decisions) cube.push_back({entry.first, solver.val(entry.second) > 0 ? 1 : 0});
     builder = nullptr;
     return result;
 }

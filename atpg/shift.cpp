@@ -586,7 +586,7 @@ void Engine::shift_test() {
         }
         windows++;
         ShiftWindow window;
-        window.captures = patterns[index].chain ? 0 : 1;
+        window.captures = patterns[index].chain ? 0 : patterns[index].captures;
         window.load = &patterns[index];
         window.next = index + 1 < patterns.size() ? &patterns[index + 1] : nullptr;
         window.L = L;
@@ -823,6 +823,8 @@ void Engine::shift_test() {
             faults[r].cause = "full shift";
             faults[r].pattern = credit[r];
             count++;
+        } else if (faults[r].cls == UD) {
+            faults[r].cause = "shift: not detected in the simulated windows";
         }
     say("shift: %d of %zu faults detected in %d windows\n", count, targets.size(), windows);
 }
