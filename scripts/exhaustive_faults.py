@@ -76,6 +76,10 @@ class LibCell:
         self.ff = None
         self.latch = None
         self.table = None
+        self.memory = None
+        for child in group.groups:
+            if child.kind == 'memory':
+                self.memory = (int(child.attrs['address_width']), int(child.attrs['word_width']))
         for child in group.groups:
             if child.kind == 'pin':
                 pin = child.args[0]
@@ -105,14 +109,26 @@ class LibCell:
                     self.latch = spec
             elif child.kind == 'statetable':
                 self.table = parse_statetable(self.name, child)
+            elif child.kind == 'bus' and self.memory:
+                # a RAM's buses, as wide as its memory group says
+                pin = child.args[0]
+                width = self.memory[0] if pin == 'addr_in' else self.memory[1]
+                bits = [f'{pin}[{i}]' for i in range(width)]
+                direction = child.attrs.get('direction')
+                if (pin, direction) not in (('addr_in', 'input'), ('wd_in', 'input'), ('rd_out', 'output')):
+                    raise CheckError(f'liberty: {self.name} bus {pin} is not a RAM pin')
+                (self.inputs if direction == 'input' else self.outputs).extend(bits)
             elif child.kind in ('ff_bank', 'latch_bank', 'bus', 'bundle'):
                 raise CheckError(f'liberty: {self.name} has a {child.kind} group, which is not modelled')
-        if sum(x is not None for x in (self.ff, self.latch, self.table)) > 1:
+        if sum(x is not None for x in (self.ff, self.latch, self.table, self.memory)) > 1:
             raise CheckError(f'liberty: {self.name} has more than one storage group')
+        if self.memory and sorted(self.inputs) != sorted(['clk', 'ce_in', 'we_in'] + [f'addr_in[{i}]' for i in range(self.memory[0])]
+                                                         + [f'wd_in[{i}]' for i in range(self.memory[1])]):
+            raise CheckError(f'liberty: {self.name} does not have the pins of a RAM')
 
     @property
     def storage(self):
-        return self.ff is not None or self.latch is not None or self.table is not None
+        return self.ff is not None or self.latch is not None or self.table is not None or self.memory is not None
 
 
 def parse_statetable(cell, group):
@@ -334,6 +350,20 @@ def read_instance(statement):
         close = tokens.index(')', position)
         inner = tokens[position + 3:close]
         position = close + 1
+        if inner and inner[0] == '{' and inner[-1] == '}':
+            # a concatenation on a bus pin, most significant bit first
+            items = []
+            for item in ' '.join(inner[1:-1]).split(','):
+                parts = item.split()
+                if len(parts) == 1:
+                    items.append(parts[0].lstrip('\\'))
+                elif len(parts) == 4 and parts[1] == '[' and parts[3] == ']':
+                    items.append(f'{parts[0].lstrip(chr(92))}[{parts[2]}]')
+                else:
+                    raise CheckError(f'netlist: {name}.{pin}: cannot read {item}')
+            for offset, net in enumerate(items):
+                pins[f'{pin}[{len(items) - 1 - offset}]'] = net
+            continue
         if not inner:
             pins[pin] = None
         elif len(inner) == 1:
@@ -361,6 +391,11 @@ class Circuit:
             self.drivers[port] = ('port', port)
         for instance in self.instances:
             cell = library[instance['cell']]
+            # one net on a bus pin of one bit
+            for pin in list(instance['pins']):
+                if pin not in cell.inputs + cell.outputs and f'{pin}[0]' in cell.inputs + cell.outputs \
+                        and f'{pin}[1]' not in cell.inputs + cell.outputs:
+                    instance['pins'][f'{pin}[0]'] = instance['pins'].pop(pin)
             for pin, net in instance['pins'].items():
                 if pin not in cell.inputs and pin not in cell.outputs:
                     raise CheckError(f'netlist: {instance["name"]} has no pin {pin} in {cell.name}')
@@ -385,8 +420,24 @@ class Circuit:
             if net not in self.drivers:
                 raise CheckError(f'netlist: net {net} has no driver')
         self.by_name = {instance['name']: instance for instance in self.instances}
-        self.storage = [i['name'] for i in self.instances if library[i['cell']].storage]
-        self.storage_index = {name: k for k, name in enumerate(self.storage)}
+        # one storage element per flop, latch or table, and per bit of a RAM:
+        # its words, then its output register
+        self.storage = []
+        self.storage_index = {}
+        self.memory_bits = []
+        for instance in self.instances:
+            cell = library[instance['cell']]
+            if not cell.storage:
+                continue
+            self.storage_index[instance['name']] = len(self.storage)
+            if cell.memory:
+                address, width = cell.memory
+                names = [f'{instance["name"]}.word{k}[{j}]' for k in range(1 << address) for j in range(width)]
+                names += [f'{instance["name"]}.read[{j}]' for j in range(width)]
+                self.memory_bits.extend(range(len(self.storage), len(self.storage) + len(names)))
+                self.storage.extend(names)
+            else:
+                self.storage.append(instance['name'])
         self.order = self.level_order()
 
     def net(self, name):
@@ -675,7 +726,13 @@ def compile_machine(circuit, fault=None):
             for pin, internal in cell.internal.items():
                 env[pin] = value
         for pin in cell.outputs:
-            value = settle.expression(cell.functions[pin], env)
+            if cell.memory:
+                # the output register of the RAM
+                bit = int(pin[pin.index('[') + 1:-1])
+                index = state + (1 << cell.memory[0]) * cell.memory[1] + bit
+                value = (f'S1[{index}]', f'S0[{index}]')
+            else:
+                value = settle.expression(cell.functions[pin], env)
             net = instance['pins'].get(pin)
             if net is None:
                 continue
@@ -690,9 +747,13 @@ def compile_machine(circuit, fault=None):
 
     # rising edges of the flops, sampled on the nets before the edge
     clock = Emitter()
-    for name in circuit.storage:
+    updates = []
+    for name in circuit.storage_index:
         instance = circuit.by_name[name]
         cell = library[instance['cell']]
+        if cell.memory:
+            updates += ram_edge(clock, circuit, instance, cell, pin_env)
+            continue
         if not cell.ff:
             continue
         state = circuit.storage_index[name]
@@ -719,11 +780,10 @@ def compile_machine(circuit, fault=None):
         clock.lines.append(f'    R{state}_1 = {clocked[0]}')
         clock.lines.append(f'    R{state}_0 = {clocked[1]}')
         clock.lines.append(f'    U[{state}] |= A & ~{edge[1]}')
-    for name in circuit.storage:
-        state = circuit.storage_index[name]
-        if library[circuit.by_name[name]['cell']].ff:
-            clock.lines.append(f'    S1[{state}] = R{state}_1')
-            clock.lines.append(f'    S0[{state}] = R{state}_0')
+        updates.append(state)
+    for state in updates:
+        clock.lines.append(f'    S1[{state}] = R{state}_1')
+        clock.lines.append(f'    S0[{state}] = R{state}_0')
     clock.lines.append('    return None')
 
     source = 'def settle(I1, I0, S1, S0, U, A):\n' + '\n'.join(settle.lines) + '\n'
@@ -731,6 +791,48 @@ def compile_machine(circuit, fault=None):
     scope = {}
     exec(compile(source, f'<machine {fault}>', 'exec'), scope)
     return scope['settle'], scope['clock'], stuck_output_port
+
+
+def ram_edge(clock, circuit, instance, cell, pin_env):
+    """A RAM's rising edge as the project's own simulation model has it: with
+    the enable, a write stores the word and leaves the output as it was, a
+    read loads the output register from the addressed word. Unknown controls
+    and addresses merge the words and outputs that they may reach."""
+    address, width = cell.memory
+    base = circuit.storage_index[instance['name']]
+    low = {pin: pin_env(instance, pin, 'L') for pin in cell.inputs}
+    high = {pin: pin_env(instance, pin, 'H') for pin in cell.inputs}
+    edge = clock.temp(f'{low["clk"][1]} & {high["clk"][0]}', f'({low["clk"][0]} | {high["clk"][1]})')
+    enable = clock.temp(f'{edge[0]} & {low["ce_in"][0]}', f'({edge[1]} | {low["ce_in"][1]})')
+    write = clock.temp(f'{enable[0]} & {low["we_in"][0]}', f'({enable[1]} | {low["we_in"][1]})')
+    read = clock.temp(f'{enable[0]} & {low["we_in"][1]}', f'({enable[1]} | {low["we_in"][0]})')
+    updates = []
+    matches = []
+    for k in range(1 << address):
+        ones = [low[f'addr_in[{i}]'][(k >> i & 1) ^ 1] for i in range(address)]
+        misses = [low[f'addr_in[{i}]'][k >> i & 1] for i in range(address)]
+        matches.append(clock.temp(' & '.join(ones), '(' + ' | '.join(misses) + ')'))
+    for k in range(1 << address):
+        select = clock.temp(f'{write[0]} & {matches[k][0]}', f'({write[1]} | {matches[k][1]})')
+        for j in range(width):
+            state = base + k * width + j
+            current = (f'S1[{state}]', f'S0[{state}]')
+            value = clock.mux(select, low[f'wd_in[{j}]'], current)
+            clock.lines.append(f'    R{state}_1 = {value[0]}')
+            clock.lines.append(f'    R{state}_0 = {value[1]}')
+            clock.lines.append(f'    U[{state}] |= A & ~{select[1]}')
+            updates.append(state)
+    for j in range(width):
+        word = [base + k * width + j for k in range(1 << address)]
+        data = clock.temp(' & '.join(f'({matches[k][1]} | S1[{word[k]}])' for k in range(1 << address)),
+                          ' & '.join(f'({matches[k][1]} | S0[{word[k]}])' for k in range(1 << address)))
+        state = base + (1 << address) * width + j
+        value = clock.mux(read, data, (f'S1[{state}]', f'S0[{state}]'))
+        clock.lines.append(f'    R{state}_1 = {value[0]}')
+        clock.lines.append(f'    R{state}_0 = {value[1]}')
+        clock.lines.append(f'    U[{state}] |= A & ~{read[1]}')
+        updates.append(state)
+    return updates
 
 
 # chains, traced from the netlist
@@ -950,7 +1052,8 @@ class Protocol:
                     bits.append(flip(load[c][position - 1], cells[position - 1][1]))
                 else:
                     bits.append(self.padding if self.padding == X else constant(self.padding, full))
-            cycles.append((self.shift_inputs(bits, shift_force, full), [], True))
+            # the last load edge leaves the RAMs' words and outputs unknown
+            cycles.append((self.shift_inputs(bits, shift_force, full), [], 'load' if t == length else 'shift'))
         for j, force in enumerate(forces, start=1):
             strobes = [(('measure', j, k), port) for k, port in enumerate(self.columns_out)]
             cycles.append((self.capture_inputs(force, full), strobes, True))
@@ -962,12 +1065,14 @@ class Protocol:
                 if k <= m:
                     strobes.append((('unload', c, m - k + 1), chain['scan_out']))
                 bits.append(unload_bits[c][k - 1] if unload_bits else X)
-            cycles.append((self.shift_inputs(bits, unload_force, full), strobes, k < length))
+            cycles.append((self.shift_inputs(bits, unload_force, full), strobes, 'shift' if k < length else False))
         return cycles
 
 
-def simulate(circuit, machine, protocol, cycles, state, full):
+def simulate(circuit, machine, protocol, cycles, state, full, after_load=None):
+    """after_load: value of each RAM bit after a load, unknown where not given."""
     settle, clock, stuck_output = machine
+    after_load = after_load or {}
     clock_indices = [circuit.inputs.index(port) for port in protocol.clocks]
     S1, S0 = state
     S1 = list(S1)
@@ -991,6 +1096,15 @@ def simulate(circuit, machine, protocol, cycles, state, full):
                 I0[index] = 0
             H1, H0 = settle(I1, I0, S1, S0, updated, full)
             clock(L1, L0, H1, H0, S1, S0, updated, full)
+            # a RAM read or written by a shift edge counts for nothing: its
+            # words and output are unknown after every shift edge, and after
+            # the last edge of a load they take the values being enumerated
+            if pulse == 'shift':
+                for k in circuit.memory_bits:
+                    S1[k], S0[k] = X
+            elif pulse == 'load':
+                for k in circuit.memory_bits:
+                    S1[k], S0[k] = after_load.get(k, X)
     return results, updated
 
 
@@ -1049,6 +1163,9 @@ class Context:
                      if ('next', port) in space.index}
         return self.protocol.cycles(load, forces, first, following, None, space.all)
 
+    def after_load(self, space, chunk):
+        return {k: space.value(('mem', k), chunk) for k in self.circuit.memory_bits if ('mem', k) in space.index}
+
     def initial(self, space, chunk):
         count = len(self.circuit.storage)
         S1 = [0] * count
@@ -1066,7 +1183,7 @@ class Context:
             cycles = self.cycles(space, chunk, depth)
             count = len(self.circuit.storage)
             self.good_cache[key] = (cycles, simulate(self.circuit, self.good_machine, self.protocol, cycles,
-                                                     ([0] * count, [0] * count), space.all)[0])
+                                                     ([0] * count, [0] * count), space.all, self.after_load(space, chunk))[0])
         return self.good_cache[key]
 
     def run(self, fault, depth, scenario, stop_on_detection=True):
@@ -1080,7 +1197,8 @@ class Context:
         witness = None
         for chunk in range(space.chunks):
             cycles, good = self.good(space, chunk, depth)
-            faulty, updated = simulate(self.circuit, machine, self.protocol, cycles, self.initial(space, chunk), space.all)
+            faulty, updated = simulate(self.circuit, machine, self.protocol, cycles, self.initial(space, chunk), space.all,
+                                       self.after_load(space, chunk))
             detected, maybe = compare(good, faulty, space.all)
             hit = space.block_all(detected)
             if hit and witness is None:
@@ -1109,12 +1227,16 @@ class Context:
         free = [('free', j, port) for j in range(1, depth + 1) for port in self.free_ports]
         shifted = set(self.protocol.shift_values) | {chain['scan_in'] for chain in self.protocol.chains}
         free += [('next', port) for port in self.drive_ports if port not in shifted]
-        everything = {('init', k) for k in range(len(self.circuit.storage))}
+        # a RAM's power-up values never reach a capture, since every load
+        # leaves its words and output unknown: those are enumerated instead
+        memory = set(self.circuit.memory_bits)
+        everything = {('init', k) for k in range(len(self.circuit.storage)) if k not in memory}
+        everything |= {('mem', k) for k in memory}
         tried = set()
         stopped = set()
         reason = 'unknown values remain with every start enumerated'
         while result['verdict'] == 'possible':
-            stopped |= {('init', k) for k in result['never']}
+            stopped |= {('init', k) for k in result['never'] if k not in memory}
             candidates = [stopped, stopped | set(free), everything, everything | set(free)]
             scenario = None
             for candidate in candidates:
@@ -1165,7 +1287,7 @@ def describe_witness(witness, depth):
             loads.setdefault(name[1], {})[name[2]] = str(bit)
         elif name[0] == 'force':
             forces.setdefault(name[1], []).append(f'{name[2]}={bit}')
-        elif name[0] == 'init':
+        elif name[0] in ('init', 'mem'):
             starts += 1
         else:
             unknown += 1
@@ -1395,10 +1517,14 @@ class Sequence:
             cycles = pattern_cycles(self.protocol, mapping, pattern, following, 1)
             # each load after the first is the previous pattern's unload
             body = cycles if index == 0 else cycles[length:]
+            if index > 0:
+                # the previous unload's last edge is this pattern's last load edge
+                values, tagged, _ = merged[-1]
+                merged[-1] = (values, tagged, 'load')
             for position, (values, strobes, pulse) in enumerate(body):
                 tagged = [((pattern['number'],) + tag, port) for tag, port in strobes]
                 last = index == len(patterns) - 1 and position == len(body) - 1
-                merged.append((values, tagged, not last))
+                merged.append((values, tagged, False if last else pulse or 'shift'))
         return merged
 
     def run(self, machine, scenario, until=None):
@@ -1408,18 +1534,22 @@ class Sequence:
         S1 = [0] * count
         S0 = [0] * count
         for name in space.scenario:
-            S1[name[1]], S0[name[1]] = space.value(name, 0)
+            if name[0] == 'init':
+                S1[name[1]], S0[name[1]] = space.value(name, 0)
+        after_load = {name[1]: space.value(name, 0) for name in space.scenario if name[0] == 'mem'}
         cycles = []
         for values, strobes, pulse in self.cycles:
             cycles.append(([(v[0] and full, v[1] and full) for v in values], strobes, pulse))
             if until is not None and strobes and strobes[0][0][0] > until:
                 break
-        results, updated = simulate(self.circuit, machine, self.protocol, cycles, (S1, S0), full)
+        results, updated = simulate(self.circuit, machine, self.protocol, cycles, (S1, S0), full, after_load)
         return space, results, updated
 
     def detects(self, good, machine, number):
         scenario = []
-        everything = [('init', k) for k in range(len(self.circuit.storage))]
+        memory = set(self.circuit.memory_bits)
+        everything = sorted([('init', k) for k in range(len(self.circuit.storage)) if k not in memory]
+                            + [('mem', k) for k in memory])
         while True:
             space, faulty, updated = self.run(machine, scenario, until=number)
             full = space.all
@@ -1436,7 +1566,7 @@ class Sequence:
                 return 'detected'
             if not possible:
                 return 'not detected'
-            grown = sorted(set(scenario) | {('init', k) for k, u in enumerate(updated) if u == 0})
+            grown = sorted(set(scenario) | {('init', k) for k, u in enumerate(updated) if u == 0 and k not in memory})
             if grown == scenario:
                 grown = everything
             if grown == scenario:
@@ -1665,7 +1795,8 @@ def check_circuit(name, expect_path, library, generated, report):
     Path(report).parent.mkdir(parents=True, exist_ok=True)
     Path(report).write_text('\n'.join(lines) + '\n')
     run = {'circuit': circuit, 'sequence': sequence, 'good': good, 'faults': universe, 'context': context,
-           'netlist': Path(expect_path).parent / expect['netlist'], 'top': expect['top']}
+           'netlist': Path(expect_path).parent / expect['netlist'], 'top': expect['top'],
+           'models': [Path(expect_path).parent / model for model in expect.get('models', [])]}
     return not failed, summary, failed, run
 
 
@@ -1736,6 +1867,8 @@ endmodule
 
 def faulty_netlist(source, circuit, fault):
     _, name, pin, stuck = fault
+    if '[' in pin:
+        return faulty_bus_netlist(source, circuit, fault)
     connection = re.compile(r'(\b' + re.escape(name) + r'\s*\([^;]*?\.' + re.escape(pin) + r'\s*\()([^)]*)(\))', re.S)
     instance = circuit.by_name[name]
     if pin in circuit.library[instance['cell']].outputs:
@@ -1750,6 +1883,30 @@ def faulty_netlist(source, circuit, fault):
     return text
 
 
+def faulty_bus_netlist(source, circuit, fault):
+    # one bit of a concatenation on a bus pin
+    _, name, pin, stuck = fault
+    base, bit = pin[:-1].split('[')
+    instance = circuit.by_name[name]
+    width = sum(1 for other in instance['pins'] if other.startswith(base + '['))
+    connection = re.compile(r'(\b' + re.escape(name) + r'\s*\([^;]*?\.' + re.escape(base) + r'\s*\(\s*\{)([^}]*)(\})', re.S)
+    match = connection.search(source)
+    if not match:
+        raise CheckError(f'cannot write {fault_site(fault)} stuck-at-{stuck} into the netlist')
+    items = [item.strip() for item in match.group(2).split(',')]
+    position = width - 1 - int(bit)
+    net = instance['pins'].get(pin)
+    extra = ''
+    if pin in circuit.library[instance['cell']].outputs:
+        items[position] = 'fault_open'
+        if net is not None:
+            extra = f"  wire fault_open;\n  assign {net} = 1'b{stuck};\n"
+    else:
+        items[position] = f"1'b{stuck}"
+    text = source[:match.start(2)] + ', '.join(items) + source[match.end(2):]
+    return text.replace('endmodule', extra + 'endmodule', 1)
+
+
 def compare_models(run, folder, flow_home):
     circuit = run['circuit']
     sequence = run['sequence']
@@ -1759,7 +1916,7 @@ def compare_models(run, folder, flow_home):
     with open(vectors, 'w') as handle:
         for values, strobes, pulse in sequence.cycles:
             bits = ''.join('1' if v[0] else '0' if v[1] else 'x' for v in values)
-            handle.write(f'{bits} {int(pulse)}\n')
+            handle.write(f'{bits} {int(bool(pulse))}\n')
     faults = [f for f in run['faults'] if f[0] == 'pin' or f[1] in circuit.inputs]
     write_testbench(folder / 'atpg_models_tb.sv', circuit, run['top'], faults)
     models = kit_models(flow_home, str(folder / 'models'))
@@ -1773,7 +1930,7 @@ def compare_models(run, folder, flow_home):
         netlist = folder / 'netlist.v'
         netlist.write_text(source if fault is None or fault[0] == 'port' else faulty_netlist(source, circuit, fault))
         (folder / 'files.f').write_text(''.join(str(Path(f).resolve()) + '\n'
-                                                for f in [netlist, folder / 'atpg_models_tb.sv'] + models))
+                                                for f in [netlist, folder / 'atpg_models_tb.sv'] + models + run['models']))
         results = folder / 'results.txt'
         results.unlink(missing_ok=True)
         command = shlex.split(template.format(top='atpg_models_tb', files=folder / 'files.f'))
