@@ -1208,11 +1208,11 @@ A pattern loads every chain in L shift cycles, L being the longest chain
 (1,172 flops in release 1.1). A chain of m flops takes L - m padding bits
 first. The previous pattern's response is unloaded in the same cycles:
 before shift edge k the tester strobes the flop at position m - k + 1 of
-each chain, counted from ``scan_in``. One or two capture cycles follow,
+each chain, counted from ``scan_in``. One or three capture cycles follow,
 then the next pattern's load. A chain pattern has no capture cycle, and
 ``scan_en`` stays at 1 through it.
 
-.. list-table:: A pattern with two capture cycles
+.. list-table:: A pattern with three capture cycles
    :header-rows: 1
    :widths: 22 16 62
 
@@ -1231,6 +1231,10 @@ then the next pattern's load. A chain pattern has no capture cycle, and
      - Capture 2's inputs at 4.0 ns. Capture 2's outputs strobed at
        6.0 ns.
    * - capture 2
+     - 0
+     - Capture 3's inputs at 4.0 ns. Capture 3's outputs strobed at
+       6.0 ns.
+   * - capture 3
      - 0 until 4.0 ns, then 1
      - Resets to 1, the next pattern's shift values and first scan bit at
        4.0 ns. The first bit of the response strobed at 6.0 ns.
@@ -1239,7 +1243,9 @@ The SRAM wrappers enable the macros with ``bist_mode ? bist_ce : ce``,
 which has no ``scan_en`` term, so the macros are read and written at every
 shift edge from the shifting chains. A macro's words and outputs are
 therefore unknown after each load. A pattern that relies on a macro writes
-the word in its first capture cycle and reads it in the second.
+the word in its first capture cycle, reads it in the second, and captures
+the read data in flops in the third, through the one-cycle read path. The
+inputs hold the same values in all three cycles, and the resets stay at 1.
 
 Faults and coverage
 ~~~~~~~~~~~~~~~~~~~
@@ -1281,9 +1287,9 @@ collapse to 877,147, and coverage counts one fault of each class.
      - Redundant, with a proof: a complete search or an unsatisfiable
        instance
    * - AU
-     - Untestable under this protocol, with its cause (a macro's input or
-       output, an off-chain register, an unstrobed port or an undriven
-       input)
+     - Untestable under this protocol, with its cause (an off-chain
+       register, an unstrobed port or an undriven input). A macro is no
+       cause, since the patterns of three captures reach behind it.
    * - AB
      - Aborted at the search's limit
    * - UD

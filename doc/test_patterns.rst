@@ -46,11 +46,42 @@ that value at the start of every capture. A fault that changes that value
 (its ``D`` tie stuck at 0, say) is simulated from the value that the same
 simulation gives with the fault in place.
 
-The macros' words and outputs are unknown after every load, because the
-macros are read and written on every shift edge. Since the pattern set has
-no multi-capture pattern, a macro's output is X in every capture, and the
-faults that reach only its inputs or start at its outputs are untestable
-under this protocol (class AU).
+A macro whose Liberty view has a ``memory`` group and the kit's RAM pins
+(``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``) is
+modelled as a memory in every pattern lane, after the project's simulation
+models of the macros. At a rising edge with ``ce_in`` at 1, a write
+(``we_in`` at 1) stores the word at its address and a read loads the output
+from the addressed word, which the output then holds. The model keeps only
+the words written at a known address with a known enable since the load,
+bit by bit in three values, and everything else is unknown.
+
+.. list-table:: Memory model at a clock edge
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Words and output after the edge
+   * - Enable 0, or no edge
+     - Unchanged.
+   * - Write, address known
+     - The word is stored. The output becomes X, since the views do not
+       say whether it holds during a write.
+   * - Read, address known
+     - The output takes the stored word, or X if the word is not stored.
+   * - Write enable or enable X, or an address bit X
+     - Every stored word that the address can match becomes X, where a
+       write is possible, and the output becomes X.
+   * - Clock X
+     - Every word and the output become X.
+
+The macros are read and written on every shift edge, so every word and
+output is X after each load and during every shift in the generator's
+simulations. A macro's output can therefore be known only in the capture
+after a read of a word written since the load, which takes patterns of three
+captures (see Patterns of three captures). The macros' pins are timed in
+``scan_capture``, so a write in one capture and a read in the next are
+timed paths. A macro without the memory group or the pins keeps its outputs
+X in every capture.
 
 Test protocol
 =============
@@ -72,8 +103,10 @@ the values of the first capture pattern.
 The pattern set starts with the chain test, a flush of the repeated sequence
 0011 through every chain. Random single-capture patterns with fault dropping
 follow, then patterns from a deterministic search for the remaining faults,
-compacted, then random patterns kept only for the faults that they show in
-their load and unload (see Crediting).
+compacted, then patterns of three captures for the macros, then random
+patterns kept only for the faults that they show in their load and unload
+(see Crediting). In a pattern of three captures the inputs take the same
+values in every capture and the resets stay at 1.
 
 Fault list
 ==========
@@ -147,19 +180,24 @@ the order of the table.
        RE.
    * - AU
      - Untestable under the protocol, with its cause. Either the fault's
-       effect reaches only a macro's inputs, an off-chain register or an
-       unstrobed port, or the site's value is set only by unknown sources
-       (macro outputs, off-chain registers, undriven inputs), or the complete
-       search ended on such a source, or the satisfiability instance is
-       unsatisfiable with such a source in it. Macro pins are AU. A search
-       that ends on a latch's held value leaves the fault UD, because the
-       model keeps that value X where the tester knows it.
+       effect reaches only an off-chain register or an unstrobed port, or
+       the site's value is set only by unknown sources (off-chain
+       registers, undriven inputs), or the complete search ended on such a
+       source, or the satisfiability instance is unsatisfiable with such a
+       source in it. A search that ends on a latch's held value leaves the
+       fault UD, because the model keeps that value X where the tester
+       knows it. A macro is no cause: a fault that only a macro's words or
+       output keep from the single capture is searched by the patterns of
+       three captures, and the faults that they miss are UD with the cause
+       ``macro:`` and the single capture's reason.
    * - AB
      - Aborted. The path search reached its limit on backtracks or gate
        evaluations, and the satisfiability search its limit on conflicts.
    * - UD
      - Undetected. Every other fault, among them faults that can disturb the
-       shift and that neither the chain test nor any capture detects.
+       shift and that neither the chain test nor any capture detects. Its
+       cause names the reason where one is known (a macro, a search left
+       undecided, a shift fault that the simulated windows miss).
 
 Test coverage is DT / (all - TI - UU - BL - RE) and fault coverage is
 DT / all, both over the collapsed faults. AU, AB and UD stay in both
@@ -175,8 +213,11 @@ chains, and does not hold the stuck value throughout the shift. Such a fault
 may change the load itself, so it is credited only where a simulation of the
 whole load and unload shows it, never by the capture-only form. Every other
 fault is credited to the first capture pattern that detects it in the
-capture-only form: the scan cells hold the loaded values, one capture is
-simulated, and the output ports and the captured scan cells are compared.
+capture-only form: the scan cells hold the loaded values, the pattern's
+captures are simulated, and the output ports before each capture edge and
+the scan cells after the last are compared. In a pattern of three captures
+the faulty machine's flops and memories that differ at the end of a capture
+start the next one.
 
 The shift simulation takes one pattern at a time, first the chain test,
 then the capture patterns in order (``--shift-windows``, default 16), then
@@ -241,19 +282,46 @@ Faults that can disturb the shift and faults that change a register's state
 after a load are left to the simulations above and are not searched. Faults
 that structural analysis already shows untestable under the protocol
 (observed only beyond a macro, an off-chain register or an unstrobed port,
-or set only by unknown sources) are classed AU without a search. The test
+or set only by unknown sources) are classed AU without a search, those of a
+macro until the patterns of three captures reopen them. The test
 cubes of 512 consecutive target faults are merged into at most 64 patterns
 where their assigned values agree, the unassigned bits are filled from the
 seed (resets at 1), and the patterns are fault simulated against every
 remaining fault. A fault whose cube does not detect it in that simulation,
 or an RE fault that any pattern detects, stops the run with an error. An AU
-fault that a pattern detects becomes DT with a warning in the log.
+fault that a pattern detects becomes DT with a warning in the log. A fault
+whose cube finds no room in the slice's 64 patterns goes to the end of the
+target list, at most four times, rather than stay undetected with a test
+found. A satisfiability instance whose cone reaches a macro's input takes
+the macro as an unknown source, so that it never proves the fault RE.
 
 The capture patterns are then compacted statically. They are fault simulated
 again from the last to the first against the faults that they detect, a
 pattern is kept only if it detects a fault that no later pattern detects,
 and each such fault is credited to that pattern (``--no-compaction`` turns
 this off). The shift simulation runs on the compacted set.
+
+Patterns of three captures
+--------------------------
+
+For each modelled macro, a satisfiability instance over three captures asks
+for a write in the first, a read of the same address in the second, each on
+a clean clock edge, and one bit of the read word at a strobe in the third.
+The three captures are unrolled from the flops' next state, the inputs take
+one value in all three, the resets stay at 1, and macro outputs are X except
+the goal macro's in the third capture, which carries the data written in
+the first. The strobe condition compares the third capture with a copy of
+its fan-out from the goal bit with that bit inverted. Each round sets one
+goal per macro, with a random bit and, in every second round, a random
+address. The solved setups are merged into patterns, filled from the seed,
+simulated to confirm that each goal's word is known at the macro's output
+in the third capture (the log counts those that are not), and fault
+simulated through the three captures against every fault that is not DT and
+cannot disturb the shift. A pattern is kept if it detects a fault. Two
+batches of 64 random patterns of three captures come first
+(``--memory-random``, default 2), and the rounds stop after
+``--memory-rounds`` (default 32) or three rounds in a row that detect fewer
+than 16 faults. The patterns of three captures are not compacted.
 
 Command line
 ============
@@ -268,7 +336,7 @@ Command line
            [--scan-in NAME] [--scan-out NAME]
            [--random-batches N] [--backtracks N] [--evaluations N]
            [--sat-conflicts N] [--shift-windows N] [--shift-patterns N]
-           [--target-limit N]
+           [--target-limit N] [--memory-rounds N] [--memory-random N]
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +380,9 @@ Command line
        each).
    * - ``--no-compaction``
      - Keeps every capture pattern.
+   * - ``--memory-rounds``, ``--memory-random``
+     - Rounds of solved macro setups (default 32) and batches of random
+       patterns of three captures (default 2).
    * - ``--target-limit``
      - Search at most this many faults (for trials; the rest stay UD).
 
@@ -387,7 +458,8 @@ length m gets L - m padding bits first (0 at ``scan_in``), and the bit applied a
 t ends in position L - t + 1. The unload overlaps the next load: before shift
 edge k (k = 1 to m) ``scan_out`` shows the cell at position m - k + 1. Pattern
 1 is the chain test, with no capture, no force or measure line, and an
-unload equal to its load. Every other pattern has one capture.
+unload equal to its load. Every other pattern has one capture or three, and
+a pattern of three captures repeats its force line for each capture.
 
 faults.tsv
 ----------
@@ -397,8 +469,9 @@ Tab-separated, with the header line
 uncollapsed fault. ``class`` is the class of the fault's representative,
 ``pattern`` the credited pattern of a DT fault and ``-`` otherwise, ``block``
 one of ``top`` and ``u_layer0`` to ``u_layer3``, and ``cause`` the cause of an
-AU fault, the proof of an RE fault, ``full shift`` for a DT fault credited by
-the simulation of load and unload, and ``-`` otherwise. A fault marked
+AU or UD fault, the proof of an RE fault, ``full shift`` for a DT fault
+credited by the simulation of load and unload, ``multi-capture`` for a DT
+fault credited to a pattern of three captures, and ``-`` otherwise. A fault marked
 ``full shift`` shows at its credited pattern only when that pattern is
 shifted in and out, and never in the capture-only form.
 
@@ -419,14 +492,16 @@ Sections in this order, each opened by its name in brackets, and a closing
        fault coverage, for the top's own logic, each partition instance and
        the whole block (``all``).
    * - ``[causes]``
-     - Collapsed AU and RE faults by cause and block.
+     - Collapsed AU, RE and UD faults by cause and block (``no test found``
+       for a UD fault without one).
    * - ``[off_chain]``
      - The off-chain registers (the TAP's registers and the reset
        synchronizers' asynchronous stages) and the classes of their pin
        faults.
    * - ``[patterns]``
-     - Pattern counts, chains, the longest chain, and the test time
-       (L x (patterns + 1) + capture cycles, at 10 ns a cycle).
+     - Pattern counts (the patterns of three captures among them), chains,
+       the longest chain, and the test time (L x (patterns + 1) + capture
+       cycles, at 10 ns a cycle).
 
 ``scripts/atpg_compare.py`` sets the two protocols' coverage side by side and
 lists the faults that the isolated protocol loses, by class, cause and block.
