@@ -45,7 +45,7 @@ struct Options {
     bool compaction = true;
     long sat_conflicts = 10000;
     long sat_gates = 20000;
-    int memory_rounds = 32;
+    int memory_rounds = 96;
     int memory_random = 2;
 };
 

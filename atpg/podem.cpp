@@ -2,6 +2,7 @@
 #include <atomic>
 #include <chrono>
 #include <thread>
+#include <unordered_map>
 
 #include "engine.hpp"
 #include "scratch.hpp"
@@ -635,6 +636,8 @@ void Engine::deterministic() {
     int threads = std::max(1, options.threads);
     long found_total = 0, untestable = 0, aborted = 0, undecided = 0, deferred = 0;
     std::vector<uint8_t> requeued(faults.size(), 0);
+    // a deferred fault keeps its test, so that it is not searched again
+    std::unordered_map<int, std::vector<std::pair<int, int>>> saved_cubes;
     for (size_t begin = 0; begin < targets.size(); begin += slice) {
         std::vector<int> work;
         for (size_t i = begin; i < std::min(targets.size(), begin + slice); i++)
@@ -666,6 +669,12 @@ void Engine::deterministic() {
                 for (;;) {
                     size_t i = next++;
                     if (i >= work.size()) break;
+                    auto kept = saved_cubes.find(work[i]);
+                    if (kept != saved_cubes.end()) {
+                        outcome[i] = 1;
+                        cubes[i] = kept->second;
+                        continue;
+                    }
                     outcome[i] = podem(faults[work[i]], state, cubes[i], causes[i]);
                     // only a search that may also pull the resets low proves anything untestable
                     if (outcome[i] != 1) outcome[i] = podem(faults[work[i]], proof, cubes[i], causes[i]);
@@ -740,9 +749,10 @@ void Engine::deterministic() {
             }
             if (!placed && merged.size() >= 64) {
                 // the slice's patterns are full: the fault goes to a later slice
-                // rather than stay undetected with a test in hand
-                if (requeued[work[i]]++ < 4) {
+                // with its test rather than stay undetected
+                if (requeued[work[i]]++ < 16) {
                     targets.push_back(work[i]);
+                    saved_cubes[work[i]] = cubes[i];
                     deferred++;
                 } else {
                     fault.cause = "test found, no room in a pattern";

@@ -291,8 +291,8 @@ remaining fault. A fault whose cube does not detect it in that simulation,
 or an RE fault that any pattern detects, stops the run with an error. An AU
 fault that a pattern detects becomes DT with a warning in the log. A fault
 whose cube finds no room in the slice's 64 patterns goes to the end of the
-target list, at most four times, rather than stay undetected with a test
-found. A satisfiability instance whose cone reaches a macro's input takes
+target list with its cube, at most 16 times, rather than stay undetected
+with a test found. A satisfiability instance whose cone reaches a macro's input takes
 the macro as an unknown source, so that it never proves the fault RE.
 
 The capture patterns are then compacted statically. They are fault simulated
@@ -320,7 +320,7 @@ simulated through the three captures against every fault that is not DT and
 cannot disturb the shift. A pattern is kept if it detects a fault. Two
 batches of 64 random patterns of three captures come first
 (``--memory-random``, default 2), and the rounds stop after
-``--memory-rounds`` (default 32) or three rounds in a row that detect fewer
+``--memory-rounds`` (default 96) or three rounds in a row that detect fewer
 than 16 faults. The patterns of three captures are not compacted.
 
 Command line
@@ -381,7 +381,7 @@ Command line
    * - ``--no-compaction``
      - Keeps every capture pattern.
    * - ``--memory-rounds``, ``--memory-random``
-     - Rounds of solved macro setups (default 32) and batches of random
+     - Rounds of solved macro setups (default 96) and batches of random
        patterns of three captures (default 2).
    * - ``--target-limit``
      - Search at most this many faults (for trials; the rest stay UD).
