@@ -301,6 +301,26 @@ beyond those of a stock block.
      - 
      - 
      - test coverage 86.34%, fault coverage 83.09%, RE 31,488 (SAT), 80.0 ms of test
+   * - G4a
+     - 7085fbc
+     - pattern generator with patterns of three captures through the macros and deferred tests, release 1.1's final netlists, stated protocol
+     - 10,838 patterns (220 of three captures), fault list with classes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - test coverage 94.31%, fault coverage 90.75%, AU 20, 127.1 ms of test, 74.7 min
+   * - G4
+     - 2e8eda2
+     - as G4a, with each deferred test kept, release 1.1's final netlists, stated protocol
+     - 11,284 patterns (199 of three captures), fault list with classes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - test coverage 94.68%, fault coverage 91.11%, UD 44,702, 132.4 ms of test, 53.8 min
 
 Records
 -------
@@ -326,5 +346,6 @@ Records
    T17-layout-fixes
    G1-test-patterns
    G2-test-patterns
+   G4-test-patterns
    test-proof-method
    mutants
