@@ -147,24 +147,26 @@ bit of such a pattern flipped, a RAM model that reads the inverted word).
 The old three circuits keep their results. ``make atpg-threads`` gives the
 same files at one and two threads, and so does ``memory``.
 
-On the gate level, G4a's pattern set passes ``make test-proof-good`` in
-the full-shift form: the chain test, the first 64 patterns, 64 drawn at
-random and all 220 patterns of three captures, 13,761,010 strobes with
-135,740 masked, agree with the simulator and the project's RAM models
-(255 s for both forms). The capture-only form fails as G2's did: 2,962 of
-417,059,529 strobes expect a known value where the simulation gives X, the
-first in pattern 4 (one capture) at ``u_ingress.u_expand.walk_position[5]``,
-the same register group as G2's first mismatch; its cause is still not
-found. On a trial of commit 7085fbc with the deterministic search off,
-24 faults drawn at random from the 1,442 credited to its last eight
-patterns of three captures each failed in the gate-level simulation at
-the credited pattern (``pattern_sim.py faults`` on those patterns alone,
-one-sided 95% lower bound 88.27%). ``write_stil.py`` writes and reads back
-G4a's set with a ``capture_3`` procedure, and ``test_patterns.py`` reads it.
+On the gate level, G4's pattern set passes ``make test-proof-good`` in the
+full-shift form: the chain test, the first 64 patterns, 64 drawn at random
+and all 199 patterns of three captures, 12,954,604 strobes with 122,396
+masked, agree with the simulator and the project's RAM models (199 s for
+both forms). G4a's set passed the same way with its 220 patterns of three
+captures (13,761,010 strobes). The capture-only form fails as G2's did:
+2,951 of 434,153,893 strobes expect a known value where the simulation
+gives X, the first in pattern 4 (one capture) at
+``u_ingress.u_expand.walk_position[5]``, the same register group as G2's
+first mismatch; its cause is still not found. On a trial of commit
+7085fbc with the deterministic search off, 24 faults drawn at random from
+the 1,442 credited to its last eight patterns of three captures each
+failed in the gate-level simulation at the credited pattern
+(``pattern_sim.py faults`` on those patterns alone, one-sided 95% lower
+bound 88.27%). ``write_stil.py`` writes G4's set with a ``capture_3``
+procedure and reads it back, and ``test_patterns.py`` reads it.
 
-Not run: the gate-level proofs on G4's own pattern set, the sample of 1,000
-and 200 faults of section 4 on G4 or G4a, a second run of G4 to show that
-it repeats, and the isolated protocol.
+Not run: the gate-level sample of 1,000 and 200 faults on G4 or G4a, a
+second run of G4 to show that it repeats at six threads, and the isolated
+protocol.
 
 Weaknesses
 ----------
