@@ -2,6 +2,7 @@
 #include <atomic>
 #include <chrono>
 #include <thread>
+#include <unordered_map>
 
 #include "engine.hpp"
 #include "scratch.hpp"
@@ -633,7 +634,10 @@ void Engine::deterministic() {
     const size_t slice = 512;
     if (options.target_limit >= 0 && targets.size() > (size_t)options.target_limit) targets.resize(options.target_limit);
     int threads = std::max(1, options.threads);
-    long found_total = 0, untestable = 0, aborted = 0, undecided = 0;
+    long found_total = 0, untestable = 0, aborted = 0, undecided = 0, deferred = 0;
+    std::vector<uint8_t> requeued(faults.size(), 0);
+    // a deferred fault keeps its test, so that it is not searched again
+    std::unordered_map<int, std::vector<std::pair<int, int>>> saved_cubes;
     for (size_t begin = 0; begin < targets.size(); begin += slice) {
         std::vector<int> work;
         for (size_t i = begin; i < std::min(targets.size(), begin + slice); i++)
@@ -665,6 +669,12 @@ void Engine::deterministic() {
                 for (;;) {
                     size_t i = next++;
                     if (i >= work.size()) break;
+                    auto kept = saved_cubes.find(work[i]);
+                    if (kept != saved_cubes.end()) {
+                        outcome[i] = 1;
+                        cubes[i] = kept->second;
+                        continue;
+                    }
                     outcome[i] = podem(faults[work[i]], state, cubes[i], causes[i]);
                     // only a search that may also pull the resets low proves anything untestable
                     if (outcome[i] != 1) outcome[i] = podem(faults[work[i]], proof, cubes[i], causes[i]);
@@ -713,7 +723,7 @@ void Engine::deterministic() {
                     fault.cause = causes[i];
                     untestable++;
                 } else {
-                    fault.cause = causes[i];
+                    fault.cause = "search undecided" + (causes[i].empty() ? std::string() : ": " + causes[i]);
                     undecided++;
                 }
                 continue;
@@ -736,6 +746,17 @@ void Engine::deterministic() {
                 }
                 owners[m].push_back(work[i]);
                 placed = true;
+            }
+            if (!placed && merged.size() >= 64) {
+                // the slice's patterns are full: the fault goes to a later slice
+                // with its test rather than stay undetected
+                if (requeued[work[i]]++ < 16) {
+                    targets.push_back(work[i]);
+                    saved_cubes[work[i]] = cubes[i];
+                    deferred++;
+                } else {
+                    fault.cause = "test found, no room in a pattern";
+                }
             }
             if (!placed && merged.size() < 64) {
                 Pattern pattern;
@@ -786,10 +807,10 @@ void Engine::deterministic() {
         found_total += found;
         long live = 0;
         for (int r : representatives) live += faults[r].cls == UD;
-        say("deterministic %zu/%zu: %d detected by %zu patterns, %ld untestable, %ld aborted, %ld undecided, %ld left, "
-            "%ld satisfiability searches in %.1f s of thread time\n",
+        say("deterministic %zu/%zu: %d detected by %zu patterns, %ld untestable, %ld aborted, %ld undecided, %ld deferred, "
+            "%ld left, %ld satisfiability searches in %.1f s of thread time\n",
             std::min(targets.size(), begin + slice), targets.size(), found, merged.size(), untestable, aborted, undecided,
-            live, sat_calls.load(), sat_micros.load() * 1e-6);
+            deferred, live, sat_calls.load(), sat_micros.load() * 1e-6);
     }
 }
 
