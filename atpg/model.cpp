@@ -422,8 +422,11 @@ Word compute_gate(const Model &model, const Gate &gate, Word *inputs) {
                 Word clock_low = inputs[cm.pin_clock], clock_high = inputs[k + cm.pin_clock];
                 uint64_t rise_possible = ~clock_low.one & ~clock_high.zero;
                 uint64_t stay_possible = ~clock_low.zero | ~clock_high.one;
-                uint64_t can1 = (rise_possible & ~data.zero) | (stay_possible & ~var.zero);
-                uint64_t can0 = (rise_possible & ~data.one) | (stay_possible & ~var.one);
+                // an edge that may or may not come leaves X even where the data equals the state,
+                // because the kit's flop model turns any later data change under that clock into X
+                uint64_t both = rise_possible & stay_possible;
+                uint64_t can1 = (rise_possible & ~data.zero) | (stay_possible & ~var.zero) | both;
+                uint64_t can0 = (rise_possible & ~data.one) | (stay_possible & ~var.one) | both;
                 return Word{~can0, ~can1};
             }
             Word *low = inputs;
@@ -438,8 +441,9 @@ Word compute_gate(const Model &model, const Gate &gate, Word *inputs) {
             Word clock_high = eval_word(cm.clocked_on, high);
             uint64_t rise_possible = ~clock_low.one & ~clock_high.zero;
             uint64_t stay_possible = ~clock_low.zero | ~clock_high.one;
-            uint64_t can1 = (rise_possible & ~next.zero) | (stay_possible & ~var.zero);
-            uint64_t can0 = (rise_possible & ~next.one) | (stay_possible & ~var.one);
+            uint64_t both = rise_possible & stay_possible;
+            uint64_t can1 = (rise_possible & ~next.zero) | (stay_possible & ~var.zero) | both;
+            uint64_t can0 = (rise_possible & ~next.one) | (stay_possible & ~var.one) | both;
             Word captured{~can0, ~can1};
             Word saved_high = high[k];
             high[k] = captured;

@@ -96,8 +96,9 @@ Rails r_gate(const Model &model, const Gate &gate, Rails *inputs) {
                 Rails clock_low = inputs[cm.pin_clock], clock_high = inputs[k + cm.pin_clock];
                 Bit rise_possible = ~clock_low.one & ~clock_high.zero;
                 Bit stay_possible = ~clock_low.zero | ~clock_high.one;
-                Bit can1 = (rise_possible & ~data.zero) | (stay_possible & ~var.zero);
-                Bit can0 = (rise_possible & ~data.one) | (stay_possible & ~var.one);
+                Bit both = rise_possible & stay_possible;
+                Bit can1 = (rise_possible & ~data.zero) | (stay_possible & ~var.zero) | both;
+                Bit can0 = (rise_possible & ~data.one) | (stay_possible & ~var.one) | both;
                 return Rails{~can0, ~can1};
             }
             Rails *low = inputs;
@@ -111,8 +112,9 @@ Rails r_gate(const Model &model, const Gate &gate, Rails *inputs) {
             Rails clock_high = r_eval(cm.clocked_on, high);
             Bit rise_possible = ~clock_low.one & ~clock_high.zero;
             Bit stay_possible = ~clock_low.zero | ~clock_high.one;
-            Bit can1 = (rise_possible & ~next.zero) | (stay_possible & ~var.zero);
-            Bit can0 = (rise_possible & ~next.one) | (stay_possible & ~var.one);
+            Bit both = rise_possible & stay_possible;
+            Bit can1 = (rise_possible & ~next.zero) | (stay_possible & ~var.zero) | both;
+            Bit can0 = (rise_possible & ~next.one) | (stay_possible & ~var.one) | both;
             Rails captured{~can0, ~can1};
             Rails saved_high = high[k];
             high[k] = captured;
