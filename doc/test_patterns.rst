@@ -32,7 +32,11 @@ combinational cells, latches and clock gates take a second value in the high
 phase. A flop takes its data only where its clock pin goes from 0 in the low
 phase to 1 in the high phase, so a fault on a clock buffer, a clock gate, a
 clock gate's test enable or the ``scan_en`` tree acts on the flops exactly as
-the netlist connects them. A latch keeps its value from the low phase while
+the netlist connects them. Where the clock may rise or stay (an X in one
+phase that allows both), the flop takes X, even if its data equals its state.
+A real flop keeps its state there, but the kit's simulation model turns any
+change of the data under an unknown clock into X, and that model judges the
+patterns, so no such strobe is expected known. A latch keeps its value from the low phase while
 its enable is inactive. In a capture a latch that is never open holds X,
 while in the simulation of load and unload every latch keeps its value from
 one cycle to the next. The output of a flop does not change within the cycle
