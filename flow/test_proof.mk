@@ -17,7 +17,7 @@ PROOF_SIM := python3 scripts/pattern_sim.py
 PROOF_INPUTS = --netlist $(PROOF_NETLISTS) --model $(PROOF_MODELS) --seed $(PROOF_SEED)
 
 .PHONY: test-proof test-proof-good test-proof-faults test-proof-fails test-proof-flipped test-proof-injected \
-  test-proof-harness test-proof-ci
+  test-proof-harness test-proof-ci test-proof-faults-reduced test-proof-reduction
 
 test-proof: test-proof-good test-proof-faults
 
@@ -32,6 +32,28 @@ test-proof-good:
 test-proof-faults:
 	$(PROOF_SIM) faults --patterns $(PROOF_PATTERNS) --faults $(PROOF_FAULTS) $(PROOF_INPUTS) --sample 1000 \
 	  --extra 200 --processes $(PROOF_PROCESSES) --out $(PROOF)/stated
+
+# the same sample, each fault run only in the patterns that can activate it
+test-proof-faults-reduced:
+	$(PROOF_SIM) faults --patterns $(PROOF_PATTERNS) --faults $(PROOF_FAULTS) $(PROOF_INPUTS) --sample 1000 \
+	  --extra 200 --reduce --processes $(PROOF_PROCESSES) --out $(PROOF)/stated
+
+# the reduced run against the full bench on a window at the end of the set,
+# where most capture credits lie; then a detected fault said never activated
+PROOF_WINDOW ?= 216
+PROOF_WINDOW_RUN = $(PROOF_SIM) faults --patterns $(PROOF_PATTERNS) --faults $(PROOF_FAULTS) $(PROOF_INPUTS) \
+  --last-patterns $(PROOF_WINDOW) --sample 30 --extra 10 --processes $(PROOF_PROCESSES)
+test-proof-reduction:
+	@mkdir -p $(PROOF)
+	-$(PROOF_WINDOW_RUN) --out $(PROOF)/window > $(PROOF)/window.full.log
+	-$(PROOF_WINDOW_RUN) --reduce --out $(PROOF)/window > $(PROOF)/window.reduced.log
+	$(PROOF_SIM) compare --reference $(PROOF)/window/faults/fault_results.tsv \
+	  --reduced $(PROOF)/window/faults_reduced/fault_results.tsv
+	-$(PROOF_WINDOW_RUN) --reduce --activation $(PROOF)/window/faults_reduced/activation/activation.txt \
+	  --claim-inactive auto --fault-ids auto --out $(PROOF)/window_bad > $(PROOF)/window_bad.log
+	$(EXPECT_FAILURE) test-proof-reduction-bad $(PROOF)/window_bad/check.log '^pattern_sim compare: FAIL' \
+	  $(PROOF_SIM) compare --reference $(PROOF)/window/faults/fault_results.tsv \
+	  --reduced $(PROOF)/window_bad/faults_reduced/fault_results.tsv --subset
 
 test-proof-fails: test-proof-flipped test-proof-injected
 

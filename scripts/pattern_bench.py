@@ -312,7 +312,18 @@ def load_models(originals, folder, flavors):
     return written
 
 
-def write_bench(path, top, ports, cells, cell_masters, sites, chains, slots, macros=(), only=None):
+def macro_paths(design, top):
+    found = []
+    for name, instance in design.modules[top].instances.items():
+        if instance.master.startswith('fakeram'):
+            found.append(name)
+        elif instance.master in design.modules:
+            found += [f'{name}/{inner}' for inner, cell in design.modules[instance.master].instances.items()
+                      if cell.master.startswith('fakeram')]
+    return found
+
+
+def write_bench(path, top, ports, cells, cell_masters, sites, chains, slots, macros=(), only=None, monitors=()):
     """The testbench: a cycle engine over vector files, with the generated
     load, read-back and fault tasks of this netlist."""
     for cell, master in zip(cells, cell_masters):
@@ -332,6 +343,15 @@ def write_bench(path, top, ports, cells, cell_masters, sites, chains, slots, mac
         out.write('  task automatic read_cells();\n')
         for index, target in enumerate(paths):
             out.write(f'    cell_state[{index}] = ~{target}.QN;\n')
+        out.write('  endtask\n\n')
+
+        # the protocol leaves the macros' words and read data unknown after a
+        # load, and so does the capture-only form, whose own history differs
+        # from the shift's
+        out.write('  task automatic forget_macros();\n')
+        for macro in macros:
+            target = sv_path(macro.split('/'))
+            out.write(f"    {target}.rd_out = 'x;\n    {target}.mem = '{{default: 'x}};\n")
         out.write('  endtask\n\n')
 
         out.write('  task automatic macros_unknown();\n')
@@ -359,6 +379,17 @@ def write_bench(path, top, ports, cells, cell_masters, sites, chains, slots, mac
             if site.force:
                 out.write(f'      {index}: release {site.force};\n')
         out.write('      default: ;\n    endcase\n  endtask\n\n')
+
+        # the good value of each monitored fault site, every change included,
+        # so that a glitch within a time step counts too
+        out.write(f'  localparam int MONITORS = {max(len(monitors), 1)};\n')
+        out.write('  task automatic seed_monitors();\n')
+        for index, target in enumerate(monitors):
+            out.write(f'    note_site({index}, {target});\n')
+        out.write('  endtask\n\n')
+        for index, target in enumerate(monitors):
+            out.write(f'  always @({target}) if (monitoring) note_site({index}, {target});\n')
+        out.write('\n')
         out.write(BENCH_ENGINE)
 
 
@@ -397,7 +428,54 @@ module pattern_proof_tb;
 
 '''
 
-BENCH_ENGINE = r'''  // strobe bookkeeping of one run
+BENCH_ENGINE = r'''  // good values seen at the monitored sites within the current pattern
+  bit monitoring = 0;
+  int monitor_file = 0;
+  int monitor_owner = -2;
+  bit seen_zero [MONITORS];
+  bit seen_one [MONITORS];
+  bit seen_unknown [MONITORS];
+
+  function automatic void note_site(int index, logic value);
+    if (value === 1'b0) seen_zero[index] = 1;
+    else if (value === 1'b1) seen_one[index] = 1;
+    else seen_unknown[index] = 1;
+  endfunction
+
+  // one line a pattern: 0 or 1 where the site held that value throughout, X otherwise
+  task automatic flush_monitors();
+    string text;
+    if (monitor_owner < 0) return;
+    text = "";
+    for (int i = 0; i < MONITORS; i++)
+      text = {text, (seen_unknown[i] || (seen_zero[i] && seen_one[i])) ? "X" : seen_one[i] ? "1" : "0"};
+    $fdisplay(monitor_file, "%0d %s", monitor_owner, text);
+  endtask
+
+  task automatic start_pattern(int number);
+    if (!monitoring || number == monitor_owner) return;
+    flush_monitors();
+    monitor_owner = number;
+    for (int i = 0; i < MONITORS; i++) begin
+      seen_zero[i] = 0;
+      seen_one[i] = 0;
+      seen_unknown[i] = 0;
+    end
+    seed_monitors();
+  endtask
+
+  // runs of one pattern from different power-up states: it fails only if
+  // every run fails, and the first run's strobe is reported
+  int alternatives_left = -1;
+  bit alternatives_failed = 1;
+  string alternative_fail = "";
+
+  // patterns that a faulty machine leaves out
+  bit skipped [int];
+  int skip_in = 1;
+  int patterns_run = 0;
+
+  // strobe bookkeeping of one run
   realtime edge_at = 0;
   int owner = -1;
   int line_number = 0;
@@ -494,6 +572,18 @@ BENCH_ENGINE = r'''  // strobe bookkeeping of one run
     if (!LOADABLE) $fatal(1, "line %0d: this bench was built for the full-shift form only", line_number);
     if (text.len() < 2 + SLOTS) $fatal(1, "line %0d: a load of %0d bits", line_number, text.len() - 2);
     if ($sscanf(text.substr(2, 1 + SLOTS), "%b", load_value) != 1) $fatal(1, "line %0d: no load", line_number);
+    load_cells();
+  endtask
+
+  // a power-up state: every scan cell at the same value before a run of the
+  // chain test, since a cell whose clock a fault stops keeps that value
+  task automatic preset(string text);
+    if (!LOADABLE) $fatal(1, "line %0d: this bench was built for the full-shift form only", line_number);
+    load_value = {SLOTS{value_of(text[2])}};
+    load_cells();
+  endtask
+
+  task automatic load_cells();
     settle(4);
     drive = shift_drive;
     settle(5);
@@ -509,6 +599,7 @@ BENCH_ENGINE = r'''  // strobe bookkeeping of one run
     #0.1;
     loading = 1'b0;
     load_clock = 1'b0;
+    forget_macros();
     #0.1;
   endtask
 
@@ -548,6 +639,18 @@ BENCH_ENGINE = r'''  // strobe bookkeeping of one run
     return (first_only && failed) || pattern == stop;
   endfunction
 
+  // a pattern that is not run leaves no edge, drive or strobe behind
+  task automatic skip_pattern(int file, int number);
+    string text;
+    string last;
+    last = $sformatf("e %0d", number);
+    while ($fgets(text, file) > 0) begin
+      line_number++;
+      if (text.substr(0, last.len() - 1) == last && (text.len() == last.len() || text[last.len()] == "\n")) return;
+    end
+    $fatal(1, "line %0d: no end of pattern %0d", line_number, number);
+  endtask
+
   task automatic run_file(string path, int stop, bit first_only, output bit stopped);
     int file;
     string text;
@@ -566,11 +669,38 @@ BENCH_ENGINE = r'''  // strobe bookkeeping of one run
         "u": unload(text);
         "t": begin
           void'($sscanf(text.substr(2, text.len() - 1), "%d", value));
-          owner = value;
+          if (file_index == skip_in && skipped.exists(value)) begin
+            skip_pattern(file, value);
+          end else begin
+            owner = value;
+            start_pattern(value);
+          end
+        end
+        "p": begin
+          if (alternatives_left < 0) begin
+            alternatives_failed = 1;
+            alternative_fail = "";
+          end
+          void'($sscanf(text.substr(4, text.len() - 1), "%d", alternatives_left));
+          preset(text);
         end
         "e": begin
           void'($sscanf(text.substr(2, text.len() - 1), "%d", value));
-          if (stop_here(value, stop, first_only)) stopped = 1;
+          patterns_run++;
+          if (alternatives_left >= 0) begin
+            alternatives_failed = alternatives_failed && failed;
+            if (alternative_fail == "") alternative_fail = first_fail;
+            failed = 0;
+            first_fail = "";
+            if (alternatives_left == 0) begin
+              alternatives_left = -1;
+              failed = alternatives_failed;
+              first_fail = alternatives_failed ? alternative_fail : "";
+              if (stop_here(value, stop, first_only)) stopped = 1;
+            end
+          end else if (stop_here(value, stop, first_only)) begin
+            stopped = 1;
+          end
         end
         "#", "\n": ;
         default: $fatal(1, "%s:%0d: unknown line %s", path, line_number, text);
@@ -603,23 +733,44 @@ BENCH_ENGINE = r'''  // strobe bookkeeping of one run
     int stop;
     logic stuck;
     int faults_run;
+    int pattern_file;
 
     if (!$value$plusargs("vectors=%s", vectors)) $fatal(1, "no +vectors=FILE[,FILE]");
     if (!$value$plusargs("results=%s", results)) $fatal(1, "no +results=FILE");
     void'($value$plusargs("report_limit=%d", report_limit));
+    if ($test$plusargs("macros_unknown")) macros_unknown();
+    if ($value$plusargs("monitor=%s", record)) begin
+      monitor_file = $fopen(record, "w");
+      if (monitor_file == 0) $fatal(1, "cannot write %s", record);
+      monitoring = 1;
+    end
+    record = "";
     if ($value$plusargs("record=%s", record)) begin
       record_file = $fopen(record, "w");
       if (record_file == 0) $fatal(1, "cannot write %s", record);
     end
-    if ($test$plusargs("macros_unknown")) macros_unknown();
-    result_file = $fopen(results, "a");
+    // a file opened to append ends the simulator's fast forms for the whole
+    // run (about 25 times slower), so every run writes a file of its own
+    result_file = $fopen(results, "w");
     if (result_file == 0) $fatal(1, "cannot write %s", results);
     drive = '0;
     shift_drive = '0;
     faults_run = 0;
 
+    void'($value$plusargs("skip_in=%d", skip_in));
+    if ($value$plusargs("skip=%s", record)) begin
+      pattern_file = $fopen(record, "r");
+      if (pattern_file == 0) $fatal(1, "cannot open %s", record);
+      while ($fscanf(pattern_file, "%d", index) == 1) skipped[index] = 1;
+      $fclose(pattern_file);
+    end
+
     if (!$value$plusargs("faults=%s", fault_list)) begin
       run_files(vectors, -2, 0);
+      if (monitoring) begin
+        flush_monitors();
+        $fclose(monitor_file);
+      end
       $fdisplay(result_file, "good compared %0d masked %0d mismatches %0d unknown %0d first %s known %s", compared,
                 masked, mismatches, unknown, failed ? first_fail : "-", first_known == "" ? "-" : first_known);
       $display("good machine: %0d strobes compared, %0d masked, %0d mismatches (%0d unknown)", compared, masked,
@@ -636,6 +787,7 @@ BENCH_ENGINE = r'''  // strobe bookkeeping of one run
         masked = 0;
         mismatches = 0;
         unknown = 0;
+        patterns_run = 0;
         fault_value = stuck;
         isolated = 3;
         // the neighbours' net is sampled only once the bench's first drive
@@ -644,8 +796,9 @@ BENCH_ENGINE = r'''  // strobe bookkeeping of one run
         inject(index);
         run_files(vectors, stop, 1);
         remove(index);
-        $fdisplay(result_file, "fault %0d stuck %0d first %s compared %0d masked %0d unknown %0d injection %0d",
-                  index, stuck, failed ? first_fail : "-", compared, masked, unknown, isolated);
+        $fdisplay(result_file,
+                  "fault %0d stuck %0d first %s compared %0d masked %0d unknown %0d injection %0d patterns %0d",
+                  index, stuck, failed ? first_fail : "-", compared, masked, unknown, isolated, patterns_run);
         $fflush(result_file);
         faults_run++;
       end

@@ -9,6 +9,7 @@ import os
 import random
 
 from netlist import cell_kind
+from pattern_bench import macro_paths
 from pattern_reader import Cell, Pattern, PatternSet, read_patterns
 from pattern_vectors import VectorWriter
 from scan_chains import trace
@@ -19,17 +20,6 @@ CAPTURE = {'scan_en': '0'}
 CLOCKS = ['clk', 'ctl_clk']
 UNDRIVEN = ('scan_in', 'tap_tms', 'tap_tdi')
 UNSTROBED = ('scan_out', 'tap_tdo')
-
-
-def macro_paths(design, top):
-    found = []
-    for name, instance in design.modules[top].instances.items():
-        if instance.master.startswith('fakeram'):
-            found.append(name)
-        elif instance.master in design.modules:
-            found += [f'{name}/{inner}' for inner, cell in design.modules[instance.master].instances.items()
-                      if cell.master.startswith('fakeram')]
-    return found
 
 
 def record(args, pattern_sim, patterns, design, folder, write):

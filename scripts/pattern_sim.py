@@ -16,11 +16,12 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from netlist import FLAVORS, KIT_MODEL_DIR, Design, read_kit_pins, read_model_pins, read_netlists  # noqa: E402
-from pattern_bench import LoadSlots, Ports, load_models, resolve_site, rewire_netlists, write_bench  # noqa: E402
+from pattern_bench import (LoadSlots, Ports, load_models, macro_paths, resolve_site, rewire_netlists,  # noqa: E402
+                           write_bench)
 from pattern_reader import read_faults, read_patterns  # noqa: E402
 from pattern_vectors import VectorWriter, describe  # noqa: E402
 from simulation import command_template, kit_models  # noqa: E402
-from fault_sample import lower_bound, sample_faults  # noqa: E402
+from fault_sample import COUNTED, lower_bound, sample_faults  # noqa: E402
 
 BENCH_TOP = 'pattern_proof_tb'
 
@@ -44,7 +45,7 @@ def cell_masters(design, top, cells):
     return masters
 
 
-def build(args, patterns, design, sites, netlists, folder, loadable=True, edits=None, macros=()):
+def build(args, patterns, design, sites, netlists, folder, loadable=True, edits=None, macros=None):
     """Bench and file list of one simulation folder."""
     os.makedirs(folder, exist_ok=True)
     ports = Ports(design.modules[patterns.design], patterns.clocks)
@@ -63,6 +64,8 @@ def build(args, patterns, design, sites, netlists, folder, loadable=True, edits=
     if chain_ports != [f'scan_in[{chain}]' for chain in sorted(patterns.chains)]:
         raise ValueError('chain c must start at scan_in[c]')
     slots = LoadSlots(design, patterns.design) if loadable else None
+    if macros is None:
+        macros = macro_paths(design, patterns.design)
     if slots or edits:
         notes = []
         if edits:
@@ -286,12 +289,33 @@ def faults(args):
         raise ValueError('a chain pattern follows a capture pattern: the runs assume the chain test comes first')
     if args.limit_patterns:
         capture_patterns = capture_patterns[:args.limit_patterns]
+    if args.last_patterns:
+        # a window at the end of the set: only faults credited in it, or to the chain test, or not detected
+        capture_patterns = capture_patterns[-args.last_patterns:]
+        window = {pattern.number for pattern in capture_patterns + chain_patterns}
+        listed = [fault for fault in listed if fault['class'] != 'DT' or int(fault['pattern']) in window]
     last = capture_patterns[-1].number if capture_patterns else chain_patterns[-1].number
     counted, other = sample_faults(listed, args.sample, args.extra, args.seed)
     if args.limit_patterns:
         # a fault credited past the kept patterns has nothing to be held to
         counted = [fault for fault in counted if fault['class'] != 'DT' or int(fault['pattern']) <= last]
         other = [fault for fault in other if fault['class'] != 'DT' or int(fault['pattern']) <= last]
+    if args.claim_inactive == ['auto']:
+        # the bad input of the reduction: a detected fault credited to a capture pattern, said never activated
+        chosen = next((fault for fault in counted + other
+                       if fault['class'] == 'DT' and fault['cause'] == '-'
+                       and int(fault['pattern']) in {p.number for p in capture_patterns}), None)
+        if chosen is None:
+            raise ValueError('no sampled fault credited to a capture pattern to claim inactive')
+        args.claim_inactive = [chosen['id']]
+        print(f'bad input: fault {chosen["id"]} said to hold its stuck value in every pattern')
+    if args.fault_ids == ['auto']:
+        args.fault_ids = args.claim_inactive
+    elif args.fault_ids:
+        # named faults, as the sample
+        named = {fault['id']: fault for fault in listed if fault['id'] in args.fault_ids}
+        counted = [named[key] for key in args.fault_ids if key in named and named[key]['class'] in COUNTED]
+        other = [named[key] for key in args.fault_ids if key in named and named[key]['class'] not in COUNTED]
     sampled = counted + other
     print(f'fault sample: {len(counted)} of the faults that test coverage counts (DT AU AB UD), {len(other)} of '
           f'TI UU BL RE, seed {args.seed}, from {len(listed)} listed faults')
@@ -311,7 +335,7 @@ def faults(args):
             else:
                 site.force = wire
         sites.append(site)
-    folder = os.path.join(args.out, 'faults')
+    folder = os.path.join(args.out, 'faults_reduced' if args.reduce else 'faults')
     if args.report_only:
         # the running simulations read these files, so they are not written again
         ports = Ports(design.modules[patterns.design], patterns.clocks)
@@ -321,20 +345,24 @@ def faults(args):
         ports, file_list, slots = build(args, patterns, design, sites, list(args.netlist), folder, edits=edits)
     chain_file = os.path.join(folder, 'chain_test.vec')
     writer = VectorWriter(patterns, ports, os.devnull if args.report_only else chain_file,
-                          'the chain test in the full-shift form')
-    writer.full_shift(chain_patterns)
+                          'the chain test in the full-shift form from two power-up states', slots)
+    writer.chain_test_presets(chain_patterns)
     writer.close()
-    files = {1: writer}
+    files = {0: writer}
     capture_file = os.path.join(folder, 'capture_only.vec')
     writer = VectorWriter(patterns, ports, os.devnull if args.report_only else capture_file,
                           f'{len(capture_patterns)} patterns in the capture-only form', slots)
     writer.capture_only(capture_patterns)
     writer.close()
-    files[0] = writer
+    files[1] = writer
 
     results = os.path.join(folder, 'results')
     os.makedirs(results, exist_ok=True)
     done = read_fault_results(results)
+    selections = None
+    if args.reduce and not args.report_only:
+        selections = reduced_patterns(args, patterns, ports, slots, design, folder, file_list, capture_file,
+                                      capture_patterns, sampled, sites)
     # cheapest first, so that a stopped run has judged as many faults as it could
     capture_numbers = {pattern.number for pattern in capture_patterns}
 
@@ -344,7 +372,8 @@ def faults(args):
             return int(fault['pattern'])
         return len(patterns.patterns) + 1
 
-    remaining = sorted((index for index, fault in enumerate(sampled) if fault['id'] not in done), key=cost)
+    remaining = sorted((index for index, fault in enumerate(sampled) if fault['id'] not in done
+                        and (args.fault_ids is None or fault['id'] in args.fault_ids)), key=cost)
     untargeted = [fault['id'] for fault, site in zip(sampled, sites) if site.force is None]
     print(f'resume: {len(sampled) - len(remaining)} faults have results, {len(remaining)} to run '
           f'on {args.processes} processes')
@@ -354,11 +383,27 @@ def faults(args):
     started = time.time()
     cells = patterns.cell_order()
     masters = cell_masters(design, patterns.design, cells)
+    macros = macro_paths(design, patterns.design)
     files_text = ''
     if file_list:
         with open(file_list) as handle:
             files_text = handle.read()
     base_bench = os.path.abspath(os.path.join(folder, 'pattern_proof_tb.sv'))
+    capture_index = {pattern.number: position for position, pattern in enumerate(capture_patterns)}
+    shift_credited = {int(fault['pattern']) for fault in sampled if fault['class'] == 'DT'
+                      and fault['cause'] == 'full shift' and int(fault['pattern']) in capture_index}
+
+    def shift_file(number, path=os.devnull):
+        """The credited pattern and the one after it in the full-shift form,
+        so that the unload of the credited pattern is shifted out."""
+        position = capture_index[number]
+        writer = VectorWriter(patterns, ports, path, f'pattern {number} in the full-shift form')
+        writer.full_shift(capture_patterns[position:position + 2])
+        writer.close()
+        files[('shift', number)] = writer
+        return path
+
+    files['shift'] = shift_file
 
     # one simulation a fault, each with a bench that holds that fault alone
     def run_part(part, share, stem):
@@ -372,13 +417,31 @@ def faults(args):
         for index in share:
             fault = sampled[index]
             write_bench(bench, patterns.design, ports, cells, masters, sites, sorted(patterns.chains), slots,
-                        only={index})
+                        macros, only={index})
             stop = int(fault['pattern']) if fault['class'] == 'DT' else -1
             with open(stem + '.fault', 'w') as handle:
                 handle.write(f'{index} {fault["stuck"]} {stop}\n')
-            process = start(part_list, [f'+vectors={capture_file},{chain_file}', f'+faults={stem}.fault',
-                                    f'+results={stem}.txt'], stem + '.log')
+            # in pattern order: the chain test, then the capture patterns
+            vectors = [chain_file, capture_file]
+            skip = list(selections[index]) if selections is not None else []
+            if stop in shift_credited:
+                # the shift simulation credited this capture pattern, so it runs in the full-shift form
+                skip += [pattern.number for pattern in capture_patterns if pattern.number >= stop]
+                vectors.append(shift_file(stop, stem + '.shift.vec'))
+            plusargs = [f'+vectors={",".join(vectors)}', f'+faults={stem}.fault', f'+results={stem}.one']
+            if skip:
+                with open(stem + '.skip', 'w') as handle:
+                    handle.write(''.join(f'{number}\n' for number in skip))
+                plusargs += [f'+skip={stem}.skip', '+skip_in=1']
+            began = time.time()
+            process = start(part_list, plusargs, stem + '.log')
             codes.append(wait_all([process], args.timeout)[0])
+            if os.path.exists(stem + '.one'):
+                with open(stem + '.one') as handle, open(stem + '.txt', 'a') as results_handle:
+                    results_handle.write(handle.read())
+                os.remove(stem + '.one')
+            with open(stem + '.times', 'a') as handle:
+                handle.write(f'{fault["id"]} {time.time() - began:.1f}\n')
         return max(codes, key=lambda code: code != 0) if codes else 0
 
     parts = []
@@ -397,6 +460,117 @@ def faults(args):
         print(f'simulation: {len(remaining)} faults in {elapsed:.0f} s, simulator exits {status}')
     done = read_fault_results(results)
     return judge(args, patterns, ports, files, sampled, counted, sites, done, untargeted, status)
+
+
+def good_value_target(site):
+    """The net that carries a fault site's good value, or None where the
+    bench cannot watch it."""
+    if site.force is None:
+        return None
+    if site.rewire is not None and site.note != 'output':
+        return site.source
+    return site.force
+
+
+def reduced_patterns(args, patterns, ports, slots, design, folder, file_list, capture_file, capture_patterns,
+                     sampled, sites):
+    """The capture patterns that each sampled fault leaves out. It runs those
+    in which the good machine's value at its site is not the stuck value
+    throughout (X counts as activated), each with the pattern after it,
+    since the state that a load does not set (off-chain registers, macros)
+    carries one pattern's effect into the next."""
+    targets = [good_value_target(site) for site in sites]
+    watched = [index for index, target in enumerate(targets) if target]
+    record = args.activation or os.path.join(folder, 'activation', 'activation.txt')
+    if not args.activation and not os.path.exists(record):
+        run_folder = os.path.dirname(record)
+        os.makedirs(run_folder, exist_ok=True)
+        bench = os.path.join(run_folder, 'pattern_proof_tb.sv')
+        cells = patterns.cell_order()
+        write_bench(bench, patterns.design, ports, cells, cell_masters(design, patterns.design, cells), sites,
+                    sorted(patterns.chains), slots, macro_paths(design, patterns.design), only=set(),
+                    monitors=[targets[index] for index in watched])
+        base_bench = os.path.abspath(os.path.join(folder, 'pattern_proof_tb.sv'))
+        with open(file_list) as handle:
+            files_text = handle.read()
+        run_list = os.path.join(run_folder, 'files.f')
+        with open(run_list, 'w') as handle:
+            handle.write(files_text.replace(base_bench, os.path.abspath(bench)))
+        started = time.time()
+        process = start(run_list, [f'+vectors={capture_file}', f'+results={os.path.join(run_folder, "result.txt")}',
+                                   f'+monitor={record}.new'], os.path.join(run_folder, 'simulation.log'))
+        code = wait_all([process], args.timeout)[0]
+        if code != 0:
+            raise RuntimeError(f'the good machine with the site monitors failed (exit {code}, log '
+                               f'{os.path.join(run_folder, "simulation.log")})')
+        os.replace(record + '.new', record)
+        print(f'activation: good machine with {len(watched)} site monitors over {len(capture_patterns)} patterns '
+              f'in {time.time() - started:.0f} s')
+    held = {}
+    with open(record) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 2 or len(words[1]) != max(len(watched), 1):
+                raise ValueError(f'{record}: a line of {len(line)} characters for {len(watched)} sites')
+            held[int(words[0])] = words[1]
+    numbers = [pattern.number for pattern in capture_patterns]
+    missing = [number for number in numbers if number not in held]
+    if missing:
+        raise ValueError(f'{record}: no record of pattern {missing[0]} ({len(missing)} patterns in all)')
+    column = {index: position for position, index in enumerate(watched)}
+    selections = {}
+    skipped = 0
+    for index, fault in enumerate(sampled):
+        if index not in column or fault['id'] in args.claim_inactive:
+            # the bad input of the check claims that this site held its stuck value throughout
+            active = [fault['id'] not in args.claim_inactive] * len(numbers)
+        else:
+            active = [held[number][column[index]] != fault['stuck'] for number in numbers]
+        left_out = [number for position, number in enumerate(numbers)
+                    if not active[position] and not (position > 0 and active[position - 1])]
+        selections[index] = left_out
+        skipped += len(left_out)
+    total = len(numbers) * len(sampled)
+    print(f'reduction: {total - skipped} of {total} fault-pattern pairs run '
+          f'({100.0 * (total - skipped) / max(total, 1):.1f}%), {len(watched)} of {len(sampled)} sites watched')
+    return selections
+
+
+def compare_runs(args):
+    """The reduced run must give every fault the same first failing pattern
+    and strobe as the full bench."""
+    def read(path):
+        rows = {}
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith('#') or line.startswith('id\t'):
+                    continue
+                words = line.rstrip('\n').split('\t')
+                rows[words[0]] = (words[5], words[7])
+        return rows
+
+    reference = read(args.reference)
+    reduced = read(args.reduced)
+    common = sorted(set(reference) & set(reduced), key=int)
+    failures = []
+    for fault_id in common:
+        if reference[fault_id] != reduced[fault_id]:
+            failures.append(f'fault {fault_id}: full bench {reference[fault_id][0]} ({reference[fault_id][1]}), '
+                            f'reduced {reduced[fault_id][0]} ({reduced[fault_id][1]})')
+    extra = sorted(set(reduced) - set(reference), key=int)
+    if extra:
+        failures.append(f'{len(extra)} faults of the reduced run are not in the full bench\'s, the first {extra[0]}')
+    missing = sorted(set(reference) - set(reduced), key=int)
+    if missing and not args.subset:
+        failures.append(f'{len(missing)} faults of the full bench have no reduced result, the first {missing[0]}')
+    if not common:
+        failures.append('no fault judged in both runs')
+    print(f'compared: {len(common)} faults, {len(common) - len(failures)} with the same first failing pattern and '
+          f'strobe')
+    for failure in failures:
+        print('FAIL ' + failure)
+    print(f'pattern_sim compare: {"FAIL" if failures else "PASS"}')
+    return 1 if failures else 0
 
 
 def judge(args, patterns, ports, files, sampled, counted, sites, done, untargeted, status):
@@ -424,7 +598,10 @@ def judge(args, patterns, ports, files, sampled, counted, sites, done, untargete
         text = '-'
         if first:
             owner, file_index, kind, line, column, expected, seen = first
-            text = (f'pattern {owner}, {describe(files[int(file_index)].where, patterns, ports, kind, int(line), int(column))}'
+            if file_index == '2' and ('shift', credited) not in files:
+                files['shift'](credited)
+            writer = files[('shift', credited)] if file_index == '2' else files[int(file_index)]
+            text = (f'pattern {owner}, {describe(writer.where, patterns, ports, kind, int(line), int(column))}'
                     f': expected {expected}, faulty {seen}')
         agree = failed_at == credited
         table.append(f'{fault["id"]}\t{fault["site"]}\t{fault["stuck"]}\t{fault["class"]}\t{fault["pattern"]}\t'
@@ -434,7 +611,8 @@ def judge(args, patterns, ports, files, sampled, counted, sites, done, untargete
                                  f'{fault["class"]}, credited {fault["pattern"]}: '
                                  + (f'first fails at {text}' if first else 'never fails'
                                     + (f' up to pattern {credited}' if credited is not None else '')))
-    with open(os.path.join(args.out, 'faults', 'fault_results.tsv'), 'w') as handle:
+    with open(os.path.join(args.out, 'faults_reduced' if args.reduce else 'faults', 'fault_results.tsv'),
+              'w') as handle:
         handle.write('# generated by scripts/pattern_sim.py faults: one line per sampled fault\n')
         handle.write('id\tsite\tstuck\tclass\tcredited\tfirst_failing\tverdict\tfirst_failing_strobe\n')
         handle.write('\n'.join(table) + '\n')
@@ -514,7 +692,7 @@ def flip_bit(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('mode', choices=['good', 'faults', 'flip', 'harness'])
+    parser.add_argument('mode', choices=['good', 'faults', 'flip', 'harness', 'compare'])
     parser.add_argument('--patterns')
     parser.add_argument('--faults')
     parser.add_argument('--netlist', nargs='+', default=[])
@@ -530,6 +708,7 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--processes', type=int, default=4)
     parser.add_argument('--limit-patterns', type=int)
+    parser.add_argument('--last-patterns', type=int, help='faults: the chain test and the last N capture patterns')
     parser.add_argument('--inject-fault', help='good: tie this detected fault into a copy of the netlists')
     parser.add_argument('--harness-patterns', type=int, default=24)
     parser.add_argument('--harness-faults', type=int, default=40)
@@ -537,9 +716,20 @@ def main():
                         help='harness: every third pattern drives some inputs at X')
     parser.add_argument('--timeout', type=int, default=4 * 3600)
     parser.add_argument('--report-only', action='store_true', help='faults: judge the results so far, run nothing')
+    parser.add_argument('--reduce', action='store_true',
+                        help='faults: run each fault only in the patterns that activate it, and the one after each')
+    parser.add_argument('--activation', help='faults --reduce: a record of the good values at the sites to use')
+    parser.add_argument('--claim-inactive', nargs='*', default=[],
+                        help='faults --reduce: a bad input, these faults\' sites said to hold the stuck value')
+    parser.add_argument('--reference', help='compare: fault_results.tsv of the full bench')
+    parser.add_argument('--reduced', help='compare: fault_results.tsv of the reduced run')
+    parser.add_argument('--subset', action='store_true', help='compare: the reduced run holds some of the faults')
+    parser.add_argument('--fault-ids', nargs='*', help='faults: run only these of the sample')
     args = parser.parse_args()
     if args.mode == 'flip':
         return flip_bit(args)
+    if args.mode == 'compare':
+        return compare_runs(args)
     os.makedirs(args.out, exist_ok=True)
     if args.mode == 'good':
         return good(args)

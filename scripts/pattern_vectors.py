@@ -127,6 +127,16 @@ class VectorWriter:
         self.drive(None, 1, True)
         self.shift(None, previous)
 
+    def chain_test_presets(self, chains):
+        """The chain test in the full-shift form, once from every scan cell at
+        0 and once at 1: a fault that stops a cell's clock is credited only
+        where both runs fail."""
+        if self.slots is None:
+            raise ValueError('the power-up states need the load port of the netlist copy')
+        for value, left in (('0', 1), ('1', 0)):
+            self.write(f'p {value} {left}')
+            self.full_shift(chains)
+
     def capture_only(self, selected, record_unload=False):
         for pattern in selected:
             self.drive(pattern, 1, True)
