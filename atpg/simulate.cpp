@@ -198,7 +198,7 @@ void Engine::make_chain_pattern() {
 
 // static compaction: the capture patterns are fault simulated again from the
 // last to the first, and a pattern is kept only if it detects a fault that no
-// later pattern detects; each fault is credited to the pattern that keeps it
+// later pattern detects
 void Engine::compact() {
     std::vector<int> pending;
     for (int r : representatives)
@@ -229,16 +229,30 @@ void Engine::compact() {
         throw Error("compaction: " + site_name(faults[pending[0]]) + " stuck at " + std::to_string(faults[pending[0]].stuck) +
                     " is detected by no pattern");
     keep[0] = 1;
-    std::vector<int> number(patterns.size(), -1);
     std::vector<Pattern> kept;
     for (size_t i = 0; i < patterns.size(); i++)
-        if (keep[i]) {
-            kept.push_back(patterns[i]);
-            number[i] = (int)kept.size();
-        }
+        if (keep[i]) kept.push_back(patterns[i]);
     patterns.swap(kept);
+
+    // the gate-level proof stops a fault at its first failing pattern, so the
+    // credit is the first kept pattern that detects it, not the one that kept it
     for (int r : representatives)
-        if (faults[r].cls == DT) faults[r].pattern = number[credit[r]];
+        if (faults[r].cls == DT) pending.push_back(r);
+    for (size_t begin = 1; begin < patterns.size() && !pending.empty(); begin += 64) {
+        std::vector<const Pattern *> batch;
+        for (size_t i = begin; i < std::min(begin + 64, patterns.size()); i++) batch.push_back(&patterns[i]);
+        std::vector<int> first_bit;
+        fault_sim_batch(batch, first_bit, &pending);
+        std::vector<int> left;
+        for (int r : pending) {
+            if (first_bit[r] < 0) left.push_back(r);
+            else faults[r].pattern = (int)(begin + first_bit[r]) + 1;
+        }
+        pending.swap(left);
+    }
+    if (!pending.empty())
+        throw Error("compaction: " + site_name(faults[pending[0]]) + " stuck at " + std::to_string(faults[pending[0]].stuck) +
+                    " is detected by no kept pattern");
     say("compaction: %zu of %zu patterns kept\n", patterns.size(), before);
 }
 
