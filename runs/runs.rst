@@ -301,6 +301,16 @@ beyond those of a stock block.
      - 
      - 
      - test coverage 86.34%, fault coverage 83.09%, RE 31,488 (SAT), 80.0 ms of test
+   * - G4
+     - 0f27224
+     - pattern generator with X for a flop under an uncertain clock edge, release 1.1's netlists, stated protocol
+     - 6,781 patterns, fault list with classes; good machine in the gate-level proof
+     - 
+     - 
+     - 
+     - 
+     - 
+     - test coverage 86.31%, fault coverage 83.05%, 79.6 ms of test
 
 Records
 -------
@@ -326,5 +336,6 @@ Records
    T17-layout-fixes
    G1-test-patterns
    G2-test-patterns
+   G4-test-patterns
    test-proof-method
    mutants

@@ -48,7 +48,11 @@ kit's models, generated in the build folder, passes the clock and data of
 each ``SDFH`` through a multiplexer that the bench selects only during a
 load, and a copy of the netlists connects the port of every flop to one
 load vector. Each load follows an ordinary shift edge, which the rest of
-the design sees, and then replaces the state of every scan cell. The full-
+the design sees, and then replaces the state of every scan cell. After the
+load the bench sets every macro's words and read data to X, as the protocol
+leaves them. Without that the capture-only form carried the macros' contents
+of its own earlier patterns, which neither the tester's shift nor the
+generator has, and a faulty machine could fail through them. The full-
 shift form runs on the unmodified models, so that the two forms also check
 each other.
 
@@ -70,20 +74,30 @@ alone by a force in the same simulation.
   the force holds and that the net of the pin's neighbours kept its value.
 * A fault on a top port forces the port's net.
 
-The generator credits a capture pattern first and the chain test only to
-a fault that no capture pattern detects. Each faulty machine therefore runs
-the capture patterns in the capture-only form and then the chain test in
-the full-shift form, and stops at the end of its first failing pattern. A
-strobe fails when the good value is known and the faulty value is the
+Each faulty machine runs the patterns in their order and stops at the end
+of its first failing pattern. The chain test (pattern 1) comes first, in the
+full-shift form, from a power-up state with every scan cell at 0 and then
+again with every cell at 1. A fault that stops a clock leaves the cells
+behind it at their power-up value, and the generator credits such a fault
+to the chain test only where every power-up value gives a wrong bit, so the
+chain test fails only if both runs fail. The capture patterns follow in the
+capture-only form. A fault that the generator's simulation of load and
+unload credits to a capture pattern (cause ``full shift``) cannot show in
+the capture-only form, whose load bypasses the chains, so its credited
+pattern runs in the full-shift form instead, with the pattern after it
+shifted in behind it.
+
+A strobe fails when the good value is known and the faulty value is the
 opposite known value. A fault classed DT must fail first at exactly its
 credited pattern, and every other sampled fault must run the whole set
 without failing. Every disagreement is listed with its fault, its first
 failing pattern and strobe, and the expected and simulated values.
 
-Each process writes one result line per fault as soon as the fault ends,
-and a later run skips the faults that have a result, so a stopped run
-resumes where it stopped. The faults are run cheapest first (by credited
-pattern), so a stopped run has judged as many as it could.
+Each fault runs in a process of its own, which writes its result to a new
+file that is then added to the results of its part. A later run skips the
+faults that have a result, so a stopped run resumes where it stopped. The
+faults are run cheapest first (by credited pattern), so a stopped run has
+judged as many as it could.
 
 Lower confidence bound
 ----------------------
@@ -107,40 +121,124 @@ as undetected, which keeps the bound valid and makes it lower.
 Budget
 ------
 
+Each fault gets a bench of its own, with that fault's force alone, because
+every force that a bench holds slows the whole simulation. The rates below
+were measured on G3's patterns and release 1.1's netlists, with two
+threads a simulation.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Load average
      - Measured
-   * - scan shift check of release 1.1 (``scripts/scan_shift.py``, 1,300
-       shift cycles, 32 chains)
-     - 2 s in the simulator, 11 s with the chain trace, 0.7 GB
-   * - full-shift form, first pattern set, 129 patterns (151,000 shift
-       cycles), beside the capture-only form
-     - 61 s for both forms together
-   * - capture-only form, first pattern set, 619 patterns
-     - 60 s alone, about 0.1 s a pattern
-   * - the same bench with the forces of all 1,200 sampled faults compiled
-       in, no fault applied, 30 patterns
-     - 27 s, about 0.9 s a pattern
-   * - a bench with one fault's force, 30 patterns, three other
-       simulations beside it
-     - 7 s, about 0.23 s a pattern, and 3 s to compile
+   * - good machine, both forms, all 6,816 patterns in the capture-only
+       form and 129 in the full-shift form
+     - about 1
+     - 156 s, so under 0.023 s a capture-only pattern
+   * - good machine, capture-only, patterns 2 to 400, then 3,000 to 3,399
+     - 28
+     - 65 s and 40 s, each with about 11 s to compile and start
+   * - one fault's bench, capture-only, patterns 3,000 to 3,399, no fault
+       applied
+     - 28
+     - 43.5 s
+   * - the same bench as a faulty machine, results opened to append
+     - 28
+     - 840 s
+   * - the same, results written to a new file
+     - 28
+     - 32 s
+   * - 54 sampled faults on patterns 1 to 400, full bench
+     - 28
+     - 2,841 s of process time: a fault that stops at the chain test
+       (two runs) 21.5 s, one that runs 387 patterns on average 76.6 s,
+       about 0.14 s a pattern
    * - one fault process
-     - 1.3 to 1.9 GB
+     - 
+     - 1.2 to 2.3 GB
 
-Every force that a bench can apply slows the whole simulation, so each
-fault gets a bench of its own, compiled in about 3 s beside the compiled
-netlists. With four processes of two threads (about 6 GB), a DT fault
-credited to capture pattern p then takes about 3 s plus 0.2 s for each
-pattern. A fault credited to the chain test, or not detected, runs all 618
-capture patterns and the chain test, about 2 minutes. The first pattern
-set's sample holds 687 DT faults (105 of them credited to the chain test),
-313 UD and 200 of the other classes, so about 620 faults run the whole set
-and the other 580 stop near pattern 46 on average: about 24 hours of one
-process, about 6 hours on four, on a machine as loaded as during these runs
-(load average 15 on 15 cores). The whole run therefore stays outside CI and
-resumes where it stops.
+The simulator leaves its fast forms for the whole run when the bench opens
+a file to append, and its note says so in the log. The first benches
+appended every fault's result to one file of their part, which made the
+faulty machines about 25 times slower than the good machine, and the rate
+of about 0.23 s a pattern measured then was that slow form. Each fault now
+writes a new file. The patterns near the start of the set are the slowest,
+so a rate measured on the first patterns is pessimistic.
+
+On G3's patterns the sample of seed 1 holds 341 DT faults credited to the
+chain test, 530 credited to a capture pattern, and 329 others. Since G3's
+compaction put most capture credits near the end of the set (median at
+pattern 6,177), the full bench has to run 3,238,274 capture patterns for
+the DT faults and 329 times 6,815 for the others, 5,480,409 in all, beside
+1,200 chain tests. With four processes that is about 9 hours at 0.023 s a
+pattern on an idle machine and about 21 hours at 0.055 s under a load
+average of 28, plus about 2 hours of chain tests. It does not fit a
+session, so the whole run resumes where it stops.
+
+Reduced fault runs
+------------------
+
+A faulty machine differs from the good machine in a pattern only if the
+fault site leaves its stuck value in that pattern, or through state that a
+pattern hands to the next. The reduced run therefore records, in one good
+machine over the capture-only form, every value that each sampled site
+takes between the start of a pattern and the start of the next, every
+change within a time step included, and an X counts as leaving the stuck
+value. Each fault then leaves out the capture patterns in which its site
+held the stuck value throughout, unless the site left it in the pattern
+before. The state that a load does not set is the reason for that one
+pattern of margin: the macros' words are set to X at every load, so only
+the off-chain registers carry over, and a reset release register passes
+its value on within one load. The chain test and a pattern run in the
+full-shift form are never left out. The faulty machines stay the event-
+driven simulation of the whole netlist with the kit's cell models.
+
+.. list-table:: Reduced run against the full bench
+   :header-rows: 1
+
+   * - Window
+     - Faults
+     - Patterns run
+     - Same first failing pattern and strobe
+     - Process time, full and reduced
+   * - G3, chain test and patterns 2 to 400
+     - 54 (27 DT, 7 AU, 20 RE)
+     - 95.3% of the pairs
+     - 54 of 54
+     - 2,841 s and 2,684 s, and 66 s for the record
+   * - G3, chain test and patterns 6,601 to 6,816
+       (``make test-proof-reduction``)
+     - 40 (25 DT, 3 AU, 2 UD, 9 RE, 1 TI)
+     - 93.2% of the pairs, 3,219 patterns against 3,659 with the stops
+     - 40 of 40
+     - 2,209 s and 639 s, and 16 s for the record, at different loads
+
+In the first window every DT fault of the sample was credited to the chain
+test or to pattern 2 by the shift simulation, so it did not exercise a
+failure in a left-out stretch. The second window is at the end of the set,
+where G3 put most capture credits, with 30 counted and 10 other faults
+drawn from those that can fail there; 13 of its faults fail at a capture
+pattern in both runs. With a detected fault said to hold its stuck value in
+every pattern (``--claim-inactive``, fault 298913, which fails at pattern
+6,675 in the full bench), the reduced run misses its failure and the
+comparison fails, as it must::
+
+  compared: 1 faults, 0 with the same first failing pattern and strobe
+  FAIL fault 298913: full bench 6675 (pattern 6675, cell u_layer0/g_queue[4].u_queue.entry_data[0][114]$_DFFE_PP_ ...), reduced - (-)
+  pattern_sim compare: FAIL
+
+One fault of the full bench's window run (706820, on a bank's write data)
+took 1,091 s for 218 patterns, where the others took 11 to 47 s; run alone
+afterwards it took 27 s, so the cause was the machine's load at the time,
+and it was not looked at further.
+
+The reduction is exact but small, because most sites take both values in
+nearly every pattern. It does not change the budget above by more than
+about 5%. A larger reduction would simulate, for each fault, only the
+cells that can differ (the fault's fan-out cone over the pattern's capture
+cycles) and the full fan-in of every strobe that the cone reaches, with
+the loads and strobes of those cells alone. It has not been built.
 
 First pattern set
 -----------------
@@ -181,12 +279,12 @@ flops traced (``resolved_base[1]``, ``walk_position[1]``,
 ``clockgate$_374``, ``$_380``, ``$_392`` and ``$_376``, and the enable of
 each depends on ``rd_out`` of the range-list table
 (``u_ingress.u_range.u_macro``). After a load that output is unknown, as
-the generator itself states, so the gate's enable and clock are X and a
-flop whose data differs from its state becomes X. At every one of these
-strobes the generator expects the loaded value, so it treats a clock that
-is X in its high phase as no edge, which is optimistic. The full-shift form
-passes at these strobes only because the simulated table holds known words
-written during the shift.
+the generator itself states, so the gate's enable and clock are X. The
+generator took such a clock as a possible edge and kept the state where
+the data equalled it, but the kit's flop model turns the data change that
+follows the edge into X. The record of run G4 gives the trace and the fix.
+The full-shift form passes at these strobes only because the simulated
+table holds known words written during the shift.
 
 The bad inputs are rejected as they must be. With the unload of cell 1 of
 chain 0 in pattern 2 flipped, both forms report that cell in pattern 2
@@ -276,25 +374,61 @@ The disagreements are these.
      - none
      - 1, ``scan_out[8]``, ``[18]`` and ``[21]`` at shift edge 1
 
-A flop whose clock is stuck never shifts, so the flush of the chain test
-leaves a constant behind it, which differs from the repeating 0011 whatever
-its value. The generator holds that flop at X and cannot see this, so these
-faults are detected although it counts them UD. The two ``rebuffer`` faults
-have not been traced yet. The
-three faults in or near ``u_ingress.u_expand`` (31494, 102303) and the
-readout clock gate (839539) change a flop's clock or data where the
-generator's clock is X, and they point to the same handling of an X clock
-as the capture-only mismatches above. Each needs the generator to be
-corrected or the simulation shown wrong before the proof can pass.
+The eight faults were run again on the first pattern set with the bench as
+it now stands (chain test first from both power-up states, macros unknown
+after each load), and the five that G3 classes by the shift simulation on
+G3's first 400 patterns.
 
-A sample of 8 faults and 4 of the other classes on the first 8 patterns
-(the CI form) gave one more case of the same kind: fault 853774,
-``SE`` of ``u_layer2/g_queue[1].u_queue.entry_data[1][123]`` stuck at 0,
-classed UD, fails the chain test at ``scan_out[21]``. With its scan enable
-off the flop takes its data input while shifting. That input is known in
-the simulation, and the generator's shift simulation holds the flops of
-other chains at X, which would explain the UD class, but the cone has not
-been traced.
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First set: class, credit, now fails first at
+     - G3: class, credit, fails first at
+     - Cause
+   * - 31494
+     - DT, 132, 132
+     - DT, 6391, not run
+     - the capture-only form kept the range-list table's contents from its
+       own earlier patterns, and the faulty value at pattern 54 came
+       through them; macros are now unknown after each load
+   * - 839539
+     - DT, 173, 173
+     - DT, 6151, not run
+     - the same, through the bank read data behind ``u_readout``
+   * - 102303
+     - UD, none, never
+     - AU, none, not run
+     - the same
+   * - 1140048
+     - UD, none, never
+     - UD, none, not run
+     - the old order ran the capture-only loads before the chain test and
+       gave the flops behind the stuck scan enable a known state; from
+       either power-up state the chain test does not fail
+   * - 608608, 854810, 855630
+     - UD, none, 1
+     - DT, 1, 1
+     - a flop whose clock is stuck keeps its power-up value, which the
+       0011 flush shows from both states; the first engine did not try the
+       power-up values of stopped elements, G3's does, so they agree on G3
+   * - 893258
+     - UD, none, 1
+     - DT, 2, 1
+     - a buffer of the ``scan_en`` tree (``SE`` of 17 flops) stuck at 0:
+       both power-up states fail the chain test at ``scan_out[17]``, but
+       G3's simulation of the chain test's load and unload does not see it
+       and credits the window of pattern 2; not traced further
+
+The first three were the bench's defects, and the first four now agree.
+The three clock faults agree on G3. Fault 893258 is still a disagreement
+on G3: the generator credits it one pattern late, so its shift simulation
+misses a detection of the chain test, which is a defect of the generator
+that has not been found. Fault 853774 (``SE`` of
+``u_layer2/g_queue[1].u_queue.entry_data[1][123]`` stuck at 0), which
+failed the chain test in the CI form on the first set, is UD on G3 and
+does not fail on G3's chain test and first 399 capture patterns. The rest
+of G3's set was not run for it.
 
 Harness test
 ------------
