@@ -190,3 +190,19 @@ sample). Commit 91e1e27 (``compact`` in ``atpg/simulate.cpp``) adds a
 forward fault simulation of the kept patterns that credits each fault to
 the first that detects it; the patterns and the classes do not change.
 The small circuits pass with it.
+
+Checks on G4
+------------
+
+``make test-proof-ci`` passes on G4 (8 patterns in both forms, 9 sampled
+faults in agreement). Of the bad inputs, ``test-proof-flipped`` is
+rejected as it must be: with the unload of cell 1 of chain 0 in pattern 2
+flipped, the capture-only form reports
+``u_regs.response_rdata[27]$_DFFE_PP_`` in pattern 2. ``test-proof-injected``
+fails for another reason than its bad input. Its fault (84438,
+``_32246_/A3`` stuck at 0, tied into a copy of the netlists) is credited to
+pattern 6,767 but first differs in pattern 11, the same defect of the
+credits::
+
+  injected fault credited to pattern 6767, first known value that differs in the capture-only form: pattern 11
+  test-proof-injected: the check failed, but not on the bad input

@@ -57,17 +57,17 @@ derated by 10%, are estimates.
 Work toward release 1.2 (production test) is not yet a release. Its
 figures so far, each with its run: layouts T17 and T18 of commit dfd4146
 (runs/T17-layout-fixes.rst), the pattern runs G1 on release 1.1's final
-netlists (runs/G1-test-patterns.rst), G2 and G3 (runs/G2-test-patterns.rst), and the
-gate-level proofs (runs/test-proof-method.rst).
+netlists (runs/G1-test-patterns.rst), G2 and G3 (runs/G2-test-patterns.rst), G4
+(runs/G4-test-patterns.rst), and the gate-level proofs (runs/test-proof-method.rst).
 
 | Target | Limit | Figure so far |
 |---|---|---|
-| Stuck-at test coverage, whole block, stated protocol | at least 99.0% of the collapsed faults | 86.34% (G3, committed engine; 84.14% with G2's RE count), missed: 76,448 AU faults, nearly all the macros' shadow logic, and 31,488 RE proofs are confirmed on the small circuits only |
+| Stuck-at test coverage, whole block, stated protocol | at least 99.0% of the collapsed faults | 86.31% (G4; 86.34% in G3, whose engine expected some flops under an uncertain clock edge to keep their state; 84.14% with G2's RE count), missed: 76,448 AU faults, nearly all the macros' shadow logic, and 31,488 RE proofs are confirmed on the small circuits only |
 | Fault coverage, and the isolated figure | reported | fault coverage 83.09% (G3); isolated test coverage 79.93% (G1), which loses 20,003 faults, mostly in the top's own logic |
 | Test coverage by block | reported | top 92.96%, partition instances 84.92% to 85.05% (G3) |
 | Faults of the off-chain registers (R10) | counted with their class | 68 registers: DT 2, TI 107, UU 94, BL 53, RE 13, AU 13, UD 46 (G2) |
-| Patterns and test time at 100 MHz, 32 chains | reported, with the memory BIST | 6,816 patterns, 80.0 ms without the memory BIST (G3, compacted); the memory BIST adds 5,515 core cycles and its TAP accesses, not yet summed |
-| Gate-level proofs agree with the generator | every sampled fault and every strobe | not yet: full-shift form passes, capture-only form 3,833 strobes simulated X where a known value is expected (G2); 8 of 784 sampled faults disagree (first pattern set) |
+| Patterns and test time at 100 MHz, 32 chains | reported, with the memory BIST | 6,781 patterns, 79.6 ms without the memory BIST (G4, compacted); the memory BIST adds 5,515 core cycles and its TAP accesses, not yet summed |
+| Gate-level proofs agree with the generator | every sampled fault and every strobe | good machine passes in both forms (G4: capture-only 260,613,552 strobes, 1,301,448 masked, none failed); faulty machines not yet: the whole sample has not been run, and on windows of G3 11 of 25 detected faults failed before their credit (fixed in the engine) and one is credited late |
 | `scan_en` from its port to every scan enable, SS and FF | settles within the protocol's window | passes: setup +2187.1 ps, hold +4052.8 ps at the worst (release 1.1's netlists) |
 | Protocol against the scan modes' constraints | no difference | passes: 31 comparisons (`make protocol`) |
 | Hand-off parasitics against sign-off's, mean clock | within 1 ps at SS, TT, FF | 0.0 ps on L9 and T17 (12.0 ps on T15) |
@@ -152,7 +152,7 @@ Closed for release 1.1 (commit c7a931e, runs/T15-release-1.1.rst):
   below release 1.0's, both levels SIGNOFF PASS in release runs.
 
 Work toward release 1.2, production test (not yet a release; layouts
-T17 and T18 of commit dfd4146, pattern runs G1 to G3):
+T17 and T18 of commit dfd4146, pattern runs G1 to G4):
 
 - Closed: the scan test protocol in the specification, section Scan, with
   its values in one table that `make protocol` holds to both levels' scan
@@ -179,18 +179,21 @@ T17 and T18 of commit dfd4146, pattern runs G1 to G3):
   one capture and read in the next, which the generator does not make
   yet. 2.2 points of G3's rise over G2 come from 31,488 faults proved
   redundant by SAT, which are confirmed only on the small circuits.
-- Open: the gate-level proof's capture-only form found 2,660 strobes in
-  `u_ingress.u_expand` where the generator of run G1 expected a loaded
-  value behind a clock gate whose enable is a macro output (unknown after
-  a load); 8 of 784 sampled faults disagreed. On run G2's 9,825 patterns the full-shift form
-  passes (4,958,356 strobes) and the capture-only form again finds 3,833
-  strobes where the generator expects a known value and the simulation
-  gives X, first at `u_ingress.u_expand.resolved_base[1]`, whose clock
-  gate's enable comes from the range-list table's output. The generator's
-  flop model takes an unknown clock as a possible edge, so the cause, in
-  the generator's evaluation or in the cell models' handling of X, is not
-  yet found. The whole fault run needs about 6 hours on four processes
-  and has not been run on G2.
+- Closed: the gate-level proof's capture-only form failed 3,833 strobes
+  on G2 and 3,192 on G3, all in `u_ingress.u_expand` behind clock gates
+  whose enable comes from the range-list table's read data. The kit's flop
+  model turns a data change under an X clock into X, where the generator
+  kept the state; the generator now gives X there (run G4,
+  runs/G4-test-patterns.rst), and on G4 both forms of the good machine
+  pass (capture-only: 260,613,552 strobes compared, 1,301,448 masked,
+  none failed).
+- Open: the faulty machines. Run on windows of G3, 11 of 25 detected
+  faults failed before their credit, because compaction credited the last
+  detecting pattern; the engine now credits the first (run G5). Fault
+  893258 (a `scan_en` buffer) fails the chain test but is credited to
+  pattern 2. The whole sample of 1,200 faults has not been run: with
+  G3's credits it needs about 9 to 21 hours on four processes
+  (runs/test-proof-method.rst, section Budget).
 - Open: T18's port-register window is 27.4 ps against 22 ps, so its final
   report fails; T17 has 8,182 hold buffers and 41,532 cells against T15's
   6,532 and 39,414, not yet broken down; the ECO's resizing of late
