@@ -154,6 +154,9 @@ threads a simulation.
      - 2,841 s of process time: a fault that stops at the chain test
        (two runs) 21.5 s, one that runs 387 patterns on average 76.6 s,
        about 0.14 s a pattern
+   * - two RE faults through all of G4's 6,781 patterns, two processes
+     - 11
+     - 195 s and 218 s each, about 0.027 s a capture pattern
    * - one fault process
      - 
      - 1.2 to 2.3 GB
@@ -167,14 +170,13 @@ writes a new file. The patterns near the start of the set are the slowest,
 so a rate measured on the first patterns is pessimistic.
 
 On G3's patterns the sample of seed 1 holds 341 DT faults credited to the
-chain test, 530 credited to a capture pattern, and 329 others. Since G3's
-compaction put most capture credits near the end of the set (median at
-pattern 6,177), the full bench has to run 3,238,274 capture patterns for
-the DT faults and 329 times 6,815 for the others, 5,480,409 in all, beside
-1,200 chain tests. With four processes that is about 9 hours at 0.023 s a
-pattern on an idle machine and about 21 hours at 0.055 s under a load
-average of 28, plus about 2 hours of chain tests. It does not fit a
-session, so the whole run resumes where it stops.
+chain test, 530 credited to a capture pattern, and 329 others. G3's
+compaction credited each fault to the last pattern that detects it (median
+at pattern 6,177), so the full bench had to run 3,238,274 capture patterns
+for the DT faults and 329 times 6,815 for the others, 5,480,409 in all,
+beside 1,200 chain tests. At the measured 0.027 s a pattern and about 20 s
+a fault for the start and the two chain tests, that is about 12 hours on
+four processes, which does not fit a session.
 
 Reduced fault runs
 ------------------
@@ -415,16 +417,22 @@ G3's first 400 patterns.
    * - 893258
      - UD, none, 1
      - DT, 2, 1
-     - a buffer of the ``scan_en`` tree (``SE`` of 17 flops) stuck at 0:
-       both power-up states fail the chain test at ``scan_out[17]``, but
-       G3's simulation of the chain test's load and unload does not see it
-       and credits the window of pattern 2; not traced further
+     - a buffer of the ``scan_en`` tree stuck at 0, which reaches the
+       ``SE`` of 15 flops and of the clock gates ``clockgate$_47`` and
+       ``$_830``: both power-up states fail the chain test at
+       ``scan_out[17]``, but G3 credits the window of pattern 2
 
 The first three were the bench's defects, and the first four now agree.
 The three clock faults agree on G3. Fault 893258 is still a disagreement
-on G3: the generator credits it one pattern late, so its shift simulation
-misses a detection of the chain test, which is a defect of the generator
-that has not been found. Fault 853774 (``SE`` of
+on G3, a defect of the generator that has not been fixed. With its test
+enable stuck at 0, a clock gate passes the clock during the shift only
+where its functional enable is 1, so the flops behind it can keep their
+power-up values, which the flush shows. The generator enumerates power-up
+values only for elements that a fault reaches through the clock network
+(``stopped_elements`` in ``atpg/shift.cpp``), and a net of the ``scan_en``
+tree is not one, so those flops stay X in its chain test. This is read
+from the code and the netlist; no trace of the gate's enable in the
+simulated chain test was made. Fault 853774 (``SE`` of
 ``u_layer2/g_queue[1].u_queue.entry_data[1][123]`` stuck at 0), which
 failed the chain test in the CI form on the first set, is UD on G3 and
 does not fail on G3's chain test and first 399 capture patterns. The rest

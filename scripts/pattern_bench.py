@@ -346,8 +346,8 @@ def write_bench(path, top, ports, cells, cell_masters, sites, chains, slots, mac
         out.write('  endtask\n\n')
 
         # the protocol leaves the macros' words and read data unknown after a
-        # load, and so does the capture-only form, whose own history differs
-        # from the shift's
+        # load, so the capture-only form sets them to X rather than keep a
+        # history that the tester's shift does not repeat
         out.write('  task automatic forget_macros();\n')
         for macro in macros:
             target = sv_path(macro.split('/'))
