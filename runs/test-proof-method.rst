@@ -190,11 +190,14 @@ change within a time step included, and an X counts as leaving the stuck
 value. Each fault then leaves out the capture patterns in which its site
 held the stuck value throughout, unless the site left it in the pattern
 before. The state that a load does not set is the reason for that one
-pattern of margin: the macros' words are set to X at every load, so only
-the off-chain registers carry over, and a reset release register passes
-its value on within one load. The chain test and a pattern run in the
-full-shift form are never left out. The faulty machines stay the event-
-driven simulation of the whole netlist with the kit's cell models.
+pattern of margin: the macros' words are set to X at every load and the
+clock gates' latches open in the load's shift cycle, so only the off-chain
+registers carry over, and a reset release register passes its value on
+within one load. The argument assumes that no strobe that the generator
+expects known depends on carried state, which the good machine checks only
+for the good state. The chain test and a pattern run in the full-shift
+form are never left out. The faulty machines stay the event-driven
+simulation of the whole netlist with the kit's cell models.
 
 .. list-table:: Reduced run against the full bench
    :header-rows: 1
@@ -235,12 +238,15 @@ took 1,091 s for 218 patterns, where the others took 11 to 47 s; run alone
 afterwards it took 27 s, so the cause was the machine's load at the time,
 and it was not looked at further.
 
-The reduction is exact but small, because most sites take both values in
-nearly every pattern. It does not change the budget above by more than
-about 5%. A larger reduction would simulate, for each fault, only the
-cells that can differ (the fault's fan-out cone over the pattern's capture
-cycles) and the full fan-in of every strobe that the cone reaches, with
-the loads and strobes of those cells alone. It has not been built.
+The reduction agreed with the full bench fault by fault on both windows,
+but it is small, because most sites take both values in nearly every
+pattern. It left out 4.7% and 6.8% of the fault-pattern pairs of the two
+windows (12% of the patterns that the second window ran up to each fault's
+stop), and it changes the budget by about as much. A larger
+reduction would simulate, for each fault, only the cells that can differ
+(the fault's fan-out cone over the pattern's capture cycles) and the full
+fan-in of every strobe that the cone reaches, with the loads and strobes
+of those cells alone. It has not been built.
 
 First pattern set
 -----------------
