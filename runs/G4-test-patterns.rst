@@ -206,3 +206,14 @@ credits::
 
   injected fault credited to pattern 6767, first known value that differs in the capture-only form: pattern 11
   test-proof-injected: the check failed, but not on the bad input
+
+Run G5: the credits of the first detecting pattern
+--------------------------------------------------
+
+Run G5 is the engine of commit 91e1e27 with G4's command. It took 54
+minutes. Its pattern file is identical to G4's byte for byte, and its fault
+list differs only in the credited pattern, so G4's good-machine results
+hold for G5. In the sample of seed 1, the 534 DT faults credited to a
+capture pattern now have a median credit of pattern 15, against 6,760 in
+G4, and 186,815 capture patterns lie before their credits, against
+3,241,750.

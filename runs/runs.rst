@@ -311,6 +311,16 @@ beyond those of a stock block.
      - 
      - 
      - test coverage 86.31%, fault coverage 83.05%, 79.6 ms of test
+   * - G5
+     - 91e1e27
+     - G4's engine crediting each fault to its first detecting pattern, release 1.1's netlists, stated protocol
+     - G4's 6,781 patterns, fault list with the new credits; faulty machines on the first 300 patterns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - classes as G4; sampled capture credits at median pattern 15 (G4: 6,760)
 
 Records
 -------

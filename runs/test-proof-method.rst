@@ -178,6 +178,16 @@ beside 1,200 chain tests. At the measured 0.027 s a pattern and about 20 s
 a fault for the start and the two chain tests, that is about 12 hours on
 four processes, which does not fit a session.
 
+Run G5 credits the first detecting pattern, with G4's patterns. Its sample
+holds 337 DT faults credited to the chain test, 534 credited to a capture
+pattern (median at pattern 15) and 329 others, so the full bench runs
+186,815 capture patterns for the DT faults and 329 times 6,780 for the
+others, 2,417,435 in all. That is about 4.5 hours on four processes at
+0.027 s a pattern, plus about 1.7 hours of starts and chain tests, 6.2
+hours in all on a machine as loaded as during the rate runs (load average
+about 11), and about 6 hours with the reduced runs. It fits a session with
+little margin, so the run still resumes where it stops.
+
 Reduced fault runs
 ------------------
 

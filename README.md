@@ -189,11 +189,11 @@ T17 and T18 of commit dfd4146, pattern runs G1 to G4):
   none failed).
 - Open: the faulty machines. Run on windows of G3, 11 of 25 detected
   faults failed before their credit, because compaction credited the last
-  detecting pattern; the engine now credits the first (run G5). Fault
-  893258 (a `scan_en` buffer) fails the chain test but is credited to
-  pattern 2. The whole sample of 1,200 faults has not been run: with
-  G3's credits it needs about 9 to 21 hours on four processes
-  (runs/test-proof-method.rst, section Budget).
+  detecting pattern; the engine now credits the first (run G5,
+  runs/G4-test-patterns.rst). Fault 893258 (a `scan_en` buffer) fails
+  the chain test but is credited to pattern 2. The whole sample of 1,200
+  faults has not been run: with G5's credits it needs about 6 hours on
+  four processes (runs/test-proof-method.rst, section Budget).
 - Open: T18's port-register window is 27.4 ps against 22 ps, so its final
   report fails; T17 has 8,182 hold buffers and 41,532 cells against T15's
   6,532 and 39,414, not yet broken down; the ECO's resizing of late
