@@ -217,3 +217,23 @@ hold for G5. In the sample of seed 1, the 534 DT faults credited to a
 capture pattern now have a median credit of pattern 15, against 6,760 in
 G4, and 186,815 capture patterns lie before their credits, against
 3,241,750.
+
+On G5's chain test and first 299 capture patterns, 38 sampled faults (22
+DT, of which 6 are credited to a capture pattern and 16 to the chain test,
+and 16 others) all agree with the generator in the faulty machines::
+
+  agreement: 38 of 38 judged faults agree with the generator, 0 not run
+  pattern_sim faults sbr_top: PASS: 38 of 38 sampled faults agree
+
+``test-proof-injected`` on G5 rejects its bad input as it must: the tied-in
+fault 84438, now credited to pattern 11, first differs there::
+
+  FAIL capture-only: the injected fault fails first at pattern 11, its credited pattern
+  test-proof-injected: the check rejected the bad input, as it must
+
+Not run: the whole sample of 1,200 faults on G5 (about 6 hours on four
+processes), the faulty machines beyond pattern 300 other than G3's last
+216, the isolated protocol, and the sample of faults classed TI, UU, BL or
+RE beyond the few in these windows. The rule that gives X under an
+uncertain clock edge is conservative for silicon, which keeps its state
+there, and costs 276 detected faults.
