@@ -1,188 +1,239 @@
-Run G4: patterns of three captures through the macros
-=====================================================
+Run G4: flops under an uncertain clock edge, and the capture-only good machine
+==============================================================================
 
-Run G4 is the pattern generator of commit 2e8eda2 on the same netlists as
-runs G2 and G3 (T15 with four copies of L9, flat), stated protocol, seed 1,
-six threads, with G3's options::
+Run G4 is the pattern generator of commit 0f27224 on release 1.1's netlists
+(T15 with four copies of L9, flat), with G3's command: stated protocol,
+seed 1, six threads, eight shift windows and four added shift patterns.
+It differs from G3 only in the rule of a flop whose clock may or may not
+rise.
 
-  make atpg-stated ATPG_THREADS=6 ATPG_OPTIONS="--shift-windows 8 --shift-patterns 4" \
-    ATPG_TOP_NETLIST=<T15 final.v> ATPG_LAYER_NETLIST=<L9 final.v>
+Cause of the capture-only mismatches
+------------------------------------
 
-Run G4a is the same command on commit 7085fbc, the first engine with
-patterns of three captures. Its figures decided the last change.
+On G3's patterns the good machine of the gate-level proof (``make
+test-proof-good``) passed in the full-shift form and failed in the
+capture-only form::
 
-What changed against G3
------------------------
+  full-shift: 4961050 strobes compared, 20450 masked, 0 mismatches (0 unknown)
+  capture-only: 262029313 strobes compared, 1237562 masked, 3192 mismatches (3192 unknown)
+  FAIL capture-only: 3192 mismatches, the first in pattern 5 at cell
+    u_ingress.u_expand.walk_position[5]$_DFFE_PP_ (chain 7 position 204) after the last capture: expected 1, simulated X
 
-In G3, 76,448 faults were AU because of the SRAM macros (effect reaches
-only a macro, value set only by a macro, the macro pins), since every word
-and output of a macro is unknown after a load and no pattern read a word
-written after it. The engine now models each macro as a memory (a word
-written at a known address with a known enable is kept, anything less
-certain makes what it may reach unknown) and makes patterns of three
-captures: a write in the first, a read of the same address in the second,
-and the read data captured through the one-cycle read path in the third.
-A satisfiability instance over the three captures finds the setup of each
-macro, with one bit of the word at a strobe in the third capture. The faults
-that these patterns miss are UD, no longer AU.
+All 3,192 are cell strobes after the capture, in 209 patterns, on flops of
+``u_ingress.u_expand`` (``walk_position``, ``walk_count``,
+``st_range_row``, ``walk_mask``, ``resolved_base``, ``st_next_index``,
+``st_row``, ``st_parity``), and every one of these flops is clocked
+directly by the ``GCLK`` of an ICG. A trace of pattern 5 shows the first:
 
-G3's UD faults had three causes. Of its 28,516 UD faults outside the
-shift, 9,595 were left undecided by the search (a clock gate's held latch
-value or a macro in the instance) and about 18,900 had a test that found no
-room in the 64 patterns of their slice of 512 targets and were never
-targeted again. The other 10,080 disturb the shift and were missed by the
-12 simulated windows. The second cause, the largest, is fixed: such a fault
-goes to the end of the target list with its test.
+.. list-table::
+   :header-rows: 1
 
-.. list-table:: Collapsed faults by class, stated protocol, G3 / G4
+   * - Time
+     - Event
+   * - 81.1 ns, after the load
+     - ``rd_out`` of the range-list table is X, so ``_22901_`` (OR4),
+       ``_22910_`` (OA331), ``_22911_`` (OR3) and the enable ``_09901_``
+       of ``clockgate$_381`` are X
+   * - 85 ns, ``clk`` falls
+     - the ICG's latch opens and takes X
+   * - 90 ns, ``clk`` rises
+     - ``GCLK`` goes from 0 to X; before the edge the flop held 1
+       (``QN`` 0) and its data was 1
+   * - 90 ns, same time step
+     - ``walking`` (on another clock branch) changes from 0 to 1, so the
+       flop's data ``_17238_`` changes to X while its clock is still X, and
+       its ``QN`` becomes X
+
+The kit's flop primitive keeps its state on a rising edge from 0 to X when
+the data equals the state, but it has no row for a data change while the
+clock is X, so any such change sets X. A real flop keeps its state there:
+the gated clock either rose at the edge or stayed low, and the data changes
+only after the edge. The generator was therefore right about the silicon
+and the simulation is pessimistic. The generator's rule in ``compute_gate``
+(``atpg/model.cpp``) took an uncertain edge as possible and kept the state
+where the data equalled it, which the kit's model, the judge of the
+patterns, does not reproduce.
+
+Fix
+---
+
+The generator now gives X for a flop whose clock may both rise and stay,
+whatever its data (commit 0f27224, ``compute_gate`` in
+``atpg/model.cpp`` and its literal form ``r_gate`` in ``atpg/sat.cpp``,
+both the plain scan flop and the general flop). No strobe behind such a
+clock is expected known, so the simulation's pessimism can no longer fail
+the good machine, and the faults that the generator credits to such a
+strobe are no longer counted. The alternative, a changed flop model in the
+bench, would have made the judge differ from the kit's models. The small
+circuits of ``make atpg-circuits`` pass with the change (gated, held_clock
+and two_clock, no disagreement).
+
+Run G4
+------
+
+The run took 86 minutes on a machine shared with other runs (load average
+up to 30 on 15 cores), against G3's 51. ``scripts/test_patterns.py`` reads
+its files back without error::
+
+  patterns: 6781 (1 chain), 32 chains, longest 1172
+  faults: 1225102 uncollapsed, 877147 collapsed, DT 728514, TI 593, UU 641, BL 374, RE 31496, AU 76448, AB 216, UD 38865
+  test coverage 86.31%, fault coverage 83.05%
+
+.. list-table:: Collapsed faults, stated protocol, G3 and G4
    :header-rows: 1
 
    * - Block
-     - DT
-     - RE
-     - AU
-     - AB
-     - UD
-     - Test coverage
-     - Fault coverage
+     - DT (G3)
+     - DT (G4)
+     - Test coverage (G3)
+     - Test coverage (G4)
    * - top
-     - 134,459 / 137,266
-     - 3,120 / 3,119
-     - 5,480 / 8
-     - 11 / 11
-     - 4,686 / 7,352
-     - 92.96% / 94.90%
-     - 90.04% / 91.92%
+     - 134,459
+     - 134,443
+     - 92.96%
+     - 92.95%
    * - ``u_layer0``
-     - 148,510 / 165,131
-     - 7,092 / 7,092
-     - 17,742 / 3
-     - 45 / 35
-     - 8,323 / 9,451
-     - 85.05% / 94.57%
-     - 81.72% / 90.87%
+     - 148,510
+     - 148,425
+     - 85.05%
+     - 85.00%
    * - ``u_layer1``
-     - 148,869 / 166,549
-     - 7,092 / 7,092
-     - 17,742 / 3
-     - 55 / 40
-     - 8,440 / 8,514
-     - 85.02% / 95.11%
-     - 81.70% / 91.41%
+     - 148,869
+     - 148,830
+     - 85.02%
+     - 85.00%
    * - ``u_layer2``
-     - 148,761 / 165,631
-     - 7,092 / 7,092
-     - 17,742 / 3
-     - 56 / 45
-     - 8,621 / 9,501
-     - 84.92% / 94.55%
-     - 81.61% / 90.87%
+     - 148,761
+     - 148,766
+     - 84.92%
+     - 84.92%
    * - ``u_layer3``
-     - 148,191 / 164,579
-     - 7,092 / 7,092
-     - 17,742 / 3
-     - 50 / 43
-     - 8,526 / 9,884
-     - 84.92% / 94.31%
-     - 81.60% / 90.62%
+     - 148,191
+     - 148,050
+     - 84.92%
+     - 84.84%
    * - all
-     - 728,790 / 799,156
-     - 31,488 / 31,487
-     - 76,448 / 20
-     - 217 / 174
-     - 38,596 / 44,702
-     - 86.34% / 94.68%
-     - 83.09% / 91.11%
+     - 728,790
+     - 728,514
+     - 86.34%
+     - 86.31%
 
-TI, UU and BL are unchanged (593, 641 and 374). The target of 99.0% test
-coverage is not met. The patterns of three captures detect 51,364 faults
-with 199 patterns, among them every fault on the macros' ``rd_out``
-(8,832) and ``wd_in`` (332) pins. Every one of the 33 rounds solved all 35
-setups, simulation found every solved word known at its macro's output,
-and the rounds stopped after three that found fewer than 16 faults. The
-deferred tests detect about 18,900 more faults in the deterministic search
-(303,505 faults left against G3's 322,363) with 58,309 deferrals, and
-compaction keeps 11,081 of 15,780 patterns against G3's 6,812 of 9,821.
+The rule costs 276 detected faults (0.03 points). Compaction kept 6,777 of
+9,777 patterns, so the set has 6,781 patterns and 7,955,284 tester cycles,
+79.6 ms at 10 ns without the memory BIST.
 
-Run G4a, on commit 7085fbc, searched every deferred fault again and gave
-up after four deferrals. Its deterministic phase took 1,634 s against G3's
-964 s, and it left 3,009 faults UD with a test but no room. It reached
-796,037 DT and 94.31% test coverage with 10,838 patterns. Commit 2e8eda2
-keeps each deferred test, allows 16 deferrals, and lets the macro rounds
-run up to 96, since G4a's 32nd round still found faults. G4's
-deterministic phase took 917 s and left no such fault.
+Results
+-------
 
-.. list-table:: Undetected faults of G4 by cause (collapsed)
+.. list-table:: Good machine, stated protocol, release 1.1's netlists
    :header-rows: 1
 
-   * - Cause
-     - Faults
-   * - macro: the patterns of three captures miss them
-     - 25,267
-   * - shift: not detected in the 12 simulated windows
-     - 9,957
-   * - search undecided: a clock gate's held latch value (with a macro
-       output in 4,024)
-     - 9,415
-   * - no test found
-     - 63
+   * - Pattern set
+     - Form
+     - Patterns
+     - Strobes compared
+     - Masked
+     - Failed
+   * - G3
+     - full shift
+     - 129
+     - 4,961,050
+     - 20,450
+     - 0
+   * - G3
+     - capture only
+     - 6,816
+     - 262,029,313
+     - 1,237,562
+     - 3,192, all simulated X
+   * - G4
+     - full shift
+     - 129
+     - 4,959,070
+     - 22,430
+     - 0
+   * - G4
+     - capture only
+     - 6,781
+     - 260,613,552
+     - 1,301,448
+     - 0
 
-G4 took 53.8 minutes (427% of a CPU on average, 1.87 GB at most) on a
-machine shared with other runs, and G4a 74.7 minutes under a heavier load.
-G4 has 11,284 patterns, 199 of them of three captures, and takes
-13,237,701 tester cycles, 132.4 ms at 10 ns without the memory BIST,
-against G3's 80.0 ms.
+On G4 both forms pass (``make test-proof-good`` with ``PROOF_PATTERNS`` and
+``PROOF_FAULTS`` set to G4's files, 281 s for both forms)::
 
-Checks
-------
+  full-shift: 4959070 strobes compared, 22430 masked, 0 mismatches (0 unknown)
+  capture-only: 260613552 strobes compared, 1301448 masked, 0 mismatches (0 unknown)
+  pattern_sim good sbr_top: PASS
 
-``make atpg-circuits atpg-circuits-fails`` passes with the engine of
-commit 2e8eda2. The new circuit ``memory`` (a RAM of four 2-bit words)
-agrees fault by fault with the exhaustive search up to three captures: 147
-of its 168 faults are detectable and all 147 are DT, and the simulator
-with the RAM's own model contradicts none of 19,470 strobes. The four new
-bad inputs are rejected (a fault that only three captures detect relabelled
-RE, an address fault credited to a pattern of three captures, one unload
-bit of such a pattern flipped, a RAM model that reads the inverted word).
-The old three circuits keep their results. ``make atpg-threads`` gives the
-same files at one and two threads, and so does ``memory``.
+The capture-only bench of this run also sets the macros' words and read
+data to X after each load ("Gate-level proofs of the scan patterns and
+fault classes", section Good machine). The strobes masked in the capture-only form rise by 63,886
+against G3, for 35 fewer patterns.
 
-On the gate level, G4's pattern set passes ``make test-proof-good`` in the
-full-shift form: the chain test, the first 64 patterns, 64 drawn at random
-and all 199 patterns of three captures, 12,954,604 strobes with 122,396
-masked, agree with the simulator and the project's RAM models (199 s for
-both forms). G4a's set passed the same way with its 220 patterns of three
-captures (13,761,010 strobes). The capture-only form fails as G2's did:
-2,951 of 434,153,893 strobes expect a known value where the simulation
-gives X, the first in pattern 4 (one capture) at
-``u_ingress.u_expand.walk_position[5]``, the same register group as G2's
-first mismatch; its cause is still not found. On a trial of commit
-7085fbc with the deterministic search off, 24 faults drawn at random from
-the 1,442 credited to its last eight patterns of three captures each
-failed in the gate-level simulation at the credited pattern
-(``pattern_sim.py faults`` on those patterns alone, one-sided 95% lower
-bound 88.27%). ``write_stil.py`` writes G4's set with a ``capture_3``
-procedure and reads it back, and ``test_patterns.py`` reads it.
+Credits after compaction
+------------------------
 
-Not run: the gate-level sample of 1,000 and 200 faults on G4 or G4a, a
-second run of G4 to show that it repeats at six threads, and the isolated
-protocol.
+The faulty machines of the gate-level proof, run on G3's chain test and
+last 216 capture patterns (``make test-proof-reduction``), showed that 11
+of the 25 sampled DT faults fail before the pattern that G3 credits, and
+none later. For example::
 
-Weaknesses
-----------
+  DISAGREE fault 2230 ul_in_data[188] stuck at 0, class DT, credited 6802:
+    first fails at pattern 6602, cell u_ul_stage1.out_data[188]$_DFFE_PP_ ... expected 1, faulty 0
 
-- The model makes a macro's output unknown after a write, where the
-  project's simulation models hold it. The views do not say, so this is
-  the safe side, and it costs nothing within three captures.
-- The patterns of three captures drive the inputs at one value and the
-  resets at 1, and write one word. A fault on a macro's address or enable
-  shows only with two words written, which they never do; these faults
-  stay UD.
-- The shift simulation keeps a macro's output X in every window, also in
-  the captures of a pattern of three captures, and compares only the scan
-  outputs there, not the output ports. The small circuit ``memory`` was
-  arranged so that its scan enable faults show at a scan output.
-- A satisfiability proof whose cone reaches a macro's input no longer
-  counts as redundant. RE fell by one from G3 to G4a, so G3's proofs
-  hardly rested on such cones, but the RE faults are still confirmed only
-  on the small circuits.
+The compaction's reverse fault simulation credited each fault to the
+pattern that kept it, which is the last one in the final order that
+detects it, while the proof stops a fault at the first. That is also why
+G3's credits lie near the end of the set (median at pattern 6,177 in the
+sample). Commit 91e1e27 (``compact`` in ``atpg/simulate.cpp``) adds a
+forward fault simulation of the kept patterns that credits each fault to
+the first that detects it; the patterns and the classes do not change.
+The small circuits pass with it.
+
+Checks on G4
+------------
+
+``make test-proof-ci`` passes on G4 (8 patterns in both forms, 9 sampled
+faults in agreement). Of the bad inputs, ``test-proof-flipped`` is
+rejected as it must be: with the unload of cell 1 of chain 0 in pattern 2
+flipped, the capture-only form reports
+``u_regs.response_rdata[27]$_DFFE_PP_`` in pattern 2. ``test-proof-injected``
+fails for another reason than its bad input. Its fault (84438,
+``_32246_/A3`` stuck at 0, tied into a copy of the netlists) is credited to
+pattern 6,767 but first differs in pattern 11, the same defect of the
+credits::
+
+  injected fault credited to pattern 6767, first known value that differs in the capture-only form: pattern 11
+  test-proof-injected: the check failed, but not on the bad input
+
+Run G5: the credits of the first detecting pattern
+--------------------------------------------------
+
+Run G5 is the engine of commit 91e1e27 with G4's command. It took 54
+minutes. Its pattern file is identical to G4's byte for byte, and its fault
+list differs only in the credited pattern, so G4's good-machine results
+hold for G5. In the sample of seed 1, the 534 DT faults credited to a
+capture pattern now have a median credit of pattern 15, against 6,760 in
+G4, and 186,815 capture patterns lie before their credits, against
+3,241,750.
+
+On G5's chain test and first 299 capture patterns, 38 sampled faults (22
+DT, of which 6 are credited to a capture pattern and 16 to the chain test,
+and 16 others) all agree with the generator in the faulty machines::
+
+  agreement: 38 of 38 judged faults agree with the generator, 0 not run
+  pattern_sim faults sbr_top: PASS: 38 of 38 sampled faults agree
+
+``test-proof-injected`` on G5 rejects its bad input as it must: the tied-in
+fault 84438, now credited to pattern 11, first differs there::
+
+  FAIL capture-only: the injected fault fails first at pattern 11, its credited pattern
+  test-proof-injected: the check rejected the bad input, as it must
+
+Not run: the whole sample of 1,200 faults on G5 (about 6 hours on four
+processes), the faulty machines beyond pattern 300 other than G3's last
+216, the isolated protocol, and the sample of faults classed TI, UU, BL or
+RE beyond the few in these windows. The rule that gives X under an
+uncertain clock edge is conservative for silicon, which keeps its state
+there, and costs 276 detected faults.

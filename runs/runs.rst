@@ -301,7 +301,27 @@ beyond those of a stock block.
      - 
      - 
      - test coverage 86.34%, fault coverage 83.09%, RE 31,488 (SAT), 80.0 ms of test
-   * - G4a
+   * - G4
+     - 0f27224
+     - pattern generator with X for a flop under an uncertain clock edge, release 1.1's netlists, stated protocol
+     - 6,781 patterns, fault list with classes; good machine in the gate-level proof
+     - 
+     - 
+     - 
+     - 
+     - 
+     - test coverage 86.31%, fault coverage 83.05%, 79.6 ms of test
+   * - G5
+     - 91e1e27
+     - G4's engine crediting each fault to its first detecting pattern, release 1.1's netlists, stated protocol
+     - G4's 6,781 patterns, fault list with the new credits; faulty machines on the first 300 patterns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - classes as G4; sampled capture credits at median pattern 15 (G4: 6,760)
+   * - G6a
      - 7085fbc
      - pattern generator with patterns of three captures through the macros and deferred tests, release 1.1's final netlists, stated protocol
      - 10,838 patterns (220 of three captures), fault list with classes
@@ -311,9 +331,9 @@ beyond those of a stock block.
      - 
      - 
      - test coverage 94.31%, fault coverage 90.75%, AU 20, 127.1 ms of test, 74.7 min
-   * - G4
+   * - G6
      - 2e8eda2
-     - as G4a, with each deferred test kept, release 1.1's final netlists, stated protocol
+     - as G6a, with each deferred test kept, release 1.1's final netlists, stated protocol
      - 11,284 patterns (199 of three captures), fault list with classes
      - 
      - 
@@ -347,5 +367,6 @@ Records
    G1-test-patterns
    G2-test-patterns
    G4-test-patterns
+   G6-test-patterns
    test-proof-method
    mutants
