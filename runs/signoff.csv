@@ -38,16 +38,16 @@ sbr_top,bench_readout_rate_packets50,0.9642
 sbr_top,bench_readout_rate_skip68,0.9711
 sbr_top,bench_readout_rate_whole,0.9679
 sbr_top,bench_single_layer_ingress_rate,1
-sbr_top,cell_area_um2,5608.28
+sbr_top,cell_area_um2,5735
 sbr_top,core_area_um2,229588
 sbr_top,die_area_um2,232095
 sbr_top,excepted_endpoints,316
 sbr_top,exceptions,23
-sbr_top,hold_slack_ns,0.005954
+sbr_top,hold_slack_ns,0.008548
 sbr_top,max_delays_ns,22.823
 sbr_top,period_ns,0.941
-sbr_top,power_mw,261.256
-sbr_top,setup_slack_ns,0.036255
-sbr_top,synth_cells,21495
+sbr_top,power_mw,261.466
+sbr_top,setup_slack_ns,0.02952
+sbr_top,synth_cells,21586
 sbr_top,timed_endpoints,70922
-sbr_top,wire_length_um,925514
+sbr_top,wire_length_um,926650
