@@ -24,9 +24,9 @@ slow corner on T10 (arrivals of sign-off's slack check) against 30 ps. The
 balance of the levels is met too, since flat timing of T10 in run C2 puts
 the partitions' mean arrival within 9.8 ps of the top's at the slow corner.
 Layout T8 had 21.8 ps and 39.5 ps. Under R10 the faults of the off-chain
-registers are now counted and classed by the pattern generator (run G1:
-68 registers, their collapsed pin faults DT 2, TI 107, UU 94, BL 53, AU 54,
-AB 16 and UD 2).
+registers are now counted and classed by the pattern generator (run G7
+on release 1.2's netlists: 68 registers, their collapsed pin faults DT 2,
+TI 108, UU 94, BL 56, RE 13, AU 13 and UD 42).
 
 Findings P1 to P5 come from a review, by reading, of the plan for the
 production test of release 1.2.
@@ -339,12 +339,12 @@ descriptors and feeds.
        counts only for a word written in the same pattern after its last
        shift, so the macros' shadow logic needs patterns that write in one
        capture and read in the next.
-     - run G1 classes the macros' shadow logic AU (66,956 faults); the
-       gate-level proof's capture-only form finds strobes behind clock
-       gates whose enable is a macro output where the generator expects a
-       known value and the simulation gives X (2,660 on the first pattern
-       set, 3,833 on run G2's); open until that form passes and
-       multi-capture patterns exist
+     - run G1 classed the macros' shadow logic AU (66,956 faults); run G7
+       on release 1.2's netlists has 185 patterns of three captures
+       (write, read, observe), no macro cause left in AU, and both forms
+       of the gate-level good machine pass on its 11,332 patterns
+       (capture-only 435,810,618 strobes, none failed), since the
+       generator takes a flop under an unknown clock edge as X (run G4)
    * - P3
      - medium
      - Each faulty machine of the gate-level proof, shifted through the
@@ -370,8 +370,11 @@ descriptors and feeds.
        passes only on agreement fault by fault: each DT fault fails at the
        pattern that it is credited to, and no other sampled fault fails.
      - ``make test-proof-faults`` on the first pattern set: 784 of 1,200
-       sampled faults judged fault by fault, 8 disagreements listed, which
-       are generator defects (runs/test-proof-method.rst)
+       sampled faults judged fault by fault, 8 disagreements listed; seven
+       were causes in the bench or the first engine and are fixed, and one
+       (fault 893258, credited one pattern late) is a generator defect
+       still open. The whole sample has not run on release 1.2's set, so
+       this row stays open (runs/test-proof-method.rst)
    * - P5
      - high
      - ``scan_en`` is held by case analysis in both scan modes, so no
@@ -382,7 +385,7 @@ descriptors and feeds.
        SS and FF with that case analysis removed, against the change time
        that the protocol gives, and fails outside the setup and hold
        window of the edges on either side.
-     - flat timing's ``scan_enable`` mode on release 1.1: all 42,804
-       scan enables, setup +2187.1 ps and hold +4115.7 ps at SS, +4067.4
-       and +4052.8 ps at FF; ``make scan-enable-fails`` fails a change at
-       9.99 ns
+     - flat timing's ``scan_enable`` mode on release 1.2 (run C4): all
+       42,804 scan enables, setup +1,951.6 ps and hold +4,099.1 ps at SS,
+       +3,899.8 and +4,048.0 ps at FF (release 1.1: +2187.1 and +4115.7 ps
+       at SS); ``make scan-enable-fails`` fails a change at 9.99 ns

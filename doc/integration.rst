@@ -472,7 +472,7 @@ provides no such logic, the isolated figure applies, and the faults that
 only the functional ports reach stay untested. Among them are the hold
 buffers that the layout added on the top's input ports.
 
-.. list-table:: Coverage of the two protocols, run G1 on release 1.1's final netlists
+.. list-table:: Coverage of the two protocols on release 1.2's final netlists (runs G7 and G8)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -480,22 +480,25 @@ buffers that the layout added on the top's input ports.
      - Stated
      - Isolated
    * - test coverage
-     - 81.57%
-     - 79.93%
+     - 95.05%
+     - 93.35%
    * - fault coverage
-     - 81.42%
-     - 79.78%
+     - 91.39%
+     - 89.83%
    * - faults detected (collapsed)
-     - 714,135
-     - 699,758
+     - 801,011
+     - 787,293
+   * - test coverage of the top's own logic
+     - 94.77%
+     - 86.73%
    * - faults that the isolated protocol loses, by the class that they take
      -
-     - 20,003: 7,532 UD, 6,782 AB, 3,505 AU set only by undriven inputs,
-       2,184 AU on unstrobed ports
+     - 15,334: 8,320 AU (undriven inputs and unstrobed ports, all in the
+       top), 6,974 UD, 40 AB
 
-These figures come from the first pattern set of the generator, run G1,
-on the final netlists of release 1.1. The release whose hand-off carries
-the test views gives its own figures from the same runs on its netlists.
+The stated figures are those of the hand-off's pattern set, which run G7
+repeats byte for byte. Release 1.1's netlists gave 81.57% and 79.93% with
+the generator's first pattern set (run G1).
 
 Test views
 ----------

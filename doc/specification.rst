@@ -1255,8 +1255,8 @@ of every standard cell of the final netlists carries a stuck-at-0 and a
 stuck-at-1 fault, scan flops, clock trees, clock gates, lockup latches,
 hold and repair buffers and tie cells included, and so do the macros' pins
 as seen from outside and the top's ports. Fill, tap and decap cells carry
-none. The top with its four partition instances, flat, has 1,225,102 such
-faults in release 1.1.
+none. The top with its four partition instances, flat, has 1,233,182 such
+faults in release 1.2 (1,225,102 in release 1.1).
 
 Faults are collapsed into equivalence classes by two rules. An input of a
 single-output combinational cell, stuck at v, joins the output stuck at w
@@ -1264,8 +1264,9 @@ where the cell's function with that input at v is the constant w (the
 buffer, inverter, AND, NAND, OR and NOR rules, and the same for the AO and
 OA cells). On a net with one driver and one load, the driver's fault joins
 the load's fault of the same value. Flops, latches, clock gates, macros and
-two-output cells join only through their nets. Release 1.1's faults
-collapse to 877,147, and coverage counts one fault of each class.
+two-output cells join only through their nets. Release 1.2's faults
+collapse to 876,437 (release 1.1's to 877,147), and coverage counts one
+fault of each class.
 
 .. list-table::
    :header-rows: 1

@@ -341,6 +341,46 @@ beyond those of a stock block.
      - 
      - 
      - test coverage 94.68%, fault coverage 91.11%, UD 44,702, 132.4 ms of test, 53.8 min
+   * - T19
+     - 4fe4eab
+     - sbr_top, the ECO's late-register resizing bounded by 60 registers a pass instead of 600 s
+     - final database in the working build
+     - +29.5 (as T17)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - not run
+     - final DEF and netlist byte-identical to T17; passes of 26 and 19 registers
+   * - C4
+     - dd42d7d (flow of 4fe4eab)
+     - both levels, release 1.2
+     - clean checkout: make signoff (the top's run repeated after the out-of-memory killer ended it), make handoff, signoff run --release at each level
+     - +35.7 / +29.5
+     - 0
+     - +9.8 / +8.5 (FF)
+     - 0
+     - 0
+     - DEFs identical to L9 and T17; 41,532 top cells, 8,182 hold buffers; 261.47 mW, IR 1.8925%
+   * - G7
+     - dd42d7d
+     - pattern generator as released (three captures, X under an uncertain clock edge, first-pattern credits), release 1.2's final netlists, stated protocol
+     - 11,332 patterns (185 of three captures), fault list with classes; equal to make handoff's; good machine in both forms
+     - 
+     - 
+     - 
+     - 
+     - 
+     - test coverage 95.05%, fault coverage 91.39%, UD 41,521, 132.94 ms of test, 55.8 min
+   * - G8
+     - dd42d7d
+     - as G7, isolated protocol
+     - 11,314 patterns, fault list with classes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - test coverage 93.35%, fault coverage 89.83%, 15,334 faults lost against G7
 
 Records
 -------
@@ -368,5 +408,7 @@ Records
    G2-test-patterns
    G4-test-patterns
    G6-test-patterns
+   C4-release-1.2
+   hold-breakdown-1.2
    test-proof-method
    mutants

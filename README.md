@@ -9,7 +9,7 @@ a core clock of 1.0625 GHz. The top `sbr_top` holds the ingress pipeline,
 the descriptor tables, control and test logic and four copies of the
 hardened partition `sbr_layer`, one per layer, each with eight SRAM banks.
 
-![Routed top sbr_top with the four partitions in a row, layout T15 of release 1.1](doc/images/sbr_top.png)
+![Routed top sbr_top with the four partitions in a row, layout T17 of release 1.2](doc/images/sbr_top.png)
 
 The documents in doc/ are the specification (the plan with its floorplan,
 clocking and the partition's layout), the interface description of ports
@@ -25,56 +25,63 @@ made from a clean checkout in run C2 (runs/C2-release.rst). Release 1.1
 recovers the clock trees and the hold buffering at their cause and holds
 the top's clock balance by the flow: commit c7a931e with layouts L9 and
 T15, made from a clean checkout of the flow at commit 8396e28 in run C3
-(runs/T15-release-1.1.rst). Each column names the run that gave its
+(runs/T15-release-1.1.rst). Release 1.2 adds the production stuck-at
+test and fixes release 1.1's hand-off defects: commit dd42d7d with layouts
+L9 and T17, made from a clean checkout of the flow at commit 4fe4eab in
+run C4 (runs/C4-release-1.2.rst). Each column names the run that gave its
 figures; flat timing and the scan and BIST simulations are the project's
 own checks inside `make signoff` of the same run. SS is 0.63 V and 100 C
 with 5% derates. Figures that rest on the kit's typical-only SRAM model,
 derated by 10%, are estimates.
 
-| Target | Limit | Partition 1.0, L5 (C2) | Partition 1.1, L9 (C3) | Top 1.0, T10 (C2) | Top 1.1, T15 (C3) |
-|---|---|---|---|---|---|
-| Setup at SS, func and mbist | slack >= 0 at 941 ps; release 1.1 at least +28 ps | +80.8 ps | +35.7 ps | +18.6 ps | +36.3 ps |
-| Hold at FF and SS | slack >= 0 | +9.8 ps at FF | +9.8 ps at FF | +6.7 ps at FF | +6.0 ps at FF |
-| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | | setup +17.2 ps at SS, hold +6.4 ps at FF | setup +36.2 ps at SS, hold +6.4 ps at FF |
-| Cells, synthesized and placed | planned 25,000 and 16,000; release 1.1: partition at most 28,777 placed, top at most 34,000 | 24,028 and 28,777 | 24,028 and 28,761 | 21,250 and 43,437 | 21,495 and 39,414, over 34,000 (pending) |
-| Hold buffers | release 1.1: top at most 4,000 | 2,268 | 2,258 | 10,469 | 6,532, over 4,000 (pending) |
-| Mean clock insertion at SS, with the driver on the pin | plan within 10% (specification, Clock trees) | 271 ps | 230 ps (212 ps from the pin alone, plan 205 ps) | 546 ps | 415 ps (397 ps from the pin alone, plan 395 ps) |
-| Power in the burst window (clock network) | release 1.1: below release 1.0 | 54.93 mW (3.73 mW) | 54.27 mW (3.05 mW) | 265.9 mW (7.17 mW) | 261.3 mW (5.79 mW) |
-| Static IR drop at peak (estimate) | 0.4% and 2.0% | 0.318% | 0.310% on VDD, 0.366% on VSS | 1.9152% on VDD, 1.9154% on VSS | 1.892% on VDD and VSS |
-| Port registers to mean clock arrival at SS | within 30 ps; release 1.1 at most 22 ps at the top | 12.6 ps | 22.4 ps | 26.3 ps | 21.9 ps (18.8 ps at FF) |
-| `ctl_clk` mean to `clk` mean at SS, sign-off's clocks check | within 30 ps; release 1.1 at most 22 ps | | | 37.3 ps (28.5 ps in flat timing) | 6.6 ps (20.8 ps at FF) |
-| Partitions' mean arrival to the top's, flat timing | within 30 ps | | | 9.8 ps at SS | 4.6 ps at SS, 28.9 ps at FF (`u_layer0`) |
-| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 36.3 ps | 31.0 ps | 56.1 ps |
-| SLVT cells | at most 35% | 0% | 0.1% (18 clock trunk buffers) | 0% | 0.7% (274, clock trees); 0.2% of the chip |
-| Die and core | about 1.3:1 at 52%, about 2.5:1 | die 154.8 x 200.9 um, core 30,336 um2 at 54.2% | same die and core, 53.9% | die 764.1 x 303.75 um, core 229,588 um2 at 58.7%, 2.52:1 | same die and core, 58.3% |
-| Latency, ingress beat to bank write | at most 12 cycles | | | 10 cycles | 10 cycles (RTL unchanged) |
-| Readout rate, lowest port | at least 0.9 quad per cycle | 0.9642 | 0.9642 | 0.9642 | 0.9642 |
-| Ingress rate over the burst | at least 0.84 PRB per cycle | 0.9386 | 0.9386 | 0.9386 | 0.9386 |
-| Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 flops | 32 chains of 1,171 to 1,172 flops, shift simulation passes |
-| Memory BIST | under 20,000 core cycles | 5,515 cycles through the TAP | 5,515 cycles | all 35 macros pass on the final netlists | 5,515 cycles; all 35 macros pass on the final netlists |
-| DRC, LVS | clean | clean | clean | clean | clean |
+| Target | Limit | Partition 1.0, L5 (C2) | Partition 1.1, L9 (C3) | Top 1.0, T10 (C2) | Top 1.1, T15 (C3) | Partition 1.2, L9 (C4) | Top 1.2, T17 (C4) |
+|---|---|---|---|---|---|---|---|
+| Setup at SS, func and mbist | slack >= 0 at 941 ps; release 1.1 at least +28 ps | +80.8 ps | +35.7 ps | +18.6 ps | +36.3 ps | +35.7 ps | +29.5 ps |
+| Hold at FF and SS | slack >= 0 | +9.8 ps at FF | +9.8 ps at FF | +6.7 ps at FF | +6.0 ps at FF | +9.8 ps at FF | +8.5 ps at FF |
+| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | | setup +17.2 ps at SS, hold +6.4 ps at FF | setup +36.2 ps at SS, hold +6.4 ps at FF |  | setup +29.5 ps at SS, hold +8.5 ps at FF |
+| Cells, synthesized and placed | planned 25,000 and 16,000; release 1.1: partition at most 28,777 placed, top at most 34,000 | 24,028 and 28,777 | 24,028 and 28,761 | 21,250 and 43,437 | 21,495 and 39,414, over 34,000 (pending) | 24,028 and 28,761 | 21,586 and 41,532, over 34,000 (pending) |
+| Hold buffers | release 1.1: top at most 4,000 | 2,268 | 2,258 | 10,469 | 6,532, over 4,000 (pending) | 2,258 | 8,182, over 4,000 (pending) |
+| Mean clock insertion at SS, with the driver on the pin | plan within 10% (specification, Clock trees) | 271 ps | 230 ps (212 ps from the pin alone, plan 205 ps) | 546 ps | 415 ps (397 ps from the pin alone, plan 395 ps) | 212 ps from the pin alone | 398 ps from the pin alone |
+| Power in the burst window (clock network) | release 1.1: below release 1.0 | 54.93 mW (3.73 mW) | 54.27 mW (3.05 mW) | 265.9 mW (7.17 mW) | 261.3 mW (5.79 mW) | 54.27 mW (3.05 mW) | 261.47 mW (5.93 mW) |
+| Static IR drop at peak (estimate) | 0.4% and 2.0% | 0.318% | 0.310% on VDD, 0.366% on VSS | 1.9152% on VDD, 1.9154% on VSS | 1.892% on VDD and VSS | 0.310% on VDD, 0.366% on VSS | 1.8925% |
+| Port registers to mean clock arrival at SS | within 30 ps; release 1.1 at most 22 ps at the top | 12.6 ps | 22.4 ps | 26.3 ps | 21.9 ps (18.8 ps at FF) | 22.4 ps | 16.8 ps (16.6 ps at FF) |
+| `ctl_clk` mean to `clk` mean at SS, sign-off's clocks check | within 30 ps; release 1.1 at most 22 ps | | | 37.3 ps (28.5 ps in flat timing) | 6.6 ps (20.8 ps at FF) |  | 4.6 ps (11.6 ps at FF); release 1.2 at most 22 ps at SS and FF |
+| Partitions' mean arrival to the top's, flat timing | within 30 ps | | | 9.8 ps at SS | 4.6 ps at SS, 28.9 ps at FF (`u_layer0`) |  | 16.1 ps at SS, 19.2 ps at FF (`u_layer1`); release 1.2 at most 22 ps |
+| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 36.3 ps | 31.0 ps | 56.1 ps | 36.3 ps | 45.3 ps (second layout T18: 52.0 ps) |
+| SLVT cells | at most 35% | 0% | 0.1% (18 clock trunk buffers) | 0% | 0.7% (274, clock trees); 0.2% of the chip | 0.1% (18 clock trunk buffers) | 4.0% (1,648 clock cells); 1.1% of the chip |
+| Die and core | about 1.3:1 at 52%, about 2.5:1 | die 154.8 x 200.9 um, core 30,336 um2 at 54.2% | same die and core, 53.9% | die 764.1 x 303.75 um, core 229,588 um2 at 58.7%, 2.52:1 | same die and core, 58.3% | same die and core | same die and core |
+| Latency, ingress beat to bank write | at most 12 cycles | | | 10 cycles | 10 cycles (RTL unchanged) |  | 10 cycles (RTL unchanged) |
+| Readout rate, lowest port | at least 0.9 quad per cycle | 0.9642 | 0.9642 | 0.9642 | 0.9642 | 0.9642 | 0.9642 |
+| Ingress rate over the burst | at least 0.84 PRB per cycle | 0.9386 | 0.9386 | 0.9386 | 0.9386 | 0.9386 | 0.9386 |
+| Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 flops | 32 chains of 1,171 to 1,172 flops, shift simulation passes | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 flops, shift simulation passes |
+| Memory BIST | under 20,000 core cycles | 5,515 cycles through the TAP | 5,515 cycles | all 35 macros pass on the final netlists | 5,515 cycles; all 35 macros pass on the final netlists | 5,515 cycles | 5,515 cycles; all 35 macros pass on the final netlists |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | clean |
 
-Work toward release 1.2 (production test) is not yet a release. Its
-figures so far, each with its run: layouts T17 and T18 of commit dfd4146
-(runs/T17-layout-fixes.rst), the pattern runs G1 on release 1.1's final
-netlists (runs/G1-test-patterns.rst), G2 and G3 (runs/G2-test-patterns.rst), G4
-(runs/G4-test-patterns.rst), and the gate-level proofs (runs/test-proof-method.rst).
+Release 1.2's production test is generated by the project's own pattern
+generator on the final netlists, flat, through the 32 chains (run G7,
+the same command as `make handoff`'s, whose files it equals byte for byte;
+runs/C4-release-1.2.rst). The generator's earlier runs on release 1.1's
+netlists are in runs/G1-test-patterns.rst, runs/G2-test-patterns.rst,
+runs/G4-test-patterns.rst and runs/G6-test-patterns.rst, and the
+gate-level proofs in runs/test-proof-method.rst.
 
-| Target | Limit | Figure so far |
+| Target | Limit | Release 1.2 |
 |---|---|---|
-| Stuck-at test coverage, whole block, stated protocol | at least 99.0% of the collapsed faults | 86.31% (G4; 86.34% in G3, whose engine expected some flops under an uncertain clock edge to keep their state; 84.14% with G2's RE count), missed: 76,448 AU faults, nearly all the macros' shadow logic, and 31,488 RE proofs are confirmed on the small circuits only |
-| Fault coverage, and the isolated figure | reported | fault coverage 83.09% (G3); isolated test coverage 79.93% (G1), which loses 20,003 faults, mostly in the top's own logic |
-| Test coverage by block | reported | top 92.96%, partition instances 84.92% to 85.05% (G3) |
-| Faults of the off-chain registers (R10) | counted with their class | 68 registers: DT 2, TI 107, UU 94, BL 53, RE 13, AU 13, UD 46 (G2) |
-| Patterns and test time at 100 MHz, 32 chains | reported, with the memory BIST | 6,781 patterns, 79.6 ms without the memory BIST (G4, compacted); the memory BIST adds 5,515 core cycles and its TAP accesses, not yet summed |
-| Gate-level proofs agree with the generator | every sampled fault and every strobe | good machine passes in both forms (G4: capture-only 260,613,552 strobes, 1,301,448 masked, none failed); faulty machines not yet: the whole sample has not been run, and on windows of G3 11 of 25 detected faults failed before their credit (fixed in the engine) and one is credited late |
-| `scan_en` from its port to every scan enable, SS and FF | settles within the protocol's window | passes: setup +2187.1 ps, hold +4052.8 ps at the worst (release 1.1's netlists) |
-| Protocol against the scan modes' constraints | no difference | passes: 31 comparisons (`make protocol`) |
+| Stuck-at test coverage, whole block, stated protocol | at least 99.0% of the collapsed faults | 95.05% (G7), missed after three attempts (pending): 81.57% (G1, random patterns and path search), 84.02% (G2, shift windows and SAT), 94.68% (G6, patterns of three captures through the macros) |
+| Fault coverage | reported | 91.39% (G7) |
+| Isolated protocol (functional ports at X, unstrobed) | reported beside the target | 93.35% test and 89.83% fault coverage (G8, G7's engine and netlists with every functional input at X and no functional output strobed); it loses 15,334 faults, 10,971 of them in the top's own logic: 8,320 AU (undriven inputs and unstrobed ports), 6,974 UD, 40 AB |
+| Test coverage by block | reported | top 94.77%, partition instances 95.03% to 95.18% (G7) |
+| Faults | uncollapsed and collapsed | 1,233,182 and 876,437: DT 801,011, TI 585, UU 646, BL 375, RE 32,095, AU 20, AB 184, UD 41,521 (G7) |
+| Faults of the off-chain registers (R10) | counted with their class | 68 registers: DT 2, TI 108, UU 94, BL 56, RE 13, AU 13, UD 42 (G7) |
+| Patterns and test time at 100 MHz, 32 chains | reported, with the memory BIST | 11,332 patterns (185 of three captures), 13,293,977 tester cycles, 132.94 ms; with the memory BIST through the TAP (about 6.7 us) 132.95 ms (G7) |
+| Gate-level proofs agree with the generator | every strobe of the good machine, every sampled fault | good machine passes on all 11,332 patterns of G7: full shift 12,353,177 strobes and capture only 435,810,618, none failed (112,948 and 2,303,007 masked); the fault sample of 1,000 and 200 has not run on a whole set (pending), and fault 893258 disagreed on G3 (credited to pattern 2, fails at the chain test), a generator defect not fixed |
+| `scan_en` from its port to every scan enable, SS and FF | settles within the protocol's window | passes: setup +1,951.6 ps and hold +4,099.1 ps at SS, +3,899.8 ps and +4,048.0 ps at FF (C4) |
+| Protocol against the scan modes' constraints | no difference | passes: 31 comparisons (C4) |
 | Hand-off parasitics against sign-off's, mean clock | within 1 ps at SS, TT, FF | 0.0 ps on L9 and T17 (12.0 ps on T15) |
 | Clock-pin slew at TT, released and second layout | at most 60 ps | 45.3 ps (T17), 52.0 ps (T18) |
-| Partitions and `ctl_clk` from the top's `clk`, SS and FF | at most 22 ps | 19.2 ps (T17), 19.7 ps (T18) at the worst |
+| Partitions and `ctl_clk` from the top's `clk`, SS and FF | at most 22 ps | 19.2 ps (T17, C4), 19.7 ps (T18) at the worst |
 | Setup at SS, both levels | at least +28 ps | +29.5 ps (T17), +35.7 ps (L9) |
-| Both levels SIGNOFF PASS | whole runs, then release runs | L9 SIGNOFF PASS; T17 passes 30 checks and fails `record` against release 1.1's cell area (run S12); no release runs |
+| Both levels SIGNOFF PASS | make signoff, then release runs | `make signoff` exit 0 (the top's run repeated after the out-of-memory killer ended the first), then release runs: SIGNOFF PASS sbr_layer (29 passed) and sbr_top (31 passed) (C4) |
 
 Building and testing
 --------------------
@@ -151,76 +158,66 @@ Closed for release 1.1 (commit c7a931e, runs/T15-release-1.1.rst):
   both, power below release 1.0 at both levels, the partition's cells
   below release 1.0's, both levels SIGNOFF PASS in release runs.
 
-Work toward release 1.2, production test (not yet a release; layouts
-T17 and T18 of commit dfd4146, pattern runs G1 to G4):
+Closed for release 1.2 (commit dd42d7d, runs/C4-release-1.2.rst):
 
-- Closed: the scan test protocol in the specification, section Scan, with
-  its values in one table that `make protocol` holds to both levels' scan
-  modes; `scan_en` timed flat from its port to all 42,804 scan enables at
-  SS and FF (release 1.1: setup +2187.1 ps, hold +4052.8 ps at the worst);
-  the fault model, collapsing rules and classes in the specification; the
-  project's own pattern generator and fault simulator (atpg/, CaDiCaL from
-  Debian as its solver), the STIL writer and the hand-off's test views;
-  small circuits checked against exhaustive fault simulation in CI; the
-  gate-level proofs with their budget and bad inputs; the off-chain
-  registers' faults counted (review item R10, runs/G1-test-patterns.rst).
-- Closed on T17 (runs/T17-layout-fixes.rst): the hand-off's parasitics are
-  sign-off's (0.0 ps of mean clock difference at SS, TT and FF on both
-  levels, against 12.0 ps on the top before); the ECO bounds its clock
-  cells by slew (45.3 ps at TT on T17, 52.0 ps on the second layout T18,
-  against T16's 71.6 ps); the partitions and `ctl_clk` lie within 22 ps of
-  the top's `clk` at SS and FF in flat timing and sign-off's clocks check
-  on T17 and T18 (FF: -19.2 ps and -19.7 ps at the worst). Sign-off's
-  slack, clocks and electrical checks pass on both; setup +29.5 ps at SS
-  on T17.
-- Open: test coverage is 86.34% with the committed engine (run G3,
-  runs/G2-test-patterns.rst; 84.02% in G2, 81.57% in G1) against the
-  99.0% target. The macros' shadow logic needs patterns that write in
-  one capture and read in the next, which the generator does not make
-  yet. 2.2 points of G3's rise over G2 come from 31,488 faults proved
-  redundant by SAT, which are confirmed only on the small circuits.
-- Closed: the gate-level proof's capture-only form failed 3,833 strobes
-  on G2 and 3,192 on G3, all in `u_ingress.u_expand` behind clock gates
-  whose enable comes from the range-list table's read data. The kit's flop
-  model turns a data change under an X clock into X, where the generator
-  kept the state; the generator now gives X there (run G4,
-  runs/G4-test-patterns.rst), and on G4 both forms of the good machine
-  pass (capture-only: 260,613,552 strobes compared, 1,301,448 masked,
-  none failed).
-- Open: the faulty machines. Run on windows of G3, 11 of 25 detected
-  faults failed before their credit, because compaction credited the last
-  detecting pattern; the engine now credits the first (run G5,
-  runs/G4-test-patterns.rst). Fault 893258 (a `scan_en` buffer) fails
-  the chain test but is credited to pattern 2. The whole sample of 1,200
-  faults has not been run: with G5's credits it needs about 6 hours on
-  four processes (runs/test-proof-method.rst, section Budget).
-- Open: T18's port-register window is 27.4 ps against 22 ps, so its final
-  report fails; T17 has 8,182 hold buffers and 41,532 cells against T15's
-  6,532 and 39,414, not yet broken down; the ECO's resizing of late
-  registers' clock cells stops on a 600 s wall-clock limit, which T18
-  reached, so a loaded machine can change its result.
-- A whole sign-off run of T17 (run S12, 73 minutes) passes 30 checks,
-  DRC, LVS, IR (1.893%), clocks and slack among them (setup +29.5 ps,
-  hold +8.5 ps, 261.5 mW), and fails only `record`, which compares its
-  figures with release 1.1's record: cell area 5,735 against
-  5,608.3 um2, 2.3% more. L9 with its new views passes its whole run
-  (SIGNOFF PASS, 29 checks, record included). A release records T17's
-  figures with `signoff run --record` from a clean checkout.
-- Open: no release 1.2 layout has been made from a clean checkout; no
-  `make signoff`, `make handoff` or release runs for 1.2.
+- The scan test protocol in the specification, section Scan, with its
+  values in one table that `make protocol` holds to both levels' scan
+  modes (31 comparisons); `scan_en` timed flat from its port to all 42,804
+  scan enables at SS and FF; the fault model, collapsing rules and classes
+  in the specification.
+- The project's own pattern generator and fault simulator (atpg/, CaDiCaL
+  from Debian as its solver), with patterns of three captures that write
+  a macro word, read it and observe it; the STIL writer and the hand-off's
+  test views (STIL, chain order, fault list with classes, coverage
+  report); the small circuits, a RAM among them, checked against
+  exhaustive fault simulation in CI; the off-chain registers' faults
+  counted (review item R10).
+- The gate-level good machine: the capture-only form's X mismatch (3,833
+  strobes on G2) was the kit's flop model turning a data change under an
+  unknown clock edge into X; the generator now expects X there (run G4,
+  runs/G4-test-patterns.rst), and compaction credits each fault to its
+  first detecting pattern (run G5). On release 1.2's set (G7) both forms pass: 12,353,177
+  strobes in the full-shift form and 435,810,618 in the capture-only form,
+  none failed.
+- Release 1.1's hand-off defects (runs/T17-layout-fixes.rst): the
+  hand-off's parasitics are sign-off's (0.0 ps of mean clock difference at
+  SS, TT and FF, against 12.0 ps); the ECO bounds its clock cells by slew
+  (45.3 ps at TT on T17, 52.0 ps on the second layout T18, against T16's
+  71.6 ps), which closes release 1.1's pending row on it; the partitions
+  and `ctl_clk` lie within 22 ps of the top's `clk` at SS and FF on T17
+  and T18. The ECO's resizing of late registers now stops on a count, not
+  on wall-clock time, and the clean checkout rebuilt T17 byte for byte.
+- T17's 1,650 hold buffers over T15 broken down by path class
+  (runs/hold-breakdown-1.2.rst): 495 on partition pins to top registers,
+  583 on the tables' macro inputs and 400 between the top's own
+  registers; their link to the new clock balance is not traced.
+- Both levels SIGNOFF PASS in `make signoff` from a clean checkout and in
+  release runs, setup +29.5 ps (top) and +35.7 ps (partition) at SS.
 
-Open from release 1.1 (signoff/pending lists each with its best figure and
-what limits it):
+Open (signoff/pending lists each with its best figure and what limits it):
 
-- The top's cells, 39,414 against 34,000, and its hold buffers, 6,532
-  against 4,000 (T15). 5,154 of the hold buffers sit on the input ports,
-  where half of the hold requirement is the derate on the clock path that
-  the port budget's reference register and the capturing register do not
-  share (runs/hold-breakdown-1.1.rst). The kit's delay cells took them to
+- Stuck-at test coverage 95.05% (G7) against 99.0%, after three attempts.
+  The 41,521 UD faults lie behind the macros (21,736; the patterns of three
+  captures write one word with the inputs held, so faults on a macro's
+  address or enable, which need two different words, stay undetected), seen only while shifting and missed by the
+  12 simulated shift windows (10,398), left undecided by the search at a
+  clock gate's latch state (9,281), or with no test found (106). The
+  32,095 RE proofs are confirmed on the small circuits only.
+- The gate-level fault sample (1,000 counted faults and 200 others) has
+  not run on a whole pattern set: about 6 hours on four processes at the
+  measured rates (runs/test-proof-method.rst, section Budget). On G5's
+  chain test and first 299 patterns 38 of 38 sampled faults agree, and
+  fault 893258 (a `scan_en` buffer that also reaches two clock gates' test
+  enables) fails at the chain test where the generator credits pattern 2:
+  the shift windows count only elements stopped through the clock
+  network, a defect of the generator that is not fixed. The fault runs of
+  `make test-proof-ci` need the final netlists, so they run outside CI.
+- The top's cells, 41,532 on T17 against release 1.1's 34,000, and its
+  hold buffers, 8,182 against 4,000; the kit's delay cells took them to
   3,784 in T14's trials but cost 39 to 46 ps of setup at SS in three
   attempts.
-- The ECO's clock cells chosen by delay alone (fixed in the flow of
-  commit dfd4146, not yet released).
+- T18's port-register window is 27.4 ps against 22 ps, so its final
+  report fails (sign-off's clocks check passes it, within its 47 ps).
 - Of the four mutants that survived L5 and T6, partition 33 is now caught
   by the bench, and partition 32 and 105 and top 23 are proved to change
   nothing at the ports (`make formal`, runs/mutants.rst); sign-off's own
@@ -231,7 +228,8 @@ Coverage (100% of lines at both levels, 98.9% of branches at the top and
 29 of 30 and 19 of 20) run in CI; the figures are those of run C3.
 
 RTL freeze: the RTL is frozen at the `rtl/` tree of commit 8b06a78 (the
-specification, section Status, RTL freeze). Release 1.1 changes no RTL.
+specification, section Status, RTL freeze). Releases 1.1 and 1.2 change no
+RTL.
 
 Releases
 --------
@@ -255,11 +253,26 @@ SIGNOFF PASS sbr_layer: 29 passed; not applicable: frozen, antenna, rebuilt, lev
 SIGNOFF PASS sbr_top: 31 passed; not applicable: frozen, antenna, faults
 ```
 
-Both are `signoff run --release` runs. `make signoff` of run C3 ended
+Release 1.2 is commit dd42d7d, the layouts of runs L9 (partition) and T17
+(top), whose flow is that of commit 4fe4eab; the later commits add records
+and documents only. Run C4 made it from a clean checkout with an empty
+build folder (runs/C4-release-1.2.rst):
+
+```
+SIGNOFF PASS sbr_layer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS sbr_top: 31 passed; not applicable: frozen, antenna, faults
+```
+
+All three are `signoff run --release` runs. `make signoff` of run C3 ended
 with exit 0 and both levels SIGNOFF PASS with every own check passing,
 and `make handoff` wrote the views of both levels with their manifest.
 During the top's record run in `make signoff`, a picture target started
 from another checkout rebuilt the stages in C3's build folder with
 byte-identical results (runs/T15-release-1.1.rst, section Release 1.1);
-the release runs ran on a build that nothing changed while they ran.
-Release 1.0 stays buildable from its own commit.
+the release runs ran on a build that nothing changed while they ran. In
+run C4, `make signoff`'s first call passed the partition's run and every
+own check but lost the top's run to the out-of-memory killer; its second
+call, with those two taken as done, ran the top's again and ended with
+exit 0. `make handoff` ran beside the release runs and changed none of
+the files that they read (runs/C4-release-1.2.rst). Releases 1.0 and 1.1
+stay buildable from their own commits.
