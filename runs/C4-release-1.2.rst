@@ -328,7 +328,20 @@ The faulty machines of ``make test-proof-faults`` (1,000 counted faults
 and 200 of TI, UU, BL and RE, seed 1) were started on G7's set with three
 processes after the hand-off. A whole run needs about 6 hours at the
 measured rates, more than was left of this session; it writes one result
-a fault and resumes where it stops.
+a fault and resumes where it stops. After 40 minutes, 438 faults had a
+result (the cheapest first, so not a random part of the sample), and 428
+of them agree with the generator. The 10 that disagree are all scan
+enables stuck at 0 (eight on scan flops' ``SE``, two on clock gates'
+``SE``), classed DT and credited to pattern 2 but failing first in the
+unload of the chain test, pattern 1::
+
+   DISAGREE fault 107964 clockgate$_448/SE stuck at 0, class DT, credited 2: first fails at pattern 1, scan_out[15] before shift edge 1 of the unload (cell u_layer1/u_bitmap.written[0][165]$_DFFE_PP_, position 1172): expected 0, faulty 1
+   pattern_sim faults sbr_top: FAIL: 428 of 1200 sampled faults agree
+
+Their classes are right and their credits one pattern late, the same
+defect as fault 893258: the generator's simulation of the chain test does
+not see faults that break the shift through a scan enable, and a later
+pattern's shift window credits them. It is not fixed in this release.
 
 Release runs
 ------------

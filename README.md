@@ -74,7 +74,7 @@ gate-level proofs in runs/test-proof-method.rst.
 | Faults | uncollapsed and collapsed | 1,233,182 and 876,437: DT 801,011, TI 585, UU 646, BL 375, RE 32,095, AU 20, AB 184, UD 41,521 (G7) |
 | Faults of the off-chain registers (R10) | counted with their class | 68 registers: DT 2, TI 108, UU 94, BL 56, RE 13, AU 13, UD 42 (G7) |
 | Patterns and test time at 100 MHz, 32 chains | reported, with the memory BIST | 11,332 patterns (185 of three captures), 13,293,977 tester cycles, 132.94 ms; with the memory BIST through the TAP (about 6.7 us) 132.95 ms (G7) |
-| Gate-level proofs agree with the generator | every strobe of the good machine, every sampled fault | good machine passes on all 11,332 patterns of G7: full shift 12,353,177 strobes and capture only 435,810,618, none failed (112,948 and 2,303,007 masked); the fault sample of 1,000 and 200 has not run on a whole set (pending), and fault 893258 disagreed on G3 (credited to pattern 2, fails at the chain test), a generator defect not fixed |
+| Gate-level proofs agree with the generator | every strobe of the good machine, every sampled fault | good machine passes on all 11,332 patterns of G7: full shift 12,353,177 strobes and capture only 435,810,618, none failed (112,948 and 2,303,007 masked); the fault sample of 1,000 and 200 has not run on a whole set (pending); of the 438 faults judged in 40 minutes on G7, 428 agree and 10 scan-enable faults stuck at 0 are credited to pattern 2 but fail at the chain test, as fault 893258 did on G3, a generator defect not fixed |
 | `scan_en` from its port to every scan enable, SS and FF | settles within the protocol's window | passes: setup +1,951.6 ps and hold +4,099.1 ps at SS, +3,899.8 ps and +4,048.0 ps at FF (C4) |
 | Protocol against the scan modes' constraints | no difference | passes: 31 comparisons (C4) |
 | Hand-off parasitics against sign-off's, mean clock | within 1 ps at SS, TT, FF | 0.0 ps on L9 and T17 (12.0 ps on T15) |
@@ -210,7 +210,9 @@ Open (signoff/pending lists each with its best figure and what limits it):
   fault 893258 (a `scan_en` buffer that also reaches two clock gates' test
   enables) fails at the chain test where the generator credits pattern 2:
   the shift windows count only elements stopped through the clock
-  network, a defect of the generator that is not fixed. The fault runs of
+  network, a defect of the generator that is not fixed. On G7's set the
+  sample judged 438 faults in 40 minutes: 428 agree, and 10 scan enables
+  stuck at 0 disagree in the same way (runs/C4-release-1.2.rst). The fault runs of
   `make test-proof-ci` need the final netlists, so they run outside CI.
 - The top's cells, 41,532 on T17 against release 1.1's 34,000, and its
   hold buffers, 8,182 against 4,000; the kit's delay cells took them to
