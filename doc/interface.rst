@@ -516,7 +516,8 @@ Partition ports
      - in
      - 1
      - one-cycle pulse that starts the engine one cycle later, taken only
-       while the registered ``bist_mode`` is 1
+       while the registered ``bist_mode`` is 1. A pulse in the cycle in
+       which ``bist_mode`` rises is taken.
    * - ``bist_done``
      - out
      - 1
@@ -538,7 +539,8 @@ overflow. After its own reset ends, a partition returns its six credits as
 pulses on ``prb_credit`` at its first six edges out of reset, and from then
 on one pulse for each entry that leaves its input buffer. A pulse for an
 entry that leaves during the first six cycles is added at the end of the
-run. A PRB that arrives in a copy symbol is credited and not written.
+run. A PRB that arrives in a copy symbol is credited and not written,
+and its ``prb_rep`` is ignored, so the next symbol is a plain one.
 ``ifft_ready`` comes from the ready flop of the top's skid buffer next to
 the partition, and the partition may use it in the same cycle.
 ``ifft_data`` has no reset and is to be read only with ``ifft_valid``.
@@ -810,10 +812,10 @@ Where requests meet
      - The beat waits at the head until the old symbol's last pass has
        ended, so both symbols are read out, in order.
    * - A repeated symbol's copy marker
-     - It waits at the head until the source symbol's writes have reached
-       the banks, and does not wait for the source's readout. The copy
-       symbol is read from the source buffer after the source symbol, with
-       zeros for PRBs that were not repeated.
+     - It leaves the input buffer head at once, without waiting for the
+       source symbol's writes or its readout, and its credit returns then.
+       The copy symbol is read from the source buffer after the source
+       symbol, with zeros for PRBs that were not repeated.
    * - A PRB for a copy symbol
      - Dropped and counted in UP_COPY. If it carries the end of symbol, that
        is sent on as a marker. A PRB that reaches a partition in its copy
@@ -949,13 +951,16 @@ Resets at the ports
        PRBs reach a partition once its six credits have returned. An
        AXI4-Lite request presented from the first cycle on waits with
        valid high. It is taken once the core is out of reset and the
-       channel's requests lost to the reset have been answered. The
+       channel's requests lost to the reset have been answered, since
+       ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` rise
+       at the first ``ctl_clk`` edge at which both hold. The
        pass-through passes ``ul_in`` beats sampled from the first edge out
        of reset on.
    * - ``ctl_rst_n``
      - The slave leaves reset at the fifth ``ctl_clk`` edge after the pin
-       rises, or the sixth. A request presented earlier waits with valid
-       high and is served normally.
+       rises, or the sixth, and ``s_axil_awready``, ``s_axil_wready`` and
+       ``s_axil_arready`` rise at that edge. A request presented earlier
+       waits with valid high and is served normally.
    * - ``trst_n``
      - The TAP stays in Test-Logic-Reset for the first two ``tck`` edges
        after the pin rises, or three when the release stage resolves late,

@@ -1526,7 +1526,9 @@ The stall of the shared ingress depends on the order in which the MAC sends
 the layers' packets. The workload is therefore run with the PRBs of the
 four layers interleaved, with 50-PRB packets in turn and with each layer's
 symbol sent whole, and with a skip pattern that leaves out PRBs 0 to 67 of
-the repeated layer with its 50-PRB packets in turn.
+the repeated layer with its 50-PRB packets in turn. In every order the
+layers stay in step: the source sends symbol by symbol, every layer's beats
+of symbol t, the copy marker included, before any beat of symbol t+1.
 
 The workload run of the sign-off runs of C2 at both levels, on the frozen
 RTL, prints these figures. Each readout rate is the lowest of the four
