@@ -8,6 +8,9 @@ QUADS_PER_PRB = 3
 SECTION_ROWS = 64
 RANGE_ROWS_PER_PARITY = 128
 COUNTER_MAX = 0xFFFF
+ENDS_MIN = -8
+ENDS_MAX = 7
+SLOT_STEP_MAX = 15
 
 ID_VALUE = 0x53420100
 ADDR_ID = 0x000
@@ -114,7 +117,7 @@ def allocation_of(header, beats, range_free):
     if header.ext == 1:
         mask = field(beats[1], 0, 28)
         size_code = field(beats[1], 28, 3)
-        if size_code > 4:
+        if size_code > 4 or mask == 0:
             return None
         size = 1 << size_code
         return [header.start_prb + b * size + j
@@ -144,7 +147,7 @@ class SbrModel:
         self.table_open = [False, False]
         self.table_slot = [None, None]
         self.range_used = [0, 0]
-        self.passed_last = [[False] * NUM_LAYERS for _ in range(2)]
+        self.ends_ahead = [[0] * NUM_LAYERS for _ in range(2)]
         self.cp_queue = []
         self.filling = [None] * NUM_LAYERS
         self.copy_pending = [None] * NUM_LAYERS
@@ -156,7 +159,7 @@ class SbrModel:
         self.counters[name] = min(self.counters[name] + 1, COUNTER_MAX)
 
     def table_busy(self, parity):
-        return self.table_open[parity] and not all(self.passed_last[parity])
+        return self.table_open[parity] and min(self.ends_ahead[parity]) < 1
 
     def status(self):
         return int(self.table_busy(0)) | (int(self.table_busy(1)) << 1)
@@ -189,15 +192,18 @@ class SbrModel:
             return RESP_OKAY
         return RESP_DECERR
 
-    # C-plane: packets queue in stream order, and one that opens a busy table waits
+    # C-plane: packets queue in stream order, and a well-formed one that opens a busy table
+    # waits; a malformed one never waits
     def push_cplane(self, beats):
         self.cp_queue.append(list(beats))
         self.service_cplane()
 
     def service_cplane(self):
         while self.cp_queue:
-            header = Header(self.cp_queue[0][0])
-            if self.needs_open(header) and self.table_busy(header.parity):
+            beats = self.cp_queue[0]
+            header = Header(beats[0])
+            if (self.needs_open(header) and self.table_busy(header.parity)
+                    and allocation_of(header, beats, RANGE_ROWS_PER_PARITY) is not None):
                 return
             self.cplane(self.cp_queue.pop(0))
 
@@ -226,12 +232,18 @@ class SbrModel:
         return "ok"
 
     def open_table(self, parity, slot):
+        # the first opening after reset places the other parity's first slot after this one
+        if not any(self.table_open):
+            step = 0
+            self.table_slot[1 - parity] = (slot + 1) % 256
+        else:
+            step = min(((slot - self.table_slot[parity]) % 256) >> 1, SLOT_STEP_MAX)
+        self.ends_ahead[parity] = [max(ENDS_MIN, ends - step) for ends in self.ends_ahead[parity]]
         self.table_open[parity] = True
         self.table_slot[parity] = slot
         self.row_valid[parity] = [False] * (NUM_LAYERS * SECTION_ROWS)
         self.rows[parity] = [None] * (NUM_LAYERS * SECTION_ROWS)
         self.range_used[parity] = 0
-        self.passed_last[parity] = [False] * NUM_LAYERS
 
     # U-plane: one beat
     def uplane(self, tdata, tuser):
@@ -304,7 +316,7 @@ class SbrModel:
 
     def end_of_symbol(self, layer, parity, symbol):
         if symbol == NUM_SYMBOLS - 1:
-            self.passed_last[parity][layer] = True
+            self.ends_ahead[parity][layer] = min(ENDS_MAX, self.ends_ahead[parity][layer] + 1)
 
 
 def self_test():
@@ -369,6 +381,31 @@ def self_test():
         model.uplane(0, layer | (13 << 3) | (1 << 29))
     assert model.table_slot[0] == 2 and not model.cp_queue
     assert model.read(ADDR_STATUS) == (1, RESP_OKAY)
+
+    # a malformed packet with a new slot number neither waits nor opens the table
+    stray = new_slot | (100 << 14) | (3 << 56)
+    model.push_cplane([stray])
+    assert not model.cp_queue and model.table_slot[0] == 2 and model.counters["cp_bad"] == 1
+
+    # an end passed before its table opens counts for the slot that the table will hold
+    model = SbrModel()
+    model.uplane(0, 3 | (13 << 3) | (1 << 29))
+    model.push_cplane([new_slot])
+    assert model.ends_ahead[0] == [0, 0, 0, 1] and model.read(ADDR_STATUS) == (1, RESP_OKAY)
+    for layer in range(3):
+        model.uplane(0, layer | (13 << 3) | (1 << 29))
+    assert model.read(ADDR_STATUS) == (0, RESP_OKAY)
+
+    # a slot of the parity without sections is passed over: slot 6 holds the table until
+    # every layer has passed the ends of slots 4 and 6
+    model.push_cplane([new_slot | (6 << 14)])
+    assert model.ends_ahead[0] == [-1] * NUM_LAYERS
+    for layer in range(NUM_LAYERS):
+        model.uplane(0, layer | (13 << 3) | (1 << 29))
+    assert model.read(ADDR_STATUS) == (1, RESP_OKAY)
+    for layer in range(NUM_LAYERS):
+        model.uplane(0, layer | (13 << 3) | (1 << 29))
+    assert model.read(ADDR_STATUS) == (0, RESP_OKAY)
     print("model self-test passed")
 
 
