@@ -1069,6 +1069,209 @@ def case_mbist_fault():
     return case
 
 
+# C-plane tables: ends passed before an opening, malformed packets with stray slot numbers
+
+def send_symbols(case, sections, slot, symbols, layers=range(NUM_LAYERS)):
+    """Each symbol of each layer in turn, PRBs of the layer's sections or a marker."""
+    rng = case.rng
+    for symbol in symbols:
+        lists = []
+        for layer in layers:
+            beats = []
+            for section in sections:
+                if section.layer == layer and section.slot == slot and section.covers(symbol):
+                    beats.extend(section_beats(rng, section, slot & 1, symbol, exponents=range(16)))
+            lists.append(finish(beats, rng, layer, slot & 1, symbol))
+        case.beats(merge("interleaved", lists))
+
+
+def contiguous(slot, layer, section, start_prb=0, prb_count=20, start_symbol=0, num_symbols=14):
+    return Section(slot, layer, section, start_symbol, num_symbols, ext=0, start_prb=start_prb,
+                   prb_count=prb_count)
+
+
+CPLANE_SLOT = 10
+
+
+def case_cplane_early_end():
+    case = Case("cplane_early_end", 121)
+    slot = CPLANE_SLOT
+    case.cfg(NUM_PRB_MAX)
+
+    # layer 3 ends slot S before any C-plane packet of it
+    send_symbols(case, [], slot, range(NUM_SYMBOLS), layers=[3])
+    case.check()
+    first = contiguous(slot, 0, 1)
+    case.sections([first])
+    case.sync()
+    send_symbols(case, [first], slot, range(NUM_SYMBOLS), layers=range(3))
+    case.check()
+
+    second = contiguous(slot + 1, 1, 2)
+    case.sections([second])
+    case.sync()
+    send_symbols(case, [second], slot + 1, range(NUM_SYMBOLS))
+
+    # slot S+2 takes table 0 again; layer 3 holds its PRBs until its packet is taken
+    third = [contiguous(slot + 2, 3, 4)] + [contiguous(slot + 2, layer, 5 + layer, 20 * layer, 10)
+                                            for layer in (2, 1, 0)]
+    case.sections(third)
+    send_symbols(case, [], slot + 2, range(NUM_SYMBOLS), layers=range(3))
+    case.sync()
+    send_symbols(case, third, slot + 2, range(NUM_SYMBOLS), layers=[3])
+    case.check()
+    case.end()
+    return case
+
+
+def stray_header(layer, section, slot, ext=3):
+    return cp_header(section, layer, slot, 0, 1, prb_count=4, ext=ext)
+
+
+def case_cplane_bad_slot_a():
+    case = Case("cplane_bad_slot_a", 131)
+    slot = CPLANE_SLOT
+    case.cfg(NUM_PRB_MAX)
+    first = contiguous(slot, 0, 1)
+    case.sections([first])
+    case.sync()
+    send_symbols(case, [first], slot, range(NUM_SYMBOLS))
+    case.check()
+
+    # a malformed packet whose slot number would take table 0
+    second = contiguous(slot + 1, 1, 2)
+    case.sections([second])
+    case.packet([stray_header(2, 7, slot + 100)])
+    case.sync()
+    send_symbols(case, [second], slot + 1, range(NUM_SYMBOLS))
+    case.check()
+
+    third = [contiguous(slot + 2, layer, 8 + layer, 30 * layer, 25) for layer in range(NUM_LAYERS)]
+    case.sections(third)
+    case.sync()
+    send_symbols(case, third, slot + 2, range(NUM_SYMBOLS))
+    case.check()
+    case.end()
+    return case
+
+
+def case_cplane_bad_slot_b():
+    case = Case("cplane_bad_slot_b", 141)
+    slot = CPLANE_SLOT
+    case.cfg(NUM_PRB_MAX)
+    first = contiguous(slot, 0, 1)
+    case.sections([first])
+    case.sync()
+    send_symbols(case, [first], slot, range(7))
+    case.check()
+
+    # the packets that layers 1 to 3 need for symbols 7 to 13 come behind a malformed one
+    case.packet([stray_header(2, 7, slot + 100)])
+    rest = [contiguous(slot, layer, 8 + layer, 40 * layer, 30, 7, 7) for layer in (1, 2, 3)]
+    case.sections(rest)
+    case.sync()
+    send_symbols(case, [first] + rest, slot, range(7, NUM_SYMBOLS))
+    case.check()
+    case.end()
+    return case
+
+
+def case_cplane_bad_late():
+    """Malformed packets with stray slot numbers on both parities while both tables are busy,
+    each found malformed only after its header."""
+    case = Case("cplane_bad_late", 151)
+    slot = CPLANE_SLOT
+    case.cfg(NUM_PRB_MAX)
+    first = [contiguous(slot, 0, 1), contiguous(slot + 1, 1, 2)]
+    case.sections(first)
+    case.sync()
+    send_symbols(case, first, slot, range(5))
+    case.check()
+
+    def header(parity, ext, range_count=0, layer=2):
+        return cp_header(20, layer, slot + 100 + parity, 0, 1, start_prb=0, prb_count=4, ext=ext,
+                         range_count=range_count)
+
+    strays = [
+        [header(0, 1), 0x3 | (5 << 28)],
+        [header(1, 1), 0],
+        [header(0, 1), 0x3, 0x3],
+        [header(1, 2, 2), 0 | (2 << 9), 4 | (0 << 9)],
+        [header(0, 2, 1), 0 | (2 << 9), 4 | (2 << 9)],
+        [header(1, 2, 3), 0 | (2 << 9)],
+        [header(0, 0), 0],
+    ]
+    for beats in strays:
+        case.packet(beats)
+    rest = [contiguous(slot, layer, 8 + layer, 40 * layer, 30, 5, 9) for layer in (1, 2, 3)]
+    case.sections(rest)
+    case.sync()
+    send_symbols(case, first + rest, slot, range(5, NUM_SYMBOLS))
+    send_symbols(case, first, slot + 1, range(NUM_SYMBOLS))
+    case.check()
+    case.end()
+    return case
+
+
+def case_cplane_empty_slot():
+    """Slot S+2 has no section: the opening of slot S+4 skips it, and slot S+4 holds its table
+    until every layer has passed the end of S+4, so that slot S+6, sent early, waits."""
+    case = Case("cplane_empty_slot", 161)
+    slot = CPLANE_SLOT
+    case.cfg(NUM_PRB_MAX)
+    sections = [contiguous(slot, 0, 1), contiguous(slot + 1, 1, 2)]
+    case.sections(sections)
+    case.sync()
+    send_symbols(case, sections, slot, range(NUM_SYMBOLS))
+    send_symbols(case, sections, slot + 1, range(NUM_SYMBOLS))
+    send_symbols(case, [], slot + 2, range(NUM_SYMBOLS))
+    case.check()
+
+    later = [contiguous(slot + 3, 2, 3), contiguous(slot + 4, 3, 4, 100, 40)]
+    case.sections(later)
+    case.sync()
+    case.check()
+    send_symbols(case, later, slot + 3, range(NUM_SYMBOLS))
+    case.check()
+
+    early = Section(slot + 6, 0, 5, 0, 14, ext=1, start_prb=0, mask=0b101101, size_code=2)
+    case.sections([early])
+    send_symbols(case, later, slot + 4, range(NUM_SYMBOLS))
+    send_symbols(case, [], slot + 5, range(NUM_SYMBOLS))
+    case.sync()
+    send_symbols(case, [early], slot + 6, range(NUM_SYMBOLS))
+    case.check()
+    case.end()
+    return case
+
+
+def case_cplane_range_open():
+    """A range-list packet for slot S+2 waits while slot S still reads its own ranges from the
+    same rows, then opens table 0 and writes its 15 ranges."""
+    case = Case("cplane_range_open", 171)
+    slot = CPLANE_SLOT
+    case.cfg(NUM_PRB_MAX)
+    old = [Section(slot, 0, 1, 0, 14, ext=2, ranges=[(0, 10), (100, 10), (200, 10)]),
+           Section(slot, 2, 3, 0, 14, ext=2, ranges=[(20 + 9 * r, 2) for r in range(15)]),
+           contiguous(slot + 1, 1, 2)]
+    case.sections(old)
+    case.sync()
+    send_symbols(case, old, slot, range(7))
+    case.check()
+
+    new = [Section(slot + 2, 0, 4, 0, 14, ext=2, ranges=[(17 * r + 3, 1 + r % 3) for r in range(15)]),
+           Section(slot + 2, 2, 5, 0, 14, ext=2, ranges=[(5, 4), (60, 8)]),
+           Section(slot + 2, 3, 6, 0, 14, ext=1, start_prb=8, mask=0b1100111, size_code=1)]
+    case.sections(new)
+    send_symbols(case, old, slot, range(7, NUM_SYMBOLS))
+    send_symbols(case, old, slot + 1, range(NUM_SYMBOLS))
+    case.sync()
+    send_symbols(case, new, slot + 2, range(NUM_SYMBOLS))
+    case.check()
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -1081,6 +1284,12 @@ CASES = {
     "axi": case_axi,
     "mbist": case_mbist,
     "mbist_fault": case_mbist_fault,
+    "cplane_early_end": case_cplane_early_end,
+    "cplane_bad_slot_a": case_cplane_bad_slot_a,
+    "cplane_bad_slot_b": case_cplane_bad_slot_b,
+    "cplane_bad_late": case_cplane_bad_late,
+    "cplane_empty_slot": case_cplane_empty_slot,
+    "cplane_range_open": case_cplane_range_open,
 }
 
 
