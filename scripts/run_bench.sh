@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Usage: scripts/run_bench.sh [--verilator-only] [RUN_FILTER]
-# Builds the top-level testbench and the latency bench, runs every run in Verilator and in
-# the simulator named by tools/bench_sim.sh, and prints "N passed, M failed".
+# Builds the top-level testbench, the latency bench and the C-plane table bench, runs every
+# run in Verilator and in the simulator named by tools/bench_sim.sh, and prints
+# "N passed, M failed".
 set -u
 cd "$(dirname "$0")/.."
 
@@ -35,6 +36,16 @@ runs=(
 )
 period="+period_ns=0.941"
 
+# the C-plane table cases, run by tests/cplane_tb.sv
+cplane_runs=(
+  "+test=cplane_early_end"
+  "+test=cplane_bad_slot_a"
+  "+test=cplane_bad_slot_b"
+  "+test=cplane_bad_late"
+  "+test=cplane_empty_slot"
+  "+test=cplane_range_open"
+)
+
 rtl=(rtl/sbr_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/sbr_pkg.sv ] || rtl+=("$file")
@@ -42,8 +53,10 @@ done
 models=(sim/fakeram_256x128.sv sim/fakeram_256x64.sv)
 bench=(tb/sbr_tb_pkg.sv tb/sbr_tb.sv)
 latency=(tb/sbr_tb_pkg.sv tests/latency_tb.sv)
+cplane=(tb/sbr_tb_pkg.sv tests/cplane_tb.sv)
 printf '%s\n' "${rtl[@]}" "${models[@]}" "${bench[@]}" > "$build/bench.f"
 printf '%s\n' "${rtl[@]}" "${models[@]}" "${latency[@]}" > "$build/latency.f"
+printf '%s\n' "${rtl[@]}" "${models[@]}" "${cplane[@]}" > "$build/cplane.f"
 
 passed=0
 failed=0
@@ -100,6 +113,8 @@ verilator "${verilator_flags[@]}" --top-module sbr_tb --Mdir "$build/verilator" 
   -f "$build/bench.f" -o sbr_tb > "$build/verilator_build.log" 2>&1 || built=0
 verilator "${verilator_flags[@]}" --top-module sbr_latency_tb --Mdir "$build/verilator_latency" \
   -f "$build/latency.f" -o sbr_latency_tb > "$build/verilator_latency_build.log" 2>&1 || built=0
+verilator "${verilator_flags[@]}" --top-module sbr_cplane_tb --Mdir "$build/verilator_cplane" \
+  -f "$build/cplane.f" -o sbr_cplane_tb > "$build/verilator_cplane_build.log" 2>&1 || built=0
 [ $built = 1 ] || echo "  build failed: see $build/verilator_build.log"
 
 echo "Verilator runs"
@@ -117,17 +132,30 @@ log="$build/verilator_latency.log"
 start=$(date +%s.%N)
 timeout 300 "$build/verilator_latency/sbr_latency_tb" "$period" > "$log" 2>&1
 record "latency bench" "$log" "$(elapsed "$start")"
+for run in "${cplane_runs[@]}"; do
+  [ -z "$filter" ] || [[ "$run" == *"$filter"* ]] || continue
+  log="$build/verilator_cplane_$(echo "$run" | tr -c 'a-zA-Z0-9=\n' '_').log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 "$build/verilator_cplane/sbr_cplane_tb" $run "$period" > "$log" 2>&1
+  record "C-plane bench $run" "$log" "$(elapsed "$start")"
+done
 
 # the simulator, through its hook in tools/
 if [ $verilator_only = 0 ]; then
   echo "Simulator runs ($hook)"
-  for run in "${runs[@]}" latency; do
+  for run in "${runs[@]}" latency "${cplane_runs[@]/#/cplane }"; do
     [ -z "$filter" ] || [[ "$run" == *"$filter"* ]] || continue
     if [ "$run" = latency ]; then
       top=sbr_latency_tb
       list="$build/latency.f"
       args=("$period")
       name="latency bench"
+    elif [[ "$run" == "cplane "* ]]; then
+      top=sbr_cplane_tb
+      list="$build/cplane.f"
+      read -r -a args <<< "${run#cplane } $period"
+      name="C-plane bench ${run#cplane }"
     else
       top=sbr_tb
       list="$build/bench.f"

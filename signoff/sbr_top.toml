@@ -17,6 +17,19 @@ workload = "test=workload"
 from_ns = "burst_start_ns"
 to_ns = "burst_end_ns"
 
+# the C-plane table cases, which the main bench's fixed test names do not cover
+[[extra_bench]]
+top = "sbr_cplane_tb"
+files = ["tb/sbr_tb_pkg.sv", "tests/cplane_tb.sv"]
+plusargs = [
+  "+test=cplane_early_end",
+  "+test=cplane_bad_slot_a",
+  "+test=cplane_bad_slot_b",
+  "+test=cplane_bad_late",
+  "+test=cplane_empty_slot",
+  "+test=cplane_range_open",
+]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
