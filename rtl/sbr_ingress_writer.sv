@@ -38,14 +38,16 @@ module sbr_ingress_writer (
   output logic         drop_bad
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     HEADER,
     OPEN,
     RBG_MASK,
     RANGE_LIST,
     DRAIN,
     DECIDE,
-    WRITE
+    WRITE,
+    WAIT_FREE,
+    REPLAY
   } writer_state_t;
 
   writer_state_t state;
@@ -53,9 +55,14 @@ module sbr_ingress_writer (
   logic [1:0][255:0] row_valid;
   logic [1:0]        table_opened;
   logic [1:0][6:0]   table_slot;
-  logic [1:0][3:0]   layer_done;
+  logic [1:0][3:0][3:0] ends_ahead;
   logic [1:0][7:0]   range_used;
   logic [1:0]        busy;
+  logic [1:0][3:0][5:0] ends_sum;
+  logic [5:0]        step_down;
+  logic [1:0]        step_table;
+  logic [6:0]        slot_step;
+  logic              open_ready;
 
   // header fields
   logic [11:0]  head_sid;
@@ -92,6 +99,13 @@ module sbr_ingress_writer (
   logic [12:0]  total;
   logic         bad;
   logic         duplicate_seen;
+  logic         opening;
+  logic [6:0]   slot;
+  logic [17:0]  held_range [15];
+  logic         range_shift;
+  logic         replay;
+  logic [8:0]   range_start;
+  logic [8:0]   range_size;
 
   logic         accept;
   logic [3:0]   range_wait;
@@ -117,7 +131,7 @@ module sbr_ingress_writer (
 
   assign head_sym_end    = {1'b0, head_sym_first} + {1'b0, head_sym_count};
   assign head_open       = !table_opened[head_parity] || table_slot[head_parity] != head_slot;
-  assign head_range_free = 8'd128 - range_used[head_parity];
+  assign head_range_free = head_open ? 8'd128 : 8'd128 - range_used[head_parity];
 
   assign head_bad = head_ext == 2'd3
                     || head_sym_count == 4'd0
@@ -127,16 +141,22 @@ module sbr_ingress_writer (
                     || (head_ext == 2'd2 && (head_range_count == 4'd0
                                              || {4'd0, head_range_count} > head_range_free));
 
-  // table open waits while the slot still has traffic
+  // a table is busy while some layer has not passed the end of its slot
   always_comb begin
     for (int table_index = 0; table_index < 2; table_index++) begin
-      busy[table_index] = table_opened[table_index] && !(&layer_done[table_index]);
+      busy[table_index] = 1'b0;
+      for (int layer_index = 0; layer_index < 4; layer_index++) begin
+        busy[table_index] = busy[table_index]
+                            || ends_ahead[table_index][layer_index][3]
+                            || ends_ahead[table_index][layer_index] == 4'd0;
+      end
+      busy[table_index] = busy[table_index] && table_opened[table_index];
     end
   end
 
   always_comb begin
     case (state)
-      HEADER:     cp_ready = !head_open;
+      HEADER:     cp_ready = 1'b1;
       RBG_MASK:   cp_ready = 1'b1;
       RANGE_LIST: cp_ready = !range_request;
       DRAIN:      cp_ready = 1'b1;
@@ -163,9 +183,7 @@ module sbr_ingress_writer (
     end else begin
       case (state)
         HEADER: begin
-          if (cp_valid && head_open && !busy[head_parity]) begin
-            state <= OPEN;
-          end else if (accept) begin
+          if (accept) begin
             if (cp_last) begin
               state <= DECIDE;
             end else begin
@@ -196,12 +214,22 @@ module sbr_ingress_writer (
             state <= DECIDE;
           end
         end
-        OPEN: begin
-          state <= HEADER;
-        end
         DECIDE: begin
           if (!range_request) begin
-            state <= WRITE;
+            state <= (opening && !bad) ? WAIT_FREE : WRITE;
+          end
+        end
+        WAIT_FREE: begin
+          if (open_ready) begin
+            state <= OPEN;
+          end
+        end
+        OPEN: begin
+          state <= (ext == 2'd2) ? REPLAY : DECIDE;
+        end
+        REPLAY: begin
+          if (range_index == range_count && !range_request) begin
+            state <= DECIDE;
           end
         end
         default: begin
@@ -220,13 +248,15 @@ module sbr_ingress_writer (
         if (accept) begin
           sid         <= head_sid;
           layer       <= head_layer;
+          slot        <= head_slot;
+          opening     <= head_open;
           sym_first   <= head_sym_first;
           sym_last    <= 4'(head_sym_end - 5'd1);
           prb_start   <= head_prb_start;
           ext         <= head_ext;
           rep         <= head_rep;
           range_count <= head_range_count;
-          range_ptr   <= range_used[head_parity][6:0];
+          range_ptr   <= head_open ? 7'd0 : range_used[head_parity][6:0];
           range_index <= 4'd0;
           total       <= (head_ext == 2'd0) ? {4'd0, head_prb_count} : 13'd0;
           bad         <= head_bad || (cp_last != (head_ext == 2'd0));
@@ -252,6 +282,24 @@ module sbr_ingress_writer (
           bad <= 1'b1;
         end
       end
+      WAIT_FREE: begin
+        if (ext == 2'd2 && range_index != 4'd15) begin
+          range_index <= range_index + 4'd1;
+        end
+      end
+      OPEN: begin
+        opening <= 1'b0;
+        if (ext == 2'd2) begin
+          range_index <= 4'd0;
+          total       <= 13'd0;
+        end
+      end
+      REPLAY: begin
+        if (range_index != range_count && (!range_request || range_grant)) begin
+          range_index <= range_index + 4'd1;
+          total       <= total + {4'd0, range_size};
+        end
+      end
       default: begin
       end
     endcase
@@ -261,7 +309,9 @@ module sbr_ingress_writer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       range_request <= 1'b0;
-    end else if (state == RANGE_LIST && accept && !bad && list_count != 9'd0) begin
+    end else if (state == RANGE_LIST && accept && !bad && !opening && list_count != 9'd0) begin
+      range_request <= 1'b1;
+    end else if (state == REPLAY && range_index != range_count && (!range_request || range_grant)) begin
       range_request <= 1'b1;
     end else if (range_grant) begin
       range_request <= 1'b0;
@@ -281,10 +331,39 @@ module sbr_ingress_writer (
 
   assign range_urgent = range_wait == 4'd15;
 
+  // the ranges of a packet that opens a table wait here until the old slot is done with its
+  // rows; they shift towards entry 0 while the table is busy, so the replay reads entry 0 alone
+  assign range_shift = (state == RANGE_LIST && accept)
+                       || (state == WAIT_FREE && ext == 2'd2 && range_index != 4'd15)
+                       || (state == REPLAY && range_index != range_count
+                           && (!range_request || range_grant));
+
   always_ff @(posedge clk) begin
-    if (state == RANGE_LIST && accept) begin
+    if (range_shift) begin
+      for (int entry = 0; entry < 14; entry++) begin
+        held_range[entry] <= held_range[entry + 1];
+      end
+      held_range[14] <= cp_data[17:0];
+    end
+  end
+
+  // a registered copy of the replay state selects the range source, for the adders' sake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay <= 1'b0;
+    end else begin
+      replay <= (state == OPEN && ext == 2'd2)
+                || (state == REPLAY && !(range_index == range_count && !range_request));
+    end
+  end
+
+  assign range_start = replay ? held_range[0][8:0] : cp_data[8:0];
+  assign range_size  = replay ? held_range[0][17:9] : list_count;
+
+  always_ff @(posedge clk) begin
+    if ((state == RANGE_LIST && accept) || (state == REPLAY && (!range_request || range_grant))) begin
       range_row   <= {parity, 7'(range_ptr + {3'd0, range_index})};
-      range_wdata <= {24'd0, 13'(total + {4'd0, list_count}), total[8:0], list_count, cp_data[8:0]};
+      range_wdata <= {24'd0, 13'(total + {4'd0, range_size}), total[8:0], range_size, range_start};
     end
   end
 
@@ -306,17 +385,69 @@ module sbr_ingress_writer (
   assign desc_wdata  = {51'd0, total, range_ptr, code, mask, rep, ext, prb_start,
                         sym_last, sym_first, sid[11:6]};
 
+  // parity slots that an opening moves the table past, from the first opening on; the step
+  // is registered, negated, in the cycle before the opening to keep it off the counters' path
+  assign slot_step  = slot - table_slot[parity];
+  assign open_ready = state == WAIT_FREE && !busy[parity] && (ext != 2'd2 || range_index == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (table_opened == 2'b00) begin
+      step_down <= 6'd0;
+    end else if (slot_step > 7'd15) begin
+      step_down <= -6'd15;
+    end else begin
+      step_down <= -{2'd0, slot_step[3:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_table <= 2'b00;
+    end else begin
+      step_table <= 2'b00;
+      step_table[parity] <= open_ready;
+    end
+  end
+
+  // ends of symbol 13 passed, less the slots that the table has moved past, saturating at -8 and 7
+  always_comb begin
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      for (int layer_index = 0; layer_index < 4; layer_index++) begin
+        ends_sum[table_index][layer_index] = {{2{ends_ahead[table_index][layer_index][3]}},
+                                              ends_ahead[table_index][layer_index]}
+                                             + (step_table[table_index] ? step_down : 6'd0)
+                                             + {5'd0, last_symbol_done
+                                                      && last_symbol_parity == 1'(table_index)
+                                                      && last_symbol_layer == 2'(layer_index)};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ends_ahead <= '0;
+    end else begin
+      for (int table_index = 0; table_index < 2; table_index++) begin
+        for (int layer_index = 0; layer_index < 4; layer_index++) begin
+          if (ends_sum[table_index][layer_index][5] && ends_sum[table_index][layer_index][4:3] != 2'b11) begin
+            ends_ahead[table_index][layer_index] <= 4'b1000;
+          end else if (!ends_sum[table_index][layer_index][5] && ends_sum[table_index][layer_index][4:3] != 2'b00) begin
+            ends_ahead[table_index][layer_index] <= 4'b0111;
+          end else begin
+            ends_ahead[table_index][layer_index] <= ends_sum[table_index][layer_index][3:0];
+          end
+        end
+      end
+    end
+  end
+
   // tables, valid flops and range allocation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_valid    <= '0;
       table_opened <= 2'b00;
-      layer_done   <= '0;
       range_used   <= '0;
     end else begin
-      if (last_symbol_done) begin
-        layer_done[last_symbol_parity][last_symbol_layer] <= 1'b1;
-      end
       if (desc_write) begin
         row_valid[parity][desc_row] <= 1'b1;
         if (ext == 2'd2) begin
@@ -326,15 +457,18 @@ module sbr_ingress_writer (
       if (state == OPEN) begin
         row_valid[parity]    <= '0;
         table_opened[parity] <= 1'b1;
-        layer_done[parity]   <= 4'b0000;
         range_used[parity]   <= 8'd0;
       end
     end
   end
 
+  // the first opening also places the other parity's first slot, the one after it
   always_ff @(posedge clk) begin
     if (state == OPEN) begin
-      table_slot[parity] <= head_slot;
+      table_slot[parity] <= slot;
+      if (table_opened == 2'b00) begin
+        table_slot[!parity] <= slot + {6'd0, parity};
+      end
     end
   end
 
