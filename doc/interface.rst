@@ -432,6 +432,18 @@ The outcomes below assume that the sources keep these rules.
   arrives first is dropped as having no descriptor.
 * After ``rst_n`` the C-plane stream starts at a packet boundary and each
   layer at a symbol boundary.
+* Slot numbers count up by one from each slot to the next, modulo 256,
+  slots without sections included. Each layer sends its slots in that order.
+* After ``rst_n`` no layer sends a symbol of a slot older than the slot of
+  the first well-formed C-plane packet.
+* A layer ends at most six slots of a parity beyond the slot that the
+  parity's table holds. Ends beyond that are not counted, so the table
+  later waits for ends that have already passed, and the C-plane stops until
+  ``rst_n``.
+* Between two slots of a parity that have sections, at most seven slots of
+  that parity have none. With more, the table can be freed while a layer
+  still sends the earlier slot, whose later PRBs then meet the next slot's
+  descriptors.
 
 Partition ports
 ===============
@@ -611,7 +623,10 @@ Bits not listed read as 0 and are ignored on write. Only
 ``s_axil_awaddr[11:2]`` and ``s_axil_araddr[11:2]`` are decoded, and the
 byte offset is ignored. ``s_axil_wstrb`` is ignored except that a write
 with all strobes 0 changes nothing. STATUS shows the busy flags of the
-previous cycle.
+previous cycle. A table is busy from its opening until each layer has
+passed the end of symbol 13 of the slot that the table holds, ends passed
+before the opening included, as the specification, section C-plane writer,
+gives. A table that has not been opened since reset is not busy.
 
 The counters saturate at 0xFFFF. Each counts one for each dropped beat or
 packet, for the reason that the specification, section Drops, gives. The
@@ -833,17 +848,29 @@ Where requests meet
        that it carries is sent on as a marker, and the symbol is read out
        with zeros in place of the PRB.
    * - A header for a new slot while that parity's table is busy
-     - The header waits and ``cp_tready`` falls once the skid buffer is
-       full. When the table is free, it is opened and the packet taken.
-       U-plane traffic goes on.
+     - A well-formed packet is taken whole and waits in the writer until
+       the table is free. The table is then opened and the descriptor
+       written. The packets behind it wait, and ``cp_tready`` falls once the
+       skid buffer is full. U-plane traffic goes on.
    * - A malformed packet whose header carries a new slot number
-     - The table is opened all the same, and the packet is then dropped
-       and counted in CP_BAD.
+     - Dropped and counted in CP_BAD, at its last beat. The table is not
+       opened and not waited for, so the packets behind it are taken at
+       once.
+   * - A layer that ends a slot (symbol 13) before the packet that opens
+       the slot's table
+     - The end counts for that slot. The table is free once the other
+       layers have ended the slot too.
+   * - A slot without sections between two slots of the same parity
+     - Its table is not opened, but every layer must end it before the
+       next slot of the parity is free.
+   * - A range-list packet that opens a busy table
+     - Its ranges are held in the writer and written after the opening, so
+       the old slot reads its own ranges to its end.
    * - The C-plane writer and a U-plane lookup on a section table
      - The writer goes first. Its decision cycle holds every lookup and
        its write cycle holds lookups of the same parity, so a packet costs
-       at most two bubbles. A lookup after the write cycle sees the new
-       descriptor.
+       at most two bubbles, and a packet that opens a table three. A lookup
+       after the write cycle sees the new descriptor.
    * - The C-plane writer and a U-plane read on the range-list table in one
        cycle
      - A walk goes first, then a prefetch, then the writer. A range entry

@@ -584,22 +584,50 @@ range-list section into its parity's half of the range-list table, and then
 writes the descriptor into the section table of the slot's parity. The rules
 for a malformed or duplicate packet are in the section Drops.
 
-A table is opened when a header carries a slot number different from the
-one that its parity's table holds, or when the table has not been opened
-since reset. The header is judged while it waits in the port register,
-before it is taken, and any header can open the table, even one whose
-packet turns out to be malformed. Opening takes one cycle. It clears the
-parity's 256 valid flops, its range allocator and its four end flags,
-clears the expansion state of every layer that points into that parity, and
-records the slot number. The header is taken in the next cycle.
+A table is opened by a well-formed packet whose slot number differs from
+the one that its parity's table holds, or by the first well-formed packet of
+its parity since reset. Such a packet is taken whole and checked before
+anything is opened. If it is malformed it is dropped like any other (section
+Drops), and the table is left as it was. If it is well formed, the writer
+waits with it until the table is free, then opens the table for one cycle.
+Opening clears the parity's 256 valid flops and its range allocator, clears
+the expansion state of every layer that points into that parity, and
+records the slot number. The packet's descriptor is then written as any
+other. Packets behind it wait, and ``cp_tready`` falls once the skid buffer
+is full. U-plane traffic goes on.
 
 A table is busy from its opening until each of the four layers has passed
-the end of symbol 13 of that parity. A layer passes a symbol when a beat
-that ends it (a PRB with the end-of-symbol flag, a marker, or a dropped beat
-sent as a marker) is loaded into the feed register. A header that would open
-a busy table waits in the port register, and ``cp_tready`` falls once the
-skid buffer is full. U-plane traffic goes on. STATUS shows the busy flags
+the end of symbol 13 of the slot that it holds. A layer passes a symbol when
+a beat that ends it (a PRB with the end-of-symbol flag, a marker, or a
+dropped beat sent as a marker) is loaded into the feed register. The beat
+carries only the slot parity, so the writer keeps a count for each layer
+and parity: one up for each end of symbol 13 of that parity that the layer
+passes, and down by the number of slots of that parity that an opening
+moves the table on, ((X - Y) >> 1) mod 128 for slot X after slot Y. The
+table is busy while some layer's count is below 1. An end that a layer
+passes before the opening of its slot is therefore counted for that slot,
+and a slot of the parity that has no section, and so no opening, still has
+to be ended by every layer before the next slot of the parity is free. The
+first opening after reset, for slot X0, moves no count, and the first
+opening of the other parity counts its step from slot X0 + 1, so that ends
+passed before any packet count for the first slot of each parity. The
+counts are 4-bit and saturate at -8 and 7, which sets the limits given with
+the source rules in the interface description. STATUS shows the busy flags
 one cycle late.
+
+The ranges of a range-list packet that opens a table cannot go into the
+range-list table while the old slot of that parity can still read its rows.
+The writer holds them, up to 15 starts and counts, and writes them in order
+after the opening, at most one a cycle when the table's port is free. The
+held ranges move one place a cycle towards the entry that the writes read,
+so the packet waits at least 15 - c cycles after its last beat for a count
+of c ranges before it opens the table. Range checks of a packet that opens
+a table count all 128 rows of its parity as free.
+
+An opening adds three cycles to a packet of extension 0 or 1 whose table is
+free: a cycle in which the packet is judged, one of waiting and the
+opening cycle itself. A range-list packet adds the wait for its held ranges
+and their writes. A packet that opens no table is never held.
 
 After a packet's last beat, the writer waits until its last range entry is
 written. It then reads the row's valid flop in a decision cycle and writes
@@ -607,8 +635,9 @@ the row and its valid flop in the next cycle. The writer has priority on the
 section tables. The decision cycle holds every lookup in stage 1, because
 the valid flops have one read port, and the write cycle holds lookups of
 the same parity, because they share the SRAM's port. A packet thus costs
-the U-plane at most two bubbles, and a beat sees the descriptor when its
-lookup comes after the write cycle.
+the U-plane at most two bubbles, or three if it opens a table, since the
+cycle in which it is judged also holds lookups. A beat sees the descriptor
+when its lookup comes after the write cycle.
 
 The range-list table has one port for three users. In order of priority
 they are the walk in stage 3, the prefetch in stage 2 and the writer's
@@ -697,6 +726,11 @@ these holds:
   extension 0, the mask beat for extension 1 and the last range for
   extension 2. Beats after the expected last are taken and discarded up to
   ``cp_tlast``.
+
+A malformed packet never opens a table and never waits for one, whatever
+its slot number, and the packets behind it go on at once. This holds for a
+fault that shows only on a later beat too, because a packet that would open
+a table is judged whole before the opening.
 
 A well-formed descriptor whose row is already valid in the same slot is
 dropped and counted in CP_DUP, and the first descriptor stays. The
