@@ -81,8 +81,11 @@ case files.
 
 The last two cases guard the new mechanism and pass on both. Release 1.2
 waits at the header, so it never writes ranges early and never steps over
-an empty slot. The twelve runs of the main bench pass on the mended RTL in
-Verilator.
+an empty slot. On the mended RTL, ``make bench`` ends with ``40 passed, 0
+failed`` (the model, the cases against their generator, and every bench run
+in Verilator and in the second simulator), and sign-off's design and bench
+checks pass (``bench 17 of 17 items passed``). Sign-off runs the new bench
+only in its coverage and mutants, which were not run here.
 
 Size and timing
 ---------------
