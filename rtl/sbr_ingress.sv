@@ -115,7 +115,7 @@ module sbr_ingress (
 
   logic         unused;
 
-  // BIST select holds the ingress in reset; credits keep counting
+  // BIST select holds the ingress and its credits in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_hold <= 1'b0;
@@ -338,7 +338,6 @@ module sbr_ingress (
   sbr_ingress_feed u_feed (
     .clk                (clk),
     .rst_n              (logic_rst_n),
-    .credit_rst_n       (rst_n),
     .cfg_num_prb        (cfg_num_prb),
     .s4_valid           (s4_valid),
     .s4_layer           (s4_layer),

@@ -1,7 +1,6 @@
 module sbr_ingress_feed (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         credit_rst_n,
   input  logic [8:0]   cfg_num_prb,
 
   // stage 4
@@ -151,7 +150,7 @@ module sbr_ingress_feed (
 
   // credits
   always_ff @(posedge clk) begin
-    if (!credit_rst_n) begin
+    if (!rst_n) begin
       for (int layer = 0; layer < 4; layer++) begin
         credit_count[layer] <= 3'd0;
         credit_ok[layer]    <= 1'b0;

@@ -63,6 +63,13 @@ module sbr_layer #(
     cfg_num_prb_q <= cfg_num_prb;
   end
 
+  // The storage and the readout are held as in reset while the registered BIST select is
+  // high, because BIST overwrites the banks. The readout register is left out and keeps
+  // its quad.
+  logic store_rst_n;
+
+  assign store_rst_n = rst_sync_n && !bist_mode_q;
+
   // input register and input buffer
   logic         head_valid;
   logic [383:0] head_data;
@@ -77,7 +84,7 @@ module sbr_layer #(
 
   sbr_layer_input u_input (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (store_rst_n),
     .prb_valid   (prb_valid),
     .prb_data    (prb_data),
     .prb_sym     (prb_sym),
@@ -132,7 +139,7 @@ module sbr_layer #(
 
   sbr_layer_handover u_handover (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (store_rst_n),
     .head_valid     (head_valid),
     .head_data      (head_data),
     .head_sym       (head_sym),
@@ -175,7 +182,7 @@ module sbr_layer #(
 
   sbr_layer_bitmap u_bitmap (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (store_rst_n),
     .set_valid    (set_valid),
     .set_buffer   (set_buffer),
     .set_prb      (set_prb),
@@ -204,7 +211,7 @@ module sbr_layer #(
       .DEPTH (WQ_DEPTH)
     ) u_queue (
       .clk          (clk),
-      .rst_n        (rst_sync_n),
+      .rst_n        (store_rst_n),
       .push         (queue_push[x]),
       .push_row     (queue_row[x]),
       .push_data    (queue_data[x]),

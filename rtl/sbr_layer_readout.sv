@@ -101,7 +101,7 @@ module sbr_layer_readout (
 
   assign can_start = second_pass ? copy_ready[read_buffer] : buffer_ready[read_buffer];
   assign zero      = !prb_bit;
-  assign issue     = (state == RUN) && !bist_mode && room
+  assign issue     = (state == RUN) && room
                   && (zero || !(|(bank & (busy_banks | queue_full))));
   assign prb_end   = quad == 2'd2;
   assign pass_end  = prb_end && (prb_next == cfg_num_prb);
@@ -115,8 +115,13 @@ module sbr_layer_readout (
   assign clear_buffer   = read_buffer;
   assign clear_prb      = prb;
 
+  // the pass and its quads in flight clear while BIST select is high
+  logic clear;
+
+  assign clear = !rst_n || bist_mode;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       state       <= IDLE;
       read_buffer <= 1'b0;
       second_pass <= 1'b0;
@@ -133,7 +138,7 @@ module sbr_layer_readout (
       case (state)
         // the lookup of PRB 0 starts once the buffer is complete and takes two cycles
         IDLE: begin
-          if (can_start && !bist_mode) begin
+          if (can_start) begin
             state <= PREPARE;
           end
         end
@@ -193,7 +198,7 @@ module sbr_layer_readout (
   logic pending_push;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       stage_valid <= 1'b0;
       read_select <= '0;
     end else begin
@@ -220,7 +225,7 @@ module sbr_layer_readout (
   assign pending_push = stage_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       pending_valid     <= '0;
       pending_write_ptr <= PENDING_DEPTH'(1);
       pending_read_ptr  <= PENDING_DEPTH'(1);
