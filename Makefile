@@ -287,13 +287,19 @@ model:
 bench:
 	scripts/run_bench.sh
 
+# the partition's BIST select bench sets WQ_DEPTH, which sign-off's benches may not
+.PHONY: bench-partition
+bench-partition:
+	scripts/run_bench.sh --verilator-only "partition BIST select"
+
 .PHONY: clean-sbr_layer FORCE
 clean-sbr_layer:
 	rm -rf $(LAYER)
 FORCE:
 
 # continuous integration, the README's test command: the lock, the design and
-# the bench with its coverage and mutants at both levels, the partition's flow through
+# the bench with its coverage and mutants at both levels, the partition's own
+# bench of BIST select, the partition's flow through
 # global placement with its checks and equivalence, the floorplan and scan
 # targets, the early sign-off run on each level, and the small circuits
 # that check the pattern generator against exhaustive fault simulation
@@ -301,7 +307,7 @@ SIGNOFF_RUN := signoff run
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-lock ci-function ci-early
-ci: ci-lock ci-function ci-flow equivalence-ci check-floorplan check-floorplan-fails ci-early atpg-circuits atpg-circuits-fails
+ci: ci-lock ci-function bench-partition ci-flow equivalence-ci check-floorplan check-floorplan-fails ci-early atpg-circuits atpg-circuits-fails
 	@echo "ci: every step passed"
 
 ci-lock:

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Usage: scripts/run_bench.sh [--verilator-only] [RUN_FILTER]
-# Builds the top-level testbench and the latency bench, runs every run in Verilator and in
-# the simulator named by tools/bench_sim.sh, and prints "N passed, M failed".
+# Builds the top-level testbench and the benches under tests/, runs every run in Verilator
+# and in the simulator named by tools/bench_sim.sh, and prints "N passed, M failed".
 set -u
 cd "$(dirname "$0")/.."
 
@@ -41,9 +41,25 @@ for file in rtl/*.sv; do
 done
 models=(sim/fakeram_256x128.sv sim/fakeram_256x64.sv)
 bench=(tb/sbr_tb_pkg.sv tb/sbr_tb.sv)
-latency=(tb/sbr_tb_pkg.sv tests/latency_tb.sv)
 printf '%s\n' "${rtl[@]}" "${models[@]}" "${bench[@]}" > "$build/bench.f"
-printf '%s\n' "${rtl[@]}" "${models[@]}" "${latency[@]}" > "$build/latency.f"
+printf '%s\n' "${rtl[@]}" "${models[@]}" tb/sbr_tb_pkg.sv tests/latency_tb.sv > "$build/latency.f"
+printf '%s\n' "${rtl[@]}" "${models[@]}" tb/sbr_tb_pkg.sv tests/bist_select_tb.sv \
+  tests/credit_probe.sv > "$build/bist_select.f"
+printf '%s\n' "${rtl[@]}" "${models[@]}" tests/layer_bist_select_tb.sv > "$build/layer_bist_select.f"
+
+# benches beside the testbench: name, top, file list, parameters and plusargs
+extra=(
+  "latency bench|sbr_latency_tb|latency||"
+  "BIST select cleared by MBIST_CTRL|sbr_bist_select_tb|bist_select||+select_fall=ctrl"
+  "BIST select cleared by trst_n|sbr_bist_select_tb|bist_select||+select_fall=trst"
+  "partition BIST select, WQ_DEPTH 3|sbr_layer_bist_select_tb|layer_bist_select|-GWQ_DEPTH=3|"
+  "partition BIST select, WQ_DEPTH 1|sbr_layer_bist_select_tb|layer_bist_select|-GWQ_DEPTH=1|"
+)
+
+extra_dir() {
+  local list=$1 params=$2
+  echo "${list}${params:+_${params#-G}}" | tr -c 'a-zA-Z0-9_\n' '_'
+}
 
 passed=0
 failed=0
@@ -96,11 +112,23 @@ fi
 echo "Verilator build"
 verilator_flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$(nproc)")
 built=1
-verilator "${verilator_flags[@]}" --top-module sbr_tb --Mdir "$build/verilator" \
-  -f "$build/bench.f" -o sbr_tb > "$build/verilator_build.log" 2>&1 || built=0
-verilator "${verilator_flags[@]}" --top-module sbr_latency_tb --Mdir "$build/verilator_latency" \
-  -f "$build/latency.f" -o sbr_latency_tb > "$build/verilator_latency_build.log" 2>&1 || built=0
-[ $built = 1 ] || echo "  build failed: see $build/verilator_build.log"
+wanted=0
+for run in "${runs[@]}"; do
+  [ -z "$filter" ] || [[ "$run" == *"$filter"* ]] && wanted=1
+done
+if [ $wanted = 1 ]; then
+  verilator "${verilator_flags[@]}" --top-module sbr_tb --Mdir "$build/verilator" \
+    -f "$build/bench.f" -o sbr_tb > "$build/verilator_build.log" 2>&1 || built=0
+fi
+for entry in "${extra[@]}"; do
+  IFS='|' read -r name top list params plusargs <<< "$entry"
+  [ -z "$filter" ] || [[ "$name" == *"$filter"* ]] || continue
+  dir=$(extra_dir "$list" "$params")
+  # shellcheck disable=SC2086
+  verilator "${verilator_flags[@]}" --top-module "$top" $params --Mdir "$build/verilator_$dir" \
+    -f "$build/$list.f" -o "$top" > "$build/verilator_${dir}_build.log" 2>&1 || built=0
+done
+[ $built = 1 ] || echo "  build failed: see $build/verilator*_build.log"
 
 echo "Verilator runs"
 total_start=$(date +%s.%N)
@@ -113,24 +141,33 @@ for run in "${runs[@]}"; do
   record "$run" "$log" "$(elapsed "$start")"
 done
 printf '  all runs together: %.2f s\n' "$(elapsed "$total_start")"
-log="$build/verilator_latency.log"
-start=$(date +%s.%N)
-timeout 300 "$build/verilator_latency/sbr_latency_tb" "$period" > "$log" 2>&1
-record "latency bench" "$log" "$(elapsed "$start")"
+for entry in "${extra[@]}"; do
+  IFS='|' read -r name top list params plusargs <<< "$entry"
+  [ -z "$filter" ] || [[ "$name" == *"$filter"* ]] || continue
+  dir=$(extra_dir "$list" "$params")
+  log="$build/verilator_$(echo "$name" | tr -c 'a-zA-Z0-9=\n' '_').log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 "$build/verilator_$dir/$top" $plusargs "$period" > "$log" 2>&1
+  record "$name" "$log" "$(elapsed "$start")"
+done
 
 # the simulator, through its hook in tools/
 if [ $verilator_only = 0 ]; then
   echo "Simulator runs ($hook)"
-  for run in "${runs[@]}" latency; do
-    [ -z "$filter" ] || [[ "$run" == *"$filter"* ]] || continue
-    if [ "$run" = latency ]; then
-      top=sbr_latency_tb
-      list="$build/latency.f"
-      args=("$period")
-      name="latency bench"
+  for run in "${runs[@]}" "${extra[@]}"; do
+    if [[ "$run" == *"|"* ]]; then
+      IFS='|' read -r name top list params plusargs <<< "$run"
+      [ -z "$filter" ] || [[ "$name" == *"$filter"* ]] || continue
+      # shellcheck disable=SC2206
+      args=($params $plusargs "$period")
+      work="$build/sim_$(extra_dir "$list" "$params")"
+      list="$build/$list.f"
     else
+      [ -z "$filter" ] || [[ "$run" == *"$filter"* ]] || continue
       top=sbr_tb
       list="$build/bench.f"
+      work="$build/sim"
       # Verilator's own start-state options mean nothing there
       read -r -a args <<< "$(echo "$run" | sed 's/+verilator+[^ ]*//g') $period"
       name="$run"
@@ -138,7 +175,7 @@ if [ $verilator_only = 0 ]; then
     log="$build/sim_$(echo "$name" | tr -c 'a-zA-Z0-9=\n' '_').log"
     start=$(date +%s.%N)
     if [ -x "$hook" ]; then
-      timeout 900 "$hook" "$top" "$list" "$build/sim" "${args[@]}" > "$log" 2>&1
+      timeout 900 "$hook" "$top" "$list" "$work" "${args[@]}" > "$log" 2>&1
     else
       echo "cannot run: $hook is missing" > "$log"
     fi
