@@ -17,6 +17,12 @@ workload = "test=workload"
 from_ns = "burst_start_ns"
 to_ns = "burst_end_ns"
 
+# BIST select falling during traffic, through MBIST_CTRL and through trst_n
+[[extra_bench]]
+top = "sbr_bist_select_tb"
+files = ["tb/sbr_tb_pkg.sv", "tests/bist_select_tb.sv"]
+plusargs = ["+select_fall=ctrl", "+select_fall=trst"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
