@@ -237,6 +237,16 @@ module sbr_bist_select_tb;
     up_tvalid = 1'b0;
   endtask
 
+  // ifft0_ready rises at ready_cycle while the source sends
+  longint ready_cycle = 0;
+
+  always @(negedge clk) begin
+    if (ready_cycle != 0 && cycle >= ready_cycle) begin
+      ifft_ready[0] = 1'b1;
+      ready_cycle = 0;
+    end
+  end
+
   task automatic core_reset();
     @(negedge clk);
     rst_n = 1'b0;
@@ -401,18 +411,10 @@ module sbr_bist_select_tb;
     @(negedge clk);
     ifft_ready[0] = 1'b0;
     open_section();
-    fork
-      begin
-        send_symbol(2);
-        send_symbol(3);
-        send_symbol(4);
-      end
-      begin
-        repeat (1500) @(posedge clk);
-        @(negedge clk);
-        ifft_ready[0] = 1'b1;
-      end
-    join
+    ready_cycle = cycle + 1500;
+    send_symbol(2);
+    send_symbol(3);
+    send_symbol(4);
     repeat (3000) @(posedge clk);
     $display("after the core reset: %0d quads, %0d wrong, %0d symbols not read out",
              quads_taken - taken_before, quads_wrong - wrong_before, expected.size());
