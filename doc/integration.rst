@@ -588,7 +588,9 @@ final netlists of run C3, layouts L9 and T15).
        Update-DR, polling included.
    * - 6
      - Shift MBIST_CTRL with 00.
-     - BIST select falls and done reads 0.
+     - BIST select falls and done reads 0. Each readout port has sent at
+       most the five quads that it held when select rose, and sends
+       nothing more.
    * - 7
      - Reset the core through ``rst_n`` before traffic.
      - The memories' contents are lost.

@@ -510,8 +510,9 @@ Partition ports
    * - ``bist_mode``
      - in
      - 1
-     - BIST select, registered: the banks take the BIST engine's inputs and
-       the readout stops from the next cycle
+     - BIST select, registered: from the next cycle the banks take the BIST
+       engine's inputs, and the partition's storage and readout are held in
+       reset, except for the quad in the readout register
    * - ``bist_start``
      - in
      - 1
@@ -534,9 +535,12 @@ Partition ports
 The feed has no ready. The top sends a beat only while it holds a credit
 for the layer, and the partition takes every beat with ``prb_valid`` high.
 It does not check ``prb_addr`` against N, nor its input buffer for
-overflow. After its own reset ends, a partition returns its six credits as
-pulses on ``prb_credit`` at its first six edges out of reset, and from then
-on one pulse for each entry that leaves its input buffer. A pulse for an
+overflow. After its own reset ends, and after the registered ``bist_mode``
+falls, a partition returns its six credits as pulses on ``prb_credit`` at
+its first six edges, and from then on one pulse for each entry that leaves
+its input buffer. Beats taken while the registered ``bist_mode`` is 1 are
+discarded and not credited, and the top holds its counter at zero over the
+same cycles. A pulse for an
 entry that leaves during the first six cycles is added at the end of the
 run. A PRB that arrives in a copy symbol is credited and not written.
 ``ifft_ready`` comes from the ready flop of the top's skid buffer next to
@@ -734,8 +738,8 @@ so bit 0 is the first bit on ``tap_tdo``.
    * - Bit
      - Field
    * - [0]
-     - BIST select: the macros take the BIST engines' inputs, ingress and
-       readout stop
+     - BIST select: the macros take the BIST engines' inputs, and ingress,
+       partitions and readout stop and are cleared
    * - [1]
      - start, a pulse one ``tck`` period long at each update with this bit 1,
        captured as 0
@@ -874,24 +878,30 @@ Where requests meet
    * - BIST select set during traffic
      - The top's tables switch to the BIST engine at the third ``clk`` edge
        after the TAP's Update-DR and the partitions' banks at the fourth,
-       when the readouts stop issuing and loading. ``cp_tready`` and
-       ``up_tready`` are low from the fifth edge, and the ingress is cleared
-       except for its credits. Each synchronizer can add one edge. A quad
-       already in a partition's readout register or in a readout skid
-       buffer is delivered. The rest of the traffic in flight and every
-       memory's contents are lost, and the core must be reset before
-       traffic.
+       when the readouts stop issuing and loading. From the fifth edge
+       ``cp_tready`` and ``up_tready`` are low, and the ingress, its credit
+       counters and the partitions are cleared. Each synchronizer can add
+       one edge. A quad already in a partition's readout register or in a
+       readout skid buffer (at most five a port) is delivered, and
+       ``ifftN_valid`` then stays low until traffic sent after the next core
+       reset. The rest of the traffic in flight and every memory's contents
+       are lost, and the core must be reset before traffic.
    * - ``rst_n`` while the TAP holds BIST select
      - The core reset clears the select register, so ``cp_tready`` and
        ``up_tready`` can be high for two cycles after the reset ends,
        until the held select has crossed again and stops the ingress. A
-       source must not send while it holds BIST select. The run starts
-       again only when the TAP writes the start bit again.
+       source must not send while it holds BIST select. The partitions
+       start returning their credits after the reset, and the returned
+       select clears them and the top's counters again on one edge. The run
+       starts again only when the TAP writes the start bit again.
    * - BIST select cleared during a run
      - Each level's macros return to the functional logic in the cycle in
        which its BIST select falls, and its engine is held in reset from
        then on, so it writes nothing more. Done reads 0 while select is 0.
-       The core must be reset before traffic.
+       The partitions are empty and idle, as when select falls after a
+       whole run, and each returns its six credits to the top's cleared
+       counter. No readout port sends a quad after the held ones, and the
+       core must be reset before traffic.
    * - MBIST_STATUS captured during a run
      - Done and the fail flags read 0.
    * - A start written during a run

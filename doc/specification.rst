@@ -423,11 +423,12 @@ BIST select is a register at each level. At the top it is
 ``u_mbist_ctrl.bist_mode_q``, which drives the top's wrappers, the ingress
 and the partitions' ``bist_mode`` inputs, and case analysis is set on its
 output. In the partition it is ``bist_mode_q``, the input register of
-``bist_mode``, which drives the partition's wrappers, readout and BIST
-engine. The partition's constraints hold the port and leave the register
-free, because held at 1 it closes the clock gates of the functional
-registers and leaves them unclocked. Both inputs of the bank multiplexers
-are therefore timed in ``func`` and in ``mbist``, which is pessimistic.
+``bist_mode``, which drives the partition's wrappers, the clear of its
+storage and readout, and its BIST engine. The partition's constraints hold
+the port and leave the register free, because held at 1 it closes the
+clock gates of the functional registers and leaves them unclocked. Both
+inputs of the bank multiplexers, and the clear, are therefore timed in
+``func`` and in ``mbist``, which is pessimistic.
 
 The functional port budgets apply in ``func`` and ``mbist`` and are given
 in the section Sizes and margins. In ``tap`` the core ports keep them,
@@ -571,9 +572,10 @@ so only one bus crosses the top. ``feed_valid`` is high for one cycle on the
 partition of the beat's layer. The address and data of a marker are
 arbitrary. Each partition has an input buffer of six entries and returns a
 credit for each entry that leaves it. The top keeps a 3-bit credit counter
-for each layer, which starts at zero after reset, counts each credit pulse
-up and each beat sent down, and drives a registered non-zero flag that the
-credit check reads. The partition's side is in the section Credits.
+for each layer, which is held at zero while the ingress is in reset or held
+by BIST select, counts each credit pulse up and each beat sent down, and
+drives a registered non-zero flag that the credit check reads. The
+partition's side is in the section Credits.
 
 C-plane writer
 --------------
@@ -942,6 +944,29 @@ counter merges the two, so a pop during the first six cycles extends the
 run of pulses by one. The input buffer is a head register and five entries
 behind it.
 
+The same six pulses follow the fall of the registered ``bist_mode``, which
+holds the credit logic as in reset (section BIST select). The top's
+counters are held at zero by the ingress's own register of BIST select,
+which takes the same signal on the same edge as the partition's, so both
+sides clear on one edge. A beat sent in the cycle before it is discarded
+by the partition, and a pulse returned in that cycle is not counted by the
+top, so the counts agree when select falls.
+
+BIST select
+-----------
+
+While the registered ``bist_mode`` is 1, the partition holds its input
+register and input buffer, its credit logic, the hand-over and buffer
+state, the bitmaps, the write queues, and the readout's pass, read stage
+and ring of pending reads as in reset, because BIST overwrites the banks.
+The clear drives the reset term that these registers already have, and the
+data registers without a reset (queue and buffer entries, the readout
+register's quad) take no new term. The readout register is left out. A quad
+in it stays valid until ``ifft_ready`` takes it, and nothing is loaded
+behind it. When ``bist_mode`` falls, the partition is empty and idle, as
+after its own reset, and sends its six credits. The symbols in flight when
+select rose are lost.
+
 Latency
 =======
 
@@ -1009,14 +1034,15 @@ held in reset while its BIST select is low, so leaving BIST clears done and
 the fail flags. A new start clears them too, and done falls at the third
 ``clk`` edge after the start pulse.
 
-One cycle after BIST select rises, the ingress is held in reset except for
-its credit counters. ``cp_tready`` and ``up_tready`` fall, the pipeline
+One cycle after BIST select rises, the ingress is held in reset, its credit
+counters included. ``cp_tready`` and ``up_tready`` fall, the pipeline
 empties, and the tables' valid flops, the expansion state and the copy
-state clear. In the partitions the readout issues nothing more and loads
-nothing into its readout register, and a quad already there stays valid
-until it is taken. Queued writes drain into the functional port, which the
-wrapper ignores. Memory contents are lost, so the core must be reset before
-traffic after BIST.
+state clear. On the same edge each partition clears its storage and readout
+state and keeps only the quad in its readout register (section BIST
+select). That quad and the two in each readout skid buffer are delivered
+once the iFFT takes them, and the readout ports then stay idle, whether
+select falls through MBIST_CTRL or through ``trst_n``. Memory contents are
+lost, so the core must be reset before traffic after BIST.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
 instructions IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. Its codes and

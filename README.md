@@ -96,12 +96,13 @@ they are missing) for the pattern generator. The ASAP7 kit is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition through global placement with its checks and equivalence, floorplan and scan targets, early sign-off of both levels |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition's BIST select bench, the partition through global placement with its checks and equivalence, floorplan and scan targets, early sign-off of both levels |
 | `make sbr_layer-gds sbr_layer-views` | the partition from RTL to GDS and its hand-off views |
 | `make sbr_top-gds` | the top, from the partition's views |
 | `make handoff` | the views of both levels (GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF, each mode's SDC, the top's bumps), read back against the layout and collected in build/handoff with a manifest |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
 | `make bench` | every bench run in the simulators |
+| `make bench-partition` | the partition's BIST select bench at `WQ_DEPTH` 3 and 1, in Verilator |
 | `make model` | the Murphi models of the partition's storage protocol (outside CI) |
 | `make checks`, `make checks-fail` | the project's own checks on the final netlists and layouts, and each of them once on a bad input |
 | `make doc-pictures doc-maps doc-ir-map` | the layout pictures, the scan and BIST map and the drop map, from the final layouts and the last sign-off run |
