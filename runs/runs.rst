@@ -412,3 +412,4 @@ Records
    hold-breakdown-1.2
    test-proof-method
    mutants
+   D3-bist-select
