@@ -157,11 +157,15 @@ generator. ``signoff run --only lock,design,bench,coverage`` passed for
 both levels, with the new bench listed as an extra bench of the top. Its
 first coverage build failed on a ``fork`` in the bench, which Verilator's
 coverage build does not compile, and the bench now raises the ready from a
-process of its own. The
+process of its own. ``--only lock,design,bench,mutants`` passed for the
+top, at 29 of 30 drawn mutants (96.7%) and 20 of 20 in control logic. The
+one survivor keeps ``u_layer1``'s bitmap out of the new clear (its reset
+input stuck at 1): the new top bench uses layer 0 alone, and no run of the
+locked bench lets select fall over a written bitmap in layer 1. The
 four-state check of ``sbr_top``'s RTL (``make xcheck-sbr_top-rtl``) and of
 the partition's new synthesized netlist passed.
 
-Not checked: mutants at either level, gate-level simulation, equivalence
+Not checked: mutants of the partition, gate-level simulation, equivalence
 and layout of the changed partition, and the sign-off timing of the clear,
 which only a new layout gives. The partition bench runs under ``make
 bench`` and ``make ci`` only, since it sets ``WQ_DEPTH``. Traffic between
