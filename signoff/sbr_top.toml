@@ -30,6 +30,12 @@ plusargs = [
   "+test=cplane_range_open",
 ]
 
+# BIST select falling during traffic, through MBIST_CTRL and through trst_n
+[[extra_bench]]
+top = "sbr_bist_select_tb"
+files = ["tb/sbr_tb_pkg.sv", "tests/bist_select_tb.sv"]
+plusargs = ["+select_fall=ctrl", "+select_fall=trst"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
