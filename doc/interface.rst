@@ -428,8 +428,30 @@ The outcomes below assume that the sources keep these rules.
   follows its end. The block delimits a layer's symbols by their ends
   alone, so a beat after an end of symbol belongs to the next symbol
   whatever its symbol number.
-* The C-plane packet of a section precedes its U-plane PRBs. A PRB that
-  arrives first is dropped as having no descriptor.
+* The C-plane packet of a section precedes its U-plane PRBs. With the
+  C-plane writer idle and the section's table open, a PRB taken at ``up_``
+  at the edge that takes the packet's last beat at ``cp_`` is dropped as
+  having no descriptor (UP_NODESC). For extensions 0 and 1 a PRB taken from
+  the next ``clk`` edge on finds its descriptor. The writer takes a range
+  beat at most every second edge and writes each range before the
+  descriptor, so for extension 2 the PRB finds its descriptor from the
+  second edge after the last beat for one range, the third for two and the
+  fourth for three or more. A PRB taken before that edge is dropped as
+  having no descriptor unless a stall holds its lookup. A packet ahead in
+  the skid buffer or in the writer adds the edges until the writer is free.
+  The writer takes a header at the earliest at the third edge after the one
+  at which it took the last beat of the packet ahead, or the fourth after a
+  range-list packet, so a packet sent right behind one of extension 0 or 1
+  adds two edges to the spacing and one of extension 2 with one range three.
+  A range entry waits for the range-list table while the U-plane prefetches
+  from it, and each cycle of waiting adds one edge. Range-list PRBs taken at
+  every edge up to the m-th after the last beat make it wait m + 1 cycles.
+  An entry that has waited 15 cycles takes the table in the next cycle,
+  which holds the lookups too, so with no walk running the wait adds at most
+  14 edges. A packet that opens a free table adds three edges for extensions
+  0 and 1. A range-list packet that opens a free table holds its ranges and
+  writes them after the opening, and its PRBs find the descriptor from the
+  21st edge after the last beat whatever its range count.
 * After ``rst_n`` the C-plane stream starts at a packet boundary and each
   layer at a symbol boundary.
 * Slot numbers count up by one from each slot to the next, modulo 256,

@@ -47,6 +47,8 @@ printf '%s\n' "${rtl[@]}" "${models[@]}" tb/sbr_tb_pkg.sv tests/bist_select_tb.s
   tests/credit_probe.sv > "$build/bist_select.f"
 printf '%s\n' "${rtl[@]}" "${models[@]}" tests/layer_bist_select_tb.sv > "$build/layer_bist_select.f"
 printf '%s\n' "${rtl[@]}" "${models[@]}" tb/sbr_tb_pkg.sv tests/cplane_tb.sv > "$build/cplane.f"
+printf '%s\n' "${rtl[@]}" "${models[@]}" tb/sbr_tb_pkg.sv tests/cplane_spacing_tb.sv \
+  > "$build/cplane_spacing.f"
 
 # benches beside the testbench: name, top, file list, parameters and plusargs
 extra=(
@@ -61,6 +63,7 @@ extra=(
   "C-plane bench +test=cplane_bad_late|sbr_cplane_tb|cplane||+test=cplane_bad_late"
   "C-plane bench +test=cplane_empty_slot|sbr_cplane_tb|cplane||+test=cplane_empty_slot"
   "C-plane bench +test=cplane_range_open|sbr_cplane_tb|cplane||+test=cplane_range_open"
+  "C-plane to U-plane spacing|sbr_cplane_spacing_tb|cplane_spacing||"
 )
 
 extra_dir() {
