@@ -102,11 +102,13 @@ every 2.75 um. There are 138 ``VDD`` and 139 ``VSS`` straps. M8 and M9 carry
 only power. The top's M7 straps reach down to each partition's M6 supply
 straps, 37 for each rail.
 
-The chip places a bump over the block every 50 um for each rail, 90 for
-``VDD`` and 90 for ``VSS``, with the ``VDD`` grid offset by 25 um in x and
-in y from the ``VSS`` grid. The first ``VSS`` bump is at (19.55, 14.375) um
-and the first ``VDD`` bump at (44.55, 39.375) um. ``sbr_top_bumps.tsv``
-lists every bump with its rail and centre. Each bump's 16 um pad must land
+The chip places 90 bumps over the block on a 50 um grid of 15 columns and
+6 rows, 45 for ``VDD`` and 45 for ``VSS``, with the rails alternating along
+every row and column. Every bump is therefore 50 um from its neighbours and
+70.7 um from the nearest bump of its own rail. The first column is at
+x 32.05 um and the first row at y 26.875 um, with a ``VSS`` bump at
+(32.05, 26.875) um. ``sbr_top_bumps.tsv`` lists every bump with its rail
+and centre. Each bump's 16 um pad must land
 on the two or three M9 straps of its rail that pass under it, along the
 whole length of the pad, because the static IR analysis feeds the block
 there. The drop figures are given in the IR report.

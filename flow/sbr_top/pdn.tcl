@@ -26,8 +26,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Bumps stand on a 50 um pitch for each rail, VDD and VSS 25 um apart in both
-# directions. M8 and M9 carry only power. The kit's sheet resistance is the
+# Bumps stand on a 50 um grid, VDD and VSS alternating along rows and columns,
+# so every bump is 50 um from its neighbours and 70.7 um from the nearest of
+# its own rail. M8 and M9 carry only power. The kit's sheet resistance is the
 # same on M7, M8 and M9, so only their width counts: at most 2 um a strap on
 # M8 and M9, at least 1 um apart.
 #
@@ -43,11 +44,10 @@ set die [[design_block] getDieArea]
 set core [[design_block] getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-set half_pitch [expr {$bump_pitch / 2}]
-set bump_columns [expr {int(floor($die_width / $half_pitch))}]
-set bump_rows [expr {int(floor($die_height / $half_pitch))}]
-set first_column [expr {($die_width - ($bump_columns - 1) * $half_pitch) / 2}]
-set first_row [expr {($die_height - ($bump_rows - 1) * $half_pitch) / 2}]
+set bump_columns [expr {int(floor($die_width / $bump_pitch))}]
+set bump_rows [expr {int(floor($die_height / $bump_pitch))}]
+set first_column [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set first_row [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set m9_spacing [expr {$m9_pitch / 2 - $upper_strap_width}]
 set m8_spacing [expr {$partition_pin_pitch / 2 - $upper_strap_width}]
 if {$upper_strap_width > 2.0 || min($m8_spacing, $m9_spacing) < 1.0} {
@@ -87,7 +87,7 @@ proc first_strap {centre pitch width} {
 set column_offset [first_strap [expr {$first_column - [microns [$core xMin]]}] $m9_pitch $upper_strap_width]
 set row_offset [first_strap [expr {$pin_pair_centre - ($m8_spacing + $upper_strap_width) / 2 - [microns [$core yMin]]}] \
   $partition_pin_pitch $upper_strap_width]
-puts "pdn: bumps in $bump_columns columns from x [format %.3f $first_column] and $bump_rows rows from y [format %.3f $first_row], every [format %.1f $half_pitch] um"
+puts "pdn: bumps in $bump_columns columns from x [format %.3f $first_column] and $bump_rows rows from y [format %.3f $first_row], every [format %.1f $bump_pitch] um"
 puts "pdn: M9 straps of $upper_strap_width um every [expr {$m9_pitch / 2}] um, M8 straps every [expr {$partition_pin_pitch / 2}] um about the partitions' pin pairs at y $pin_pair_centre"
 
 # Rails on M1 and M2, M5 and M6 straps as in the partition, M7 straps that
@@ -126,9 +126,8 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# The bumps of each rail stand on a 50 um grid, VSS from the first column and
-# row and VDD 25 um from it in both directions, each over the M9 strap of its
-# rail, with M8 straps of both rails under its pad.
+# VSS takes the first bump of the first row, and each bump stands over the M9
+# straps of its rail, with M8 straps of both rails under its pad.
 proc strap_boxes {net layer} {
   global strap_box_cache
   if {[info exists strap_box_cache($net,$layer)]} {
@@ -150,10 +149,9 @@ set points [dict create VDD {} VSS {}]
 set count [dict create VDD 0 VSS 0]
 for {set column 0} {$column < $bump_columns} {incr column} {
   for {set row 0} {$row < $bump_rows} {incr row} {
-    set x [expr {$first_column + $column * $half_pitch}]
-    set y [expr {$first_row + $row * $half_pitch}]
-    if {($column + $row) % 2} continue
-    set net [expr {$column % 2 ? "VDD" : "VSS"}]
+    set x [expr {$first_column + $column * $bump_pitch}]
+    set y [expr {$first_row + $row * $bump_pitch}]
+    set net [expr {($column + $row) % 2 ? "VDD" : "VSS"}]
     puts $bumps [format "%s\t%.3f\t%.3f" $net $x $y]
     dict incr count $net
 
