@@ -1503,8 +1503,10 @@ partitions leave free, between its two stages.
      - 175
      - M5
 
-The top routes on M2 to M7. M8 and M9 carry only power, fed from bumps on a
-50 um pitch for each rail.
+The top routes on M2 to M7. M8 and M9 carry only power, fed from 90 bumps
+on a 50 um pitch, 15 columns by 6 rows, with ``VDD`` and ``VSS`` alternating
+along every row and column, so that every bump is 50 um from each of its
+neighbours.
 
 The plan gives the outlines as approximate figures. The project's floorplan
 check accepts a partition utilization within 4 points of 52%, and an
