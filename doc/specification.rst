@@ -1441,7 +1441,11 @@ the height.
 Feed pins are on the north edge. Readout, BIST, configuration, clock,
 reset and scan pins are on the south edge. Signal pins are on M5. The
 partition routes on M2 to M6, with its power grid on M1, M2, M5 and M6 and
-its power pins on M6, and leaves M7 free for the top.
+its power pins on M6, and leaves M7 free for the top. The grid's M5 straps
+stand every 2.7 um, a VDD and a VSS strap in each, so that no cell is more
+than 1.35 um along its M2 rail from a strap of its rail. The drop along
+the thin rails is most of the partition's own, and is worst at the strong
+clock buffers between the banks.
 
 Top
 ---
