@@ -1,8 +1,8 @@
 name,figure,value
-sbr_layer,bench_burst_end_ns,33127.1
+sbr_layer,bench_burst_end_ns,33128.9
 sbr_layer,bench_burst_readout_rate_min,0.9815
-sbr_layer,bench_burst_start_ns,23008.5
-sbr_layer,bench_cycles,37091
+sbr_layer,bench_burst_start_ns,23010.4
+sbr_layer,bench_cycles,37093
 sbr_layer,bench_ingress_rate_peak,0.9386
 sbr_layer,bench_ingress_rate_sustained,0.8848
 sbr_layer,bench_mbist_cycles,5515
@@ -12,19 +12,19 @@ sbr_layer,bench_readout_rate_packets50,0.9642
 sbr_layer,bench_readout_rate_skip68,0.9711
 sbr_layer,bench_readout_rate_whole,0.9679
 sbr_layer,bench_single_layer_ingress_rate,1
-sbr_layer,cell_area_um2,5000.4
-sbr_layer,core_area_um2,30336.2
-sbr_layer,die_area_um2,31099.8
+sbr_layer,cell_area_um2,5044.43
+sbr_layer,core_area_um2,30346.9
+sbr_layer,die_area_um2,31110.7
 sbr_layer,excepted_endpoints,20
 sbr_layer,exceptions,8
-sbr_layer,hold_slack_ns,0.00984
+sbr_layer,hold_slack_ns,0.008181
 sbr_layer,max_delays_ns,0.941
 sbr_layer,period_ns,0.941
-sbr_layer,power_mw,54.2674
-sbr_layer,setup_slack_ns,0.03568
-sbr_layer,synth_cells,24028
+sbr_layer,power_mw,54.4503
+sbr_layer,setup_slack_ns,0.075749
+sbr_layer,synth_cells,24469
 sbr_layer,timed_endpoints,70759
-sbr_layer,wire_length_um,311458
+sbr_layer,wire_length_um,315864
 sbr_top,bench_burst_end_ns,33127.1
 sbr_top,bench_burst_readout_rate_min,0.9815
 sbr_top,bench_burst_start_ns,23008.5
