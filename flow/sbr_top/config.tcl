@@ -54,8 +54,8 @@ set upper_strap_width 1.7
 set m9_pitch 5.5
 # the partitions' M6 supply pins: a VSS and a VDD strap every 5.4 um
 set partition_pin_pitch 5.4
-# each bump's pad, along which sign-off takes its feed points
-set bump_pad 16.0
+# each bump's pad, half the pitch, along which sign-off takes its feed points
+set bump_pad 25.0
 set source_points 9
 set crossing_strap_width 0.544
 set crossing_strap_pitch 10.8

@@ -46,8 +46,26 @@ set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 set bump_columns [expr {int(floor($die_width / $bump_pitch))}]
 set bump_rows [expr {int(floor($die_height / $bump_pitch))}]
-set first_column [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set first_row [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+
+# Sign-off draws a partition's current at its centre line, where the top's
+# drop is worst, so the array, centred on the die, moves by the least
+# amount that stands a bump column over a partition's centre.
+set first_column [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set column_shift {}
+foreach name $partitions {
+  set inst [[design_block] findInst $name]
+  set centre [microns [expr {[lindex [$inst getOrigin] 0] + [[$inst getMaster] getWidth] / 2}]]
+  set offset [expr {fmod($centre - $first_column, $bump_pitch)}]
+  if {$offset > $bump_pitch / 2} { set offset [expr {$offset - $bump_pitch}] }
+  if {$offset < -$bump_pitch / 2} { set offset [expr {$offset + $bump_pitch}] }
+  if {$column_shift eq "" || abs($offset) < abs($column_shift)} {
+    set column_shift $offset
+    set column_partition $name
+  }
+}
+set first_column [expr {$first_column + $column_shift}]
+puts "pdn: bump columns moved [format %.3f $column_shift] um to stand over the centre of $column_partition"
 set m9_spacing [expr {$m9_pitch / 2 - $upper_strap_width}]
 set m8_spacing [expr {$partition_pin_pitch / 2 - $upper_strap_width}]
 if {$upper_strap_width > 2.0 || min($m8_spacing, $m9_spacing) < 1.0} {
