@@ -1457,7 +1457,8 @@ ingress pipeline, the C-plane writer and the three tables. The tables stand
 in a column at the east side of that region, 4 um from ``u_layer0``, with
 their pins facing west to the ingress logic. A region of 24 um along the
 east edge holds the last readout skid buffers beside the ``ifft`` pins,
-which are spread along most of that edge.
+kept there by a placement region that other cells may share, and the pins
+of each port follow its skid buffer along the edge.
 
 A north strip of about 51 um carries the feed bus east along the row and
 holds the first pass-through stage under the ``ul_in_`` pins. A south strip
@@ -1528,11 +1529,11 @@ power, shared between the levels as 2.0% for the top (bumps to partition
 pins) and 0.4% for the partition (its pins to its cells), at peak. The
 derivation is in the section Sizes and margins.
 
-Each bump is given to sign-off as its own 16 um pad, with source points
-along the M9 straps of its rail under it. M8 and M9 are meshes of
+Each bump is given to sign-off as its own 25 um pad, half the pitch, with
+source points along the M9 straps of its rail under it. M8 and M9 are meshes of
 full-width straps, 1.7 um wide and at least 1 um apart (the kit allows 2 um
 at most on these layers, whose sheet resistance is that of M7): on M9 a VSS
-and a VDD strap every 5.5 um, so that two or three straps of the bump's
+and a VDD strap every 5.5 um, so that four or five straps of the bump's
 rail run under every pad; on M8 a pair every 5.4 um that straddles each
 VSS and VDD pin pair of the partitions' M6 pins, so that a partition's
 current rises to M8 over a fraction of a micron of M7. The M7 straps of the
@@ -1540,7 +1541,9 @@ top reach the partitions' M6 pins and M8 through via stacks. Sign-off's
 analysis draws each partition's current at the node of every pin strap
 nearest the partition's centre, which puts the whole current of a
 partition on one column of the grid; the mesh above is sized so that the
-top's drop passes with that concentration too.
+top's drop passes with that concentration too. For the same reason the bump
+array, centred on the die, is moved by the least amount (2.8 um) that
+stands one of its columns over a partition's centre, that of ``u_layer1``.
 
 Sign-off measures the static drop on the burst's activity at the slow
 corner. The macros' power comes from their typical-only model and the 3 mW

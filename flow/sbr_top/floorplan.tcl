@@ -112,11 +112,11 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 
 # The first pass-through stage stands in a band of the north strip under the
 # ul_in_ pins, the second in a band of the south strip over the ul_out_ pins.
-proc fence {name box patterns} {
+proc fence {name box patterns {type EXCLUSIVE}} {
   set block [design_block]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType $type
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
@@ -132,5 +132,14 @@ proc fence {name box patterns} {
 }
 fence uplink_stage1 [list $crossing_left [expr {$core_top - $crossing_depth}] $crossing_right $core_top] {u_ul_stage1.*}
 fence uplink_stage2 [list $crossing_left $core_margin $crossing_right [expr {$core_margin + $crossing_depth}]] {u_ul_stage2.*}
+
+# The pin-side skid buffer of each readout port stands in the east region
+# beside the ifft pins, whose places then follow it along the edge. Left to
+# the placer, a port's output registers can spread into a channel between
+# partitions, and then their gated clock branch comes late and the load
+# enable that ifftN_ready drives crosses the die and back. Other cells may
+# share the region.
+set east_left [expr {[lindex [dict get $partition_box [lindex $partitions end]] 2] + $macro_halo}]
+fence readout_pins [list $east_left $core_margin $core_right $core_top] {u_readout*.u_skid_pin.*} INCLUSIVE
 
 save_stage floorplan
