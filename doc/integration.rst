@@ -106,10 +106,10 @@ The chip places 90 bumps over the block on a 50 um grid of 15 columns and
 6 rows, 45 for ``VDD`` and 45 for ``VSS``, with the rails alternating along
 every row and column. Every bump is therefore 50 um from its neighbours and
 70.7 um from the nearest bump of its own rail. The first column is at
-x 32.077 um and the first row at y 26.875 um, with a ``VSS`` bump at
-(32.077, 26.875) um. ``sbr_top_bumps.tsv`` lists every bump with its rail
-and centre. Each bump's 16 um pad must land
-on the two or three M9 straps of its rail that pass under it, along the
+x 29.292 um and the first row at y 26.875 um, with a ``VSS`` bump at
+(29.292, 26.875) um. ``sbr_top_bumps.tsv`` lists every bump with its rail
+and centre. Each bump's 25 um pad must land
+on the four or five M9 straps of its rail that pass under it, along the
 whole length of the pad, because the static IR analysis feeds the block
 there. The drop figures are given in the IR report.
 
