@@ -381,6 +381,96 @@ beyond those of a stock block.
      - 
      - 
      - test coverage 93.35%, fault coverage 89.83%, 15,334 faults lost against G7
+   * - L10
+     - ebaf069
+     - sbr_layer, mended RTL, release 1.2's flow
+     - whole sign-off run in the working build
+     - +61.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 24,459 cells synthesized, 29,135 placed; 54.33 mW; static drop 0.438% on VDD over the 0.4% share (fails), record fails on the new layout's figures
+   * - L11
+     - 6ee7754
+     - sbr_layer, M5 straps every 2.7 um
+     - whole sign-off record run in a working checkout of 0f0044d
+     - +75.7
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed; 29,640 placed cells; 54.45 mW; static drop 0.351% (VDD), 0.33% (VSS)
+   * - T20
+     - dd42d7d with the 50 um bump array
+     - sbr_top, release 1.2's RTL
+     - GDS; power and IR checks with a partial partition run
+     - +31.2 (flow)
+     - 0
+     - +8.6 (FF, flow)
+     - 0
+     - 0
+     - the IR figure (0.99%) counts the partitions at 0 mW and is no figure
+   * - T21
+     - ef64d4f
+     - sbr_top, mended RTL on L10, release 1.2's floorplan
+     - final database; final report stops the GDS; sign-off's power and IR checks
+     - -21.7 (flow)
+     - -25.8
+     - +8.3 (FF, flow)
+     - 0
+     - 0
+     - ifft2_ready to clockgate$_649/ENA; window 22.6 ps over 22; 263 mW, static drop 2.17% (VDD) and 2.00% (VSS) with 16 um pads; grid trials on its database v1 1.96%, v2 1.91% and 1.81%, v4 2.15%
+   * - T22, T24
+     - ef64d4f with ECO variants
+     - sbr_top, ECO setup repair with cell moves (T22), with its last steps (T24)
+     - ECO
+     - -22.2 (ECO)
+     - 
+     - +8.3 (FF)
+     - 
+     - 
+     - databases identical to T21's
+   * - T23
+     - ef64d4f with the pin-side skid buffers fenced in quarter bands
+     - sbr_top
+     - global route, stopped
+     - -154.1 (global route)
+     - 
+     - 
+     - 
+     - 
+     - layer-side to pin-side registers of port 2 -103 ps
+   * - T25
+     - 6ee7754
+     - sbr_top on L11, release 1.2's floorplan
+     - ECO
+     - -4.6 (ECO)
+     - 
+     - +8.2 (FF)
+     - 0
+     - 0
+     - port registers up to 60.6 ps after the mean
+   * - T26
+     - 6ee7754 with the handshake registers in the east region
+     - sbr_top on L11
+     - ECO
+     - -76.4 (ECO)
+     - 
+     - +9.6 (FF)
+     - 0
+     - 0
+     - -0.8 ps on global routes; port registers up to 64.7 ps after the mean
+   * - T27
+     - 0e8f56f
+     - sbr_top on L11, pin-side skid buffers in the east region, 25 um pads
+     - final database; final report stops the GDS
+     - +22.1 (ECO)
+     - 
+     - +8.2 (FF, ECO)
+     - 0
+     - 0
+     - port registers up to 84.1 ps after the mean (compact output registers under one clock gate each)
 
 Records
 -------
@@ -412,4 +502,6 @@ Records
    hold-breakdown-1.2
    test-proof-method
    mutants
+   D1-cplane-tables
    D3-bist-select
+   T21-release-1.3-layouts

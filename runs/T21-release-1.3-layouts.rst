@@ -1,0 +1,192 @@
+T21 to T27: the mended RTL laid out, and the 50 um bump array
+==============================================================
+
+Release 1.3 mends three functional defects of release 1.2 (records D1 and
+D3) and the top's bump map, which broke the 50 um bump pitch. The RTL
+changes need a new layout of both levels, and the bump map a new grid and
+IR run at the top. This record holds those layouts, from the working build
+of this session, and what each decided. None of them is a clean-checkout
+run, and neither level has had its clean-checkout ``make signoff``,
+hand-off or release run.
+
+Bump array
+----------
+
+Release 1.2's grid script put a bump at every other point of a 25 um grid,
+VDD and VSS as a checkerboard, so every bump had four neighbours of the
+other rail 35.4 um away: 180 bumps, against the 90 that a 50 um array
+holds over 764.1 x 303.75 um. The script now places 15 columns and 6 rows
+on a 50 um grid, the rails alternating along every row and column, so every
+bump is 50 um from each neighbour and 70.7 um from the nearest of its own
+rail (45 bumps a rail).
+
+With half the feed points the top's static drop rose above its 2.0% share.
+Sign-off's power and IR checks on layout T21 (the mended RTL, partition L10
+at 54.33 mW each), with the 16 um pads of release 1.2:
+
+::
+
+   Net VDD  Total power 2.63e-01 W  Worstcase IR drop 1.37e-02 V  Percentage drop 2.17 %
+   Net VSS  Percentage drop 2.00 %
+
+The grid was then tried on T21's routed database with the power grid step
+alone (its ``PDN_INPUT`` form, which replaces only the grid and the feed
+points) and sign-off's power and IR checks on each result. VDD, the worse
+rail:
+
+.. list-table:: Static drop on VDD of the top, layout T21 with the grid replaced
+   :header-rows: 1
+
+   * - Trial
+     - Pad
+     - Bump columns
+     - Drop on VDD
+   * - T21 as built
+     - 16 um
+     - centred on the die
+     - 2.17%
+   * - v4
+     - 16 um
+     - moved 2.8 um to stand over the centre of ``u_layer1``
+     - 2.15%
+   * - v1
+     - 25 um
+     - centred on the die
+     - 1.96%
+   * - v2
+     - 25 um
+     - moved 2.8 um to stand over the centre of ``u_layer1``
+     - 1.91%
+
+The pad sets the length of sign-off's feed lines along the M9 straps, and
+a pad of half the pitch is the usual size at 50 um. Sign-off draws each
+partition's current at its centre line, and the four partition centres lie
+16.75 um apart in phase on the 50 um grid, so a column can stand over one
+of them at most. The grid script now takes pads of 25 um and moves the
+centred array by the least amount that puts a column over a partition's
+centre (v2). A first trial (T20, release 1.2's RTL with the new array and
+16 um pads) read 0.99%, but only because its partition run was partial, so
+sign-off counted the partitions at 0 mW; it is no figure.
+
+Partition: L10 and L11
+----------------------
+
+L10 is the partition of the mended RTL with release 1.2's flow. Its whole
+sign-off run in the working build passed every check but two: ``record``,
+whose figures are those of release 1.2 and change with any new layout, and
+``ir``:
+
+::
+
+   FAIL  ir           1 of 2 items passed, 2476 s
+           fail drop/VDD: 0.43762 % (at most 0.4), 2.76 mV at clkbuf_3_7__f_clk (96.768, 80.19)
+
+L9 had read 0.310%. The power is the same (54.33 against 54.27 mW), so the
+drop sits where the layout put a strong clock buffer between the banks,
+far along its 18 nm M2 rail from the nearest M5 strap of its rail (straps
+every 5.4 um). L11 sets the M5 straps every 2.7 um, so that no cell is more
+than 1.35 um along its rail from one. L11's power and IR checks read 0.351%
+on VDD and 0.33% on VSS, and its whole sign-off run (``signoff run
+--record`` in a working checkout of commit 0f0044d) passed:
+
+::
+
+   SIGNOFF PASS sbr_layer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Partition sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - L9 (release 1.2)
+     - L10
+     - L11
+   * - Setup at SS
+     - +35.7 ps
+     - +61.2 ps
+     - +75.7 ps
+   * - Hold at FF
+     - +9.8 ps
+     - +9.7 ps
+     - +8.2 ps
+   * - Cells, synthesized and placed
+     - 24,028 and 28,761
+     - 24,459 and 29,135
+     - 24,459 and 29,640
+   * - Power in the burst window
+     - 54.27 mW
+     - 54.33 mW
+     - 54.45 mW
+   * - Static drop on VDD
+     - 0.310%
+     - 0.438% (fails)
+     - 0.351%
+   * - Mutants, all and control
+     -
+     - 93.3% and 95.0%
+     - 93.3% and 95.0%
+
+Top: T21 to T27
+---------------
+
+T21 is the top of the mended RTL on L10's views with release 1.2's flow.
+Its final report stopped the GDS on two misses, both at the pin-side skid
+buffer of readout port 2:
+
+::
+
+   final slow: setup WNS -21.7 ps, hold WNS 21.8 ps
+   final: clk port registers within 22.6 ps of the mean (u_readout2.u_skid_pin.out_data[62]$_DFFE_PP_/CLK), ctl_clk -8.7 ps ahead of clk, at slow
+   Error: final_report.tcl, 62 final: clock balance over 22 ps: port registers at slow
+
+The failing path runs from ``ifft2_ready`` (input delay 380 ps) through
+sixteen inverters westward to the load-enable gate at x 582.7 um, in the
+channel between ``u_layer2`` and ``u_layer3``, and back through seven to
+the clock gate of the port's 133 output registers at x 742.4 um, which its
+gated branch clocks 140 ps ahead of those registers (310.7 against
+about 450 ps). The port's output registers lay spread over x 579 to 744 um
+and y 48 to 255 um, and its handshake registers in the channel at
+x 581 um, 183 um from ``ifft2_valid``; in T20 (release 1.2's RTL) they lay
+in the east region. Each attempt below changed one thing and was judged on
+the ECO's and the final report's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Outcome
+   * - T22
+     - ECO setup repair allowed to move cells
+     - database identical to T21's
+   * - T23
+     - the four ports' pin-side skid buffers fenced in quarters of the east
+       region, south to north
+     - worse, stopped at routing: -426 ps after the tree, -154 ps on global
+       routes, the layer-side to pin-side registers of port 2 -103 ps
+   * - T24
+     - ECO setup repair with its last steps, which may change the tree
+     - database identical to T21's
+   * - T25
+     - T21's flow on L11's views
+     - after the ECO -4.6 ps, port registers up to 60.6 ps late (port 2's
+       output registers again)
+   * - T26
+     - T25 with the handshake registers of the four pin-side skid buffers
+       in the east region
+     - -0.8 ps on global routes, after the ECO -76.4 ps with port
+       registers up to 64.7 ps late
+   * - T27
+     - T25 with every cell of the four pin-side skid buffers in the east
+       region (an inclusive region), and the new grid
+     - after the ECO +22.1 ps at SS and +8.2 ps of hold at FF, but the
+       output registers of the compact skid buffers, each under one clock
+       gate, are clocked up to 84.1 ps after the mean, and the final report
+       stops the GDS
+
+What was not run
+----------------
+
+No level was built or signed off from a clean checkout this session, so
+neither ``make signoff`` nor ``make handoff`` nor a release run stands for
+release 1.3. The top's sign-off run has not been made on any of these
+layouts; only its power and IR checks ran, on T21 and on the grid trials.

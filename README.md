@@ -28,7 +28,9 @@ T15, made from a clean checkout of the flow at commit 8396e28 in run C3
 (runs/T15-release-1.1.rst). Release 1.2 adds the production stuck-at
 test and fixes release 1.1's hand-off defects: commit dd42d7d with layouts
 L9 and T17, made from a clean checkout of the flow at commit 4fe4eab in
-run C4 (runs/C4-release-1.2.rst). Each column names the run that gave its
+run C4 (runs/C4-release-1.2.rst). Release 1.3, which mends three
+port-level defects and the bump pitch, is not made; its figures so far are
+under What is closed and what is open. Each column names the run that gave its
 figures; flat timing and the scan and BIST simulations are the project's
 own checks inside `make signoff` of the same run. SS is 0.63 V and 100 C
 with 5% derates. Figures that rest on the kit's typical-only SRAM model,
@@ -195,6 +197,54 @@ Closed for release 1.2 (commit dd42d7d, runs/C4-release-1.2.rst):
 - Both levels SIGNOFF PASS in `make signoff` from a clean checkout and in
   release runs, setup +29.5 ps (top) and +35.7 ps (partition) at SS.
 
+Release 1.3, in progress (not released, not signed off as a whole;
+runs/D1-cplane-tables.rst, runs/D3-bist-select.rst,
+runs/T21-release-1.3-layouts.rst). Closed so far:
+
+- Three port-level defects of release 1.2 mended at their cause, each
+  with a test that fails on release 1.2's RTL and passes now: a layer that
+  ends a slot before the slot's table opens no longer stops the C-plane
+  (each layer's ends of symbol 13 are counted against the slot that the
+  table holds), a malformed C-plane packet neither opens a table nor waits
+  for one, and after BIST select falls, by MBIST_CTRL or by `trst_n`, a
+  readout port sends only the quads that it held. The tests are the
+  C-plane table bench (`tests/cplane_tb.sv`, six cases), the BIST select
+  benches at the top and at the partition's ports, the credit probe and
+  the bench of the C-plane to U-plane spacing; `make bench` at commit
+  ee6fe8b passed all 50 runs in both simulators.
+  The reference model, the specification and the interface description
+  state the new rules.
+- The top's bumps keep the 50 um pitch: 90 bumps, 15 columns by 6 rows,
+  `VDD` and `VSS` alternating, with 25 um pads and one column over the
+  centre of `u_layer1`. The top's static drop on that grid, tried on layout
+  T21's routed database, is 1.91% on `VDD` and 1.81% on `VSS` against its
+  2.0% share (2.17% and 2.00% with the old 16 um pads).
+- The partition of the mended RTL, L11 (M5 straps every 2.7 um, since L10
+  read 0.438% of drop against the partition's 0.4%), passed a whole
+  sign-off record run in a working checkout of commit 0f0044d: SIGNOFF
+  PASS, 28 passed, setup +75.7 ps at SS, hold +8.2 ps at FF, 54.45 mW,
+  0.351% of drop.
+- The interface description states when the AXI4-Lite readies rise after
+  each reset, that a `bist_start` pulse with the rising `bist_mode` is
+  taken, the spacing from a C-plane packet to its first PRB (measured by a
+  bench; one edge for extensions 0 and 1, not the three that had been
+  assumed), that a copy marker leaves the input buffer head at once and
+  that a copy symbol's `prb_rep` is ignored; the specification states that
+  the workload's layers stay in step.
+
+Open for release 1.3 (signoff/pending):
+
+- The top has no layout of the mended RTL that meets release 1.2's
+  targets. The best, T27 (commit 0e8f56f's flow on L11), reaches +22.1 ps
+  of setup at SS after the ECO, under the +28 ps that releases 1.1 and 1.2
+  kept, and its readout ports' output registers are clocked up to 84.1 ps
+  after the mean, so its final report stops the GDS at 22 ps. T21, on
+  release 1.2's floorplan, missed setup by 21.7 ps on `ifft2_ready` to a
+  clock gate's enable, because port 2's skid buffer spread into a channel.
+  The top has had no sign-off run on these layouts.
+- No clean-checkout `make signoff`, `make handoff` or release run has been
+  made for release 1.3.
+
 Open (signoff/pending lists each with its best figure and what limits it):
 
 - Stuck-at test coverage 95.05% (G7) against 99.0%, after three attempts.
@@ -232,7 +282,9 @@ Coverage (100% of lines at both levels, 98.9% of branches at the top and
 
 RTL freeze: the RTL is frozen at the `rtl/` tree of commit 8b06a78 (the
 specification, section Status, RTL freeze). Releases 1.1 and 1.2 change no
-RTL.
+RTL. Release 1.3 changes the C-plane writer, the feed's credit counters and
+the partition's storage and readout resets, each for a failing test named
+in its commit and its run record.
 
 Releases
 --------
@@ -279,3 +331,7 @@ call, with those two taken as done, ran the top's again and ended with
 exit 0. `make handoff` ran beside the release runs and changed none of
 the files that they read (runs/C4-release-1.2.rst). Releases 1.0 and 1.1
 stay buildable from their own commits.
+
+Release 1.3 is not made: its top has no layout that meets the targets yet,
+and no clean-checkout sign-off, hand-off or release run has been made for
+it.
