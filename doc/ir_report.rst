@@ -34,12 +34,13 @@ the new top run's IR results with ``make doc-ir-map IR_RESULTS=FOLDER
 IR_RUN=NAME``. Every figure rests on the macros' typical-only model and is
 an estimate.
 
-The released top, layout T10, is layout T8 with one clock buffer ahead of
-each partition's clock pin, and has had no power or IR run. The top's
-sign-off run of C2 (commit f6dc758) was ended when the machine ran out of
-memory, before its power and IR checks, so the top's rows and the picture
-below stay those of run T9 on layout T8. The partition's sign-off run of
-C2, on the DEF of run L5, gave the same figures as L5.
+The partition's figures are those of its sign-off run on layout L11 (a
+record run of commit 0f0044d). The top has no final layout of release 1.3
+yet, so its figures come from sign-off's power and IR checks on the routed
+database of layout T21 with its grid replaced by the committed one (the
+power grid step alone, trial v2 of runs/T21-release-1.3-layouts.rst,
+first bump column at x 29.290 um against the committed 29.292 um), each
+partition counting with the 54.33 mW of its run on layout L10.
 
 .. list-table:: Power and worst static drop at peak, SS, 0.63 V
    :header-rows: 1
@@ -54,33 +55,32 @@ C2, on the DEF of run L5, gave the same figures as L5.
      - Run
    * - ``sbr_layer``
      - VDD
-     - 54.93 mW
-     - 2.00 mV, 0.318%
+     - 54.45 mW
+     - 2.21 mV, 0.351%
      - 0.4%
-     - clock buffer of bank 0 (21.3, 97.5), between the two banks of the
-       west column
-     - L5 (commit c3e3db7), C2 (commit f6dc758)
+     - clock buffer ``clkbuf_1_0_0_clk`` (96.8, 134.2), between the banks
+     - L11
    * - ``sbr_layer``
      - VSS
-     - 54.93 mW
-     - 1.84 mV, 0.292%
+     - 54.45 mW
+     - 2.07 mV, 0.328%
      - 0.4%
-     - the same buffer (21.3, 97.2)
-     - L5 (commit c3e3db7), C2 (commit f6dc758)
+     - the same buffer (96.8, 133.9)
+     - L11
    * - ``sbr_top``
      - VDD
-     - 266.0 mW
-     - 12.07 mV, 1.915%
+     - 263 mW
+     - 12.02 mV, 1.908%
      - 2.0%
      - ``u_layer3``, at its node (662.8, 151.0)
-     - T9 (commit 2487228) on layout T8
+     - grid trial v2 on T21
    * - ``sbr_top``
      - VSS
-     - 266.0 mW
-     - 12.07 mV, 1.915%
+     - 263 mW
+     - 11.44 mV, 1.815%
      - 2.0%
      - ``u_layer2``, at its node (496.0, 150.6)
-     - T9 (commit 2487228) on layout T8
+     - grid trial v2 on T21
 
 .. list-table:: Both levels added, against the limit
    :header-rows: 1
@@ -92,44 +92,25 @@ C2, on the DEF of run L5, gave the same figures as L5.
      - Sum at 1.25 times peak
      - Limit
    * - VDD
-     - 0.318%
-     - 1.915%
-     - 2.233%
-     - 2.79%
+     - 0.351%
+     - 1.908%
+     - 2.259%
+     - 2.82%
      - 3%
    * - VSS
-     - 0.292%
-     - 1.915%
-     - 2.207%
-     - 2.76%
+     - 0.328%
+     - 1.815%
+     - 2.143%
+     - 2.68%
      - 3%
 
 Each sum adds the worst drop of the two levels, although the partition's
 worst point and the top's worst partition need not coincide, so the sums
-are an upper bound. The margin is 0.21 and 0.24 points of the 3%.
+are an upper bound.
 
-The top's worst drop is that of run T7 on layout T6 to within a thousandth
-of a point, although T8 has about 9,500 cells fewer. The worst points lie
-at the partitions' nodes, whose current comes from run L5 in both runs.
-
-.. list-table:: Power of run T9 by part
-   :header-rows: 1
-
-   * - Part
-     - Power
-   * - four partitions, each with the 54.93 mW of run L5
-     - 219.71 mW
-   * - three tables
-     - 18.08 mW
-   * - the top's own standard cells
-     - 28.21 mW
-   * - total
-     - 266.00 mW
-
-In run L5 the eight banks take 48.06 mW of the partition's 54.93 mW. The
-instance power table of the run gives them 24.06 mW from their Liberty
-view for the burst's activity, and the 3 mW a macro comes on top, so each
-bank counts about 6 mW.
+In run L11 the eight banks take 48.07 mW of the partition's 54.45 mW, their
+Liberty power for the burst's activity and the 3 mW a macro, so each bank
+counts about 6 mW.
 
 Where the worst points lie
 ==========================
@@ -137,31 +118,29 @@ Where the worst points lie
 .. figure:: images/ir_drop_top.png
    :width: 100%
 
-   Worst static drop in each 3 um tile of the top, run T9. Each partition
-   and table is filled with the drop at its one node, and the green
-   squares are the bumps of the rail. Made by ``make doc-ir-map``
-   (scripts/ir_map.py, which needs Python's matplotlib) from the IR
-   results of run T9.
+   Worst static drop in each 3 um tile of the top, grid trial v2 on T21.
+   Each partition and table is filled with the drop at its one node, and
+   the green squares are the bumps of the rail. Made by scripts/ir_map.py
+   (which needs Python's matplotlib) from that trial's IR results, as
+   ``make doc-ir-map`` does for a sign-off run.
 
 At the top the worst drop on both rails is at the partitions' nodes, near
-their centres at y 151 um, between 5.3 and 12.1 mV. The top's own cells
-see at most 4.8 mV on VDD, in the north strip over ``u_layer0`` at
-(171.7, 261.1), and 4.1 mV on VSS, in the north strip over ``u_layer2`` at
-(485.1, 281.9). They see 0.47 and 0.45 mV on average. Among the tables the
-range-list table in the west region sees most, 5.46 mV on VDD and 4.55 mV
-on VSS. The drop at one partition can differ much between
-the rails, as at ``u_layer2`` with 6.5 mV on VDD and 12.1 mV on VSS.
+their centres at y 151 um, between 7.3 and 12.0 mV. The column of bumps
+over ``u_layer1``'s centre gives it 10.1 and 8.8 mV, and ``u_layer3``,
+whose centre lies 16.5 um from the nearest column, sees the most on VDD.
+The top's own cells see far less, most in the north strip and along the
+south strip's feed to the east, and the range-list table sees 5.5 mV on
+VDD and 4.7 mV on VSS.
 
-In the partition the worst point is the clock buffer of bank 0, beside the
-top edge of the lower bank of the west column. The mean drop over the
-partition's cells is 0.14 mV on both rails.
+In the partition the worst point is a clock trunk buffer between the banks.
 
 What the analysis models
 ========================
 
 The analysis is static, with ideal supplies. At the top each rail is fed
-at 2,376 points, nine along each M9 strap of its rail under each bump's
-16 um pad. The partition is fed over its 37 M6 supply straps a rail, with
+at nine points along each M9 strap of its rail under each bump's 25 um
+pad, 1,809 points on VDD and 1,890 on VSS for the committed grid (1,728 and
+1,836 in trial v2). The partition is fed over its 37 M6 supply straps a rail, with
 no drop on them.
 
 At the top each partition is one instance with the power of its own run.

@@ -1550,7 +1550,7 @@ corner. The macros' power comes from their typical-only model and the 3 mW
 each, so these figures are estimates. The top's power includes each
 partition at the 54.9 mW of its own run.
 
-.. list-table:: Power and static drop as built
+.. list-table:: Power and static drop
    :header-rows: 1
 
    * - Level
@@ -1560,23 +1560,21 @@ partition at the 54.9 mW of its own run.
      - Drop on VSS
      - Share
    * - ``sbr_layer``
-     - L5, C2
-     - 54.9 mW
-     - 0.318% (2.0 mV)
-     - 0.292% (1.8 mV)
+     - L11
+     - 54.45 mW
+     - 0.351% (2.21 mV)
+     - 0.328% (2.07 mV)
      - 0.4%
    * - ``sbr_top``
-     - T9 on layout T8
-     - 266.0 mW
-     - 1.915% (12.1 mV)
-     - 1.915% (12.1 mV)
+     - grid trial v2 on T21
+     - 263 mW
+     - 1.908% (12.02 mV)
+     - 1.815% (11.44 mV)
      - 2.0%
 
-Power and drop have not been measured on layout T10, which adds four clock
-buffers to T8, because the top's sign-off run of C2 ended before it reached
-them (section Status). Run T2, with a single strap on M8 and M9 under each
-row and column of bumps, read 5.32% on VDD and 5.48% on VSS, and the meshes
-above replaced those straps in run T3.
+The top's figures come from the routed database of layout T21 with its
+grid replaced by the one that the grid script now builds, since release
+1.3 has no final top layout yet (IR report, section Results).
 
 Throughput
 ==========
