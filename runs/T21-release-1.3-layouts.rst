@@ -178,10 +178,10 @@ the ECO's and the final report's figures.
    * - T27
      - T25 with every cell of the four pin-side skid buffers in the east
        region (an inclusive region), and the new grid
-     - after the ECO +22.1 ps at SS and +8.2 ps of hold at FF, but the
-       output registers of the compact skid buffers, each under one clock
-       gate, are clocked up to 84.1 ps after the mean, and the final report
-       stops the GDS
+     - +22.1 ps at SS in the ECO's timing and +6.1 ps in the final report,
+       hold +8.2 ps at FF, but the output registers of the compact skid
+       buffers, each under one clock gate, are clocked up to 84.4 ps after
+       the mean, and the final report stops the GDS
 
 What was not run
 ----------------

@@ -465,12 +465,12 @@ beyond those of a stock block.
      - 0e8f56f
      - sbr_top on L11, pin-side skid buffers in the east region, 25 um pads
      - final database; final report stops the GDS
-     - +22.1 (ECO)
+     - +6.1 (final report; +22.1 in the ECO)
      - 
-     - +8.2 (FF, ECO)
+     - +8.2 (FF)
      - 0
      - 0
-     - port registers up to 84.1 ps after the mean (compact output registers under one clock gate each)
+     - port registers up to 84.4 ps after the mean (compact output registers under one clock gate each); clock-pin transition 79.5 ps at SS
 
 Records
 -------

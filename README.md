@@ -235,10 +235,11 @@ runs/T21-release-1.3-layouts.rst). Closed so far:
 Open for release 1.3 (signoff/pending):
 
 - The top has no layout of the mended RTL that meets release 1.2's
-  targets. The best, T27 (commit 0e8f56f's flow on L11), reaches +22.1 ps
-  of setup at SS after the ECO, under the +28 ps that releases 1.1 and 1.2
-  kept, and its readout ports' output registers are clocked up to 84.1 ps
-  after the mean, so its final report stops the GDS at 22 ps. T21, on
+  targets. The best, T27 (commit 0e8f56f's flow on L11), reads +6.1 ps of
+  setup at SS in its final report (+22.1 ps in the ECO's own timing), under
+  the +28 ps that releases 1.1 and 1.2 kept, and its readout ports' output
+  registers are clocked up to 84.4 ps after the mean, so the final report
+  stops the GDS at 22 ps. T21, on
   release 1.2's floorplan, missed setup by 21.7 ps on `ifft2_ready` to a
   clock gate's enable, because port 2's skid buffer spread into a channel.
   The top has had no sign-off run on these layouts.
