@@ -182,6 +182,19 @@ the ECO's and the final report's figures.
        hold +8.2 ps at FF, but the output registers of the compact skid
        buffers, each under one clock gate, are clocked up to 84.4 ps after
        the mean, and the final report stops the GDS
+   * - T28
+     - T27 with synthesis's clock gates limited to 32 registers each, so
+       that no skid buffer's output registers hang on one gate
+     - after the ECO -15.0 ps at SS and port registers up to 93.3 ps after
+       the mean (99.7 ps before the ECO); not adopted
+
+The late registers of T27 and T28 are the four ports' output registers in
+the east region, the far end of the tree from the clock pin at the south
+mouth of the channel west of ``u_layer2``. Splitting their clock gates did
+not bring them earlier, so the lateness lies in the tree's branch to the
+east region rather than below the gates. That branch, balanced against the
+rest with the skid buffers held there, is the next step; it has not been
+tried.
 
 What was not run
 ----------------

@@ -471,6 +471,16 @@ beyond those of a stock block.
      - 0
      - 0
      - port registers up to 84.4 ps after the mean (compact output registers under one clock gate each); clock-pin transition 79.5 ps at SS
+   * - T28
+     - 0e8f56f with clock gates of at most 32 registers in synthesis
+     - sbr_top on L11
+     - ECO
+     - -15.0 (ECO)
+     - 
+     - +13.2 (SS)
+     - 0
+     - 0
+     - port registers up to 93.3 ps after the mean; not adopted
 
 Records
 -------
