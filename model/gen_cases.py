@@ -1272,6 +1272,110 @@ def case_cplane_range_open():
     return case
 
 
+def half_ahead(case, sections, slots):
+    """Slots in turn, each slot's packets sent after symbol 6 of the slot before."""
+    for slot in slots:
+        send_symbols(case, sections, slot, range(7))
+        ahead = [s for s in sections if s.slot == slot + 1]
+        if ahead:
+            case.sections(ahead)
+            case.sync()
+        send_symbols(case, sections, slot, range(7, NUM_SYMBOLS))
+
+
+CPLANE_SMALL_N = 48
+
+
+def case_cplane_empty_run():
+    """Table 0 holds slot S while 20 slots of its parity pass without sections, more than the
+    end counts could hold. The slots after the run open and read out as any other."""
+    case = Case("cplane_empty_run", 181)
+    slot = CPLANE_SLOT
+    case.cfg(CPLANE_SMALL_N)
+    last = slot + 2 * 21
+    sections = [contiguous(slot, layer, 1 + layer, 10 * layer, 8) for layer in range(NUM_LAYERS)]
+    sections += [contiguous(odd, 1, 2, 5, 6) for odd in range(slot + 1, last + 5, 2)]
+    for later in (last, last + 2, last + 4):
+        sections += [contiguous(later, layer, 10 + layer, 9 * layer + later % 7, 5 + layer)
+                     for layer in range(NUM_LAYERS)]
+    case.sections([s for s in sections if s.slot == slot])
+    case.sync()
+    half_ahead(case, sections, range(slot, last + 5))
+    case.check()
+    case.end()
+    return case
+
+
+def case_cplane_layer_ahead():
+    """Layer 0 ends slots S and S+1 while layer 3 is still in slot S, then sends the PRBs of
+    slot S+2, whose packet waits: they find no descriptor, and do not meet slot S's."""
+    case = Case("cplane_layer_ahead", 191)
+    slot = CPLANE_SLOT
+    case.cfg(CPLANE_SMALL_N)
+    old = [contiguous(slot, 0, 1, 0, 20), contiguous(slot, 3, 1, 4, 12),
+           contiguous(slot + 1, 1, 2, 2, 10)]
+    ahead = contiguous(slot + 2, 0, 1, 30, 16)
+    case.sections(old)
+    case.sync()
+    send_symbols(case, old, slot, range(7))
+    send_symbols(case, old, slot, range(7, NUM_SYMBOLS), layers=[0])
+    send_symbols(case, old, slot + 1, range(NUM_SYMBOLS), layers=[0])
+    case.sections([ahead])
+    case.sync()
+    send_symbols(case, [ahead], slot + 2, range(NUM_SYMBOLS), layers=[0])
+    case.drain()
+    send_symbols(case, old, slot, range(7, NUM_SYMBOLS), layers=[1, 2, 3])
+    case.check()
+    send_symbols(case, old, slot + 1, range(NUM_SYMBOLS), layers=[1, 2, 3])
+    send_symbols(case, [], slot + 2, range(NUM_SYMBOLS), layers=[1, 2, 3])
+    send_symbols(case, [], slot + 3, range(NUM_SYMBOLS))
+    after = [contiguous(slot + 4, layer, 5 + layer, 6 * layer, 9) for layer in range(NUM_LAYERS)]
+    case.sections(after)
+    case.sync()
+    send_symbols(case, after, slot + 4, range(NUM_SYMBOLS))
+    case.check()
+    case.end()
+    return case
+
+
+def case_cplane_late_packet():
+    """Well-formed packets for slots that every layer has ended: one behind the held slot
+    while the table is busy, one for the held slot after its end, one for a slot that the
+    table has moved past with no packet, and one for the slot it moved on to."""
+    case = Case("cplane_late_packet", 201)
+    slot = CPLANE_SLOT
+    case.cfg(CPLANE_SMALL_N)
+    sections = [contiguous(s, layer, 1 + layer, 7 * layer + s % 5, 6)
+                for s in (slot, slot + 1, slot + 2, slot + 3, slot + 5, slot + 7, slot + 8)
+                for layer in range(NUM_LAYERS)]
+
+    def late(s, layer=2, section=30):
+        return contiguous(s, layer, section, 40, 4)
+
+    case.sections([s for s in sections if s.slot == slot])
+    case.sync()
+    half_ahead(case, sections, range(slot, slot + 2))
+    send_symbols(case, sections, slot + 2, range(7))
+    case.sections([late(slot)] + [s for s in sections if s.slot == slot + 3])
+    case.sync()
+    send_symbols(case, sections, slot + 2, range(7, NUM_SYMBOLS))
+    case.drain()
+    case.sections([late(slot + 2)])
+    case.sync()
+    case.check()
+
+    # slots S+4 and S+6 have no sections
+    half_ahead(case, sections, range(slot + 3, slot + 7))
+    case.drain()
+    case.sections([late(slot + 4, 1), late(slot + 6, 3)])
+    case.sync()
+    case.check()
+    half_ahead(case, sections, range(slot + 7, slot + 9))
+    case.check()
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -1290,6 +1394,9 @@ CASES = {
     "cplane_bad_late": case_cplane_bad_late,
     "cplane_empty_slot": case_cplane_empty_slot,
     "cplane_range_open": case_cplane_range_open,
+    "cplane_empty_run": case_cplane_empty_run,
+    "cplane_layer_ahead": case_cplane_layer_ahead,
+    "cplane_late_packet": case_cplane_late_packet,
 }
 
 

@@ -11,6 +11,7 @@ COUNTER_MAX = 0xFFFF
 ENDS_MIN = -8
 ENDS_MAX = 7
 SLOT_STEP_MAX = 15
+SLOT_STEP_LATE = 64
 
 ID_VALUE = 0x53420100
 ADDR_ID = 0x000
@@ -161,6 +162,28 @@ class SbrModel:
     def table_busy(self, parity):
         return self.table_open[parity] and min(self.ends_ahead[parity]) < 1
 
+    def passed(self, parity):
+        return min(self.ends_ahead[parity]) >= 1
+
+    def slot_step(self, parity, slot):
+        return ((slot - self.table_slot[parity]) % 256) >> 1
+
+    # a packet for a slot that every layer has ended, or for one behind the recorded slot
+    def late(self, header):
+        if not any(self.table_open):
+            return False
+        step = self.slot_step(header.parity, header.slot)
+        return step >= SLOT_STEP_LATE or (step == 0 and self.passed(header.parity))
+
+    # once every layer has ended the slot after the recorded one, the table moves on to it
+    def normalise(self):
+        if not any(self.table_open):
+            return
+        for parity in range(2):
+            while min(self.ends_ahead[parity]) >= 2:
+                self.ends_ahead[parity] = [ends - 1 for ends in self.ends_ahead[parity]]
+                self.table_slot[parity] = (self.table_slot[parity] + 2) % 256
+
     def status(self):
         return int(self.table_busy(0)) | (int(self.table_busy(1)) << 1)
 
@@ -203,6 +226,7 @@ class SbrModel:
             beats = self.cp_queue[0]
             header = Header(beats[0])
             if (self.needs_open(header) and self.table_busy(header.parity)
+                    and not self.late(header)
                     and allocation_of(header, beats, RANGE_ROWS_PER_PARITY) is not None):
                 return
             self.cplane(self.cp_queue.pop(0))
@@ -216,7 +240,7 @@ class SbrModel:
         reopen = self.needs_open(header)
         range_free = RANGE_ROWS_PER_PARITY - (0 if reopen else self.range_used[parity])
         allocation = allocation_of(header, beats, range_free)
-        if allocation is None:
+        if allocation is None or self.late(header):
             self.count("cp_bad")
             return "bad"
         if reopen:
@@ -237,13 +261,14 @@ class SbrModel:
             step = 0
             self.table_slot[1 - parity] = (slot + 1) % 256
         else:
-            step = min(((slot - self.table_slot[parity]) % 256) >> 1, SLOT_STEP_MAX)
+            step = min(self.slot_step(parity, slot), SLOT_STEP_MAX)
         self.ends_ahead[parity] = [max(ENDS_MIN, ends - step) for ends in self.ends_ahead[parity]]
         self.table_open[parity] = True
         self.table_slot[parity] = slot
         self.row_valid[parity] = [False] * (NUM_LAYERS * SECTION_ROWS)
         self.rows[parity] = [None] * (NUM_LAYERS * SECTION_ROWS)
         self.range_used[parity] = 0
+        self.normalise()
 
     # U-plane: one beat
     def uplane(self, tdata, tuser):
@@ -274,7 +299,9 @@ class SbrModel:
 
     def lookup(self, layer, parity, symbol, section, index):
         row = layer * SECTION_ROWS + (section & (SECTION_ROWS - 1))
-        descriptor = self.rows[parity][row] if self.row_valid[parity][row] else None
+        # a layer outside the held slot finds no descriptor
+        inside = self.ends_ahead[parity][layer] == 0
+        descriptor = self.rows[parity][row] if self.row_valid[parity][row] and inside else None
         if (descriptor is None or descriptor.section_high != section >> 6
                 or not descriptor.start_symbol <= symbol
                 < descriptor.start_symbol + descriptor.num_symbols):
@@ -317,6 +344,7 @@ class SbrModel:
     def end_of_symbol(self, layer, parity, symbol):
         if symbol == NUM_SYMBOLS - 1:
             self.ends_ahead[parity][layer] = min(ENDS_MAX, self.ends_ahead[parity][layer] + 1)
+            self.normalise()
 
 
 def self_test():
@@ -406,6 +434,22 @@ def self_test():
     for layer in range(NUM_LAYERS):
         model.uplane(0, layer | (13 << 3) | (1 << 29))
     assert model.read(ADDR_STATUS) == (0, RESP_OKAY)
+
+    # twenty slots of the parity without sections: the table moves on with the layers, and a
+    # packet for a slot that every layer has ended is late
+    for _ in range(20):
+        for layer in range(NUM_LAYERS):
+            model.uplane(0, layer | (13 << 3) | (1 << 29))
+    assert model.table_slot[0] == 46 and model.ends_ahead[0] == [1] * NUM_LAYERS
+    base = new_slot & ~(0xFF << 14)
+    assert model.cplane([base | (46 << 14)]) == "bad"
+    assert model.cplane([base | (44 << 14)]) == "bad"
+    assert model.cplane([base | (48 << 14)]) == "ok" and model.ends_ahead[0] == [0] * NUM_LAYERS
+
+    # a layer that has ended the held slot finds no descriptor in it
+    assert model.uplane(0, 0 | (1 << 7) | (1 << 28)) == "ok"
+    model.uplane(0, 0 | (13 << 3) | (1 << 29))
+    assert model.uplane(0, 0 | (1 << 7) | (1 << 28)) == "up_nodesc"
     print("model self-test passed")
 
 

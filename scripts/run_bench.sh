@@ -63,6 +63,9 @@ extra=(
   "C-plane bench +test=cplane_bad_late|sbr_cplane_tb|cplane||+test=cplane_bad_late"
   "C-plane bench +test=cplane_empty_slot|sbr_cplane_tb|cplane||+test=cplane_empty_slot"
   "C-plane bench +test=cplane_range_open|sbr_cplane_tb|cplane||+test=cplane_range_open"
+  "C-plane bench +test=cplane_empty_run|sbr_cplane_tb|cplane||+test=cplane_empty_run"
+  "C-plane bench +test=cplane_layer_ahead|sbr_cplane_tb|cplane||+test=cplane_layer_ahead"
+  "C-plane bench +test=cplane_late_packet|sbr_cplane_tb|cplane||+test=cplane_late_packet"
   "C-plane to U-plane spacing|sbr_cplane_spacing_tb|cplane_spacing||"
 )
 

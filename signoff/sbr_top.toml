@@ -28,6 +28,9 @@ plusargs = [
   "+test=cplane_bad_late",
   "+test=cplane_empty_slot",
   "+test=cplane_range_open",
+  "+test=cplane_empty_run",
+  "+test=cplane_layer_ahead",
+  "+test=cplane_late_packet",
 ]
 
 # BIST select falling during traffic, through MBIST_CTRL and through trst_n
