@@ -58,6 +58,12 @@ module sbr_ingress_writer (
   logic [1:0][3:0][3:0] ends_ahead;
   logic [1:0][7:0]   range_used;
   logic [1:0]        busy;
+  logic [1:0]        passed;
+  logic [1:0]        normalise;
+  logic [1:0]        normalise_q;
+  logic [1:0][3:0]   in_slot;
+  logic              lookup_valid;
+  logic              lookup_inside;
   logic [1:0][3:0][5:0] ends_sum;
   logic [5:0]        step_down;
   logic [1:0]        step_table;
@@ -81,6 +87,8 @@ module sbr_ingress_writer (
   logic         head_open;
   logic [7:0]   head_range_free;
   logic         head_bad;
+  logic [6:0]   head_step;
+  logic         head_late;
 
   // packet registers
   logic [11:0]  sid;
@@ -133,6 +141,11 @@ module sbr_ingress_writer (
   assign head_open       = !table_opened[head_parity] || table_slot[head_parity] != head_slot;
   assign head_range_free = head_open ? 8'd128 : 8'd128 - range_used[head_parity];
 
+  // a packet for a slot behind the recorded one, or for one that every layer has ended
+  assign head_step = head_slot - table_slot[head_parity];
+  assign head_late = table_opened != 2'b00
+                     && (head_step[6] || (head_step == 7'd0 && passed[head_parity]));
+
   assign head_bad = head_ext == 2'd3
                     || head_sym_count == 4'd0
                     || head_sym_end > 5'd14
@@ -144,13 +157,29 @@ module sbr_ingress_writer (
   // a table is busy while some layer has not passed the end of its slot
   always_comb begin
     for (int table_index = 0; table_index < 2; table_index++) begin
-      busy[table_index] = 1'b0;
+      passed[table_index]    = 1'b1;
+      normalise[table_index] = table_opened != 2'b00 && !normalise_q[table_index]
+                               && !(parity == 1'(table_index)
+                                    && (state == DECIDE || state == WAIT_FREE || state == OPEN));
       for (int layer_index = 0; layer_index < 4; layer_index++) begin
-        busy[table_index] = busy[table_index]
-                            || ends_ahead[table_index][layer_index][3]
-                            || ends_ahead[table_index][layer_index] == 4'd0;
+        in_slot[table_index][layer_index] = ends_ahead[table_index][layer_index] == 4'd0;
+        passed[table_index] = passed[table_index]
+                              && !ends_ahead[table_index][layer_index][3]
+                              && ends_ahead[table_index][layer_index] != 4'd0;
+        normalise[table_index] = normalise[table_index]
+                                 && !ends_ahead[table_index][layer_index][3]
+                                 && ends_ahead[table_index][layer_index][2:1] != 2'b00;
       end
-      busy[table_index] = busy[table_index] && table_opened[table_index];
+      busy[table_index] = !passed[table_index] && table_opened[table_index];
+    end
+  end
+
+  // once every layer has ended the slot after the recorded one, the table moves on to it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      normalise_q <= 2'b00;
+    end else begin
+      normalise_q <= normalise;
     end
   end
 
@@ -259,7 +288,7 @@ module sbr_ingress_writer (
           range_ptr   <= head_open ? 7'd0 : range_used[head_parity][6:0];
           range_index <= 4'd0;
           total       <= (head_ext == 2'd0) ? {4'd0, head_prb_count} : 13'd0;
-          bad         <= head_bad || (cp_last != (head_ext == 2'd0));
+          bad         <= head_bad || head_late || (cp_last != (head_ext == 2'd0));
         end
       end
       RBG_MASK: begin
@@ -415,7 +444,8 @@ module sbr_ingress_writer (
       for (int layer_index = 0; layer_index < 4; layer_index++) begin
         ends_sum[table_index][layer_index] = {{2{ends_ahead[table_index][layer_index][3]}},
                                               ends_ahead[table_index][layer_index]}
-                                             + (step_table[table_index] ? step_down : 6'd0)
+                                             + (step_table[table_index] ? step_down
+                                                                        : {6{normalise_q[table_index]}})
                                              + {5'd0, last_symbol_done
                                                       && last_symbol_parity == 1'(table_index)
                                                       && last_symbol_layer == 2'(layer_index)};
@@ -464,6 +494,11 @@ module sbr_ingress_writer (
 
   // the first opening also places the other parity's first slot, the one after it
   always_ff @(posedge clk) begin
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      if (normalise_q[table_index]) begin
+        table_slot[table_index] <= table_slot[table_index] + 7'd1;
+      end
+    end
     if (state == OPEN) begin
       table_slot[parity] <= slot;
       if (table_opened == 2'b00) begin
@@ -477,11 +512,15 @@ module sbr_ingress_writer (
     open_table[parity] = state == OPEN;
   end
 
+  // a lookup hits only while its layer is inside the slot that the table holds
   always_ff @(posedge clk) begin
     if (lookup_enable) begin
-      lookup_hit <= read_valid;
+      lookup_valid  <= read_valid;
+      lookup_inside <= in_slot[lookup_parity][lookup_row[7:6]];
     end
   end
+
+  assign lookup_hit = lookup_valid && lookup_inside;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
