@@ -451,21 +451,30 @@ The outcomes below assume that the sources keep these rules.
   14 edges. A packet that opens a free table adds three edges for extensions
   0 and 1. A range-list packet that opens a free table holds its ranges and
   writes them after the opening, and its PRBs find the descriptor from the
-  21st edge after the last beat whatever its range count.
+  21st edge after the last beat whatever its range count. Each cycle in
+  which one of its held ranges waits for the range-list table adds one
+  edge, as for the ranges of a packet that opens no table.
 * After ``rst_n`` the C-plane stream starts at a packet boundary and each
   layer at a symbol boundary.
 * Slot numbers count up by one from each slot to the next, modulo 256,
   slots without sections included. Each layer sends its slots in that order.
 * After ``rst_n`` no layer sends a symbol of a slot older than the slot of
-  the first well-formed C-plane packet.
+  the first well-formed C-plane packet. No table moves on by itself before
+  that packet, so until then each layer ends at most seven slots of each
+  parity.
 * A layer ends at most six slots of a parity beyond the slot that the
-  parity's table holds. Ends beyond that are not counted, so the table
-  later waits for ends that have already passed, and the C-plane stops until
+  parity's table holds. The table moves on by itself once every layer has
+  ended the slot after the one that it holds, so this limits how far the
+  layers are apart, and a run of slots without sections may be of any
+  length. Ends beyond the limit are not counted, so the table later waits
+  for ends that have already passed, and the C-plane stops until
   ``rst_n``.
-* Between two slots of a parity that have sections, at most seven slots of
-  that parity have none. With more, the table can be freed while a layer
-  still sends the earlier slot, whose later PRBs then meet the next slot's
-  descriptors.
+* A packet that opens a table is for a slot at most nine slots of its
+  parity after the one that the table holds. This
+  matters only when the C-plane runs ahead of the U-plane over slots
+  without sections. With a longer step an end is lost at the counts' lower
+  limit, the table is then freed one slot of the parity early, and PRBs can
+  meet the next slot's descriptors.
 
 Partition ports
 ===============
@@ -887,10 +896,26 @@ Where requests meet
    * - A layer that ends a slot (symbol 13) before the packet that opens
        the slot's table
      - The end counts for that slot. The table is free once the other
-       layers have ended the slot too.
-   * - A slot without sections between two slots of the same parity
-     - Its table is not opened, but every layer must end it before the
-       next slot of the parity is free.
+       layers have ended the slot too. If every layer has ended it, the
+       packet is late.
+   * - A well-formed packet for a slot that every layer has ended, or for
+       a slot behind the one that its parity's table holds (a late packet)
+     - Dropped and counted in CP_BAD, at its last beat. It opens no table
+       and waits for none, and the table's descriptors and counts are left
+       as they were.
+   * - Slots without sections between two slots of the same parity, any
+       number of them
+     - Their table is not opened, but every layer must end them before
+       the next slot of the parity is free. Once every layer has ended the
+       slot after the one that the table holds, the table moves on to that
+       slot by itself, without clearing its rows.
+   * - A layer that has ended the slot that its parity's table holds, while
+       another layer has not (a layer ahead)
+     - Its PRBs of that parity find no descriptor and are dropped as
+       UP_NODESC until the table is opened for the slot that the layer is
+       in. They never
+       meet the held slot's descriptors. The lookup reads the layer's count
+       with the beat in stage 1.
    * - A range-list packet that opens a busy table
      - Its ranges are held in the writer and written after the opening, so
        the old slot reads its own ranges to its end.

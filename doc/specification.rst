@@ -534,12 +534,13 @@ The U-plane path is six stages, each one register holding at most one beat.
    * - 1
      - port register (output of the two-entry skid buffer)
      - Read of the beat's parity table at ``{layer, section_id[5:0]}``
-       and of the row's valid flop through one 512:1 multiplexer. A marker
+       and of the row's valid flop through one 512:1 multiplexer, and of
+       whether the layer is inside the slot that the table holds. A marker
        makes no read.
    * - 2
      - descriptor (the table's read data)
-     - Checks for no valid descriptor and for an index beyond the
-       allocation. For a range-list section, the range that the beat will
+     - Checks for no valid descriptor, the layer outside the held slot
+       included, and for an index beyond the allocation. For a range-list section, the range that the beat will
        need is prefetched from the range-list table.
    * - 3
      - expansion
@@ -588,8 +589,12 @@ for a malformed or duplicate packet are in the section Drops.
 
 A table is opened by a well-formed packet whose slot number differs from
 the one that its parity's table holds, or by the first well-formed packet of
-its parity since reset. Such a packet is taken whole and checked before
-anything is opened. If it is malformed it is dropped like any other (section
+its parity since reset. A packet is late, and malformed (section Drops),
+when its slot is behind the one that its parity's table records, a step
+(defined below) of 64 or more, or when it is for the recorded slot and
+every layer has ended that slot. Packets before the first opening after
+reset are never late. A packet that would open a table is taken whole and
+checked before anything is opened. If it is malformed it is dropped like any other (section
 Drops), and the table is left as it was. If it is well formed, the writer
 waits with it until the table is free, then opens the table for one cycle.
 Opening clears the parity's 256 valid flops and its range allocator, clears
@@ -605,17 +610,36 @@ dropped beat sent as a marker) is loaded into the feed register. The beat
 carries only the slot parity, so the writer keeps a count for each layer
 and parity: one up for each end of symbol 13 of that parity that the layer
 passes, and down by the number of slots of that parity that an opening
-moves the table on, ((X - Y) >> 1) mod 128 for slot X after slot Y. The
-table is busy while some layer's count is below 1. An end that a layer
+moves the table on, the step ((X - Y) >> 1) mod 128 for slot X after slot
+Y, taken as 15 when it is above 15. The table is busy while some layer's
+count is below 1. An end that a layer
 passes before the opening of its slot is therefore counted for that slot,
 and a slot of the parity that has no section, and so no opening, still has
 to be ended by every layer before the next slot of the parity is free. The
 first opening after reset, for slot X0, moves no count, and the first
 opening of the other parity counts its step from slot X0 + 1, so that ends
-passed before any packet count for the first slot of each parity. The
-counts are 4-bit and saturate at -8 and 7, which sets the limits given with
-the source rules in the interface description. STATUS shows the busy flags
-one cycle late.
+passed before any packet count for the first slot of each parity.
+
+Once every layer's count of a parity is 2 or more, every layer has ended
+the recorded slot and the next slot of the parity, which therefore had no
+opening. The writer then takes one from the four counts and moves the
+recorded slot on by one slot of the parity, as an opening of that slot
+would, but leaves the valid flops alone. It does so from the first opening
+after reset on, for a parity not yet opened too, at most every second
+cycle, and not while a packet of that parity is in its decision, waiting or
+opening cycle. A run of slots without sections is therefore followed
+whatever its length. The counts are 4-bit and saturate at -8 and 7, which
+bounds how far the layers may be apart and how far one opening may move the
+table on, as the source rules in the interface description give. STATUS
+shows the busy flags one cycle late.
+
+A lookup finds a descriptor only while its layer's count for the beat's
+parity is 0, that is while the layer is inside the slot that the table
+holds. The count is read in the cycle in which the beat is in stage 1 and
+registered beside the row's valid flop. A layer's end of symbol 13 is
+counted two edges after its beat is loaded into the feed register, long
+before the layer's next slot of that parity, since a slot of the other
+parity comes between.
 
 The ranges of a range-list packet that opens a table cannot go into the
 range-list table while the old slot of that parity can still read its rows.
@@ -698,9 +722,10 @@ A marker is never dropped. It is forwarded by its layer field with no
 lookup, and its symbol number is not checked. A PRB beat is dropped, and
 counted once, for the first of these reasons that applies:
 
-1. No valid descriptor: the row's valid flop is clear, the row's upper
-   section ID bits differ from the beat's, or the beat's symbol is outside
-   the section's symbols (UP_NODESC). A PRB whose symbol number is above 13
+1. No valid descriptor: the row's valid flop is clear, the beat's layer is
+   not inside the slot that the table holds (section C-plane writer), the
+   row's upper section ID bits differ from the beat's, or the beat's symbol
+   is outside the section's symbols (UP_NODESC). A PRB whose symbol number is above 13
    always falls here.
 2. An index k at or beyond the section's allocation total (UP_RANGE).
 3. An address at or above ``N`` (UP_ADDR).
@@ -728,6 +753,9 @@ these holds:
   extension 0, the mask beat for extension 1 and the last range for
   extension 2. Beats after the expected last are taken and discarded up to
   ``cp_tlast``.
+* The packet is late, as the section C-plane writer defines it. It is
+  judged at its header and counted here, since its slot is as wrong for the
+  table as a malformed field.
 
 A malformed packet never opens a table and never waits for one, whatever
 its slot number, and the packets behind it go on at once. This holds for a

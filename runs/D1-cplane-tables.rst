@@ -132,3 +132,83 @@ sign-off timing are not known for the mended writer. The specification's
 table of the top's registers (runs T2 to T8) is not updated. Coverage and
 mutants were not run. The counts' limits (six slots of a parity ahead,
 seven empty slots in a row) are stated but have no case that crosses them.
+
+Empty runs, a layer ahead and late packets
+------------------------------------------
+
+The busy rule above had three faults of its own.
+
+A run of slots without sections overflowed the end counts. The counts
+saturate at 7, so a run of seven or more empty slots of a parity after the
+held one lost ends, and the next opening's step took the counts below
+what had passed. The table then waited for an end that had already gone
+by, and the slot after the run stopped the C-plane (``cplane_empty_run``:
+twenty empty slots of parity 0, C-plane half a slot ahead). The writer now
+normalises the counts. Once every layer's count of a parity is 2 or more,
+every layer has ended the recorded slot and the next one of its parity,
+which therefore had no packet. The writer takes one from the four counts
+and moves the recorded slot on by one slot of the parity. This is a
+registered pulse, at most every second cycle, held off while a packet of
+that parity is in its decision, waiting or opening cycle so that it never
+meets an opening's step. It applies to a parity not yet opened as well,
+from its first slot. The counter now bounds only how far the layers are
+apart and how far one opening moves the table, and the source rule of at
+most seven empty slots is gone.
+
+A layer one slot ahead met the old slot's descriptors. The stage-2 check
+took the valid flop, the upper ID bits and the symbol range, so a layer
+that had ended the held slot and sent the next slot's PRBs, while its
+packet waited for a layer behind, had them written at the held slot's
+allocation with no drop counted (``cplane_layer_ahead``). A lookup now
+hits only while its layer's count for the beat's parity is 0. The flag is
+read in stage 1 from the count registers, registered beside the valid flop
+and ANDed after the two flops, so the 512:1 read is as before. An end of
+symbol 13 is counted two edges after its beat enters the feed register,
+and a layer's next slot of the same parity comes a whole slot of the other
+parity later, so the registered count is never stale for it.
+
+A late packet opened a table. A well-formed packet for a slot behind the
+held one had a step of 127, clamped to 15, cleared the held slot's valid
+flops and took the counts to -8, which stopped both parities
+(``cplane_late_packet``). A packet whose step is 64 or more, or whose slot
+is the recorded one when every layer has ended it, is now late. It is
+judged at its header and dropped in CP_BAD like a malformed packet, since
+it cannot be written to any table. With normalisation, a packet for a slot
+that every layer ended without an opening is late either way: its slot is
+the recorded one, or behind it. A packet for the slot that the
+normalisation moved on to carries the recorded slot number, not one behind
+it, which is why the second condition is there.
+
+The interface's spacing rule for a range-list packet that opens a table
+now adds one edge for each cycle that a held range waits for the table.
+The stage-2 prefetch is still made for a beat without a valid descriptor.
+
+The reference model got the three rules first. The locked cases
+regenerate byte for byte unchanged, and the model's self-test has a run of
+twenty empty slots, two late packets and a layer ahead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Case
+     - Writer of 38a4199
+     - Mended writer
+   * - ``cplane_empty_run``
+     - ``C-plane hang: 33 of 34 packets taken after 30000 cycles,
+       cp_tready 0`` (cycle 119,089), 609 of 658 symbols a port,
+       ``BENCH FAIL: 6 errors``
+     - 1 check, 2,632 symbols, ``BENCH PASS`` at 98,943 cycles
+   * - ``cplane_layer_ahead``
+     - layer 0's slot S+2 PRBs read out at slot S's addresses (port 0
+       symbol 28 on), ``up_nodesc=0`` where 224 is expected,
+       ``BENCH FAIL: 674 errors``
+     - UP_NODESC 224, 280 symbols, ``BENCH PASS`` at 21,787 cycles
+   * - ``cplane_late_packet``
+     - ``C-plane hang: 15 of 17 packets taken after 30000 cycles,
+       cp_tready 0`` (cycle 34,772), 35 of 126 symbols a port,
+       ``BENCH FAIL: 6 errors``
+     - CP_BAD 2 then 4, 504 symbols, ``BENCH PASS`` at 28,979 cycles
+
+The six earlier ``cplane_*`` cases pass on the mended writer. The cases
+run at N = 48 to keep the bench short.
