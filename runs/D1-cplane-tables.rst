@@ -212,3 +212,55 @@ twenty empty slots, two late packets and a layer ahead.
 
 The six earlier ``cplane_*`` cases pass on the mended writer. The cases
 run at N = 48 to keep the bench short.
+
+On the mended RTL, ``scripts/run_bench.sh`` ends with ``56 passed, 0
+failed``, the three new cases included in Verilator and in the second
+simulator. Sign-off's lock, design, bench, coverage and mutants checks pass
+(``bench 17 of 17 items passed``, lines 99.3%, branches 98.3%, mutants all
+96.7% with 29 of 30 caught, control 100% with 20 of 20 caught). The one
+survivor is in ``sbr_layer_bitmap``, outside the writer. ``signoff lock``
+passes. The nine C-plane cases take 19.5 s of Verilator time, and the
+whole bench about 36 s.
+
+``sbr_ingress`` was synthesized alone at SS with the flow's cell set and
+settings, ideal clocks and unconstrained ports, with the writer of
+38a4199 and with the mended one. These constraints differ from the
+earlier table's, so its figures are not comparable with these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 38a4199
+     - Mended
+   * - cells
+     - 12,250
+     - 12,478
+   * - registers
+     - 3,459
+     - 3,462
+   * - slack at 941 ps by synthesis's layout estimate
+     - +2.7 ps, the writer's ``duplicate_seen``
+     - +5.2 ps, the expansion stage; ``duplicate_seen`` +6.0 ps
+   * - worst slack before repair (wires by fan-out)
+     - -54.7 ps, ``u_feed.credit_ok``
+     - -231.0 ps, clock-gate enables of the stall from ``u_feed``'s stage 5
+
+The three new registers are the two normalisation pulses and the lookup's
+count flag. The 228 cells are the late check's subtraction, the two
+7-bit incrementers of the recorded slots and the count flag's 8:1 select.
+The worst path before repair is in the stall chain, not in the writer,
+and is unbuffered there (a NOR2 driving 52 loads); its size moves with the
+netlist's structure from run to run.
+
+Not checked, for this part: the top was not rebuilt through layout, so its
+placed cell count and sign-off timing are unknown, and the stall chain's
+path was not looked at after repair. A normalisation that falls between a
+packet's header and its opening judges the packet on the old recorded
+slot. This opens the slot with a step of 0 and is harmless by reasoning,
+but no case makes it. The nine-slot limit of one opening's step and the
+seven-slot limit before the first packet are stated and have no case that
+crosses them. A packet for the held slot after every layer has ended it
+was written before and is now counted in CP_BAD, and no locked case has
+one. The stage-2 prefetch is not gated on a valid descriptor. Equivalence
+and gate-level simulation were not run.
