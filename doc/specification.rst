@@ -637,7 +637,7 @@ A lookup finds a descriptor only while its layer's count for the beat's
 parity is 0, that is while the layer is inside the slot that the table
 holds. The count is read in the cycle in which the beat is in stage 1 and
 registered beside the row's valid flop. A layer's end of symbol 13 is
-counted two edges after its beat is loaded into the feed register, long
+counted at the edge after its beat is loaded into the feed register, long
 before the layer's next slot of that parity, since a slot of the other
 parity comes between.
 

@@ -163,7 +163,7 @@ allocation with no drop counted (``cplane_layer_ahead``). A lookup now
 hits only while its layer's count for the beat's parity is 0. The flag is
 read in stage 1 from the count registers, registered beside the valid flop
 and ANDed after the two flops, so the 512:1 read is as before. An end of
-symbol 13 is counted two edges after its beat enters the feed register,
+symbol 13 is counted at the edge after its beat enters the feed register,
 and a layer's next slot of the same parity comes a whole slot of the other
 parity later, so the registered count is never stale for it.
 
