@@ -29,7 +29,11 @@ on release 1.2's netlists: 68 registers, their collapsed pin faults DT 2,
 TI 108, UU 94, BL 56, RE 13, AU 13 and UD 42).
 
 Findings P1 to P5 come from a review, by reading, of the plan for the
-production test of release 1.2.
+production test of release 1.2. Findings V1 to V4 come from a review, by
+reading, of release 1.3's changes to the C-plane writer's busy rule and
+opening, and to the partition's storage under BIST select. The review
+found the BIST select change to hold, with the select registered into the
+ingress hold and each partition on one edge.
 
 Recomputed and found to hold: the partition and top outlines, the pins per
 edge, the strip and M7 capacity, the one-cycle bank read (under 500 of
@@ -389,3 +393,48 @@ descriptors and feeds.
        42,804 scan enables, setup +1,951.6 ps and hold +4,099.1 ps at SS,
        +3,899.8 and +4,048.0 ps at FF (release 1.1: +2187.1 and +4115.7 ps
        at SS); ``make scan-enable-fails`` fails a change at 9.99 ns
+   * - V1
+     - high
+     - Table 0 opens for slot 10. Slots 12 to 24 have no sections, so each
+       layer ends eight slots of the parity before slot 26's packet. A
+       count of ends that saturates at 7 loses one, and from then on the
+       table opens each slot of the parity one slot late. A cell without
+       downlink traffic for a few dozen slots does this.
+     - When every layer has ended the held slot and the next slot of its
+       parity, that slot had no packet: the four counts drop by one and
+       the recorded slot moves on by one slot of the parity, also before
+       the parity's first opening. The counts then bound only how far the
+       layers drift apart.
+     - C-plane table bench ``cplane_empty_run`` (20 empty slots of one
+       parity, C-plane half a slot ahead): hangs on release 1.3's first
+       mend, passes now (runs/D1-cplane-tables.rst)
+   * - V2
+     - medium
+     - Layer 0 runs a slot ahead of layer 3. Slot 12's packet for section
+       1 waits for table 0, which layer 3 still holds for slot 10, and
+       layer 0's PRBs of slot 12 find slot 10's row for section 1 and are
+       written at its addresses, with no drop counted.
+     - A lookup hits only while its layer's count for the beat's parity is
+       0, that is, while the layer is inside the slot that the table holds.
+       Other PRBs are dropped as UP_NODESC.
+     - C-plane table bench ``cplane_layer_ahead``: 674 errors on the first
+       mend, UP_NODESC 224 and a pass now
+   * - V3
+     - medium
+     - A late, well-formed packet for slot 10 while table 0 holds slot 12
+       counts as an opening 127 slots of the parity on, clears slot 12's
+       rows and stalls both parities for many slots.
+     - A packet whose slot lies 64 or more slots of its parity behind the
+       held one, or that names the held slot after every layer has ended
+       it, is late: it is dropped and counted in CP_BAD and opens nothing.
+     - C-plane table bench ``cplane_late_packet``: hangs on the first mend,
+       CP_BAD 2 and then 4 and a pass now
+   * - V4
+     - low
+     - Under U-plane prefetch on every cycle, the held ranges of a
+       range-list packet that opens a table each wait up to 15 cycles for
+       the table's port, so its descriptor comes later than the fixed edge
+       that the source rule gave.
+     - The source rule adds one edge for each cycle that a held range
+       waits, as it does for other packets.
+     - documents only; not measured under contention
