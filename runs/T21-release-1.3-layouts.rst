@@ -7,7 +7,9 @@ changes need a new layout of both levels, and the bump map a new grid and
 IR run at the top. This record holds those layouts, from the working build
 of this session, and what each decided. None of them is a clean-checkout
 run, and neither level has had its clean-checkout ``make signoff``,
-hand-off or release run.
+hand-off or release run. The top layouts carry the RTL of commit ebaf069;
+the C-plane writer's later mends of review findings V1 to V3 (record D1)
+are in no layout yet, and the partition's RTL has not changed since.
 
 Bump array
 ----------

@@ -205,13 +205,15 @@ runs/T21-release-1.3-layouts.rst). Closed so far:
   with a test that fails on release 1.2's RTL and passes now: a layer that
   ends a slot before the slot's table opens no longer stops the C-plane
   (each layer's ends of symbol 13 are counted against the slot that the
-  table holds), a malformed C-plane packet neither opens a table nor waits
+  table holds, the counts move on over slots without sections, a lookup
+  hits only inside the slot that its table holds, and a late packet is
+  dropped), a malformed C-plane packet neither opens a table nor waits
   for one, and after BIST select falls, by MBIST_CTRL or by `trst_n`, a
   readout port sends only the quads that it held. The tests are the
-  C-plane table bench (`tests/cplane_tb.sv`, six cases), the BIST select
-  benches at the top and at the partition's ports, the credit probe and
-  the bench of the C-plane to U-plane spacing; `make bench` at commit
-  ee6fe8b passed all 50 runs in both simulators.
+  C-plane table bench (`tests/cplane_tb.sv`, nine cases, three of them from
+  the review of these changes, findings V1 to V3 in doc/design_review.rst),
+  the BIST select benches at the top and at the partition's ports, the
+  credit probe and the bench of the C-plane to U-plane spacing.
   The reference model, the specification and the interface description
   state the new rules.
 - The top's bumps keep the 50 um pitch: 90 bumps, 15 columns by 6 rows,
@@ -235,7 +237,8 @@ runs/T21-release-1.3-layouts.rst). Closed so far:
 Open for release 1.3 (signoff/pending):
 
 - The top has no layout of the mended RTL that meets release 1.2's
-  targets. The best, T27 (commit 0e8f56f's flow on L11), reads +6.1 ps of
+  targets, and the layouts below predate the writer's mends of findings
+  V1 to V3, so the next layout takes the RTL of commit 3a86faf. The best, T27 (commit 0e8f56f's flow on L11), reads +6.1 ps of
   setup at SS in its final report (+22.1 ps in the ECO's own timing), under
   the +28 ps that releases 1.1 and 1.2 kept, and its readout ports' output
   registers are clocked up to 84.4 ps after the mean, so the final report
