@@ -213,7 +213,8 @@ runs/T21-release-1.3-layouts.rst). Closed so far:
   C-plane table bench (`tests/cplane_tb.sv`, nine cases, three of them from
   the review of these changes, findings V1 to V3 in doc/design_review.rst),
   the BIST select benches at the top and at the partition's ports, the
-  credit probe and the bench of the C-plane to U-plane spacing.
+  credit probe and the bench of the C-plane to U-plane spacing; `make
+  bench` at commit 3a86faf passed all 56 runs in both simulators.
   The reference model, the specification and the interface description
   state the new rules.
 - The top's bumps keep the 50 um pitch: 90 bumps, 15 columns by 6 rows,
