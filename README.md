@@ -214,7 +214,9 @@ runs/T21-release-1.3-layouts.rst). Closed so far:
   the review of these changes, findings V1 to V3 in doc/design_review.rst),
   the BIST select benches at the top and at the partition's ports, the
   credit probe and the bench of the C-plane to U-plane spacing; `make
-  bench` at commit 3a86faf passed all 56 runs in both simulators.
+  bench` at commit 3a86faf passed all 56 runs in both simulators, and
+  `make ci` from a clean clone of that commit with an empty HOME passed
+  every step (mutants: top 29 of 30 and 20 of 20).
   The reference model, the specification and the interface description
   state the new rules.
 - The top's bumps keep the 50 um pitch: 90 bumps, 15 columns by 6 rows,
