@@ -49,6 +49,8 @@ printf '%s\n' "${rtl[@]}" "${models[@]}" tests/layer_bist_select_tb.sv > "$build
 printf '%s\n' "${rtl[@]}" "${models[@]}" tb/sbr_tb_pkg.sv tests/cplane_tb.sv > "$build/cplane.f"
 printf '%s\n' "${rtl[@]}" "${models[@]}" tb/sbr_tb_pkg.sv tests/cplane_spacing_tb.sv \
   > "$build/cplane_spacing.f"
+printf '%s\n' "${rtl[@]}" "${models[@]}" tb/sbr_tb_pkg.sv tests/cplane_bubble_tb.sv \
+  > "$build/cplane_bubble.f"
 
 # benches beside the testbench: name, top, file list, parameters and plusargs
 extra=(
@@ -67,6 +69,7 @@ extra=(
   "C-plane bench +test=cplane_layer_ahead|sbr_cplane_tb|cplane||+test=cplane_layer_ahead"
   "C-plane bench +test=cplane_late_packet|sbr_cplane_tb|cplane||+test=cplane_late_packet"
   "C-plane to U-plane spacing|sbr_cplane_spacing_tb|cplane_spacing||"
+  "C-plane packets and U-plane bubbles|sbr_cplane_bubble_tb|cplane_bubble||"
 )
 
 extra_dir() {

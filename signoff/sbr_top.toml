@@ -39,6 +39,11 @@ top = "sbr_bist_select_tb"
 files = ["tb/sbr_tb_pkg.sv", "tests/bist_select_tb.sv"]
 plusargs = ["+select_fall=ctrl", "+select_fall=trst"]
 
+# U-plane beats lost to a C-plane packet for the held slot and to one that opens a table
+[[extra_bench]]
+top = "sbr_cplane_bubble_tb"
+files = ["tb/sbr_tb_pkg.sv", "tests/cplane_bubble_tb.sv"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
