@@ -396,8 +396,10 @@ module sbr_ingress_writer (
     end
   end
 
-  // descriptor write: the decision cycle reads the row's valid flop, the next one writes
-  assign desc_slot   = state == DECIDE && !range_request;
+  // descriptor write: the decision cycle reads the row's valid flop, the next one writes. the
+  // first decision of a packet that opens a table leaves the read port to the lookups, because
+  // the packet passes DECIDE again after the opening and reads the cleared row then
+  assign desc_slot   = state == DECIDE && !range_request && !opening;
   assign read_parity = desc_slot ? parity : lookup_parity;
   assign read_row    = desc_slot ? desc_row : lookup_row;
   assign read_valid  = row_valid[read_parity][read_row];
