@@ -922,8 +922,10 @@ Where requests meet
    * - The C-plane writer and a U-plane lookup on a section table
      - The writer goes first. Its decision cycle holds every lookup and
        its write cycle holds lookups of the same parity, so a packet costs
-       at most two bubbles, and a packet that opens a table three. A lookup
-       after the write cycle sees the new descriptor.
+       at most two bubbles. For a packet that opens a table, the decision
+       cycle comes after the opening, and the cycle in which the packet is
+       judged holds no lookup. A lookup after the write cycle sees the new
+       descriptor.
    * - The C-plane writer and a U-plane read on the range-list table in one
        cycle
      - A walk goes first, then a prefetch, then the writer. A range entry

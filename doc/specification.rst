@@ -661,8 +661,9 @@ the row and its valid flop in the next cycle. The writer has priority on the
 section tables. The decision cycle holds every lookup in stage 1, because
 the valid flops have one read port, and the write cycle holds lookups of
 the same parity, because they share the SRAM's port. A packet thus costs
-the U-plane at most two bubbles, or three if it opens a table, since the
-cycle in which it is judged also holds lookups. A beat sees the descriptor
+the U-plane at most two bubbles. The cycle in which a packet that opens a
+table is judged reads no valid flop and holds no lookup, since the packet
+reaches its decision cycle after the opening. A beat sees the descriptor
 when its lookup comes after the write cycle.
 
 The range-list table has one port for three users. In order of priority
