@@ -514,4 +514,5 @@ Records
    mutants
    D1-cplane-tables
    D3-bist-select
+   D4-writer-bubbles
    T21-release-1.3-layouts
