@@ -28,6 +28,22 @@ source flow/common/clock_leaves.tcl
 source $::env(LAYOUT_HOOKS)
 
 read_db $results/place.odb
+
+# The tree builder keeps its cells out of an inclusive region, so with the
+# readout pins' region standing it built the east region's branch from the
+# strips' corners, 200 um up and down the region. Its cells are placed by
+# now, and the region goes.
+foreach region [[design_block] getRegions] {
+  if {[$region getName] ne "readout_pins"} continue
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 estimate_parasitics -placement

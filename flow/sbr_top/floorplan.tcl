@@ -137,8 +137,10 @@ fence uplink_stage2 [list $crossing_left $core_margin $crossing_right [expr {$co
 # beside the ifft pins, whose places then follow it along the edge. Left to
 # the placer, a port's output registers can spread into a channel between
 # partitions, and then their gated clock branch comes late and the load
-# enable that ifftN_ready drives crosses the die and back. Other cells may
-# share the region.
+# enable that ifftN_ready drives crosses the die and back. The placer keeps
+# every other cell out of the region, so the skid buffers' muxes and clock
+# gates stand along its west edge. The clock tree step takes the region
+# away (cts.tcl).
 set east_left [expr {[lindex [dict get $partition_box [lindex $partitions end]] 2] + $macro_halo}]
 fence readout_pins [list $east_left $core_margin $core_right $core_top] {u_readout*.u_skid_pin.*} INCLUSIVE
 
