@@ -1,4 +1,4 @@
-T21 to T27: the mended RTL laid out, and the 50 um bump array
+T21 to T31: the mended RTL laid out, and the 50 um bump array
 ==============================================================
 
 Release 1.3 mends three functional defects of release 1.2 (records D1 and
@@ -6,10 +6,10 @@ D3) and the top's bump map, which broke the 50 um bump pitch. The RTL
 changes need a new layout of both levels, and the bump map a new grid and
 IR run at the top. This record holds those layouts, from the working build
 of this session, and what each decided. None of them is a clean-checkout
-run, and neither level has had its clean-checkout ``make signoff``,
-hand-off or release run. The top layouts carry the RTL of commit ebaf069;
-the C-plane writer's later mends of review findings V1 to V3 (record D1)
-are in no layout yet, and the partition's RTL has not changed since.
+run. Top layouts T21 to T28 carry the RTL of commit ebaf069, T29 and T30
+that of commit 1c4296b with the C-plane writer's mends of review findings
+V1 to V3 (record D1), and T31 also the writer's mend of record D4. The
+partition's RTL has not changed since L10.
 
 Bump array
 ----------
@@ -197,6 +197,74 @@ not bring them earlier, so the lateness lies in the tree's branch to the
 east region rather than below the gates. That branch, balanced against the
 rest with the skid buffers held there, is the next step; it has not been
 tried.
+
+Top: T29 to T31
+---------------
+
+T29 is the committed flow of commit 1c4296b (T27's, with the writer's
+mends of findings V1 to V3) on L11. After the ECO setup at SS was +30.8 ps,
+but the port registers lay -17.7 to +117.2 ps from the mean, readout port
+3's output registers the latest. Their clock path on the routed database
+with sign-off's extraction, from the root:
+
+::
+
+   clkbuf_6_5_0_clk    (733.8,  48.2)  out 223.9 ps
+   clkbuf_7_6_0_clk    (732.6, 255.8)  out 306.2 ps
+   clkbuf_8_5_0_clk    (732.5,  48.2)  out 369.3 ps
+   clkbuf_9_6__f_clk   (730.6,  48.7)  out 386.4 ps
+   clkbuf_leaf_78_clk  (731.5,  48.2)  out 409.4 ps
+   clockgate$_837      (730.5, 256.1)  out 535.6 ps
+   u_readout3.u_skid_pin.out_data[15]  138.5 ps after the mean at SS
+
+The branch runs up and down the 200 um east side three times. No cell of
+the tree stood in the readout pins' region (x from 742.2 um): the tree
+builder places none of its cells in an inclusive region that is not
+theirs, so every buffer of the east branch went to the corners of the north
+and south strips beside ``u_layer3``. The placer did the same to the
+region's other cells: of the cells on nets of a few pins with the region's
+registers, 2,448 stood along its west edge and 35 inside it, and the
+clock gates of the output registers stood in the strips' corners.
+
+T30 removes the region at the start of the clock tree step, after the
+placement that it is for, and changes nothing else. T30b, in addition, put
+every unnamed cell on a net of at most eight pins with the region's
+registers into the region (2,361 cells); it pulled the pass-through's north
+stage registers up to 63.7 ps after the mean and left setup at +4.4 ps
+after the ECO, and was not adopted. T31 is T30's flow (commit d0b4aa9) on
+the RTL with the writer's mend of record D4.
+
+.. list-table:: Top layouts T29 to T31 (flow figures; T30's slack also from sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - T29
+     - T30
+     - T31
+   * - Tree: latency range, worst clock-pin transition (builder's estimate)
+     - 161 to 560 ps, 91.9 ps
+     - 159 to 429 ps, 50.7 ps
+     - 176 to 452 ps, 50.6 ps
+   * - Setup at SS after the tree
+     - -148.4 ps
+     - +29.5 ps
+     - +17.2 ps
+   * - Port registers from the mean at SS, before the ECO
+     - -32.5 to +138.5 ps
+     - -18.2 to +21.0 ps
+     - -37.4 to +22.9 ps
+   * - Final report: setup at SS, hold at FF
+     - (ECO: +30.8, +8.5 ps)
+     - +34.1 ps, +8.0 ps (sign-off slack: +34.3, +8.0 ps)
+     - +32.7 ps, +7.7 ps
+   * - Final report: port register window at SS and FF
+     - (ECO: 117.2 and 108.3 ps)
+     - 17.3 and 14.7 ps
+     - 15.8 and 20.0 ps
+   * - Final report: worst clock-pin transition at SS
+     - (ECO: 85.0 ps)
+     - 56.2 ps
+     - 72.9 ps
 
 What was not run
 ----------------

@@ -481,6 +481,46 @@ beyond those of a stock block.
      - 0
      - 0
      - port registers up to 93.3 ps after the mean; not adopted
+   * - T29
+     - 1c4296b
+     - sbr_top on L11
+     - final database
+     - +30.8 (ECO)
+     - 
+     - +8.5 (FF)
+     - 0
+     - 0
+     - port registers up to 117.2 ps after the mean: the tree kept its cells out of the readout pins' region and ran the east branch up and down the east side
+   * - T30
+     - 1c4296b with the readout pins' region removed before the tree
+     - sbr_top on L11
+     - final report
+     - +34.1 (final report; sign-off slack +34.3)
+     - 
+     - +8.0 (FF)
+     - 0
+     - 0
+     - port registers within 17.3 ps of the mean at SS, 14.7 ps at FF
+   * - T30b
+     - T30 with the region's neighbouring unnamed cells in the region
+     - sbr_top on L11
+     - ECO
+     - +4.4 (ECO)
+     - 
+     - +7.9 (FF)
+     - 0
+     - 0
+     - pass-through registers up to 63.7 ps after the mean; not adopted
+   * - T31
+     - d0b4aa9
+     - sbr_top on L11
+     - final report
+     - +32.7 (final report)
+     - 
+     - +7.7 (FF)
+     - 0
+     - 0
+     - port registers within 15.8 ps of the mean at SS, 20.0 ps at FF; the RTL with the writer's mend of record D4
 
 Records
 -------

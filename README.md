@@ -199,7 +199,8 @@ Closed for release 1.2 (commit dd42d7d, runs/C4-release-1.2.rst):
 
 Release 1.3, in progress (not released, not signed off as a whole;
 runs/D1-cplane-tables.rst, runs/D3-bist-select.rst,
-runs/T21-release-1.3-layouts.rst). Closed so far:
+runs/D4-writer-bubbles.rst, runs/T21-release-1.3-layouts.rst). Closed so
+far:
 
 - Three port-level defects of release 1.2 mended at their cause, each
   with a test that fails on release 1.2's RTL and passes now: a layer that
@@ -219,6 +220,14 @@ runs/T21-release-1.3-layouts.rst). Closed so far:
   every step (mutants: top 29 of 30 and 20 of 20).
   The reference model, the specification and the interface description
   state the new rules.
+- A C-plane packet that opens a table costs the U-plane at most two
+  bubbles again, as every other packet does (three with the mended writer
+  before): its first decision cycle no longer holds the lookups. The
+  C-plane bubble bench (`tests/cplane_bubble_tb.sv`) counts the beats lost
+  to one packet for the held slot and for one that opens a table, for
+  extensions 0 to 2; it failed with 3 before the mend and passes with 2.
+  `make bench` on the mended writer passed all 58 runs in both simulators
+  (record D4).
 - The top's bumps keep the 50 um pitch: 90 bumps, 15 columns by 6 rows,
   `VDD` and `VSS` alternating, with 25 um pads and one column over the
   centre of `u_layer1`. The top's static drop on that grid, tried on layout
@@ -239,16 +248,15 @@ runs/T21-release-1.3-layouts.rst). Closed so far:
 
 Open for release 1.3 (signoff/pending):
 
-- The top has no layout of the mended RTL that meets release 1.2's
-  targets, and the layouts below predate the writer's mends of findings
-  V1 to V3, so the next layout takes the RTL of commit 3a86faf. The best, T27 (commit 0e8f56f's flow on L11), reads +6.1 ps of
-  setup at SS in its final report (+22.1 ps in the ECO's own timing), under
-  the +28 ps that releases 1.1 and 1.2 kept, and its readout ports' output
-  registers are clocked up to 84.4 ps after the mean, so the final report
-  stops the GDS at 22 ps. T21, on
-  release 1.2's floorplan, missed setup by 21.7 ps on `ifft2_ready` to a
-  clock gate's enable, because port 2's skid buffer spread into a channel.
-  The top has had no sign-off run on these layouts.
+- The top's layout T31 (commit d0b4aa9's flow on the RTL with every
+  mend, partition L11) meets its flow's checks in the final report: setup
+  +32.7 ps at SS, hold +7.7 ps at FF, port registers within 15.8 ps of the
+  mean at SS and 20.0 ps at FF. The clock tree step now removes the
+  readout pins' region, which had kept every tree cell out of the east
+  side (T29: port registers up to 117.2 ps after the mean). The top has
+  had no whole sign-off run on T31 yet; T30, the same flow on the RTL
+  before record D4's mend, passed sign-off's slack and electrical checks
+  (setup +34.3 ps at SS, hold +8.0 ps at FF).
 - No clean-checkout `make signoff`, `make handoff` or release run has been
   made for release 1.3.
 
