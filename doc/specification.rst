@@ -1465,7 +1465,7 @@ the height.
 .. figure:: images/sbr_layer.png
    :width: 40%
 
-   The routed partition of run L5, north up. Made by ``make doc-pictures``.
+   The routed partition of run L11, north up. Made by ``make doc-pictures``.
 
 Feed pins are on the north edge. Readout, BIST, configuration, clock,
 reset and scan pins are on the south edge. Signal pins are on M5. The
@@ -1486,8 +1486,10 @@ ingress pipeline, the C-plane writer and the three tables. The tables stand
 in a column at the east side of that region, 4 um from ``u_layer0``, with
 their pins facing west to the ingress logic. A region of 24 um along the
 east edge holds the last readout skid buffers beside the ``ifft`` pins,
-kept there by a placement region that other cells may share, and the pins
-of each port follow its skid buffer along the edge.
+kept there by a placement region, and the pins of each port follow its
+skid buffer along the edge. The placer keeps other cells out of the
+region, and so does the clock tree builder, so the clock tree step removes
+the region once its registers are placed.
 
 A north strip of about 51 um carries the feed bus east along the row and
 holds the first pass-through stage under the ``ul_in_`` pins. A south strip
