@@ -35,12 +35,10 @@ IR_RUN=NAME``. Every figure rests on the macros' typical-only model and is
 an estimate.
 
 The partition's figures are those of its sign-off run on layout L11 (a
-record run of commit 0f0044d). The top has no final layout of release 1.3
-yet, so its figures come from sign-off's power and IR checks on the routed
-database of layout T21 with its grid replaced by the committed one (the
-power grid step alone, trial v2 of runs/T21-release-1.3-layouts.rst,
-first bump column at x 29.290 um against the committed 29.292 um), each
-partition counting with the 54.33 mW of its run on layout L10.
+record run of commit 0f0044d, repeated with the same figures from a clean
+checkout of commit d0b4aa9), and the top's those of its sign-off run on
+layout T31 (the record run in the clean checkout of commit d0b4aa9), each
+partition counting with the 54.45 mW of its own run.
 
 .. list-table:: Power and worst static drop at peak, SS, 0.63 V
    :header-rows: 1
@@ -69,18 +67,18 @@ partition counting with the 54.33 mW of its run on layout L10.
      - L11
    * - ``sbr_top``
      - VDD
-     - 263 mW
-     - 12.02 mV, 1.908%
+     - 264 mW
+     - 12.08 mV, 1.918%
      - 2.0%
      - ``u_layer3``, at its node (662.8, 151.0)
-     - grid trial v2 on T21
+     - T31
    * - ``sbr_top``
      - VSS
-     - 263 mW
-     - 11.44 mV, 1.815%
+     - 264 mW
+     - 11.41 mV, 1.811%
      - 2.0%
      - ``u_layer2``, at its node (496.0, 150.6)
-     - grid trial v2 on T21
+     - T31
 
 .. list-table:: Both levels added, against the limit
    :header-rows: 1
@@ -93,15 +91,15 @@ partition counting with the 54.33 mW of its run on layout L10.
      - Limit
    * - VDD
      - 0.351%
-     - 1.908%
-     - 2.259%
-     - 2.82%
+     - 1.918%
+     - 2.269%
+     - 2.84%
      - 3%
    * - VSS
      - 0.328%
-     - 1.815%
-     - 2.143%
-     - 2.68%
+     - 1.811%
+     - 2.139%
+     - 2.67%
      - 3%
 
 Each sum adds the worst drop of the two levels, although the partition's
@@ -118,19 +116,19 @@ Where the worst points lie
 .. figure:: images/ir_drop_top.png
    :width: 100%
 
-   Worst static drop in each 3 um tile of the top, grid trial v2 on T21.
-   Each partition and table is filled with the drop at its one node, and
-   the green squares are the bumps of the rail. Made by scripts/ir_map.py
-   (which needs Python's matplotlib) from that trial's IR results, as
-   ``make doc-ir-map`` does for a sign-off run.
+   Worst static drop in each 3 um tile of the top, sign-off run of layout
+   T31. Each partition and table is filled with the drop at its one node,
+   and the green squares are the bumps of the rail. Made by ``make
+   doc-ir-map`` (scripts/ir_map.py, which needs Python's matplotlib) from
+   that run's IR results.
 
 At the top the worst drop on both rails is at the partitions' nodes, near
-their centres at y 151 um, between 7.3 and 12.0 mV. The column of bumps
-over ``u_layer1``'s centre gives it 10.1 and 8.8 mV, and ``u_layer3``,
+their centres at y 151 um, between 7.2 and 12.1 mV. The column of bumps
+over ``u_layer1``'s centre gives it 10.0 and 8.9 mV, and ``u_layer3``,
 whose centre lies 16.5 um from the nearest column, sees the most on VDD.
-The top's own cells see far less, most in the north strip and along the
-south strip's feed to the east, and the range-list table sees 5.5 mV on
-VDD and 4.7 mV on VSS.
+The top's own cells see at most 4.5 mV on VDD and 4.7 mV on VSS, in the
+north strip over ``u_layer0``, and the range-list table sees 5.7 mV on VDD
+and 4.5 mV on VSS.
 
 In the partition the worst point is a clock trunk buffer between the banks.
 
@@ -139,9 +137,8 @@ What the analysis models
 
 The analysis is static, with ideal supplies. At the top each rail is fed
 at nine points along each M9 strap of its rail under each bump's 25 um
-pad, 1,809 points on VDD and 1,890 on VSS for the committed grid (1,728 and
-1,836 in trial v2). The partition is fed over its 37 M6 supply straps a rail, with
-no drop on them.
+pad, 1,809 points on VDD and 1,890 on VSS. The partition is fed over its
+37 M6 supply straps a rail, with no drop on them.
 
 At the top each partition is one instance with the power of its own run.
 The solver draws a partition's whole current at the node of each of its

@@ -1579,7 +1579,7 @@ stands one of its columns over a partition's centre, that of ``u_layer1``.
 Sign-off measures the static drop on the burst's activity at the slow
 corner. The macros' power comes from their typical-only model and the 3 mW
 each, so these figures are estimates. The top's power includes each
-partition at the 54.9 mW of its own run.
+partition at the 54.45 mW of its own run.
 
 .. list-table:: Power and static drop
    :header-rows: 1
@@ -1597,15 +1597,11 @@ partition at the 54.9 mW of its own run.
      - 0.328% (2.07 mV)
      - 0.4%
    * - ``sbr_top``
-     - grid trial v2 on T21
-     - 263 mW
-     - 1.908% (12.02 mV)
-     - 1.815% (11.44 mV)
+     - T31
+     - 264 mW
+     - 1.918% (12.08 mV)
+     - 1.811% (11.41 mV)
      - 2.0%
-
-The top's figures come from the routed database of layout T21 with its
-grid replaced by the one that the grid script now builds, since release
-1.3 has no final top layout yet (IR report, section Results).
 
 Throughput
 ==========

@@ -555,4 +555,5 @@ Records
    D1-cplane-tables
    D3-bist-select
    D4-writer-bubbles
+   C5-release-1.3
    T21-release-1.3-layouts
