@@ -248,17 +248,22 @@ far:
 
 Open for release 1.3 (signoff/pending):
 
-- The top's layout T31 (commit d0b4aa9's flow on the RTL with every
-  mend, partition L11) meets its flow's checks in the final report: setup
-  +32.7 ps at SS, hold +7.7 ps at FF, port registers within 15.8 ps of the
-  mean at SS and 20.0 ps at FF. The clock tree step now removes the
-  readout pins' region, which had kept every tree cell out of the east
-  side (T29: port registers up to 117.2 ps after the mean). The top has
-  had no whole sign-off run on T31 yet; T30, the same flow on the RTL
-  before record D4's mend, passed sign-off's slack and electrical checks
-  (setup +34.3 ps at SS, hold +8.0 ps at FF).
-- No clean-checkout `make signoff`, `make handoff` or release run has been
-  made for release 1.3.
+- Run C5 (runs/C5-release-1.3.rst) built both levels of commit d0b4aa9
+  from a clean checkout with an empty build folder: SIGNOFF PASS
+  sbr_layer (L11, 28 passed), but SIGNOFF FAIL sbr_top (T31, 29 passed,
+  failed `drc`). Every other check of the top passed: setup +32.5 ps at SS,
+  hold +7.7 ps at FF, port registers within 20.0 ps of the mean, 263.9 mW,
+  static drop 1.92% on `VDD` and 1.81% on `VSS` against 2.0%. The 58 DRC
+  markers (M4.S.2, 39 nm against 40 nm) are the partition's own: an M5
+  supply strap 64 nm past the west edge of banks 2 and 3 drops a via onto
+  each bank's M4 supply bar beside the wire on a pin. The strap stood there
+  in releases 1.0 to 1.2 as well; their sampled DRC runs never met it.
+  Commit 3ea6688 moves the straps clear of the banks' pin edges (L12). The
+  clean-checkout sign-off of L12 and the top on it, T32, has not finished.
+- The clock tree step removes the readout pins' region, which had kept
+  every tree cell out of the east side (T29: port registers up to 117.2 ps
+  after the mean; T31: within 15.8 ps at SS in its final report).
+- No `make handoff` or release run has been made for release 1.3.
 
 Open (signoff/pending lists each with its best figure and what limits it):
 
