@@ -1,4 +1,4 @@
-T21 to T31: the mended RTL laid out, and the 50 um bump array
+T21 to T32: the mended RTL laid out, and the 50 um bump array
 ==============================================================
 
 Release 1.3 mends three functional defects of release 1.2 (records D1 and
@@ -265,6 +265,60 @@ the RTL with the writer's mend of record D4.
      - (ECO: 85.0 ps)
      - 56.2 ps
      - 72.9 ps
+
+Partition L12 and top T32
+-------------------------
+
+The top's sign-off run on T31 (run C5) failed its DRC at the west pin edge
+of banks 2 and 3 in every partition, where an M5 strap of L11 put vias
+39 nm from the wires on the pins (runs/C5-release-1.3.rst). L12 is L11 with
+the M5 strap pairs from an offset of 1.8 um instead of 0.3 um, clear of
+every bank's pin edge, and T32 is T31's flow on L12. Both were built in the
+clean checkout of run C6.
+
+.. list-table:: L11 and L12, T31 and T32
+   :header-rows: 1
+
+   * - Figure
+     - L11
+     - L12
+     - T31
+     - T32
+   * - Setup at SS (sign-off; T32 final report)
+     - +75.7 ps
+     - +76.0 ps
+     - +32.5 ps
+     - +32.6 ps
+   * - Hold at FF (sign-off; T32 final report)
+     - +8.2 ps
+     - +8.3 ps
+     - +7.7 ps
+     - +8.7 ps
+   * - Port registers from the mean, final report, SS and FF
+     -
+     -
+     - 15.8 and 20.0 ps
+     - 14.0 and 15.3 ps
+   * - Worst clock-pin transition at SS, final report
+     -
+     -
+     - 72.9 ps
+     - 55.8 ps
+   * - Hold buffers
+     -
+     - 2,709
+     - 9,397
+     - 8,403
+   * - Static drop on VDD and VSS (sign-off)
+     - 0.351% and 0.328%
+     - 0.302% and 0.255%
+     - 1.918% and 1.811%
+     -
+   * - M4 via pads within 40 nm of a bank's pin column (scan of the GDS)
+     - 218
+     - 0
+     -
+     -
 
 What was not run
 ----------------

@@ -521,6 +521,26 @@ beyond those of a stock block.
      - 0
      - 0
      - port registers within 15.8 ps of the mean at SS, 20.0 ps at FF; the RTL with the writer's mend of record D4
+   * - L12
+     - 3ea6688
+     - sbr_layer, M5 strap pairs from 1.8 um
+     - sign-off record in run C6 (clean checkout)
+     - +76.0 (sign-off)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed; 54.24 mW; static drop 0.302% on VDD; no M4 via pad within 40 nm of a bank's pin column
+   * - T32
+     - 3ea6688
+     - sbr_top on L12
+     - final report, in run C6 (clean checkout)
+     - +32.6 (final report)
+     - 
+     - +8.7 (FF)
+     - 0
+     - 0
+     - port registers within 14.0 ps of the mean at SS, 15.3 ps at FF; 8,403 hold buffers
 
 Records
 -------
