@@ -57,31 +57,6 @@ foreach bterm [[design_block] getBTerms] {
   puts "eco: buffer at [$bterm getName]"
 }
 
-# A clock net of the tree, routed over 150 um, whose transition at a load
-# passes the bound at SS gets a buffer of its driver's size halfway to that
-# load. The root of a gated branch in T32 stood in the east region between
-# its two loads, one in each strip, on a 392 um net with 351 ps at the far
-# load.
-set clock_split_slew 150
-foreach net [[design_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [microns [$wire getLength]] < 150} continue
-  set driver [net_driver $net]
-  if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} continue
-  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[pin_slew $pin slow] <= $clock_split_slew} continue
-    lassign [$iterm getAvgXY] found load_x load_y
-    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pin \
-      -location [list [microns [expr {($driver_x + $load_x) / 2}]] [microns [expr {($driver_y + $load_y) / 2}]]] \
-      -buffer_name clock_split -net_name clock_split
-    puts "eco: buffer halfway from [$driver getName] to [get_full_name $pin]"
-  }
-}
-
 # every clock cell chosen here is bounded by its transition at SS, and
 # the balance is judged at SS and FF
 set late_settings [list $late_register_tolerance $late_register_buffers $clock_gate_sizes $eco_setup_floor \
