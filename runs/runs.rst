@@ -541,6 +541,26 @@ beyond those of a stock block.
      - 0
      - 0
      - port registers within 14.0 ps of the mean at SS, 15.3 ps at FF; 8,403 hold buffers
+   * - T33a
+     - 5495153 (buffer in the ECO; reverted)
+     - sbr_top on L12
+     - final report
+     - -73.2 (final report)
+     - 
+     - +5.7 (FF)
+     - 0
+     - 0
+     - the buffered gated branch came 100 ps earlier than the hold repair had assumed
+   * - T33
+     - ee12e93
+     - sbr_top on L12
+     - final report
+     - +33.8 (final report)
+     - 
+     - +6.0 (FF)
+     - 0
+     - 0
+     - port registers within 18.8 ps of the mean; no pin over its slew limit (T32: 351 ps at one clock pin)
 
 Records
 -------
@@ -576,4 +596,5 @@ Records
    D3-bist-select
    D4-writer-bubbles
    C5-release-1.3
+   C6-release-1.3
    T21-release-1.3-layouts

@@ -248,21 +248,26 @@ far:
 
 Open for release 1.3 (signoff/pending):
 
-- Run C5 (runs/C5-release-1.3.rst) built both levels of commit d0b4aa9
-  from a clean checkout with an empty build folder: SIGNOFF PASS
-  sbr_layer (L11, 28 passed), but SIGNOFF FAIL sbr_top (T31, 29 passed,
-  failed `drc`). Every other check of the top passed: setup +32.5 ps at SS,
-  hold +7.7 ps at FF, port registers within 20.0 ps of the mean, 263.9 mW,
-  static drop 1.92% on `VDD` and 1.81% on `VSS` against 2.0%. The 58 DRC
-  markers (M4.S.2, 39 nm against 40 nm) are the partition's own: an M5
-  supply strap 64 nm past the west edge of banks 2 and 3 drops a via onto
-  each bank's M4 supply bar beside the wire on a pin. The strap stood there
-  in releases 1.0 to 1.2 as well; their sampled DRC runs never met it.
-  Commit 3ea6688 moves the straps clear of the banks' pin edges (L12). The
-  clean-checkout sign-off of L12 and the top on it, T32, has not finished.
+- The top is not signed off. Run C5 (runs/C5-release-1.3.rst, clean
+  checkout of d0b4aa9): SIGNOFF PASS sbr_layer (L11, 28 passed), SIGNOFF
+  FAIL sbr_top (T31, 29 passed, failed `drc`, every other check passing:
+  setup +32.5 ps at SS, hold +7.7 ps at FF, 263.9 mW, static drop 1.92% on
+  `VDD` and 1.81% on `VSS` against 2.0%). The 58 DRC markers (M4.S.2, 39 nm
+  against 40 nm) were the partition's: an M5 strap 64 nm past the west
+  edge of banks 2 and 3 dropped vias beside the wires on the pins. The
+  strap stood there in releases 1.0 to 1.2 as well, whose sampled DRC runs
+  never met it. Commit 3ea6688 keeps the straps clear of the pin edges.
+- Run C6 (runs/C6-release-1.3.rst, clean checkout of 2c43509): SIGNOFF
+  PASS sbr_layer (L12, 28 passed, setup +76.0 ps at SS, 0.302% of drop);
+  the top T32 failed `electrical` at one clock pin (351 ps against 320 ps,
+  a 392 um net of a gated branch), and its run was stopped there. Commit
+  ee12e93 buffers such nets on the global routes; its layout T33 reads
+  setup +33.8 ps at SS, hold +6.0 ps at FF and port registers within
+  18.8 ps of the mean in its final report. Its clean-checkout sign-off
+  (run C7) has not finished.
 - The clock tree step removes the readout pins' region, which had kept
   every tree cell out of the east side (T29: port registers up to 117.2 ps
-  after the mean; T31: within 15.8 ps at SS in its final report).
+  after the mean).
 - No `make handoff` or release run has been made for release 1.3.
 
 Open (signoff/pending lists each with its best figure and what limits it):
