@@ -230,14 +230,14 @@ far:
   (record D4).
 - The top's bumps keep the 50 um pitch: 90 bumps, 15 columns by 6 rows,
   `VDD` and `VSS` alternating, with 25 um pads and one column over the
-  centre of `u_layer1`. The top's static drop on that grid, tried on layout
-  T21's routed database, is 1.91% on `VDD` and 1.81% on `VSS` against its
-  2.0% share (2.17% and 2.00% with the old 16 um pads).
-- The partition of the mended RTL, L11 (M5 straps every 2.7 um, since L10
-  read 0.438% of drop against the partition's 0.4%), passed a whole
-  sign-off record run in a working checkout of commit 0f0044d: SIGNOFF
-  PASS, 28 passed, setup +75.7 ps at SS, hold +8.2 ps at FF, 54.45 mW,
-  0.351% of drop.
+  centre of `u_layer1`. Sign-off's IR check on layout T31 (run C5) reads
+  1.92% on `VDD` and 1.81% on `VSS` against the top's 2.0% share (IR
+  report).
+- The partition of the mended RTL, L12 (M5 straps every 2.7 um, since L10
+  read 0.438% of drop against the partition's 0.4%, and clear of the
+  banks' pin edges), passed a whole sign-off record run from a clean
+  checkout (run C6): SIGNOFF PASS, 28 passed, setup +76.0 ps at SS, hold
+  +8.3 ps at FF, 54.24 mW, 0.302% of drop.
 - The interface description states when the AXI4-Lite readies rise after
   each reset, that a `bist_start` pulse with the rising `bist_mode` is
   taken, the spacing from a C-plane packet to its first PRB (measured by a
