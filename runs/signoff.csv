@@ -12,19 +12,19 @@ sbr_layer,bench_readout_rate_packets50,0.9642
 sbr_layer,bench_readout_rate_skip68,0.9711
 sbr_layer,bench_readout_rate_whole,0.9679
 sbr_layer,bench_single_layer_ingress_rate,1
-sbr_layer,cell_area_um2,5044.43
+sbr_layer,cell_area_um2,5061.34
 sbr_layer,core_area_um2,30346.9
 sbr_layer,die_area_um2,31110.7
 sbr_layer,excepted_endpoints,20
 sbr_layer,exceptions,8
-sbr_layer,hold_slack_ns,0.008181
+sbr_layer,hold_slack_ns,0.008286
 sbr_layer,max_delays_ns,0.941
 sbr_layer,period_ns,0.941
-sbr_layer,power_mw,54.4503
-sbr_layer,setup_slack_ns,0.075749
+sbr_layer,power_mw,54.2442
+sbr_layer,setup_slack_ns,0.07597
 sbr_layer,synth_cells,24469
 sbr_layer,timed_endpoints,70759
-sbr_layer,wire_length_um,315864
+sbr_layer,wire_length_um,318973
 sbr_top,bench_burst_end_ns,33127.1
 sbr_top,bench_burst_readout_rate_min,0.9815
 sbr_top,bench_burst_start_ns,23008.5
