@@ -17,7 +17,7 @@ module bitmap_mutant_check (
 
   sbr_layer_bitmap_mutant u_mutant (
     .clk          (clk),
-    .rst_n        (dut.rst_sync_n),
+    .rst_n        (dut.store_rst_n),
     .set_valid    (dut.set_valid),
     .set_buffer   (dut.set_buffer),
     .set_prb      (dut.set_prb),
@@ -79,8 +79,9 @@ module bitmap_mutant_check (
 
       // a differing bit lives only in a reset cycle after the one that set
       // it, and a differing group bit is not the one looked up
-      assert (!bit_differs || (!dut.rst_sync_n && !dut.u_input.head_valid
-                               && dut.u_readout.prb_next[8:5] == 4'd0));
+      assert (!bit_differs || !dut.store_rst_n);
+      assert (!bit_differs || !dut.u_input.head_valid);
+      assert (!bit_differs || dut.u_readout.prb_next[8:5] == 4'd0);
       assert (group_diff == '0 || dut.u_bitmap.look_group_q == 4'd0);
 
       // the head is valid only after a cycle out of reset, and a reset that
