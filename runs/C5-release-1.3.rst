@@ -79,13 +79,23 @@ none. L12 and the top on it, T32, are in runs/T21-release-1.3-layouts.rst.
 Own checks
 ----------
 
-``make checks`` on C5's build: the scan shift simulation of the 32 chains
-(1,181 to 1,182 flops), the four-state simulations of the RTL and of both
-final netlists, and the memory BIST on the final netlists (35 macros, 5,515
-core cycles, three runs through the TAP) passed.
+``make checks`` on C5's build passed the scan shift simulation of the 32
+chains (1,181 to 1,182 flops), the four-state simulations of the RTL and of
+both final netlists, the memory BIST on the final netlists (35 macros,
+5,515 core cycles, three runs through the TAP), flat timing (setup +31.3 ps
+at SS and hold +7.7 ps at FF in func; partitions within 17.9 ps and
+``ctl_clk`` within 16.4 ps of the top's mean) and the write queues' proof,
+and then failed at ``formal-written224``, the proof that partition mutant
+105 cannot be seen: its harness drove the mutant bitmap from ``rst_sync_n``
+while the partition's bitmap takes ``store_rst_n`` since release 1.3's BIST
+select mend. Wired as the partition is (commit 41fb659), the proof still
+fails, since a storage reset of one cycle, from a one-cycle rise of
+``bist_mode_q``, leaves the mutant's bit set; whether the port rules
+exclude such a pulse is not settled. The checks after it (the second
+proof, the scan protocol and the targets) did not run.
 
 What was not run
 ----------------
 
 ``make handoff`` and the release runs were not made, since the top failed
-sign-off.
+sign-off. ``make ci`` was not run on this commit.
