@@ -268,6 +268,14 @@ Open for release 1.3 (signoff/pending):
 - The clock tree step removes the readout pins' region, which had kept
   every tree cell out of the east side (T29: port registers up to 117.2 ps
   after the mean).
+- The own checks stop at the proofs that partition mutant 105 and top
+  mutant 23 cannot be seen (`formal-written224`, `formal-repeated233`).
+  Since release 1.3 the bitmap takes the storage reset, which includes
+  `bist_mode_q`, and a storage reset of one cycle leaves the mutant's bit
+  set; the port rules do not settle whether `bist_mode` can pulse for one
+  cycle, and no test kills either mutant. `make checks`, and with it
+  `make signoff`, cannot end with exit 0 until this is settled (C5's other
+  own checks passed, flat timing included).
 - No `make handoff` or release run has been made for release 1.3.
 
 Open (signoff/pending lists each with its best figure and what limits it):
