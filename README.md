@@ -365,6 +365,9 @@ exit 0. `make handoff` ran beside the release runs and changed none of
 the files that they read (runs/C4-release-1.2.rst). Releases 1.0 and 1.1
 stay buildable from their own commits.
 
-Release 1.3 is not made: its top has no layout that meets the targets yet,
-and no clean-checkout sign-off, hand-off or release run has been made for
-it.
+Release 1.3 is not made. Its partition L12 passed sign-off from a clean
+checkout (run C6), its top has passed no sign-off run yet (runs C5 and
+C6; run C7 on layout T33 has not finished), the own checks stop at the
+bitmap mutant proofs, and no hand-off or release run has been made for it.
+The flow keeps no ECO patch or metal-change script: its ECO stage is part
+of `make`.
