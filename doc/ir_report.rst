@@ -34,11 +34,10 @@ the new top run's IR results with ``make doc-ir-map IR_RESULTS=FOLDER
 IR_RUN=NAME``. Every figure rests on the macros' typical-only model and is
 an estimate.
 
-The partition's figures are those of its sign-off run on layout L11 (a
-record run of commit 0f0044d, repeated with the same figures from a clean
-checkout of commit d0b4aa9), and the top's those of its sign-off run on
-layout T31 (the record run in the clean checkout of commit d0b4aa9), each
-partition counting with the 54.45 mW of its own run.
+The partition's figures are those of its sign-off run on layout L12 (the
+record run in the clean checkout of run C6), and the top's those of its
+sign-off run on layout T33 (run C7), each partition counting with the
+54.24 mW of its own run.
 
 .. list-table:: Power and worst static drop at peak, SS, 0.63 V
    :header-rows: 1
@@ -53,32 +52,32 @@ partition counting with the 54.45 mW of its own run.
      - Run
    * - ``sbr_layer``
      - VDD
-     - 54.45 mW
-     - 2.21 mV, 0.351%
+     - 54.24 mW
+     - 1.90 mV, 0.302%
      - 0.4%
-     - clock buffer ``clkbuf_1_0_0_clk`` (96.8, 134.2), between the banks
-     - L11
+     - clock buffer ``clkbuf_leaf_23_clk`` (98.6, 96.9), between the banks
+     - L12
    * - ``sbr_layer``
      - VSS
-     - 54.45 mW
-     - 2.07 mV, 0.328%
+     - 54.24 mW
+     - 1.60 mV, 0.255%
      - 0.4%
-     - the same buffer (96.8, 133.9)
-     - L11
+     - a cell beside it (98.5, 96.7)
+     - L12
    * - ``sbr_top``
      - VDD
-     - 264 mW
-     - 12.08 mV, 1.918%
+     - 262 mW
+     - 12.04 mV, 1.911%
      - 2.0%
      - ``u_layer3``, at its node (662.8, 151.0)
-     - T31
+     - T33
    * - ``sbr_top``
      - VSS
-     - 264 mW
-     - 11.41 mV, 1.811%
+     - 262 mW
+     - 11.36 mV, 1.804%
      - 2.0%
      - ``u_layer2``, at its node (496.0, 150.6)
-     - T31
+     - T33
 
 .. list-table:: Both levels added, against the limit
    :header-rows: 1
@@ -90,23 +89,23 @@ partition counting with the 54.45 mW of its own run.
      - Sum at 1.25 times peak
      - Limit
    * - VDD
-     - 0.351%
-     - 1.918%
-     - 2.269%
-     - 2.84%
+     - 0.302%
+     - 1.911%
+     - 2.213%
+     - 2.77%
      - 3%
    * - VSS
-     - 0.328%
-     - 1.811%
-     - 2.139%
-     - 2.67%
+     - 0.255%
+     - 1.804%
+     - 2.059%
+     - 2.57%
      - 3%
 
 Each sum adds the worst drop of the two levels, although the partition's
 worst point and the top's worst partition need not coincide, so the sums
 are an upper bound.
 
-In run L11 the eight banks take 48.07 mW of the partition's 54.45 mW, their
+In run L11 the eight banks took 48.07 mW of the partition's 54.45 mW, their
 Liberty power for the burst's activity and the 3 mW a macro, so each bank
 counts about 6 mW.
 
@@ -117,18 +116,18 @@ Where the worst points lie
    :width: 100%
 
    Worst static drop in each 3 um tile of the top, sign-off run of layout
-   T31. Each partition and table is filled with the drop at its one node,
+   T33. Each partition and table is filled with the drop at its one node,
    and the green squares are the bumps of the rail. Made by ``make
    doc-ir-map`` (scripts/ir_map.py, which needs Python's matplotlib) from
    that run's IR results.
 
 At the top the worst drop on both rails is at the partitions' nodes, near
-their centres at y 151 um, between 7.2 and 12.1 mV. The column of bumps
+their centres at y 151 um, between 7.2 and 12.0 mV. The column of bumps
 over ``u_layer1``'s centre gives it 10.0 and 8.9 mV, and ``u_layer3``,
 whose centre lies 16.5 um from the nearest column, sees the most on VDD.
-The top's own cells see at most 4.5 mV on VDD and 4.7 mV on VSS, in the
-north strip over ``u_layer0``, and the range-list table sees 5.7 mV on VDD
-and 4.5 mV on VSS.
+The top's own cells see at most 6.6 mV on VDD and 5.6 mV on VSS, at a
+clock buffer in the east region (743.2, 153.6), and the range-list table
+sees 5.7 mV on VDD and 4.5 mV on VSS.
 
 In the partition the worst point is a clock trunk buffer between the banks.
 
