@@ -1472,9 +1472,12 @@ reset and scan pins are on the south edge. Signal pins are on M5. The
 partition routes on M2 to M6, with its power grid on M1, M2, M5 and M6 and
 its power pins on M6, and leaves M7 free for the top. The grid's M5 straps
 stand every 2.7 um, a VDD and a VSS strap in each, so that no cell is more
-than 1.35 um along its M2 rail from a strap of its rail. The drop along
-the thin rails is most of the partition's own, and is worst at the strong
-clock buffers between the banks.
+than 1.35 um along its M2 rail from a strap of its rail. The pairs start
+1.8 um into the core, which keeps every strap at least 0.2 um from the
+banks' pin edges: a strap just inside a bank's edge drops its vias onto
+the bank's M4 supply bars within 40 nm of the wires on the pins. The drop
+along the thin rails is most of the partition's own, and is worst at the
+strong clock buffers between the banks.
 
 Top
 ---
@@ -1579,7 +1582,7 @@ stands one of its columns over a partition's centre, that of ``u_layer1``.
 Sign-off measures the static drop on the burst's activity at the slow
 corner. The macros' power comes from their typical-only model and the 3 mW
 each, so these figures are estimates. The top's power includes each
-partition at the 54.45 mW of its own run.
+partition at the 54.24 mW of its own run.
 
 .. list-table:: Power and static drop
    :header-rows: 1
@@ -1591,16 +1594,16 @@ partition at the 54.45 mW of its own run.
      - Drop on VSS
      - Share
    * - ``sbr_layer``
-     - L11
-     - 54.45 mW
-     - 0.351% (2.21 mV)
-     - 0.328% (2.07 mV)
+     - L12
+     - 54.24 mW
+     - 0.302% (1.90 mV)
+     - 0.255% (1.60 mV)
      - 0.4%
    * - ``sbr_top``
-     - T31
-     - 264 mW
-     - 1.918% (12.08 mV)
-     - 1.811% (11.41 mV)
+     - T33
+     - 262 mW
+     - 1.911% (12.04 mV)
+     - 1.804% (11.36 mV)
      - 2.0%
 
 Throughput
