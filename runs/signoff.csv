@@ -25,10 +25,10 @@ sbr_layer,setup_slack_ns,0.07597
 sbr_layer,synth_cells,24469
 sbr_layer,timed_endpoints,70759
 sbr_layer,wire_length_um,318973
-sbr_top,bench_burst_end_ns,33127.1
+sbr_top,bench_burst_end_ns,33128.9
 sbr_top,bench_burst_readout_rate_min,0.9815
-sbr_top,bench_burst_start_ns,23008.5
-sbr_top,bench_cycles,37091
+sbr_top,bench_burst_start_ns,23010.4
+sbr_top,bench_cycles,37093
 sbr_top,bench_ingress_rate_peak,0.9386
 sbr_top,bench_ingress_rate_sustained,0.8848
 sbr_top,bench_mbist_cycles,5515
@@ -38,16 +38,16 @@ sbr_top,bench_readout_rate_packets50,0.9642
 sbr_top,bench_readout_rate_skip68,0.9711
 sbr_top,bench_readout_rate_whole,0.9679
 sbr_top,bench_single_layer_ingress_rate,1
-sbr_top,cell_area_um2,5735
-sbr_top,core_area_um2,229588
-sbr_top,die_area_um2,232095
+sbr_top,cell_area_um2,5928.2
+sbr_top,core_area_um2,229604
+sbr_top,die_area_um2,232112
 sbr_top,excepted_endpoints,316
 sbr_top,exceptions,23
-sbr_top,hold_slack_ns,0.008548
+sbr_top,hold_slack_ns,0.006
 sbr_top,max_delays_ns,22.823
 sbr_top,period_ns,0.941
-sbr_top,power_mw,261.466
-sbr_top,setup_slack_ns,0.02952
-sbr_top,synth_cells,21586
-sbr_top,timed_endpoints,70922
-sbr_top,wire_length_um,926650
+sbr_top,power_mw,262.16
+sbr_top,setup_slack_ns,0.032875
+sbr_top,synth_cells,22517
+sbr_top,timed_endpoints,73626
+sbr_top,wire_length_um,1.00161e+06
