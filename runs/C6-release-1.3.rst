@@ -71,4 +71,65 @@ C7
 
 C7 cloned commit 5495153 with an empty build folder, built L12 and ran the
 partition's sign-off record run, and took commit ee12e93 (``git pull``,
-which changes only the top's global-route step) before its top's flow.
+which changes only the top's global-route step from 5495153's revert of
+the ECO buffer) before its top's flow, so the top T33 was built in full at
+ee12e93. The clone's T33 equals the working build's trial byte for byte
+(``final.def``, ``final.v``, ``final.odb``).
+
+::
+
+   SIGNOFF PASS sbr_layer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sbr_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+   PASS  electrical   31 of 31 items passed, 1072 s
+   PASS  slack        114 of 114 items passed, 1079 s
+   PASS  ir           2 of 2 items passed, 2153 s
+   PASS  clocks       40 of 40 items passed, 2793 s
+   PASS  drc          3 of 3 items passed, 5013 s
+           note: the deck ran on 478 of the die's 2387 windows; --seed draws others
+
+.. list-table:: Top figures of C7 beside release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (T17, C4)
+     - T33 (C7)
+   * - setup at SS
+     - +29.5 ps
+     - +32.9 ps
+   * - hold at FF
+     - +8.5 ps
+     - +6.0 ps
+   * - placed cells
+     - 41,532
+     - 42,169
+   * - hold buffers
+     - 8,182
+     - 7,963
+   * - power in the burst window (clock network)
+     - 261.47 mW (5.93 mW)
+     - 262.16 mW (5.81 mW)
+   * - static drop, VDD and VSS
+     - 1.8925%
+     - 1.911% and 1.804%
+   * - port registers from the mean at SS (sign-off)
+     - 16.8 ps
+     - 18.8 ps
+   * - clock-pin slew at TT
+     - 45.3 ps
+     - 41.2 ps
+
+During the top's run, at about 06:30, ``make doc-ir-map`` started from the
+working checkout with its build folder set to C7's rebuilt the partition's
+views and every stage of the top there, because the stamps name their
+files by path. Every file came out byte for byte as before (``final.def``,
+``final.v``, ``final.odb``, the views), the partition's SPEF views aside,
+whose header carries the date, and the top's GDS, SPEF and final report
+were not touched. The rebuild had rewritten the stamps with that folder's
+full path; they were set back to the checkout's relative paths, and every
+hash in them was then checked against its file.
+
+``make signoff``'s own checks, which ran after the top's run, stopped at
+the bitmap mutant proofs as in run C5 (commit 41fb659 wires the harness
+as the partition is; the proofs still fail there). ``make handoff``, the
+release runs and ``make ci`` were not run on these commits.

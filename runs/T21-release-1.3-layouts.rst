@@ -323,7 +323,8 @@ clean checkout of run C6.
 What was not run
 ----------------
 
-No level was built or signed off from a clean checkout this session, so
-neither ``make signoff`` nor ``make handoff`` nor a release run stands for
-release 1.3. The top's sign-off run has not been made on any of these
-layouts; only its power and IR checks ran, on T21 and on the grid trials.
+The layouts up to T32 were working-build runs. L12 and T33 were built and
+signed off from clean checkouts (runs C6 and C7, runs/C6-release-1.3.rst):
+SIGNOFF PASS at both levels. ``make signoff``'s own checks stop at the
+bitmap mutant proofs, and neither ``make handoff`` nor a release run has
+been made for these layouts.

@@ -554,13 +554,13 @@ beyond those of a stock block.
    * - T33
      - ee12e93
      - sbr_top on L12
-     - final report
-     - +33.8 (final report)
-     - 
+     - sign-off record in run C7 (clean checkout)
+     - +32.9 (sign-off)
+     - 0
      - +6.0 (FF)
      - 0
      - 0
-     - port registers within 18.8 ps of the mean; no pin over its slew limit (T32: 351 ps at one clock pin)
+     - SIGNOFF PASS, 30 passed; port registers within 18.8 ps of the mean; 262.16 mW; 1.911% of drop; 7,963 hold buffers
 
 Records
 -------

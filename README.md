@@ -30,36 +30,38 @@ test and fixes release 1.1's hand-off defects: commit dd42d7d with layouts
 L9 and T17, made from a clean checkout of the flow at commit 4fe4eab in
 run C4 (runs/C4-release-1.2.rst). Release 1.3, which mends three
 port-level defects, a throughput loss at a table opening and the bump
-pitch, is not made: its partition L12 passed sign-off from a clean
-checkout of commit 2c43509 in run C6 (runs/C6-release-1.3.rst), and its
-top has passed no sign-off run yet (What is closed and what is open). Each column names the run that gave its
+pitch, is not released: its partition L12 (commit 2c43509, run C6) and
+its top T33 (commit ee12e93, run C7) passed sign-off from clean checkouts
+(runs/C6-release-1.3.rst), but the own checks stop at the bitmap mutant
+proofs and no release run has been made (What is closed and what is
+open). Each column names the run that gave its
 figures; flat timing and the scan and BIST simulations are the project's
 own checks inside `make signoff` of the same run. SS is 0.63 V and 100 C
 with 5% derates. Figures that rest on the kit's typical-only SRAM model,
 derated by 10%, are estimates.
 
-| Target | Limit | Partition 1.0, L5 (C2) | Partition 1.1, L9 (C3) | Top 1.0, T10 (C2) | Top 1.1, T15 (C3) | Partition 1.2, L9 (C4) | Top 1.2, T17 (C4) | Partition 1.3, L12 (C6) |
-|---|---|---|---|---|---|---|---|---|
-| Setup at SS, func and mbist | slack >= 0 at 941 ps; release 1.1 at least +28 ps | +80.8 ps | +35.7 ps | +18.6 ps | +36.3 ps | +35.7 ps | +29.5 ps | +76.0 ps |
-| Hold at FF and SS | slack >= 0 | +9.8 ps at FF | +9.8 ps at FF | +6.7 ps at FF | +6.0 ps at FF | +9.8 ps at FF | +8.5 ps at FF | +8.3 ps at FF |
-| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | | setup +17.2 ps at SS, hold +6.4 ps at FF | setup +36.2 ps at SS, hold +6.4 ps at FF |  | setup +29.5 ps at SS, hold +8.5 ps at FF |  |
-| Cells, synthesized and placed | planned 25,000 and 16,000; release 1.1: partition at most 28,777 placed, top at most 34,000 | 24,028 and 28,777 | 24,028 and 28,761 | 21,250 and 43,437 | 21,495 and 39,414, over 34,000 (pending) | 24,028 and 28,761 | 21,586 and 41,532, over 34,000 (pending) | 24,469 and 29,945 |
-| Hold buffers | release 1.1: top at most 4,000 | 2,268 | 2,258 | 10,469 | 6,532, over 4,000 (pending) | 2,258 | 8,182, over 4,000 (pending) | 2,709 |
-| Mean clock insertion at SS, with the driver on the pin | plan within 10% (specification, Clock trees) | 271 ps | 230 ps (212 ps from the pin alone, plan 205 ps) | 546 ps | 415 ps (397 ps from the pin alone, plan 395 ps) | 212 ps from the pin alone | 398 ps from the pin alone | 232 ps |
-| Power in the burst window (clock network) | release 1.1: below release 1.0 | 54.93 mW (3.73 mW) | 54.27 mW (3.05 mW) | 265.9 mW (7.17 mW) | 261.3 mW (5.79 mW) | 54.27 mW (3.05 mW) | 261.47 mW (5.93 mW) | 54.24 mW (2.86 mW) |
-| Static IR drop at peak (estimate) | 0.4% and 2.0% | 0.318% | 0.310% on VDD, 0.366% on VSS | 1.9152% on VDD, 1.9154% on VSS | 1.892% on VDD and VSS | 0.310% on VDD, 0.366% on VSS | 1.8925% | 0.302% on VDD, 0.255% on VSS |
-| Port registers to mean clock arrival at SS | within 30 ps; release 1.1 at most 22 ps at the top | 12.6 ps | 22.4 ps | 26.3 ps | 21.9 ps (18.8 ps at FF) | 22.4 ps | 16.8 ps (16.6 ps at FF) | 21.2 ps |
-| `ctl_clk` mean to `clk` mean at SS, sign-off's clocks check | within 30 ps; release 1.1 at most 22 ps | | | 37.3 ps (28.5 ps in flat timing) | 6.6 ps (20.8 ps at FF) |  | 4.6 ps (11.6 ps at FF); release 1.2 at most 22 ps at SS and FF |  |
-| Partitions' mean arrival to the top's, flat timing | within 30 ps | | | 9.8 ps at SS | 4.6 ps at SS, 28.9 ps at FF (`u_layer0`) |  | 16.1 ps at SS, 19.2 ps at FF (`u_layer1`); release 1.2 at most 22 ps |  |
-| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 36.3 ps | 31.0 ps | 56.1 ps | 36.3 ps | 45.3 ps (second layout T18: 52.0 ps) | 39.1 ps |
-| SLVT cells | at most 35% | 0% | 0.1% (18 clock trunk buffers) | 0% | 0.7% (274, clock trees); 0.2% of the chip | 0.1% (18 clock trunk buffers) | 4.0% (1,648 clock cells); 1.1% of the chip | 0.0% (4 cells) |
-| Die and core | about 1.3:1 at 52%, about 2.5:1 | die 154.8 x 200.9 um, core 30,336 um2 at 54.2% | same die and core, 53.9% | die 764.1 x 303.75 um, core 229,588 um2 at 58.7%, 2.52:1 | same die and core, 58.3% | same die and core | same die and core | same die and core, 54.1% |
-| Latency, ingress beat to bank write | at most 12 cycles | | | 10 cycles | 10 cycles (RTL unchanged) |  | 10 cycles (RTL unchanged) |  |
-| Readout rate, lowest port | at least 0.9 quad per cycle | 0.9642 | 0.9642 | 0.9642 | 0.9642 | 0.9642 | 0.9642 | 0.9642 |
-| Ingress rate over the burst | at least 0.84 PRB per cycle | 0.9386 | 0.9386 | 0.9386 | 0.9386 | 0.9386 | 0.9386 | 0.9386 |
-| Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 flops | 32 chains of 1,171 to 1,172 flops, shift simulation passes | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 flops, shift simulation passes | 8 segments of 959 to 960 |
-| Memory BIST | under 20,000 core cycles | 5,515 cycles through the TAP | 5,515 cycles | all 35 macros pass on the final netlists | 5,515 cycles; all 35 macros pass on the final netlists | 5,515 cycles | 5,515 cycles; all 35 macros pass on the final netlists | 5,515 cycles |
-| DRC, LVS | clean | clean | clean | clean | clean | clean | clean | clean |
+| Target | Limit | Partition 1.0, L5 (C2) | Partition 1.1, L9 (C3) | Top 1.0, T10 (C2) | Top 1.1, T15 (C3) | Partition 1.2, L9 (C4) | Top 1.2, T17 (C4) | Partition 1.3, L12 (C6) | Top 1.3, T33 (C7) |
+|---|---|---|---|---|---|---|---|---|---|
+| Setup at SS, func and mbist | slack >= 0 at 941 ps; release 1.1 at least +28 ps | +80.8 ps | +35.7 ps | +18.6 ps | +36.3 ps | +35.7 ps | +29.5 ps | +76.0 ps | +32.9 ps |
+| Hold at FF and SS | slack >= 0 | +9.8 ps at FF | +9.8 ps at FF | +6.7 ps at FF | +6.0 ps at FF | +9.8 ps at FF | +8.5 ps at FF | +8.3 ps at FF | +6.0 ps at FF |
+| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | | setup +17.2 ps at SS, hold +6.4 ps at FF | setup +36.2 ps at SS, hold +6.4 ps at FF |  | setup +29.5 ps at SS, hold +8.5 ps at FF |  | not run on T33 (T31 in C5: setup +31.3 ps at SS, hold +7.7 ps at FF) |
+| Cells, synthesized and placed | planned 25,000 and 16,000; release 1.1: partition at most 28,777 placed, top at most 34,000 | 24,028 and 28,777 | 24,028 and 28,761 | 21,250 and 43,437 | 21,495 and 39,414, over 34,000 (pending) | 24,028 and 28,761 | 21,586 and 41,532, over 34,000 (pending) | 24,469 and 29,945 | 22,517 and 42,169, over 34,000 (pending) |
+| Hold buffers | release 1.1: top at most 4,000 | 2,268 | 2,258 | 10,469 | 6,532, over 4,000 (pending) | 2,258 | 8,182, over 4,000 (pending) | 2,709 | 7,963, over 4,000 (pending) |
+| Mean clock insertion at SS, with the driver on the pin | plan within 10% (specification, Clock trees) | 271 ps | 230 ps (212 ps from the pin alone, plan 205 ps) | 546 ps | 415 ps (397 ps from the pin alone, plan 395 ps) | 212 ps from the pin alone | 398 ps from the pin alone | 232 ps | 435 ps |
+| Power in the burst window (clock network) | release 1.1: below release 1.0 | 54.93 mW (3.73 mW) | 54.27 mW (3.05 mW) | 265.9 mW (7.17 mW) | 261.3 mW (5.79 mW) | 54.27 mW (3.05 mW) | 261.47 mW (5.93 mW) | 54.24 mW (2.86 mW) | 262.16 mW (5.81 mW) |
+| Static IR drop at peak (estimate) | 0.4% and 2.0% | 0.318% | 0.310% on VDD, 0.366% on VSS | 1.9152% on VDD, 1.9154% on VSS | 1.892% on VDD and VSS | 0.310% on VDD, 0.366% on VSS | 1.8925% | 0.302% on VDD, 0.255% on VSS | 1.911% on VDD, 1.804% on VSS |
+| Port registers to mean clock arrival at SS | within 30 ps; release 1.1 at most 22 ps at the top | 12.6 ps | 22.4 ps | 26.3 ps | 21.9 ps (18.8 ps at FF) | 22.4 ps | 16.8 ps (16.6 ps at FF) | 21.2 ps | 18.8 ps |
+| `ctl_clk` mean to `clk` mean at SS, sign-off's clocks check | within 30 ps; release 1.1 at most 22 ps | | | 37.3 ps (28.5 ps in flat timing) | 6.6 ps (20.8 ps at FF) |  | 4.6 ps (11.6 ps at FF); release 1.2 at most 22 ps at SS and FF |  | 7.4 ps at SS and FF (final report) |
+| Partitions' mean arrival to the top's, flat timing | within 30 ps | | | 9.8 ps at SS | 4.6 ps at SS, 28.9 ps at FF (`u_layer0`) |  | 16.1 ps at SS, 19.2 ps at FF (`u_layer1`); release 1.2 at most 22 ps |  | 16.8 ps at FF (final report) |
+| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 36.3 ps | 31.0 ps | 56.1 ps | 36.3 ps | 45.3 ps (second layout T18: 52.0 ps) | 39.1 ps | 41.2 ps |
+| SLVT cells | at most 35% | 0% | 0.1% (18 clock trunk buffers) | 0% | 0.7% (274, clock trees); 0.2% of the chip | 0.1% (18 clock trunk buffers) | 4.0% (1,648 clock cells); 1.1% of the chip | 0.0% (4 cells) | 0.6% (259 clock cells) |
+| Die and core | about 1.3:1 at 52%, about 2.5:1 | die 154.8 x 200.9 um, core 30,336 um2 at 54.2% | same die and core, 53.9% | die 764.1 x 303.75 um, core 229,588 um2 at 58.7%, 2.52:1 | same die and core, 58.3% | same die and core | same die and core | same die and core, 54.1% | same die and core, 58.5% |
+| Latency, ingress beat to bank write | at most 12 cycles | | | 10 cycles | 10 cycles (RTL unchanged) |  | 10 cycles (RTL unchanged) |  | 10 cycles (latency bench) |
+| Readout rate, lowest port | at least 0.9 quad per cycle | 0.9642 | 0.9642 | 0.9642 | 0.9642 | 0.9642 | 0.9642 | 0.9642 | 0.9642 |
+| Ingress rate over the burst | at least 0.84 PRB per cycle | 0.9386 | 0.9386 | 0.9386 | 0.9386 | 0.9386 | 0.9386 | 0.9386 | 0.9386 |
+| Scan chains | 32, none over 1,200, within 5% | 8 segments of 959 to 960 | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 flops | 32 chains of 1,171 to 1,172 flops, shift simulation passes | 8 segments of 959 to 960 | 32 chains of 1,171 to 1,172 flops, shift simulation passes | 8 segments of 959 to 960 | 32 chains of 1,181 to 1,182 flops, shift simulation passes |
+| Memory BIST | under 20,000 core cycles | 5,515 cycles through the TAP | 5,515 cycles | all 35 macros pass on the final netlists | 5,515 cycles; all 35 macros pass on the final netlists | 5,515 cycles | 5,515 cycles; all 35 macros pass on the final netlists | 5,515 cycles | 5,515 cycles; all 35 macros pass on the final netlists |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | clean | clean | clean |
 
 Release 1.2's production test is generated by the project's own pattern
 generator on the final netlists, flat, through the 32 chains (run G7,
@@ -232,8 +234,8 @@ far:
   (record D4).
 - The top's bumps keep the 50 um pitch: 90 bumps, 15 columns by 6 rows,
   `VDD` and `VSS` alternating, with 25 um pads and one column over the
-  centre of `u_layer1`. Sign-off's IR check on layout T31 (run C5) reads
-  1.92% on `VDD` and 1.81% on `VSS` against the top's 2.0% share (IR
+  centre of `u_layer1`. Sign-off's IR check on layout T33 (run C7) reads
+  1.911% on `VDD` and 1.804% on `VSS` against the top's 2.0% share (IR
   report).
 - The partition of the mended RTL, L12 (M5 straps every 2.7 um, since L10
   read 0.438% of drop against the partition's 0.4%, and clear of the
@@ -250,26 +252,19 @@ far:
 
 Open for release 1.3 (signoff/pending):
 
-- The top is not signed off. Run C5 (runs/C5-release-1.3.rst, clean
-  checkout of d0b4aa9): SIGNOFF PASS sbr_layer (L11, 28 passed), SIGNOFF
-  FAIL sbr_top (T31, 29 passed, failed `drc`, every other check passing:
-  setup +32.5 ps at SS, hold +7.7 ps at FF, 263.9 mW, static drop 1.92% on
-  `VDD` and 1.81% on `VSS` against 2.0%). The 58 DRC markers (M4.S.2, 39 nm
-  against 40 nm) were the partition's: an M5 strap 64 nm past the west
-  edge of banks 2 and 3 dropped vias beside the wires on the pins. The
-  strap stood there in releases 1.0 to 1.2 as well, whose sampled DRC runs
-  never met it. Commit 3ea6688 keeps the straps clear of the pin edges.
-- Run C6 (runs/C6-release-1.3.rst, clean checkout of 2c43509): SIGNOFF
-  PASS sbr_layer (L12, 28 passed, setup +76.0 ps at SS, 0.302% of drop);
-  the top T32 failed `electrical` at one clock pin (351 ps against 320 ps,
-  a 392 um net of a gated branch), and its run was stopped there. Commit
-  ee12e93 buffers such nets on the global routes; its layout T33 reads
-  setup +33.8 ps at SS, hold +6.0 ps at FF and port registers within
-  18.8 ps of the mean in its final report. Its clean-checkout sign-off
-  (run C7) has not finished.
-- The clock tree step removes the readout pins' region, which had kept
-  every tree cell out of the east side (T29: port registers up to 117.2 ps
-  after the mean).
+- Both levels passed sign-off from clean checkouts: SIGNOFF PASS sbr_layer
+  (L12, run C6, 28 passed, setup +76.0 ps at SS) and SIGNOFF PASS sbr_top
+  (T33, run C7 at commit ee12e93, 30 passed, setup +32.9 ps at SS, hold
+  +6.0 ps at FF, port registers within 18.8 ps of the mean, 262.16 mW,
+  static drop 1.911% on `VDD` and 1.804% on `VSS` against 2.0%). On the
+  way, run C5 (T31) failed `drc` on vias of the partition's M5 straps
+  beside the banks' pins (mended in the partition's grid, commit 3ea6688;
+  releases 1.0 to 1.2 have the same strap by their grid rule, pending row
+  release-1.2:partition-drc), and run C6 (T32) failed `electrical` at one
+  long clock net (mended on the global routes, commit ee12e93). The clock
+  tree step removes the readout pins' region, which had kept every tree
+  cell out of the east side (T29: port registers up to 117.2 ps after the
+  mean).
 - The own checks stop at the proofs that partition mutant 105 and top
   mutant 23 cannot be seen (`formal-written224`, `formal-repeated233`).
   Since release 1.3 the bitmap takes the storage reset, which includes
@@ -367,9 +362,9 @@ exit 0. `make handoff` ran beside the release runs and changed none of
 the files that they read (runs/C4-release-1.2.rst). Releases 1.0 and 1.1
 stay buildable from their own commits.
 
-Release 1.3 is not made. Its partition L12 passed sign-off from a clean
-checkout (run C6), its top has passed no sign-off run yet (runs C5 and
-C6; run C7 on layout T33 has not finished), the own checks stop at the
-bitmap mutant proofs, and no hand-off or release run has been made for it.
+Release 1.3 is not made. Its partition L12 and its top T33 passed
+sign-off from clean checkouts (runs C6 and C7), but the own checks stop at
+the bitmap mutant proofs, and no hand-off or release run has been made for
+it.
 The flow keeps no ECO patch or metal-change script: its ECO stage is part
 of `make`.
