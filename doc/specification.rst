@@ -1465,7 +1465,7 @@ the height.
 .. figure:: images/sbr_layer.png
    :width: 40%
 
-   The routed partition of run L11, north up. Made by ``make doc-pictures``.
+   The routed partition of run L12, north up. Made by ``make doc-pictures``.
 
 Feed pins are on the north edge. Readout, BIST, configuration, clock,
 reset and scan pins are on the south edge. Signal pins are on M5. The

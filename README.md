@@ -9,7 +9,7 @@ a core clock of 1.0625 GHz. The top `sbr_top` holds the ingress pipeline,
 the descriptor tables, control and test logic and four copies of the
 hardened partition `sbr_layer`, one per layer, each with eight SRAM banks.
 
-![Routed top sbr_top with the four partitions in a row, layout T31 of release 1.3 (commit d0b4aa9)](doc/images/sbr_top.png)
+![Routed top sbr_top with the four partitions in a row, layout T33 of release 1.3 (commit ee12e93, run C7)](doc/images/sbr_top.png)
 
 The documents in doc/ are the specification (the plan with its floorplan,
 clocking and the partition's layout), the interface description of ports
