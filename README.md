@@ -44,7 +44,7 @@ derated by 10%, are estimates.
 |---|---|---|---|---|---|---|---|---|---|
 | Setup at SS, func and mbist | slack >= 0 at 941 ps; release 1.1 at least +28 ps | +80.8 ps | +35.7 ps | +18.6 ps | +36.3 ps | +35.7 ps | +29.5 ps | +76.0 ps | +32.9 ps |
 | Hold at FF and SS | slack >= 0 | +9.8 ps at FF | +9.8 ps at FF | +6.7 ps at FF | +6.0 ps at FF | +9.8 ps at FF | +8.5 ps at FF | +8.3 ps at FF | +6.0 ps at FF |
-| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | | setup +17.2 ps at SS, hold +6.4 ps at FF | setup +36.2 ps at SS, hold +6.4 ps at FF |  | setup +29.5 ps at SS, hold +8.5 ps at FF |  | not run on T33 (T31 in C5: setup +31.3 ps at SS, hold +7.7 ps at FF) |
+| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | | setup +17.2 ps at SS, hold +6.4 ps at FF | setup +36.2 ps at SS, hold +6.4 ps at FF |  | setup +29.5 ps at SS, hold +8.5 ps at FF |  | on T33 unfinished at the end of the session (func: setup +32.6 ps at SS, hold +6.0 ps at FF so far); T31 in C5 passed |
 | Cells, synthesized and placed | planned 25,000 and 16,000; release 1.1: partition at most 28,777 placed, top at most 34,000 | 24,028 and 28,777 | 24,028 and 28,761 | 21,250 and 43,437 | 21,495 and 39,414, over 34,000 (pending) | 24,028 and 28,761 | 21,586 and 41,532, over 34,000 (pending) | 24,469 and 29,945 | 22,517 and 42,169, over 34,000 (pending) |
 | Hold buffers | release 1.1: top at most 4,000 | 2,268 | 2,258 | 10,469 | 6,532, over 4,000 (pending) | 2,258 | 8,182, over 4,000 (pending) | 2,709 | 7,963, over 4,000 (pending) |
 | Mean clock insertion at SS, with the driver on the pin | plan within 10% (specification, Clock trees) | 271 ps | 230 ps (212 ps from the pin alone, plan 205 ps) | 546 ps | 415 ps (397 ps from the pin alone, plan 395 ps) | 212 ps from the pin alone | 398 ps from the pin alone | 232 ps | 435 ps |
