@@ -209,9 +209,12 @@ formal-written224 formal-repeated233: formal-%: $(FORMAL_MUTANTS)
 	$(FORMAL_RUN) tests/formal/bitmap_reset.sby $* -d $(FORMAL)/bitmap_$*
 
 # queues that are never full, which they are; mutant 105 with a reset of a
-# single cycle, shorter than the specification allows
+# single cycle, shorter than the specification allows, and with beats sent
+# after BIST select before the core reset, which the specification forbids
 formal-fails: $(FORMAL_MUTANTS)
 	$(EXPECT_FAILURE) formal-fails $(FORMAL)/queue_never_full.txt '^SBY .* failed assertion .*queue_room.sv' \
 	  $(FORMAL_RUN) tests/formal/queue_room.sby never_full -d $(FORMAL)/queue_room_never_full
 	$(EXPECT_FAILURE) formal-fails $(FORMAL)/one_cycle_reset.txt '^SBY .* failed assertion .*bitmap_reset.sv' \
 	  $(FORMAL_RUN) tests/formal/bitmap_reset.sby one_cycle_reset -d $(FORMAL)/bitmap_one_cycle_reset
+	$(EXPECT_FAILURE) formal-fails $(FORMAL)/traffic_after_bist.txt '^SBY .* failed assertion .*bitmap_reset.sv' \
+	  $(FORMAL_RUN) tests/formal/bitmap_reset.sby traffic_after_bist -d $(FORMAL)/bitmap_traffic_after_bist

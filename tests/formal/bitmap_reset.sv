@@ -2,13 +2,17 @@
 // same signals. Nothing but the readout reads a bitmap, so if both give the
 // same look_bit in every cycle, the mutant partition follows the original
 // cycle for cycle. The two differ only when the mutant sets its bit in the
-// first cycle of a reset: the reset then lasts another cycle, which clears
-// the bit again, and the readout, reset as well, looks up PRB group 0 in the
+// first cycle of a storage reset. A core reset then lasts another cycle,
+// which clears the bit again; after a storage reset by BIST select, which
+// can last a single cycle, no beat arrives until the next core reset, so the
+// input buffer, the hand-over and the readout stay empty until that reset
+// clears the bit. The readout, reset as well, looks up PRB group 0 in the
 // cycle in which the difference reaches the group register.
 module bitmap_mutant_check (
   input logic       clk,
   input logic [1:0] pin_rst_n_q,
-  input logic       test_mode_static
+  input logic       test_mode_static,
+  input logic       bist_held
 );
 
   localparam int NUM_PRB = sbr_pkg::NUM_PRB_MAX;
@@ -78,11 +82,18 @@ module bitmap_mutant_check (
       assert (u_mutant.look_group_q == dut.u_bitmap.look_group_q);
 
       // a differing bit lives only in a reset cycle after the one that set
-      // it, and a differing group bit is not the one looked up
-      assert (!bit_differs || !dut.store_rst_n);
+      // it, or after BIST select until the core reset, with no beat taken;
+      // a differing group bit is not the one looked up
+      assert (!bit_differs || !dut.store_rst_n || bist_held);
       assert (!bit_differs || !dut.u_input.head_valid);
       assert (!bit_differs || dut.u_readout.prb_next[8:5] == 4'd0);
       assert (group_diff == '0 || dut.u_bitmap.look_group_q == 4'd0);
+
+      // after BIST select, until a core reset reaches the logic, the input
+      // buffer, the hand-over and the readout stay as their reset left them
+      assert (!bist_held || (!dut.u_input.in_valid_q && dut.u_input.store_valid == '0 && !dut.u_input.head_valid));
+      assert (!bist_held || (dut.u_handover.occupied == 2'b00 && !dut.u_handover.fill_open && !dut.u_handover.copy_pending));
+      assert (!bist_held || (dut.u_readout.state == 2'd0 && dut.u_readout.prb_next == 9'd0));
 
       // the head is valid only after a cycle out of reset, and a reset that
       // starts goes on in the next cycle: through the bypass by the pin's
@@ -104,5 +115,6 @@ endmodule
 bind layer_formal bitmap_mutant_check u_bitmap_mutant_check (
   .clk              (clk),
   .pin_rst_n_q      (pin_rst_n_q),
-  .test_mode_static (test_mode_static)
+  .test_mode_static (test_mode_static),
+  .bist_held        (bist_held)
 );

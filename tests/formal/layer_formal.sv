@@ -1,10 +1,14 @@
 // the partition with every input free; its outputs are left unread, so that
 // a proof keeps only the logic that its properties depend on. The parameters
 // put the specification's rules on the test and reset pins: test_mode is
-// static, and a reset pulse lasts at least two cycles (it asks for 16).
+// static, a reset pulse lasts at least two cycles (it asks for 16), and
+// after BIST select no beat arrives until the next core reset (the
+// interface description, Where requests meet: after BIST select set during
+// traffic or cleared during a run, the core must be reset before traffic).
 module layer_formal #(
   parameter bit STATIC_TEST_MODE = 1'b0,
-  parameter bit RESET_PULSE_RULE = 1'b0
+  parameter bit RESET_PULSE_RULE = 1'b0,
+  parameter bit BIST_RESET_RULE  = 1'b0
 ) (
   input logic         clk,
   input logic         rst_n,
@@ -50,6 +54,25 @@ module layer_formal #(
   // a pulse that fell in the last cycle goes on in this one
   assign pin_rst_n     = !first && rst_n && !(RESET_PULSE_RULE && !pin_rst_n_q[0] && pin_rst_n_q[1]);
   assign pin_test_mode = first || (STATIC_TEST_MODE ? test_mode_static : test_mode);
+
+  // the registered BIST select has been 1 since a core reset last reached
+  // the partition's logic. Beats that arrive while it is 1 are discarded,
+  // and after it falls the source sends nothing until the core is reset.
+  logic bist_held;
+
+  always_ff @(posedge clk) begin
+    if (!dut.rst_sync_n) begin
+      bist_held <= 1'b0;
+    end else if (dut.bist_mode_q) begin
+      bist_held <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (BIST_RESET_RULE) begin
+      assume (!(prb_valid && bist_held && !dut.bist_mode_q));
+    end
+  end
 
   logic [7:0]   scan_out;
   logic         prb_credit;
