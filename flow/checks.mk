@@ -106,8 +106,10 @@ targets-fails:
 	  --out $(CHECKS)/targets_slvt
 
 # flat timing of both levels with every partition instance's parasitics, at
-# SS and FF in every mode of the top, and scan_en at the protocol's time
-FLAT_TIMING = python3 scripts/flat_timing.py --top sbr_top --partition sbr_layer --sdc $(TOP_SDC) \
+# SS and FF in every mode of the top, and scan_en at the protocol's time;
+# four timer sessions run side by side
+FLAT_JOBS ?= 4
+FLAT_TIMING = python3 scripts/flat_timing.py --top sbr_top --partition sbr_layer --sdc $(TOP_SDC) --jobs $(FLAT_JOBS) \
   --libs SS $(call check_libs,SS) --libs FF $(call check_libs,FF)
 
 flat-timing:

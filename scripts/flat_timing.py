@@ -6,6 +6,7 @@ every scan enable at the protocol's change time, and the functional mode's
 clock arrivals are held to the clock limits."""
 
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -134,6 +135,7 @@ def main():
                         help='a trial on netlists without parasitics and with ideal clocks, not a sign-off result')
     parser.add_argument('--sta', default='sta')
     parser.add_argument('--threads', type=int, default=2)
+    parser.add_argument('--jobs', type=int, default=1, help='timer sessions run side by side')
     parser.add_argument('--out')
     parser.add_argument('--timeout', type=int, default=1800)
     args = parser.parse_args()
@@ -187,30 +189,44 @@ def main():
         return 1
 
     parasitics = 'none' if args.no_parasitics else 'required'
+
+    def run_session(corner, libs, mode):
+        """one timer session; returns its exit status (None on a time-out) and seconds"""
+        environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=os.path.abspath(args.out),
+                           FLAT_TOP=args.top, FLAT_PARTITION=args.partition, FLAT_PARASITICS=parasitics,
+                           FLAT_LIBS=' '.join(os.path.abspath(lib) for lib in libs),
+                           FLAT_NETLISTS=' '.join(os.path.abspath(path) for path in args.netlist),
+                           FLAT_SDC=' '.join(os.path.abspath(path) for path in args.sdc),
+                           FLAT_SCAN_ENABLE_CHANGE=str(change),
+                           FLAT_TOP_SPEF=os.path.abspath(args.top_spef) if args.top_spef else '',
+                           FLAT_PARTITION_SPEF=os.path.abspath(args.partition_spef) if args.partition_spef else '')
+        log = os.path.join(args.out, f'flat_{mode}_{corner}.log')
+        start = time.time()
+        with open(log, 'w') as handle:
+            try:
+                status = subprocess.run([args.sta, '-no_splash', '-exit', '-threads', str(args.threads), SCRIPT],
+                                        stdout=handle, stderr=subprocess.STDOUT, env=environment,
+                                        timeout=args.timeout).returncode
+            except subprocess.TimeoutExpired:
+                status = None
+        return status, time.time() - start
+
+    sessions = []
     for corner, *libs in args.libs:
         for mode in args.modes:
-            environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=os.path.abspath(args.out),
-                               FLAT_TOP=args.top, FLAT_PARTITION=args.partition, FLAT_PARASITICS=parasitics,
-                               FLAT_LIBS=' '.join(os.path.abspath(lib) for lib in libs),
-                               FLAT_NETLISTS=' '.join(os.path.abspath(path) for path in args.netlist),
-                               FLAT_SDC=' '.join(os.path.abspath(path) for path in args.sdc),
-                               FLAT_SCAN_ENABLE_CHANGE=str(change),
-                               FLAT_TOP_SPEF=os.path.abspath(args.top_spef) if args.top_spef else '',
-                               FLAT_PARTITION_SPEF=os.path.abspath(args.partition_spef) if args.partition_spef else '')
-            log = os.path.join(args.out, f'flat_{mode}_{corner}.log')
             report = os.path.join(args.out, f'scan_enable_{corner}.rpt' if mode == 'scan_enable' else
                                   f'timing_{mode}_{corner}.rpt')
             if os.path.exists(report):
                 os.remove(report)
-            start = time.time()
-            with open(log, 'w') as handle:
-                try:
-                    status = subprocess.run([args.sta, '-no_splash', '-exit', '-threads', str(args.threads), SCRIPT],
-                                            stdout=handle, stderr=subprocess.STDOUT, env=environment,
-                                            timeout=args.timeout).returncode
-                except subprocess.TimeoutExpired:
-                    status = None
-            seconds = time.time() - start
+            sessions.append((corner, libs, mode, report))
+
+    # the sessions are independent: they run side by side, and their results
+    # are read in the order of the corners and modes
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = [pool.submit(run_session, corner, libs, mode) for corner, libs, mode, _ in sessions]
+        for (corner, libs, mode, report), future in zip(sessions, futures):
+            status, seconds = future.result()
+            log = os.path.join(args.out, f'flat_{mode}_{corner}.log')
             if status != 0 or not os.path.exists(report):
                 failures.append(f'{mode} {corner}: the timer stopped (exit {status}), log {log}')
                 continue
