@@ -584,7 +584,9 @@ falls, a partition returns its six credits as pulses on ``prb_credit`` at
 its first six edges, and from then on one pulse for each entry that leaves
 its input buffer. Beats taken while the registered ``bist_mode`` is 1 are
 discarded and not credited, and the top holds its counter at zero over the
-same cycles. A pulse for an
+same cycles. After the registered ``bist_mode`` has been 1, no beat comes
+until the next core reset, since the core must be reset before traffic
+(Where requests meet, BIST select set during traffic). A pulse for an
 entry that leaves during the first six cycles is added at the end of the
 run. A PRB that arrives in a copy symbol is credited and not written,
 and its ``prb_rep`` is ignored, so the next symbol is a plain one.

@@ -25,14 +25,20 @@ puts no rule on the test and reset pins.
    * - L5, 105 (control)
      - ``sbr_layer_bitmap.sv:28``: the reset's hold on the set of
        ``written[0][224]`` stuck inactive
-     - equivalent while ``test_mode`` is static and a reset lasts two
-       cycles or more: proof ``bitmap_reset``, task ``written224``
+     - equivalent while ``test_mode`` is static, a reset lasts two
+       cycles or more and no beat comes between BIST select and the next
+       core reset: proof ``bitmap_reset``, task ``written224``
    * - T6, 23
      - the same for ``repeated[0][233]`` of ``u_layer1``
      - the same proof, task ``repeated233``
    * - L5, 6
      - set aside by sign-off itself (the reset of ``bist_mode_q``)
      -
+   * - C6 (L12), 6
+     - the reset of ``bist_mode_q`` stuck inactive, which release 1.3's
+       storage reset brings to the ports
+     - open: seen only with ``bist_mode`` held through the end of a
+       reset, which the top never does (section Release 1.3 below)
 
 Mutant 33: a readout that starts a cycle early
 ----------------------------------------------
@@ -121,6 +127,57 @@ Task ``one_cycle_reset`` drops the pulse rule and gets a counterexample at
 step 6: with ``test_mode`` at 1, PRB 224 of buffer 0 at the head and a
 one-cycle reset, the mutant's bit stays set.
 
+Release 1.3: the storage reset by BIST select
+---------------------------------------------
+
+Since release 1.3 the bitmaps, like the rest of the partition's storage,
+take ``store_rst_n``, which is low while the registered BIST select
+(``bist_mode_q``) is 1. A select that lasts a single cycle is a storage
+reset of a single cycle, whatever the reset pins do: with PRB 224 of
+buffer 0 at the head in that cycle, mutant 105 keeps its bit set, and the
+proofs of the earlier harness failed at their helper invariant that a
+differing bit lives only in a reset cycle (step 5). The top's select can
+pulse for one cycle at a partition, since ``trst_n`` may clear MBIST_CTRL
+at any time after its Update-DR.
+
+No test at the ports can kill the two mutants: the interface description
+(Where requests meet, BIST select set during traffic and BIST select
+cleared during a run) says that the traffic in flight is lost and that
+the core must be reset before traffic, and a core reset of two cycles or
+more clears the mutant's bit, with the input buffer, the hand-over and the
+readout empty until then. The harness therefore takes that rule as its
+third parameter, ``BIST_RESET_RULE``: once the registered select has been
+1, no beat arrives after it falls until a core reset reaches the
+partition's logic (beats while it is 1 are discarded and stay allowed).
+That the top forwards no beat over that time rests on the source rule and
+on the top clearing its ingress and credit counters with the select; no
+proof at the top shows it.
+The helper invariant now reads that a differing bit lives only in a reset
+cycle or after a select with no core reset since, and three more state
+that the input buffer, the hand-over and the readout stay as their reset
+left them over that time. Abc pdr proves every assertion of
+``written224`` in 292 s and of ``repeated233`` in 247 s (commit d68ca21,
+the two side by side beside a flat timing run). Without the three new
+invariants neither task had closed after 26 minutes, when they were
+stopped. Task ``traffic_after_bist`` drops the BIST rule and gets a
+counterexample at step 7: a beat after a one-cycle select reaches the
+input buffer's head while the mutant's bit differs.
+
+Sign-off's mutant draw on release 1.3's partition (run C6) has a new
+survivor beside 32 and 105: mutant 6, the core reset's hold on
+``bist_mode_q`` stuck inactive, so that the register follows the pin
+through a reset. It changes the ports only when ``bist_mode`` is 1 at the
+partition in the cycle in which its core reset ends: the partition then
+skips the single cycle of registered select 0 that otherwise follows a
+reset, in which it returns one credit pulse and holds its BIST engine in
+reset. At the top this cannot happen, since the core reset clears the
+select register whose output is the partitions' ``bist_mode``, and the
+select crosses again only two cycles after the reset ends (interface
+description, ``rst_n`` while the TAP holds BIST select); the top's draw
+(run C7) has no such survivor. At the partition's own ports the interface
+gives no outcome for a select held through the end of a reset, so no
+test is written, and no proof has been made: the mutant stays open.
+
 The proofs run with ``make formal`` (part of ``make checks``) and their bad
 inputs with ``make formal-fails``::
 
@@ -129,6 +186,7 @@ inputs with ``make formal-fails``::
   SBY [build/formal/bitmap_repeated233] DONE (PASS, rc=0)
   formal-fails: the check rejected the bad input, as it must (log build/formal/queue_never_full.txt)
   formal-fails: the check rejected the bad input, as it must (log build/formal/one_cycle_reset.txt)
+  formal-fails: the check rejected the bad input, as it must (log build/formal/traffic_after_bist.txt)
 
 Mutant-check runs at commit b5cb745
 -----------------------------------

@@ -32,9 +32,10 @@ run C4 (runs/C4-release-1.2.rst). Release 1.3, which mends three
 port-level defects, a throughput loss at a table opening and the bump
 pitch, is not released: its partition L12 (commit 2c43509, run C6) and
 its top T33 (commit ee12e93, run C7) passed sign-off from clean checkouts
-(runs/C6-release-1.3.rst), but the own checks stop at the bitmap mutant
-proofs and no release run has been made (What is closed and what is
-open). Each column names the run that gave its
+(runs/C6-release-1.3.rst); the bitmap mutant proofs, at which their own
+checks stopped, pass since commit d68ca21, and no `make signoff` with exit
+0, hand-off or release run has been made for it yet (What is closed and
+what is open). Each column names the run that gave its
 figures; flat timing and the scan and BIST simulations are the project's
 own checks inside `make signoff` of the same run. SS is 0.63 V and 100 C
 with 5% derates. Figures that rest on the kit's typical-only SRAM model,
@@ -265,14 +266,12 @@ Open for release 1.3 (signoff/pending):
   tree step removes the readout pins' region, which had kept every tree
   cell out of the east side (T29: port registers up to 117.2 ps after the
   mean).
-- The own checks stop at the proofs that partition mutant 105 and top
-  mutant 23 cannot be seen (`formal-written224`, `formal-repeated233`).
-  Since release 1.3 the bitmap takes the storage reset, which includes
-  `bist_mode_q`, and a storage reset of one cycle leaves the mutant's bit
-  set; the port rules do not settle whether `bist_mode` can pulse for one
-  cycle, and no test kills either mutant. `make checks`, and with it
-  `make signoff`, cannot end with exit 0 until this is settled (C5's other
-  own checks passed, flat timing included).
+- Partition mutant 6 of run C6's draw (the core reset's hold on
+  `bist_mode_q` stuck inactive) survives, with neither a test nor a
+  proof: it changes the ports only with `bist_mode` held at 1 through the
+  end of a core reset, which the top never does, and the interface gives
+  no outcome for that case at the partition's own ports (runs/mutants.rst,
+  section Release 1.3).
 - No `make handoff` or release run has been made for release 1.3.
 
 Open (signoff/pending lists each with its best figure and what limits it):
@@ -303,8 +302,10 @@ Open (signoff/pending lists each with its best figure and what limits it):
   report fails (sign-off's clocks check passes it, within its 47 ps).
 - Of the four mutants that survived L5 and T6, partition 33 is now caught
   by the bench, and partition 32 and 105 and top 23 are proved to change
-  nothing at the ports (`make formal`, runs/mutants.rst); sign-off's own
-  check still counts those three.
+  nothing at the ports under the interface's pin rules (`make formal`,
+  runs/mutants.rst); since release 1.3 the proofs of 105 and 23 rest on
+  the rule that no beat comes between BIST select and the next core reset.
+  Sign-off's own check still counts those three.
 
 Coverage (100% of lines at both levels, 98.9% of branches at the top and
 98.2% in the partition) and mutants (top 29 of 30 and 20 of 20, partition
@@ -363,8 +364,8 @@ the files that they read (runs/C4-release-1.2.rst). Releases 1.0 and 1.1
 stay buildable from their own commits.
 
 Release 1.3 is not made. Its partition L12 and its top T33 passed
-sign-off from clean checkouts (runs C6 and C7), but the own checks stop at
-the bitmap mutant proofs, and no hand-off or release run has been made for
-it.
+sign-off from clean checkouts (runs C6 and C7); the bitmap mutant proofs,
+at which their own checks stopped, pass since commit d68ca21, and no `make
+signoff` with exit 0, hand-off or release run has been made for it yet.
 The flow keeps no ECO patch or metal-change script: its ECO stage is part
 of `make`.
