@@ -160,8 +160,13 @@ left them over that time. Abc pdr proves every assertion of
 the two side by side beside a flat timing run). Without the three new
 invariants neither task had closed after 26 minutes, when they were
 stopped. Task ``traffic_after_bist`` drops the BIST rule and gets a
-counterexample at step 7: a beat after a one-cycle select reaches the
-input buffer's head while the mutant's bit differs.
+counterexample at step 5 in 34 s (``make formal-fails`` at commit
+1fdc35c): a beat taken after a one-cycle select, before any core reset,
+takes the input register out of its reset state, against the invariant
+that the rule carries. With the earlier invariants
+alone it failed at step 7, where such a beat reached the input buffer's
+head with the mutant's bit differing. ``queue_room``'s bad input took
+30.5 minutes to its counterexample (step 23) in the same call.
 
 Sign-off's mutant draw on release 1.3's partition (run C6) has a new
 survivor beside 32 and 105: mutant 6, the core reset's hold on
