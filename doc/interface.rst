@@ -555,7 +555,10 @@ Partition ports
      - 1
      - BIST select, registered: from the next cycle the banks take the BIST
        engine's inputs, and the partition's storage and readout are held in
-       reset, except for the quad in the readout register
+       reset, except for the quad in the readout register. It is 0 in
+       the last cycle in which the partition's reset holds its logic: the
+       top's select register, which drives it, is cleared by the same core
+       reset, through the same synchronizer, and released at the same edge
    * - ``bist_start``
      - in
      - 1

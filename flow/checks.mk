@@ -190,8 +190,8 @@ FORMAL := $(BUILD)/formal
 FORMAL_RUN := env TMPDIR=/tmp sby -f
 FORMAL_MUTANTS := $(FORMAL)/mutants/written224.sv $(FORMAL)/mutants/repeated233.sv
 
-.PHONY: formal formal-queue-room formal-written224 formal-repeated233 formal-fails
-formal: formal-queue-room formal-written224 formal-repeated233
+.PHONY: formal formal-queue-room formal-written224 formal-repeated233 formal-bist-select formal-fails
+formal: formal-queue-room formal-written224 formal-repeated233 formal-bist-select
 
 $(FORMAL)/mutants/written224.sv: rtl/sbr_layer_bitmap.sv tests/formal/mutant105.patch
 	mkdir -p $(@D)
@@ -210,9 +210,16 @@ formal-queue-room:
 formal-written224 formal-repeated233: formal-%: $(FORMAL_MUTANTS)
 	$(FORMAL_RUN) tests/formal/bitmap_reset.sby $* -d $(FORMAL)/bitmap_$*
 
+# the registered BIST select without the core reset's hold (partition
+# mutant 6), and a trace in which the two selects differ
+formal-bist-select:
+	$(FORMAL_RUN) tests/formal/bist_select_reset.sby prove -d $(FORMAL)/bist_select_prove
+	$(FORMAL_RUN) tests/formal/bist_select_reset.sby reach -d $(FORMAL)/bist_select_reach
+
 # queues that are never full, which they are; mutant 105 with a reset of a
 # single cycle, shorter than the specification allows, and with beats sent
-# after BIST select before the core reset, which the specification forbids
+# after BIST select before the core reset, which the specification forbids;
+# mutant 6 with bist_mode at 1 as the partition's reset ends
 formal-fails: $(FORMAL_MUTANTS)
 	$(EXPECT_FAILURE) formal-fails $(FORMAL)/queue_never_full.txt '^SBY .* failed assertion .*queue_room.sv' \
 	  $(FORMAL_RUN) tests/formal/queue_room.sby never_full -d $(FORMAL)/queue_room_never_full
@@ -220,3 +227,5 @@ formal-fails: $(FORMAL_MUTANTS)
 	  $(FORMAL_RUN) tests/formal/bitmap_reset.sby one_cycle_reset -d $(FORMAL)/bitmap_one_cycle_reset
 	$(EXPECT_FAILURE) formal-fails $(FORMAL)/traffic_after_bist.txt '^SBY .* failed assertion .*bitmap_reset.sv' \
 	  $(FORMAL_RUN) tests/formal/bitmap_reset.sby traffic_after_bist -d $(FORMAL)/bitmap_traffic_after_bist
+	$(EXPECT_FAILURE) formal-fails $(FORMAL)/no_release_rule.txt '^SBY .* failed assertion .*bist_select_reset.sv' \
+	  $(FORMAL_RUN) tests/formal/bist_select_reset.sby no_release_rule -d $(FORMAL)/bist_select_no_release_rule

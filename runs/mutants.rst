@@ -37,8 +37,9 @@ puts no rule on the test and reset pins.
    * - C6 (L12), 6
      - the reset of ``bist_mode_q`` stuck inactive, which release 1.3's
        storage reset brings to the ports
-     - open: seen only with ``bist_mode`` held through the end of a
-       reset, which the top never does (section Release 1.3 below)
+     - equivalent while ``bist_mode`` is 0 in the last cycle of the
+       partition's reset, as the top drives it: proof
+       ``bist_select_reset`` (section Release 1.3 below)
 
 Mutant 33: a readout that starts a cycle early
 ----------------------------------------------
@@ -172,16 +173,29 @@ Sign-off's mutant draw on release 1.3's partition (run C6) has a new
 survivor beside 32 and 105: mutant 6, the core reset's hold on
 ``bist_mode_q`` stuck inactive, so that the register follows the pin
 through a reset. It changes the ports only when ``bist_mode`` is 1 at the
-partition in the cycle in which its core reset ends: the partition then
-skips the single cycle of registered select 0 that otherwise follows a
-reset, in which it returns one credit pulse and holds its BIST engine in
-reset. At the top this cannot happen, since the core reset clears the
-select register whose output is the partitions' ``bist_mode``, and the
-select crosses again only two cycles after the reset ends (interface
-description, ``rst_n`` while the TAP holds BIST select); the top's draw
-(run C7) has no such survivor. At the partition's own ports the interface
-gives no outcome for a select held through the end of a reset, so no
-test is written, and no proof has been made: the mutant stays open.
+partition in the last cycle of its reset: the partition then skips the
+single cycle of registered select 0 that otherwise follows the reset, in
+which it returns one credit pulse and holds its BIST engine in reset. The
+top never drives that: the partitions' ``bist_mode`` is the BIST control's
+select register, which the top's core reset clears, and that reset and
+each partition's come from the same pin through the same synchronizer and
+release at the same edge. The interface description now states this as
+the pin's rule (``bist_mode``, Partition ports), so no test at the ports
+can kill the mutant, and a proof shows that it changes nothing under the
+rule.
+
+``tests/formal/bist_select_reset.sby`` binds a shadow register, the
+mutant's ``bist_mode_q``, beside the partition's own, with every input
+free but for the rule. It asserts that out of reset the two agree, and
+that in a reset cycle in which they differ every reader of the select
+gives the same result either way: the storage and the BIST engine are in
+reset, the readout's pass is cleared and its register loads nothing, and
+neither side of any bank's select mux asks for an access, so no bank
+changes (the macro's contents and read data move only with its enable,
+which the proof's free read data do not model). Abc pdr proves it in 18 s
+(task ``prove``), a cover task reaches a differing cycle with the pin at
+1 (``reach``, step 3), and task ``no_release_rule`` drops the rule and
+fails at step 3, where the selects differ out of reset.
 
 The proofs run with ``make formal`` (part of ``make checks``) and their bad
 inputs with ``make formal-fails``::
@@ -189,9 +203,12 @@ inputs with ``make formal-fails``::
   SBY [build/formal/queue_room_prove] DONE (PASS, rc=0)
   SBY [build/formal/bitmap_written224] DONE (PASS, rc=0)
   SBY [build/formal/bitmap_repeated233] DONE (PASS, rc=0)
+  SBY [build/formal/bist_select_prove] DONE (PASS, rc=0)
+  SBY [build/formal/bist_select_reach] DONE (PASS, rc=0)
   formal-fails: the check rejected the bad input, as it must (log build/formal/queue_never_full.txt)
   formal-fails: the check rejected the bad input, as it must (log build/formal/one_cycle_reset.txt)
   formal-fails: the check rejected the bad input, as it must (log build/formal/traffic_after_bist.txt)
+  formal-fails: the check rejected the bad input, as it must (log build/formal/no_release_rule.txt)
 
 Mutant-check runs at commit b5cb745
 -----------------------------------

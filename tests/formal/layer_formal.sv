@@ -8,7 +8,8 @@
 module layer_formal #(
   parameter bit STATIC_TEST_MODE = 1'b0,
   parameter bit RESET_PULSE_RULE = 1'b0,
-  parameter bit BIST_RESET_RULE  = 1'b0
+  parameter bit BIST_RESET_RULE  = 1'b0,
+  parameter bit BIST_RELEASE_RULE = 1'b1
 ) (
   input logic         clk,
   input logic         rst_n,

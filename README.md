@@ -266,12 +266,6 @@ Open for release 1.3 (signoff/pending):
   tree step removes the readout pins' region, which had kept every tree
   cell out of the east side (T29: port registers up to 117.2 ps after the
   mean).
-- Partition mutant 6 of run C6's draw (the core reset's hold on
-  `bist_mode_q` stuck inactive) survives, with neither a test nor a
-  proof: it changes the ports only with `bist_mode` held at 1 through the
-  end of a core reset, which the top never does, and the interface gives
-  no outcome for that case at the partition's own ports (runs/mutants.rst,
-  section Release 1.3).
 - No `make handoff` or release run has been made for release 1.3.
 
 Open (signoff/pending lists each with its best figure and what limits it):
@@ -305,7 +299,10 @@ Open (signoff/pending lists each with its best figure and what limits it):
   nothing at the ports under the interface's pin rules (`make formal`,
   runs/mutants.rst); since release 1.3 the proofs of 105 and 23 rest on
   the rule that no beat comes between BIST select and the next core reset.
-  Sign-off's own check still counts those three.
+  Partition mutant 6 of run C6's draw (the core reset's hold on
+  `bist_mode_q`) is proved to change nothing while `bist_mode` is 0 in the
+  last cycle of the partition's reset, as the top drives it. Sign-off's
+  own check still counts these survivors.
 
 Coverage (100% of lines at both levels, 98.9% of branches at the top and
 98.2% in the partition) and mutants (top 29 of 30 and 20 of 20, partition
