@@ -558,7 +558,9 @@ Partition ports
        reset, except for the quad in the readout register. It is 0 in
        the last cycle in which the partition's reset holds its logic: the
        top's select register, which drives it, is cleared by the same core
-       reset, through the same synchronizer, and released at the same edge
+       reset pin through a synchronizer of the same kind, whose release
+       comes within one edge of the partition's, and it loads the select
+       only at the edge after its release
    * - ``bist_start``
      - in
      - 1

@@ -177,9 +177,12 @@ partition in the last cycle of its reset: the partition then skips the
 single cycle of registered select 0 that otherwise follows the reset, in
 which it returns one credit pulse and holds its BIST engine in reset. The
 top never drives that: the partitions' ``bist_mode`` is the BIST control's
-select register, which the top's core reset clears, and that reset and
-each partition's come from the same pin through the same synchronizer and
-release at the same edge. The interface description now states this as
+select register, which the top's core reset clears. That reset and each
+partition's come from the same pin through synchronizers of the same kind,
+whose releases come within one edge of each other (only the first release
+stage can resolve late), and the select register loads the select only at
+the edge after its own release, so the pin is 0 in the partition's last
+reset cycle either way. The interface description now states this as
 the pin's rule (``bist_mode``, Partition ports), so no test at the ports
 can kill the mutant, and a proof shows that it changes nothing under the
 rule.

@@ -13,7 +13,9 @@
 // partition's reset holds its logic. At the top the partitions' bist_mode
 // is the select register of the BIST control, which the top's core reset
 // clears; that reset and each partition's come from the same pin through
-// the same synchronizer and release at the same edge.
+// synchronizers of the same kind, whose releases come within one edge of
+// each other, and the register loads the select only at the edge after its
+// own release.
 module bist_select_mutant_check (
   input logic clk,
   input logic release_rule
