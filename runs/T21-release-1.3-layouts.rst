@@ -325,6 +325,8 @@ What was not run
 
 The layouts up to T32 were working-build runs. L12 and T33 were built and
 signed off from clean checkouts (runs C6 and C7, runs/C6-release-1.3.rst):
-SIGNOFF PASS at both levels. ``make signoff``'s own checks stop at the
-bitmap mutant proofs, and neither ``make handoff`` nor a release run has
-been made for these layouts.
+SIGNOFF PASS at both levels. Their ``make signoff`` stopped at the bitmap
+mutant proofs. Run C8 then rebuilt both byte for byte from a clean
+checkout of commit 2a7f3a8, whose proofs pass, and its ``make signoff``
+with release runs and its ``make handoff`` ended with exit 0
+(runs/C8-release-1.3.rst).

@@ -561,6 +561,16 @@ beyond those of a stock block.
      - 0
      - 0
      - SIGNOFF PASS, 30 passed; port registers within 18.8 ps of the mean; 262.16 mW; 1.911% of drop; 7,963 hold buffers
+   * - C8
+     - 2a7f3a8
+     - sbr_layer L12 and sbr_top T33, rebuilt byte-identical
+     - release runs in make signoff, clean checkout; make handoff
+     - +76.0 and +32.9 (sign-off)
+     - 0
+     - +8.3 and +6.0 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (29 and 31 passed), own checks passed, make signoff and make handoff exit 0; release 1.3
 
 Records
 -------
@@ -597,4 +607,5 @@ Records
    D4-writer-bubbles
    C5-release-1.3
    C6-release-1.3
+   C8-release-1.3
    T21-release-1.3-layouts

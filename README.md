@@ -28,32 +28,31 @@ T15, made from a clean checkout of the flow at commit 8396e28 in run C3
 (runs/T15-release-1.1.rst). Release 1.2 adds the production stuck-at
 test and fixes release 1.1's hand-off defects: commit dd42d7d with layouts
 L9 and T17, made from a clean checkout of the flow at commit 4fe4eab in
-run C4 (runs/C4-release-1.2.rst). Release 1.3, which mends three
+run C4 (runs/C4-release-1.2.rst). Release 1.3 mends three
 port-level defects, a throughput loss at a table opening and the bump
-pitch, is not released: its partition L12 (commit 2c43509, run C6) and
-its top T33 (commit ee12e93, run C7) passed sign-off from clean checkouts
-(runs/C6-release-1.3.rst); the bitmap mutant proofs, at which their own
-checks stopped, pass since commit d68ca21, and no `make signoff` with exit
-0, hand-off or release run has been made for it yet (What is closed and
-what is open). Each column names the run that gave its
+pitch: layouts L12 and T33, whose RTL, constraints and flow are those of
+commit ee12e93, made from a clean checkout of commit 2a7f3a8 in run C8,
+whose `make signoff` ran both levels' release runs and ended with exit 0
+(runs/C8-release-1.3.rst; the same layouts passed sign-off record runs
+C6 and C7, runs/C6-release-1.3.rst). Each column names the run that gave its
 figures; flat timing and the scan and BIST simulations are the project's
 own checks inside `make signoff` of the same run. SS is 0.63 V and 100 C
 with 5% derates. Figures that rest on the kit's typical-only SRAM model,
 derated by 10%, are estimates.
 
-| Target | Limit | Partition 1.0, L5 (C2) | Partition 1.1, L9 (C3) | Top 1.0, T10 (C2) | Top 1.1, T15 (C3) | Partition 1.2, L9 (C4) | Top 1.2, T17 (C4) | Partition 1.3, L12 (C6) | Top 1.3, T33 (C7) |
+| Target | Limit | Partition 1.0, L5 (C2) | Partition 1.1, L9 (C3) | Top 1.0, T10 (C2) | Top 1.1, T15 (C3) | Partition 1.2, L9 (C4) | Top 1.2, T17 (C4) | Partition 1.3, L12 (C6, C8) | Top 1.3, T33 (C7, C8) |
 |---|---|---|---|---|---|---|---|---|---|
 | Setup at SS, func and mbist | slack >= 0 at 941 ps; release 1.1 at least +28 ps | +80.8 ps | +35.7 ps | +18.6 ps | +36.3 ps | +35.7 ps | +29.5 ps | +76.0 ps | +32.9 ps |
 | Hold at FF and SS | slack >= 0 | +9.8 ps at FF | +9.8 ps at FF | +6.7 ps at FF | +6.0 ps at FF | +9.8 ps at FF | +8.5 ps at FF | +8.3 ps at FF | +6.0 ps at FF |
-| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | | setup +17.2 ps at SS, hold +6.4 ps at FF | setup +36.2 ps at SS, hold +6.4 ps at FF |  | setup +29.5 ps at SS, hold +8.5 ps at FF |  | on T33 unfinished at the end of the session (func: setup +32.6 ps at SS, hold +6.0 ps at FF so far); T31 in C5 passed |
+| Flat timing, both levels, every mode, SS and FF | slack >= 0 | | | setup +17.2 ps at SS, hold +6.4 ps at FF | setup +36.2 ps at SS, hold +6.4 ps at FF |  | setup +29.5 ps at SS, hold +8.5 ps at FF |  | setup +32.6 ps at SS, hold +6.0 ps at FF (C8) |
 | Cells, synthesized and placed | planned 25,000 and 16,000; release 1.1: partition at most 28,777 placed, top at most 34,000 | 24,028 and 28,777 | 24,028 and 28,761 | 21,250 and 43,437 | 21,495 and 39,414, over 34,000 (pending) | 24,028 and 28,761 | 21,586 and 41,532, over 34,000 (pending) | 24,469 and 29,945 | 22,517 and 42,169, over 34,000 (pending) |
 | Hold buffers | release 1.1: top at most 4,000 | 2,268 | 2,258 | 10,469 | 6,532, over 4,000 (pending) | 2,258 | 8,182, over 4,000 (pending) | 2,709 | 7,963, over 4,000 (pending) |
 | Mean clock insertion at SS, with the driver on the pin | plan within 10% (specification, Clock trees) | 271 ps | 230 ps (212 ps from the pin alone, plan 205 ps) | 546 ps | 415 ps (397 ps from the pin alone, plan 395 ps) | 212 ps from the pin alone | 398 ps from the pin alone | 232 ps | 435 ps |
 | Power in the burst window (clock network) | release 1.1: below release 1.0 | 54.93 mW (3.73 mW) | 54.27 mW (3.05 mW) | 265.9 mW (7.17 mW) | 261.3 mW (5.79 mW) | 54.27 mW (3.05 mW) | 261.47 mW (5.93 mW) | 54.24 mW (2.86 mW) | 262.16 mW (5.81 mW) |
 | Static IR drop at peak (estimate) | 0.4% and 2.0% | 0.318% | 0.310% on VDD, 0.366% on VSS | 1.9152% on VDD, 1.9154% on VSS | 1.892% on VDD and VSS | 0.310% on VDD, 0.366% on VSS | 1.8925% | 0.302% on VDD, 0.255% on VSS | 1.911% on VDD, 1.804% on VSS |
 | Port registers to mean clock arrival at SS | within 30 ps; release 1.1 at most 22 ps at the top | 12.6 ps | 22.4 ps | 26.3 ps | 21.9 ps (18.8 ps at FF) | 22.4 ps | 16.8 ps (16.6 ps at FF) | 21.2 ps | 18.8 ps |
-| `ctl_clk` mean to `clk` mean at SS, sign-off's clocks check | within 30 ps; release 1.1 at most 22 ps | | | 37.3 ps (28.5 ps in flat timing) | 6.6 ps (20.8 ps at FF) |  | 4.6 ps (11.6 ps at FF); release 1.2 at most 22 ps at SS and FF |  | 7.4 ps at SS and FF (final report) |
-| Partitions' mean arrival to the top's, flat timing | within 30 ps | | | 9.8 ps at SS | 4.6 ps at SS, 28.9 ps at FF (`u_layer0`) |  | 16.1 ps at SS, 19.2 ps at FF (`u_layer1`); release 1.2 at most 22 ps |  | 16.8 ps at FF (final report) |
+| `ctl_clk` mean to `clk` mean at SS, sign-off's clocks check | within 30 ps; release 1.1 at most 22 ps | | | 37.3 ps (28.5 ps in flat timing) | 6.6 ps (20.8 ps at FF) |  | 4.6 ps (11.6 ps at FF); release 1.2 at most 22 ps at SS and FF |  | 4.0 ps at SS, 10.3 ps at FF (flat timing, C8); 7.4 ps in the final report |
+| Partitions' mean arrival to the top's, flat timing | within 30 ps | | | 9.8 ps at SS | 4.6 ps at SS, 28.9 ps at FF (`u_layer0`) |  | 16.1 ps at SS, 19.2 ps at FF (`u_layer1`); release 1.2 at most 22 ps |  | 22.0 ps at SS (`u_layer1`), 13.1 ps at FF (`u_layer3`) (C8); release 1.2 at most 22 ps |
 | Clock-pin slew at TT | at most 60 ps | 33.1 ps | 36.3 ps | 31.0 ps | 56.1 ps | 36.3 ps | 45.3 ps (second layout T18: 52.0 ps) | 39.1 ps | 41.2 ps |
 | SLVT cells | at most 35% | 0% | 0.1% (18 clock trunk buffers) | 0% | 0.7% (274, clock trees); 0.2% of the chip | 0.1% (18 clock trunk buffers) | 4.0% (1,648 clock cells); 1.1% of the chip | 0.0% (4 cells) | 0.6% (259 clock cells) |
 | Die and core | about 1.3:1 at 52%, about 2.5:1 | die 154.8 x 200.9 um, core 30,336 um2 at 54.2% | same die and core, 53.9% | die 764.1 x 303.75 um, core 229,588 um2 at 58.7%, 2.52:1 | same die and core, 58.3% | same die and core | same die and core | same die and core, 54.1% | same die and core, 58.5% |
@@ -72,23 +71,23 @@ netlists are in runs/G1-test-patterns.rst, runs/G2-test-patterns.rst,
 runs/G4-test-patterns.rst and runs/G6-test-patterns.rst, and the
 gate-level proofs in runs/test-proof-method.rst.
 
-| Target | Limit | Release 1.2 |
-|---|---|---|
-| Stuck-at test coverage, whole block, stated protocol | at least 99.0% of the collapsed faults | 95.05% (G7), missed after three attempts (pending): 81.57% (G1, random patterns and path search), 84.02% (G2, shift windows and SAT), 94.68% (G6, patterns of three captures through the macros) |
-| Fault coverage | reported | 91.39% (G7) |
-| Isolated protocol (functional ports at X, unstrobed) | reported beside the target | 93.35% test and 89.83% fault coverage (G8, G7's engine and netlists with every functional input at X and no functional output strobed); it loses 15,334 faults, 10,971 of them in the top's own logic: 8,320 AU (undriven inputs and unstrobed ports), 6,974 UD, 40 AB |
-| Test coverage by block | reported | top 94.77%, partition instances 95.03% to 95.18% (G7) |
-| Faults | uncollapsed and collapsed | 1,233,182 and 876,437: DT 801,011, TI 585, UU 646, BL 375, RE 32,095, AU 20, AB 184, UD 41,521 (G7) |
-| Faults of the off-chain registers (R10) | counted with their class | 68 registers: DT 2, TI 108, UU 94, BL 56, RE 13, AU 13, UD 42 (G7) |
-| Patterns and test time at 100 MHz, 32 chains | reported, with the memory BIST | 11,332 patterns (185 of three captures), 13,293,977 tester cycles, 132.94 ms; with the memory BIST through the TAP (about 6.7 us) 132.95 ms (G7) |
-| Gate-level proofs agree with the generator | every strobe of the good machine, every sampled fault | good machine passes on all 11,332 patterns of G7: full shift 12,353,177 strobes and capture only 435,810,618, none failed (112,948 and 2,303,007 masked); the fault sample of 1,000 and 200 has not run on a whole set (pending); of the 438 faults judged in 40 minutes on G7, 428 agree and 10 scan-enable faults stuck at 0 are credited to pattern 2 but fail at the chain test, as fault 893258 did on G3, a generator defect not fixed |
-| `scan_en` from its port to every scan enable, SS and FF | settles within the protocol's window | passes: setup +1,951.6 ps and hold +4,099.1 ps at SS, +3,899.8 ps and +4,048.0 ps at FF (C4) |
-| Protocol against the scan modes' constraints | no difference | passes: 31 comparisons (C4) |
-| Hand-off parasitics against sign-off's, mean clock | within 1 ps at SS, TT, FF | 0.0 ps on L9 and T17 (12.0 ps on T15) |
-| Clock-pin slew at TT, released and second layout | at most 60 ps | 45.3 ps (T17), 52.0 ps (T18) |
-| Partitions and `ctl_clk` from the top's `clk`, SS and FF | at most 22 ps | 19.2 ps (T17, C4), 19.7 ps (T18) at the worst |
-| Setup at SS, both levels | at least +28 ps | +29.5 ps (T17), +35.7 ps (L9) |
-| Both levels SIGNOFF PASS | make signoff, then release runs | `make signoff` exit 0 (the top's run repeated after the out-of-memory killer ended the first), then release runs: SIGNOFF PASS sbr_layer (29 passed) and sbr_top (31 passed) (C4) |
+| Target | Limit | Release 1.2 | Release 1.3 |
+|---|---|---|---|
+| Stuck-at test coverage, whole block, stated protocol | at least 99.0% of the collapsed faults | 95.05% (G7), missed after three attempts (pending): 81.57% (G1, random patterns and path search), 84.02% (G2, shift windows and SAT), 94.68% (G6, patterns of three captures through the macros) | 95.22% (C8's `make handoff`), missed (pending) |
+| Fault coverage | reported | 91.39% (G7) | 90.67% (C8) |
+| Isolated protocol (functional ports at X, unstrobed) | reported beside the target | 93.35% test and 89.83% fault coverage (G8, G7's engine and netlists with every functional input at X and no functional output strobed); it loses 15,334 faults, 10,971 of them in the top's own logic: 8,320 AU (undriven inputs and unstrobed ports), 6,974 UD, 40 AB | not run |
+| Test coverage by block | reported | top 94.77%, partition instances 95.03% to 95.18% (G7) | top 95.52%, partition instances 94.75% to 95.71% (C8) |
+| Faults | uncollapsed and collapsed | 1,233,182 and 876,437: DT 801,011, TI 585, UU 646, BL 375, RE 32,095, AU 20, AB 184, UD 41,521 (G7) | 1,268,424 and 902,759: DT 818,543, TI 603, UU 657, BL 379, RE 41,481, AU 20, AB 161, UD 40,915 (C8) |
+| Faults of the off-chain registers (R10) | counted with their class | 68 registers: DT 2, TI 108, UU 94, BL 56, RE 13, AU 13, UD 42 (G7) | 68 registers: DT 2, TI 106, UU 95, BL 53, RE 13, AU 13, UD 46 (C8) |
+| Patterns and test time at 100 MHz, 32 chains | reported, with the memory BIST | 11,332 patterns (185 of three captures), 13,293,977 tester cycles, 132.94 ms; with the memory BIST through the TAP (about 6.7 us) 132.95 ms (G7) | 11,389 patterns (219 of three captures), 13,474,806 tester cycles, 134.75 ms (C8) |
+| Gate-level proofs agree with the generator | every strobe of the good machine, every sampled fault | good machine passes on all 11,332 patterns of G7: full shift 12,353,177 strobes and capture only 435,810,618, none failed (112,948 and 2,303,007 masked); the fault sample of 1,000 and 200 has not run on a whole set (pending); of the 438 faults judged in 40 minutes on G7, 428 agree and 10 scan-enable faults stuck at 0 are credited to pattern 2 but fail at the chain test, as fault 893258 did on G3, a generator defect not fixed | not run |
+| `scan_en` from its port to every scan enable, SS and FF | settles within the protocol's window | passes: setup +1,951.6 ps and hold +4,099.1 ps at SS, +3,899.8 ps and +4,048.0 ps at FF (C4) | passes: setup +2,618.7 ps and hold +4,140.6 ps at SS, +4,201.4 ps and +4,064.9 ps at FF (C8) |
+| Protocol against the scan modes' constraints | no difference | passes: 31 comparisons (C4) | passes: 38 comparisons (C8) |
+| Hand-off parasitics against sign-off's, mean clock | within 1 ps at SS, TT, FF | 0.0 ps on L9 and T17 (12.0 ps on T15) | not compared |
+| Clock-pin slew at TT, released and second layout | at most 60 ps | 45.3 ps (T17), 52.0 ps (T18) | 41.2 ps (T33) |
+| Partitions and `ctl_clk` from the top's `clk`, SS and FF | at most 22 ps | 19.2 ps (T17, C4), 19.7 ps (T18) at the worst | 22.0 ps (T33, C8) at the worst |
+| Setup at SS, both levels | at least +28 ps | +29.5 ps (T17), +35.7 ps (L9) | +32.9 ps (T33), +76.0 ps (L12) |
+| Both levels SIGNOFF PASS | make signoff, then release runs | `make signoff` exit 0 (the top's run repeated after the out-of-memory killer ended the first), then release runs: SIGNOFF PASS sbr_layer (29 passed) and sbr_top (31 passed) (C4) | `make signoff` exit 0 with both runs release runs: SIGNOFF PASS sbr_layer (29 passed) and sbr_top (31 passed) (C8) |
 
 Building and testing
 --------------------
@@ -202,10 +201,11 @@ Closed for release 1.2 (commit dd42d7d, runs/C4-release-1.2.rst):
 - Both levels SIGNOFF PASS in `make signoff` from a clean checkout and in
   release runs, setup +29.5 ps (top) and +35.7 ps (partition) at SS.
 
-Release 1.3, in progress (not released, not signed off as a whole;
-runs/D1-cplane-tables.rst, runs/D3-bist-select.rst,
-runs/D4-writer-bubbles.rst, runs/T21-release-1.3-layouts.rst). Closed so
-far:
+Closed for release 1.3 (layouts L12 and T33, run C8 from a clean
+checkout of commit 2a7f3a8; runs/D1-cplane-tables.rst,
+runs/D3-bist-select.rst, runs/D4-writer-bubbles.rst,
+runs/T21-release-1.3-layouts.rst, runs/C6-release-1.3.rst,
+runs/C8-release-1.3.rst):
 
 - Three port-level defects of release 1.2 mended at their cause, each
   with a test that fails on release 1.2's RTL and passes now: a layer that
@@ -251,26 +251,40 @@ far:
   that a copy symbol's `prb_rep` is ignored; the specification states that
   the workload's layers stay in step.
 
-Open for release 1.3 (signoff/pending):
-
-- Both levels passed sign-off from clean checkouts: SIGNOFF PASS sbr_layer
-  (L12, run C6, 28 passed, setup +76.0 ps at SS) and SIGNOFF PASS sbr_top
-  (T33, run C7 at commit ee12e93, 30 passed, setup +32.9 ps at SS, hold
+- Both levels SIGNOFF PASS from a clean checkout with an empty build
+  folder: `make signoff` with both sign-off runs as release runs ended
+  with exit 0 and every own check passing (run C8): SIGNOFF PASS
+  sbr_layer (L12, 29 passed, setup +76.0 ps at SS, hold +8.3 ps at FF)
+  and SIGNOFF PASS sbr_top (T33, 31 passed, setup +32.9 ps at SS, hold
   +6.0 ps at FF, port registers within 18.8 ps of the mean, 262.16 mW,
-  static drop 1.911% on `VDD` and 1.804% on `VSS` against 2.0%). On the
-  way, run C5 (T31) failed `drc` on vias of the partition's M5 straps
-  beside the banks' pins (mended in the partition's grid, commit 3ea6688;
-  releases 1.0 to 1.2 have the same strap by their grid rule, pending row
-  release-1.2:partition-drc), and run C6 (T32) failed `electrical` at one
-  long clock net (mended on the global routes, commit ee12e93). The clock
-  tree step removes the readout pins' region, which had kept every tree
-  cell out of the east side (T29: port registers up to 117.2 ps after the
-  mean).
-- No `make handoff` or release run has been made for release 1.3.
+  static drop 1.911% on `VDD` and 1.804% on `VSS` against 2.0%); flat
+  timing of both levels +32.6 ps at SS and +6.0 ps at FF; `make handoff`
+  in the same build ended with exit 0 (32 views, test coverage 95.22%).
+  On the way, run C5 (T31) failed `drc` on vias of the partition's M5
+  straps beside the banks' pins (mended in the partition's grid, commit
+  3ea6688; releases 1.0 to 1.2 have the same strap by their grid rule,
+  pending row release-1.2:partition-drc), and run C6 (T32) failed
+  `electrical` at one long clock net (mended on the global routes, commit
+  ee12e93). The clock tree step removes the readout pins' region, which
+  had kept every tree cell out of the east side (T29: port registers up
+  to 117.2 ps after the mean).
+- The bitmap mutant proofs, which release 1.3's storage reset had broken,
+  pass under the interface's rule that no beat comes between BIST select
+  and the next core reset (commit d68ca21), and partition mutant 6, new in
+  release 1.3's draw, is proved to change nothing under the pin rule that
+  the top gives (commit 27eef26; runs/mutants.rst, section Release 1.3).
+
+Open for release 1.3:
+
+- The flow's final report does not fail on a clock net over the slew
+  limit (run C6 met one only in sign-off's `electrical` check).
+- `make ci` was not run by hand on the release commits; CI runs it on
+  landing.
 
 Open (signoff/pending lists each with its best figure and what limits it):
 
-- Stuck-at test coverage 95.05% (G7) against 99.0%, after three attempts.
+- Stuck-at test coverage 95.05% (G7) against 99.0%, after three attempts;
+  95.22% on release 1.3's netlists (C8).
   The 41,521 UD faults lie behind the macros (21,736; the patterns of three
   captures write one word with the inputs held, so faults on a macro's
   address or enable, which need two different words, stay undetected), seen only while shifting and missed by the
@@ -360,9 +374,20 @@ exit 0. `make handoff` ran beside the release runs and changed none of
 the files that they read (runs/C4-release-1.2.rst). Releases 1.0 and 1.1
 stay buildable from their own commits.
 
-Release 1.3 is not made. Its partition L12 and its top T33 passed
-sign-off from clean checkouts (runs C6 and C7); the bitmap mutant proofs,
-at which their own checks stopped, pass since commit d68ca21, and no `make
-signoff` with exit 0, hand-off or release run has been made for it yet.
+Release 1.3 is the layouts L12 (partition) and T33 (top), whose RTL,
+constraints and flow are those of commit ee12e93; commit 2a7f3a8 adds the
+mutant proofs' rule and flat timing's sessions side by side, and the
+later commits add records, documents and the proof of partition mutant 6
+only. Run C8 made it from a clean checkout of commit 2a7f3a8 with an
+empty build folder: `make signoff` with `SIGNOFF_RUN="signoff run
+--release"` (the partition's run first, then the top's and the own
+checks) ended with exit 0, and `make handoff` in the same build with exit
+0 (runs/C8-release-1.3.rst):
+
+```
+SIGNOFF PASS sbr_layer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS sbr_top: 31 passed; not applicable: frozen, antenna, faults
+```
+
 The flow keeps no ECO patch or metal-change script: its ECO stage is part
 of `make`.
