@@ -2,7 +2,7 @@
 Biobio-SBR integration notes
 ==============================
 
-``sbr_top`` is delivered as a hard block of 764.1 by 303.75 um. It holds
+``sbr_top`` is delivered as a hard block of 764.154 by 303.75 um. It holds
 four copies of the hardened partition ``sbr_layer`` (``u_layer0`` to
 ``u_layer3``), the three table macros and the top's own logic, and is
 closed from M1 to M9. The chip connects to it through signal pins on M4
@@ -11,16 +11,20 @@ M9 supply straps. Ports, registers and the outcome of every request are
 given in the interface description. The design behind them is in the
 specification.
 
-The block is the layout of run T15 (commit 8396e28). Its flow is that of
-T10, except that the clock trees are rebuilt with SLVT trunk buffers and
-every clock gate sized, and hold is repaired last on sign-off's
-parasitics. An ECO on the routed top then balances the clocks on
-sign-off's extraction (section Clocks). The partition is the layout of run
-L9 (commit 5a311f5), in which the clock trunk buffers within 8 um of a
-bank use the LVT cell. Run C3 built both levels from a clean checkout of
-commit 8396e28. Its ``make signoff`` passed the whole sign-off run of each
-level and the project's own checks, and ``make handoff`` then wrote the
-views in the same checkout. The figures below come from run C3, and each
+The block is the layout of run T33, whose RTL, constraints and flow are
+those of commit ee12e93 (release 1.3). Its clock tree step removes the
+readout pins' placement region, and the global-route stage buffers every
+clock net load that lies far from its driver. An ECO on the routed top
+then balances the clocks on sign-off's extraction (section Clocks). The
+partition is the layout of run L12, whose M5 supply straps are spaced
+2.7 um apart and keep clear of the banks' pin edges. Run C8 built both
+levels from a clean checkout of commit 2a7f3a8 with an empty build
+folder, and the layouts came out byte-identical to those of runs C6 and
+C7. Its ``make signoff`` ran the release run of each level
+(``signoff run --release``, SIGNOFF PASS with 29 checks passed at the
+partition and 31 at the top) and the project's own checks, and ended with
+exit 0. ``make handoff`` then wrote the views in the same build. The
+figures below come from run C8 unless they name another run, and each
 names the step that gave it. Figures that rest on the SRAM macros' model
 are marked as estimates, because the kit gives the macros a typical
 Liberty view only, which timing uses at every corner with a derate of
@@ -32,8 +36,9 @@ Instantiation
 The block is the module ``sbr_top`` with no parameters. The chip carries
 four of them. The final netlist ``sbr_top.v`` instantiates ``sbr_layer``
 four times, the kit's ``fakeram_256x128`` twice (the section tables) and
-``fakeram_256x64`` once (the range-list table), with the kit's RVT and LVT
-standard cells. The partition's netlist ``sbr_layer.v`` instantiates
+``fakeram_256x64`` once (the range-list table), with the kit's RVT, LVT
+and SLVT standard cells. The partition's netlist ``sbr_layer.v``
+instantiates
 ``fakeram_256x128`` eight times (the banks). Both netlists also hold the
 fill, decap and tap cells, which have no timing view. The kit's
 behavioural model of the fakeram macros ORs each write into the stored
@@ -98,9 +103,10 @@ Power and bumps
 The block has one supply, with the nets ``VDD`` and ``VSS``. Its supply pins
 are the M9 straps of its grid, 1.7 um wide and running the full height of
 the block (y 1.071 to 302.409 um), with ``VSS`` and ``VDD`` alternating
-every 2.75 um. There are 138 ``VDD`` and 139 ``VSS`` straps. M8 and M9 carry
-only power. The top's M7 straps reach down to each partition's M6 supply
-straps, 37 for each rail.
+every 2.75 um. There are 137 ``VDD`` and 138 ``VSS`` straps (abstract of
+run C8, read back against the routed DEF). M8 and M9 carry only power.
+The top's M7 straps reach down to each partition's M6 supply straps, 37
+for each rail.
 
 The chip places 90 bumps over the block on a 50 um grid of 15 columns and
 6 rows, 45 for ``VDD`` and 45 for ``VSS``, with the rails alternating along
@@ -151,80 +157,81 @@ together.
 
 The top's trees present the insertion delays below, measured from each
 clock pin with no driving cell by the views step on the routed top of
-layout T15 (run C3). They are the mean of the early and late arrival, with
+layout T33 (run C8). They are the mean of the early and late arrival, with
 5% derates, at the top's own flops (the three tables left out), and at the
 clock pin of each partition. The partition's own tree adds its mean,
-measured the same way on layout L9. Sign-off drives each clock pin with a
-``BUFx4`` and extracts the layout itself. Its whole sign-off run of the
-top gave a mean arrival of 415.2, 330.3 and 285.9 ps for ``clk`` at SS, TT
-and FF, and of 421.8, 322.4 and 265.1 ps for ``ctl_clk`` (run C3). Its
-clocks check put every port register of ``clk`` within 21.9 ps of that
-mean at SS and within 18.8 ps at FF.
+measured the same way on layout L12. Sign-off drives each clock pin with a
+``BUFx4`` and extracts the layout itself. Its release run of the top gave
+a mean arrival of 427.5, 341.9 and 297.3 ps for ``clk`` at SS, TT and FF,
+and of 435.2, 341.5 and 290.0 ps for ``ctl_clk`` (run C8). Its clocks
+check put every port register of ``clk`` within 18.8 ps of that mean at
+SS and within 18.3 ps at FF.
 
-.. list-table:: Insertion delay in ps (views step of run C3, layouts T15 and L9)
+.. list-table:: Insertion delay in ps (views step of run C8, layouts T33 and L12)
    :header-rows: 1
 
    * - Figure
      - SS
      - TT
      - FF
-   * - ``clk`` at the top's 6,559 flops, mean
-     - 384.3
-     - 306.7
-     - 266.5
+   * - ``clk`` at the top's 6,874 flops, mean
+     - 401.0
+     - 325.9
+     - 286.8
    * - ``clk`` at the top's flops, earliest to latest
-     - 365.0 to 416.5
-     - 293.9 to 335.7
-     - 254.9 to 294.0
+     - 381.4 to 424.3
+     - 309.1 to 344.9
+     - 270.8 to 305.1
    * - ``ctl_clk`` at the top's 233 flops, mean
-     - 415.3
-     - 317.7
-     - 261.2
+     - 429.8
+     - 337.9
+     - 287.4
    * - ``clk`` at the partitions' clock pins
-     - 166.9 to 169.5
-     - 131.6 to 136.7
-     - 112.5 to 120.9
+     - 188.9 to 198.1
+     - 153.1 to 163.6
+     - 134.0 to 146.8
    * - partition's own tree, mean at its 7,680 flops
-     - 209.6
-     - 159.8
-     - 132.4
+     - 214.1
+     - 165.1
+     - 137.9
    * - ``clk`` at the partitions' flops, mean of each partition
-     - 376.5 to 379.1
-     - 291.4 to 296.5
-     - 244.9 to 253.3
+     - 403.0 to 412.2
+     - 318.2 to 328.7
+     - 271.9 to 284.7
    * - ``clk`` at the three tables (estimate)
-     - 299.3 to 379.4
-     - 241.3 to 307.0
-     - 211.2 to 269.6
+     - 358.9 to 398.3
+     - 294.9 to 325.3
+     - 261.7 to 287.4
    * - ``clk`` in the timing view, earliest and latest at zero input slew
-     - 295.2, 438.3
-     - 238.0, 341.1
-     - 208.3, 298.4
+     - 353.7, 459.8
+     - 282.1, 358.0
+     - 242.5, 312.0
 
-The ECO on the routed top resized the clock cells above late port
-registers and placed 45 delay cells (``clock_delay*``) ahead of early port
-registers. One buffer ahead of each partition's clock pin
-(``*_clock_balance*``) brings that partition's registers to the top's
-mean. These four buffers take the place of the single ``BUFx4`` that
-release 1.0 placed ahead of each partition's pin. Buffers at the root of
-``ctl_clk`` (``ctl_clk_balance*``, 11 in the final netlist) align its
-mean arrival with that of ``clk`` at SS, and sign-off puts it 6.6 ps
-later there.
+The ECO on the routed top resized seven clock cells above late port
+registers and placed five delay cells (``clock_delay*``) ahead of early
+port registers. Buffers ahead of each partition's clock pin
+(``*_clock_balance*``, two for ``u_layer0`` and ``u_layer1`` and one for
+``u_layer2`` and ``u_layer3``) bring that partition's registers towards
+the top's mean. They take the place of the single ``BUFx4`` that release
+1.0 placed ahead of each partition's pin. Buffers at the root of
+``ctl_clk`` (``ctl_clk_balance*``, 13 in the final netlist) align its
+mean arrival with that of ``clk``. Sign-off puts it 7.8 ps later than
+``clk`` at SS and 7.4 ps earlier at FF (run C8).
 
-By the table above the partitions' registers are clocked 5.2 to 7.8 ps
-ahead of the top's own at SS and 13.2 to 21.6 ps ahead at FF. Flat timing
-of both levels in ``func`` puts them 3.1 to 4.6 ps ahead of the top's at
-SS and 14.7 to 28.9 ps ahead at FF, with ``u_layer0`` furthest at both
-corners (run C3). In the same runs the mean of ``ctl_clk`` at the top's
-registers is 3.0 ps behind that of ``clk`` at SS and 24.2 ps ahead at FF.
-The ECO balances the levels at the slow corner only, which leaves 1.1 ps
-at FF to the 30 ps that the targets allow between the levels. In release
-1.0 (run C2) flat timing put the partitions within 9.8 ps of the top's
-registers at SS and 16.7 ps at FF.
+By the table above the partitions' registers are clocked 2.0 to 11.2 ps
+after the top's own at SS and 2.1 to 14.9 ps ahead of them at FF. Flat
+timing of both levels in ``func`` puts them 14.7 to 22.0 ps after the
+top's at SS, with ``u_layer1`` latest, and 0.0 to 13.1 ps ahead at FF,
+with ``u_layer3`` furthest (run C8). In the same runs the mean of
+``ctl_clk`` at the top's registers is 4.0 ps behind that of ``clk`` at SS
+and 10.3 ps ahead at FF. The worst of these, 22.0 ps, is at the 22 ps
+limit that release 1.2 set between the levels, and within the 30 ps that
+the targets allow. In release 1.0 (run C2) flat timing put the
+partitions within 9.8 ps of the top's registers at SS and 16.7 ps at FF.
 
 ``tck`` is held in the ``func`` mode of the timing views. Sign-off gave its
-mean arrival in the ``mbist`` and ``tap`` modes as 148.7, 117.5 and
-100.8 ps at SS, TT and FF (run C3 on layout T15, with a ``BUFx4`` on the
+mean arrival in the ``mbist`` and ``tap`` modes as 160.2, 126.3 and
+108.9 ps at SS, TT and FF (run C8 on layout T33, with a ``BUFx4`` on the
 pin).
 
 Resets
@@ -332,43 +339,49 @@ changes on the falling edge of ``tck``, which leaves 2 ns after the 8 ns
 budget. In ``tap`` the core clocks are held and the core ports keep their
 functional budgets.
 
-.. list-table:: Worst slack at the ports, ``func`` and ``mbist`` (whole sign-off run of the top in run C3, layout T15)
+.. list-table:: Worst slack at the ports, ``func`` and ``mbist`` (release run of the top in run C8, layout T33)
    :header-rows: 1
 
    * - Check
      - Slack
      - Path
    * - input setup, SS
-     - +36.3 ps
-     - ``ifft2_ready`` to a clock gate of the skid buffer at the pins
-       (``u_readout2.u_skid_pin``)
-   * - input hold, FF
-     - +6.0 ps
-     - ``ul_in_data[490]`` to the first pass-through stage
+     - +32.9 ps
+     - ``ul_in_data[366]`` to the first pass-through stage
        (``u_ul_stage1``)
+   * - input hold, FF
+     - +9.0 ps
+     - ``tap_tdi`` to the TAP's data register (``u_tap.dr_shift``), in
+       ``mbist``
    * - output setup, SS
-     - +135.0 ps
-     - readout skid buffer at the pins (``u_readout1.u_skid_pin``) to
-       ``ifft1_data[95]``
+     - +105.4 ps
+     - readout skid buffer at the pins (``u_readout2.u_skid_pin``) to
+       ``ifft2_data[25]``
    * - output hold, FF
-     - +48.7 ps
-     - second pass-through stage (``u_ul_stage2``) to ``ul_out_data[357]``
+     - +50.8 ps
+     - second pass-through stage (``u_ul_stage2``) to ``ul_out_data[196]``
 
-The input setup and hold figures are also the worst of the whole block in
-these modes. Release 1.0 (run C2 on layout T10) read +18.6, +6.7, +162.5
-and +51.3 ps on the same checks.
+The input setup figure is also the worst setup of the whole block in
+these modes. The worst input hold on a core port is +13.1 ps at FF, from
+``s_axil_wdata[26]`` to the AXI4-Lite write skid buffer
+(``u_axil.u_w_skid``). The worst hold of the block, +6.0 ps at FF, lies
+between two registers of the first pass-through stage on their scan
+input (``u_ul_stage1.out_data[269]`` to ``out_data[270]``). Release 1.1
+(run C3 on layout T15) read +36.3, +6.0, +135.0 and +48.7 ps on the four
+checks of the table.
 
 Scan
 ====
 
 The block has 32 chains, from ``scan_in[c]`` to ``scan_out[c]``. Each chain
-holds 1,171 or 1,172 flops: a top segment of 211 to 213 flops, a ``DLLx1``
-lockup latch, and segment c mod 8 of partition c / 8. Chains 6 and 7 hold
-two more lockup latches, where their top segment passes between ``clk``
-and ``ctl_clk`` (36 latches in all). Chains 28 to 31 have
-an odd length and shift their data out inverted, because the kit's scan
-flop has an inverted output only. The Scan and BIST map gives every chain
-with its blocks and latches.
+holds 1,181 or 1,182 flops: a top segment of 221 to 223 flops, a ``DLLx1``
+lockup latch, and segment c mod 8 of partition c / 8 (959 or 960 flops).
+Chains 6 and 7 hold two more lockup latches, where their top segment
+passes between ``clk`` and ``ctl_clk`` (36 latches in all). Chains 23 to
+31 have an odd length and shift their data out inverted, because the
+kit's scan flop has an inverted output only. These counts are those of
+the hand-off's chain order in run C8. The Scan and BIST map gives every
+chain with its blocks and latches.
 
 .. list-table:: Tester settings
    :header-rows: 1
@@ -397,7 +410,8 @@ with its blocks and latches.
 
 ``scan_en`` is also the test enable of every clock gate, so every flop
 shifts in ``scan_shift``. The TAP's registers and the asynchronous stages of
-the reset synchronizers, 60 flops in all, are on no chain.
+the reset synchronizers are on no chain. The pattern generator counts 68
+flops off the chains in run C8.
 
 Production test
 ===============
@@ -498,15 +512,20 @@ buffers that the layout added on the top's input ports.
      - 15,334: 8,320 AU (undriven inputs and unstrobed ports, all in the
        top), 6,974 UD, 40 AB
 
-The stated figures are those of the hand-off's pattern set, which run G7
-repeats byte for byte. Release 1.1's netlists gave 81.57% and 79.93% with
-the generator's first pattern set (run G1).
+The stated figures are those of release 1.2's hand-off pattern set, which
+run G7 repeats byte for byte. On release 1.3's final netlists the
+hand-off's pattern set of run C8 gives 95.22% test coverage and 90.67%
+fault coverage, with 818,543 collapsed faults detected and 95.52% test
+coverage of the top's own logic. The isolated protocol has not been run
+on release 1.3's netlists. Release 1.1's netlists gave 81.57% and 79.93%
+with the generator's first pattern set (run G1).
 
 Test views
 ----------
 
-``make handoff`` collects three test views of ``sbr_top`` beside the
-layout views and lists them in the manifest.
+``make handoff`` collects four test files of ``sbr_top`` beside the layout
+views and lists them in the manifest. In run C8 they are 1,002.8 MB of
+the hand-off, the STIL alone 915.4 MB.
 
 .. list-table::
    :header-rows: 1
@@ -529,6 +548,10 @@ layout views and lists them in the manifest.
      - Every stuck-at fault with its class (detected, tied, unused,
        blocked, redundant, untestable, aborted or undetected) and the
        pattern that first detects it.
+   * - coverage
+     - Test and fault coverage of the pattern set for the top and each
+       partition instance, the fault count of each class, and the causes
+       of the faults left undetected.
 
 Each vector of the STIL starts at a rising clock edge, as in the tester
 cycle of the specification, so the inputs that a vector applies are taken
@@ -559,7 +582,7 @@ functional period, with ``rst_n`` released, ``test_mode`` and ``scan_en``
 at 0 and ``tck`` at up to 50 MHz. The sequence below is the one that the
 testbench runs and that the netlist simulation of both levels repeats
 three times with all 35 macros passing (the project's MBIST check on the
-final netlists of run C3, layouts L9 and T15).
+final netlists of run C8, layouts L12 and T33).
 
 .. list-table::
    :header-rows: 1
@@ -622,19 +645,18 @@ Views
 reads each one back, and copies them into build/handoff with
 ``manifest.tsv``, which gives each file's level, view, corner or mode, size,
 SHA-256 and the commit whose files the build matched. A missing or empty
-view stops it before anything is copied. From routed layouts it takes about
-two minutes with ``THREADS=4``. Each timing view is written in a session
-with its corner alone, from the ``func`` constraints without
-``set_driving_cell``. In release 1.0 a trial of the top's SS view with the
-driving cells kept gave the same file, byte for byte. The views below are
-those of run C3, 28 files of 675.5 MB. They were written from layouts
-whose final DEFs have the same SHA-256 as those that the sign-off runs of
-C3 read. The partition's GDS, abstract and three Liberty views, and the
+view stops it before anything is copied. It also runs the pattern
+generator on the final netlists, which took 66 minutes at six threads in
+run C8. Each timing view is written in a session with its corner alone,
+from the ``func`` constraints without ``set_driving_cell``. In release 1.0
+a trial of the top's SS view with the driving cells kept gave the same
+file, byte for byte. The views below are those of run C8, 32 files of
+1,644.0 MB with the test files. They were written from layouts whose
+final DEFs have the same SHA-256 as those that the release runs of C8
+read. The partition's GDS, abstract and three Liberty views, and the
 top's GDS, also have the same SHA-256 as the files that those runs read.
 No sign-off run has read the top's other views. The manifest gives the
-commit as 8396e28 marked dirty, because the record runs of ``make
-signoff`` had written their figures to runs/signoff.csv in that checkout,
-the one file that differed from the commit.
+commit as 2a7f3a8, not marked dirty.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -665,13 +687,13 @@ the one file that differed from the commit.
      - What it models
      - What the read-back checked
    * - GDS
-     - 137.7 MB, 45.3 MB
+     - 145.1 MB, 49.7 MB
      - The routed layout with the kit's cells, and at the top the
        partition merged in. The SRAM macros are empty cells.
      - One top cell of the level's name, drawn within the die. At the top,
        four placements of ``sbr_layer`` with its own shapes.
    * - abstract (LEF)
-     - 346 kB, 94 kB
+     - 347 kB, 94 kB
      - The outline, the signal pins, the supply straps as pins, and
        obstructions over every layer in use.
      - The outline equals the DEF's die. Every signal pin has the DEF's
@@ -679,11 +701,11 @@ the one file that differed from the commit.
        equal the DEF's and are straps of its grid. Every layer in the DEF
        is obstructed over the whole outline.
    * - netlist
-     - 18.6 MB, 6.4 MB
+     - 18.8 MB, 6.6 MB
      - The final netlist, with fill and tap cells.
      - Its ports and their directions equal the DEF's signal pins.
    * - Liberty, SS, TT, FF
-     - 5.2 to 5.4 MB, 1.5 MB
+     - 5.1 to 5.2 MB, 1.5 MB
      - The ``func`` mode, as port checks, arcs and clock tree delays.
        Paths through a macro are estimates.
      - The open timing tool reads and links it through a wrapper, with
@@ -691,30 +713,31 @@ the one file that differed from the commit.
        grows from SS to TT to FF, so no view carries another corner's
        clock to output.
    * - SPEF, SS, TT, FF
-     - 102.2 MB, 44.9 MB
+     - 76.3 MB, 55.4 MB
      - The routed parasitics, from the kit's one set of extraction rules.
      - The timing tool reads it onto the netlist and annotates every
-       driver with a load (five drivers of the top have none).
+       driver with a load (12 drivers of the top have no load).
    * - SDC, each mode
-     - 0.6 to 0.9 MB, 0.27 MB
+     - 0.6 to 0.9 MB, 0.25 to 0.26 MB
      - The level's constraints of that mode with every name resolved,
        driving cells included.
      - The timing tool reads it on the netlist with no warning and finds
        its clocks.
    * - bumps (top)
-     - 3.5 kB
+     - 1.8 kB
      - The rail and centre of each bump.
-     - Every bump lies over at least two M9 straps of its rail under its
-       pad.
+     - Every bump lies over at least two M9 straps of its rail within a
+       16 um pad, narrower than the 25 um pad of the grid.
 
 The timing views model the ``func`` mode only. Their arcs through the
 macros, the power and the IR drop rest on the macros' typical view and are
 estimates. The three SPEF files of a level come from the kit's one set of
-extraction rules and are not byte-identical. The top's TT and FF files
-differ from its SS file in 36 and about 155 lines of 3.5 million (run C3).
-The model writer leaves out path exceptions given with ``-to`` or
+extraction rules. In run C8 each level's TT and FF files differ from its
+SS file only in the date line of the header, one line of 2.75 million at
+the top. The model writer leaves out path exceptions given with ``-to`` or
 ``-through``, so the views keep arcs that the constraints declare false,
-such as about 920 ps from ``clk`` to ``scan_out`` at SS. The chip's
+such as 630 to 980 ps from ``clk`` to ``scan_out`` at SS (zero input slew,
+least load). The chip's
 constraints must carry those exceptions, as the mode SDC files do. The
 views hold no arc for the ``tap_`` ports, since ``tck`` is held in
 ``func``.
@@ -722,9 +745,10 @@ views hold no arc for the ``tap_`` ports, since ``tck`` is held in
 What is open
 ============
 
-- The sign-off figures in these notes come from the whole sign-off runs
-  of run C3. The release runs of both levels (``signoff run --release``)
-  then passed on the same layouts with the same figures.
+- The sign-off figures in these notes come from the release runs
+  (``signoff run --release``) of both levels in run C8, on layouts
+  byte-identical to those of runs C6 and C7. The hand-off's parasitics
+  have not been compared with those of these runs by mean clock arrival.
 - Scan, ``mbist`` and ``tap`` timing at the chip needs the netlist, the
   SPEF and that mode's SDC, since the timing views model ``func`` alone.
 - The SRAM macros have no layout in the kit, so the chip's DRC and LVS
@@ -732,6 +756,12 @@ What is open
   on a typical-only model.
 - The views were read back with the block unrotated only, and nothing of
   the chip (flat timing, bumps and package, DRC) has been run with them.
-- Sign-off's mutants check counts three survivors (partition 32 and 105,
-  top 23), which proofs show to change nothing at the ports under the
-  specification's pin rules, as the README lists.
+  The read-back of the bumps checks the straps within a 16 um pad, not
+  the 25 um pad that the grid and the IR analysis take.
+- Sign-off's mutants check counts four survivors (partition 6, 32 and
+  105, top 23), which proofs show to change nothing at the ports under
+  the interface description's pin rules, as the README lists. The proof
+  of partition mutant 6 came after commit 2a7f3a8 and is not among run
+  C8's own checks.
+- The pattern set covers 95.22% of the collapsed stuck-at faults in run
+  C8, against the specification's 99.0%.
