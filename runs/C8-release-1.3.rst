@@ -130,6 +130,8 @@ shifting and missed by the simulated windows.
 Not run
 -------
 
-``make ci`` was not run on this commit by hand; the gate-level fault
-sample (pending row release-1.2:fault-sample) has not run on this
-pattern set.
+The gate-level fault sample (pending row release-1.2:fault-sample) has
+not run on this pattern set. ``.ci/run`` ran afterwards from a clean
+clone of commit 452b4b2 (this record's documents and the proof of mutant
+6 added) with an empty HOME and only PATH set, and ended with ``ci: every
+step passed`` in 37 minutes.

@@ -273,13 +273,13 @@ runs/C8-release-1.3.rst):
   and the next core reset (commit d68ca21), and partition mutant 6, new in
   release 1.3's draw, is proved to change nothing under the pin rule that
   the top gives (commit 27eef26; runs/mutants.rst, section Release 1.3).
+- `.ci/run` from a clean clone of commit 452b4b2, with an empty HOME and
+  only PATH set, ended with `ci: every step passed` in 37 minutes.
 
 Open for release 1.3:
 
 - The flow's final report does not fail on a clock net over the slew
   limit (run C6 met one only in sign-off's `electrical` check).
-- `make ci` was not run by hand on the release commits; CI runs it on
-  landing.
 
 Open (signoff/pending lists each with its best figure and what limits it):
 
