@@ -7,6 +7,12 @@ read_spef -corner fast $results/final.spef
 set ::clock_tree_built 1
 read_constraints
 
+# A bad layout for the electrical check: a transition limit that the
+# routed top cannot meet, in this session only.
+if {[info exists ::env(ELECTRICAL_BAD_SLEW)]} {
+  set_max_transition $::env(ELECTRICAL_BAD_SLEW) [current_design]
+}
+
 # A bad layout for the balance check itself: delay cells ahead of one
 # partition's clock pin, in this session only.
 if {[info exists ::env(BALANCE_BAD_PARTITION)]} {
@@ -31,6 +37,12 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# the library's and the constraints' transition and load limits, at both
+# corners, which sign-off's electrical check holds too
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+puts "final: $slew_violations pins over their transition limit, $capacitance_violations over their load limit"
 
 # the port register window, the ctl_clk offset and the partitions' offsets,
 # which the layout holds to clock_balance_limit at the slow and the fast corner
@@ -57,6 +69,9 @@ foreach scene {slow fast} {
   }
 }
 puts [format "final: worst clock-pin transition %.1f ps at slow" [clock_slew [all_registers -clock_pins]]]
+if {$slew_violations || $capacitance_violations} {
+  error "final: electrical limits broken: $slew_violations transitions, $capacitance_violations loads"
+}
 if {[llength $over]} {
   error "final: clock balance over $clock_balance_limit ps: [join $over {, }]"
 }

@@ -123,7 +123,8 @@ $(TOP)/final.odb: $(TOP)/final.stamp
 	$(call run_logged,$(TOP)/logs/final.log,$(call top_corners_env) $(LAYOUT) flow/sbr_top/final.tcl)
 
 # sign-off's extraction and the final timing, which fails on a clock
-# balance over its limit and so holds back the GDS
+# balance over its limit or on a pin over its transition or load limit,
+# and so holds back the GDS
 $(eval $(call stamp,$(TOP)/final_report.stamp,$(TOP)/final.odb flow/sbr_top/final_report.tcl flow/common/extract.tcl flow/common/clock_balance.tcl $(TOP_CORNER_INPUTS),$(TOP_SETTINGS)))
 $(TOP)/final.spef: $(TOP)/final_report.stamp
 	$(call run_logged,$(TOP)/logs/final_extract.log,$(call top_env,SS,flow) EXTRACT_DEF=$(TOP)/final.def \
@@ -138,6 +139,12 @@ $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 sbr_top-balance-fails: $(TOP)/final.spef
 	$(EXPECT_FAILURE) sbr_top-balance-fails $(TOP)/logs/balance_bad.log '^Error.*clock balance over [0-9.]+ ps: .*u_layer0 at slow' \
 	  env $(call top_corners_env) BALANCE_BAD_PARTITION=u_layer0 $(LAYOUT) flow/sbr_top/final_report.tcl
+
+# the final report with a 40 ps transition limit, which the routed top breaks
+.PHONY: sbr_top-electrical-fails
+sbr_top-electrical-fails: $(TOP)/final.spef
+	$(EXPECT_FAILURE) sbr_top-electrical-fails $(TOP)/logs/electrical_bad.log '^Error.*electrical limits broken: [1-9]' \
+	  env $(call top_corners_env) ELECTRICAL_BAD_SLEW=40 $(LAYOUT) flow/sbr_top/final_report.tcl
 
 # GDS: the kit's cell layouts merged into the routed DEF, then the
 # partition's own GDS in place of its abstract; the tables stay black boxes,

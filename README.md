@@ -276,10 +276,13 @@ runs/C8-release-1.3.rst):
 - `.ci/run` from a clean clone of commit 452b4b2, with an empty HOME and
   only PATH set, ended with `ci: every step passed` in 37 minutes.
 
-Open for release 1.3:
-
-- The flow's final report does not fail on a clock net over the slew
-  limit (run C6 met one only in sign-off's `electrical` check).
+- The top's final report now fails on any pin over its transition or
+  load limit at either corner, as run C6's one clock net over the slew
+  limit had been met only in sign-off's `electrical` check. On T33 (run
+  C8's database and parasitics) it reads 0 and 0, so the layout and the
+  release are unchanged; with a 40 ps transition limit it fails
+  (`make sbr_top-electrical-fails`). The partition's final report has no
+  such check.
 
 Open (signoff/pending lists each with its best figure and what limits it):
 
@@ -377,8 +380,9 @@ stay buildable from their own commits.
 Release 1.3 is the layouts L12 (partition) and T33 (top), whose RTL,
 constraints and flow are those of commit ee12e93; commit 2a7f3a8 adds the
 mutant proofs' rule and flat timing's sessions side by side, and the
-later commits add records, documents and the proof of partition mutant 6
-only. Run C8 made it from a clean checkout of commit 2a7f3a8 with an
+later commits add records, documents, the proof of partition mutant 6
+and the top final report's electrical check, which reads no pin over its
+limit on T33 and changes no layout. Run C8 made it from a clean checkout of commit 2a7f3a8 with an
 empty build folder: `make signoff` with `SIGNOFF_RUN="signoff run
 --release"` (the partition's run first, then the top's and the own
 checks) ended with exit 0, and `make handoff` in the same build with exit
