@@ -292,6 +292,15 @@ bench:
 bench-partition:
 	scripts/run_bench.sh --verilator-only "partition BIST select"
 
+# the bench on a copy of the RTL with a one-line fault (runs/mutants.rst, section
+# The AW channel's count of lost requests): the named run must fail on it with the
+# message of the check that catches it
+.PHONY: bench-faults
+bench-faults:
+	scripts/expect_failure.sh bench-faults $(BUILD)/bench_faults/aw_cleared.txt \
+	  'core reset of [0-9]+ cycles: s_axil_awready rose [1-3] ctl_clk edge' \
+	  scripts/bench_fault.sh aw_cleared rtl/sbr_axil_slave.sv tests/faults/aw_cleared.patch reset_core
+
 .PHONY: clean-sbr_layer FORCE
 clean-sbr_layer:
 	rm -rf $(LAYER)
@@ -299,7 +308,7 @@ FORCE:
 
 # continuous integration, the README's test command: the lock, the design and
 # the bench with its coverage and mutants at both levels, the partition's own
-# bench of BIST select, the partition's flow through
+# bench of BIST select, the bench on RTL with a given fault, the partition's flow through
 # global placement with its checks and equivalence, the floorplan and scan
 # targets, the early sign-off run on each level, and the small circuits
 # that check the pattern generator against exhaustive fault simulation
@@ -307,7 +316,7 @@ SIGNOFF_RUN := signoff run
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-lock ci-function ci-early
-ci: ci-lock ci-function bench-partition ci-flow equivalence-ci check-floorplan check-floorplan-fails ci-early atpg-circuits atpg-circuits-fails
+ci: ci-lock ci-function bench-partition bench-faults ci-flow equivalence-ci check-floorplan check-floorplan-fails ci-early atpg-circuits atpg-circuits-fails
 	@echo "ci: every step passed"
 
 ci-lock:
