@@ -307,3 +307,58 @@ Not checked: the proofs cover the partition's RTL and not the netlists,
 and sign-off's own proofs, which cannot be given the pin rules from here,
 still report the three as survivors. No bench run resets the core for a
 single cycle in test mode, since the specification gives no outcome there.
+
+The AW channel's count of lost requests
+---------------------------------------
+
+The fault ``sbr_axil_slave.sv:221`` with ``aw_valid || !aw_pop`` in place
+of ``aw_valid && !aw_pop`` (``tests/faults/aw_cleared.patch``) acts only
+while the AW skid buffer is in reset, that is while the core is in reset
+or the channel has lost requests to answer. It then counts a lost request
+in every ``ctl_clk`` cycle in which the buffer's output is empty and no
+write starts, so the channel's two-bit count runs round during a core
+reset, and the buffer, which stays in reset while that count is not 0,
+leaves it only when the count is back at 0. ``s_axil_awready`` therefore
+rises 0 to 3 ``ctl_clk`` edges after ``s_axil_wready`` and
+``s_axil_arready``, by the number of edges at which the slave saw the core
+in reset, modulo 4. The interface description (Resets at the ports) has
+the three readies rise at the first ``ctl_clk`` edge at which the core is
+out of reset and the channel's lost requests are answered. A master that
+holds valid until ready, as AXI4-Lite allows and as every bench master
+does, sees the same responses and register values, so only the edge at
+which the readies rise shows the fault.
+
+Read from the RTL and not simulated: a request that the reset really
+clears is counted in the same running count, and if the slave is still
+waiting for the master to take an earlier response when that count
+returns to 0, the lost write is never answered.
+
+Bench run ``reset_core`` ends with eight core resets of 16 to 23 ``clk``
+cycles with the AXI4-Lite channels idle, so that no request is lost. The
+slave sees the core in reset for 9 to 12 ``ctl_clk`` edges, every count
+modulo 4. Each of the three readies must rise at the ``ctl_clk`` edge
+that follows the first sampling point at which the bench's model of the
+reset synchronizer shows the core out of reset; a write of CONFIG and its
+read-back follow. On the RTL both simulators print (``make bench`` at
+commit 05ecb69, 58 of 58 runs passed in each)::
+
+  core reset with the AXI4-Lite channels idle, pulse length:AW/W/AR ready rise after the core left reset, in ctl_clk edges: 16:0/0/0 17:0/0/0 18:0/0/0 19:0/0/0 20:0/0/0 21:0/0/0 22:0/0/0 23:0/0/0
+
+With the fault the run fails at six of the eight pulses, in both
+simulators alike::
+
+  ERROR at 18391.004 ns, cycle 19544: core reset of 16 cycles: s_axil_awready rose 3 ctl_clk edge(s) after the core left reset, not at that edge
+  ...
+  core reset with the AXI4-Lite channels idle, pulse length:AW/W/AR ready rise after the core left reset, in ctl_clk edges: 16:3/0/0 17:3/0/0 18:2/0/0 19:2/0/0 20:1/0/0 21:1/0/0 22:0/0/0 23:0/0/0
+  BENCH FAIL: 6 errors
+
+``make bench-faults``, a step of ``make ci``, applies the patch to a copy
+of the RTL under the build folder, runs ``reset_core`` in Verilator and
+requires it to fail with that message (75 s)::
+
+  bench-faults: the check rejected the bad input, as it must (log build/bench_faults/aw_cleared.txt)
+
+Not checked: the lost-write case above was not simulated on the faulty
+RTL, and the edge at which the readies rise is checked only after resets
+that lose no request, not after one that clears requests from the skid
+buffers.
