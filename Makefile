@@ -292,23 +292,14 @@ bench:
 bench-partition:
 	scripts/run_bench.sh --verilator-only "partition BIST select"
 
-# the bench on a copy of the RTL with a one-line fault (runs/mutants.rst, section
-# The AW channel's count of lost requests): the named run must fail on it with the
-# message of the check that catches it
-.PHONY: bench-faults
-bench-faults:
-	scripts/expect_failure.sh bench-faults $(BUILD)/bench_faults/aw_cleared.txt \
-	  'core reset of [0-9]+ cycles: s_axil_awready rose [1-3] ctl_clk edge' \
-	  scripts/bench_fault.sh aw_cleared rtl/sbr_axil_slave.sv tests/faults/aw_cleared.patch reset_core
-
 .PHONY: clean-sbr_layer FORCE
 clean-sbr_layer:
 	rm -rf $(LAYER)
 FORCE:
 
 # continuous integration, the README's test command: the lock, the design and
-# the bench with its coverage and mutants at both levels, the partition's own
-# bench of BIST select, the bench on RTL with a given fault, the partition's flow through
+# the bench with its coverage and mutants at both levels, the top's planted
+# faults, the partition's own bench of BIST select, the partition's flow through
 # global placement with its checks and equivalence, the floorplan and scan
 # targets, the early sign-off run on each level, and the small circuits
 # that check the pattern generator against exhaustive fault simulation
@@ -316,7 +307,7 @@ SIGNOFF_RUN := signoff run
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-lock ci-function ci-early
-ci: ci-lock ci-function bench-partition bench-faults ci-flow equivalence-ci check-floorplan check-floorplan-fails ci-early atpg-circuits atpg-circuits-fails
+ci: ci-lock ci-function bench-partition ci-flow equivalence-ci check-floorplan check-floorplan-fails ci-early atpg-circuits atpg-circuits-fails
 	@echo "ci: every step passed"
 
 ci-lock:
@@ -326,7 +317,7 @@ CI_CORES ?= 12
 
 ci-function:
 	$(SIGNOFF_RUN) signoff/sbr_layer.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/sbr_layer_function
-	$(SIGNOFF_RUN) signoff/sbr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/sbr_top_function
+	$(SIGNOFF_RUN) signoff/sbr_top.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_CORES) --out $(CI_OUT)/sbr_top_function
 
 ci-early: $(LAYER)/place_global.odb $(TOP)/synth.v
 	$(SIGNOFF_RUN) signoff/sbr_layer.toml --early $(LAYER)/place_global.def --out $(CI_OUT)/sbr_layer_early

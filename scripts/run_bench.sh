@@ -51,6 +51,8 @@ printf '%s\n' "${rtl[@]}" "${models[@]}" tb/sbr_tb_pkg.sv tests/cplane_spacing_t
   > "$build/cplane_spacing.f"
 printf '%s\n' "${rtl[@]}" "${models[@]}" tb/sbr_tb_pkg.sv tests/cplane_bubble_tb.sv \
   > "$build/cplane_bubble.f"
+printf '%s\n' "${rtl[@]}" "${models[@]}" tb/sbr_tb_pkg.sv tests/axil_reset_tb.sv \
+  > "$build/axil_reset.f"
 
 # benches beside the testbench: name, top, file list, parameters and plusargs
 extra=(
@@ -70,6 +72,7 @@ extra=(
   "C-plane bench +test=cplane_late_packet|sbr_cplane_tb|cplane||+test=cplane_late_packet"
   "C-plane to U-plane spacing|sbr_cplane_spacing_tb|cplane_spacing||"
   "C-plane packets and U-plane bubbles|sbr_cplane_bubble_tb|cplane_bubble||"
+  "AXI4-Lite readies after a core reset|sbr_axil_reset_tb|axil_reset||"
 )
 
 extra_dir() {
@@ -90,6 +93,7 @@ record() {
   else
     failed=$((failed + 1))
     printf '  FAIL  %-62s %6.2f s  %s\n' "$name" "$seconds" "${last:-no output}"
+    grep -m 1 '^ERROR' "$log" | sed 's/^/        /'
   fi
 }
 

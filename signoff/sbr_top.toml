@@ -44,6 +44,19 @@ plusargs = ["+select_fall=ctrl", "+select_fall=trst"]
 top = "sbr_cplane_bubble_tb"
 files = ["tb/sbr_tb_pkg.sv", "tests/cplane_bubble_tb.sv"]
 
+# the AXI4-Lite readies after core resets of 16 to 23 cycles that lose no request
+[[extra_bench]]
+top = "sbr_axil_reset_tb"
+files = ["tb/sbr_tb_pkg.sv", "tests/axil_reset_tb.sv"]
+
+# the AW channel's count of lost requests running round during a core reset, which only the
+# edge at which s_axil_awready rises shows, in the bench of the readies after a core reset
+[[fault]]
+name = "aw_cleared"
+patch = "tests/faults/aw_cleared.patch"
+command = "scripts/run_bench.sh --verilator-only 'AXI4-Lite readies after a core reset'"
+says = "s_axil_awready rose"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]

@@ -1626,66 +1626,6 @@ module sbr_tb;
     expect_read(ADDR_ID, ID_VALUE, RESP_OKAY, "ID after the reset series");
   endtask
 
-  // A core reset with the AXI4-Lite channels idle loses no request, so the three readies rise
-  // together at the first ctl_clk edge at which the core is out of reset (interface
-  // description, Resets at the ports). Pulses of 16 to 23 clk cycles hold the slave's view of
-  // the core in reset for every count of ctl_clk edges modulo 4.
-  task automatic core_reset_readies();
-    longint out_edge;
-    longint rise [3];
-    logic [2:0] ready;
-    string names [3] = '{"s_axil_awready", "s_axil_wready", "s_axil_arready"};
-    string line;
-    int mismatches = 0;
-    bit [31:0] data;
-    int read_resp;
-    line = "";
-    for (int length = 16; length < 24; length++) begin
-      repeat (4) ctl_step();
-      @(posedge clk);
-      #0.2ns;
-      assert_core(0);
-      repeat (length) @(posedge clk);
-      #0.2ns;
-      rst_n = 1'b1;
-      out_edge = -1;
-      rise = '{-1, -1, -1};
-      for (int step = 0; step < 16 && (rise[0] < 0 || rise[1] < 0 || rise[2] < 0); step++) begin
-        ctl_step();
-        #0.1ns;
-        ready = {s_axil_arready, s_axil_wready, s_axil_awready};
-        for (int c = 0; c < 3; c++) begin
-          if (rise[c] < 0 && ready[c] === 1'b1) rise[c] = ctl_cycle;
-        end
-        // the edge after this point is the first at which the core's logic is out of reset
-        if (out_edge < 0 && core_assert_q[1]) out_edge = ctl_cycle + 1;
-      end
-      for (int c = 0; c < 3; c++) begin
-        if (rise[c] < 0) begin
-          fail($sformatf("core reset of %0d cycles: %s still low 16 ctl_clk edges after the pin rose",
-                         length, names[c]));
-          mismatches++;
-        end else if (out_edge < 0 || rise[c] != out_edge) begin
-          fail($sformatf("core reset of %0d cycles: %s rose %0d ctl_clk edge(s) after the core left reset, not at that edge",
-                         length, names[c], rise[c] - out_edge));
-          mismatches++;
-        end
-      end
-      line = {line, $sformatf(" %0d:%0d/%0d/%0d", length, rise[0] - out_edge, rise[1] - out_edge,
-                              rise[2] - out_edge)};
-    end
-    $display("core reset with the AXI4-Lite channels idle, pulse length:AW/W/AR ready rise after the core left reset, in ctl_clk edges:%s",
-             line);
-    if (mismatches == 0) $display("AXI4-Lite readies rose at the core's first edge out of reset after all 8 pulses");
-    // the slave takes requests again: a write and its read-back
-    expect_write(ADDR_CONFIG, 32'd131, 4'hF, RESP_OKAY, "CONFIG after the ready series");
-    void'(model.write_reg(ADDR_CONFIG, 32'd131, 4'hF));
-    axi_read(ADDR_CONFIG, data, read_resp);
-    if (read_resp != RESP_OKAY || data != 131) begin
-      fail($sformatf("CONFIG after the ready series read %0d/%0d, expected 131/0", data, read_resp));
-    end
-  endtask
-
   task automatic ctl_reset_during_transfers();
     int resp;
     bit [31:0] value;
@@ -1944,10 +1884,7 @@ module sbr_tb;
 
     run_items();
     verify_streams();
-    if (test == "reset_core") begin
-      core_reset_during_transfers();
-      core_reset_readies();
-    end
+    if (test == "reset_core") core_reset_during_transfers();
     if (test == "reset_ctl") ctl_reset_during_transfers();
     if (test == "workload") report_workload();
     report_single_layer();
