@@ -333,30 +333,39 @@ clears is counted in the same running count, and if the slave is still
 waiting for the master to take an earlier response when that count
 returns to 0, the lost write is never answered.
 
-Bench run ``reset_core`` ends with eight core resets of 16 to 23 ``clk``
-cycles with the AXI4-Lite channels idle, so that no request is lost. The
-slave sees the core in reset for 9 to 12 ``ctl_clk`` edges, every count
-modulo 4. Each of the three readies must rise at the ``ctl_clk`` edge
-that follows the first sampling point at which the bench's model of the
-reset synchronizer shows the core out of reset; a write of CONFIG and its
-read-back follow. On the RTL both simulators print (``make bench`` at
-commit 05ecb69, 58 of 58 runs passed in each)::
+The main bench is locked by the specification, so the check is a bench of
+its own, ``tests/axil_reset_tb.sv`` (top ``sbr_axil_reset_tb``, an extra
+bench of the top for sign-off's coverage and mutants checks, and a run of
+``make bench``). It applies eight core resets of 16 to 23 ``clk`` cycles
+with the AXI4-Lite channels idle, so that no request is lost; the slave
+then sees the core in reset for 9 to 12 ``ctl_clk`` edges, every count
+modulo 4. Each of the three readies must rise at the first ``ctl_clk``
+edge at or after the ``clk`` edge at which ``cp_tready`` rises, which is
+the core's first edge out of reset; a write of CONFIG and its read-back
+follow. On the RTL both simulators print (``make bench`` at commit
+84aced1, 60 of 60 items passed)::
 
-  core reset with the AXI4-Lite channels idle, pulse length:AW/W/AR ready rise after the core left reset, in ctl_clk edges: 16:0/0/0 17:0/0/0 18:0/0/0 19:0/0/0 20:0/0/0 21:0/0/0 22:0/0/0 23:0/0/0
+  pulse length:AW/W/AR ready rise after the core's first ctl_clk edge out of reset, in clk edges: 16:0/0/0 17:0/0/0 18:0/0/0 19:0/0/0 20:0/0/0 21:0/0/0 22:0/0/0 23:0/0/0
+  BENCH PASS
 
-With the fault the run fails at six of the eight pulses, in both
-simulators alike::
+With the fault the bench fails at six of the eight resets, in both
+simulators alike (two ``clk`` edges to each ``ctl_clk`` edge)::
 
-  ERROR at 18391.004 ns, cycle 19544: core reset of 16 cycles: s_axil_awready rose 3 ctl_clk edge(s) after the core left reset, not at that edge
+  ERROR at 90.436 ns: core reset of 16 cycles: s_axil_awready rose 6 clk edge(s) after the core's first ctl_clk edge out of reset
   ...
-  core reset with the AXI4-Lite channels idle, pulse length:AW/W/AR ready rise after the core left reset, in ctl_clk edges: 16:3/0/0 17:3/0/0 18:2/0/0 19:2/0/0 20:1/0/0 21:1/0/0 22:0/0/0 23:0/0/0
+  pulse length:AW/W/AR ready rise after the core's first ctl_clk edge out of reset, in clk edges: 16:6/0/0 17:6/0/0 18:4/0/0 19:4/0/0 20:2/0/0 21:2/0/0 22:0/0/0 23:0/0/0
   BENCH FAIL: 6 errors
 
-``make bench-faults``, a step of ``make ci``, applies the patch to a copy
-of the RTL under the build folder, runs ``reset_core`` in Verilator and
-requires it to fail with that message (75 s)::
+The patch is a ``[[fault]]`` of the top's sign-off configuration: its
+``faults`` check runs the bench's command (``scripts/run_bench.sh
+--verilator-only 'AXI4-Lite readies after a core reset'``) on a clean copy
+of the project, where it passes, and on a copy with the patch, where it
+must fail and print ``s_axil_awready rose``. ``make ci`` runs that check.
+At commit 84aced1 (``signoff run signoff/sbr_top.toml --only faults``,
+179 s)::
 
-  bench-faults: the check rejected the bad input, as it must (log build/bench_faults/aw_cleared.txt)
+  PASS  faults       1 of 1 items passed, 179 s
+          pass aw_cleared: the command exited with 1 and printed 's_axil_awready rose'
 
 Not checked: the lost-write case above was not simulated on the faulty
 RTL, and the edge at which the readies rise is checked only after resets

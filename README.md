@@ -102,14 +102,13 @@ they are missing) for the pattern generator. The ASAP7 kit is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition's BIST select bench, the bench on RTL with a given fault, the partition through global placement with its checks and equivalence, floorplan and scan targets, early sign-off of both levels |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the top's planted faults, the partition's BIST select bench, the partition through global placement with its checks and equivalence, floorplan and scan targets, early sign-off of both levels |
 | `make sbr_layer-gds sbr_layer-views` | the partition from RTL to GDS and its hand-off views |
 | `make sbr_top-gds` | the top, from the partition's views |
 | `make handoff` | the views of both levels (GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF, each mode's SDC, the top's bumps), read back against the layout and collected in build/handoff with a manifest |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
 | `make bench` | every bench run in the simulators |
 | `make bench-partition` | the partition's BIST select bench at `WQ_DEPTH` 3 and 1, in Verilator |
-| `make bench-faults` | the bench run `reset_core` on a copy of the RTL with the fault of `tests/faults/aw_cleared.patch`, in Verilator, which must fail with the message of the check that catches it |
 | `make model` | the Murphi models of the partition's storage protocol (outside CI) |
 | `make checks`, `make checks-fail` | the project's own checks on the final netlists and layouts, and each of them once on a bad input |
 | `make doc-pictures doc-maps doc-ir-map` | the layout pictures, the scan and BIST map and the drop map, from the final layouts and the last sign-off run |
@@ -284,18 +283,21 @@ runs/C8-release-1.3.rst):
   release are unchanged; with a 40 ps transition limit it fails
   (`make sbr_top-electrical-fails`). The partition's final report has no
   such check.
-- Bench run `reset_core` checks that `s_axil_awready`, `s_axil_wready`
-  and `s_axil_arready` rise at the core's first `ctl_clk` edge out of
-  reset after eight core resets of 16 to 23 cycles that lose no request
-  (interface description, Resets at the ports). A one-line fault in the
-  AW channel's count of lost requests (`tests/faults/aw_cleared.patch`),
-  which makes `s_axil_awready` rise up to three edges late and changes no
-  response, fails it at six of the eight resets in both simulators, and
-  `make bench-faults`, a step of `make ci`, requires that failure;
-  `make bench` at commit 05ecb69 passed all 58 runs in both simulators
-  (runs/mutants.rst, section The AW channel's count of lost requests). The
-  edge at which the readies rise is not checked after a reset that clears
-  requests from the skid buffers.
+- A bench of the AXI4-Lite readies after a core reset
+  (`tests/axil_reset_tb.sv`, beside the locked main bench) checks that
+  `s_axil_awready`, `s_axil_wready` and `s_axil_arready` rise at the
+  core's first `ctl_clk` edge out of reset after eight core resets of 16
+  to 23 cycles that lose no request (interface description, Resets at the
+  ports). A one-line fault in the AW channel's count of lost requests
+  (`tests/faults/aw_cleared.patch`), which makes `s_axil_awready` rise up
+  to three `ctl_clk` edges late and changes no response, fails it at six
+  of the eight resets in both simulators (`make bench` at commit 84aced1
+  passed all 60 items on the RTL); the patch is a planted fault of
+  the top's sign-off configuration, and its `faults` check, which `make
+  ci` runs, passed at commit 84aced1 (runs/mutants.rst, section The AW
+  channel's count of lost requests). The edge at which the readies rise
+  is not checked after a reset that clears requests from the skid
+  buffers.
 
 Open (signoff/pending lists each with its best figure and what limits it):
 
@@ -395,8 +397,8 @@ constraints and flow are those of commit ee12e93; commit 2a7f3a8 adds the
 mutant proofs' rule and flat timing's sessions side by side, and the
 later commits add records, documents, the proof of partition mutant 6
 and the top final report's electrical check, which reads no pin over its
-limit on T33 and changes no layout, and bench run `reset_core`'s check of
-the AXI4-Lite readies after a core reset, which changes no RTL. Run C8 made it from a clean checkout of commit 2a7f3a8 with an
+limit on T33 and changes no layout, and the bench of the AXI4-Lite readies
+after a core reset with its planted fault, which changes no RTL. Run C8 made it from a clean checkout of commit 2a7f3a8 with an
 empty build folder: `make signoff` with `SIGNOFF_RUN="signoff run
 --release"` (the partition's run first, then the top's and the own
 checks) ended with exit 0, and `make handoff` in the same build with exit
